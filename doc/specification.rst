@@ -1,0 +1,559 @@
+Onaway-LDPC specification
+=========================
+
+Onaway-LDPC is the HARQ-combining LDPC decoder of a 5G NR uplink
+accelerator. It decodes one code block at a time on base graph 1 or 2 at any
+of the 51 lifting sizes, with layered offset min-sum on 16 check-node lanes.
+It is one flat ASAP7 hard macro, ``onaway_ldpc``, clocked at 1.0625 GHz
+(941.2 ps), with about 50,000 standard cells and ten SRAM macros. The card
+carries sixteen copies. Ports, registers and the visible behaviour are in the
+interface note; this document gives the arithmetic that the reference model
+and the RTL share, and the design that implements it.
+
+We rely on TS 38.212 (sections 5.1, 5.3.2 and 5.4.2.1) for the code, the
+rate matching and the CRC; on the diploma thesis "Hardware Acceleration of
+Channel Decoding in Software Defined 5G Base Station" (sections 2.4 and 2.5)
+for the encoding and decoding chain and the code-block offload with HARQ
+combined input and output; and on the hi-STAR deliverable "FPGA accelerators
+for 5G and DVB-S2X" (its LDPC decoder section) for the layered offset min-sum
+datapath.
+
+Block flow
+----------
+
+A block runs in five phases. Blocks never overlap in the stores.
+
+1. Intake. The new LLRs are written, fillers skipped, into a natural-order
+   staging area: systematic and core-parity columns in the posterior store,
+   extension columns in the check store. The first lap is written whole
+   beats through an aligner, one beat per cycle. Later laps (repetition) are
+   added with saturation by read-modify-write at a lower rate.
+2. Combine. The combiner walks the buffer in natural order, one beat per
+   cycle: HARQ-in beat plus staged beat gives the combined beat, which goes to
+   HARQ out and to the transposer. It marks each extension column that holds
+   a non-zero combined LLR.
+3. Distribute, in the same pass. The transposer turns each column into
+   strided words: posterior words for the systematic and core-parity
+   columns, 5-bit extension words in the check store's extension region.
+4. Decode. Iterations of the active layers, up to the limit, with early stop.
+5. Readout. The sign bits of the systematic columns are read from the
+   posterior store, put back in natural order, checked by the CRC and sent as
+   decision beats, then the status beat.
+
+Columns
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - BG1
+     - BG2
+   * - base-graph rows (layers)
+     - 46
+     - 42
+   * - columns
+     - 68
+     - 52
+   * - systematic columns ``kb``
+     - 22
+     - 10
+   * - core columns ``nc`` (systematic and core parity)
+     - 26
+     - 14
+   * - extension columns ``ne``
+     - 42
+     - 38
+   * - edges
+     - 316
+     - 197
+   * - core layers
+     - 0 to 3, degree 19
+     - 0 to 3, degree 8 to 10
+
+Layer ``l >= 4`` holds exactly one extension edge, to column ``nc + l - 4``,
+with shift 0 at every lifting set. Columns 0 and 1 are punctured.
+
+Decoding arithmetic
+-------------------
+
+This section is the bit-exact definition. The model in ``model/`` implements
+it directly and the RTL must agree with it on every output bit.
+
+Saturation
+~~~~~~~~~~
+
+``sat8(x)`` clamps to [-127, 127] and ``sat5(x)`` to [-15, 15]. An input LLR
+of -128 is read as -127. Hard decision ``hd(x)`` is 1 when ``x < 0``.
+
+Initial values
+~~~~~~~~~~~~~~
+
+Let ``C[p]`` be the combined buffer of the interface note, position ``p``
+standing for codeword bit ``p + 2Z``. For codeword bit ``v = cZ + i``:
+
+* core columns (``c < nc``): ``P[v]`` = 0 for ``c < 2``; +127 for a filler
+  (``K' <= v < K``); else ``C[v - 2Z]``.
+* extension columns: ``X[v] = sat5(C[v - 2Z])``.
+
+Layer activation
+~~~~~~~~~~~~~~~~
+
+Layers 0 to 3 are always active. Layer ``l >= 4`` is active when its
+extension column holds a non-zero ``C``. Inactive layers are skipped in every
+iteration and in the parity test.
+
+One layer
+~~~~~~~~~
+
+A layer has edges ``e = 0 .. d-1`` in ascending column order, so an
+extension edge is last. Each row ``r`` (``0 <= r < Z``) of the layer is
+processed as follows; rows of one layer touch disjoint variables, so their
+order is free. The edge to column ``c`` with shift ``s`` (the table's shift
+for the block's lifting set, reduced modulo Z) connects row ``r`` to
+variable ``v_e = cZ + (r + s) mod Z``.
+
+1. Old check-to-variable messages. In the first iteration ``c2v_old[e]`` = 0.
+   Later, from the row's record (``min1``, ``min2``, ``idx``, stored signs
+   ``sg[e]`` of the non-extension edges) and ``sg_ext = hd(X)`` of the
+   extension edge when there is one: the total sign ``t`` is the XOR of all
+   of them, the magnitude ``m[e]`` is ``min2`` when ``e = idx`` else
+   ``min1``, less the offset 1 and not below 0, and
+   ``c2v_old[e] = (t XOR sg[e]) ? -m[e] : m[e]``.
+2. Variable-to-check messages. ``u[e] = sat8(P[v_e] - c2v_old[e])`` for a
+   non-extension edge; ``u[e] = X[v_e]`` for the extension edge.
+3. Search. ``a[e] = |sat5(u[e])|`` (0 to 15) and ``sg[e] = hd(u[e])``.
+   ``min1`` is the least ``a``, ``idx`` the lowest ``e`` that holds it, and
+   ``min2`` the least ``a`` over ``e != idx``. ``t`` is the XOR of all
+   ``sg[e]``.
+4. New messages. ``m[e]`` as in step 1 from the new ``min1``, ``min2`` and
+   ``idx``, and ``c2v[e] = (t XOR sg[e]) ? -m[e] : m[e]``.
+5. Update. ``P[v_e] = sat8(u[e] + c2v[e])`` for every non-extension edge.
+   The extension edge's ``y = sat8(X + c2v[e])`` is used only by the parity
+   test.
+6. Record. ``min1``, ``min2``, ``idx`` and ``sg[e]`` of the non-extension
+   edges are stored for the next iteration.
+
+Iterations and early stop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An iteration runs the active layers in ascending order. It passes when, for
+every row of every active layer, the XOR of ``hd`` of the row's updated
+values (``P[v_e]`` after step 5 and the extension edge's ``y``) is 0, and no
+update in the iteration changed ``hd(P[v])`` of any core variable. If no
+flip happened, every row's test saw the final signs, so a pass means that
+the hard decisions meet every active check.
+
+Decoding stops after the first iteration that passes (``PARITY_OK`` = 1) or
+after ``max_iter`` iterations (``PARITY_OK`` as the last iteration gave).
+
+Decisions and CRC
+~~~~~~~~~~~~~~~~~
+
+Information bit ``i < K'`` is ``hd(P[i])``. ``CRC_OK`` is 1 when the
+remainder of bits ``0 .. K'-1`` (bit 0 first) divided by the generator
+polynomial is 0: ``gCRC24A`` = 0x1864CFB or ``gCRC24B`` = 0x1800063 of
+TS 38.212 section 5.1.
+
+Table image
+-----------
+
+The 256 x 256 table holds the edge list of both graphs with the shifts of
+all eight lifting sets, generated by ``model/table_gen.py`` from TS 38.212
+Tables 5.3.2-2 and 5.3.2-3 (read from the ``py3gpp`` package) and loaded over
+APB at boot. ``tests/cases/table.hex`` is the image, one word per line,
+bit 255 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0
+     - BG1 column directory: column ``c < 26`` at bits ``[6c+5:6c]`` =
+       ``{slot[3:0], bank[1:0]}``.
+   * - 1
+     - BG2 column directory, columns ``c < 14``, same layout.
+   * - 2 to 4
+     - BG1 layer directory: layer ``l`` at word ``2 + l div 16``, bits
+       ``[16m+15:16m]`` with ``m = l mod 16`` = ``{deg[4:0], 3'b0,
+       start[7:0]}``, ``start`` being the layer's first edge word.
+   * - 5 to 7
+     - BG2 layer directory, same layout.
+   * - 8 to 255
+     - Edge words, three edges each, edge ``j`` at bits ``[85j+84:85j]``.
+       Each layer starts on a new word, in layer order, BG1 first.
+
+An edge holds ``column[6:0]`` at bits ``[6:0]``, ``bank[1:0]`` at ``[8:7]``,
+``ext`` at ``[9]`` and the shift of lifting set ``i`` at
+``[18+9i:10+9i]``; bits ``[84:82]`` are 0. Unused words and bits are 0.
+
+Posterior banks
+~~~~~~~~~~~~~~~
+
+Each core column lives in one posterior bank at a ``slot`` (its rank among
+the bank's columns), so column ``c`` word ``w`` is at address
+``slot(c)*q + w`` of bank ``bank(c)``. The generator chooses banks so that
+every layer has at most ``floor(d/2)`` of its edges in one bank, ``d``
+counting the extension edge, and BG1's neighbouring columns 2 to 25 lie in
+different banks (the combine pass reads one column's staged beats while
+writing the previous column's strided words). It asserts both rules and at
+most ten columns per bank; the search is exhaustive in column order with
+backtracking.
+
+Strided layout
+--------------
+
+For ``Z = a * 2^j`` (``a`` the lifting set's base, TS 38.212 Table
+5.3.2-1) we use ``P = 2^min(j,4)`` lanes and ``q = Z/P`` words a column.
+Lane ``k < P`` of word ``w`` holds variable ``w + kq`` of the column; lanes
+``k >= P`` are 0. A row group is the ``P`` rows ``g + kq`` (``0 <= g < q``)
+of one layer. An edge with shift ``s`` makes row group ``g`` read word
+``(g + s) mod q``, rotated down by ``((g + s) div q) mod P`` lanes within a
+group of ``P`` lanes: check lane ``k`` takes word lane
+``(k + (g+s) div q) mod P``. This is the only grouping in which one
+circulant edge touches exactly one word, so both stores use it. The
+largest ``q`` is 24 (Z = 384).
+
+Since ``q`` divides ``Z``, ``(g + s) mod q = (g + s0) mod q`` and the lane
+rotation is ``(m0 + (g + w0) div q) mod P`` with ``w0 = s mod q`` and
+``m0 = (s div q) mod P``. The scheduler works these out once per edge and
+layer; within the layer it only adds ``g``.
+
+Microarchitecture
+-----------------
+
+The RTL is SystemVerilog, one module per file in ``rtl/``, parameter
+``LANES`` = 16. All flops reset synchronously. Every SRAM output is
+registered before any logic and every SRAM input comes from a flop, except
+the ``ce_in`` of a frozen access, which is gated by ``stall`` at the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``onaway_ldpc``
+     - top: port registers, reset synchronizers, unit instances
+   * - ``block_control``
+     - phase sequencing of one block, block parameters
+   * - ``desc_intake``
+     - takes and checks the descriptor, works out ``K'``, ``N``, ``k0``,
+       lifting set, ``j``, ``P``, ``q``; holds the next descriptor
+   * - ``combiner``
+     - intake aligner and staging writes, repetition read-modify-write,
+       combine pass, HARQ-in and HARQ-out aligners, extension-column marks
+   * - ``transposer``
+     - natural-order column to strided words, 8-bit and 5-bit
+   * - ``decoder``
+     - the decode side: scheduler, posterior store, rotators, lanes and
+       check store, with the ports of the table below
+   * - ``scheduler``
+     - table SRAM and its load port, column and layer directories, layer
+       prefetch, shift reduction, edge issue, layer waits, ``stall``,
+       iteration and early-stop control
+   * - ``posterior_store``
+     - three banks, write queues, skid registers, front-end port
+   * - ``rotator``
+     - 16-lane two-stage barrel rotator folding to 8, 4, 2 or 1 lanes,
+       forward or inverse by parameter
+   * - ``check_lane``
+     - one check-node lane: V2C, search, C2V, update, delay line
+   * - ``check_store``
+     - six macros: record read-ahead and write-behind, extension region,
+       extension staging
+   * - ``decision_unit``
+     - readout, natural-order serializer, CRC-24A/B, decision and status beats
+   * - ``apb_regs``
+     - APB registers and the handshake into the core domain
+   * - ``axis_in_reg``, ``axis_out_reg``, ``stream_fifo``
+     - port registers and the output FIFOs
+   * - ``reset_sync``, ``sync_2ff``, ``toggle_sync``
+     - reset synchronizer with its registered tree driver, two-stage
+       synchronizers
+   * - ``sram_posterior``, ``sram_check``, ``sram_table``
+     - SRAM wrappers around ``fakeram_256x128``, ``fakeram7_2048x39`` and
+       ``fakeram7_256x256``
+
+``models/`` holds the project's simulation models of the three macros, named
+as the macros. A write replaces the word (the kit's models OR it into the old
+one), and a cycle with ``ce_in`` low drives X on ``rd_out``. Synthesis reads
+the macros as black boxes.
+
+Stores
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Use at BG1, Z = 384
+   * - posterior
+     - ``fakeram_256x128``
+     - 3
+     - 624 of 768 words
+   * - check
+     - ``fakeram7_2048x39``
+     - 6
+     - 415,488 of 479,232 bits, plus staging
+   * - table
+     - ``fakeram7_256x256``
+     - 1
+     - 214 of 256 words
+
+The check store's six macros form rows of 234 bits: row ``r`` is address
+``r`` of every macro, macro ``m`` holding bits ``[39m+38:39m]``. Extension
+data is packed in 16-bit slices, 14 to a row (bits 223:0). Records are
+packed in 39-bit words that rotate through the macros.
+
+.. list-table:: Check-store regions
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Layout
+   * - extension region
+     - from 0
+     - column ``x = c - nc`` starts at row ``x * rpc``, ``rpc =
+       ceil(5q/14)``; word ``w`` is slices ``5w .. 5w+4`` counted from that
+       row; lane ``k`` at bits ``[5k+4:5k]`` of the 80-bit word
+   * - records
+     - from ``ne * rpc``
+     - word ``W`` (counted from the region's start) in macro ``W mod 6``,
+       row ``ne*rpc + W div 6``; row group ``g`` of layer ``l`` at
+       ``W = base(l) + g * nw(l)``, ``nw(l) = ceil(16 (13 + dn(l)) / 39)``,
+       ``base`` summed over all earlier layers, active or not
+   * - extension staging
+     - from 1024
+     - column ``x``, staged beat ``t`` is slices ``8t .. 8t+7`` from row
+       ``1024 + x * rps``, ``rps = ceil(8 * ceil(Z/16) / 14)``
+
+A record's vector is ``min1`` of lanes 0 to 15 (bits 63:0, 4 bits a lane),
+then ``min2`` (127:64), ``idx`` (207:128, 5 bits a lane), then 16 sign bits
+per non-extension edge, edge ``e`` at ``[208+16e+15:208+16e]``. At BG1,
+Z = 384, the records take 8,976 words and the extension region 378 rows,
+which end at row 1,874. The staging area overlaps only the records, which
+overwrite it once decoding starts; it never overlaps the extension region.
+
+Columns 0 and 1 are written with zero words at the start of the intake
+phase. Staging in the posterior store is in place: column ``c``'s staged beat ``t``
+(LLRs ``16t .. 16t+15`` of the column, column-aligned) is at the address of
+its word ``t``. ``ceil(Z/16) <= q`` for every Z.
+
+Decoder ports
+~~~~~~~~~~~~~
+
+``block_control`` drives the block parameters, stable from ``dir_load``
+until the status beat: ``bg``, ``z[8:0]``, ``ils[2:0]`` (lifting set),
+``plog[2:0]`` (log2 P), ``q[4:0]``, ``nb[4:0]`` (ceil(Z/16)),
+``kprime[13:0]`` and ``max_iter[4:0]``. Everything else of the decoder is
+below. Latencies are in ``clk`` cycles; every output is a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Dir.
+     - Meaning
+   * - ``tbl_req``, ``tbl_we``, ``tbl_addr[7:0]``, ``tbl_wdata[255:0]``
+     - in
+     - table write or read, only while no block runs
+   * - ``tbl_ack``, ``tbl_rdata[255:0]``
+     - out
+     - one-cycle pulse when done; read data valid with it
+   * - ``dir_load``
+     - in
+     - pulse at block start: read the block's column directory
+   * - ``dir_valid``, ``col_bank[51:0]``, ``col_slot[103:0]``
+     - out
+     - column ``c``'s bank at ``[2c+1:2c]``, slot at ``[4c+3:4c]``
+   * - ``pst_rd_en``, ``pst_rd_bank[1:0]``, ``pst_rd_addr[7:0]``
+     - in
+     - front-end posterior read; not while decoding
+   * - ``pst_rd_data[127:0]``
+     - out
+     - read data, exactly two cycles after ``pst_rd_en``
+   * - ``pst_wr_en``, ``pst_wr_bank[1:0]``, ``pst_wr_addr[7:0]``, ``pst_wr_data[127:0]``
+     - in
+     - front-end posterior write, to a bank other than a read in the same
+       cycle; not while decoding
+   * - ``stg_wr_valid``, ``stg_wr_x[5:0]``, ``stg_wr_t[4:0]``, ``stg_wr_data[127:0]``, ``stg_wr_merge``, ``stg_wr_last``
+     - in
+     - extension staging beat ``t`` of extension column ``x``; ``merge`` = 0
+       packs beats in arrival order and writes whole rows (a column's
+       beats arrive in order); ``merge`` = 1 keeps the rest of the row;
+       ``last`` flushes
+   * - ``stg_wr_ready``
+     - out
+     - beat taken
+   * - ``stg_rd_valid``, ``stg_rd_x[5:0]``, ``stg_rd_t[4:0]``
+     - in
+     - staging read request
+   * - ``stg_rd_ready``
+     - out
+     - request taken
+   * - ``stg_rsp_valid``, ``stg_rsp_data[127:0]``
+     - out
+     - responses in request order; never held back, at most four requests
+       outstanding
+   * - ``ext_wr_valid``, ``ext_wr_x[5:0]``, ``ext_wr_w[4:0]``, ``ext_wr_data[79:0]``, ``ext_wr_last``
+     - in
+     - extension word ``w`` of column ``x``, words of a column in order;
+       ``last`` on a column's last word
+   * - ``ext_wr_ready``
+     - out
+     - word taken
+   * - ``dec_start``, ``ext_active[41:0]``
+     - in
+     - pulse: decode the block; bit ``x`` marks extension column ``x``
+   * - ``dec_done``, ``dec_iters[4:0]``, ``dec_parity_ok``, ``dec_layers[5:0]``, ``core_cycles[15:0]``
+     - out
+     - pulse at the end of decoding, with its results; the last posterior
+       write has retired
+   * - ``out_full``
+     - in
+     - registered: an output FIFO is at its threshold
+   * - ``stall``
+     - out
+     - the stall, also used by the front end to hold issue
+   * - ``stall_count[31:0]``
+     - out
+     - cycles with ``stall`` high since reset
+
+Edge pipeline
+~~~~~~~~~~~~~
+
+One edge of one row group enters each cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - issue
+     - scheduler gives column, bank, word, rotation, first and last flags
+   * - read
+     - posterior bank read (218 ps, 240 ps derated)
+   * - capture
+     - read data registered; freezes with the pipeline; a skid register per
+       bank catches the word that returns in the first stall cycle and gives
+       it back, in order, on release
+   * - rotate 1, 2
+     - forward rotator
+   * - V2C
+     - subtract old C2V from the record, keep 8-bit V2C in the lane's delay
+       line, saturate to 5 bits
+   * - search
+     - min1, min2, index, sign product
+   * - C2V
+     - after the row group's last edge: new C2V per edge, offset 1
+   * - update
+     - posterior = V2C + C2V, saturated to ±127
+   * - rotate back 1, 2
+     - inverse rotator
+   * - write
+     - bank write queue
+
+From a word's read to its write-back takes at most ``d + 10`` cycles for a
+degree-``d`` layer. The next layer's first read waits until every write of
+the current layer has retired; this removes read-after-write hazards between
+layers without a scoreboard. Within a layer each (column, word) is touched
+once. The extension edge reads its 80-bit word from the check store's
+extension stream instead of a posterior bank, enters the lanes at the V2C
+stage with a zero old C2V, and is not written back.
+
+The stall
+~~~~~~~~~
+
+One signal, ``stall``, is raised by the scheduler from registered conditions
+only: a posterior write queue that would overflow, a check-store read that
+its read-ahead buffer cannot serve, and the output FIFOs' registered fill
+levels. In the cycle it is decided it freezes all sixteen lanes, both
+rotators, the scheduler's issue stage and every SRAM enable that a frozen
+stage drives: posterior, record and table reads, and pushes into the write
+queues. We read "every SRAM enable" in this way. The write-queue drains and
+the check store's read-ahead and write-behind keep running, because they are
+what clears a stall; freezing them too would hold the stall for ever.
+
+A frozen access has its ``ce_in`` gated by ``stall`` at the macro (flop AND
+NOT ``stall``). The macro drives X on ``rd_out`` in a cycle whose ``ce_in``
+is low, so the capture register freezes and the skid register holds the word
+that a read issued just before the stall returns. ``stall`` is decoded from
+flops in at most three gate levels and reaches the pipeline registers
+through the enables of their clock gates. It never takes a second cycle on
+its own: each condition is registered and clears within one cycle of the
+drain that it waits for.
+
+In the combine and readout phases the same signal only holds the issue of
+new reads; the stages after issue never freeze there, so each output FIFO
+holds two entries plus one for each stage between issue and the FIFO.
+
+Write queues
+~~~~~~~~~~~~
+
+Each posterior bank has a queue of four words. Reads have priority; a
+queue drains on cycles when its bank is not read. A push that would fill the
+fourth entry while a read of that bank is issued raises ``stall`` in the
+next cycle. The bank rule of the table keeps a layer's reads of one bank to
+at most half its edges, so the queues drain within a row group.
+
+Check store timing
+~~~~~~~~~~~~~~~~~~
+
+A record of ``nw`` words is read as ``ceil(nw/6)`` row accesses, one word
+per macro each, rotated by ``W mod 6`` into place; writes are the same in
+reverse. One row access of any kind is made per cycle. Per row group the
+store reads the next record ahead, writes the last record behind, and reads
+one extension word in an extension layer. The core layers (degree 19, 14
+words) need six accesses in 19 cycles; extension layers of degree 3 need
+about five accesses in 3 cycles and stall, which no cycle target counts.
+
+In the combine pass an extension column costs 8 slices of staged read and
+5 slices of extension write a beat, 13 of the 14 that one row access moves,
+so the pass keeps one beat a cycle.
+
+Transposer
+~~~~~~~~~~
+
+The transposer holds two column buffers of 384 LLRs. One fills with
+column-aligned beats (entry ``16t + i`` from lane ``i`` of beat ``t``)
+while the other drains: each drain cycle shifts the buffer down by one entry
+and lane ``k`` takes entry ``kq``, which gives word ``w`` on the ``w``-th
+drain cycle. At P = 16 one beat in and one word out a cycle keeps pace.
+Extension columns leave as ``sat5`` words.
+
+Readout
+~~~~~~~
+
+For each systematic column the decision unit reads the ``q`` words, keeps
+the 16 sign bits of each in a 16 x 24 array, and sends the column's bits in
+natural order, one a cycle (bit ``i`` is lane ``i div q`` of word
+``i mod q``), into the CRC and the 64-bit beat register.
+
+Throughput
+----------
+
+At Z = 384 each edge costs 24 cycles an iteration. BG1's four core layers
+have 76 edges, so 1,824 cycles, plus four layer waits of about ``d + 10`` =
+29 cycles, give 1,940 cycles. The limit is 2,000, which leaves 60 cycles an
+iteration for stalls. The HARQ-out stream of a full BG1 buffer at Z = 384 is
+1,584 beats at one a cycle.
+
+Timing plan
+-----------
+
+* Every SRAM output is registered before any logic; every SRAM input comes
+  from a flop next to the macro.
+* The rotators are two stages each. The lane arithmetic is split so that no
+  stage holds more than one 8-bit add and one compare.
+* ``stall`` is decoded from flops in at most three gate levels and buffered
+  as a tree; it is the first path checked after each placement.
+* Port paths use a register at the port. The HARQ-out and decision buses
+  cross the die through one pipeline stage in the south channel.
+* Clock gates are inferred for every register bank with an enable (Yosys
+  ``clockgate`` with ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``). A
+  gated bank with a synchronous reset is coded so that the reset acts with
+  the enable (``if (rst || en) q <= rst ? '0 : d;``), or the gate is not
+  inferred.
