@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work in one round of three independent
+passes. Each pass had only the requirements and the plan, and each hunted
+one kind of failure: ordinary operation, limits and mode changes, and the
+budgets. The passes worked concrete cases through the plan and reported only
+faults they could show. The plan was fixed as the table says.
+
+These figures were recomputed and found to close: 624 of 768 posterior
+words, 415,488 of 479,232 check-store bits, about 43 kbit of table, 1,940 to
+1,947 cycles for BG1's core layers at Z = 384 without stalls, the SRAM read
+paths (240 ps derated plus 55 ps setup), the port paths (about 490 ps in,
+533 ps HARQ out, 443 ps decisions), the pin counts on each edge, and the
+strided word and rotation formulas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reads A, B, C with the stall decided while C is on ``rd_out``. A
+       capture register that never freezes overwrites B with C and then
+       loads X, because ``ce_in`` was low; the lanes see A, C, X. Freezing
+       the capture register alone loses C.
+     - high
+     - The capture register freezes with the pipeline, and a one-word skid
+       register on each macro read path catches the word that returns in
+       the first stall cycle and gives it back in order.
+     - Bench run ``stall`` (random output backpressure, small blocks back to
+       back) and ``workload`` checked against the model; an assertion in
+       ``check_lane`` that no X enters a lane.
+   * - R2
+     - Bank A's write queue is full and a fifth write arrives. If the stall
+       freezes every SRAM enable, the queue never drains and the stall
+       repeats for ever. A read-ahead miss in the check store deadlocks the
+       same way.
+     - high
+     - The stall freezes only the enables that frozen stages drive (reads,
+       queue pushes). Queue drains and the check store's read-ahead and
+       write-behind keep running. The specification states this reading of
+       "every SRAM enable".
+     - Bench runs ``stall`` and ``workload`` with a watchdog; the
+       ``STALL_CYCLES`` count printed by the workload run.
+   * - R3
+     - BG1 at Z = 384, extension columns: a 128-bit staged read is four
+       whole 39-bit words and an 80-bit extension write is three, so the
+       combine pass needs 7 accesses a beat on 6 macros and HARQ out takes
+       about 1,750 cycles against 1,584.
+     - high
+     - Extension staging and the extension region are packed in 16-bit
+       slices across the 234-bit row of the six macros, 13 of the 14 slices
+       of one row access a beat.
+     - ``FIGURE harq_cycles`` of the ``workload`` run, held to 1,584 by a
+       sign-off goal.
+   * - R4
+     - "At most half a layer's posterior columns in one bank" has no
+       solution for BG2: rows 4, 19 and 15 (columns 0, 1, 10 and 11) force
+       a contradiction, and an exhaustive search finds no assignment.
+     - high
+     - At most ``floor(d/2)`` of a layer's edges in one bank, ``d`` counting
+       the extension edge, and BG1's neighbouring columns 2 to 25 in
+       different banks for the in-place combine.
+     - ``model/table_gen.py`` asserts both rules for both graphs; BG2 runs
+       in the bench (``bg2_sizes``, ``harq``); ``FIGURE core_cycles``.
+   * - R5
+     - With the sink always ready, a registered ``tready`` reaches the core a
+       cycle late, so each beat is shown twice or ``tvalid`` drops every
+       other cycle, and HARQ out takes 3,168 cycles.
+     - high
+     - The output register loads on ``!tvalid || tready`` from the pin; a
+       short FIFO's registered fill level is the backpressure that raises
+       ``stall``.
+     - ``FIGURE harq_cycles``; bench run ``backpressure`` counting beats on
+       both sides.
+   * - R6
+     - A block is mid-way through ``llr`` and ``rst_n`` falls just before an
+       edge. ``llr_tready`` (a flop) is still 1, the source completes the
+       transfer, and the port register resets on that edge, so the beat is
+       lost.
+     - medium
+     - Both reset edges pass through the synchronizer, the reset tree is
+       driven from a register, and every input ``tready`` is gated by that
+       registered reset.
+     - Bench runs ``reset_core`` and ``reset_apb``: each reset alone at
+       several phases in mid-traffic, beats counted on both sides, an access
+       in the first cycle after reset.
+   * - R7
+     - Three posterior banks do not fit in one column: 3 x 84 um = 252 um
+       against a die about 214 um tall.
+     - high
+     - Two stacks of two (banks 0 and 1; the table over bank 2), pins facing
+       east, and a south channel about 40 um high.
+     - First floorplan and placement, with the layout picture and the
+       floorplan check in CI.
+   * - R8
+     - The kit's SRAM models OR a write into the old word, so every rewrite
+       (posterior each layer, records each iteration) reads back wrong in
+       the project's own simulations, which do not get sign-off's
+       correction.
+     - medium
+     - The SRAM wrappers come with the project's own overwrite models,
+       named as each macro's model for sign-off.
+     - Every bench run and the project's own simulations use those models.
+
+Notes that are not faults:
+
+* Yosys ``clockgate`` skips registers coded reset-first. With a synchronous
+  reset on every flop, a gated bank is coded so that the reset acts with the
+  enable (``if (rst || en) q <= rst ? '0 : d;``), or ``stall`` drives
+  thousands of enable multiplexers instead of a few hundred gate enables.
+* The stall net reaches every macro's ``ce_in``, which sits at the top of
+  each macro: about 350 um from source to the farthest enable, estimated at
+  500 to 600 ps at SS against about 800 ps. It is the first path read after
+  each placement.
+* The SRAMs need about 50 ps of hold at every corner, which costs hold
+  buffers on about 1,000 macro inputs.
