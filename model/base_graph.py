@@ -1,10 +1,3 @@
-"""Base graphs and lifting sizes of TS 38.212 section 5.3.2."""
-
-import os
-
-os.environ.setdefault("OMP_NUM_THREADS", "2")
-os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
-
 import numpy as np
 from py3gpp.nrLDPCEncode import _load_basegraph
 

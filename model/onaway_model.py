@@ -1,5 +1,3 @@
-"""Bit-exact model of one onaway_ldpc block: descriptor, combiner, decoder, decisions."""
-
 import os
 import sys
 from dataclasses import dataclass, field

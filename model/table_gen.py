@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Posterior bank assignment and the table image."""
 
+import argparse
 import os
 import sys
 
@@ -135,15 +135,18 @@ def read_table(path=TABLE_PATH):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=TABLE_PATH)
+    path = parser.parse_args().out
     words, assignments, used = build_table()
-    write_table(words)
+    write_table(words, path)
     for bg, (banks, slots) in assignments.items():
         print(f"BG{bg} bank assignment (column: bank/slot)")
         for bank in range(BANKS):
             columns = [c for c, b in enumerate(banks) if b == bank]
             print(f"  bank {bank}: " + " ".join(f"{c}/{slots[c]}" for c in columns))
     print(f"table words used: {used} of {TABLE_WORDS}")
-    print(f"wrote {os.path.relpath(TABLE_PATH, ROOT)}")
+    print(f"wrote {path}")
 
 
 if __name__ == "__main__":

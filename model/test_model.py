@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Sanity checks of the model; exits non-zero on the first failure."""
 
 import os
 import sys
+
+os.environ.setdefault("OMP_NUM_THREADS", "2")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -10,7 +12,7 @@ import numpy as np
 
 from base_graph import GRAPHS, lifting_set
 from onaway_model import (CRC_POLYNOMIAL, Descriptor, combine, crc_remainder, decode,
-                          run_block)
+                          run_block, selection)
 from table_gen import (BANKS, EDGE_BASE, TABLE_PATH, build_table, check_banks, read_table)
 from transmitter import channel, encode, information, rate_match
 
@@ -130,6 +132,18 @@ def check_crc():
         check(crc_remainder(bits, CRC_POLYNOMIAL[crc]) != 0, f"CRC-{name} catches a flipped bit")
 
 
+def check_selection():
+    rng = np.random.default_rng(3)
+    cases = [(1, 6, 0, 0.7, 0), (1, 6, 2, 1.0, 20), (2, 9, 3, 1.6, 11), (2, 9, 1, 2.3, 0)]
+    for bg, z, rv, share, fillers in cases:
+        desc = Descriptor(z=z, bg=bg, rv=rv, fillers=fillers)
+        desc.e = int(share * (desc.n - fillers))
+        codeword = encode(desc, information(desc, rng))
+        positions, _ = selection(desc)
+        check(np.array_equal(codeword[positions], rate_match(desc, codeword)),
+              f"selection from k0 matches nrRateMatchLDPC, BG{bg} rv {rv} E={desc.e} F={fillers}")
+
+
 def check_high_snr():
     cases = [(1, 2, 0, 0), (1, 13, 1, 30), (1, 36, 0, 0), (2, 11, 2, 20), (2, 15, 3, 0), (2, 56, 0, 40)]
     for bg, z, rv, fillers in cases:
@@ -220,6 +234,7 @@ def check_descriptor():
 def main():
     check_descriptor()
     check_crc()
+    check_selection()
     check_table()
     check_reference()
     check_high_snr()

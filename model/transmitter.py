@@ -1,5 +1,3 @@
-"""Test transmitter: CRC, LDPC encoding, rate matching and a BPSK AWGN channel."""
-
 import os
 import sys
 
@@ -17,7 +15,10 @@ LLR_STEP = 1.0  # channel LLR per unit of the 8-bit input
 
 
 def information(desc, rng, crc_name=None, zero_punctured=False):
-    """K' random bits with the CRC attached."""
+    """K' random bits, the last 24 of them the CRC."""
+    # Blocks too short for a CRC (BG2 at Z = 2) carry bare random bits.
+    if desc.k_prime <= 24:
+        return rng.integers(0, 2, desc.k_prime)
     bits = rng.integers(0, 2, desc.k_prime - 24)
     if zero_punctured:
         bits[:2 * desc.z] = 0
