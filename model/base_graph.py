@@ -31,6 +31,14 @@ def stride(z):
     return lanes, z // lanes
 
 
+def strided_read(z, shift, group):
+    """Word and lane rotation that row group g reads for an edge with this shift."""
+    lanes, words = stride(z)
+    s = shift % z
+    w0, m0 = s % words, (s // words) % lanes
+    return (group + w0) % words, (m0 + (group + w0) // words) % lanes
+
+
 class BaseGraph:
     def __init__(self, bg):
         self.bg = bg

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import numpy as np
 
-from base_graph import GRAPHS, lifting_set
+from base_graph import GRAPHS, LIFTING_SIZES, lifting_set, stride, strided_read
 from onaway_model import (CRC_POLYNOMIAL, Descriptor, combine, crc_remainder, decode,
                           run_block, selection)
 from table_gen import (BANKS, EDGE_BASE, TABLE_PATH, build_table, check_banks, read_table)
@@ -219,6 +219,21 @@ def check_table():
             check(True, f"BG{bg} bank rules reject a bad assignment")
 
 
+def check_strided():
+    good = True
+    for z in LIFTING_SIZES:
+        lanes, words = stride(z)
+        good &= -(-z // 16) <= words <= 24
+        shifts = {s[lifting_set(z)] for graph in GRAPHS.values() for edges in graph.layers for _, s in edges}
+        for shift in shifts:
+            for group in range(words):
+                word, rotation = strided_read(z, shift, group)
+                for lane in range(lanes):
+                    variable = word + ((lane + rotation) % lanes) * words
+                    good &= variable == (group + lane * words + shift) % z
+    check(good, "strided words and rotations reach variable (r + s) mod Z at all 51 sizes")
+
+
 def check_descriptor():
     desc = Descriptor(z=384, bg=2, rv=3, crc=1, harq=1, max_iter=31, fillers=300, e=100000, tag=0xA5)
     check(Descriptor.unpack(desc.pack()) == desc, "descriptor packs and unpacks")
@@ -236,6 +251,7 @@ def main():
     check_crc()
     check_selection()
     check_table()
+    check_strided()
     check_reference()
     check_high_snr()
     check_low_snr()
