@@ -1,0 +1,960 @@
+// Check store: records, extension region and extension staging on six 2048x39 macros.
+module check_store #(
+  parameter int LANES = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic [4:0]           q,
+  input  logic [4:0]           nb,
+  input  logic                 decoding,
+  input  logic                 dec_clear,      // pulse: drop every record in flight
+
+  // row-group descriptors, in decoding order
+  input  logic                 desc_valid,
+  output logic                 desc_space,
+  input  logic [10:0]          desc_rec_row,
+  input  logic [2:0]           desc_rec_rot,
+  input  logic [3:0]           desc_nw,
+  input  logic                 desc_read_rec,
+  input  logic                 desc_ext,
+  input  logic [10:0]          desc_ext_row,
+  input  logic [3:0]           desc_ext_slot,
+
+  // read-ahead buffer towards the lanes
+  input  logic                 consume,
+  input  logic                 need_next,      // a first edge reaches the capture stage next cycle
+  output logic                 ra_stall,       // registered stall condition
+  output logic [LANES*4-1:0]   rec_min1,
+  output logic [LANES*4-1:0]   rec_min2,
+  output logic [LANES*5-1:0]   rec_idx,
+  output logic [19*LANES-1:0]  rec_signs,      // edge e, lane k at bit 16e+k
+  output logic [LANES*5-1:0]   rec_x,
+
+  // write-behind from the lanes
+  input  logic                 wb_load,
+  input  logic [LANES*4-1:0]   wb_min1,
+  input  logic [LANES*4-1:0]   wb_min2,
+  input  logic [LANES*5-1:0]   wb_idx,
+  input  logic [19*LANES-1:0]  wb_signs,
+
+  // extension staging
+  input  logic                 stg_wr_valid,
+  input  logic [5:0]           stg_wr_x,
+  input  logic [4:0]           stg_wr_t,
+  input  logic [127:0]         stg_wr_data,
+  input  logic                 stg_wr_merge,
+  input  logic                 stg_wr_last,
+  output logic                 stg_wr_ready,
+  input  logic                 stg_rd_valid,
+  input  logic [5:0]           stg_rd_x,
+  input  logic [4:0]           stg_rd_t,
+  output logic                 stg_rd_ready,
+  output logic                 stg_rsp_valid,
+  output logic [127:0]         stg_rsp_data,
+
+  // extension region
+  input  logic                 ext_wr_valid,
+  input  logic [5:0]           ext_wr_x,
+  input  logic [4:0]           ext_wr_w,
+  input  logic [79:0]          ext_wr_data,
+  input  logic                 ext_wr_last,
+  output logic                 ext_wr_ready
+);
+
+  localparam int MACROS = 6;
+  localparam int ROW = 39 * MACROS;
+  localparam int RING = 224;
+  localparam int RECORD = 18 * 39;
+  localparam int STAGING_BASE = 1024;
+  localparam int STREAM_ROWS = 4;
+
+  // slots held by each macro
+  localparam logic [3:0] LOW_SLOT [MACROS] = '{4'd0, 4'd2, 4'd4, 4'd7, 4'd9, 4'd12};
+  localparam logic [3:0] HIGH_SLOT [MACROS] = '{4'd2, 4'd4, 4'd7, 4'd9, 4'd12, 4'd13};
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REC_READ,
+    EXT_READ,
+    STREAM_READ,
+    MERGE_READ,
+    WRITE
+  } access_t;
+
+  function automatic logic [4:0] div14(input logic [7:0] value);
+    logic [4:0] quotient;
+    quotient = '0;
+    for (int k = 1; k < 19; k++) begin
+      if (value >= 8'(14 * k)) begin
+        quotient = 5'(k);
+      end
+    end
+    return quotient;
+  endfunction
+
+  function automatic logic [3:0] mod14(input logic [7:0] value);
+    logic [7:0] rest;
+    rest = value;
+    for (int k = 18; k > 0; k--) begin
+      if (rest >= 8'(14 * k)) begin
+        rest = rest - 8'(14 * k);
+      end
+    end
+    return rest[3:0];
+  endfunction
+
+  // Slots s .. s+n-1 counted round the row
+  function automatic logic [13:0] slot_mask(input logic [3:0] start, input logic [3:0] count);
+    logic [13:0] mask;
+    mask = '0;
+    for (int j = 0; j < 14; j++) begin
+      if (start == 4'(j)) begin
+        for (int i = 0; i < 8; i++) begin
+          if (4'(i) < count) begin
+            mask[(j + i) % 14] = 1'b1;
+          end
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  // Slice i of the result is slot (start + i) mod 14 of the ring
+  function automatic logic [127:0] extract(input logic [RING-1:0] ring, input logic [3:0] start);
+    logic [127:0] slices;
+    slices = '0;
+    for (int j = 0; j < 14; j++) begin
+      if (start == 4'(j)) begin
+        for (int i = 0; i < 8; i++) begin
+          slices[16*i +: 16] = ring[16*((j + i) % 14) +: 16];
+        end
+      end
+    end
+    return slices;
+  endfunction
+
+  // Slice i of the input goes to slot (start + i) mod 14
+  function automatic logic [RING-1:0] insert(input logic [127:0] slices, input logic [3:0] start);
+    logic [RING-1:0] ring;
+    ring = '0;
+    for (int j = 0; j < 14; j++) begin
+      if (start == 4'(j)) begin
+        for (int i = 0; i < 8; i++) begin
+          ring[16*((j + i) % 14) +: 16] = slices[16*i +: 16];
+        end
+      end
+    end
+    return ring;
+  endfunction
+
+  function automatic logic [RING-1:0] expand(input logic [13:0] mask);
+    logic [RING-1:0] bits;
+    for (int s = 0; s < 14; s++) begin
+      bits[16*s +: 16] = {16{mask[s]}};
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [3:0] records_nr(input logic [3:0] nw);
+    return (nw > 4'd12) ? 4'd3 : (nw > 4'd6) ? 4'd2 : 4'd1;
+  endfunction
+
+  // BLOCK CONSTANTS
+  logic [3:0] rpc;   // rows per extension column
+  logic [3:0] rps;   // rows per staged column
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rpc <= '0;
+      rps <= '0;
+    end
+    else begin
+      rpc <= 4'(div14(8'(5 * q) + 8'd13));
+      rps <= 4'(div14({nb, 3'b000} + 8'd13));
+    end
+  end
+
+  // ACCESS PIPELINE
+  access_t          acc_kind;
+  logic [MACROS-1:0] acc_ce;
+  logic [MACROS-1:0] acc_we;
+  logic [10:0]      acc_addr [MACROS];
+  logic [38:0]      acc_wd [MACROS];
+  logic [1:0]       acc_chunk;
+  logic [3:0]       acc_slot;
+  logic [ROW-1:0]   rd;
+
+  access_t          kind1;
+  access_t          kind2;
+  access_t          kind3;
+  logic [1:0]       chunk1;
+  logic [1:0]       chunk2;
+  logic [1:0]       chunk3;
+  logic [3:0]       slot1;
+  logic [3:0]       slot2;
+  logic [3:0]       slot3;
+  logic [ROW-1:0]   capture;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    sram_check macro (
+      .clk(clk),
+      .rst(rst),
+      .ce_next(acc_ce[m]),
+      .we_next(acc_we[m]),
+      .addr_next(acc_addr[m]),
+      .wd_next(acc_wd[m]),
+      .rd(rd[39*m +: 39])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kind1 <= IDLE;
+      kind2 <= IDLE;
+      kind3 <= IDLE;
+      chunk1 <= '0;
+      chunk2 <= '0;
+      chunk3 <= '0;
+      slot1 <= '0;
+      slot2 <= '0;
+      slot3 <= '0;
+    end
+    else begin
+      kind1 <= acc_kind;
+      kind2 <= kind1;
+      kind3 <= kind2;
+      chunk1 <= acc_chunk;
+      chunk2 <= chunk1;
+      chunk3 <= chunk2;
+      slot1 <= acc_slot;
+      slot2 <= slot1;
+      slot3 <= slot2;
+    end
+  end
+
+  logic capture_load;
+
+  assign capture_load = kind2 != IDLE && kind2 != WRITE;
+
+  always_ff @(posedge clk) begin
+    if (rst || capture_load) capture <= rst ? '0 : rd;
+  end
+
+  // DESCRIPTOR QUEUE
+  logic [34:0] desc_entry [2];
+  logic [1:0]  desc_count;
+  logic [34:0] desc_in;
+  logic        desc_pop;
+  logic        desc_push;
+
+  assign desc_in = {desc_rec_row, desc_rec_rot, desc_nw, desc_read_rec, desc_ext, desc_ext_row, desc_ext_slot};
+  assign desc_push = desc_valid && desc_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst || dec_clear) begin
+      desc_count <= '0;
+      desc_space <= 1'b0;
+    end
+    else begin
+      desc_count <= desc_count + 2'(desc_push) - 2'(desc_pop);
+      desc_space <= (desc_count + 2'(desc_push) - 2'(desc_pop)) == 2'd0;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_desc
+    logic take_push;
+    logic take_next;
+
+    assign take_push = desc_push && (desc_count - 2'(desc_pop)) == 2'(i);
+    assign take_next = desc_pop && i == 0 && desc_count == 2'd2;
+
+    always_ff @(posedge clk) begin
+      if (rst || take_push || take_next) desc_entry[i] <= rst ? '0 : (take_push ? desc_in : desc_entry[1]);
+    end
+  end
+
+
+  // READ-AHEAD
+  logic [RECORD-1:0] ra_buffer;
+  logic [79:0]       ra_x;
+  logic              ra_ready;
+  logic              ra_busy;          // fetching into the buffer
+  logic [10:0]       ra_rec_row;
+  logic [2:0]        ra_rot;
+  logic [3:0]        ra_nw;
+  logic              ra_read_rec;
+  logic              ra_ext;
+  logic [10:0]       ra_ext_row;
+  logic [3:0]        ra_ext_slot;
+  logic [1:0]        ra_issued;        // record chunks issued
+  logic              ra_ext_issued;
+  logic [2:0]        ra_pending;       // reads still to land
+  logic              ra_start;
+  logic              ra_land;
+  logic              ra_done;
+  logic              want_rec_read;
+  logic              want_ext_read;
+  logic              grant_rec_read;
+  logic              grant_ext_read;
+  logic [3:0]        ra_nr;
+
+  assign ra_nr = records_nr(ra_nw);
+  assign ra_start = !ra_busy && !ra_ready && desc_count != 2'd0;
+  assign desc_pop = ra_start;
+  assign ra_land = (kind3 == REC_READ) || (kind3 == EXT_READ);
+  assign want_rec_read = ra_busy && ra_read_rec && 4'(ra_issued) != ra_nr;
+  assign want_ext_read = ra_busy && ra_ext && !ra_ext_issued && !want_rec_read;
+  assign ra_done = ra_busy && !want_rec_read && !want_ext_read
+                   && (ra_pending == 3'd0 || (ra_pending == 3'd1 && ra_land));
+
+  always_ff @(posedge clk) begin
+    if (rst || dec_clear) begin
+      ra_busy <= 1'b0;
+      ra_ready <= 1'b0;
+      ra_issued <= '0;
+      ra_ext_issued <= 1'b0;
+      ra_pending <= '0;
+    end
+    else begin
+      if (ra_start) begin
+        ra_busy <= 1'b1;
+        ra_issued <= '0;
+        ra_ext_issued <= 1'b0;
+      end
+      else if (ra_done) begin
+        ra_busy <= 1'b0;
+        ra_ready <= 1'b1;
+      end
+      if (grant_rec_read) begin
+        ra_issued <= ra_issued + 2'd1;
+      end
+      if (grant_ext_read) begin
+        ra_ext_issued <= 1'b1;
+      end
+      ra_pending <= ra_pending + 3'(grant_rec_read || grant_ext_read) - 3'(ra_land && ra_pending != 3'd0);
+      if (consume) begin
+        ra_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ra_start) begin
+      ra_rec_row <= rst ? '0 : desc_entry[0][34:24];
+      ra_rot <= rst ? '0 : desc_entry[0][23:21];
+      ra_nw <= rst ? '0 : desc_entry[0][20:17];
+      ra_read_rec <= rst ? '0 : desc_entry[0][16];
+      ra_ext <= rst ? '0 : desc_entry[0][15];
+      ra_ext_row <= rst ? '0 : desc_entry[0][14:4];
+      ra_ext_slot <= rst ? '0 : desc_entry[0][3:0];
+    end
+  end
+
+  // Record words arrive in macro order and are turned by the record's rotation
+  logic [ROW-1:0] turned;
+
+  always_comb begin
+    for (int i = 0; i < MACROS; i++) begin
+      turned[39*i +: 39] = '0;
+      for (int b = 0; b < MACROS; b++) begin
+        if (ra_rot == 3'(b)) begin
+          turned[39*i +: 39] = capture[39*((b + i) % MACROS) +: 39];
+        end
+      end
+      if (5'(6 * int'(chunk3) + i) >= {1'b0, ra_nw}) begin
+        turned[39*i +: 39] = '0;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_chunk
+    logic load;
+
+    assign load = ra_start || (kind3 == REC_READ && chunk3 == 2'(k));
+
+    always_ff @(posedge clk) begin
+      if (rst || load) ra_buffer[ROW*k +: ROW] <= (rst || ra_start) ? '0 : turned;
+    end
+  end
+
+  logic [127:0] ext_slices;
+  logic [127:0] stream_slices;
+
+  always_ff @(posedge clk) begin
+    if (rst || ra_start || kind3 == EXT_READ) ra_x <= (rst || ra_start) ? '0 : ext_slices[79:0];
+  end
+
+  // stall when the next first edge would find the buffer empty
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ra_stall <= 1'b0;
+    end
+    else begin
+      ra_stall <= need_next && !((ra_ready && !consume) || ra_done);
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_out
+    assign rec_min1[4*k +: 4] = ra_buffer[4*k +: 4];
+    assign rec_min2[4*k +: 4] = ra_buffer[64 + 4*k +: 4];
+    assign rec_idx[5*k +: 5] = ra_buffer[128 + 5*k +: 5];
+    assign rec_x[5*k +: 5] = ra_x[5*k +: 5];
+  end
+
+  assign rec_signs = ra_buffer[208 +: 19*LANES];
+
+  // WRITE-BEHIND
+  logic [10:0] wq_row [4];
+  logic [2:0]  wq_rot [4];
+  logic [3:0]  wq_nw [4];
+  logic [2:0]  wq_count;
+  logic [RECORD-1:0] wb_buffer;
+  logic [10:0] wb_row;
+  logic [2:0]  wb_rot;
+  logic [3:0]  wb_nw;
+  logic        wb_busy;
+  logic [1:0]  wb_issued;
+  logic        want_rec_write;
+  logic        grant_rec_write;
+
+  // addresses of consumed records wait for their write-back
+  always_ff @(posedge clk) begin
+    if (rst || dec_clear) begin
+      wq_count <= '0;
+    end
+    else begin
+      wq_count <= wq_count + 3'(consume) - 3'(wb_load);
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_wq
+    logic take_push;
+    logic take_next;
+
+    assign take_push = consume && (wq_count - 3'(wb_load)) == 3'(i);
+    assign take_next = wb_load && i < 3 && wq_count > 3'(i + 1);
+
+    always_ff @(posedge clk) begin
+      if (rst || take_push || take_next) begin
+        wq_row[i] <= rst ? '0 : (take_push ? ra_rec_row : wq_row[(i + 1) % 4]);
+        wq_rot[i] <= rst ? '0 : (take_push ? ra_rot : wq_rot[(i + 1) % 4]);
+        wq_nw[i] <= rst ? '0 : (take_push ? ra_nw : wq_nw[(i + 1) % 4]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || wb_load) begin
+      wb_buffer <= rst ? '0 : {{(RECORD - 208 - 19*LANES){1'b0}}, wb_signs, wb_idx, wb_min2, wb_min1};
+      wb_row <= rst ? '0 : wq_row[0];
+      wb_rot <= rst ? '0 : wq_rot[0];
+      wb_nw <= rst ? '0 : wq_nw[0];
+    end
+  end
+
+  assign want_rec_write = wb_busy && 4'(wb_issued) != records_nr(wb_nw);
+
+  always_ff @(posedge clk) begin
+    if (rst || dec_clear) begin
+      wb_busy <= 1'b0;
+      wb_issued <= '0;
+    end
+    else if (wb_load) begin
+      wb_busy <= 1'b1;
+      wb_issued <= '0;
+    end
+    else if (grant_rec_write) begin
+      wb_issued <= wb_issued + 2'd1;
+      wb_busy <= 4'(wb_issued + 2'd1) != records_nr(wb_nw);
+    end
+  end
+
+  // The write-behind has priority, so it always ends before the next record arrives
+  always_ff @(posedge clk) begin
+    if (!rst && wb_load) begin
+      assert (!wb_busy) else $error("check_store: record arrives while the previous one is being written");
+    end
+  end
+
+  // PACKER AND MERGE INPUTS
+  // Two-entry queues, so that the registered ready allows one word a cycle
+  logic [144:0] sq_entry [2];   // {merge, last, row, slot, data}
+  logic [1:0]   sq_count;
+  logic         sq_pop;
+  logic [144:0] sq_in;
+  logic         sq_push;
+  logic [95:0]  eq_entry [2];   // {last, row, slot, data}
+  logic [1:0]   eq_count;
+  logic         eq_pop;
+  logic [95:0]  eq_in;
+  logic         eq_push;
+
+  logic [7:0]  stg_wr_start;
+  logic [10:0] stg_wr_row;
+  logic [7:0]  ext_wr_start;
+  logic [10:0] ext_wr_row;
+
+  assign stg_wr_start = {stg_wr_t, 3'b000};
+  assign stg_wr_row = 11'(STAGING_BASE) + ({5'd0, stg_wr_x} * {7'd0, rps}) + 11'(div14(stg_wr_start));
+  assign sq_in = {stg_wr_merge, stg_wr_last, stg_wr_row, mod14(stg_wr_start), stg_wr_data};
+  assign sq_push = stg_wr_valid && stg_wr_ready;
+
+  assign ext_wr_start = {3'd0, ext_wr_w} + {1'b0, ext_wr_w, 2'b00};
+  assign ext_wr_row = ({5'd0, ext_wr_x} * {7'd0, rpc}) + 11'(div14(ext_wr_start));
+  assign eq_in = {ext_wr_last, ext_wr_row, mod14(ext_wr_start), ext_wr_data};
+  assign eq_push = ext_wr_valid && ext_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sq_count <= '0;
+      eq_count <= '0;
+      stg_wr_ready <= 1'b0;
+      ext_wr_ready <= 1'b0;
+    end
+    else begin
+      sq_count <= sq_count + 2'(sq_push) - 2'(sq_pop);
+      eq_count <= eq_count + 2'(eq_push) - 2'(eq_pop);
+      stg_wr_ready <= (sq_count + 2'(sq_push) - 2'(sq_pop)) < 2'd2;
+      ext_wr_ready <= (eq_count + 2'(eq_push) - 2'(eq_pop)) < 2'd2;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_inq
+    logic s_push;
+    logic s_next;
+    logic e_push;
+    logic e_next;
+
+    assign s_push = sq_push && (sq_count - 2'(sq_pop)) == 2'(i);
+    assign s_next = sq_pop && i == 0 && sq_count == 2'd2;
+    assign e_push = eq_push && (eq_count - 2'(eq_pop)) == 2'(i);
+    assign e_next = eq_pop && i == 0 && eq_count == 2'd2;
+
+    always_ff @(posedge clk) begin
+      if (rst || s_push || s_next) sq_entry[i] <= rst ? '0 : (s_push ? sq_in : sq_entry[1]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || e_push || e_next) eq_entry[i] <= rst ? '0 : (e_push ? eq_in : eq_entry[1]);
+    end
+  end
+
+  // PACKER
+  logic            pk_open;
+  logic            pk_staging;    // the open row is in the staging area
+  logic [10:0]     pk_row;
+  logic [3:0]      pk_slot;
+  logic [RING-1:0] pk_ring;
+  logic            pk_flush;      // a last word left a partial row
+
+  logic            in_valid;
+  logic            in_staging;
+  logic            in_merge;
+  logic            in_last;
+  logic [10:0]     in_row;
+  logic [3:0]      in_slot;
+  logic [127:0]    in_data;
+  logic [3:0]      in_count;
+
+  always_comb begin
+    in_valid = 1'b0;
+    in_staging = 1'b0;
+    in_merge = 1'b0;
+    in_last = 1'b0;
+    in_row = '0;
+    in_slot = '0;
+    in_data = '0;
+    in_count = 4'd8;
+    if (sq_count != 2'd0) begin
+      in_valid = 1'b1;
+      in_staging = 1'b1;
+      {in_merge, in_last, in_row, in_slot, in_data} = sq_entry[0];
+    end
+    else if (eq_count != 2'd0) begin
+      in_valid = 1'b1;
+      in_count = 4'd5;
+      {in_last, in_row, in_slot} = eq_entry[0][95:80];
+      in_data = {48'd0, eq_entry[0][79:0]};
+    end
+  end
+
+  logic            mg_busy;       // merge read issued, write not yet
+  logic            mg_start;
+  logic            mg_write_now;
+  logic [13:0]     mg_mask;
+  logic            pk_continues;
+  logic            pk_write;
+  logic            pk_take;
+  logic            pk_fills;
+  logic [RING-1:0] pk_placed;
+  logic [RING-1:0] pk_in_range;
+  logic [RING-1:0] pk_old;
+  logic [RING-1:0] pk_row_data;
+  logic [10:0]     pk_write_row;
+  logic [RING-1:0] pk_next_ring;
+  logic [4:0]      pk_end;
+  logic            pk_write_staging;
+
+  assign pk_continues = pk_open && pk_row == in_row && pk_slot == in_slot && pk_staging == in_staging;
+  assign pk_end = 5'(in_slot) + 5'(in_count);
+  assign pk_fills = pk_end >= 5'd14;
+  assign pk_placed = insert(in_data, in_slot);
+  assign pk_in_range = expand(slot_mask(in_slot, in_count));
+  assign pk_old = pk_continues ? pk_ring : '0;
+
+  // one packer action a cycle: a pending flush, a flush before a new start, or a word
+  always_comb begin
+    pk_write = 1'b0;
+    pk_take = 1'b0;
+    pk_write_row = pk_row;
+    pk_row_data = pk_ring;
+    pk_write_staging = pk_staging;
+    pk_next_ring = pk_ring;
+    if (pk_flush) begin
+      pk_write = 1'b1;
+    end
+    else if (in_valid && !in_merge && !mg_busy) begin
+      if (pk_open && !pk_continues) begin
+        pk_write = 1'b1;
+      end
+      else begin
+        pk_take = 1'b1;
+        pk_write_row = in_row;
+        pk_write_staging = in_staging;
+        if (pk_fills) begin
+          pk_write = 1'b1;
+          for (int s = 0; s < 14; s++) begin
+            pk_row_data[16*s +: 16] = (s >= int'(in_slot)) ? pk_placed[16*s +: 16] : pk_old[16*s +: 16];
+            pk_next_ring[16*s +: 16] = (s < int'(in_slot)) ? (pk_placed[16*s +: 16] & pk_in_range[16*s +: 16]) : 16'd0;
+          end
+        end
+        else begin
+          pk_next_ring = (pk_placed & pk_in_range) | (pk_old & ~pk_in_range);
+        end
+      end
+    end
+  end
+
+  assign sq_pop = pk_take && in_staging || mg_write_now;
+  assign eq_pop = pk_take && !in_staging;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pk_open <= 1'b0;
+      pk_flush <= 1'b0;
+      pk_staging <= 1'b0;
+      pk_row <= '0;
+      pk_slot <= '0;
+    end
+    else if (pk_flush) begin
+      pk_flush <= 1'b0;
+      pk_open <= 1'b0;
+    end
+    else if (pk_write && !pk_take) begin
+      pk_open <= 1'b0;
+    end
+    else if (pk_take) begin
+      pk_staging <= in_staging;
+      pk_row <= in_row + 11'(pk_fills);
+      pk_slot <= pk_fills ? 4'(pk_end - 5'd14) : pk_end[3:0];
+      pk_open <= !(in_last && (pk_fills && pk_end == 5'd14));
+      pk_flush <= in_last && !(pk_fills && pk_end == 5'd14);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pk_take) pk_ring <= rst ? '0 : pk_next_ring;
+  end
+
+  // MERGE
+  // A merge word reads its rows, then writes them back with its slices in place.
+
+  assign mg_start = in_valid && in_merge && !mg_busy && !pk_open && !pk_flush && !want_rec_write;
+  assign mg_write_now = mg_busy && kind3 == MERGE_READ;
+  assign mg_mask = slot_mask(in_slot, 4'd8);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mg_busy <= 1'b0;
+    end
+    else if (mg_start) begin
+      mg_busy <= 1'b1;
+    end
+    else if (mg_write_now) begin
+      mg_busy <= 1'b0;
+    end
+  end
+
+  // STREAM OF STAGED ROWS
+  logic [RING-1:0] st_row [STREAM_ROWS];
+  logic [2:0]      st_count;        // rows held
+  logic [2:0]      st_flight;       // rows read, not yet held
+  logic [2:0]      st_stale;        // rows in flight to be dropped
+  logic [10:0]     st_head;         // row of entry 0
+  logic [10:0]     st_next;         // next row to read
+  logic            want_stream_read;
+  logic            grant_stream_read;
+  logic            st_arrive;
+  logic            st_flush;
+  logic [1:0]      st_drop;         // rows dropped this cycle
+  logic            staging_write;
+
+  // request queue
+  logic [16:0] rq_entry [4];       // {row, slot, two rows, column end}
+  logic [2:0]  rq_count;
+  logic        rq_push;
+  logic        rq_pop;
+  logic [7:0]  rq_start;
+  logic [16:0] rq_in;
+  logic [10:0] rq_row;
+  logic [3:0]  rq_slot;
+  logic        rq_two;
+  logic        rq_end;
+
+  assign rq_start = {stg_rd_t, 3'b000};
+  assign rq_in = {11'(STAGING_BASE) + ({5'd0, stg_rd_x} * {7'd0, rps}) + 11'(div14(rq_start)), mod14(rq_start),
+                  mod14(rq_start) > 4'd6, stg_rd_t == nb - 5'd1};
+  assign rq_push = stg_rd_valid && stg_rd_ready;
+  assign {rq_row, rq_slot, rq_two, rq_end} = rq_entry[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rq_count <= '0;
+      stg_rd_ready <= 1'b0;
+    end
+    else begin
+      rq_count <= rq_count + 3'(rq_push) - 3'(rq_pop);
+      stg_rd_ready <= (rq_count + 3'(rq_push) - 3'(rq_pop)) < 3'd4;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_rq
+    logic take_push;
+    logic take_next;
+
+    assign take_push = rq_push && (rq_count - 3'(rq_pop)) == 3'(i);
+    assign take_next = rq_pop && i < 3 && rq_count > 3'(i + 1);
+
+    always_ff @(posedge clk) begin
+      if (rst || take_push || take_next) rq_entry[i] <= rst ? '0 : (take_push ? rq_in : rq_entry[(i + 1) % 4]);
+    end
+  end
+
+  // Staged words still to be written hold back every staged read
+  logic staging_pending;
+  logic serve;
+  logic restart;
+
+  assign staging_pending = sq_count != 2'd0 || (pk_open && pk_staging) || pk_flush || mg_busy;
+  assign serve = rq_count != 3'd0 && !staging_pending && !st_flush && rq_row == st_head
+                 && st_count >= 3'(1 + int'(rq_two));
+  assign restart = rq_count != 3'd0 && !staging_pending && !st_flush
+                   && (rq_row < st_head || rq_row >= st_next);
+  assign rq_pop = serve;
+  assign st_arrive = kind3 == STREAM_READ && st_stale == 3'd0;
+  assign want_stream_read = !decoding && !st_flush && !restart
+                            && (st_count + st_flight) < 3'(STREAM_ROWS) && st_next != 11'd2047;
+
+  always_comb begin
+    st_drop = '0;
+    if (serve) begin
+      st_drop = 2'(rq_two) + 2'(rq_end || (!rq_two && rq_slot == 4'd6));
+    end
+    else if (rq_count != 3'd0 && !staging_pending && !st_flush && !restart
+             && rq_row > st_head && st_count != 3'd0) begin
+      st_drop = 2'd1;
+    end
+  end
+
+  // every staging write and the start of decoding empty the stream
+  assign staging_write = mg_write_now || (pk_write && pk_write_staging);
+  assign st_flush = staging_write || decoding;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_count <= '0;
+      st_flight <= '0;
+      st_stale <= '0;
+      st_head <= 11'(STAGING_BASE);
+      st_next <= 11'(STAGING_BASE);
+    end
+    else begin
+      st_flight <= st_flight + 3'(grant_stream_read) - 3'(kind3 == STREAM_READ);
+      if (st_flush || restart) begin
+        st_count <= '0;
+        st_stale <= st_flight + 3'(grant_stream_read) - 3'(kind3 == STREAM_READ);
+        st_head <= restart ? rq_row : 11'(STAGING_BASE);
+        st_next <= restart ? rq_row : 11'(STAGING_BASE);
+      end
+      else begin
+        st_count <= st_count + 3'(st_arrive) - 3'(st_drop);
+        st_head <= st_head + 11'(st_drop);
+        if (kind3 == STREAM_READ && st_stale != 3'd0) begin
+          st_stale <= st_stale - 3'd1;
+        end
+        if (grant_stream_read) begin
+          st_next <= st_next + 11'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < STREAM_ROWS; i++) begin : g_stream
+    logic       load;
+    logic [2:0] after_drop;
+    logic [2:0] source;
+
+    // entry i takes entry i+drop, or the arriving row at the new tail
+    assign after_drop = st_count - 3'(st_drop);
+    assign source = 3'(i) + 3'(st_drop);
+    assign load = !st_flush && !restart
+                  && ((st_arrive && after_drop == 3'(i)) || (st_drop != 2'd0 && source < st_count));
+
+    always_ff @(posedge clk) begin
+      if (rst || load) begin
+        if (rst) begin
+          st_row[i] <= '0;
+        end
+        else if (st_arrive && after_drop == 3'(i)) begin
+          st_row[i] <= capture[RING-1:0];
+        end
+        else begin
+          st_row[i] <= st_row[source[1:0]];
+        end
+      end
+    end
+  end
+
+  // EXTRACTION
+  logic [RING-1:0] window;
+
+  always_comb begin
+    for (int s = 0; s < 14; s++) begin
+      window[16*s +: 16] = (4'(s) >= rq_slot) ? st_row[0][16*s +: 16] : st_row[1][16*s +: 16];
+    end
+  end
+
+  assign stream_slices = extract(window, rq_slot);
+  assign ext_slices = extract(capture[RING-1:0], slot3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stg_rsp_valid <= 1'b0;
+    end
+    else begin
+      stg_rsp_valid <= serve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || serve) stg_rsp_data <= rst ? '0 : stream_slices;
+  end
+
+  // ARBITER
+  // One row access a cycle: a merge write back, a packer row, a record write, a merge read,
+  // a record or extension read, then a staged read.
+  logic             acc_staging;
+  logic [RING-1:0]  mg_placed;
+  logic [RING-1:0]  mg_keep;
+
+  assign mg_placed = insert(in_data, in_slot);
+  assign mg_keep = ~expand(mg_mask);
+
+  always_comb begin
+    acc_kind = IDLE;
+    acc_ce = '0;
+    acc_we = '0;
+    acc_chunk = '0;
+    acc_slot = '0;
+    acc_staging = 1'b0;
+    grant_rec_write = 1'b0;
+    grant_rec_read = 1'b0;
+    grant_ext_read = 1'b0;
+    grant_stream_read = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      acc_addr[m] = '0;
+      acc_wd[m] = '0;
+    end
+
+    if (mg_write_now) begin
+      acc_kind = WRITE;
+      acc_staging = 1'b1;
+      for (int m = 0; m < MACROS; m++) begin
+        acc_addr[m] = in_row + 11'(HIGH_SLOT[m] < in_slot);
+        acc_ce[m] = |(mg_mask & macro_slots(m));
+        acc_we[m] = acc_ce[m];
+        acc_wd[m] = 39'({10'd0, (mg_placed & ~mg_keep) | (capture[RING-1:0] & mg_keep)} >> (39 * m));
+      end
+    end
+    else if (pk_write) begin
+      acc_kind = WRITE;
+      acc_staging = pk_write_staging;
+      for (int m = 0; m < MACROS; m++) begin
+        acc_addr[m] = pk_write_row;
+        acc_ce[m] = 1'b1;
+        acc_we[m] = 1'b1;
+        acc_wd[m] = 39'({10'd0, pk_row_data} >> (39 * m));
+      end
+    end
+    else if (want_rec_write) begin
+      acc_kind = WRITE;
+      grant_rec_write = 1'b1;
+      for (int m = 0; m < MACROS; m++) begin
+        acc_addr[m] = wb_row + 11'(wb_issued) + 11'(3'(m) < wb_rot);
+        for (int b = 0; b < MACROS; b++) begin
+          for (int k = 0; k < 3; k++) begin
+            if (wb_rot == 3'(b) && wb_issued == 2'(k)) begin
+              acc_ce[m] = 4'(6 * k + (m - b + MACROS) % MACROS) < wb_nw;
+              acc_wd[m] = wb_buffer[39 * (6 * k + (m - b + MACROS) % MACROS) +: 39];
+            end
+          end
+        end
+        acc_we[m] = acc_ce[m];
+      end
+    end
+    else if (mg_start) begin
+      acc_kind = MERGE_READ;
+      for (int m = 0; m < MACROS; m++) begin
+        acc_addr[m] = in_row + 11'(HIGH_SLOT[m] < in_slot);
+        acc_ce[m] = 1'b1;
+      end
+    end
+    else if (want_rec_read) begin
+      acc_kind = REC_READ;
+      acc_chunk = ra_issued;
+      grant_rec_read = 1'b1;
+      for (int m = 0; m < MACROS; m++) begin
+        acc_addr[m] = ra_rec_row + 11'(ra_issued) + 11'(m < int'(ra_rot));
+        acc_ce[m] = 1'b1;
+      end
+    end
+    else if (want_ext_read) begin
+      acc_kind = EXT_READ;
+      acc_slot = ra_ext_slot;
+      grant_ext_read = 1'b1;
+      for (int m = 0; m < MACROS; m++) begin
+        acc_addr[m] = ra_ext_row + 11'(HIGH_SLOT[m] < ra_ext_slot);
+        acc_ce[m] = 1'b1;
+      end
+    end
+    else if (want_stream_read) begin
+      acc_kind = STREAM_READ;
+      grant_stream_read = 1'b1;
+      for (int m = 0; m < MACROS; m++) begin
+        acc_addr[m] = st_next;
+        acc_ce[m] = 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [13:0] macro_slots(input int m);
+    logic [13:0] mask;
+    mask = '0;
+    for (int s = 0; s < 14; s++) begin
+      if (4'(s) >= LOW_SLOT[m] && 4'(s) <= HIGH_SLOT[m]) begin
+        mask[s] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+endmodule

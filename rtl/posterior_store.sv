@@ -1,0 +1,260 @@
+// Three posterior banks with write queues, stall-safe capture and the front-end port.
+module posterior_store #(
+  parameter int LANES = 16
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               stall,
+
+  // decode reads from the issue stage
+  input  logic               issue_valid,
+  input  logic [1:0]         issue_bank,
+  input  logic [7:0]         issue_addr,
+
+  // write-back words
+  input  logic               push_valid,
+  input  logic [1:0]         push_bank,
+  input  logic [7:0]         push_addr,
+  input  logic [LANES*8-1:0] push_data,
+
+  // front-end port
+  input  logic               fe_rd_en,
+  input  logic [1:0]         fe_rd_bank,
+  input  logic [7:0]         fe_rd_addr,
+  output logic [LANES*8-1:0] fe_rd_data,
+  input  logic               fe_wr_en,
+  input  logic [1:0]         fe_wr_bank,
+  input  logic [7:0]         fe_wr_addr,
+  input  logic [LANES*8-1:0] fe_wr_data,
+
+  output logic [LANES*8-1:0] word,         // read word of the edge in the capture stage
+  output logic               queue_stall,  // registered stall condition
+  output logic [2:0]         retire        // a write-back word left its queue
+);
+
+  localparam int W = LANES * 8;
+
+  // READ STAGE
+  logic       p1_valid;  // decode read held in the macro registers
+  logic [1:0] p1_bank;
+  logic [7:0] p1_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst || !stall) begin
+      p1_valid <= rst ? 1'b0 : issue_valid;
+      p1_bank <= rst ? '0 : issue_bank;
+      p1_addr <= rst ? '0 : issue_addr;
+    end
+  end
+
+  // QUEUES AND MACRO ACCESSES
+  logic [2:0]   read_due;
+  logic [2:0]   push_here;
+  logic [2:0]   preempt;
+  logic [2:0]   drain;
+  logic [2:0]   fe_here;
+  logic [2:0]   ce_next;
+  logic [2:0]   we_next;
+  logic [2:0]   frozen_next;
+  logic [7:0]   addr_next [3];
+  logic [W-1:0] wd_next [3];
+  logic [1:0]   count [3];
+  logic [7:0]   queue_addr [3][3];
+  logic [W-1:0] queue_data [3][3];
+  logic [W-1:0] rd [3];
+  logic [2:0]   performed_read;
+  logic [2:0]   performed_fe;
+  logic [2:0]   m_read;
+  logic [2:0]   m_fe;
+
+  for (genvar b = 0; b < 3; b++) begin : g_bank
+    assign read_due[b] = stall ? (p1_valid && p1_bank == 2'(b)) : (issue_valid && issue_bank == 2'(b));
+    assign push_here[b] = push_valid && !stall && push_bank == 2'(b);
+    assign fe_here[b] = (fe_rd_en && fe_rd_bank == 2'(b)) || (fe_wr_en && fe_wr_bank == 2'(b));
+
+    // A full queue takes the macro from a due read, which waits behind a one-cycle stall.
+    assign preempt[b] = !stall && read_due[b] && push_here[b] && count[b] == 2'd3;
+    assign drain[b] = !fe_here[b] && (!read_due[b] || preempt[b]) && (count[b] != 2'd0 || push_here[b]);
+
+    always_comb begin
+      ce_next[b] = 1'b0;
+      we_next[b] = 1'b0;
+      frozen_next[b] = 1'b0;
+      addr_next[b] = '0;
+      wd_next[b] = fe_wr_data;
+      if (fe_here[b]) begin
+        ce_next[b] = 1'b1;
+        we_next[b] = fe_wr_en && fe_wr_bank == 2'(b);
+        addr_next[b] = we_next[b] ? fe_wr_addr : fe_rd_addr;
+      end
+      else if (drain[b]) begin
+        ce_next[b] = 1'b1;
+        we_next[b] = 1'b1;
+        addr_next[b] = (count[b] == 2'd0) ? push_addr : queue_addr[b][0];
+        wd_next[b] = (count[b] == 2'd0) ? push_data : queue_data[b][0];
+      end
+      else if (read_due[b]) begin
+        ce_next[b] = 1'b1;
+        frozen_next[b] = 1'b1;
+        addr_next[b] = stall ? p1_addr : issue_addr;
+      end
+    end
+
+    // queue of three words, head at entry 0
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count[b] <= '0;
+      end
+      else begin
+        count[b] <= count[b] + 2'(push_here[b]) - 2'(drain[b]);
+      end
+    end
+
+    for (genvar i = 0; i < 3; i++) begin : g_entry
+      logic       take_push;
+      logic       take_next;
+      logic [1:0] slot;
+
+      assign slot = count[b] - 2'(drain[b]);
+      assign take_push = push_here[b] && !(drain[b] && count[b] == 2'd0) && slot == 2'(i);
+      assign take_next = drain[b] && i < 2 && count[b] > 2'(i + 1);
+
+      always_ff @(posedge clk) begin
+        if (rst || take_push || take_next) begin
+          queue_addr[b][i] <= rst ? '0 : (take_push ? push_addr : queue_addr[b][(i + 1) % 3]);
+          queue_data[b][i] <= rst ? '0 : (take_push ? push_data : queue_data[b][(i + 1) % 3]);
+        end
+      end
+    end
+
+    sram_posterior macro (
+      .clk(clk),
+      .rst(rst),
+      .ce_next(ce_next[b]),
+      .we_next(we_next[b]),
+      .frozen_next(frozen_next[b]),
+      .addr_next(addr_next[b]),
+      .wd_next(wd_next[b]),
+      .stall(stall),
+      .rd(rd[b])
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        m_read[b] <= 1'b0;
+        m_fe[b] <= 1'b0;
+      end
+      else begin
+        m_read[b] <= ce_next[b] && !we_next[b] && frozen_next[b];
+        m_fe[b] <= ce_next[b] && !we_next[b] && !frozen_next[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        performed_read[b] <= 1'b0;
+        performed_fe[b] <= 1'b0;
+      end
+      else begin
+        performed_read[b] <= m_read[b] && !stall;
+        performed_fe[b] <= m_fe[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_stall <= 1'b0;
+      retire <= '0;
+    end
+    else begin
+      queue_stall <= |preempt;
+      retire <= drain;
+    end
+  end
+
+  // CAPTURE
+  // Each bank has two capture registers. A word that returns while the capture stage is
+  // frozen goes to the register that stage is not using, and moves on at release.
+  logic [W-1:0] capture [3][2];
+  logic         c_valid;
+  logic [1:0]   c_bank;
+  logic         c_sel;
+  logic         caught_valid;
+  logic [1:0]   caught_bank;
+  logic         caught_sel;
+  logic [2:0]   target;
+
+  for (genvar b = 0; b < 3; b++) begin : g_capture
+    assign target[b] = (stall && c_valid && c_bank == 2'(b)) ? !c_sel : 1'b0;
+
+    for (genvar s = 0; s < 2; s++) begin : g_side
+      logic load;
+
+      assign load = (performed_read[b] || performed_fe[b]) && target[b] == 1'(s);
+
+      always_ff @(posedge clk) begin
+        if (rst || load) capture[b][s] <= rst ? '0 : rd[b];
+      end
+    end
+  end
+
+  logic       returned;
+  logic [1:0] returned_bank;
+
+  always_comb begin
+    returned = |performed_read;
+    returned_bank = performed_read[2] ? 2'd2 : {1'b0, performed_read[1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+      c_bank <= '0;
+      c_sel <= 1'b0;
+      caught_valid <= 1'b0;
+      caught_bank <= '0;
+      caught_sel <= 1'b0;
+    end
+    else if (!stall) begin
+      c_valid <= caught_valid | returned;
+      c_bank <= caught_valid ? caught_bank : returned_bank;
+      c_sel <= caught_valid ? caught_sel : target[returned_bank];
+      caught_valid <= 1'b0;
+    end
+    else if (returned) begin
+      caught_valid <= 1'b1;
+      caught_bank <= returned_bank;
+      caught_sel <= target[returned_bank];
+    end
+  end
+
+  assign word = capture[c_bank][c_sel];
+
+  // FRONT-END READ DATA
+  logic [1:0] fe_bank;
+  logic       fe_returned;
+
+  always_comb begin
+    fe_returned = |performed_fe;
+    fe_bank = performed_fe[2] ? 2'd2 : {1'b0, performed_fe[1]};
+  end
+
+  logic       fe_ready;
+  logic [1:0] fe_ready_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fe_ready <= 1'b0;
+      fe_ready_bank <= '0;
+    end
+    else begin
+      fe_ready <= fe_returned;
+      fe_ready_bank <= fe_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || fe_ready) fe_rd_data <= rst ? '0 : capture[fe_ready_bank][0];
+  end
+endmodule
