@@ -1,0 +1,204 @@
+// Phase sequence of one block, from the held descriptor to its status beat.
+module block_control (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         hold_valid,
+  input  logic         run,
+  input  logic         quiet,
+  output logic         take,
+  input  logic         params_ready,
+  input  logic         params_valid,
+  input  logic         harq,
+  input  logic [4:0]   nc,
+  input  logic [7:0]   tag,
+  output logic         dir_load,
+  input  logic         dir_valid,
+  input  logic [51:0]  dir_bank,
+  input  logic [103:0] dir_slot,
+  output logic [51:0]  col_bank,
+  output logic [103:0] col_slot,
+  output logic [25:0]  stage_ck,
+  output logic         zero_start,
+  input  logic         zero_done,
+  output logic         intake_start,
+  output logic         llr_start,
+  input  logic         llr_taken_last,
+  output logic         hin_start,
+  input  logic         llr_len_err,
+  input  logic         hin_len_err,
+  input  logic         intake_done,
+  output logic         combine_start,
+  input  logic         combine_done,
+  input  logic         transpose_idle,
+  output logic         dec_start,
+  input  logic         dec_done,
+  input  logic [4:0]   dec_iters,
+  input  logic         dec_parity_ok,
+  input  logic [5:0]   dec_layers,
+  input  logic [15:0]  core_cycles,
+  input  logic         hout_sent,
+  output logic         readout_start,
+  output logic         status_only,
+  output logic [63:0]  status_word,
+  input  logic         status_loaded,
+  output logic         busy,
+  output logic         block_end,
+  output logic         block_decoded,
+  output logic [15:0]  block_core_cycles
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    PARAMS,
+    DIRECTORY,
+    ZERO,
+    INTAKE,
+    SETTLE,
+    COMBINE,
+    DRAIN,
+    DECODE,
+    HARQ_OUT,
+    READOUT,
+    STATUS,
+    FINISH
+  } state_t;
+
+  state_t     state;
+  logic [3:0] wait_count;
+  logic       harq_done;
+  logic       parity_ok;
+  logic [4:0] iterations;
+  logic [5:0] layers;
+  logic       desc_err;
+
+  assign busy = state != IDLE;
+  assign take = state == IDLE && hold_valid && run && !quiet;
+
+  // Two SRAM ports meet only if a core column shares a bank with either of the two before it.
+  function automatic logic [25:0] check_staged(input logic [51:0] banks, input logic [4:0] cores);
+    logic [25:0] staged;
+    staged = '0;
+    for (int c = 4; c < 26; c++)
+      staged[c] = 5'(c) < cores
+               && (banks[2*c +: 2] == banks[2*(c-1) +: 2] || banks[2*c +: 2] == banks[2*(c-2) +: 2]);
+    return staged;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= IDLE;
+      wait_count    <= 4'd0;
+      dir_load      <= 1'b0;
+      zero_start    <= 1'b0;
+      intake_start  <= 1'b0;
+      llr_start     <= 1'b0;
+      hin_start     <= 1'b0;
+      combine_start <= 1'b0;
+      dec_start     <= 1'b0;
+      readout_start <= 1'b0;
+      status_only   <= 1'b0;
+      block_end     <= 1'b0;
+      harq_done     <= 1'b0;
+      parity_ok     <= 1'b0;
+      iterations    <= 5'd0;
+      layers        <= 6'd0;
+      desc_err      <= 1'b0;
+      block_decoded <= 1'b0;
+      block_core_cycles <= 16'd0;
+    end else begin
+      dir_load      <= 1'b0;
+      zero_start    <= 1'b0;
+      intake_start  <= 1'b0;
+      llr_start     <= 1'b0;
+      hin_start     <= llr_taken_last && harq;
+      combine_start <= 1'b0;
+      dec_start     <= 1'b0;
+      readout_start <= 1'b0;
+      status_only   <= 1'b0;
+      block_end     <= 1'b0;
+      if (hout_sent) harq_done <= 1'b1;
+      case (state)
+        IDLE: if (take) begin
+          state         <= PARAMS;
+          harq_done     <= 1'b0;
+          parity_ok     <= 1'b0;
+          iterations    <= 5'd0;
+          layers        <= 6'd0;
+          desc_err      <= 1'b0;
+          block_decoded <= 1'b0;
+        end
+        PARAMS: if (params_ready) begin
+          if (params_valid) begin
+            state    <= DIRECTORY;
+            dir_load <= 1'b1;
+          end else begin
+            state       <= STATUS;
+            desc_err    <= 1'b1;
+            status_only <= 1'b1;
+          end
+        end
+        DIRECTORY: if (dir_valid && !dir_load) begin
+          state      <= ZERO;
+          zero_start <= 1'b1;
+        end
+        ZERO: if (zero_done) begin
+          state        <= INTAKE;
+          intake_start <= 1'b1;
+          llr_start    <= 1'b1;
+        end
+        INTAKE: if (intake_done && !intake_start) begin
+          state      <= SETTLE;
+          wait_count <= 4'd8;
+        end
+        SETTLE: begin
+          wait_count <= wait_count - 4'd1;
+          if (wait_count == 4'd1) begin
+            state         <= COMBINE;
+            combine_start <= 1'b1;
+          end
+        end
+        COMBINE: if (combine_done && transpose_idle && !combine_start) begin
+          state      <= DRAIN;
+          wait_count <= 4'd4;
+        end
+        DRAIN: begin
+          wait_count <= wait_count - 4'd1;
+          if (wait_count == 4'd1) begin
+            state     <= DECODE;
+            dec_start <= 1'b1;
+          end
+        end
+        DECODE: if (dec_done) begin
+          state             <= HARQ_OUT;
+          parity_ok         <= dec_parity_ok;
+          iterations        <= dec_iters;
+          layers            <= dec_layers;
+          block_decoded     <= 1'b1;
+          block_core_cycles <= core_cycles;
+        end
+        HARQ_OUT: if (harq_done) begin
+          state         <= READOUT;
+          readout_start <= 1'b1;
+        end
+        READOUT: state <= STATUS;
+        STATUS: if (status_loaded) begin
+          state     <= FINISH;
+          block_end <= 1'b1;
+        end
+        FINISH: state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // COLUMN DIRECTORY
+  always_ff @(posedge clk)
+    if (rst || (state == DIRECTORY && dir_valid && !dir_load)) begin
+      col_bank <= rst ? '0 : dir_bank;
+      col_slot <= rst ? '0 : dir_slot;
+      stage_ck <= rst ? '0 : check_staged(dir_bank, nc);
+    end
+
+  assign status_word = {34'b0, layers, tag, 7'b0, llr_len_err || hin_len_err, desc_err, iterations, parity_ok, 1'b0};
+
+endmodule

@@ -1,0 +1,406 @@
+// Front end of a block: intake, then the combine pass into HARQ out and the transposer.
+module combiner #(
+  parameter int SLOTS = 8,
+  parameter int LEAD  = 5
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [4:0]   nb,
+  input  logic [4:0]   zlast,
+  input  logic [4:0]   q,
+  input  logic [4:0]   kb,
+  input  logic [4:0]   nc,
+  input  logic [6:0]   ncol,
+  input  logic [4:0]   fill_col,
+  input  logic [8:0]   fill_off,
+  input  logic [6:0]   start_col,
+  input  logic         harq,
+  input  logic [51:0]  col_bank,
+  input  logic [103:0] col_slot,
+  input  logic [25:0]  stage_ck,
+  input  logic         intake_start,
+  output logic         intake_done,
+  input  logic         combine_start,
+  output logic         combine_done,
+  input  logic         llr_valid,
+  input  logic [127:0] llr_data,
+  input  logic         llr_final,
+  input  logic [4:0]   llr_last_lanes,
+  output logic         llr_pop,
+  input  logic         hin_valid,
+  input  logic [127:0] hin_data,
+  input  logic         hin_final,
+  input  logic [4:0]   hin_last_lanes,
+  output logic         hin_pop,
+  input  logic         stall,
+  output logic         pst_rd_en,
+  output logic [1:0]   pst_rd_bank,
+  output logic [7:0]   pst_rd_addr,
+  input  logic [127:0] pst_rd_data,
+  output logic         pst_wr_en,
+  output logic [1:0]   pst_wr_bank,
+  output logic [7:0]   pst_wr_addr,
+  output logic [127:0] pst_wr_data,
+  output logic         stg_wr_valid,
+  output logic [5:0]   stg_wr_x,
+  output logic [4:0]   stg_wr_t,
+  output logic [127:0] stg_wr_data,
+  output logic         stg_wr_merge,
+  output logic         stg_wr_last,
+  input  logic         stg_wr_ready,
+  output logic         stg_rd_valid,
+  output logic [5:0]   stg_rd_x,
+  output logic [4:0]   stg_rd_t,
+  input  logic         stg_rd_ready,
+  input  logic         stg_rsp_valid,
+  input  logic [127:0] stg_rsp_data,
+  output logic         tp_valid,
+  output logic [127:0] tp_data,
+  output logic [6:0]   tp_col,
+  output logic [4:0]   tp_beat,
+  input  logic         tp_ready,
+  input  logic         tp_write_busy,
+  input  logic [1:0]   tp_write_bank,
+  output logic         hout_valid,
+  output logic [127:0] hout_data,
+  output logic         hout_last,
+  input  logic         hout_full,
+  output logic [41:0]  ext_active
+);
+
+  localparam int SW = $clog2(SLOTS);
+
+  // INTAKE
+  logic         running;
+  logic         lap_full;
+  logic [6:0]   end_col;
+  logic [8:0]   end_off;
+  logic         in_pst_rd_en;
+  logic [1:0]   in_pst_rd_bank;
+  logic [7:0]   in_pst_rd_addr;
+  logic         in_stg_rd_valid;
+  logic [5:0]   in_stg_rd_x;
+  logic [4:0]   in_stg_rd_t;
+
+  stager u_stager (
+    .clk            (clk),
+    .rst            (rst),
+    .nb             (nb),
+    .zlast          (zlast),
+    .q              (q),
+    .kb             (kb),
+    .nc             (nc),
+    .ncol           (ncol),
+    .fill_col       (fill_col),
+    .fill_off       (fill_off),
+    .start_col      (start_col),
+    .col_bank       (col_bank),
+    .col_slot       (col_slot),
+    .stage_ck       (stage_ck),
+    .start          (intake_start),
+    .done           (intake_done),
+    .lap_full       (lap_full),
+    .end_col        (end_col),
+    .end_off        (end_off),
+    .llr_valid      (llr_valid),
+    .llr_data       (llr_data),
+    .llr_final      (llr_final),
+    .llr_last_lanes (llr_last_lanes),
+    .llr_pop        (llr_pop),
+    .pst_rd_en      (in_pst_rd_en),
+    .pst_rd_bank    (in_pst_rd_bank),
+    .pst_rd_addr    (in_pst_rd_addr),
+    .pst_rd_data    (pst_rd_data),
+    .pst_wr_en      (pst_wr_en),
+    .pst_wr_bank    (pst_wr_bank),
+    .pst_wr_addr    (pst_wr_addr),
+    .pst_wr_data    (pst_wr_data),
+    .stg_wr_valid   (stg_wr_valid),
+    .stg_wr_x       (stg_wr_x),
+    .stg_wr_t       (stg_wr_t),
+    .stg_wr_data    (stg_wr_data),
+    .stg_wr_merge   (stg_wr_merge),
+    .stg_wr_last    (stg_wr_last),
+    .stg_wr_ready   (stg_wr_ready),
+    .stg_rd_valid   (in_stg_rd_valid),
+    .stg_rd_x       (in_stg_rd_x),
+    .stg_rd_t       (in_stg_rd_t),
+    .stg_rd_ready   (stg_rd_ready),
+    .stg_rsp_valid  (stg_rsp_valid && !running),
+    .stg_rsp_data   (stg_rsp_data)
+  );
+
+  // ISSUE
+  // The pass reads every staged beat in natural order, each into a reorder slot.
+  logic           issuing;
+  logic [6:0]     issue_col;
+  logic [4:0]     issue_beat;
+  logic           issue_check;
+  logic [1:0]     issue_bank;
+  logic [7:0]     issue_base;
+  logic           issue;
+  logic           issue_hold;
+  logic [SW:0]    used;
+  logic [SW-1:0]  tail;
+  logic [SW-1:0]  head;
+  logic           cp_pst_rd_en;
+  logic [1:0]     cp_pst_rd_bank;
+  logic [7:0]     cp_pst_rd_addr;
+  logic [SW-1:0]  read_slot [3];
+  logic [2:1]     read_pending;
+  logic           cp_stg_rd_valid;
+  logic [5:0]     cp_stg_rd_x;
+  logic [4:0]     cp_stg_rd_t;
+  logic [SW-1:0]  stg_slots [SLOTS];
+  logic [SW-1:0]  stg_in;
+  logic [SW-1:0]  stg_out;
+  logic [127:0]   slot_data [SLOTS];
+  logic [SLOTS-1:0] slot_done;
+  logic           pop;
+
+  assign issue_check = issue_col >= 7'(nc) || stage_ck[issue_col[4:0]];
+
+  column_map u_issue_map (
+    .col_bank (col_bank),
+    .col_slot (col_slot),
+    .q        (q),
+    .column   (issue_col[4:0]),
+    .bank     (issue_bank),
+    .base     (issue_base)
+  );
+
+  assign issue_hold = cp_stg_rd_valid && !stg_rd_ready;
+  assign issue = issuing && !stall && !issue_hold && used != (SW + 1)'(SLOTS)
+              && (issue_check || !(tp_write_busy && tp_write_bank == issue_bank));
+
+  always_ff @(posedge clk)
+    if (rst || combine_start || issue) begin
+      if (rst || combine_start) begin
+        issuing    <= !rst;
+        issue_col  <= 7'd2;
+        issue_beat <= 5'd0;
+      end else begin
+        issue_col  <= issue_beat == nb - 5'd1 ? issue_col + 7'd1 : issue_col;
+        issue_beat <= issue_beat == nb - 5'd1 ? 5'd0 : issue_beat + 5'd1;
+        issuing    <= !(issue_beat == nb - 5'd1 && issue_col == ncol - 7'd1);
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    cp_pst_rd_en <= !rst && issue && !issue_check;
+    if (rst || (issue && !issue_check)) begin
+      cp_pst_rd_bank <= rst ? '0 : issue_bank;
+      cp_pst_rd_addr <= rst ? '0 : issue_base + 8'(issue_beat);
+    end
+    if (rst || issue) read_slot[0] <= rst ? '0 : tail;
+    read_slot[1]    <= rst ? '0 : read_slot[0];
+    read_slot[2]    <= rst ? '0 : read_slot[1];
+    read_pending[1] <= !rst && cp_pst_rd_en;
+    read_pending[2] <= !rst && read_pending[1];
+  end
+
+  always_ff @(posedge clk)
+    if (rst || combine_start || (issue && issue_check) || stg_rd_ready) begin
+      if (rst || combine_start) begin
+        cp_stg_rd_valid <= 1'b0;
+        cp_stg_rd_x     <= '0;
+        cp_stg_rd_t     <= '0;
+      end else if (issue && issue_check) begin
+        cp_stg_rd_valid <= 1'b1;
+        cp_stg_rd_x     <= issue_col[5:0] - 6'(nc);
+        cp_stg_rd_t     <= issue_beat;
+      end else begin
+        cp_stg_rd_valid <= 1'b0;
+      end
+    end
+
+  // REORDER SLOTS
+  // Staging reads answer in order on each store, but the two stores differ in latency.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic from_pst;
+    logic from_stg;
+    assign from_pst = read_pending[2] && read_slot[2] == SW'(s);
+    assign from_stg = running && stg_rsp_valid && stg_slots[stg_out] == SW'(s);
+    always_ff @(posedge clk) begin
+      if (rst || from_pst || from_stg)
+        slot_data[s] <= rst ? '0 : from_pst ? pst_rd_data : stg_rsp_data;
+      if (rst || combine_start || from_pst || from_stg || (pop && head == SW'(s)))
+        slot_done[s] <= !(rst || combine_start) && (from_pst || from_stg);
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_stg_slot
+    always_ff @(posedge clk)
+      if (rst || (issue && issue_check && stg_in == SW'(s))) stg_slots[s] <= rst ? '0 : tail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || combine_start || issue) tail <= (rst || combine_start) ? '0 : SW'(tail + 1'b1);
+    if (rst || combine_start || pop) head <= (rst || combine_start) ? '0 : SW'(head + 1'b1);
+    if (rst || combine_start || (issue && issue_check))
+      stg_in <= (rst || combine_start) ? '0 : SW'(stg_in + 1'b1);
+    if (rst || combine_start || (running && stg_rsp_valid))
+      stg_out <= (rst || combine_start) ? '0 : SW'(stg_out + 1'b1);
+    used <= (rst || combine_start) ? '0 : used + (SW + 1)'(issue) - (SW + 1)'(pop);
+  end
+
+  always_ff @(posedge clk)
+    if (!rst) assert (!(running && stg_rsp_valid && stg_in == stg_out)) else $error("staging answer without a request");
+
+  // POP
+  // Popping starts once LEAD slots are in use, so a slower store later in the pass costs no gap.
+  logic           popping;
+  logic           armed;
+  logic [6:0]     pop_col;
+  logic [4:0]     pop_beat;
+  logic [6:0]     next_col;
+  logic [4:0]     next_beat;
+  logic [4:0]     pop_lanes;
+  logic [15:0]    lane_on;
+  logic [15:0]    received;
+  logic [15:0]    filler;
+  logic           pop_final;
+  logic           pop_ext;
+  logic [6:0]     rel_end;
+  logic           hin_ready;
+  logic [4:0]     hin_given;
+  logic           hin_last;
+  logic [127:0]   hin_beat;
+  logic           hin_drained;
+  logic [127:0]   staged;
+  logic [127:0]   combined;
+
+  assign next_col  = pop_beat == nb - 5'd1 ? pop_col + 7'd1 : pop_col;
+  assign next_beat = pop_beat == nb - 5'd1 ? 5'd0 : pop_beat + 5'd1;
+
+  // Column distance from the first received column, around the circular buffer
+  function automatic logic [6:0] distance(input logic [6:0] c);
+    return c >= start_col ? c - start_col : c - start_col + ncol - 7'd2;
+  endfunction
+
+  // Lanes of beat t of column c: in the block, received in this transmission, fillers
+  function automatic logic [47:0] beat_masks(input logic [6:0] c, input logic [4:0] t);
+    logic [15:0] on;
+    logic [15:0] got;
+    logic [15:0] fill;
+    logic [4:0]  lanes;
+    logic [9:0]  offset;
+    lanes = t == nb - 5'd1 ? zlast : 5'd16;
+    for (int lane = 0; lane < 16; lane++) begin
+      offset     = {1'b0, t, 4'b0000} + 10'(lane);
+      on[lane]   = 5'(lane) < lanes;
+      got[lane]  = lap_full || distance(c) < rel_end || (c == end_col && offset < 10'(end_off));
+      fill[lane] = c < 7'(kb) && (c > 7'(fill_col) || (c == 7'(fill_col) && offset >= 10'(fill_off)));
+    end
+    return {fill, got, on};
+  endfunction
+
+  assign pop = popping && armed && slot_done[head] && (!harq || hin_ready) && tp_ready && !hout_full;
+
+  always_ff @(posedge clk)
+    rel_end <= rst ? '0 : distance(end_col);
+
+  always_ff @(posedge clk)
+    if (rst || combine_start || pop) begin
+      if (rst || combine_start) begin
+        popping   <= !rst;
+        pop_col   <= 7'd2;
+        pop_beat  <= 5'd0;
+        pop_lanes <= nb == 5'd1 ? zlast : 5'd16;
+        pop_final <= 1'b0;
+        pop_ext   <= 1'b0;
+        {filler, received, lane_on} <= rst ? '0 : beat_masks(7'd2, 5'd0);
+      end else begin
+        pop_col   <= next_col;
+        pop_beat  <= next_beat;
+        pop_lanes <= next_beat == nb - 5'd1 ? zlast : 5'd16;
+        popping   <= !pop_final;
+        pop_final <= next_beat == nb - 5'd1 && next_col == ncol - 7'd1;
+        pop_ext   <= next_col >= 7'(nc);
+        {filler, received, lane_on} <= beat_masks(next_col, next_beat);
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (rst || intake_start || combine_start) running <= !rst && combine_start;
+    armed <= (rst || combine_start) ? 1'b0 : armed || used >= (SW + 1)'(LEAD) || !issuing;
+  end
+
+  lane_aligner u_hin_aligner (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (intake_start),
+    .in_valid  (hin_valid),
+    .in_data   (hin_data),
+    .in_lanes  (hin_final ? hin_last_lanes : 5'd16),
+    .in_final  (hin_final),
+    .in_pop    (hin_pop),
+    .want      (pop_lanes),
+    .take      (pop && harq),
+    .out_valid (hin_ready),
+    .given     (hin_given),
+    .out_last  (hin_last),
+    .out_data  (hin_beat),
+    .drained   (hin_drained)
+  );
+
+  // COMBINE
+  assign staged = slot_data[head];
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    logic signed [8:0] total;
+    logic        [7:0] value;
+    assign total = 9'(signed'(received[lane] ? staged[8*lane +: 8] : 8'h00))
+                 + 9'(signed'(harq ? hin_beat[8*lane +: 8] : 8'h00));
+    assign value = total > 9'sd127 ? 8'h7F : total < -9'sd127 ? 8'h81 : total[7:0];
+    assign combined[8*lane +: 8] = !lane_on[lane] ? 8'h00 : filler[lane] ? 8'h7F : value;
+  end
+
+  assign tp_valid = pop;
+  assign tp_data  = combined;
+  assign tp_col   = pop_col;
+  assign tp_beat  = pop_beat;
+
+  always_ff @(posedge clk)
+    if (rst || intake_start || (pop && pop_ext && combined != '0))
+      ext_active <= (rst || intake_start) ? '0 : ext_active | (42'd1 << (pop_col - 7'(nc)));
+
+  // HARQ OUT
+  logic         packed_valid;
+  logic [127:0] packed_data;
+  logic [4:0]   packed_lanes;
+  logic         packed_final;
+
+  always_ff @(posedge clk) begin
+    packed_valid <= !rst && pop;
+    if (rst || pop) begin
+      packed_data  <= rst ? '0 : combined;
+      packed_lanes <= rst ? '0 : pop_lanes;
+      packed_final <= !rst && pop_final;
+    end
+  end
+
+  lane_packer u_packer (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (intake_start),
+    .in_valid  (packed_valid),
+    .in_data   (packed_data),
+    .in_lanes  (packed_lanes),
+    .in_final  (packed_final),
+    .out_valid (hout_valid),
+    .out_data  (hout_data),
+    .out_last  (hout_last)
+  );
+
+  assign combine_done = running && !popping && !packed_valid;
+
+  // SHARED PORTS
+  assign pst_rd_en    = in_pst_rd_en || cp_pst_rd_en;
+  assign pst_rd_bank  = in_pst_rd_en ? in_pst_rd_bank : cp_pst_rd_bank;
+  assign pst_rd_addr  = in_pst_rd_en ? in_pst_rd_addr : cp_pst_rd_addr;
+  assign stg_rd_valid = in_stg_rd_valid || cp_stg_rd_valid;
+  assign stg_rd_x     = in_stg_rd_valid ? in_stg_rd_x : cp_stg_rd_x;
+  assign stg_rd_t     = in_stg_rd_valid ? in_stg_rd_t : cp_stg_rd_t;
+
+endmodule

@@ -1,0 +1,171 @@
+// Readout: sign bits of the systematic columns in natural order, CRC, decision and status beats.
+module decision_unit (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [8:0]   z,
+  input  logic [4:0]   q,
+  input  logic [13:0]  kprime,
+  input  logic         crc_select,
+  input  logic [51:0]  col_bank,
+  input  logic [103:0] col_slot,
+  input  logic         start,
+  input  logic         status_only,
+  input  logic [63:0]  status_word,
+  input  logic         stall,
+  output logic         pst_rd_en,
+  output logic [1:0]   pst_rd_bank,
+  output logic [7:0]   pst_rd_addr,
+  input  logic [127:0] pst_rd_data,
+  input  logic         out_full,
+  output logic         beat_valid,
+  output logic [63:0]  beat_data,
+  output logic         beat_status,
+  output logic         crc_ok
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    SETTLE,
+    SERIAL,
+    STATUS
+  } state_t;
+
+  state_t       state;
+  logic [4:0]   column;
+  logic [4:0]   read_w;
+  logic [4:0]   serial_w;
+  logic [3:0]   serial_k;
+  logic [8:0]   column_left;
+  logic [13:0]  bits_left;
+  logic [5:0]   position;
+  logic [63:0]  bits;
+  logic [15:0]  signs [24];
+  logic [4:0]   arrive_w [3];
+  logic [2:1]   arriving;
+  logic [1:0]   bank;
+  logic [7:0]   base;
+  logic         issue;
+  logic         shift;
+  logic         decided;
+  logic         beat_full;
+  logic         block_last;
+  logic [23:0]  remainder;
+  logic [23:0]  remainder_next;
+
+  column_map u_map (
+    .col_bank (col_bank),
+    .col_slot (col_slot),
+    .q        (q),
+    .column   (column),
+    .bank     (bank),
+    .base     (base)
+  );
+
+  // READS
+  assign issue = state == READ && !stall;
+
+  always_ff @(posedge clk) begin
+    pst_rd_en <= !rst && issue;
+    if (rst || issue) begin
+      pst_rd_bank <= rst ? '0 : bank;
+      pst_rd_addr <= rst ? '0 : base + 8'(read_w);
+      arrive_w[0] <= rst ? '0 : read_w;
+    end
+    arriving[1] <= !rst && pst_rd_en;
+    arriving[2] <= !rst && arriving[1];
+    arrive_w[1] <= rst ? '0 : arrive_w[0];
+    arrive_w[2] <= rst ? '0 : arrive_w[1];
+  end
+
+  // Word w of the column keeps the sign of each lane: bit k is variable w + k*q.
+  for (genvar w = 0; w < 24; w++) begin : g_signs
+    logic [15:0] msbs;
+    for (genvar k = 0; k < 16; k++) begin : g_msb
+      assign msbs[k] = pst_rd_data[8*k + 7];
+    end
+    always_ff @(posedge clk)
+      if (rst || (arriving[2] && arrive_w[2] == 5'(w))) signs[w] <= rst ? '0 : msbs;
+  end
+
+  // SERIALIZER
+  assign decided    = signs[serial_w][serial_k];
+  assign shift      = state == SERIAL && !out_full;
+  assign block_last = bits_left == 14'd1;
+  assign beat_full  = position == 6'd63 || block_last;
+
+  crc24 u_crc (
+    .clk            (clk),
+    .rst            (rst),
+    .clear          (start),
+    .select_b       (crc_select),
+    .shift          (shift),
+    .bit_in         (decided),
+    .remainder      (remainder),
+    .remainder_next (remainder_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst || start || status_only) begin
+      state       <= rst ? IDLE : start ? READ : STATUS;
+      column      <= 5'd0;
+      read_w      <= 5'd0;
+      serial_w    <= 5'd0;
+      serial_k    <= 4'd0;
+      column_left <= 9'd0;
+      bits_left   <= rst ? 14'd0 : kprime;
+      position    <= 6'd0;
+      crc_ok      <= 1'b0;
+    end else begin
+      case (state)
+        READ: if (issue) begin
+          read_w <= read_w == q - 5'd1 ? 5'd0 : read_w + 5'd1;
+          if (read_w == q - 5'd1) state <= SETTLE;
+        end
+        SETTLE: if (!pst_rd_en && !arriving[1] && !arriving[2]) begin
+          state       <= SERIAL;
+          serial_w    <= 5'd0;
+          serial_k    <= 4'd0;
+          column_left <= bits_left < 14'(z) ? bits_left[8:0] : z;
+        end
+        SERIAL: if (shift) begin
+          bits_left   <= bits_left - 14'd1;
+          column_left <= column_left - 9'd1;
+          position    <= position + 6'd1;
+          serial_w    <= serial_w == q - 5'd1 ? 5'd0 : serial_w + 5'd1;
+          serial_k    <= serial_w == q - 5'd1 ? serial_k + 4'd1 : serial_k;
+          if (block_last) begin
+            state  <= STATUS;
+            crc_ok <= remainder_next == 24'd0;
+          end else if (column_left == 9'd1) begin
+            state  <= READ;
+            column <= column + 5'd1;
+          end
+        end
+        STATUS: if (!out_full) state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // BEATS
+  for (genvar b = 0; b < 64; b++) begin : g_bits
+    always_ff @(posedge clk)
+      if (rst || start || (shift && (beat_full || position == 6'(b))))
+        bits[b] <= (rst || start || beat_full) ? 1'b0 : decided;
+  end
+
+  always_ff @(posedge clk) begin
+    beat_valid  <= !rst && ((shift && beat_full) || (state == STATUS && !out_full));
+    beat_status <= !rst && state == STATUS && !out_full;
+    if (rst || (shift && beat_full) || (state == STATUS && !out_full)) begin
+      if (rst)
+        beat_data <= '0;
+      else if (state == STATUS)
+        beat_data <= status_word | 64'(crc_ok);
+      else
+        beat_data <= bits | (64'(decided) << position);
+    end
+  end
+
+endmodule
