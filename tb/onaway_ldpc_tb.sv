@@ -1,0 +1,1102 @@
+// Top-level testbench of onaway_ldpc, checked beat by beat against the reference vectors.
+`timescale 1ns/1ps
+
+module onaway_ldpc_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CTRL         = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_TABLE_ADDR   = 12'h00C;
+  localparam logic [11:0] ADDR_TABLE_DATA   = 12'h010;
+  localparam logic [11:0] ADDR_TABLE_CMD    = 12'h030;
+  localparam logic [11:0] ADDR_BLOCKS       = 12'h040;
+  localparam logic [11:0] ADDR_CRC_FAILS    = 12'h044;
+  localparam logic [11:0] ADDR_CORE_CYCLES  = 12'h048;
+  localparam logic [11:0] ADDR_STALL_CYCLES = 12'h04C;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4C44_5043;
+  localparam logic [31:0] CTRL_RUN      = 32'h1;
+  localparam logic [31:0] CTRL_TABLE_OK = 32'h2;
+  localparam logic [31:0] STATUS_RESET  = 32'h1;
+  localparam logic [31:0] STATUS_BUSY   = 32'h2;
+  localparam logic [31:0] TABLE_WRITE   = 32'h1;
+  localparam logic [31:0] TABLE_READ    = 32'h2;
+
+  // STREAMS AND LIMITS
+  localparam int DESC = 0, LLR = 1, HIN = 2, HOUT = 3, DEC = 4, STREAMS = 5;
+  localparam int MAX_BLOCKS    = 1024;
+  localparam int MAX_SCHEDULE  = 4096;
+  localparam int MAX_BEATS     = 1 << 18;
+  localparam int MAX_DEC_BEATS = 1 << 16;
+  localparam int APB_TIMEOUT   = 2000;      // pclk cycles
+  localparam int SHOWN_ERRORS  = 12;
+
+  localparam int SINK_READY   = 0;
+  localparam int SINK_RANDOM  = 1;
+  localparam int SINK_HOLDS   = 2;
+  localparam int SINK_STOPPED = 3;
+
+  // CLOCKS AND RESETS
+  real  period_ns      = 0.9412;
+  real  pclk_period_ns = 5.0;
+  logic clk     = 1'b0;
+  logic pclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic presetn = 1'b0;
+
+  // PORTS
+  logic         desc_tvalid     = 1'b0;
+  logic         desc_tready;
+  logic [63:0]  desc_tdata      = '0;
+  logic         llr_tvalid      = 1'b0;
+  logic         llr_tready;
+  logic [127:0] llr_tdata       = '0;
+  logic         llr_tlast       = 1'b0;
+  logic         harq_in_tvalid  = 1'b0;
+  logic         harq_in_tready;
+  logic [127:0] harq_in_tdata   = '0;
+  logic         harq_in_tlast   = 1'b0;
+  logic         harq_out_tvalid;
+  logic         harq_out_tready = 1'b0;
+  logic [127:0] harq_out_tdata;
+  logic         harq_out_tlast;
+  logic         dec_tvalid;
+  logic         dec_tready      = 1'b0;
+  logic [63:0]  dec_tdata;
+  logic         dec_tlast;
+  logic         dec_tuser;
+  logic [11:0]  apb_paddr       = '0;
+  logic         apb_psel        = 1'b0;
+  logic         apb_penable     = 1'b0;
+  logic         apb_pwrite      = 1'b0;
+  logic [31:0]  apb_pwdata      = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  onaway_ldpc dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .desc_tvalid     (desc_tvalid),
+    .desc_tready     (desc_tready),
+    .desc_tdata      (desc_tdata),
+    .llr_tvalid      (llr_tvalid),
+    .llr_tready      (llr_tready),
+    .llr_tdata       (llr_tdata),
+    .llr_tlast       (llr_tlast),
+    .harq_in_tvalid  (harq_in_tvalid),
+    .harq_in_tready  (harq_in_tready),
+    .harq_in_tdata   (harq_in_tdata),
+    .harq_in_tlast   (harq_in_tlast),
+    .harq_out_tvalid (harq_out_tvalid),
+    .harq_out_tready (harq_out_tready),
+    .harq_out_tdata  (harq_out_tdata),
+    .harq_out_tlast  (harq_out_tlast),
+    .dec_tvalid      (dec_tvalid),
+    .dec_tready      (dec_tready),
+    .dec_tdata       (dec_tdata),
+    .dec_tlast       (dec_tlast),
+    .dec_tuser       (dec_tuser),
+    .apb_paddr       (apb_paddr),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr)
+  );
+
+  // RUN STATE
+  string       test       = "workload";
+  string       case_name  = "";
+  string       cases_dir  = "tests/cases";
+  int unsigned seed       = 1;
+  int unsigned rng_state  = 32'h1234_5678;
+  int          errors     = 0;
+  longint      cycle      = 0;
+  bit          whole_case = 1'b0;     // the run plays every block of its case exactly once
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= SHOWN_ERRORS)
+      $display("[%0.3f ns] ERROR %s", $realtime, text);
+    else if (errors == SHOWN_ERRORS + 1)
+      $display("[%0.3f ns] ERROR further errors are counted, not shown", $realtime);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in run %s", errors, test);
+    $finish;
+  endfunction
+
+  function automatic void fatal(string text);
+    fail(text);
+    finish_run();
+  endfunction
+
+  // xorshift32, seeded from +seed so that a run repeats whatever the simulator's own seed
+  function automatic int unsigned random_below(int unsigned limit);
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return limit == 0 ? 0 : rng_state % limit;
+  endfunction
+
+  // VECTORS
+  logic [63:0]  desc_mem  [MAX_BLOCKS];
+  logic [127:0] llr_mem   [MAX_BEATS];
+  logic [127:0] hin_mem   [MAX_BEATS];
+  logic [127:0] hout_mem  [MAX_BEATS];
+  logic [67:0]  dec_mem   [MAX_DEC_BEATS];
+  logic [31:0]  count_mem [5];
+  logic [255:0] table_mem [256];
+
+  int blocks = 0;
+  int first_beat [STREAMS][MAX_BLOCKS];
+  int beat_count [STREAMS][MAX_BLOCKS];
+  bit block_valid [MAX_BLOCKS];
+  bit bad_tlast   [MAX_BLOCKS];        // the expected status has LEN_ERR, so the bench drops the llr tlast
+  bit full_bg1    [MAX_BLOCKS];        // BG1, Z = 384
+  int watch_cycles [MAX_BLOCKS];
+
+  // DESCRIPTOR FIELDS
+  function automatic bit lifting_size(int z);
+    int bases [8] = '{2, 3, 5, 7, 9, 11, 13, 15};
+    foreach (bases[i]) begin
+      int ratio;
+      if (z < bases[i] || z > 384 || z % bases[i] != 0) continue;
+      ratio = z / bases[i];
+      if ((ratio & (ratio - 1)) == 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int lanes_of(int z);
+    int bases [8] = '{2, 3, 5, 7, 9, 11, 13, 15};
+    foreach (bases[i]) begin
+      int ratio;
+      if (z < bases[i] || z % bases[i] != 0) continue;
+      ratio = z / bases[i];
+      if ((ratio & (ratio - 1)) == 0) return ratio >= 16 ? 16 : ratio;
+    end
+    return 1;
+  endfunction
+
+  function automatic void plan_block(int b);
+    logic [63:0] word = desc_mem[b];
+    int z        = int'(word[8:0]);
+    bit bg2      = word[9];
+    bit harq     = word[13];
+    int max_iter = int'(word[18:14]);
+    int fillers  = int'(word[31:19]);
+    int e        = int'(word[48:32]);
+    int k        = bg2 ? 10 * z : 22 * z;
+    int n        = bg2 ? 50 * z : 66 * z;
+    int kprime   = k - fillers;
+    bit valid    = lifting_size(z) && max_iter != 0 && e != 0 && fillers < k - 2 * z;
+    int q        = valid ? z / lanes_of(z) : 1;
+
+    block_valid[b]       = valid;
+    beat_count[DESC][b]  = 1;
+    beat_count[LLR][b]   = valid ? (e + 15) / 16 : 0;
+    beat_count[HIN][b]   = valid && harq ? (n + 15) / 16 : 0;
+    beat_count[HOUT][b]  = valid ? (n + 15) / 16 : 0;
+    beat_count[DEC][b]   = valid ? (kprime + 63) / 64 + 1 : 1;
+    full_bg1[b]          = valid && !bg2 && z == 384;
+    watch_cycles[b]      = 20000 + (valid ? max_iter * ((bg2 ? 197 : 316) * q * 4 + 46 * 64) : 0);
+  endfunction
+
+  // Reads the case's files and works out where each block's beats start in them
+  task automatic load_vectors();
+    string stem = {cases_dir, "/", case_name};
+    int    total [STREAMS];
+
+    $readmemh({stem, ".count.hex"}, count_mem);
+    $readmemh({stem, ".desc.hex"}, desc_mem);
+    $readmemh({stem, ".llr.hex"}, llr_mem);
+    $readmemh({stem, ".hin.hex"}, hin_mem);
+    $readmemh({stem, ".hout.hex"}, hout_mem);
+    $readmemh({stem, ".dec.hex"}, dec_mem);
+    $readmemh({cases_dir, "/table.hex"}, table_mem);
+
+    blocks = int'(count_mem[0]);
+    if (blocks < 1 || blocks > MAX_BLOCKS)
+      fatal($sformatf("case %s: %0d blocks in the count file", case_name, blocks));
+    foreach (total[s]) total[s] = 0;
+    for (int b = 0; b < blocks; b++) begin
+      plan_block(b);
+      for (int s = 0; s < STREAMS; s++) begin
+        first_beat[s][b] = total[s];
+        total[s] += beat_count[s][b];
+      end
+    end
+    for (int s = LLR; s < STREAMS; s++) begin
+      if (total[s] != int'(count_mem[s]))
+        fatal($sformatf("case %s: the descriptors give %0d beats on stream %0d, the count file %0d",
+                        case_name, total[s], s, count_mem[s]));
+    end
+    if (total[LLR] > MAX_BEATS || total[HIN] > MAX_BEATS || total[HOUT] > MAX_BEATS || total[DEC] > MAX_DEC_BEATS)
+      fatal($sformatf("case %s is larger than the bench's vector memories", case_name));
+
+    for (int b = 0; b < blocks; b++) begin
+      logic [67:0] status = dec_mem[first_beat[DEC][b] + beat_count[DEC][b] - 1];
+      if (status[64] !== 1'b1)
+        fatal($sformatf("case %s block %0d: the last decision beat is not marked as the status", case_name, b));
+      bad_tlast[b] = block_valid[b] && status[8];
+    end
+    $display("case %s: %0d blocks, %0d llr, %0d harq_in, %0d harq_out and %0d decision beats",
+             case_name, blocks, total[LLR], total[HIN], total[HOUT], total[DEC]);
+  endtask
+
+  // SCHEDULE
+  // Streams walk a list of block numbers, so one block of a case can be played more than once.
+  int schedule [MAX_SCHEDULE];
+  int scheduled     = 0;
+  int segment_start = 0;               // first entry played since the last core reset
+  int restart_entry = 0;               // where every stream goes at the next core reset
+  int restart_end   = 0;
+  int entry [STREAMS] = '{default: 0};
+  int beat  [STREAMS] = '{default: 0};
+  int moved [STREAMS] = '{default: 0};
+  int status_shown  = -1;              // last entry whose status beat has been offered at the port
+
+  function automatic void settle(int s);
+    while (entry[s] < scheduled && beat[s] >= beat_count[s][schedule[entry[s]]]) begin
+      entry[s]++;
+      beat[s] = 0;
+    end
+  endfunction
+
+  function automatic bit stream_done(int s);
+    settle(s);
+    return entry[s] >= scheduled;
+  endfunction
+
+  function automatic bit passed(int s, int position);
+    settle(s);
+    return entry[s] > position || (entry[s] == position && beat[s] >= beat_count[s][schedule[position]]);
+  endfunction
+
+  function automatic bit reached(int s, int position, int count);
+    settle(s);
+    return entry[s] > position || (entry[s] == position && beat[s] >= count);
+  endfunction
+
+  function automatic bit all_done();
+    for (int s = 0; s < STREAMS; s++)
+      if (!stream_done(s)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  int watchdog_limit = 20000;
+
+  function automatic void add_block(int b);
+    if (scheduled >= MAX_SCHEDULE) fatal("schedule full");
+    schedule[scheduled] = b;
+    scheduled++;
+    if (watch_cycles[b] > watchdog_limit) watchdog_limit = watch_cycles[b];
+  endfunction
+
+  // CORE RESET AS SEEN AT THE PINS
+  // The model of the synchronizer: the logic resets at the fourth edge after the pin falls and
+  // runs again from the fourth edge after it rises.
+  logic [2:0] core_sync          = '0;
+  bit         core_acted         = 1'b0;
+  bit         core_in_reset      = 1'b0;
+  bit         core_was_reset     = 1'b0;
+  bit         core_live          = 1'b0;
+  int         blocks_since_reset = 0;
+  int         fails_since_reset  = 0;
+
+  function automatic void restart_streams();
+    for (int s = 0; s < STREAMS; s++) begin
+      entry[s] = restart_entry;
+      beat[s]  = 0;
+    end
+    scheduled          = restart_end;
+    segment_start      = restart_entry;
+    status_shown       = restart_entry - 1;
+    blocks_since_reset = 0;
+    fails_since_reset  = 0;
+  endfunction
+
+  // SAMPLES
+  // Taken at the falling edge: the values that the next rising edge of clk sees.
+  logic         s_desc_tvalid = 1'b0, s_desc_tready = 1'b0;
+  logic         s_llr_tvalid  = 1'b0, s_llr_tready  = 1'b0;
+  logic         s_hin_tvalid  = 1'b0, s_hin_tready  = 1'b0;
+  logic         s_hout_tvalid = 1'b0, s_hout_tready = 1'b0, s_hout_tlast = 1'b0;
+  logic [127:0] s_hout_tdata  = '0;
+  logic         s_dec_tvalid  = 1'b0, s_dec_tready  = 1'b0, s_dec_tlast = 1'b0, s_dec_tuser = 1'b0;
+  logic [63:0]  s_dec_tdata   = '0;
+
+  always @(negedge clk) begin
+    s_desc_tvalid = desc_tvalid;
+    s_desc_tready = desc_tready;
+    s_llr_tvalid  = llr_tvalid;
+    s_llr_tready  = llr_tready;
+    s_hin_tvalid  = harq_in_tvalid;
+    s_hin_tready  = harq_in_tready;
+    s_hout_tvalid = harq_out_tvalid;
+    s_hout_tready = harq_out_tready;
+    s_hout_tdata  = harq_out_tdata;
+    s_hout_tlast  = harq_out_tlast;
+    s_dec_tvalid  = dec_tvalid;
+    s_dec_tready  = dec_tready;
+    s_dec_tdata   = dec_tdata;
+    s_dec_tlast   = dec_tlast;
+    s_dec_tuser   = dec_tuser;
+  end
+
+  axis_out_check #(.WIDTH(129), .NAME("harq_out")) harq_out_rules (
+    .clk     (clk),
+    .live    (core_live),
+    .tvalid  (harq_out_tvalid),
+    .tready  (harq_out_tready),
+    .payload ({harq_out_tlast, harq_out_tdata})
+  );
+
+  axis_out_check #(.WIDTH(66), .NAME("dec")) dec_rules (
+    .clk     (clk),
+    .live    (core_live),
+    .tvalid  (dec_tvalid),
+    .tready  (dec_tready),
+    .payload ({dec_tuser, dec_tlast, dec_tdata})
+  );
+
+  // SCOREBOARD
+  longint progress_cycle    = 0;
+  bit     quiet             = 1'b0;    // no transfer and no output beat may appear
+  longint hout_first_cycle  = 0;
+  longint harq_cycles       = 0;
+  int     core_cycles_asked = 0;
+
+  function automatic string stream_name(int s);
+    case (s)
+      DESC:    return "descriptor";
+      LLR:     return "llr";
+      HIN:     return "harq_in";
+      HOUT:    return "harq_out";
+      default: return "dec";
+    endcase
+  endfunction
+
+  // Order rules of the interface, judged against what other streams had done before this edge
+  function automatic void check_order(int s, int position);
+    string where = $sformatf("%s beat %0d of block %0d", stream_name(s), beat[s], schedule[position]);
+    case (s)
+      DESC: if (position - 2 >= segment_start && status_shown < position - 2)
+              fail({where, " accepted while two blocks were still open"});
+      LLR: begin
+        if (!passed(DESC, position)) fail({where, " accepted before its descriptor"});
+        if (position - 1 >= segment_start && status_shown < position - 1)
+          fail({where, " accepted before the previous block's status beat was offered"});
+      end
+      HIN:  if (!passed(LLR, position)) fail({where, " accepted before the block's last new-LLR beat"});
+      HOUT: begin
+        if (!passed(DESC, position)) fail({where, " sent before its descriptor was accepted"});
+        if (!passed(LLR, position)) fail({where, " sent before the block's last new-LLR beat"});
+      end
+      DEC: begin
+        if (!passed(DESC, position)) fail({where, " sent before its descriptor was accepted"});
+        if (!passed(HOUT, position)) fail({where, " sent before the block's last harq_out beat"});
+      end
+    endcase
+  endfunction
+
+  function automatic void take_input(int s);
+    if (stream_done(s)) begin
+      fail($sformatf("%s beat accepted that the bench had not offered", stream_name(s)));
+      return;
+    end
+    check_order(s, entry[s]);
+    beat[s]++;
+    moved[s]++;
+    progress_cycle = cycle;
+  endfunction
+
+  function automatic void take_output(int s, logic [127:0] data, logic last, logic user);
+    int          b;
+    int          index;
+    bit          final_beat;
+    logic [67:0] expected;
+
+    if (stream_done(s)) begin
+      fail($sformatf("%s beat %h beyond the expected ones", stream_name(s), data));
+      return;
+    end
+    b          = schedule[entry[s]];
+    index      = first_beat[s][b] + beat[s];
+    final_beat = beat[s] == beat_count[s][b] - 1;
+    check_order(s, entry[s]);
+
+    if (s == HOUT) begin
+      if (data !== hout_mem[index] || last !== final_beat)
+        fail($sformatf("harq_out beat %0d of block %0d: got %h tlast %b, expected %h tlast %b",
+                       beat[s], b, data, last, hout_mem[index], final_beat));
+      if (beat[s] == 0) hout_first_cycle = cycle;
+      if (final_beat && full_bg1[b] && cycle - hout_first_cycle + 1 > harq_cycles)
+        harq_cycles = cycle - hout_first_cycle + 1;
+    end else begin
+      expected = dec_mem[index];
+      if (data[63:0] !== expected[63:0] || user !== expected[64] || last !== expected[64])
+        fail($sformatf("dec beat %0d of block %0d: got %h tuser %b tlast %b, expected %h tuser %b tlast %b",
+                       beat[s], b, data[63:0], user, last, expected[63:0], expected[64], expected[64]));
+      if (expected[64] !== final_beat)
+        fatal($sformatf("case %s block %0d: the status beat is not the block's last decision beat", case_name, b));
+      if (final_beat) begin
+        blocks_since_reset++;
+        if (expected[0] == 1'b0) fails_since_reset++;
+        if (full_bg1[b]) core_cycles_asked++;
+      end
+    end
+    beat[s]++;
+    moved[s]++;
+    progress_cycle = cycle;
+  endfunction
+
+  function automatic void note_status_offered();
+    if (s_dec_tvalid !== 1'b1 || s_dec_tuser !== 1'b1 || stream_done(DEC)) return;
+    if (beat[DEC] == beat_count[DEC][schedule[entry[DEC]]] - 1 && entry[DEC] > status_shown)
+      status_shown = entry[DEC];
+  endfunction
+
+  function automatic void core_edge();
+    bit reset_edge;
+    bit running;
+    bit desc_move, llr_move, hin_move, hout_move, dec_move;
+
+    cycle++;
+    reset_edge = core_sync[2];
+    core_sync  = {core_sync[1:0], ~rst_n};
+
+    if (core_was_reset && (s_hout_tvalid !== 1'b0 || s_dec_tvalid !== 1'b0))
+      fail("an output holds tvalid while the core is in reset");
+    if (reset_edge) begin
+      core_acted = 1'b1;
+      if (s_desc_tready !== 1'b0 || s_llr_tready !== 1'b0 || s_hin_tready !== 1'b0)
+        fail("a stream input has tready high at an edge where the core is in reset");
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        restart_streams();
+      end
+    end else begin
+      core_in_reset = 1'b0;
+    end
+    core_was_reset = reset_edge;
+    core_live      = core_acted && !core_sync[2];
+    running        = core_acted && !reset_edge;
+    if (!running) return;
+
+    desc_move = s_desc_tvalid && s_desc_tready;
+    llr_move  = s_llr_tvalid && s_llr_tready;
+    hin_move  = s_hin_tvalid && s_hin_tready;
+    hout_move = s_hout_tvalid === 1'b1 && s_hout_tready;
+    dec_move  = s_dec_tvalid === 1'b1 && s_dec_tready;
+    if (quiet && (desc_move || llr_move || hin_move || s_hout_tvalid !== 1'b0 || s_dec_tvalid !== 1'b0))
+      fail("a transfer or an output beat while the core must stay idle");
+
+    // Each stream is judged before the streams whose earlier progress it depends on move.
+    note_status_offered();
+    if (hin_move)  take_input(HIN);
+    if (llr_move)  take_input(LLR);
+    if (dec_move)  take_output(DEC, {64'b0, s_dec_tdata}, s_dec_tlast, s_dec_tuser);
+    if (hout_move) take_output(HOUT, s_hout_tdata, s_hout_tlast, 1'b0);
+    if (desc_move) take_input(DESC);
+  endfunction
+
+  // DRIVERS
+  int sink_mode   [2] = '{SINK_READY, SINK_READY};
+  int sink_percent    = 50;            // SINK_RANDOM: chance of tready low in a cycle
+  int hold_ready_max  = 40;            // SINK_HOLDS: longest run of each kind, in cycles
+  int hold_stop_max   = 300;
+  int hold_left   [2] = '{0, 0};
+  bit hold_ready  [2] = '{1'b1, 1'b1};
+  int gap_percent     = 0;
+  bit offered [3]     = '{1'b0, 1'b0, 1'b0};
+
+  function automatic bit sink_ready(int sink);
+    case (sink_mode[sink])
+      SINK_READY:   return 1'b1;
+      SINK_RANDOM:  return random_below(100) >= sink_percent;
+      SINK_STOPPED: return 1'b0;
+      default: begin
+        if (hold_left[sink] == 0) begin
+          hold_ready[sink] = !hold_ready[sink];
+          hold_left[sink]  = 1 + random_below(hold_ready[sink] ? hold_ready_max : hold_stop_max);
+        end
+        hold_left[sink]--;
+        return hold_ready[sink];
+      end
+    endcase
+  endfunction
+
+  // A beat on offer stays until taken; a new one may follow a random gap
+  function automatic void drive_input(int s, bit taken);
+    int b;
+    int index;
+    bit last;
+
+    if (stream_done(s)) begin
+      offered[s] = 1'b0;
+    end else if (taken || !offered[s]) begin
+      offered[s] = random_below(100) >= gap_percent;
+    end
+    b     = offered[s] ? schedule[entry[s]] : 0;
+    index = offered[s] ? first_beat[s][b] + beat[s] : 0;
+    last  = offered[s] && beat[s] == beat_count[s][b] - 1;
+    case (s)
+      DESC: begin
+        desc_tvalid = offered[s];
+        desc_tdata  = offered[s] ? desc_mem[b] : '0;
+      end
+      LLR: begin
+        llr_tvalid = offered[s];
+        llr_tdata  = offered[s] ? llr_mem[index] : '0;
+        llr_tlast  = last && !bad_tlast[b];
+      end
+      default: begin
+        harq_in_tvalid = offered[s];
+        harq_in_tdata  = offered[s] ? hin_mem[index] : '0;
+        harq_in_tlast  = last;
+      end
+    endcase
+  endfunction
+
+  initial begin : core_side
+    bit desc_taken, llr_taken, hin_taken;
+    forever begin
+      @(posedge clk);
+      desc_taken = s_desc_tvalid && s_desc_tready;
+      llr_taken  = s_llr_tvalid && s_llr_tready;
+      hin_taken  = s_hin_tvalid && s_hin_tready;
+      core_edge();
+      #(0.2 * period_ns);
+      drive_input(DESC, desc_taken);
+      drive_input(LLR, llr_taken);
+      drive_input(HIN, hin_taken);
+      harq_out_tready = sink_ready(0);
+      dec_tready      = sink_ready(1);
+    end
+  end
+
+  // APB DOMAIN AS SEEN AT THE PINS
+  logic [2:0] apb_sync   = '0;
+  bit         apb_acted  = 1'b0;
+
+  always @(posedge pclk) begin : apb_side
+    if (apb_sync[2]) apb_acted = 1'b1;
+    apb_sync = {apb_sync[1:0], ~presetn};
+  end
+
+  // APB MASTER
+  bit  apb_lock    = 1'b0;
+  real apb_free_at = -1.0;             // an access may start at once when called at this time
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit abandoned);
+    int waits = 0;
+
+    while (apb_lock) @(posedge pclk);
+    apb_lock  = 1'b1;
+    rdata     = '0;
+    error     = 1'b0;
+    abandoned = 1'b0;
+    if ($realtime != apb_free_at) begin
+      @(posedge pclk);
+      #(0.2 * pclk_period_ns);
+    end
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? wdata : '0;
+    @(posedge pclk);
+    #(0.2 * pclk_period_ns);
+    apb_penable = 1'b1;
+
+    forever begin
+      @(negedge pclk);
+      if (presetn !== 1'b1) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > APB_TIMEOUT) fatal($sformatf("APB access to 0x%03h never completed", address));
+    end
+    if (!abandoned) begin
+      rdata = apb_prdata;
+      error = apb_pslverr;
+      if (waits == 0) fail($sformatf("APB access to 0x%03h completed without a wait state", address));
+      if ($isunknown(error) || (!write && $isunknown(rdata)))
+        fail($sformatf("APB access to 0x%03h returned unknown bits", address));
+    end
+
+    @(posedge pclk);
+    #(0.2 * pclk_period_ns);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_free_at = $realtime;
+    apb_lock    = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit          error, abandoned;
+    apb_access(1'b1, address, data, rdata, error, abandoned);
+    if (abandoned) fail($sformatf("APB write to 0x%03h abandoned by an APB reset", address));
+    else if (error !== expect_error)
+      fail($sformatf("APB write to 0x%03h: pslverr %b, expected %b", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error, abandoned;
+    apb_access(1'b0, address, '0, data, error, abandoned);
+    if (abandoned) fail($sformatf("APB read of 0x%03h abandoned by an APB reset", address));
+    else if (error !== expect_error)
+      fail($sformatf("APB read of 0x%03h: pslverr %b, expected %b", address, error, expect_error));
+    else if (error && data !== '0)
+      fail($sformatf("APB read of 0x%03h failed with data %h, expected 0", address, data));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  // TABLE
+  task automatic load_table();
+    logic [31:0] held  [8];
+    bit          known [8] = '{default: 1'b0};
+
+    apb_write(ADDR_CTRL, '0);
+    for (int w = 0; w < 256; w++) begin
+      apb_write(ADDR_TABLE_ADDR, 32'(w));
+      for (int i = 0; i < 8; i++) begin
+        if (!known[i] || held[i] !== table_mem[w][32*i +: 32]) begin
+          apb_write(ADDR_TABLE_DATA + 12'(4 * i), table_mem[w][32*i +: 32]);
+          held[i]  = table_mem[w][32*i +: 32];
+          known[i] = 1'b1;
+        end
+      end
+      apb_write(ADDR_TABLE_CMD, TABLE_WRITE);
+    end
+  endtask
+
+  task automatic expect_table_word(int w);
+    apb_write(ADDR_TABLE_ADDR, 32'(w));
+    apb_write(ADDR_TABLE_CMD, TABLE_READ);
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] data;
+      apb_read(ADDR_TABLE_DATA + 12'(4 * i), data);
+      if (data !== table_mem[w][32*i +: 32])
+        fail($sformatf("table word %0d bits [%0d:%0d] read back %h, expected %h",
+                       w, 32 * i + 31, 32 * i, data, table_mem[w][32*i +: 32]));
+    end
+  endtask
+
+  // SEQUENCING
+  task automatic core_step();
+    @(posedge clk);
+    #(0.35 * period_ns);
+  endtask
+
+  task automatic idle_cycles(int count);
+    repeat (count) core_step();
+  endtask
+
+  task automatic wait_core_running();
+    int limit = 100;
+    while (!(core_acted && core_sync == 3'b000 && rst_n === 1'b1)) begin
+      core_step();
+      if (--limit == 0) fatal("the core never left reset");
+    end
+  endtask
+
+  task automatic wait_apb_running();
+    int limit = 100;
+    while (!(apb_acted && apb_sync == 3'b000 && presetn === 1'b1)) begin
+      @(posedge pclk);
+      #(0.2 * pclk_period_ns);
+      if (--limit == 0) fatal("the APB domain never left reset");
+    end
+  endtask
+
+  task automatic patient_step(string what);
+    core_step();
+    if (cycle - progress_cycle > watchdog_limit) fatal($sformatf("%s: no transfer for %0d cycles", what, watchdog_limit));
+  endtask
+
+  task automatic wait_done(string what);
+    progress_cycle = cycle;
+    while (!all_done()) begin
+      core_step();
+      if (cycle - progress_cycle > watchdog_limit) begin
+        string stuck = "";
+        for (int s = 0; s < STREAMS; s++)
+          if (!stream_done(s))
+            stuck = {stuck, $sformatf(" %s at block %0d beat %0d", stream_name(s), schedule[entry[s]], beat[s])};
+        fatal($sformatf("%s: no transfer for %0d cycles;%s", what, watchdog_limit, stuck));
+      end
+    end
+  endtask
+
+  task automatic wait_until_passed(int s, int position, string what);
+    progress_cycle = cycle;
+    while (!passed(s, position)) patient_step(what);
+  endtask
+
+  task automatic queue_case();
+    for (int b = 0; b < blocks; b++) add_block(b);
+  endtask
+
+  // Sinks take every offered beat for a while, so a stray beat shows, and the counters agree
+  task automatic final_checks();
+    sink_mode = '{SINK_READY, SINK_READY};
+    idle_cycles(64);
+    if (!all_done()) fail("the run ended with beats still owed");
+    apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
+    apb_expect(ADDR_CRC_FAILS, 32'(fails_since_reset));
+    apb_expect(ADDR_STATUS, 32'h0, STATUS_RESET | STATUS_BUSY);
+    if (whole_case) begin
+      for (int s = 0; s < STREAMS; s++)
+        if (moved[s] != int'(count_mem[s]))
+          fail($sformatf("%0d %s beats moved, the case has %0d", moved[s], stream_name(s), count_mem[s]));
+    end
+    $display("beats moved: %0d descriptors, %0d llr, %0d harq_in, %0d harq_out, %0d dec",
+             moved[DESC], moved[LLR], moved[HIN], moved[HOUT], moved[DEC]);
+  endtask
+
+  function automatic int valid_block(int rank);
+    int found = 0;
+    for (int b = 0; b < blocks; b++) begin
+      if (!block_valid[b]) continue;
+      if (found == rank) return b;
+      found++;
+    end
+    return -1;
+  endfunction
+
+  // TESTS
+  task automatic test_playback();
+    whole_case = 1'b1;
+    queue_case();
+    wait_done(test);
+  endtask
+
+  int max_core_cycles  = 0;
+  int core_cycles_read = 0;
+  int core_cycles_done = 0;
+
+  task automatic test_workload();
+    whole_case = 1'b1;
+    queue_case();
+    fork begin
+      fork
+        wait_done(test);
+        forever begin
+          logic [31:0] value;
+          wait (core_cycles_asked > core_cycles_read);
+          core_cycles_read++;
+          apb_read(ADDR_CORE_CYCLES, value);
+          if (int'(value) > max_core_cycles) max_core_cycles = int'(value);
+          core_cycles_done++;
+        end
+      join_any
+      wait (core_cycles_asked == core_cycles_done);
+      disable fork;
+    end join
+
+    if (core_cycles_done == 0 || harq_cycles == 0)
+      fail("the workload holds no BG1 block at Z = 384, so neither figure can be measured");
+    // One edge a row group a cycle bounds both from below (76 core edges, 1,584 beats).
+    if (core_cycles_done > 0 && max_core_cycles < 76 * 24)
+      fail($sformatf("CORE_CYCLES reads %0d, below the 1,824 cycles that the core layers' edges need", max_core_cycles));
+    if (harq_cycles > 0 && harq_cycles < 1584)
+      fail($sformatf("a full BG1 Z = 384 buffer left in %0d cycles, fewer than its 1,584 beats", harq_cycles));
+    $display("FIGURE core_cycles %0d", max_core_cycles);
+    $display("FIGURE harq_cycles %0d", harq_cycles);
+  endtask
+
+  task automatic test_backpressure();
+    whole_case   = 1'b1;
+    sink_mode    = '{SINK_RANDOM, SINK_RANDOM};
+    sink_percent = 50;
+    gap_percent  = 30;
+    queue_case();
+    wait_done(test);
+  endtask
+
+  task automatic test_stall();
+    logic [31:0] stalls;
+    whole_case     = 1'b1;
+    sink_mode      = '{SINK_HOLDS, SINK_HOLDS};
+    hold_ready_max = 40;
+    hold_stop_max  = 300;
+    gap_percent    = 20;
+    queue_case();
+    wait_done(test);
+    apb_read(ADDR_STALL_CYCLES, stalls);
+    $display("STALL_CYCLES %0d", stalls);
+    if (stalls == 0) fail("STALL_CYCLES is 0 after long holds on both outputs");
+  endtask
+
+  localparam int PHASE_INTAKE  = 0;
+  localparam int PHASE_COMBINE = 1;
+  localparam int PHASE_DECODE  = 2;
+  localparam int PHASE_READOUT = 3;
+  localparam int PHASE_HELD    = 4;
+  localparam int PHASE_IDLE    = 5;
+
+  // Reset of the core alone in one phase of a block, then a clean block from the first cycle
+  task automatic reset_core_once(int phase, real fall_offset, real rise_offset, int hold_edges, bit apb_checks);
+    int          first  = valid_block(0);
+    int          second = valid_block(1) < 0 ? first : valid_block(1);
+    int          base   = scheduled;
+    int          opened = phase == PHASE_IDLE ? 0 : 2;
+    logic [31:0] status;
+    int          polls;
+
+    schedule[base + opened] = first;
+    restart_entry           = base + opened;
+    restart_end             = base + opened + 1;
+    if (opened > 0) begin
+      add_block(first);
+      add_block(second);
+    end
+    if (phase == PHASE_READOUT) sink_mode[1] = SINK_STOPPED;
+
+    progress_cycle = cycle;
+    case (phase)
+      PHASE_INTAKE:  while (!reached(LLR, base, beat_count[LLR][first] / 2)) patient_step("intake phase");
+      PHASE_COMBINE: while (!reached(HOUT, base, beat_count[HOUT][first] / 2)) patient_step("combine phase");
+      PHASE_DECODE: begin
+        wait_until_passed(HOUT, base, "decode phase");
+        idle_cycles(4);
+      end
+      PHASE_READOUT: begin
+        while (s_dec_tvalid !== 1'b1) patient_step("readout phase");
+        idle_cycles(6);
+      end
+      PHASE_HELD: wait_until_passed(DESC, base + 1, "held descriptor");
+      default: begin
+        idle_cycles(20);
+        if (s_desc_tready !== 1'b1) fail("desc_tready low while idle with RUN and TABLE_OK set");
+      end
+    endcase
+
+    // Offsets stay clear of the falling edge: Verilator loses the opposite edge's event when a
+    // process that waited for one edge resumes from a delay exactly on the other.
+    @(posedge clk);
+    #(fall_offset * period_ns);
+    rst_n = 1'b0;
+    while (!core_in_reset) core_step();
+    sink_mode[1] = SINK_READY;
+
+    if (apb_checks) begin
+      logic [31:0] data;
+      apb_read(ADDR_BLOCKS, data, 1'b1);
+      apb_write(ADDR_TABLE_CMD, TABLE_READ, 1'b1);
+      apb_expect(ADDR_STATUS, STATUS_RESET, STATUS_RESET);
+      apb_expect(ADDR_ID, ID_VALUE);
+      if (!core_in_reset) fail("the core left reset during the APB checks");
+    end
+
+    repeat (hold_edges) @(posedge clk);
+    #(rise_offset * period_ns);
+    rst_n = 1'b1;
+    wait_core_running();
+
+    // The table stays, its ready state does not
+    apb_write(ADDR_CTRL, '0);
+    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if (++polls > 20) fatal("STATUS.CORE_RESET still set long after the core left reset");
+    end while (status[0] !== 1'b0);
+    apb_expect(ADDR_BLOCKS, 32'h0);
+
+    wait_done($sformatf("block after a core reset in phase %0d", phase));
+    apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
+    apb_expect(ADDR_CRC_FAILS, 32'(fails_since_reset));
+  endtask
+
+  task automatic test_reset_core();
+    if (valid_block(0) < 0) fatal("reset_core needs a valid block");
+    reset_core_once(PHASE_INTAKE,  0.13, 0.62, 6,  1'b1);
+    reset_core_once(PHASE_COMBINE, 0.48, 0.05, 9,  1'b0);
+    reset_core_once(PHASE_IDLE,    0.22, 0.78, 4,  1'b0);
+    reset_core_once(PHASE_DECODE,  0.87, 0.41, 5,  1'b0);
+    reset_core_once(PHASE_READOUT, 0.31, 0.95, 12, 1'b0);
+    reset_core_once(PHASE_HELD,    0.69, 0.27, 7,  1'b0);
+  endtask
+
+  // Reset of the APB domain alone while a block runs, with a core access in flight
+  task automatic test_reset_apb();
+    int          first  = valid_block(0);
+    int          second = valid_block(1) < 0 ? first : valid_block(1);
+    int          base   = scheduled;
+    logic [31:0] data;
+    bit          error, abandoned;
+
+    if (first < 0) fatal("reset_apb needs a valid block");
+    add_block(first);
+    add_block(second);
+    progress_cycle = cycle;
+    while (!reached(HOUT, base, 1)) patient_step("combine phase");
+
+    fork
+      apb_access(1'b0, ADDR_BLOCKS, '0, data, error, abandoned);
+    join_none
+    wait (apb_psel && apb_penable);
+    @(posedge pclk);
+    #(0.37 * pclk_period_ns);
+    presetn = 1'b0;
+    wait (!apb_lock);
+    repeat (5) @(posedge pclk);
+    #(0.71 * pclk_period_ns);
+    presetn = 1'b1;
+
+    // First APB cycle after the reset ends: the access starts in it
+    do begin
+      @(posedge pclk);
+      #(0.2 * pclk_period_ns);
+    end while (apb_sync != 3'b000);
+    apb_free_at = $realtime;
+    apb_expect(ADDR_CTRL, 32'h0);
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_TABLE_ADDR, 32'h0, 32'hFF);
+
+    // The block in flight finishes; with CTRL.RUN clear nothing else starts
+    wait_until_passed(DEC, base, "block across an APB reset");
+    core_step();
+    quiet = 1'b1;
+    idle_cycles(300);
+    quiet = 1'b0;
+    apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
+
+    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+    wait_done("block after an APB reset");
+  endtask
+
+  task automatic test_table();
+    logic [31:0] data;
+    logic [11:0] unlisted [6] = '{12'h034, 12'h038, 12'h03C, 12'h050, 12'h100, 12'hFFC};
+    int          first  = valid_block(0);
+    int          second = valid_block(1) < 0 ? first : valid_block(1);
+    int          base;
+
+    if (first < 0) fatal("table needs a valid block");
+    apb_write(ADDR_CTRL, '0);
+    for (int w = 0; w < 256; w++) expect_table_word(w);
+
+    // Refused while RUN is set: the word must not change
+    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+    apb_write(ADDR_TABLE_ADDR, 32'd5);
+    for (int i = 0; i < 8; i++) apb_write(ADDR_TABLE_DATA + 12'(4 * i), ~table_mem[5][32*i +: 32]);
+    apb_write(ADDR_TABLE_CMD, TABLE_WRITE, 1'b1);
+    apb_write(ADDR_TABLE_CMD, TABLE_READ, 1'b1);
+
+    foreach (unlisted[i]) begin
+      apb_read(unlisted[i], data, 1'b1);
+      apb_write(unlisted[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_expect(ADDR_ID, ID_VALUE);
+
+    // Refused while a block is busy, even with RUN clear
+    base = scheduled;
+    sink_mode[1] = SINK_STOPPED;
+    add_block(first);
+    progress_cycle = cycle;
+    while (s_dec_tvalid !== 1'b1) patient_step("first decision beat");
+    apb_write(ADDR_CTRL, CTRL_TABLE_OK);
+    apb_expect(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_RESET);
+    apb_write(ADDR_TABLE_CMD, TABLE_WRITE, 1'b1);
+    sink_mode[1] = SINK_READY;
+    wait_done("block during table commands");
+    for (int polls = 0; polls < 40; polls++) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[1] === 1'b0) break;
+    end
+    if (data[1] !== 1'b0) fail("STATUS.BUSY stays set after the block's status beat");
+    expect_table_word(5);
+
+    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+    add_block(second);
+    wait_done("block after the table checks");
+  endtask
+
+  // MAIN
+  initial begin : clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin : apb_clock
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    case (test)
+      "backpressure": case_name = "harq";
+      "reset_core", "reset_apb", "table", "stall": case_name = "small";
+      default: case_name = test;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    rng_state = seed * 32'h9E37_79B9 + 32'h1;
+    if (rng_state == 0) rng_state = 32'h1;
+
+    #0.1;
+    $display("run %s, case %s, seed %0d, clk period %0.4f ns", test, case_name, seed, period_ns);
+    load_vectors();
+
+    // Both resets from the start, released apart and off the clock edges
+    #21.2 presetn = 1'b1;
+    #0.9  rst_n = 1'b1;
+    wait_apb_running();
+    wait_core_running();
+
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_CTRL, 32'h0, CTRL_RUN | CTRL_TABLE_OK);
+    apb_expect(ADDR_TABLE_ADDR, 32'h0, 32'hFF);
+    apb_expect(ADDR_STATUS, 32'h0, STATUS_RESET | STATUS_BUSY);
+    load_table();
+    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+
+    case (test)
+      "workload":                                    test_workload();
+      "bg1_sizes", "bg2_sizes", "harq", "stop":      test_playback();
+      "backpressure":                                test_backpressure();
+      "reset_core":                                  test_reset_core();
+      "reset_apb":                                   test_reset_apb();
+      "table":                                       test_table();
+      "stall":                                       test_stall();
+      default: fatal($sformatf("unknown test %s", test));
+    endcase
+    final_checks();
+    $display("run %s: %0d cycles of clk", test, cycle);
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    #(20_000_000.0);
+    fatal("run time limit of 20 ms reached");
+  end
+
+endmodule
