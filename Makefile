@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_DIR := $(CURDIR)
+DESIGN_JSON ?= design.json
+NUM_CORES   ?= 8
+BUILD       := $(PROJECT_DIR)/build/flow
+RESULTS     := $(BUILD)/results/asap7/onaway_ldpc/base
+REPORTS     := $(BUILD)/reports/asap7/onaway_ldpc/base
+STAMPS      := $(BUILD)/stamps
+SIGNOFF_TOML := signoff/onaway_ldpc.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(BUILD) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  NUM_CORES=$(NUM_CORES)
+
+.PHONY: all synth floorplan place cts route final gds
+.PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image
+.PHONY: signoff clean-flow
+
+all: final
+
+# STAGES
+# A stage runs again when the hash of its inputs, which includes the hash of
+# the stage before it, differs from the one stored after its last good run.
+# Arguments: stage, stage before, input files, ORFS targets, result.
+define stage
+	@mkdir -p $(STAMPS)
+	@sums=$$(sha256sum $(3)); \
+	previous=$$(cat $(STAMPS)/$(2).hash 2>/dev/null || true); \
+	hash=$$(printf '%s\n' "$$previous" "$$sums" '$(DONT_USE)' | sha256sum | cut -d' ' -f1); \
+	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(STAMPS)/$(1).hash; \
+	  $(ORFS) $(4); \
+	  echo "$$hash" > $(STAMPS)/$(1).hash; \
+	fi
+endef
+
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/onaway_ldpc.sdc \
+  flow/config.mk flow/synth.mk flow/synth.tcl
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl
+ROUTE_INPUTS = flow/route.mk
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
+	$(call stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb)
+
+floorplan: synth
+	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,$(RESULTS)/2_floorplan.odb)
+
+place: floorplan
+	$(call stage,place,floorplan,$(PLACE_INPUTS),do-place,$(RESULTS)/3_place.odb)
+
+cts: place
+	$(call stage,cts,place,$(CTS_INPUTS),do-cts,$(RESULTS)/4_cts.odb)
+
+route: cts
+	$(call stage,route,cts,$(ROUTE_INPUTS),do-route,$(RESULTS)/5_route.odb)
+
+final: route
+	$(call stage,final,route,flow/config.mk,do-finish do-gds,$(RESULTS)/6_final.gds)
+
+gds: final
+
+# CHECKS
+check-floorplan: place
+	openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+	  | tee $(REPORTS)/check_floorplan.txt
+
+# The bad case must fail, and fail for the planted faults.
+check-floorplan-bad: place
+	openroad -no_splash -exit tests/cases/floorplan_bad/make_bad.tcl
+	! CHECK_DB=$(BUILD)/floorplan_bad.odb openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL pins: harq_out' $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL macros:' $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL keepout:' $(BUILD)/floorplan_bad.txt
+	@echo "check-floorplan-bad: the check failed on every planted fault"
+
+report-place: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+early: place
+	signoff run $(SIGNOFF_TOML) --early $(RESULTS)/3_place.odb
+
+power-sources: floorplan
+	openroad -no_splash -exit flow/power_sources.tcl
+
+layout-image: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+	python3 flow/layout_image.py $(BUILD)/objects/asap7/onaway_ldpc/base/layout_placed.txt doc/layout_placed.png
+
+# SIGN-OFF
+signoff: final
+	signoff run $(SIGNOFF_TOML)
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+
+# MODEL AND BENCH
+-include model/Makefile.inc
+-include tb/Makefile.inc

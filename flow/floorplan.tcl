@@ -1,0 +1,220 @@
+# ORFS sources this file inside a proc, so the helpers fetch the block
+# themselves rather than share variables.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Macros of one master, in instance name order so that bank 0 comes first.
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+# Origin on the site and row grid, so that rows end cleanly at the macro.
+proc place_ram {inst x y orient} {
+  set site_width 0.054
+  set row_height 0.27
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [microns [$core xMin]]
+  set y0 [microns [$core yMin]]
+  set x [expr {$x0 + round(($x - $x0) / $site_width) * $site_width}]
+  set y [expr {$y0 + round(($y - $y0) / $row_height) * $row_height}]
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-40s %-26s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+set die [$block getDieArea]
+set die_x1 [microns [$die xMin]]
+set die_y1 [microns [$die yMin]]
+set die_x2 [microns [$die xMax]]
+set die_y2 [microns [$die yMax]]
+set core [$block getCoreArea]
+set core_x1 [microns [$core xMin]]
+set core_y1 [microns [$core yMin]]
+
+set posterior [instances_of fakeram_256x128]
+set table [instances_of fakeram7_256x256]
+set check [instances_of fakeram7_2048x39]
+if {[llength $posterior] != 3 || [llength $table] != 1 || [llength $check] != 6} {
+  error "floorplan: expected 3 fakeram_256x128, 1 fakeram7_256x256 and 6 fakeram7_2048x39,\
+    found [llength $posterior], [llength $table] and [llength $check]"
+}
+
+# WEST STORES
+# Two stacks of two with their pins facing east. Banks 0 and 1 form the
+# western stack, the table sits over bank 2 in the eastern one, and the
+# channel between the stacks takes the pins of banks 0 and 1.
+set south_channel 40.0
+set west_band 22.0
+set stack_channel 10.0
+set stores_y [expr {$die_y1 + $south_channel}]
+set bank_width [microns [[[lindex $posterior 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $posterior 0] getMaster] getHeight]]
+set table_width [microns [[[lindex $table 0] getMaster] getWidth]]
+
+set west_stack_x [expr {$core_x1 + $west_band}]
+place_ram [lindex $posterior 0] $west_stack_x $stores_y MY
+place_ram [lindex $posterior 1] $west_stack_x [expr {$stores_y + $bank_height}] MY
+
+set east_stack_right [expr {$west_stack_x + $bank_width + $stack_channel + $table_width}]
+place_ram [lindex $posterior 2] [expr {$east_stack_right - $bank_width}] $stores_y MY
+place_ram [lindex $table 0] [expr {$east_stack_right - $table_width}] [expr {$stores_y + $bank_height}] MY
+
+# CHECK STORE
+# Three pairs whose pins face a shared channel. The row ends left of the
+# keep-out, since the macros reach above its lower edge.
+set keepout $::env(KEEPOUT_SIZE)
+set check_channel 8.64
+set check_width [microns [[[lindex $check 0] getMaster] getWidth]]
+set check_right [expr {$die_x2 - $keepout - 2.0}]
+set pair_width [expr {2 * $check_width + $check_channel}]
+set check_left [expr {$check_right - 3 * $pair_width}]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set x [expr {$check_left + $pair * $pair_width}]
+  place_ram [lindex $check [expr {2 * $pair}]] $x $stores_y MY
+  place_ram [lindex $check [expr {2 * $pair + 1}]] [expr {$x + $check_width + $check_channel}] $stores_y R0
+}
+puts [format "floorplan: lanes band %.2f um wide" [expr {$check_left - $east_stack_right}]]
+
+# KEEP-OUT
+# The top puts a sensor here: no cells, and no block routing below M6.
+set keepout_box [list [um [expr {$die_x2 - $keepout}]] [um [expr {$die_y2 - $keepout}]] \
+  [um $die_x2] [um $die_y2]]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer_name {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$keepout_box
+}
+
+# The tap inserter cuts rows at macros only, so rows that reach into the
+# keep-out are shortened here.
+lassign $keepout_box keepout_x1 keepout_y1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y1 || [$box xMax] <= $keepout_x1} {
+    continue
+  }
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set sites [expr {($keepout_x1 - [lindex $origin 0]) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+# PINS
+# Each edge takes its groups in order, alternating between two layers, with
+# pins on the layers' tracks. clk sits at the centre of the south edge.
+proc ports_matching {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend group [list [$bterm getName] $bterm]
+      }
+    }
+    foreach pair [lsort -dictionary -index 0 $group] {
+      lappend found [lindex $pair 1]
+    }
+  }
+  return $found
+}
+
+proc nearest_track {layer_name position} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $position) < abs($best - $position)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
+# Places pins from start in steps of step um along one edge.
+proc place_edge_pins {bterms edge layers start step} {
+  set pin_length 0.5
+  set index 0
+  foreach bterm $bterms {
+    set layer_name [lindex $layers [expr {$index % [llength $layers]}]]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set along [nearest_track $layer_name [um [expr {$start + $index * $step}]]]
+    set die [[ord::get_db_block] getDieArea]
+    switch $edge {
+      west {set box [list [$die xMin] [expr {$along - $half_width}] \
+        [expr {[$die xMin] + [um $pin_length]}] [expr {$along + $half_width}]]}
+      east {set box [list [expr {[$die xMax] - [um $pin_length]}] [expr {$along - $half_width}] \
+        [$die xMax] [expr {$along + $half_width}]]}
+      south {set box [list [expr {$along - $half_width}] [$die yMin] \
+        [expr {$along + $half_width}] [expr {[$die yMin] + [um $pin_length]}]]}
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$box
+    $bpin setPlacementStatus FIRM
+    incr index
+  }
+  return $index
+}
+
+set pin_step 0.6
+
+set west [ports_matching {llr_t* harq_in_t* desc_t*}]
+set west_span [expr {[llength $west] * $pin_step}]
+set west_top [expr {$die_y2 - 4.0}]
+place_edge_pins [lreverse $west] west {M4 M6} [expr {$west_top - $west_span}] $pin_step
+
+# East pins end below the keep-out, starting from the south channel where
+# the output pipeline stages sit.
+set east [ports_matching {dec_t* harq_out_t*}]
+place_edge_pins $east east {M4 M6} [expr {$die_y1 + 6.0}] $pin_step
+set east_top [expr {$die_y1 + 6.0 + [llength $east] * $pin_step}]
+if {$east_top > $die_y2 - $keepout - 2.0} {
+  error "floorplan: east pins reach $east_top um, beside the keep-out"
+}
+
+set centre [expr {($die_x1 + $die_x2) / 2}]
+set south_step 1.2
+set south_west [ports_matching {scan_in* scan_en scan_mode apb_* presetn pclk}]
+place_edge_pins $south_west south {M5 M7} \
+  [expr {$centre - 2.0 - [llength $south_west] * $south_step}] $south_step
+place_edge_pins [ports_matching clk] south {M5} $centre $south_step
+place_edge_pins [ports_matching {rst_n scan_out*}] south {M5 M7} [expr {$centre + 2.0}] $south_step
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: ports without a place: $unplaced"
+}

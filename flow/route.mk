@@ -1,0 +1,1 @@
+export SKIP_ANTENNA_REPAIR = 1

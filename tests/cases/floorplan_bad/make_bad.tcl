@@ -1,0 +1,38 @@
+# Plants three floorplan faults in a copy of the placed design: a HARQ-out
+# pin moved to the north edge, a check-store macro turned so that its pins
+# face away from its channel, and a cell moved into the keep-out.
+read_db build/flow/results/asap7/onaway_ldpc/base/3_place.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+
+set bterm [$block findBTerm {harq_out_tdata[0]}]
+foreach bpin [$bterm getBPins] {
+  odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create $bterm]
+set x [expr {([$die xMin] + [$die xMax]) / 2}]
+odb::dbBox_create $bpin [$tech findLayer M5] [expr {$x - 12}] [expr {[$die yMax] - 500}] [expr {$x + 12}] [$die yMax]
+$bpin setPlacementStatus FIRM
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_2048x39" && [$inst getOrient] eq "R0"} {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![string match TAP* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[$die xMax] - 10000}] [expr {[$die yMax] - 10000}]
+    break
+  }
+}
+
+write_db build/flow/floorplan_bad.odb
