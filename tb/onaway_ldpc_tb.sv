@@ -30,7 +30,7 @@ module onaway_ldpc_tb;
   localparam int MAX_BEATS     = 1 << 18;
   localparam int MAX_DEC_BEATS = 1 << 16;
   localparam int APB_TIMEOUT   = 2000;      // pclk cycles
-  localparam int SHOWN_ERRORS  = 12;
+  localparam int MAX_ERRORS  = 12;        // the run stops at this many
 
   localparam int SINK_READY   = 0;
   localparam int SINK_RANDOM  = 1;
@@ -74,6 +74,7 @@ module onaway_ldpc_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
+  logic [15:0]  scan_out;
 
   onaway_ldpc dut (
     .clk             (clk),
@@ -107,7 +108,11 @@ module onaway_ldpc_tb;
     .apb_pwdata      (apb_pwdata),
     .apb_prdata      (apb_prdata),
     .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr)
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (16'h0),
+    .scan_out        (scan_out)
   );
 
   // RUN STATE
@@ -118,15 +123,6 @@ module onaway_ldpc_tb;
   int unsigned rng_state  = 32'h1234_5678;
   int          errors     = 0;
   longint      cycle      = 0;
-  bit          whole_case = 1'b0;     // the run plays every block of its case exactly once
-
-  function automatic void fail(string text);
-    errors++;
-    if (errors <= SHOWN_ERRORS)
-      $display("[%0.3f ns] ERROR %s", $realtime, text);
-    else if (errors == SHOWN_ERRORS + 1)
-      $display("[%0.3f ns] ERROR further errors are counted, not shown", $realtime);
-  endfunction
 
   function automatic void finish_run();
     if (errors == 0)
@@ -136,8 +132,15 @@ module onaway_ldpc_tb;
     $finish;
   endfunction
 
+  function automatic void fail(string text);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, text);
+    if (errors >= MAX_ERRORS) finish_run();
+  endfunction
+
   function automatic void fatal(string text);
-    fail(text);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, text);
     finish_run();
   endfunction
 
@@ -162,7 +165,7 @@ module onaway_ldpc_tb;
   int first_beat [STREAMS][MAX_BLOCKS];
   int beat_count [STREAMS][MAX_BLOCKS];
   bit block_valid [MAX_BLOCKS];
-  bit bad_tlast   [MAX_BLOCKS];        // the expected status has LEN_ERR, so the bench drops the llr tlast
+  bit len_err     [MAX_BLOCKS];        // the expected status has LEN_ERR set
   bit full_bg1    [MAX_BLOCKS];        // BG1, Z = 384
   int watch_cycles [MAX_BLOCKS];
 
@@ -210,7 +213,7 @@ module onaway_ldpc_tb;
     beat_count[HOUT][b]  = valid ? (n + 15) / 16 : 0;
     beat_count[DEC][b]   = valid ? (kprime + 63) / 64 + 1 : 1;
     full_bg1[b]          = valid && !bg2 && z == 384;
-    watch_cycles[b]      = 20000 + (valid ? max_iter * ((bg2 ? 197 : 316) * q * 4 + 46 * 64) : 0);
+    watch_cycles[b]      = 20000 + (valid ? max_iter * ((bg2 ? 197 : 316) * q * 3 + 46 * 64) : 0);
   endfunction
 
   // Reads the case's files and works out where each block's beats start in them
@@ -249,7 +252,7 @@ module onaway_ldpc_tb;
       logic [67:0] status = dec_mem[first_beat[DEC][b] + beat_count[DEC][b] - 1];
       if (status[64] !== 1'b1)
         fatal($sformatf("case %s block %0d: the last decision beat is not marked as the status", case_name, b));
-      bad_tlast[b] = block_valid[b] && status[8];
+      len_err[b] = block_valid[b] && status[8];
     end
     $display("case %s: %0d blocks, %0d llr, %0d harq_in, %0d harq_out and %0d decision beats",
              case_name, blocks, total[LLR], total[HIN], total[HOUT], total[DEC]);
@@ -257,8 +260,14 @@ module onaway_ldpc_tb;
 
   // SCHEDULE
   // Streams walk a list of block numbers, so one block of a case can be played more than once.
+  localparam int TLAST_RIGHT   = 0;
+  localparam int TLAST_MISSING = 1;
+  localparam int TLAST_EARLY   = 2;
+
   int schedule [MAX_SCHEDULE];
+  int tlast_fault [MAX_SCHEDULE];      // how the llr tlast of the entry disagrees with the count
   int scheduled     = 0;
+  int core_resets   = 0;
   int segment_start = 0;               // first entry played since the last core reset
   int restart_entry = 0;               // where every stream goes at the next core reset
   int restart_end   = 0;
@@ -297,9 +306,14 @@ module onaway_ldpc_tb;
 
   int watchdog_limit = 20000;
 
-  function automatic void add_block(int b);
-    if (scheduled >= MAX_SCHEDULE) fatal("schedule full");
-    schedule[scheduled] = b;
+  function automatic void place_block(int position, int b, int fault = TLAST_RIGHT);
+    if (position >= MAX_SCHEDULE) fatal("schedule full");
+    schedule[position]    = b;
+    tlast_fault[position] = len_err[b] && fault == TLAST_RIGHT ? TLAST_MISSING : fault;
+  endfunction
+
+  function automatic void add_block(int b, int fault = TLAST_RIGHT);
+    place_block(scheduled, b, fault);
     scheduled++;
     if (watch_cycles[b] > watchdog_limit) watchdog_limit = watch_cycles[b];
   endfunction
@@ -322,6 +336,7 @@ module onaway_ldpc_tb;
     end
     scheduled          = restart_end;
     segment_start      = restart_entry;
+    core_resets++;
     status_shown       = restart_entry - 1;
     blocks_since_reset = 0;
     fails_since_reset  = 0;
@@ -446,6 +461,7 @@ module onaway_ldpc_tb;
         harq_cycles = cycle - hout_first_cycle + 1;
     end else begin
       expected = dec_mem[index];
+      if (final_beat && tlast_fault[entry[s]] != TLAST_RIGHT) expected[8] = 1'b1;
       if (data[63:0] !== expected[63:0] || user !== expected[64] || last !== expected[64])
         fail($sformatf("dec beat %0d of block %0d: got %h tuser %b tlast %b, expected %h tuser %b tlast %b",
                        beat[s], b, data[63:0], user, last, expected[63:0], expected[64], expected[64]));
@@ -543,6 +559,7 @@ module onaway_ldpc_tb;
     int b;
     int index;
     bit last;
+    int fault;
 
     if (stream_done(s)) begin
       offered[s] = 1'b0;
@@ -552,6 +569,7 @@ module onaway_ldpc_tb;
     b     = offered[s] ? schedule[entry[s]] : 0;
     index = offered[s] ? first_beat[s][b] + beat[s] : 0;
     last  = offered[s] && beat[s] == beat_count[s][b] - 1;
+    fault = offered[s] ? tlast_fault[entry[s]] : TLAST_RIGHT;
     case (s)
       DESC: begin
         desc_tvalid = offered[s];
@@ -560,7 +578,11 @@ module onaway_ldpc_tb;
       LLR: begin
         llr_tvalid = offered[s];
         llr_tdata  = offered[s] ? llr_mem[index] : '0;
-        llr_tlast  = last && !bad_tlast[b];
+        case (fault)
+          TLAST_MISSING: llr_tlast = 1'b0;
+          TLAST_EARLY:   llr_tlast = offered[s] && beat[s] == 0;
+          default:       llr_tlast = last;
+        endcase
       end
       default: begin
         harq_in_tvalid = offered[s];
@@ -769,10 +791,12 @@ module onaway_ldpc_tb;
     apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
     apb_expect(ADDR_CRC_FAILS, 32'(fails_since_reset));
     apb_expect(ADDR_STATUS, 32'h0, STATUS_RESET | STATUS_BUSY);
-    if (whole_case) begin
-      for (int s = 0; s < STREAMS; s++)
-        if (moved[s] != int'(count_mem[s]))
-          fail($sformatf("%0d %s beats moved, the case has %0d", moved[s], stream_name(s), count_mem[s]));
+    if (core_resets == 1) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        int owed = 0;
+        for (int i = 0; i < scheduled; i++) owed += beat_count[s][schedule[i]];
+        if (moved[s] != owed) fail($sformatf("%0d %s beats moved, %0d scheduled", moved[s], stream_name(s), owed));
+      end
     end
     $display("beats moved: %0d descriptors, %0d llr, %0d harq_in, %0d harq_out, %0d dec",
              moved[DESC], moved[LLR], moved[HIN], moved[HOUT], moved[DEC]);
@@ -790,7 +814,6 @@ module onaway_ldpc_tb;
 
   // TESTS
   task automatic test_playback();
-    whole_case = 1'b1;
     queue_case();
     wait_done(test);
   endtask
@@ -799,8 +822,20 @@ module onaway_ldpc_tb;
   int core_cycles_read = 0;
   int core_cycles_done = 0;
 
+  // The case, then a block whose llr tlast disagrees with the count, both ways
+  task automatic test_stop();
+    int chosen = -1;
+    for (int b = 0; b < blocks; b++)
+      if (block_valid[b] && beat_count[LLR][b] >= 2 && (chosen < 0 || beat_count[HOUT][b] < beat_count[HOUT][chosen]))
+        chosen = b;
+    if (chosen < 0) fatal("stop needs a valid block of two llr beats or more");
+    queue_case();
+    add_block(chosen, TLAST_MISSING);
+    add_block(chosen, TLAST_EARLY);
+    wait_done(test);
+  endtask
+
   task automatic test_workload();
-    whole_case = 1'b1;
     queue_case();
     fork begin
       fork
@@ -830,7 +865,6 @@ module onaway_ldpc_tb;
   endtask
 
   task automatic test_backpressure();
-    whole_case   = 1'b1;
     sink_mode    = '{SINK_RANDOM, SINK_RANDOM};
     sink_percent = 50;
     gap_percent  = 30;
@@ -840,7 +874,6 @@ module onaway_ldpc_tb;
 
   task automatic test_stall();
     logic [31:0] stalls;
-    whole_case     = 1'b1;
     sink_mode      = '{SINK_HOLDS, SINK_HOLDS};
     hold_ready_max = 40;
     hold_stop_max  = 300;
@@ -868,7 +901,7 @@ module onaway_ldpc_tb;
     logic [31:0] status;
     int          polls;
 
-    schedule[base + opened] = first;
+    place_block(base + opened, first);
     restart_entry           = base + opened;
     restart_end             = base + opened + 1;
     if (opened > 0) begin
@@ -910,6 +943,7 @@ module onaway_ldpc_tb;
       apb_write(ADDR_TABLE_CMD, TABLE_READ, 1'b1);
       apb_expect(ADDR_STATUS, STATUS_RESET, STATUS_RESET);
       apb_expect(ADDR_ID, ID_VALUE);
+      apb_expect(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK, CTRL_RUN | CTRL_TABLE_OK);
       if (!core_in_reset) fail("the core left reset during the APB checks");
     end
 
@@ -1080,7 +1114,8 @@ module onaway_ldpc_tb;
 
     case (test)
       "workload":                                    test_workload();
-      "bg1_sizes", "bg2_sizes", "harq", "stop":      test_playback();
+      "bg1_sizes", "bg2_sizes", "harq":              test_playback();
+      "stop":                                        test_stop();
       "backpressure":                                test_backpressure();
       "reset_core":                                  test_reset_core();
       "reset_apb":                                   test_reset_apb();
@@ -1095,8 +1130,8 @@ module onaway_ldpc_tb;
 
   // WATCHDOG
   initial begin : watchdog
-    #(20_000_000.0);
-    fatal("run time limit of 20 ms reached");
+    #(3_000_000.0);
+    fatal("run time limit of 3 ms reached");
   end
 
 endmodule
