@@ -755,23 +755,20 @@ module onaway_ldpc_tb;
     end
   endtask
 
+  // A step of a wait that ends the run once no beat has moved for longer than any block can decode
   task automatic patient_step(string what);
+    string stuck = "";
     core_step();
-    if (cycle - progress_cycle > watchdog_limit) fatal($sformatf("%s: no transfer for %0d cycles", what, watchdog_limit));
+    if (cycle - progress_cycle <= watchdog_limit) return;
+    for (int s = 0; s < STREAMS; s++)
+      if (!stream_done(s))
+        stuck = {stuck, $sformatf(", %s at block %0d beat %0d", stream_name(s), schedule[entry[s]], beat[s])};
+    fatal($sformatf("%s: no transfer for %0d cycles%s", what, watchdog_limit, stuck));
   endtask
 
   task automatic wait_done(string what);
     progress_cycle = cycle;
-    while (!all_done()) begin
-      core_step();
-      if (cycle - progress_cycle > watchdog_limit) begin
-        string stuck = "";
-        for (int s = 0; s < STREAMS; s++)
-          if (!stream_done(s))
-            stuck = {stuck, $sformatf(" %s at block %0d beat %0d", stream_name(s), schedule[entry[s]], beat[s])};
-        fatal($sformatf("%s: no transfer for %0d cycles;%s", what, watchdog_limit, stuck));
-      end
-    end
+    while (!all_done()) patient_step(what);
   endtask
 
   task automatic wait_until_passed(int s, int position, string what);
