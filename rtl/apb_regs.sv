@@ -56,7 +56,6 @@ module apb_regs #(
   logic [255:0] table_data;
   logic [2:0]   kind;
   logic         core_resetting;
-  logic         core_reset_seen;
   logic         core_busy;
   logic [2:0]   apb_hold;
   logic         apb_quiet;
@@ -187,17 +186,18 @@ module apb_regs #(
   end
 
   // APB REGISTERS
-  // A core reset takes back TABLE_OK, so software loads or confirms the table again.
+  // Each write that sets TABLE_OK toggles a mark, which the core takes as the table being ready.
   logic ctrl_write;
-  logic core_reset_rise;
+  logic ready_mark;
 
-  assign ctrl_write      = access && pwrite && paddr == 12'h004;
-  assign core_reset_rise = core_resetting && !core_reset_seen;
+  assign ctrl_write = access && pwrite && paddr == 12'h004;
 
   always_ff @(posedge pclk) begin
-    core_reset_seen <= !prst && core_resetting;
-    if (prst || ctrl_write) ctrl_run <= !prst && pwdata[0];
-    if (prst || ctrl_write || core_reset_rise) ctrl_table_ok <= !prst && !core_reset_rise && pwdata[1];
+    if (prst || ctrl_write) begin
+      ctrl_run      <= !prst && pwdata[0];
+      ctrl_table_ok <= !prst && pwdata[1];
+    end
+    if (prst || (ctrl_write && pwdata[1])) ready_mark <= !prst && !ready_mark;
     if (prst || (access && pwrite && paddr == 12'h00C)) table_addr <= prst ? '0 : pwdata[7:0];
   end
 
@@ -213,12 +213,28 @@ module apb_regs #(
   end
 
   // CORE DOMAIN
-  sync_2ff #(.WIDTH(3)) u_apb_state (
+  logic table_level;
+  logic mark_seen;
+  logic mark_taken;
+  logic table_ready;
+
+  sync_2ff #(.WIDTH(4)) u_apb_state (
     .clk (clk),
     .rst (rst),
-    .d   ({ctrl_run, ctrl_table_ok, apb_quiet}),
-    .q   ({run, table_ok, apb_quiet_seen})
+    .d   ({ctrl_run, ctrl_table_ok, ready_mark, apb_quiet}),
+    .q   ({run, table_level, mark_seen, apb_quiet_seen})
   );
+
+  // A core reset forgets that the table is ready: it takes the mark as it stands once the
+  // synchronizer holds it again, and only a later TABLE_OK write makes the table ready.
+  always_ff @(posedge clk) begin
+    if (rst || window > 5'(CORE_QUIET - 3) || mark_seen != mark_taken)
+      mark_taken <= rst ? 1'b0 : mark_seen;
+    if (rst || (window <= 5'(CORE_QUIET - 3) && mark_seen != mark_taken))
+      table_ready <= !rst;
+  end
+
+  assign table_ok = table_level && table_ready;
 
   // For a while after its reset the core serves no request and says it is in reset, so the APB side
   // sees even a short reset. At the end the core takes the request state as served.
@@ -249,10 +265,10 @@ module apb_regs #(
       xfer      <= '0;
       xfer_err  <= 1'b0;
     end else begin
-      tbl_req <= 1'b0;
       if (serving) begin
         if (tbl_ack) begin
           serving  <= 1'b0;
+          tbl_req  <= 1'b0;
           xfer_err <= 1'b0;
           if (!tbl_we) xfer <= tbl_rdata;
         end
@@ -263,7 +279,8 @@ module apb_regs #(
           KIND_CORE_CYCLES: begin xfer <= 256'(core_cycles); xfer_err <= 1'b0; end
           KIND_STALLS:      begin xfer <= 256'(stall_count); xfer_err <= 1'b0; end
           default: begin
-            // The scheduler must not read a table word while it changes.
+            // The scheduler must not read a table word while it changes. The request is held
+            // until its acknowledge, because the table macro may be busy with a directory read.
             if (busy || run) begin
               xfer_err <= 1'b1;
             end else begin

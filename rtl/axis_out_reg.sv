@@ -25,8 +25,8 @@ module axis_out_reg #(
     if (rst || s_pop) data <= rst ? '0 : s_data;
   end
 
-  assign m_tvalid = full && !rst;
+  assign m_tvalid = full;
   assign m_tdata  = data;
-  assign sent     = full && m_tready && !rst;
+  assign sent     = full && m_tready;
 
 endmodule

@@ -18,6 +18,8 @@ module block_control (
   output logic [51:0]  col_bank,
   output logic [103:0] col_slot,
   output logic [25:0]  stage_ck,
+  output logic [129:0] stage_slots,
+  output logic [4:0]   stage_count,
   output logic         zero_start,
   input  logic         zero_done,
   output logic         intake_start,
@@ -51,6 +53,7 @@ module block_control (
     IDLE,
     PARAMS,
     DIRECTORY,
+    RANKS,
     ZERO,
     INTAKE,
     SETTLE,
@@ -65,6 +68,7 @@ module block_control (
 
   state_t     state;
   logic [3:0] wait_count;
+  logic [4:0] rank_col;
   logic       harq_done;
   logic       parity_ok;
   logic [4:0] iterations;
@@ -137,7 +141,8 @@ module block_control (
             status_only <= 1'b1;
           end
         end
-        DIRECTORY: if (dir_valid && !dir_load) begin
+        DIRECTORY: if (dir_valid && !dir_load) state <= RANKS;
+        RANKS: if (rank_col == 5'd25) begin
           state      <= ZERO;
           zero_start <= 1'b1;
         end
@@ -198,6 +203,19 @@ module block_control (
       col_slot <= rst ? '0 : dir_slot;
       stage_ck <= rst ? '0 : check_staged(dir_bank, nc);
     end
+
+  // Check-store staging slots go to columns in combine order, so the pass reads the staging
+  // rows in ascending order.
+  always_ff @(posedge clk) begin
+    if (rst || state == DIRECTORY) begin
+      rank_col    <= 5'd0;
+      stage_count <= 5'd0;
+    end else if (state == RANKS) begin
+      rank_col    <= rank_col + 5'd1;
+      stage_count <= stage_count + 5'(stage_ck[rank_col]);
+    end
+    if (rst || state == RANKS) stage_slots[5*rank_col +: 5] <= rst ? '0 : stage_count;
+  end
 
   assign status_word = {34'b0, layers, tag, 7'b0, llr_len_err || hin_len_err, desc_err, iterations, parity_ok, 1'b0};
 

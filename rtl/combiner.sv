@@ -1,7 +1,8 @@
 // Front end of a block: intake, then the combine pass into HARQ out and the transposer.
 module combiner #(
-  parameter int SLOTS = 8,
-  parameter int LEAD  = 5
+  parameter int SLOTS        = 8,
+  parameter int LEAD         = 6,
+  parameter int READ_LATENCY = 4
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -18,6 +19,8 @@ module combiner #(
   input  logic [51:0]  col_bank,
   input  logic [103:0] col_slot,
   input  logic [25:0]  stage_ck,
+  input  logic [129:0] stage_slots,
+  input  logic [4:0]   stage_count,
   input  logic         intake_start,
   output logic         intake_done,
   input  logic         combine_start,
@@ -82,7 +85,9 @@ module combiner #(
   logic [5:0]   in_stg_rd_x;
   logic [4:0]   in_stg_rd_t;
 
-  stager u_stager (
+  stager #(
+    .READ_LATENCY (READ_LATENCY)
+  ) u_stager (
     .clk            (clk),
     .rst            (rst),
     .nb             (nb),
@@ -97,6 +102,8 @@ module combiner #(
     .col_bank       (col_bank),
     .col_slot       (col_slot),
     .stage_ck       (stage_ck),
+    .stage_slots    (stage_slots),
+    .stage_count    (stage_count),
     .start          (intake_start),
     .done           (intake_done),
     .lap_full       (lap_full),
@@ -146,14 +153,14 @@ module combiner #(
   logic           cp_pst_rd_en;
   logic [1:0]     cp_pst_rd_bank;
   logic [7:0]     cp_pst_rd_addr;
-  logic [SW-1:0]  read_slot [3];
-  logic [2:1]     read_pending;
+  logic [SW-1:0]  read_slot [READ_LATENCY+1];
+  logic [READ_LATENCY:1] read_pending;
   logic           cp_stg_rd_valid;
   logic [5:0]     cp_stg_rd_x;
   logic [4:0]     cp_stg_rd_t;
   logic [SW-1:0]  stg_slots [SLOTS];
-  logic [SW-1:0]  stg_in;
-  logic [SW-1:0]  stg_out;
+  logic [SW:0]    stg_in;
+  logic [SW:0]    stg_out;
   logic [127:0]   slot_data [SLOTS];
   logic [SLOTS-1:0] slot_done;
   logic           pop;
@@ -193,10 +200,9 @@ module combiner #(
       cp_pst_rd_addr <= rst ? '0 : issue_base + 8'(issue_beat);
     end
     if (rst || issue) read_slot[0] <= rst ? '0 : tail;
-    read_slot[1]    <= rst ? '0 : read_slot[0];
-    read_slot[2]    <= rst ? '0 : read_slot[1];
-    read_pending[1] <= !rst && cp_pst_rd_en;
-    read_pending[2] <= !rst && read_pending[1];
+    for (int i = 1; i <= READ_LATENCY; i++)
+      read_slot[i] <= rst ? '0 : read_slot[i-1];
+    read_pending <= rst ? '0 : READ_LATENCY'({read_pending, cp_pst_rd_en});
   end
 
   always_ff @(posedge clk)
@@ -207,7 +213,8 @@ module combiner #(
         cp_stg_rd_t     <= '0;
       end else if (issue && issue_check) begin
         cp_stg_rd_valid <= 1'b1;
-        cp_stg_rd_x     <= issue_col[5:0] - 6'(nc);
+        cp_stg_rd_x     <= issue_col < 7'(nc) ? 6'(stage_slots[5*issue_col[4:0] +: 5])
+                                                  : 6'(stage_count) + issue_col[5:0] - 6'(nc);
         cp_stg_rd_t     <= issue_beat;
       end else begin
         cp_stg_rd_valid <= 1'b0;
@@ -219,8 +226,8 @@ module combiner #(
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic from_pst;
     logic from_stg;
-    assign from_pst = read_pending[2] && read_slot[2] == SW'(s);
-    assign from_stg = running && stg_rsp_valid && stg_slots[stg_out] == SW'(s);
+    assign from_pst = read_pending[READ_LATENCY] && read_slot[READ_LATENCY] == SW'(s);
+    assign from_stg = running && stg_rsp_valid && stg_slots[stg_out[SW-1:0]] == SW'(s);
     always_ff @(posedge clk) begin
       if (rst || from_pst || from_stg)
         slot_data[s] <= rst ? '0 : from_pst ? pst_rd_data : stg_rsp_data;
@@ -231,16 +238,16 @@ module combiner #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_stg_slot
     always_ff @(posedge clk)
-      if (rst || (issue && issue_check && stg_in == SW'(s))) stg_slots[s] <= rst ? '0 : tail;
+      if (rst || (issue && issue_check && stg_in[SW-1:0] == SW'(s))) stg_slots[s] <= rst ? '0 : tail;
   end
 
   always_ff @(posedge clk) begin
     if (rst || combine_start || issue) tail <= (rst || combine_start) ? '0 : SW'(tail + 1'b1);
     if (rst || combine_start || pop) head <= (rst || combine_start) ? '0 : SW'(head + 1'b1);
     if (rst || combine_start || (issue && issue_check))
-      stg_in <= (rst || combine_start) ? '0 : SW'(stg_in + 1'b1);
+      stg_in <= (rst || combine_start) ? '0 : stg_in + 1'b1;
     if (rst || combine_start || (running && stg_rsp_valid))
-      stg_out <= (rst || combine_start) ? '0 : SW'(stg_out + 1'b1);
+      stg_out <= (rst || combine_start) ? '0 : stg_out + 1'b1;
     used <= (rst || combine_start) ? '0 : used + (SW + 1)'(issue) - (SW + 1)'(pop);
   end
 

@@ -1,5 +1,7 @@
 // Readout: sign bits of the systematic columns in natural order, CRC, decision and status beats.
-module decision_unit (
+module decision_unit #(
+  parameter int READ_LATENCY = 4
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic [8:0]   z,
@@ -41,8 +43,8 @@ module decision_unit (
   logic [5:0]   position;
   logic [63:0]  bits;
   logic [15:0]  signs [24];
-  logic [4:0]   arrive_w [3];
-  logic [2:1]   arriving;
+  logic [4:0]   arrive_w [READ_LATENCY+1];
+  logic [READ_LATENCY:1] arriving;
   logic [1:0]   bank;
   logic [7:0]   base;
   logic         issue;
@@ -72,10 +74,9 @@ module decision_unit (
       pst_rd_addr <= rst ? '0 : base + 8'(read_w);
       arrive_w[0] <= rst ? '0 : read_w;
     end
-    arriving[1] <= !rst && pst_rd_en;
-    arriving[2] <= !rst && arriving[1];
-    arrive_w[1] <= rst ? '0 : arrive_w[0];
-    arrive_w[2] <= rst ? '0 : arrive_w[1];
+    arriving <= rst ? '0 : READ_LATENCY'({arriving, pst_rd_en});
+    for (int i = 1; i <= READ_LATENCY; i++)
+      arrive_w[i] <= rst ? '0 : arrive_w[i-1];
   end
 
   // Word w of the column keeps the sign of each lane: bit k is variable w + k*q.
@@ -85,7 +86,7 @@ module decision_unit (
       assign msbs[k] = pst_rd_data[8*k + 7];
     end
     always_ff @(posedge clk)
-      if (rst || (arriving[2] && arrive_w[2] == 5'(w))) signs[w] <= rst ? '0 : msbs;
+      if (rst || (arriving[READ_LATENCY] && arrive_w[READ_LATENCY] == 5'(w))) signs[w] <= rst ? '0 : msbs;
   end
 
   // SERIALIZER
@@ -122,7 +123,7 @@ module decision_unit (
           read_w <= read_w == q - 5'd1 ? 5'd0 : read_w + 5'd1;
           if (read_w == q - 5'd1) state <= SETTLE;
         end
-        SETTLE: if (!pst_rd_en && !arriving[1] && !arriving[2]) begin
+        SETTLE: if (!pst_rd_en && arriving == '0) begin
           state       <= SERIAL;
           serial_w    <= 5'd0;
           serial_k    <= 4'd0;

@@ -38,6 +38,9 @@ module onaway_ldpc (
   output logic [15:0]  scan_out
 );
 
+  // Front-end posterior reads return this many cycles after pst_rd_en.
+  localparam int PST_READ_LATENCY = 4;
+
   // The scan chains are stitched by the flow, which also ties the clock gates' test enable to
   // scan_en, so the RTL reads none of the scan pins.
   assign scan_out = 16'h0000;
@@ -95,6 +98,8 @@ module onaway_ldpc (
   logic [51:0]  col_bank;
   logic [103:0] col_slot;
   logic [25:0]  stage_ck;
+  logic [129:0] stage_slots;
+  logic [4:0]   stage_count;
   logic         zero_start;
   logic         zero_done;
   logic         intake_start;
@@ -273,6 +278,8 @@ module onaway_ldpc (
     .col_bank          (col_bank),
     .col_slot          (col_slot),
     .stage_ck          (stage_ck),
+    .stage_slots       (stage_slots),
+    .stage_count       (stage_count),
     .zero_start        (zero_start),
     .zero_done         (zero_done),
     .intake_start      (intake_start),
@@ -382,7 +389,9 @@ module onaway_ldpc (
   logic         hout_last;
   logic         hout_full;
 
-  combiner u_combiner (
+  combiner #(
+    .READ_LATENCY (PST_READ_LATENCY)
+  ) u_combiner (
     .clk            (clk),
     .rst            (rst),
     .nb             (nb),
@@ -398,6 +407,8 @@ module onaway_ldpc (
     .col_bank       (col_bank),
     .col_slot       (col_slot),
     .stage_ck       (stage_ck),
+    .stage_slots    (stage_slots),
+    .stage_count    (stage_count),
     .intake_start   (intake_start),
     .intake_done    (intake_done),
     .combine_start  (combine_start),
@@ -488,7 +499,9 @@ module onaway_ldpc (
   logic         dec_beat_status;
   logic         dec_full;
 
-  decision_unit u_decision_unit (
+  decision_unit #(
+    .READ_LATENCY (PST_READ_LATENCY)
+  ) u_decision_unit (
     .clk         (clk),
     .rst         (rst),
     .z           (z),

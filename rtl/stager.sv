@@ -1,5 +1,7 @@
 // Intake: new LLRs from k0 into column-aligned staged beats, repeated laps added in place.
-module stager (
+module stager #(
+  parameter int READ_LATENCY = 4
+) (
   input  logic          clk,
   input  logic          rst,
   input  logic [4:0]    nb,
@@ -14,6 +16,8 @@ module stager (
   input  logic [51:0]   col_bank,
   input  logic [103:0]  col_slot,
   input  logic [25:0]   stage_ck,
+  input  logic [129:0]  stage_slots,
+  input  logic [4:0]    stage_count,
   input  logic          start,
   output logic          done,
   output logic          lap_full,
@@ -78,7 +82,7 @@ module stager (
   logic [6:0]   next_column;
   logic [4:0]   next_beat;
   logic         room;
-  logic [1:0]   read_wait;
+  logic [2:0]   read_wait;
 
   // held beat of a repeated lap
   logic [127:0] held;
@@ -93,7 +97,7 @@ module stager (
   // POSITION
   assign core     = column < 7'(nc);
   assign in_check = !core || stage_ck[column[4:0]];
-  assign stage_x  = column[5:0] - 6'(nc);
+  assign stage_x  = core ? 6'(stage_slots[5*column[4:0] +: 5]) : 6'(stage_count) + column[5:0] - 6'(nc);
 
   column_map u_map (
     .col_bank (col_bank),
@@ -185,16 +189,16 @@ module stager (
   always_ff @(posedge clk) begin
     if (rst || start) begin
       state     <= rst ? IDLE : RUN;
-      read_wait <= 2'd0;
+      read_wait <= 3'd0;
     end else begin
       case (state)
         RUN:         if (take && lap2) state <= MERGE_READ;
         MERGE_READ:  if (!held_check || !stg_rd_valid || stg_rd_ready) begin
                        state     <= MERGE_WAIT;
-                       read_wait <= 2'd2;
+                       read_wait <= 3'(READ_LATENCY);
                      end
-        MERGE_WAIT:  if (held_check ? stg_rsp_valid : read_wait == 2'd0) state <= MERGE_ADD;
-                     else read_wait <= read_wait - 2'd1;
+        MERGE_WAIT:  if (held_check ? stg_rsp_valid : read_wait == 3'd0) state <= MERGE_ADD;
+                     else read_wait <= read_wait - 3'd1;
         MERGE_ADD:   state <= MERGE_WRITE;
         MERGE_WRITE: if (!held_check || !stg_wr_valid || stg_wr_ready) state <= RUN;
         default:     state <= IDLE;
@@ -216,7 +220,7 @@ module stager (
     end
 
   always_ff @(posedge clk)
-    if (rst || (state == MERGE_WAIT && (held_check ? stg_rsp_valid : read_wait == 2'd0)))
+    if (rst || (state == MERGE_WAIT && (held_check ? stg_rsp_valid : read_wait == 3'd0)))
       old <= rst ? '0 : held_check ? stg_rsp_data : pst_rd_data;
 
   // Lanes of a later lap add to the staged value with saturation, the others keep it.
