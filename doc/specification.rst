@@ -374,7 +374,7 @@ below. Latencies are in ``clk`` cycles; every output is a flop.
      - front-end posterior read; not while decoding
    * - ``pst_rd_data[127:0]``
      - out
-     - read data, exactly two cycles after ``pst_rd_en``
+     - read data, exactly four cycles after ``pst_rd_en``
    * - ``pst_wr_en``, ``pst_wr_bank[1:0]``, ``pst_wr_addr[7:0]``, ``pst_wr_data[127:0]``
      - in
      - front-end posterior write, to a bank other than a read in the same
@@ -531,6 +531,98 @@ For each systematic column the decision unit reads the ``q`` words, keeps
 the 16 sign bits of each in a 16 x 24 array, and sends the column's bits in
 natural order, one a cycle (bit ``i`` is lane ``i div q`` of word
 ``i mod q``), into the CRC and the 64-bit beat register.
+
+Posterior banks in the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's enable, write enable, address and data are registers next to
+the macro. They are loaded every cycle with one access: a front-end access,
+a queue drain, or the decode read that is due (from the issue register, or
+while stalled the read held in the read stage). The front-end read data is
+registered once more after the bank's capture register, so ``pst_rd_data``
+follows ``pst_rd_en`` by four cycles.
+
+A queue holds four words: three registers and the macro's write register.
+When a push finds the three registers full while a read of the bank is due,
+the drain takes the macro from the read and ``stall`` is raised for the next
+cycle, in which the read is frozen. Without this the frozen read would keep
+the macro and the queue could never drain.
+
+Each bank has two capture registers. A returning word goes to the one that
+the capture stage is not holding, so the word that returns in the first
+stall cycle waits beside the frozen one and moves on at release. The two
+registers share the roles of capture and skid register.
+
+Check-store arbitration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The check store makes one row access a cycle. In order of priority:
+
+#. a merge write-back, in the cycle its rows return
+#. a packer row write
+#. a record write
+#. a merge read
+#. a record or extension read for the read-ahead
+#. a staged-row prefetch
+
+The scheduler sends one descriptor for each row group (record row and
+rotation, ``nw``, whether the record is read, extension row and slot) into a
+two-entry queue, one row group ahead of issue. The read-ahead fetches the
+head descriptor into a single buffer once the lanes have taken the previous
+record. The lanes take it when the row group's first edge is in the capture
+stage, and ``stall`` is raised for that cycle if the buffer will not be
+ready. The record's address then waits in a four-entry queue until the
+lanes hand over the new record, in the cycle that the row group's last edge
+is searched. Because writes come before reads, a record is written within
+``ceil(nw/6)`` cycles, which is never more than the layer's degree, so the
+write-behind needs no stall of its own. Sign bits past the last
+non-extension edge are written as zero.
+
+The read-ahead, the write-behind and the table prefetch keep running while
+stalled. Only the frozen stages and the posterior reads stop.
+
+Staged beats and extension words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Staged beats and extension words enter two-entry queues, so
+``stg_wr_ready`` and ``ext_wr_ready`` are registers and one word a cycle is
+taken. With ``merge`` = 0 the packer places each beat's slices into a row
+register of 14 slots and writes the row when it fills. Slots that no beat
+supplied are written as zero. A beat that does not follow on from the open
+row (another column, a gap, or the other region) first flushes it, and
+``last`` flushes the partial row. With ``merge`` = 1 the beat's rows are
+read and written back with its eight slices in place, about one beat in four
+cycles, after any open row has been flushed.
+
+Staged reads are served from a stream of five prefetched rows that runs on
+sequentially across columns. A request whose rows are behind the stream or
+more than one row ahead restarts it there, and rows that a request skips
+are dropped. Every staging write empties the stream, which then refills
+from row 1024, and no staged read is served while a staging write is queued
+or in progress. With its rows in the stream a request is answered two
+cycles after it is taken. The stream is idle while decoding.
+
+Issue and layer control
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layer prefetch reads the layer directory, skips inactive layers and
+reduces each edge's shift with three restoring dividers, nine cycles for
+each table word. It holds one prefetched layer. The issue stages take that
+layer as soon as the current one has been issued, and the new layer's first
+edge waits in the issue register until every write of the previous layer
+has retired. An iteration ends when the prefetched layer is layer 0 of the
+next iteration and three cycles have passed with no write in flight, so
+that the last parity and flip results are in.
+
+``CORE_CYCLES`` counts from the cycle in which layer 0's first read is made
+to the cycle in which layer 3's last write is made.
+
+A table request is taken on ``tbl_req`` when none is in progress and is
+answered by ``tbl_ack``, so a requester may pulse ``tbl_req`` or hold it
+until ``tbl_ack``. ``dir_valid`` rises when the directory has been read and
+falls on the next ``dir_load``. ``stall`` is the OR of the two condition
+registers and ``out_full``, and is the one decoder output that is not a
+register.
 
 Throughput
 ----------

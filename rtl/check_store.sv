@@ -66,7 +66,7 @@ module check_store #(
   localparam int RING = 224;
   localparam int RECORD = 18 * 39;
   localparam int STAGING_BASE = 1024;
-  localparam int STREAM_ROWS = 4;
+  localparam int STREAM_ROWS = 5;
 
   // slots held by each macro
   localparam logic [3:0] LOW_SLOT [MACROS] = '{4'd0, 4'd2, 4'd4, 4'd7, 4'd9, 4'd12};
@@ -121,30 +121,54 @@ module check_store #(
 
   // Slice i of the result is slot (start + i) mod 14 of the ring
   function automatic logic [127:0] extract(input logic [RING-1:0] ring, input logic [3:0] start);
-    logic [127:0] slices;
-    slices = '0;
-    for (int j = 0; j < 14; j++) begin
-      if (start == 4'(j)) begin
-        for (int i = 0; i < 8; i++) begin
-          slices[16*i +: 16] = ring[16*((j + i) % 14) +: 16];
-        end
+    logic [RING-1:0] turn;
+    turn = ring;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      if (start[bit_index]) begin
+        turn = {turn, turn} >> (16 * (1 << bit_index));
       end
     end
-    return slices;
+    return turn[127:0];
   endfunction
 
   // Slice i of the input goes to slot (start + i) mod 14
   function automatic logic [RING-1:0] insert(input logic [127:0] slices, input logic [3:0] start);
-    logic [RING-1:0] ring;
-    ring = '0;
-    for (int j = 0; j < 14; j++) begin
-      if (start == 4'(j)) begin
-        for (int i = 0; i < 8; i++) begin
-          ring[16*((j + i) % 14) +: 16] = slices[16*i +: 16];
-        end
+    logic [RING-1:0] turn;
+    logic [2*RING-1:0] both;
+    turn = {96'd0, slices};
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      if (start[bit_index]) begin
+        both = {turn, turn} << (16 * (1 << bit_index));
+        turn = both[2*RING-1:RING];
       end
     end
-    return ring;
+    return turn;
+  endfunction
+
+  // Word i of the result is word (by + i) mod 6 of the row
+  function automatic logic [ROW-1:0] turn_down(input logic [ROW-1:0] row, input logic [2:0] by);
+    logic [ROW-1:0] turn;
+    turn = row;
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      if (by[bit_index]) begin
+        turn = {turn, turn} >> (39 * (1 << bit_index));
+      end
+    end
+    return turn;
+  endfunction
+
+  // Word i of the row goes to word (by + i) mod 6
+  function automatic logic [ROW-1:0] turn_up(input logic [ROW-1:0] row, input logic [2:0] by);
+    logic [ROW-1:0] turn;
+    logic [2*ROW-1:0] both;
+    turn = row;
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      if (by[bit_index]) begin
+        both = {turn, turn} << (39 * (1 << bit_index));
+        turn = both[2*ROW-1:ROW];
+      end
+    end
+    return turn;
   endfunction
 
   function automatic logic [RING-1:0] expand(input logic [13:0] mask);
@@ -153,6 +177,20 @@ module check_store #(
       bits[16*s +: 16] = {16{mask[s]}};
     end
     return bits;
+  endfunction
+
+  // Flag i goes to flag (by + i) mod 6
+  function automatic logic [MACROS-1:0] rotate_flags(input logic [MACROS-1:0] flags, input logic [2:0] by);
+    logic [MACROS-1:0] turn;
+    turn = flags;
+    for (int b = 0; b < MACROS; b++) begin
+      if (by == 3'(b)) begin
+        for (int i = 0; i < MACROS; i++) begin
+          turn[(i + b) % MACROS] = flags[i];
+        end
+      end
+    end
+    return turn;
   endfunction
 
   function automatic logic [3:0] records_nr(input logic [3:0] nw);
@@ -353,14 +391,13 @@ module check_store #(
   // Record words arrive in macro order and are turned by the record's rotation
   logic [ROW-1:0] turned;
 
+  logic [ROW-1:0] turned_all;
+
+  assign turned_all = turn_down(capture, ra_rot);
+
   always_comb begin
     for (int i = 0; i < MACROS; i++) begin
-      turned[39*i +: 39] = '0;
-      for (int b = 0; b < MACROS; b++) begin
-        if (ra_rot == 3'(b)) begin
-          turned[39*i +: 39] = capture[39*((b + i) % MACROS) +: 39];
-        end
-      end
+      turned[39*i +: 39] = turned_all[39*i +: 39];
       if (5'(6 * int'(chunk3) + i) >= {1'b0, ra_nw}) begin
         turned[39*i +: 39] = '0;
       end
@@ -453,6 +490,28 @@ module check_store #(
   end
 
   assign want_rec_write = wb_busy && 4'(wb_issued) != records_nr(wb_nw);
+
+  // chunk of six words, turned into macro order
+  logic [ROW-1:0]    wb_chunk;
+  logic [ROW-1:0]    wb_turned;
+  logic [MACROS-1:0] wb_valid_words;
+  logic [MACROS-1:0] wb_chunk_words;
+
+  always_comb begin
+    wb_chunk = wb_buffer[0 +: ROW];
+    if (wb_issued == 2'd1) begin
+      wb_chunk = wb_buffer[ROW +: ROW];
+    end
+    else if (wb_issued == 2'd2) begin
+      wb_chunk = wb_buffer[2*ROW +: ROW];
+    end
+    for (int i = 0; i < MACROS; i++) begin
+      wb_chunk_words[i] = 5'(6 * int'(wb_issued) + i) < {1'b0, wb_nw};
+    end
+  end
+
+  assign wb_turned = turn_up(wb_chunk, wb_rot);
+  assign wb_valid_words = rotate_flags(wb_chunk_words, wb_rot);
 
   always_ff @(posedge clk) begin
     if (rst || dec_clear) begin
@@ -745,11 +804,11 @@ module check_store #(
   logic serve;
   logic restart;
 
-  assign staging_pending = sq_count != 2'd0 || (pk_open && pk_staging) || pk_flush || mg_busy;
+  assign staging_pending = sq_count != 2'd0 || ((pk_open || pk_flush) && pk_staging) || mg_busy;
   assign serve = rq_count != 3'd0 && !staging_pending && !st_flush && rq_row == st_head
                  && st_count >= 3'(1 + int'(rq_two));
   assign restart = rq_count != 3'd0 && !staging_pending && !st_flush
-                   && (rq_row < st_head || rq_row >= st_next);
+                   && (rq_row < st_head || rq_row > st_next);
   assign rq_pop = serve;
   assign st_arrive = kind3 == STREAM_READ && st_stale == 3'd0;
   assign want_stream_read = !decoding && !st_flush && !restart
@@ -800,26 +859,28 @@ module check_store #(
   end
 
   for (genvar i = 0; i < STREAM_ROWS; i++) begin : g_stream
-    logic       load;
     logic [2:0] after_drop;
-    logic [2:0] source;
+    logic       take_arrival;
+    logic       take_shift;
 
     // entry i takes entry i+drop, or the arriving row at the new tail
     assign after_drop = st_count - 3'(st_drop);
-    assign source = 3'(i) + 3'(st_drop);
-    assign load = !st_flush && !restart
-                  && ((st_arrive && after_drop == 3'(i)) || (st_drop != 2'd0 && source < st_count));
+    assign take_arrival = !st_flush && !restart && st_arrive && after_drop == 3'(i);
+    assign take_shift = !st_flush && !restart && st_drop != 2'd0 && 3'(i) + 3'(st_drop) < st_count;
 
     always_ff @(posedge clk) begin
-      if (rst || load) begin
+      if (rst || take_arrival || take_shift) begin
         if (rst) begin
           st_row[i] <= '0;
         end
-        else if (st_arrive && after_drop == 3'(i)) begin
+        else if (take_arrival) begin
           st_row[i] <= capture[RING-1:0];
         end
+        else if (st_drop == 2'd1 || i + 2 >= STREAM_ROWS) begin
+          st_row[i] <= st_row[(i + 1) % STREAM_ROWS];
+        end
         else begin
-          st_row[i] <= st_row[source[1:0]];
+          st_row[i] <= st_row[(i + 2) % STREAM_ROWS];
         end
       end
     end
@@ -834,8 +895,17 @@ module check_store #(
     end
   end
 
-  assign stream_slices = extract(window, rq_slot);
-  assign ext_slices = extract(capture[RING-1:0], slot3);
+  // one extractor: extension words while decoding, staged beats otherwise
+  logic [127:0] slices;
+
+  logic [RING-1:0] source_ring;
+  logic [3:0]      source_slot;
+
+  assign source_ring = decoding ? capture[RING-1:0] : window;
+  assign source_slot = decoding ? slot3 : rq_slot;
+  assign slices = extract(source_ring, source_slot);
+  assign stream_slices = slices;
+  assign ext_slices = slices;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -901,15 +971,9 @@ module check_store #(
       grant_rec_write = 1'b1;
       for (int m = 0; m < MACROS; m++) begin
         acc_addr[m] = wb_row + 11'(wb_issued) + 11'(3'(m) < wb_rot);
-        for (int b = 0; b < MACROS; b++) begin
-          for (int k = 0; k < 3; k++) begin
-            if (wb_rot == 3'(b) && wb_issued == 2'(k)) begin
-              acc_ce[m] = 4'(6 * k + (m - b + MACROS) % MACROS) < wb_nw;
-              acc_wd[m] = wb_buffer[39 * (6 * k + (m - b + MACROS) % MACROS) +: 39];
-            end
-          end
-        end
-        acc_we[m] = acc_ce[m];
+        acc_ce[m] = wb_valid_words[m];
+        acc_we[m] = wb_valid_words[m];
+        acc_wd[m] = wb_turned[39*m +: 39];
       end
     end
     else if (mg_start) begin
