@@ -661,7 +661,14 @@ module check_store #(
   assign pk_in_range = expand(slot_mask(in_slot, in_count));
   assign pk_old = pk_continues ? pk_ring : '0;
 
-  // one packer action a cycle: a pending flush, a flush before a new start, or a word
+  // The open row is written when it fills, on last, or when a word does not follow on.
+  // A new word that fits in its first row is taken in the same cycle as that write.
+  logic pk_word;
+  logic pk_old_due;
+
+  assign pk_word = in_valid && !in_merge && !mg_busy;
+  assign pk_old_due = pk_flush || (pk_open && pk_word && !pk_continues);
+
   always_comb begin
     pk_write = 1'b0;
     pk_take = 1'b0;
@@ -669,27 +676,26 @@ module check_store #(
     pk_row_data = pk_ring;
     pk_write_staging = pk_staging;
     pk_next_ring = pk_ring;
-    if (pk_flush) begin
+    if (pk_old_due) begin
       pk_write = 1'b1;
+      if (pk_word && !pk_fills) begin
+        pk_take = 1'b1;
+        pk_next_ring = pk_placed & pk_in_range;
+      end
     end
-    else if (in_valid && !in_merge && !mg_busy) begin
-      if (pk_open && !pk_continues) begin
+    else if (pk_word) begin
+      pk_take = 1'b1;
+      pk_write_row = in_row;
+      pk_write_staging = in_staging;
+      if (pk_fills) begin
         pk_write = 1'b1;
+        for (int s = 0; s < 14; s++) begin
+          pk_row_data[16*s +: 16] = (s >= int'(in_slot)) ? pk_placed[16*s +: 16] : pk_old[16*s +: 16];
+          pk_next_ring[16*s +: 16] = (s < int'(in_slot)) ? (pk_placed[16*s +: 16] & pk_in_range[16*s +: 16]) : 16'd0;
+        end
       end
       else begin
-        pk_take = 1'b1;
-        pk_write_row = in_row;
-        pk_write_staging = in_staging;
-        if (pk_fills) begin
-          pk_write = 1'b1;
-          for (int s = 0; s < 14; s++) begin
-            pk_row_data[16*s +: 16] = (s >= int'(in_slot)) ? pk_placed[16*s +: 16] : pk_old[16*s +: 16];
-            pk_next_ring[16*s +: 16] = (s < int'(in_slot)) ? (pk_placed[16*s +: 16] & pk_in_range[16*s +: 16]) : 16'd0;
-          end
-        end
-        else begin
-          pk_next_ring = (pk_placed & pk_in_range) | (pk_old & ~pk_in_range);
-        end
+        pk_next_ring = (pk_placed & pk_in_range) | (pk_old & ~pk_in_range);
       end
     end
   end
@@ -705,19 +711,16 @@ module check_store #(
       pk_row <= '0;
       pk_slot <= '0;
     end
-    else if (pk_flush) begin
-      pk_flush <= 1'b0;
-      pk_open <= 1'b0;
-    end
-    else if (pk_write && !pk_take) begin
-      pk_open <= 1'b0;
-    end
     else if (pk_take) begin
       pk_staging <= in_staging;
       pk_row <= in_row + 11'(pk_fills);
       pk_slot <= pk_fills ? 4'(pk_end - 5'd14) : pk_end[3:0];
       pk_open <= !(in_last && (pk_fills && pk_end == 5'd14));
       pk_flush <= in_last && !(pk_fills && pk_end == 5'd14);
+    end
+    else if (pk_write) begin
+      pk_open <= 1'b0;
+      pk_flush <= 1'b0;
     end
   end
 
