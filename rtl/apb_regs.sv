@@ -261,7 +261,6 @@ module apb_regs #(
       tbl_req   <= 1'b0;
       tbl_we    <= 1'b0;
       tbl_addr  <= '0;
-      tbl_wdata <= '0;
       xfer      <= '0;
       xfer_err  <= 1'b0;
     end else begin
@@ -288,13 +287,16 @@ module apb_regs #(
               tbl_req   <= 1'b1;
               tbl_we    <= kind == KIND_WRITE;
               tbl_addr  <= table_addr;
-              tbl_wdata <= table_data;
+              xfer      <= table_data;
             end
           end
         endcase
       end
     end
   end
+
+  // The transfer register carries the table word both ways.
+  assign tbl_wdata = xfer;
 
   // COUNTERS
   always_ff @(posedge clk)

@@ -7,6 +7,7 @@ module combiner #(
   input  logic         clk,
   input  logic         rst,
   input  logic [4:0]   nb,
+  input  logic [4:0]   nb_last,
   input  logic [4:0]   zlast,
   input  logic [4:0]   q,
   input  logic [4:0]   kb,
@@ -73,6 +74,58 @@ module combiner #(
 
   localparam int SW = $clog2(SLOTS);
 
+  // ALIGNER
+  // One aligner serves both inputs: the new LLRs during intake, then HARQ in once the intake is done.
+  logic         harq_phase;
+  logic         aligner_clear;
+  logic         aligner_valid;
+  logic [127:0] aligner_data;
+  logic         aligner_final;
+  logic [4:0]   aligner_lanes;
+  logic         aligner_pop;
+  logic [4:0]   aligner_want;
+  logic         aligner_take;
+  logic [4:0]   stage_want;
+  logic         stage_take;
+  logic         aligned_valid;
+  logic [4:0]   given;
+  logic         aligned_last;
+  logic [127:0] aligned;
+  logic         drained;
+  logic [4:0]   pop_lanes;
+  logic         pop;
+
+  always_ff @(posedge clk)
+    if (rst || intake_start || intake_done) harq_phase <= !(rst || intake_start);
+
+  assign aligner_clear = intake_start || (intake_done && !harq_phase);
+  assign aligner_valid = harq_phase ? hin_valid : llr_valid;
+  assign aligner_data  = harq_phase ? hin_data : llr_data;
+  assign aligner_final = harq_phase ? hin_final : llr_final;
+  assign aligner_lanes = !aligner_final ? 5'd16 : harq_phase ? hin_last_lanes : llr_last_lanes;
+  assign llr_pop       = aligner_pop && !harq_phase;
+  assign hin_pop       = aligner_pop && harq_phase && !aligner_clear;
+  assign aligner_want  = harq_phase ? pop_lanes : stage_want;
+  assign aligner_take  = harq_phase ? pop && harq : stage_take;
+
+  lane_aligner u_aligner (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (aligner_clear),
+    .in_valid  (aligner_valid && !aligner_clear),
+    .in_data   (aligner_data),
+    .in_lanes  (aligner_lanes),
+    .in_final  (aligner_final),
+    .in_pop    (aligner_pop),
+    .want      (aligner_want),
+    .take      (aligner_take),
+    .out_valid (aligned_valid),
+    .given     (given),
+    .out_last  (aligned_last),
+    .out_data  (aligned),
+    .drained   (drained)
+  );
+
   // INTAKE
   logic         running;
   logic         lap_full;
@@ -91,6 +144,7 @@ module combiner #(
     .clk            (clk),
     .rst            (rst),
     .nb             (nb),
+    .nb_last        (nb_last),
     .zlast          (zlast),
     .q              (q),
     .kb             (kb),
@@ -109,11 +163,13 @@ module combiner #(
     .lap_full       (lap_full),
     .end_col        (end_col),
     .end_off        (end_off),
-    .llr_valid      (llr_valid),
-    .llr_data       (llr_data),
-    .llr_final      (llr_final),
-    .llr_last_lanes (llr_last_lanes),
-    .llr_pop        (llr_pop),
+    .want           (stage_want),
+    .take           (stage_take),
+    .aligned_valid  (aligned_valid && !harq_phase),
+    .given          (given),
+    .aligned_last   (aligned_last),
+    .aligned        (aligned),
+    .drained        (drained || harq_phase),
     .pst_rd_en      (in_pst_rd_en),
     .pst_rd_bank    (in_pst_rd_bank),
     .pst_rd_addr    (in_pst_rd_addr),
@@ -163,17 +219,21 @@ module combiner #(
   logic [SW:0]    stg_out;
   logic [127:0]   slot_data [SLOTS];
   logic [SLOTS-1:0] slot_done;
-  logic           pop;
 
-  assign issue_check = issue_col >= 7'(nc) || stage_ck[issue_col[4:0]];
+  // Bank, base and store of the issue column are registered as the walk enters the column.
+  logic [6:0] map_col;
+  logic [1:0] map_bank;
+  logic [7:0] map_base;
+
+  assign map_col = combine_start ? 7'd2 : issue_col + 7'd1;
 
   column_map u_issue_map (
     .col_bank (col_bank),
     .col_slot (col_slot),
     .q        (q),
-    .column   (issue_col[4:0]),
-    .bank     (issue_bank),
-    .base     (issue_base)
+    .column   (map_col[4:0]),
+    .bank     (map_bank),
+    .base     (map_base)
   );
 
   assign issue_hold = cp_stg_rd_valid && !stg_rd_ready;
@@ -187,10 +247,17 @@ module combiner #(
         issue_col  <= 7'd2;
         issue_beat <= 5'd0;
       end else begin
-        issue_col  <= issue_beat == nb - 5'd1 ? issue_col + 7'd1 : issue_col;
-        issue_beat <= issue_beat == nb - 5'd1 ? 5'd0 : issue_beat + 5'd1;
-        issuing    <= !(issue_beat == nb - 5'd1 && issue_col == ncol - 7'd1);
+        issue_col  <= issue_beat == nb_last ? issue_col + 7'd1 : issue_col;
+        issue_beat <= issue_beat == nb_last ? 5'd0 : issue_beat + 5'd1;
+        issuing    <= !(issue_beat == nb_last && issue_col == ncol - 7'd1);
       end
+    end
+
+  always_ff @(posedge clk)
+    if (rst || combine_start || (issue && issue_beat == nb_last)) begin
+      issue_check <= !rst && (map_col >= 7'(nc) || stage_ck[map_col[4:0]]);
+      issue_bank  <= rst ? '0 : map_bank;
+      issue_base  <= rst ? '0 : map_base;
     end
 
   always_ff @(posedge clk) begin
@@ -256,33 +323,34 @@ module combiner #(
 
   // POP
   // Popping starts once LEAD slots are in use, so a slower store later in the pass costs no gap.
+  // The masks of each beat are worked out a cycle ahead, from the registered next position.
   logic           popping;
+  logic           priming;
   logic           armed;
   logic [6:0]     pop_col;
   logic [4:0]     pop_beat;
-  logic [6:0]     next_col;
-  logic [4:0]     next_beat;
-  logic [4:0]     pop_lanes;
+  logic [6:0]     ahead_col;
+  logic [4:0]     ahead_beat;
   logic [15:0]    lane_on;
   logic [15:0]    received;
   logic [15:0]    filler;
   logic           pop_final;
   logic           pop_ext;
   logic [6:0]     rel_end;
-  logic           hin_ready;
-  logic [4:0]     hin_given;
-  logic           hin_last;
-  logic [127:0]   hin_beat;
-  logic           hin_drained;
   logic [127:0]   staged;
   logic [127:0]   combined;
-
-  assign next_col  = pop_beat == nb - 5'd1 ? pop_col + 7'd1 : pop_col;
-  assign next_beat = pop_beat == nb - 5'd1 ? 5'd0 : pop_beat + 5'd1;
 
   // Column distance from the first received column, around the circular buffer
   function automatic logic [6:0] distance(input logic [6:0] c);
     return c >= start_col ? c - start_col : c - start_col + ncol - 7'd2;
+  endfunction
+
+  // Lanes below a count from -512 to 511, clipped to 0 and 16
+  function automatic logic [15:0] below(input logic signed [9:0] count);
+    logic [15:0] lanes;
+    for (int lane = 0; lane < 16; lane++)
+      lanes[lane] = count > signed'(10'(lane));
+    return lanes;
   endfunction
 
   // Lanes of beat t of column c: in the block, received in this transmission, fillers
@@ -290,41 +358,45 @@ module combiner #(
     logic [15:0] on;
     logic [15:0] got;
     logic [15:0] fill;
-    logic [4:0]  lanes;
-    logic [9:0]  offset;
-    lanes = t == nb - 5'd1 ? zlast : 5'd16;
-    for (int lane = 0; lane < 16; lane++) begin
-      offset     = {1'b0, t, 4'b0000} + 10'(lane);
-      on[lane]   = 5'(lane) < lanes;
-      got[lane]  = lap_full || distance(c) < rel_end || (c == end_col && offset < 10'(end_off));
-      fill[lane] = c < 7'(kb) && (c > 7'(fill_col) || (c == 7'(fill_col) && offset >= 10'(fill_off)));
-    end
+    logic [9:0]  start;
+    start = {1'b0, t, 4'b0000};
+    on    = below(10'(t == nb_last ? zlast : 5'd16));
+    got   = (lap_full || distance(c) < rel_end) ? 16'hFFFF
+          : c == end_col ? below(10'(end_off) - start) : 16'h0000;
+    fill  = c >= 7'(kb) || c < 7'(fill_col) ? 16'h0000
+          : c > 7'(fill_col) ? 16'hFFFF : ~below(10'(fill_off) - start);
     return {fill, got, on};
   endfunction
 
-  assign pop = popping && armed && slot_done[head] && (!harq || hin_ready) && tp_ready && !hout_full;
+  assign pop = popping && armed && slot_done[head] && (!harq || aligned_valid) && tp_ready && !hout_full;
 
   always_ff @(posedge clk)
     rel_end <= rst ? '0 : distance(end_col);
 
   always_ff @(posedge clk)
-    if (rst || combine_start || pop) begin
+    if (rst || combine_start || priming || pop) begin
       if (rst || combine_start) begin
-        popping   <= !rst;
-        pop_col   <= 7'd2;
-        pop_beat  <= 5'd0;
-        pop_lanes <= nb == 5'd1 ? zlast : 5'd16;
-        pop_final <= 1'b0;
-        pop_ext   <= 1'b0;
-        {filler, received, lane_on} <= rst ? '0 : beat_masks(7'd2, 5'd0);
+        priming    <= !rst;
+        popping    <= 1'b0;
+        ahead_col  <= 7'd2;
+        ahead_beat <= 5'd0;
+        pop_col    <= '0;
+        pop_beat   <= '0;
+        pop_lanes  <= '0;
+        pop_final  <= 1'b0;
+        pop_ext    <= 1'b0;
+        {filler, received, lane_on} <= '0;
       end else begin
-        pop_col   <= next_col;
-        pop_beat  <= next_beat;
-        pop_lanes <= next_beat == nb - 5'd1 ? zlast : 5'd16;
-        popping   <= !pop_final;
-        pop_final <= next_beat == nb - 5'd1 && next_col == ncol - 7'd1;
-        pop_ext   <= next_col >= 7'(nc);
-        {filler, received, lane_on} <= beat_masks(next_col, next_beat);
+        priming    <= 1'b0;
+        popping    <= priming || !pop_final;
+        pop_col    <= ahead_col;
+        pop_beat   <= ahead_beat;
+        pop_lanes  <= ahead_beat == nb_last ? zlast : 5'd16;
+        pop_final  <= ahead_beat == nb_last && ahead_col == ncol - 7'd1;
+        pop_ext    <= ahead_col >= 7'(nc);
+        ahead_col  <= ahead_beat == nb_last ? ahead_col + 7'd1 : ahead_col;
+        ahead_beat <= ahead_beat == nb_last ? 5'd0 : ahead_beat + 5'd1;
+        {filler, received, lane_on} <= beat_masks(ahead_col, ahead_beat);
       end
     end
 
@@ -333,23 +405,7 @@ module combiner #(
     armed <= (rst || combine_start) ? 1'b0 : armed || used >= (SW + 1)'(LEAD) || !issuing;
   end
 
-  lane_aligner u_hin_aligner (
-    .clk       (clk),
-    .rst       (rst),
-    .clear     (intake_start),
-    .in_valid  (hin_valid),
-    .in_data   (hin_data),
-    .in_lanes  (hin_final ? hin_last_lanes : 5'd16),
-    .in_final  (hin_final),
-    .in_pop    (hin_pop),
-    .want      (pop_lanes),
-    .take      (pop && harq),
-    .out_valid (hin_ready),
-    .given     (hin_given),
-    .out_last  (hin_last),
-    .out_data  (hin_beat),
-    .drained   (hin_drained)
-  );
+
 
   // COMBINE
   assign staged = slot_data[head];
@@ -358,7 +414,7 @@ module combiner #(
     logic signed [8:0] total;
     logic        [7:0] value;
     assign total = 9'(signed'(received[lane] ? staged[8*lane +: 8] : 8'h00))
-                 + 9'(signed'(harq ? hin_beat[8*lane +: 8] : 8'h00));
+                 + 9'(signed'(harq ? aligned[8*lane +: 8] : 8'h00));
     assign value = total > 9'sd127 ? 8'h7F : total < -9'sd127 ? 8'h81 : total[7:0];
     assign combined[8*lane +: 8] = !lane_on[lane] ? 8'h00 : filler[lane] ? 8'h7F : value;
   end
@@ -368,15 +424,13 @@ module combiner #(
   assign tp_col   = pop_col;
   assign tp_beat  = pop_beat;
 
-  always_ff @(posedge clk)
-    if (rst || intake_start || (pop && pop_ext && combined != '0))
-      ext_active <= (rst || intake_start) ? '0 : ext_active | (42'd1 << (pop_col - 7'(nc)));
-
   // HARQ OUT
   logic         packed_valid;
   logic [127:0] packed_data;
   logic [4:0]   packed_lanes;
   logic         packed_final;
+  logic         packed_ext;
+  logic [5:0]   packed_x;
 
   always_ff @(posedge clk) begin
     packed_valid <= !rst && pop;
@@ -384,8 +438,15 @@ module combiner #(
       packed_data  <= rst ? '0 : combined;
       packed_lanes <= rst ? '0 : pop_lanes;
       packed_final <= !rst && pop_final;
+      packed_ext   <= !rst && pop_ext;
+      packed_x     <= rst ? '0 : pop_col[5:0] - 6'(nc);
     end
   end
+
+  // Extension columns with a non-zero combined LLR, marked from the registered beat
+  always_ff @(posedge clk)
+    if (rst || intake_start || (packed_valid && packed_ext && packed_data != '0))
+      ext_active <= (rst || intake_start) ? '0 : ext_active | (42'd1 << packed_x);
 
   lane_packer u_packer (
     .clk       (clk),
@@ -400,7 +461,12 @@ module combiner #(
     .out_last  (hout_last)
   );
 
-  assign combine_done = running && !popping && !packed_valid;
+  logic popped_all;
+
+  always_ff @(posedge clk)
+    if (rst || combine_start || (pop && pop_final)) popped_all <= !(rst || combine_start);
+
+  assign combine_done = popped_all && !packed_valid;
 
   // SHARED PORTS
   assign pst_rd_en    = in_pst_rd_en || cp_pst_rd_en;

@@ -6,6 +6,7 @@ module decision_unit #(
   input  logic         rst,
   input  logic [8:0]   z,
   input  logic [4:0]   q,
+  input  logic [4:0]   q_last,
   input  logic [13:0]  kprime,
   input  logic         crc_select,
   input  logic [51:0]  col_bank,
@@ -120,8 +121,8 @@ module decision_unit #(
     end else begin
       case (state)
         READ: if (issue) begin
-          read_w <= read_w == q - 5'd1 ? 5'd0 : read_w + 5'd1;
-          if (read_w == q - 5'd1) state <= SETTLE;
+          read_w <= read_w == q_last ? 5'd0 : read_w + 5'd1;
+          if (read_w == q_last) state <= SETTLE;
         end
         SETTLE: if (!pst_rd_en && arriving == '0) begin
           state       <= SERIAL;
@@ -133,8 +134,8 @@ module decision_unit #(
           bits_left   <= bits_left - 14'd1;
           column_left <= column_left - 9'd1;
           position    <= position + 6'd1;
-          serial_w    <= serial_w == q - 5'd1 ? 5'd0 : serial_w + 5'd1;
-          serial_k    <= serial_w == q - 5'd1 ? serial_k + 4'd1 : serial_k;
+          serial_w    <= serial_w == q_last ? 5'd0 : serial_w + 5'd1;
+          serial_k    <= serial_w == q_last ? serial_k + 4'd1 : serial_k;
           if (block_last) begin
             state  <= STATUS;
             crc_ok <= remainder_next == 24'd0;

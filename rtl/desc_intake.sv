@@ -12,6 +12,8 @@ module desc_intake (
   output logic [2:0]  plog,
   output logic [4:0]  q,
   output logic [4:0]  nb,
+  output logic [4:0]  nb_last,
+  output logic [4:0]  q_last,
   output logic [4:0]  zlast,
   output logic [4:0]  kb,
   output logic [4:0]  nc,
@@ -143,6 +145,8 @@ module desc_intake (
       plog       <= '0;
       q          <= '0;
       nb         <= '0;
+      nb_last    <= '0;
+      q_last     <= '0;
       zlast      <= '0;
       kb         <= '0;
       nc         <= '0;
@@ -174,6 +178,8 @@ module desc_intake (
           state <= LIMITS;
         end
         LIMITS: begin
+          nb_last        <= nb - 5'd1;
+          q_last         <= q - 5'd1;
           valid          <= z_ok && max_iter != 5'd0 && e != 17'd0 && 14'(fillers) < k - (14'(z) << 1);
           kprime         <= k - 14'(fillers);
           rest           <= k - 14'(fillers) - (14'(z) << 1);

@@ -70,6 +70,8 @@ module onaway_ldpc (
   logic [2:0]   plog;
   logic [4:0]   q;
   logic [4:0]   nb;
+  logic [4:0]   nb_last;
+  logic [4:0]   q_last;
   logic [4:0]   zlast;
   logic [4:0]   kb;
   logic [4:0]   nc;
@@ -239,6 +241,8 @@ module onaway_ldpc (
     .plog           (plog),
     .q              (q),
     .nb             (nb),
+    .nb_last        (nb_last),
+    .q_last         (q_last),
     .zlast          (zlast),
     .kb             (kb),
     .nc             (nc),
@@ -395,6 +399,7 @@ module onaway_ldpc (
     .clk            (clk),
     .rst            (rst),
     .nb             (nb),
+    .nb_last        (nb_last),
     .zlast          (zlast),
     .q              (q),
     .kb             (kb),
@@ -463,8 +468,9 @@ module onaway_ldpc (
     .clk          (clk),
     .rst          (rst),
     .q            (q),
+    .q_last       (q_last),
     .plog         (plog),
-    .nb           (nb),
+    .nb_last      (nb_last),
     .nc           (nc),
     .col_bank     (col_bank),
     .col_slot     (col_slot),
@@ -506,6 +512,7 @@ module onaway_ldpc (
     .rst         (rst),
     .z           (z),
     .q           (q),
+    .q_last      (q_last),
     .kprime      (kprime),
     .crc_select  (crc_select),
     .col_bank    (col_bank),

@@ -5,6 +5,7 @@ module stager #(
   input  logic          clk,
   input  logic          rst,
   input  logic [4:0]    nb,
+  input  logic [4:0]    nb_last,
   input  logic [4:0]    zlast,
   input  logic [4:0]    q,
   input  logic [4:0]    kb,
@@ -23,11 +24,13 @@ module stager #(
   output logic          lap_full,
   output logic [6:0]    end_col,
   output logic [8:0]    end_off,
-  input  logic          llr_valid,
-  input  logic [127:0]  llr_data,
-  input  logic          llr_final,
-  input  logic [4:0]    llr_last_lanes,
-  output logic          llr_pop,
+  output logic [4:0]    want,
+  output logic          take,
+  input  logic          aligned_valid,
+  input  logic [4:0]    given,
+  input  logic          aligned_last,
+  input  logic [127:0]  aligned,
+  input  logic          drained,
   output logic          pst_rd_en,
   output logic [1:0]    pst_rd_bank,
   output logic [7:0]    pst_rd_addr,
@@ -56,7 +59,6 @@ module stager #(
     RUN,
     MERGE_READ,
     MERGE_WAIT,
-    MERGE_ADD,
     MERGE_WRITE
   } state_t;
 
@@ -64,23 +66,18 @@ module stager #(
   logic [6:0]   column;
   logic [4:0]   beat;
   logic         lap2;
+
+  assign lap_full = lap2;
   logic         walking;
-  logic [4:0]   want;
-  logic         take;
-  logic         aligned_valid;
-  logic [4:0]   given;
-  logic         aligned_last;
-  logic [127:0] aligned;
-  logic         drained;
-  logic [4:0]   in_lanes;
   logic         core;
   logic         in_check;
   logic [5:0]   stage_x;
   logic [1:0]   bank;
   logic [7:0]   base;
   logic         column_last;
-  logic [6:0]   next_column;
-  logic [4:0]   next_beat;
+  logic         priming;
+  logic [6:0]   ahead_col;
+  logic [4:0]   ahead_beat;
   logic         room;
   logic [2:0]   read_wait;
 
@@ -89,10 +86,10 @@ module stager #(
   logic [4:0]   held_lanes;
   logic         held_check;
   logic [1:0]   held_bank;
+  logic         arrived;
   logic [7:0]   held_addr;
   logic [5:0]   held_x;
   logic [4:0]   held_beat;
-  logic [127:0] old;
 
   // POSITION
   assign core     = column < 7'(nc);
@@ -116,69 +113,60 @@ module stager #(
   function automatic logic [4:0] lanes_at(input logic [6:0] c, input logic [4:0] t);
     if (c == 7'(fill_col) && t == fill_off[8:4] && fill_off[3:0] != 4'd0 && c < 7'(kb))
       return 5'(fill_off[3:0]);
-    return t == nb - 5'd1 ? zlast : 5'd16;
+    return t == nb_last ? zlast : 5'd16;
   endfunction
 
-  always_comb begin
-    next_column = column;
-    next_beat   = beat + 5'd1;
-    if (beat == nb - 5'd1) begin
-      next_column = column + 7'd1;
-      next_beat   = 5'd0;
+  // The walk keeps the position after the current one, so each step starts from registers.
+  function automatic logic [11:0] step(input logic [6:0] c, input logic [4:0] t);
+    logic [6:0] c_next;
+    logic [4:0] t_next;
+    c_next = c;
+    t_next = t + 5'd1;
+    if (t == nb_last) begin
+      c_next = c + 7'd1;
+      t_next = 5'd0;
     end
-    if (next_column == ncol)
-      next_column = 7'd2;
-    if (filler_at(next_column, next_beat)) begin
-      next_column = 7'(kb);
-      next_beat   = 5'd0;
+    if (c_next == ncol)
+      c_next = 7'd2;
+    if (filler_at(c_next, t_next)) begin
+      c_next = 7'(kb);
+      t_next = 5'd0;
     end
-  end
+    return {c_next, t_next};
+  endfunction
 
-  assign column_last = beat == nb - 5'd1 || filler_at(column, beat + 5'd1);
+  assign column_last = ahead_col != column;
 
-  // ALIGNER
-  assign in_lanes = llr_final ? llr_last_lanes : 5'd16;
-
-  lane_aligner u_aligner (
-    .clk       (clk),
-    .rst       (rst),
-    .clear     (start),
-    .in_valid  (llr_valid),
-    .in_data   (llr_data),
-    .in_lanes  (in_lanes),
-    .in_final  (llr_final),
-    .in_pop    (llr_pop),
-    .want      (want),
-    .take      (take),
-    .out_valid (aligned_valid),
-    .given     (given),
-    .out_last  (aligned_last),
-    .out_data  (aligned),
-    .drained   (drained)
-  );
-
-  assign room = lap2 ? 1'b1 : in_check ? (!stg_wr_valid || stg_wr_ready) : 1'b1;
+  // One data register serves both write ports, so a posterior write also waits for the staging port.
+  assign room = lap2 || !stg_wr_valid || stg_wr_ready;
   assign take = state == RUN && walking && aligned_valid && room;
 
   // WALK
+  logic advance;
+
+  assign advance = priming || take;
+
   always_ff @(posedge clk) begin
-    if (rst || start || take) begin
-      if (rst || start) begin
-        column   <= start_col;
-        beat     <= 5'd0;
-        want     <= lanes_at(start_col, 5'd0);
-        walking  <= !rst;
-        lap2     <= 1'b0;
-        lap_full <= 1'b0;
-        end_col  <= start_col;
-        end_off  <= 9'd0;
-      end else begin
-        column   <= next_column;
-        beat     <= next_beat;
-        want     <= lanes_at(next_column, next_beat);
-        walking  <= given == want;
-        lap2     <= lap2 || (next_column == start_col && next_beat == 5'd0);
-        lap_full <= lap_full || (next_column == start_col && next_beat == 5'd0);
+    if (rst || start) begin
+      priming    <= !rst;
+      walking    <= 1'b0;
+      column     <= '0;
+      beat       <= '0;
+      want       <= '0;
+      ahead_col  <= rst ? '0 : start_col;
+      ahead_beat <= '0;
+      lap2       <= 1'b0;
+      end_col    <= rst ? '0 : start_col;
+      end_off    <= '0;
+    end else if (advance) begin
+      priming           <= 1'b0;
+      walking           <= priming || given == want;
+      column            <= ahead_col;
+      beat              <= ahead_beat;
+      want              <= lanes_at(ahead_col, ahead_beat);
+      {ahead_col, ahead_beat} <= step(ahead_col, ahead_beat);
+      if (take) begin
+        lap2     <= lap2 || (ahead_col == start_col && ahead_beat == 5'd0);
         end_col  <= column;
         end_off  <= {beat, 4'b0000} + 9'(given);
       end
@@ -197,10 +185,9 @@ module stager #(
                        state     <= MERGE_WAIT;
                        read_wait <= 3'(READ_LATENCY);
                      end
-        MERGE_WAIT:  if (held_check ? stg_rsp_valid : read_wait == 3'd0) state <= MERGE_ADD;
+        MERGE_WAIT:  if (arrived) state <= MERGE_WRITE;
                      else read_wait <= read_wait - 3'd1;
-        MERGE_ADD:   state <= MERGE_WRITE;
-        MERGE_WRITE: if (!held_check || !stg_wr_valid || stg_wr_ready) state <= RUN;
+        MERGE_WRITE: if (!stg_wr_valid || stg_wr_ready) state <= RUN;
         default:     state <= IDLE;
       endcase
     end
@@ -218,10 +205,6 @@ module stager #(
       held_x     <= rst ? '0 : stage_x;
       held_beat  <= rst ? '0 : beat;
     end
-
-  always_ff @(posedge clk)
-    if (rst || (state == MERGE_WAIT && (held_check ? stg_rsp_valid : read_wait == 3'd0)))
-      old <= rst ? '0 : held_check ? stg_rsp_data : pst_rd_data;
 
   // Lanes of a later lap add to the staged value with saturation, the others keep it.
   function automatic logic [127:0] add_lanes(input logic [127:0] staged, input logic [127:0] fresh,
@@ -242,9 +225,11 @@ module stager #(
     return sum;
   endfunction
 
+  assign arrived = state == MERGE_WAIT && (held_check ? stg_rsp_valid : read_wait == 3'd0);
+
   always_ff @(posedge clk)
-    if (rst || (take && lap2) || state == MERGE_ADD)
-      held <= rst ? '0 : state == MERGE_ADD ? add_lanes(old, held, held_lanes) : aligned;
+    if (rst || (take && lap2) || arrived)
+      held <= rst ? '0 : arrived ? add_lanes(held_check ? stg_rsp_data : pst_rd_data, held, held_lanes) : aligned;
 
   // POSTERIOR PORT
   always_ff @(posedge clk) begin
@@ -255,33 +240,36 @@ module stager #(
     end
   end
 
+  // WRITE PORTS
+  logic         post_first;
+  logic         post_merge;
+  logic         stage_first;
+  logic         stage_merge;
+  logic         read_merge;
+  logic         port_free;
+  logic [127:0] write_data;
+
+  assign port_free   = !stg_wr_valid || stg_wr_ready;
+  assign post_first  = take && !lap2 && !in_check;
+  assign post_merge  = state == MERGE_WRITE && !held_check && port_free;
+  assign stage_first = take && !lap2 && in_check;
+  assign stage_merge = state == MERGE_WRITE && held_check && port_free;
+  assign read_merge  = state == MERGE_READ && held_check && (!stg_rd_valid || stg_rd_ready);
+
+  always_ff @(posedge clk)
+    if (rst || post_first || post_merge || stage_first || stage_merge)
+      write_data <= rst ? '0 : state == MERGE_WRITE ? held : aligned;
+
+  assign pst_wr_data = write_data;
+  assign stg_wr_data = write_data;
+
   always_ff @(posedge clk) begin
-    pst_wr_en <= !rst && ((take && !lap2 && !in_check) || (state == MERGE_WRITE && !held_check));
-    if (rst || (take && !lap2 && !in_check) || (state == MERGE_WRITE && !held_check)) begin
-      if (rst) begin
-        pst_wr_bank <= '0;
-        pst_wr_addr <= '0;
-        pst_wr_data <= '0;
-      end else if (state == MERGE_WRITE) begin
-        pst_wr_bank <= held_bank;
-        pst_wr_addr <= held_addr;
-        pst_wr_data <= held;
-      end else begin
-        pst_wr_bank <= bank;
-        pst_wr_addr <= base + 8'(beat);
-        pst_wr_data <= aligned;
-      end
+    pst_wr_en <= !rst && (post_first || post_merge);
+    if (rst || post_first || post_merge) begin
+      pst_wr_bank <= rst ? '0 : post_merge ? held_bank : bank;
+      pst_wr_addr <= rst ? '0 : post_merge ? held_addr : base + 8'(beat);
     end
   end
-
-  // CHECK-STORE STAGING PORT
-  logic stage_first;
-  logic stage_merge;
-  logic read_merge;
-
-  assign stage_first = take && !lap2 && in_check;
-  assign stage_merge = state == MERGE_WRITE && held_check && (!stg_wr_valid || stg_wr_ready);
-  assign read_merge  = state == MERGE_READ && held_check && (!stg_rd_valid || stg_rd_ready);
 
   always_ff @(posedge clk)
     if (rst || start || stage_first || stage_merge || stg_wr_ready) begin
@@ -289,21 +277,18 @@ module stager #(
         stg_wr_valid <= 1'b0;
         stg_wr_x     <= '0;
         stg_wr_t     <= '0;
-        stg_wr_data  <= '0;
         stg_wr_merge <= 1'b0;
         stg_wr_last  <= 1'b0;
       end else if (stage_first) begin
         stg_wr_valid <= 1'b1;
         stg_wr_x     <= stage_x;
         stg_wr_t     <= beat;
-        stg_wr_data  <= aligned;
         stg_wr_merge <= 1'b0;
         stg_wr_last  <= column_last || aligned_last;
       end else if (stage_merge) begin
         stg_wr_valid <= 1'b1;
         stg_wr_x     <= held_x;
         stg_wr_t     <= held_beat;
-        stg_wr_data  <= held;
         stg_wr_merge <= 1'b1;
         stg_wr_last  <= 1'b1;
       end else begin

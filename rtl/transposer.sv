@@ -3,8 +3,9 @@ module transposer (
   input  logic         clk,
   input  logic         rst,
   input  logic [4:0]   q,
+  input  logic [4:0]   q_last,
   input  logic [2:0]   plog,
-  input  logic [4:0]   nb,
+  input  logic [4:0]   nb_last,
   input  logic [4:0]   nc,
   input  logic [51:0]  col_bank,
   input  logic [103:0] col_slot,
@@ -70,13 +71,13 @@ module transposer (
     assign filled[128*t +: 128] = fill_buf[t];
   end
 
-  assign drain_free = !drain_active || (step && drain_w == q - 5'd1);
+  assign drain_free = !drain_active || (step && drain_w == q_last);
   assign copy       = fill_full && drain_free;
   assign in_ready   = !fill_full || drain_free;
 
   always_ff @(posedge clk) begin
-    fill_full <= rst ? 1'b0 : (fill_full && !copy) || (accept && in_beat == nb - 5'd1);
-    if (rst || (accept && in_beat == nb - 5'd1)) fill_col <= rst ? '0 : in_col;
+    fill_full <= rst ? 1'b0 : (fill_full && !copy) || (accept && in_beat == nb_last);
+    if (rst || (accept && in_beat == nb_last)) fill_col <= rst ? '0 : in_col;
   end
 
   // DRAIN
@@ -97,7 +98,7 @@ module transposer (
     if (rst || copy || step)
       drain_buf <= rst ? '0 : copy ? filled : {8'b0, drain_buf[8*ENTRIES-1:8]};
     if (rst || copy || step) begin
-      drain_active <= !rst && (copy || drain_w != q - 5'd1);
+      drain_active <= !rst && (copy || drain_w != q_last);
       drain_w      <= (rst || copy) ? 5'd0 : drain_w + 5'd1;
     end
     if (rst || copy) begin
@@ -133,12 +134,12 @@ module transposer (
         zero_col <= 1'b0;
         zero_w   <= 5'd0;
       end else begin
-        zero_w   <= zero_w == q - 5'd1 ? 5'd0 : zero_w + 5'd1;
-        zero_col <= zero_col ^ (zero_w == q - 5'd1);
-        zeroing  <= !(zero_col && zero_w == q - 5'd1);
+        zero_w   <= zero_w == q_last ? 5'd0 : zero_w + 5'd1;
+        zero_col <= zero_col ^ (zero_w == q_last);
+        zeroing  <= !(zero_col && zero_w == q_last);
       end
     end
-    zero_done <= !rst && zeroing && zero_col && zero_w == q - 5'd1;
+    zero_done <= !rst && zeroing && zero_col && zero_w == q_last;
   end
 
   // STORE PORTS
@@ -164,7 +165,7 @@ module transposer (
         ext_wr_x     <= drain_x;
         ext_wr_w     <= drain_w;
         ext_wr_data  <= ext_word;
-        ext_wr_last  <= drain_w == q - 5'd1;
+        ext_wr_last  <= drain_w == q_last;
       end else begin
         ext_wr_valid <= 1'b0;
       end
