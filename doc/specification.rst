@@ -381,7 +381,7 @@ below. Latencies are in ``clk`` cycles; every output is a flop.
        cycle; not while decoding
    * - ``stg_wr_valid``, ``stg_wr_x[5:0]``, ``stg_wr_t[4:0]``, ``stg_wr_data[127:0]``, ``stg_wr_merge``, ``stg_wr_last``
      - in
-     - extension staging beat ``t`` of extension column ``x``; ``merge`` = 0
+     - staging beat ``t`` of staging slot ``x`` (see "Staging"); ``merge`` = 0
        packs beats in arrival order and writes whole rows (a column's
        beats arrive in order); ``merge`` = 1 keeps the rest of the row;
        ``last`` flushes
@@ -623,6 +623,153 @@ until ``tbl_ack``. ``dir_valid`` rises when the directory has been read and
 falls on the next ``dir_load``. ``stall`` is the OR of the two condition
 registers and ``out_full``, and is the one decoder output that is not a
 register.
+
+Staging
+~~~~~~~
+
+The intake walks the new LLRs from the first received column, skips the
+fillers and wraps at ``N``, and writes them as column-aligned beats. Every
+lap starts at a column boundary, so the first lap is written as whole beats.
+The later laps are added by read-modify-write, one beat at a time, which
+takes eight cycles a beat in the posterior store and more in the check
+store. A staging write carries ``last`` on a column's
+last beat and on the block's last new LLR. A merge beat always carries
+``last``.
+
+A core column is staged in place in its posterior bank only if that bank
+differs from the banks of the two columns before it. The combine pass reads
+column ``c`` while the transposer is still writing column ``c - 1`` and the
+last few words of column ``c - 2``, because a column's words can only leave
+once its last beat is in. The other core columns from column 4 on are
+staged in the check store. With the current table these are BG1 columns 6,
+7, 10, 12, 13, 14, 20, 22, 24 and 25. Columns 2 and 3 stay in place.
+
+Check-store staging slots ``x`` are given out in column order, the core
+columns staged there first and then the extension columns, so the combine
+pass reads the staging rows in ascending order. BG1 uses at most 52 slots,
+rows up to 1,752 at Z = 384.
+
+The combine pass starts eight cycles after the last staging write has been
+taken, and ``dec_start`` follows the transposer's last word by four cycles.
+
+Combine pass
+~~~~~~~~~~~~
+
+Staged reads are issued in natural order into eight reorder slots. Each
+answer lands in its own slot, and the combine stage takes the slots in
+order. It starts once six slots are in use, which covers the difference
+between the posterior latency (four cycles) and the staging latency (two
+cycles and more), so a change of store costs no cycle later in the pass.
+
+Issue is held by ``stall``, by a staging read that has not been taken, by
+eight slots in use, and by a posterior read to the bank that the transposer
+writes in the same cycle. The combine stage is held by an empty head slot,
+by HARQ in, by the transposer and by the HARQ-out FIFO.
+
+A position counts as received when it lies between the first received
+column and the position after the last new LLR, in circular order, or
+whenever the new LLRs covered a whole lap. The first received column is
+``k0 / Z + 2``, or column ``kb`` when that column starts inside the fillers.
+
+One aligner serves the new LLRs during intake and HARQ in afterwards. HARQ
+in is taken once the intake is done, so ``harq_in_tready`` can stay low for
+a while after the last new-LLR beat.
+
+Output paths
+~~~~~~~~~~~~
+
+Each output stream crosses the die in a free-running bus stage and then
+enters a FIFO next to its port register. A FIFO raises its registered flag
+at two entries. The combine stage stops at the HARQ-out flag and the
+serializer at the decision flag, and ``out_full`` is the registered OR of
+the two flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Stages after the hold
+     - FIFO depth
+   * - HARQ out
+     - combine register, packer, bus stage, one packer flush
+     - 6
+   * - decisions
+     - beat register, bus stage
+     - 5 (one spare)
+
+A block's decision beats start only after its last HARQ-out beat has been
+taken at the port.
+
+Each input port has a two-entry register and a registered ``tready``. The
+descriptor port has one entry, which is the descriptor holding register.
+
+Block sequence
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ends when
+   * - descriptor decode
+     - sizes checked and ``K' div Z`` found by subtraction, at most 24 cycles
+   * - directory
+     - ``dir_valid`` after ``dir_load``
+   * - slot ranks
+     - 26 cycles
+   * - zero columns 0 and 1
+     - ``2q`` words written
+   * - intake
+     - every new LLR staged
+   * - combine and distribute
+     - every beat combined and every word written
+   * - decode
+     - ``dec_done``
+   * - HARQ out
+     - the last HARQ-out beat taken at the port
+   * - readout
+     - the status beat loaded into the decision port register
+
+An invalid descriptor goes from decode straight to its status beat. A block
+ends when its status beat is loaded into the decision port register.
+``BLOCKS`` and ``CRC_FAILS`` change then, and an invalid descriptor counts
+as a block with ``CRC_OK`` = 0. ``CORE_CYCLES`` takes the value of the last
+decoded block. ``STATUS.BUSY`` is high from the take of a descriptor to the
+end of its block.
+
+Registers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+An access completes with ``apb_pslverr`` and read data 0 when:
+
+* the address is not listed
+* it writes ``ID``, ``STATUS`` or a counter, or reads ``TABLE_CMD``
+* it writes ``TABLE_CMD`` with a value other than 1 or 2, or while
+  ``CTRL.RUN`` or ``STATUS.BUSY`` is set
+* it reaches a core register while ``STATUS.CORE_RESET`` is set
+
+APB registers answer after one wait state. A core register access toggles a
+request into ``clk``, where its data is taken only after the synchronized
+toggle, and the answer comes back the same way. The core also refuses a
+table command while a block runs or its synchronized ``RUN`` is set. The
+table request is held until ``tbl_ack``.
+
+For 24 core cycles after the core leaves reset, ``STATUS.CORE_RESET`` stays
+set, no descriptor is taken and no core request is served. The window makes
+even a one-cycle core reset visible in ``pclk``. At its end the core takes
+the request toggle as served, so a request abandoned by the reset is
+dropped and not replayed. Likewise core accesses wait four ``pclk`` cycles
+after an APB reset, while the core drops any request that the reset
+abandoned.
+
+``CTRL`` keeps its value across a core reset. The core's table-ready state
+is cleared by the reset and set again by a write of ``CTRL`` with
+``TABLE_OK`` = 1 made after it. Descriptors are taken while ``RUN``,
+``TABLE_OK`` and this state are all set.
+
+Every input ``tready`` is its flop gated by the registered reset. The
+output registers keep ``tvalid`` and their beat until the edge at which the
+logic resets.
 
 Throughput
 ----------
