@@ -6,7 +6,6 @@ module combiner #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic [4:0]   nb,
   input  logic [4:0]   nb_last,
   input  logic [4:0]   zlast,
   input  logic [4:0]   q,
@@ -143,7 +142,6 @@ module combiner #(
   ) u_stager (
     .clk            (clk),
     .rst            (rst),
-    .nb             (nb),
     .nb_last        (nb_last),
     .zlast          (zlast),
     .q              (q),

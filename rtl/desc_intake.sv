@@ -184,7 +184,7 @@ module desc_intake (
           kprime         <= k - 14'(fillers);
           rest           <= k - 14'(fillers) - (14'(z) << 1);
           fill_col       <= 5'd2;
-          llr_beats      <= 14'((e + 17'd15) >> 4);
+          llr_beats      <= 14'((18'(e) + 18'd15) >> 4);
           llr_last_lanes <= e[3:0] == 4'd0 ? 5'd16 : 5'(e[3:0]);
           hin_beats      <= 11'((n + 15'd15) >> 4);
           hin_last_lanes <= n[3:0] == 4'd0 ? 5'd16 : 5'(n[3:0]);

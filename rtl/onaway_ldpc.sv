@@ -398,7 +398,6 @@ module onaway_ldpc (
   ) u_combiner (
     .clk            (clk),
     .rst            (rst),
-    .nb             (nb),
     .nb_last        (nb_last),
     .zlast          (zlast),
     .q              (q),

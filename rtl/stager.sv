@@ -4,7 +4,6 @@ module stager #(
 ) (
   input  logic          clk,
   input  logic          rst,
-  input  logic [4:0]    nb,
   input  logic [4:0]    nb_last,
   input  logic [4:0]    zlast,
   input  logic [4:0]    q,
