@@ -80,6 +80,7 @@ module apb_regs #(
   logic [31:0]  blocks;
   logic [31:0]  crc_fails;
   logic [15:0]  core_cycles;
+  logic [31:0]  counter;
 
   sync_2ff #(.WIDTH(2)) u_core_state (
     .clk (pclk),
@@ -115,9 +116,15 @@ module apb_regs #(
     read_value  = 32'h0;
     refused     = 1'b0;
     case (paddr)
-      12'h000: begin read_value = ID_VALUE; refused = pwrite; end
+      12'h000: begin
+        read_value = ID_VALUE;
+        refused    = pwrite;
+      end
       12'h004: read_value = {30'b0, ctrl_table_ok, ctrl_run};
-      12'h008: begin read_value = {30'b0, core_busy, core_resetting}; refused = pwrite; end
+      12'h008: begin
+        read_value = {30'b0, core_busy, core_resetting};
+        refused    = pwrite;
+      end
       12'h00C: read_value = {24'b0, table_addr};
       12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C:
         read_value = table_data[32*3'(paddr[4:2] - 3'd4) +: 32];
@@ -126,10 +133,11 @@ module apb_regs #(
         access_kind = pwdata == 32'd1 ? KIND_WRITE : KIND_READ;
         refused     = !pwrite || (pwdata != 32'd1 && pwdata != 32'd2) || ctrl_run || core_busy;
       end
-      12'h040: begin core_access = 1'b1; access_kind = KIND_BLOCKS;      refused = pwrite; end
-      12'h044: begin core_access = 1'b1; access_kind = KIND_CRC_FAILS;   refused = pwrite; end
-      12'h048: begin core_access = 1'b1; access_kind = KIND_CORE_CYCLES; refused = pwrite; end
-      12'h04C: begin core_access = 1'b1; access_kind = KIND_STALLS;      refused = pwrite; end
+      12'h040, 12'h044, 12'h048, 12'h04C: begin
+        core_access = 1'b1;
+        access_kind = {1'b0, paddr[3:2]};
+        refused     = pwrite;
+      end
       default: listed = 1'b0;
     endcase
   end
@@ -273,10 +281,13 @@ module apb_regs #(
         end
       end else if (ack_pending && !resetting && !(apb_quiet_seen)) begin
         case (kind)
-          KIND_BLOCKS:      begin xfer <= 256'(blocks);      xfer_err <= 1'b0; end
-          KIND_CRC_FAILS:   begin xfer <= 256'(crc_fails);   xfer_err <= 1'b0; end
-          KIND_CORE_CYCLES: begin xfer <= 256'(core_cycles); xfer_err <= 1'b0; end
-          KIND_STALLS:      begin xfer <= 256'(stall_count); xfer_err <= 1'b0; end
+          KIND_BLOCKS,
+          KIND_CRC_FAILS,
+          KIND_CORE_CYCLES,
+          KIND_STALLS: begin
+            xfer     <= 256'(counter);
+            xfer_err <= 1'b0;
+          end
           default: begin
             // The scheduler must not read a table word while it changes. The request is held
             // until its acknowledge, because the table macro may be busy with a directory read.
@@ -294,6 +305,14 @@ module apb_regs #(
       end
     end
   end
+
+  always_comb
+    case (kind)
+      KIND_BLOCKS:      counter = blocks;
+      KIND_CRC_FAILS:   counter = crc_fails;
+      KIND_CORE_CYCLES: counter = 32'(core_cycles);
+      default:          counter = stall_count;
+    endcase
 
   // The transfer register carries the table word both ways.
   assign tbl_wdata = xfer;

@@ -53,65 +53,66 @@ module desc_intake (
   logic [6:0]  rv_col;
 
   // Lifting set and exponent of Z = a * 2^j, TS 38.212 Table 5.3.2-1
+  logic [6:0] lift;
+
   always_comb begin
-    z_ok  = 1'b1;
-    z_set = 3'd0;
-    z_exp = 3'd0;
     case (z)
-      9'd2:   begin z_set = 3'd0; z_exp = 3'd0; end
-      9'd4:   begin z_set = 3'd0; z_exp = 3'd1; end
-      9'd8:   begin z_set = 3'd0; z_exp = 3'd2; end
-      9'd16:  begin z_set = 3'd0; z_exp = 3'd3; end
-      9'd32:  begin z_set = 3'd0; z_exp = 3'd4; end
-      9'd64:  begin z_set = 3'd0; z_exp = 3'd5; end
-      9'd128: begin z_set = 3'd0; z_exp = 3'd6; end
-      9'd256: begin z_set = 3'd0; z_exp = 3'd7; end
-      9'd3:   begin z_set = 3'd1; z_exp = 3'd0; end
-      9'd6:   begin z_set = 3'd1; z_exp = 3'd1; end
-      9'd12:  begin z_set = 3'd1; z_exp = 3'd2; end
-      9'd24:  begin z_set = 3'd1; z_exp = 3'd3; end
-      9'd48:  begin z_set = 3'd1; z_exp = 3'd4; end
-      9'd96:  begin z_set = 3'd1; z_exp = 3'd5; end
-      9'd192: begin z_set = 3'd1; z_exp = 3'd6; end
-      9'd384: begin z_set = 3'd1; z_exp = 3'd7; end
-      9'd5:   begin z_set = 3'd2; z_exp = 3'd0; end
-      9'd10:  begin z_set = 3'd2; z_exp = 3'd1; end
-      9'd20:  begin z_set = 3'd2; z_exp = 3'd2; end
-      9'd40:  begin z_set = 3'd2; z_exp = 3'd3; end
-      9'd80:  begin z_set = 3'd2; z_exp = 3'd4; end
-      9'd160: begin z_set = 3'd2; z_exp = 3'd5; end
-      9'd320: begin z_set = 3'd2; z_exp = 3'd6; end
-      9'd7:   begin z_set = 3'd3; z_exp = 3'd0; end
-      9'd14:  begin z_set = 3'd3; z_exp = 3'd1; end
-      9'd28:  begin z_set = 3'd3; z_exp = 3'd2; end
-      9'd56:  begin z_set = 3'd3; z_exp = 3'd3; end
-      9'd112: begin z_set = 3'd3; z_exp = 3'd4; end
-      9'd224: begin z_set = 3'd3; z_exp = 3'd5; end
-      9'd9:   begin z_set = 3'd4; z_exp = 3'd0; end
-      9'd18:  begin z_set = 3'd4; z_exp = 3'd1; end
-      9'd36:  begin z_set = 3'd4; z_exp = 3'd2; end
-      9'd72:  begin z_set = 3'd4; z_exp = 3'd3; end
-      9'd144: begin z_set = 3'd4; z_exp = 3'd4; end
-      9'd288: begin z_set = 3'd4; z_exp = 3'd5; end
-      9'd11:  begin z_set = 3'd5; z_exp = 3'd0; end
-      9'd22:  begin z_set = 3'd5; z_exp = 3'd1; end
-      9'd44:  begin z_set = 3'd5; z_exp = 3'd2; end
-      9'd88:  begin z_set = 3'd5; z_exp = 3'd3; end
-      9'd176: begin z_set = 3'd5; z_exp = 3'd4; end
-      9'd352: begin z_set = 3'd5; z_exp = 3'd5; end
-      9'd13:  begin z_set = 3'd6; z_exp = 3'd0; end
-      9'd26:  begin z_set = 3'd6; z_exp = 3'd1; end
-      9'd52:  begin z_set = 3'd6; z_exp = 3'd2; end
-      9'd104: begin z_set = 3'd6; z_exp = 3'd3; end
-      9'd208: begin z_set = 3'd6; z_exp = 3'd4; end
-      9'd15:  begin z_set = 3'd7; z_exp = 3'd0; end
-      9'd30:  begin z_set = 3'd7; z_exp = 3'd1; end
-      9'd60:  begin z_set = 3'd7; z_exp = 3'd2; end
-      9'd120: begin z_set = 3'd7; z_exp = 3'd3; end
-      9'd240: begin z_set = 3'd7; z_exp = 3'd4; end
-      default: z_ok = 1'b0;
+      9'd2:   lift = {1'b1, 3'd0, 3'd0};
+      9'd4:   lift = {1'b1, 3'd0, 3'd1};
+      9'd8:   lift = {1'b1, 3'd0, 3'd2};
+      9'd16:  lift = {1'b1, 3'd0, 3'd3};
+      9'd32:  lift = {1'b1, 3'd0, 3'd4};
+      9'd64:  lift = {1'b1, 3'd0, 3'd5};
+      9'd128: lift = {1'b1, 3'd0, 3'd6};
+      9'd256: lift = {1'b1, 3'd0, 3'd7};
+      9'd3:   lift = {1'b1, 3'd1, 3'd0};
+      9'd6:   lift = {1'b1, 3'd1, 3'd1};
+      9'd12:  lift = {1'b1, 3'd1, 3'd2};
+      9'd24:  lift = {1'b1, 3'd1, 3'd3};
+      9'd48:  lift = {1'b1, 3'd1, 3'd4};
+      9'd96:  lift = {1'b1, 3'd1, 3'd5};
+      9'd192: lift = {1'b1, 3'd1, 3'd6};
+      9'd384: lift = {1'b1, 3'd1, 3'd7};
+      9'd5:   lift = {1'b1, 3'd2, 3'd0};
+      9'd10:  lift = {1'b1, 3'd2, 3'd1};
+      9'd20:  lift = {1'b1, 3'd2, 3'd2};
+      9'd40:  lift = {1'b1, 3'd2, 3'd3};
+      9'd80:  lift = {1'b1, 3'd2, 3'd4};
+      9'd160: lift = {1'b1, 3'd2, 3'd5};
+      9'd320: lift = {1'b1, 3'd2, 3'd6};
+      9'd7:   lift = {1'b1, 3'd3, 3'd0};
+      9'd14:  lift = {1'b1, 3'd3, 3'd1};
+      9'd28:  lift = {1'b1, 3'd3, 3'd2};
+      9'd56:  lift = {1'b1, 3'd3, 3'd3};
+      9'd112: lift = {1'b1, 3'd3, 3'd4};
+      9'd224: lift = {1'b1, 3'd3, 3'd5};
+      9'd9:   lift = {1'b1, 3'd4, 3'd0};
+      9'd18:  lift = {1'b1, 3'd4, 3'd1};
+      9'd36:  lift = {1'b1, 3'd4, 3'd2};
+      9'd72:  lift = {1'b1, 3'd4, 3'd3};
+      9'd144: lift = {1'b1, 3'd4, 3'd4};
+      9'd288: lift = {1'b1, 3'd4, 3'd5};
+      9'd11:  lift = {1'b1, 3'd5, 3'd0};
+      9'd22:  lift = {1'b1, 3'd5, 3'd1};
+      9'd44:  lift = {1'b1, 3'd5, 3'd2};
+      9'd88:  lift = {1'b1, 3'd5, 3'd3};
+      9'd176: lift = {1'b1, 3'd5, 3'd4};
+      9'd352: lift = {1'b1, 3'd5, 3'd5};
+      9'd13:  lift = {1'b1, 3'd6, 3'd0};
+      9'd26:  lift = {1'b1, 3'd6, 3'd1};
+      9'd52:  lift = {1'b1, 3'd6, 3'd2};
+      9'd104: lift = {1'b1, 3'd6, 3'd3};
+      9'd208: lift = {1'b1, 3'd6, 3'd4};
+      9'd15:  lift = {1'b1, 3'd7, 3'd0};
+      9'd30:  lift = {1'b1, 3'd7, 3'd1};
+      9'd60:  lift = {1'b1, 3'd7, 3'd2};
+      9'd120: lift = {1'b1, 3'd7, 3'd3};
+      9'd240: lift = {1'b1, 3'd7, 3'd4};
+      default: lift = 7'd0;
     endcase
   end
+
+  assign {z_ok, z_set, z_exp} = lift;
 
   // First column of each redundancy version, k0 / Z + 2 (TS 38.212 section 5.4.2.1)
   always_comb
