@@ -1,4 +1,4 @@
-// Check store: records, extension region and extension staging on six 2048x39 macros.
+// Check store for records, the extension region and extension staging.
 module check_store #(
   parameter int LANES = 16
 ) (
@@ -7,7 +7,7 @@ module check_store #(
   input  logic [4:0]           q,
   input  logic [4:0]           nb,
   input  logic                 decoding,
-  input  logic                 dec_clear,      // pulse: drop every record in flight
+  input  logic                 dec_clear,      // drops every record in flight
 
   // row-group descriptors, in decoding order
   input  logic                 desc_valid,
@@ -64,13 +64,14 @@ module check_store #(
   localparam int MACROS = 6;
   localparam int ROW = 39 * MACROS;
   localparam int RING = 224;
-  localparam int RECORD = 18 * 39;
+  localparam int RECORD = 14 * 39;
+  localparam int TAIL = RECORD - 2 * ROW;   // two words in the third chunk
   localparam int STAGING_BASE = 1024;
   localparam int STREAM_ROWS = 5;
 
   // slots held by each macro
-  localparam logic [3:0] LOW_SLOT [MACROS] = '{4'd0, 4'd2, 4'd4, 4'd7, 4'd9, 4'd12};
-  localparam logic [3:0] HIGH_SLOT [MACROS] = '{4'd2, 4'd4, 4'd7, 4'd9, 4'd12, 4'd13};
+  localparam logic [4*MACROS-1:0] LOW_SLOT = {4'd12, 4'd9, 4'd7, 4'd4, 4'd2, 4'd0};
+  localparam logic [4*MACROS-1:0] HIGH_SLOT = {4'd13, 4'd12, 4'd9, 4'd7, 4'd4, 4'd2};
 
   typedef enum logic [2:0] {
     IDLE,
@@ -410,7 +411,7 @@ module check_store #(
     assign load = ra_start || (kind3 == REC_READ && chunk3 == 2'(k));
 
     always_ff @(posedge clk) begin
-      if (rst || load) ra_buffer[ROW*k +: ROW] <= (rst || ra_start) ? '0 : turned;
+      if (rst || load) ra_buffer[ROW*k +: (k < 2 ? ROW : TAIL)] <= (rst || ra_start) ? '0 : turned[0 +: (k < 2 ? ROW : TAIL)];
     end
   end
 
@@ -503,7 +504,7 @@ module check_store #(
       wb_chunk = wb_buffer[ROW +: ROW];
     end
     else if (wb_issued == 2'd2) begin
-      wb_chunk = wb_buffer[2*ROW +: ROW];
+      wb_chunk = {{(3*ROW - RECORD){1'b0}}, wb_buffer[2*ROW +: TAIL]};
     end
     for (int i = 0; i < MACROS; i++) begin
       wb_chunk_words[i] = 5'(6 * int'(wb_issued) + i) < {1'b0, wb_nw};
@@ -828,9 +829,22 @@ module check_store #(
     end
   end
 
-  // every staging write and the start of decoding empty the stream
+  // Every staging write empties the stream in the cycle after it is decided. Nothing is
+  // served in between, because the write was queued or open until then.
+  logic staging_written;
+
   assign staging_write = mg_write_now || (pk_write && pk_write_staging);
-  assign st_flush = staging_write || decoding;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staging_written <= 1'b0;
+    end
+    else begin
+      staging_written <= staging_write;
+    end
+  end
+
+  assign st_flush = staging_written || decoding;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -953,7 +967,7 @@ module check_store #(
       acc_kind = WRITE;
       acc_staging = 1'b1;
       for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = in_row + 11'(HIGH_SLOT[m] < in_slot);
+        acc_addr[m] = in_row + 11'(HIGH_SLOT[4*m +: 4] < in_slot);
         acc_ce[m] = |(mg_mask & macro_slots(m));
         acc_we[m] = acc_ce[m];
         acc_wd[m] = 39'({10'd0, (mg_placed & ~mg_keep) | (capture[RING-1:0] & mg_keep)} >> (39 * m));
@@ -982,7 +996,7 @@ module check_store #(
     else if (mg_start) begin
       acc_kind = MERGE_READ;
       for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = in_row + 11'(HIGH_SLOT[m] < in_slot);
+        acc_addr[m] = in_row + 11'(HIGH_SLOT[4*m +: 4] < in_slot);
         acc_ce[m] = 1'b1;
       end
     end
@@ -1000,7 +1014,7 @@ module check_store #(
       acc_slot = ra_ext_slot;
       grant_ext_read = 1'b1;
       for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = ra_ext_row + 11'(HIGH_SLOT[m] < ra_ext_slot);
+        acc_addr[m] = ra_ext_row + 11'(HIGH_SLOT[4*m +: 4] < ra_ext_slot);
         acc_ce[m] = 1'b1;
       end
     end
@@ -1018,7 +1032,7 @@ module check_store #(
     logic [13:0] mask;
     mask = '0;
     for (int s = 0; s < 14; s++) begin
-      if (4'(s) >= LOW_SLOT[m] && 4'(s) <= HIGH_SLOT[m]) begin
+      if (4'(s) >= LOW_SLOT[4*m +: 4] && 4'(s) <= HIGH_SLOT[4*m +: 4]) begin
         mask[s] = 1'b1;
       end
     end

@@ -1,4 +1,4 @@
-// Decode side of onaway_ldpc: scheduler, posterior store, rotators, lanes and check store.
+// Decode side of onaway_ldpc, from the table to the check store.
 module decoder #(
   parameter int LANES = 16
 ) (
@@ -189,8 +189,7 @@ module decoder #(
   logic advance;
 
   assign advance = !stall;
-  assign issue_tag = '{valid: iss_valid, ext: iss_ext, first: iss_first, last: iss_last, edge_index: iss_edge,
-                       bank: iss_bank, addr: iss_addr, rot: iss_rot};
+  assign issue_tag = {iss_valid, iss_ext, iss_first, iss_last, iss_edge, iss_bank, iss_addr, iss_rot};
 
   always_ff @(posedge clk) begin
     if (rst || advance) begin
@@ -344,33 +343,34 @@ module decoder #(
   logic [LANES-1:0] flip;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    localparam int L = k;
     logic [18:0] lane_rec_signs;
     logic [18:0] lane_wb_signs;
 
     for (genvar e = 0; e < 19; e++) begin : g_sign
-      assign lane_rec_signs[e] = rec_signs[LANES*e + k];
-      assign wb_signs[LANES*e + k] = lane_wb_signs[e];
+      assign lane_rec_signs[e] = rec_signs[LANES*e + L];
+      assign wb_signs[LANES*e + L] = lane_wb_signs[e];
     end
 
     check_lane #(.DEPTH(DEPTH)) u_lane (
       .clk(clk),
       .rst(rst),
       .advance(advance),
-      .active((k >> plog) == 0),
+      .active((L >> plog) == 0),
       .first_iter(pipe_first_iter),
       .degree(pipe_degree),
       .a_valid(t3.valid),
       .a_first(t3.first),
       .a_ext(t3.ext),
       .a_edge(t3.edge_index),
-      .rec_min1(rec_min1[4*k +: 4]),
-      .rec_min2(rec_min2[4*k +: 4]),
-      .rec_idx(rec_idx[5*k +: 5]),
+      .rec_min1(rec_min1[4*L +: 4]),
+      .rec_min2(rec_min2[4*L +: 4]),
+      .rec_idx(rec_idx[5*L +: 5]),
       .rec_signs(lane_rec_signs),
-      .rec_x(rec_x[5*k +: 5]),
+      .rec_x(rec_x[5*L +: 5]),
       .c_valid(t5.valid),
       .c_ext(t5.ext),
-      .posterior(rotated[8*k +: 8]),
+      .posterior(rotated[8*L +: 8]),
       .d_valid(t6.valid),
       .d_first(t6.first),
       .d_last(t6.last),
@@ -381,11 +381,11 @@ module decoder #(
       .v_first(tv.first),
       .v_last(tv.last),
       .v_ext(tv.ext),
-      .wb_min1(wb_min1[4*k +: 4]),
-      .wb_min2(wb_min2[4*k +: 4]),
-      .wb_idx(wb_idx[5*k +: 5]),
+      .wb_min1(wb_min1[4*L +: 4]),
+      .wb_min2(wb_min2[4*L +: 4]),
+      .wb_idx(wb_idx[5*L +: 5]),
       .wb_signs(lane_wb_signs),
-      .updated(updated[8*k +: 8]),
+      .updated(updated[8*L +: 8]),
       .row_fail(row_fail[k]),
       .flip(flip[k])
     );

@@ -12,64 +12,44 @@ module rotator #(
   output logic [LANES*8-1:0]   data_out
 );
 
+  // A group of P lanes copied over all sixteen turns like a full rotation, because P
+  // divides sixteen. The inverse clears the copies again at the output.
+  logic [LANES*8-1:0] copied;
   logic [LANES*8-1:0] step1;
   logic [LANES*8-1:0] step2;
+  logic [LANES*8-1:0] stage1;
   logic [LANES*8-1:0] step3;
   logic [LANES*8-1:0] step4;
-  logic [LANES*8-1:0] stage1;
   logic [1:0]         amount_high;
+  logic [LANES-1:0]   kept;
 
-  // Source lane of lane k for a shift of s lanes in groups of p lanes
-  function automatic int source(input int k, input int s, input int p);
-    int base;
-    int offset;
-    base = k - (k % p);
-    offset = k % p;
-    if (s >= p) begin
-      return k;
-    end
+  // Word turned by s lanes: down for the forward rotator, up for the inverse
+  function automatic logic [LANES*8-1:0] turn(input logic [LANES*8-1:0] word, input int s);
+    logic [2*LANES*8-1:0] both;
+    both = {word, word};
     if (INVERSE) begin
-      return base + ((offset - s + p) % p);
+      both = both << (8 * s);
+      return both[2*LANES*8-1:LANES*8];
     end
-    return base + ((offset + s) % p);
+    both = both >> (8 * s);
+    return both[LANES*8-1:0];
   endfunction
 
   // STAGE 1
-  for (genvar k = 0; k < LANES; k++) begin : g_stage1
-    localparam int S1P2 = source(k, 1, 2);
-    localparam int S1P4 = source(k, 1, 4);
-    localparam int S1P8 = source(k, 1, 8);
-    localparam int S1P16 = source(k, 1, 16);
-    localparam int S2P4 = source(k, 2, 4);
-    localparam int S2P8 = source(k, 2, 8);
-    localparam int S2P16 = source(k, 2, 16);
-
+  for (genvar k = 0; k < LANES; k++) begin : g_copy
     always_comb begin
-      step1[8*k +: 8] = data_in[8*k +: 8];
-      if (amount[0]) begin
-        case (plog)
-          3'd0: step1[8*k +: 8] = data_in[8*k +: 8];
-          3'd1: step1[8*k +: 8] = data_in[8*S1P2 +: 8];
-          3'd2: step1[8*k +: 8] = data_in[8*S1P4 +: 8];
-          3'd3: step1[8*k +: 8] = data_in[8*S1P8 +: 8];
-          default: step1[8*k +: 8] = data_in[8*S1P16 +: 8];
-        endcase
-      end
-    end
-
-    always_comb begin
-      step2[8*k +: 8] = step1[8*k +: 8];
-      if (amount[1]) begin
-        case (plog)
-          3'd0: step2[8*k +: 8] = step1[8*k +: 8];
-          3'd1: step2[8*k +: 8] = step1[8*k +: 8];
-          3'd2: step2[8*k +: 8] = step1[8*S2P4 +: 8];
-          3'd3: step2[8*k +: 8] = step1[8*S2P8 +: 8];
-          default: step2[8*k +: 8] = step1[8*S2P16 +: 8];
-        endcase
-      end
+      case (plog)
+        3'd0: copied[8*k +: 8] = data_in[0 +: 8];
+        3'd1: copied[8*k +: 8] = data_in[8*(k % 2) +: 8];
+        3'd2: copied[8*k +: 8] = data_in[8*(k % 4) +: 8];
+        3'd3: copied[8*k +: 8] = data_in[8*(k % 8) +: 8];
+        default: copied[8*k +: 8] = data_in[8*k +: 8];
+      endcase
     end
   end
+
+  assign step1 = amount[0] ? turn(copied, 1) : copied;
+  assign step2 = amount[1] ? turn(step1, 2) : step1;
 
   always_ff @(posedge clk) begin
     if (rst || advance) begin
@@ -79,31 +59,18 @@ module rotator #(
   end
 
   // STAGE 2
-  for (genvar k = 0; k < LANES; k++) begin : g_stage2
-    localparam int S4P8 = source(k, 4, 8);
-    localparam int S4P16 = source(k, 4, 16);
-    localparam int S8P16 = source(k, 8, 16);
+  assign step3 = amount_high[0] ? turn(stage1, 4) : stage1;
+  assign step4 = amount_high[1] ? turn(step3, 8) : step3;
 
-    always_comb begin
-      step3[8*k +: 8] = stage1[8*k +: 8];
-      if (amount_high[0]) begin
-        case (plog)
-          3'd3: step3[8*k +: 8] = stage1[8*S4P8 +: 8];
-          3'd4: step3[8*k +: 8] = stage1[8*S4P16 +: 8];
-          default: step3[8*k +: 8] = stage1[8*k +: 8];
-        endcase
-      end
-    end
-
-    always_comb begin
-      step4[8*k +: 8] = step3[8*k +: 8];
-      if (amount_high[1] && plog == 3'd4) begin
-        step4[8*k +: 8] = step3[8*S8P16 +: 8];
-      end
-    end
+  for (genvar k = 0; k < LANES; k++) begin : g_keep
+    assign kept[k] = !INVERSE || (k >> plog) == 0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || advance) data_out <= rst ? '0 : step4;
+    if (rst || advance) begin
+      for (int k = 0; k < LANES; k++) begin
+        data_out[8*k +: 8] <= (rst || !kept[k]) ? 8'd0 : step4[8*k +: 8];
+      end
+    end
   end
 endmodule

@@ -215,7 +215,10 @@ module scheduler (
       t_addr = {7'd0, bg};
     end
     else if (tbl_req && !host_busy && !decoding) begin
-      t_kind = tbl_we ? T_HOST_WRITE : T_HOST_READ;
+      t_kind = T_HOST_READ;
+      if (tbl_we) begin
+        t_kind = T_HOST_WRITE;
+      end
       t_ce = 1'b1;
       t_we = tbl_we;
       t_addr = tbl_addr;
@@ -331,7 +334,7 @@ module scheduler (
   logic [19:0]  next_edge [DEPTH];  // {ext, m0, w0, colbase, bank}
   logic         take;
 
-  // dividers: shift reduced to word w0 = s mod q and rotation m0 = (s div q) mod P
+  // shift dividers, giving w0 = s mod q and m0 = (s div q) mod P
   logic [8:0]   dv_dividend [3];
   logic [5:0]   dv_rem [3];
   logic [3:0]   dv_quot [3];
@@ -376,7 +379,10 @@ module scheduler (
       pf_whole <= '0;
       next_ready <= 1'b0;
       if (rst || dec_start) begin
-        pf_state <= rst ? P_IDLE : P_FIND;
+        pf_state <= P_IDLE;
+        if (!rst) begin
+          pf_state <= P_FIND;
+        end
         pf_base_row <= rst ? '0 : rec_region;
       end
     end
@@ -442,7 +448,7 @@ module scheduler (
           end
         end
         P_ADVANCE: begin
-          // record words of the layer: q * nw, as rows of six and a rest
+          // record words of the layer, in rows of six and a rest
           pf_partial <= {4'd0, pf_base_rot} + {2'd0, q} * {4'd0, pf_nw_rest};
           pf_whole <= {1'b0, q} * {4'd0, pf_nw_rows};
           pf_state <= P_ADD;
