@@ -244,25 +244,32 @@ module check_lane #(
   end
 
   // DELAY LINE
-  logic [8:0] slot [1:DEPTH];
+  // The line's last register is the tap, loaded from slot degree-1, so that the new
+  // messages start from flops.
+  logic [8:0] slot [1:DEPTH-1];
   logic [8:0] tap;
+  logic [8:0] tap_next;
 
   always_ff @(posedge clk) begin
     if (rst || advance) begin
       slot[1] <= rst ? '0 : {d_hd_old, d_v2c};
-      for (int i = 2; i <= DEPTH; i++) begin
+      for (int i = 2; i < DEPTH; i++) begin
         slot[i] <= rst ? '0 : slot[i-1];
       end
     end
   end
 
   always_comb begin
-    tap = slot[DEPTH];
-    for (int i = 1; i <= DEPTH; i++) begin
-      if (degree == 5'(i)) begin
-        tap = slot[i];
+    tap_next = slot[DEPTH-1];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (degree == 5'(i + 1)) begin
+        tap_next = slot[i];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || advance) tap <= rst ? '0 : tap_next;
   end
 
   // NEW MESSAGE

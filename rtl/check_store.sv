@@ -338,7 +338,7 @@ module check_store #(
   logic [3:0]        ra_nr;
 
   assign ra_nr = records_nr(ra_nw);
-  assign ra_start = !ra_busy && !ra_ready && desc_count != 2'd0;
+  assign ra_start = !ra_busy && (!ra_ready || consume) && desc_count != 2'd0;
   assign desc_pop = ra_start;
   assign ra_land = (kind3 == REC_READ) || (kind3 == EXT_READ);
   assign want_rec_read = ra_busy && ra_read_rec && 4'(ra_issued) != ra_nr;
@@ -616,25 +616,49 @@ module check_store #(
   logic [127:0]    in_data;
   logic [3:0]      in_count;
 
-  always_comb begin
-    in_valid = 1'b0;
-    in_staging = 1'b0;
-    in_merge = 1'b0;
-    in_last = 1'b0;
-    in_row = '0;
-    in_slot = '0;
-    in_data = '0;
-    in_count = 4'd8;
-    if (sq_count != 2'd0) begin
-      in_valid = 1'b1;
-      in_staging = 1'b1;
-      {in_merge, in_last, in_row, in_slot, in_data} = sq_entry[0];
+  // The word in hand is a register, so that the packer starts from flops.
+  logic ch_done;
+  logic ch_load;
+  logic ch_from_stg;
+
+  assign ch_from_stg = sq_count != 2'd0;
+  assign ch_load = (!in_valid || ch_done) && (sq_count != 2'd0 || eq_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
     end
-    else if (eq_count != 2'd0) begin
-      in_valid = 1'b1;
-      in_count = 4'd5;
-      {in_last, in_row, in_slot} = eq_entry[0][95:80];
-      in_data = {48'd0, eq_entry[0][79:0]};
+    else if (ch_load) begin
+      in_valid <= 1'b1;
+    end
+    else if (ch_done) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ch_load) begin
+      if (rst) begin
+        in_staging <= 1'b0;
+        in_merge <= 1'b0;
+        in_last <= 1'b0;
+        in_row <= '0;
+        in_slot <= '0;
+        in_data <= '0;
+        in_count <= '0;
+      end
+      else if (ch_from_stg) begin
+        in_staging <= 1'b1;
+        in_count <= 4'd8;
+        {in_merge, in_last, in_row, in_slot, in_data} <= sq_entry[0];
+      end
+      else begin
+        in_staging <= 1'b0;
+        in_merge <= 1'b0;
+        in_count <= 4'd5;
+        {in_last, in_row, in_slot} <= eq_entry[0][95:80];
+        in_data <= {48'd0, eq_entry[0][79:0]};
+      end
     end
   end
 
@@ -701,8 +725,9 @@ module check_store #(
     end
   end
 
-  assign sq_pop = pk_take && in_staging || mg_write_now;
-  assign eq_pop = pk_take && !in_staging;
+  assign ch_done = pk_take || mg_write_now;
+  assign sq_pop = ch_load && ch_from_stg;
+  assign eq_pop = ch_load && !ch_from_stg;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -808,7 +833,7 @@ module check_store #(
   logic serve;
   logic restart;
 
-  assign staging_pending = sq_count != 2'd0 || ((pk_open || pk_flush) && pk_staging) || mg_busy;
+  assign staging_pending = sq_count != 2'd0 || (in_valid && in_staging) || ((pk_open || pk_flush) && pk_staging) || mg_busy;
   assign serve = rq_count != 3'd0 && !staging_pending && !st_flush && rq_row == st_head
                  && st_count >= 3'(1 + int'(rq_two));
   assign restart = rq_count != 3'd0 && !staging_pending && !st_flush

@@ -161,7 +161,7 @@ module decoder #(
   );
 
   // EDGE TAGS
-  // A tag leaves the delay line at the layer's degree, so that a longer next layer never sees it again.
+  // A tag leaves the delay line once tapped, so that a longer next layer never sees it again.
   typedef struct packed {
     logic       valid;
     logic       ext;
@@ -185,7 +185,8 @@ module decoder #(
   tag_t tv;
   tag_t tb1;
   tag_t tb2;
-  tag_t tag_slot [1:DEPTH];
+  tag_t tag_slot [1:DEPTH-1];
+  tag_t tap_next;
   logic advance;
 
   assign advance = !stall;
@@ -200,9 +201,10 @@ module decoder #(
       t5 <= rst ? '0 : t4;
       t6 <= rst ? '0 : t5;
       tag_slot[1] <= rst ? '0 : t6;
-      for (int i = 2; i <= DEPTH; i++) begin
-        tag_slot[i] <= (rst || pipe_degree == 5'(i - 1)) ? '0 : tag_slot[i-1];
+      for (int i = 2; i < DEPTH; i++) begin
+        tag_slot[i] <= (rst || pipe_degree == 5'(i)) ? '0 : tag_slot[i-1];
       end
+      tap <= rst ? '0 : tap_next;
       te <= rst ? '0 : tap;
       tv <= rst ? '0 : te;
       tb1 <= rst ? '0 : tv;
@@ -211,10 +213,10 @@ module decoder #(
   end
 
   always_comb begin
-    tap = tag_slot[DEPTH];
-    for (int i = 1; i <= DEPTH; i++) begin
-      if (pipe_degree == 5'(i)) begin
-        tap = tag_slot[i];
+    tap_next = tag_slot[DEPTH-1];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (pipe_degree == 5'(i + 1)) begin
+        tap_next = tag_slot[i];
       end
     end
   end

@@ -59,8 +59,12 @@ module posterior_store #(
   logic [7:0]   addr_next [3];
   logic [W-1:0] wd_next [3];
   logic [1:0]   count [3];
+  logic [1:0]   head [3];
+  logic [1:0]   tail [3];
   logic [7:0]   queue_addr [3][3];
   logic [W-1:0] queue_data [3][3];
+  logic [7:0]   head_addr [3];
+  logic [W-1:0] head_data [3];
   logic [W-1:0] rd [3];
   logic [2:0]   performed_read;
   logic [2:0]   performed_fe;
@@ -76,12 +80,16 @@ module posterior_store #(
     assign preempt[b] = !stall && read_due[b] && push_here[b] && count[b] == 2'd3;
     assign drain[b] = !fe_here[b] && (!read_due[b] || preempt[b]) && (count[b] != 2'd0 || push_here[b]);
 
+    // Only the enables depend on stall, the data and address selects come from registers.
+    assign head_addr[b] = (count[b] == 2'd0) ? push_addr : queue_addr[b][head[b]];
+    assign head_data[b] = (count[b] == 2'd0) ? push_data : queue_data[b][head[b]];
+
     always_comb begin
       ce_next[b] = 1'b0;
       we_next[b] = 1'b0;
       frozen_next[b] = 1'b0;
       addr_next[b] = '0;
-      wd_next[b] = fe_wr_data;
+      wd_next[b] = fe_here[b] ? fe_wr_data : head_data[b];
       if (fe_here[b]) begin
         ce_next[b] = 1'b1;
         we_next[b] = fe_wr_en && fe_wr_bank == 2'(b);
@@ -90,8 +98,7 @@ module posterior_store #(
       else if (drain[b]) begin
         ce_next[b] = 1'b1;
         we_next[b] = 1'b1;
-        addr_next[b] = (count[b] == 2'd0) ? push_addr : queue_addr[b][0];
-        wd_next[b] = (count[b] == 2'd0) ? push_data : queue_data[b][0];
+        addr_next[b] = head_addr[b];
       end
       else if (read_due[b]) begin
         ce_next[b] = 1'b1;
@@ -100,29 +107,35 @@ module posterior_store #(
       end
     end
 
-    // queue of three words, head at entry 0
+    // queue of three words in a ring; a word pushed into an empty queue may leave at once
+    logic stored;
+    logic taken;
+
+    assign stored = push_here[b] && !(drain[b] && count[b] == 2'd0);
+    assign taken = drain[b] && count[b] != 2'd0;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         count[b] <= '0;
+        head[b] <= '0;
+        tail[b] <= '0;
       end
       else begin
-        count[b] <= count[b] + 2'(push_here[b]) - 2'(drain[b]);
+        count[b] <= count[b] + 2'(stored) - 2'(taken);
+        if (stored) begin
+          tail[b] <= (tail[b] == 2'd2) ? 2'd0 : tail[b] + 2'd1;
+        end
+        if (taken) begin
+          head[b] <= (head[b] == 2'd2) ? 2'd0 : head[b] + 2'd1;
+        end
       end
     end
 
     for (genvar i = 0; i < 3; i++) begin : g_entry
-      logic       take_push;
-      logic       take_next;
-      logic [1:0] slot;
-
-      assign slot = count[b] - 2'(drain[b]);
-      assign take_push = push_here[b] && !(drain[b] && count[b] == 2'd0) && slot == 2'(i);
-      assign take_next = drain[b] && i < 2 && count[b] > 2'(i + 1);
-
       always_ff @(posedge clk) begin
-        if (rst || take_push || take_next) begin
-          queue_addr[b][i] <= rst ? '0 : (take_push ? push_addr : queue_addr[b][(i + 1) % 3]);
-          queue_data[b][i] <= rst ? '0 : (take_push ? push_data : queue_data[b][(i + 1) % 3]);
+        if (rst || (stored && tail[b] == 2'(i))) begin
+          queue_addr[b][i] <= rst ? '0 : push_addr;
+          queue_data[b][i] <= rst ? '0 : push_data;
         end
       end
     end

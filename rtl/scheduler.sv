@@ -304,6 +304,8 @@ module scheduler (
   logic [3:0]   pf_nw;
   logic [1:0]   pf_nw_rows;
   logic [2:0]   pf_nw_rest;
+  logic [1:0]   pf_held_rows;
+  logic [2:0]   pf_held_rest;
   logic [7:0]   pf_word;
   logic [2:0]   pf_words_left;
   logic [4:0]   pf_edge_base;
@@ -377,6 +379,8 @@ module scheduler (
       pf_step <= '0;
       pf_partial <= '0;
       pf_whole <= '0;
+      pf_held_rows <= '0;
+      pf_held_rest <= '0;
       next_ready <= 1'b0;
       if (rst || dec_start) begin
         pf_state <= P_IDLE;
@@ -407,6 +411,8 @@ module scheduler (
           end
         end
         P_EVAL: begin
+          pf_held_rows <= pf_nw_rows;
+          pf_held_rest <= pf_nw_rest;
           if (!pf_active) begin
             pf_state <= P_ADVANCE;
           end
@@ -449,8 +455,8 @@ module scheduler (
         end
         P_ADVANCE: begin
           // record words of the layer, in rows of six and a rest
-          pf_partial <= {4'd0, pf_base_rot} + {2'd0, q} * {4'd0, pf_nw_rest};
-          pf_whole <= {1'b0, q} * {4'd0, pf_nw_rows};
+          pf_partial <= {4'd0, pf_base_rot} + {2'd0, q} * {4'd0, pf_held_rest};
+          pf_whole <= {1'b0, q} * {4'd0, pf_held_rows};
           pf_state <= P_ADD;
         end
         P_ADD: begin
@@ -897,11 +903,28 @@ module scheduler (
 
   // CORE CYCLES
   // From the first read of layer 0 to the last write-back of layer 3, largest over iterations.
+  // Events are taken a cycle late from registers, and so are both ends of the count.
+  logic        cc_start;
+  logic        cc_start3;
+  logic        cc_fire;
   logic [15:0] cc_count;
   logic        cc_running;
   logic        cc_layer3;
   logic [9:0]  cc_left;        // edges of layer 3 not yet released
   logic [15:0] cc_max;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cc_start <= 1'b0;
+      cc_start3 <= 1'b0;
+      cc_fire <= 1'b0;
+    end
+    else begin
+      cc_start <= released && cur_layer == 6'd0;
+      cc_start3 <= released && cur_layer == 6'd3;
+      cc_fire <= iss_valid && !stall;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -916,23 +939,23 @@ module scheduler (
       if (dec_start) begin
         cc_max <= '0;
       end
-      if (released && cur_layer == 6'd0) begin
+      if (cc_start) begin
         cc_running <= 1'b1;
         cc_count <= 16'd1;
         cc_layer3 <= 1'b0;
       end
       else if (cc_running) begin
         cc_count <= cc_count + 16'd1;
-        if (released && cur_layer == 6'd3) begin
+        if (cc_start3) begin
           cc_layer3 <= 1'b1;
           cc_left <= 10'({5'd0, cur_degree} * {5'd0, q}) - 10'd1;
         end
-        else if (cc_layer3 && cc_left != 10'd0 && iss_valid && !stall) begin
+        else if (cc_layer3 && cc_left != 10'd0 && cc_fire) begin
           cc_left <= cc_left - 10'd1;
         end
-        else if (cc_layer3 && cc_left == 10'd0 && outstanding_next == 10'd0) begin
+        else if (cc_layer3 && cc_left == 10'd0 && outstanding == 10'd0) begin
           cc_running <= 1'b0;
-          cc_max <= (cc_count + 16'd1 > cc_max) ? cc_count + 16'd1 : cc_max;
+          cc_max <= (cc_count > cc_max) ? cc_count : cc_max;
         end
       end
       if (finish) begin
