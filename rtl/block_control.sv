@@ -214,8 +214,13 @@ module block_control (
       rank_col    <= rank_col + 5'd1;
       stage_count <= stage_count + 5'(stage_ck[rank_col]);
     end
-    if (rst || state == RANKS) stage_slots[5*rank_col +: 5] <= rst ? '0 : stage_count;
   end
+
+  // Each slot is written through its own decoded enable. Yosys writes a variable part-select on
+  // the left as a shift by a negative offset, which Verilator reads back as zero.
+  always_ff @(posedge clk)
+    for (int c = 0; c < 26; c++)
+      if (rst || (state == RANKS && rank_col == 5'(c))) stage_slots[5*c +: 5] <= rst ? '0 : stage_count;
 
   assign status_word = {34'b0, layers, tag, 7'b0, llr_len_err || hin_len_err, desc_err, iterations, parity_ok, 1'b0};
 
