@@ -123,10 +123,12 @@ module check_store #(
   // Slice i of the result is slot (start + i) mod 14 of the ring
   function automatic logic [127:0] extract(input logic [RING-1:0] ring, input logic [3:0] start);
     logic [RING-1:0] turn;
+    logic [2*RING-1:0] both;
     turn = ring;
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
       if (start[bit_index]) begin
-        turn = {turn, turn} >> (16 * (1 << bit_index));
+        both = {turn, turn} >> (16 * (1 << bit_index));
+        turn = both[RING-1:0];
       end
     end
     return turn[127:0];
@@ -149,10 +151,12 @@ module check_store #(
   // Word i of the result is word (by + i) mod 6 of the row
   function automatic logic [ROW-1:0] turn_down(input logic [ROW-1:0] row, input logic [2:0] by);
     logic [ROW-1:0] turn;
+    logic [2*ROW-1:0] both;
     turn = row;
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
       if (by[bit_index]) begin
-        turn = {turn, turn} >> (39 * (1 << bit_index));
+        both = {turn, turn} >> (39 * (1 << bit_index));
+        turn = both[ROW-1:0];
       end
     end
     return turn;
@@ -537,65 +541,94 @@ module check_store #(
   end
 
   // PACKER AND MERGE INPUTS
-  // Two-entry queues, so that the registered ready allows one word a cycle
-  logic [144:0] sq_entry [2];   // {merge, last, row, slot, data}
+  // Two-entry rings, so that the registered ready allows one word a cycle. A word carries
+  // its row and slot, and whether it follows on from the word before it in its queue.
+  logic [145:0] sq_entry [2];   // {follows, merge, last, row, slot, data}
   logic [1:0]   sq_count;
+  logic         sq_head;
+  logic         sq_tail;
   logic         sq_pop;
-  logic [144:0] sq_in;
+  logic [145:0] sq_in;
   logic         sq_push;
-  logic [95:0]  eq_entry [2];   // {last, row, slot, data}
+  logic [96:0]  eq_entry [2];   // {follows, last, row, slot, data}
   logic [1:0]   eq_count;
+  logic         eq_head;
+  logic         eq_tail;
   logic         eq_pop;
-  logic [95:0]  eq_in;
+  logic [96:0]  eq_in;
   logic         eq_push;
 
   logic [7:0]  stg_wr_start;
   logic [10:0] stg_wr_row;
   logic [7:0]  ext_wr_start;
   logic [10:0] ext_wr_row;
+  logic        stg_follows;
+  logic        ext_follows;
+  logic [5:0]  stg_prev_x;
+  logic [4:0]  stg_prev_t;
+  logic        stg_prev_open;
+  logic [5:0]  ext_prev_x;
+  logic [4:0]  ext_prev_w;
+  logic        ext_prev_open;
 
   assign stg_wr_start = {stg_wr_t, 3'b000};
   assign stg_wr_row = 11'(STAGING_BASE) + ({5'd0, stg_wr_x} * {7'd0, rps}) + 11'(div14(stg_wr_start));
-  assign sq_in = {stg_wr_merge, stg_wr_last, stg_wr_row, mod14(stg_wr_start), stg_wr_data};
+  assign stg_follows = stg_prev_open && !stg_wr_merge && stg_wr_x == stg_prev_x && stg_wr_t == stg_prev_t + 5'd1;
+  assign sq_in = {stg_follows, stg_wr_merge, stg_wr_last, stg_wr_row, mod14(stg_wr_start), stg_wr_data};
   assign sq_push = stg_wr_valid && stg_wr_ready;
 
   assign ext_wr_start = {3'd0, ext_wr_w} + {1'b0, ext_wr_w, 2'b00};
   assign ext_wr_row = ({5'd0, ext_wr_x} * {7'd0, rpc}) + 11'(div14(ext_wr_start));
-  assign eq_in = {ext_wr_last, ext_wr_row, mod14(ext_wr_start), ext_wr_data};
+  assign ext_follows = ext_prev_open && ext_wr_x == ext_prev_x && ext_wr_w == ext_prev_w + 5'd1;
+  assign eq_in = {ext_follows, ext_wr_last, ext_wr_row, mod14(ext_wr_start), ext_wr_data};
   assign eq_push = ext_wr_valid && ext_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || sq_push) begin
+      stg_prev_x <= rst ? '0 : stg_wr_x;
+      stg_prev_t <= rst ? '0 : stg_wr_t;
+      stg_prev_open <= rst ? '0 : (!stg_wr_merge && !stg_wr_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || eq_push) begin
+      ext_prev_x <= rst ? '0 : ext_wr_x;
+      ext_prev_w <= rst ? '0 : ext_wr_w;
+      ext_prev_open <= rst ? '0 : !ext_wr_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sq_count <= '0;
       eq_count <= '0;
+      sq_head <= 1'b0;
+      sq_tail <= 1'b0;
+      eq_head <= 1'b0;
+      eq_tail <= 1'b0;
       stg_wr_ready <= 1'b0;
       ext_wr_ready <= 1'b0;
     end
     else begin
       sq_count <= sq_count + 2'(sq_push) - 2'(sq_pop);
       eq_count <= eq_count + 2'(eq_push) - 2'(eq_pop);
+      sq_head <= sq_head ^ sq_pop;
+      sq_tail <= sq_tail ^ sq_push;
+      eq_head <= eq_head ^ eq_pop;
+      eq_tail <= eq_tail ^ eq_push;
       stg_wr_ready <= (sq_count + 2'(sq_push) - 2'(sq_pop)) < 2'd2;
       ext_wr_ready <= (eq_count + 2'(eq_push) - 2'(eq_pop)) < 2'd2;
     end
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_inq
-    logic s_push;
-    logic s_next;
-    logic e_push;
-    logic e_next;
-
-    assign s_push = sq_push && (sq_count - 2'(sq_pop)) == 2'(i);
-    assign s_next = sq_pop && i == 0 && sq_count == 2'd2;
-    assign e_push = eq_push && (eq_count - 2'(eq_pop)) == 2'(i);
-    assign e_next = eq_pop && i == 0 && eq_count == 2'd2;
-
     always_ff @(posedge clk) begin
-      if (rst || s_push || s_next) sq_entry[i] <= rst ? '0 : (s_push ? sq_in : sq_entry[1]);
+      if (rst || (sq_push && sq_tail == 1'(i))) sq_entry[i] <= rst ? '0 : sq_in;
     end
 
     always_ff @(posedge clk) begin
-      if (rst || e_push || e_next) eq_entry[i] <= rst ? '0 : (e_push ? eq_in : eq_entry[1]);
+      if (rst || (eq_push && eq_tail == 1'(i))) eq_entry[i] <= rst ? '0 : eq_in;
     end
   end
 
@@ -603,26 +636,42 @@ module check_store #(
   logic            pk_open;
   logic            pk_staging;    // the open row is in the staging area
   logic [10:0]     pk_row;
-  logic [3:0]      pk_slot;
   logic [RING-1:0] pk_ring;
   logic            pk_flush;      // a last word left a partial row
 
+  // The word in hand is a register holding its slices already turned into place, so
+  // that the packer and the merge start from flops.
   logic            in_valid;
   logic            in_staging;
   logic            in_merge;
   logic            in_last;
+  logic            in_follows;
+  logic            in_fills;      // the word reaches the end of its row
+  logic            in_exact;      // and ends exactly there
   logic [10:0]     in_row;
   logic [3:0]      in_slot;
-  logic [127:0]    in_data;
-  logic [3:0]      in_count;
-
-  // The word in hand is a register, so that the packer starts from flops.
-  logic ch_done;
-  logic ch_load;
-  logic ch_from_stg;
+  logic [13:0]     in_range;      // slots the word covers
+  logic [13:0]     in_below;      // slots before its first
+  logic [RING-1:0] in_placed;
+  logic            ch_done;
+  logic            ch_load;
+  logic            ch_from_stg;
+  logic [145:0]    ch_word;
+  logic [3:0]      ch_count;
+  logic [4:0]      ch_end;
+  logic [13:0]     ch_below;
 
   assign ch_from_stg = sq_count != 2'd0;
   assign ch_load = (!in_valid || ch_done) && (sq_count != 2'd0 || eq_count != 2'd0);
+  assign ch_word = ch_from_stg ? sq_entry[sq_head] : {eq_entry[eq_head][96], 1'b0, eq_entry[eq_head][95:80], 48'd0, eq_entry[eq_head][79:0]};
+  assign ch_count = ch_from_stg ? 4'd8 : 4'd5;
+  assign ch_end = 5'(ch_word[131:128]) + 5'(ch_count);
+
+  always_comb begin
+    for (int k = 0; k < 14; k++) begin
+      ch_below[k] = 4'(k) < ch_word[131:128];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -638,27 +687,17 @@ module check_store #(
 
   always_ff @(posedge clk) begin
     if (rst || ch_load) begin
-      if (rst) begin
-        in_staging <= 1'b0;
-        in_merge <= 1'b0;
-        in_last <= 1'b0;
-        in_row <= '0;
-        in_slot <= '0;
-        in_data <= '0;
-        in_count <= '0;
-      end
-      else if (ch_from_stg) begin
-        in_staging <= 1'b1;
-        in_count <= 4'd8;
-        {in_merge, in_last, in_row, in_slot, in_data} <= sq_entry[0];
-      end
-      else begin
-        in_staging <= 1'b0;
-        in_merge <= 1'b0;
-        in_count <= 4'd5;
-        {in_last, in_row, in_slot} <= eq_entry[0][95:80];
-        in_data <= {48'd0, eq_entry[0][79:0]};
-      end
+      in_staging <= rst ? '0 : ch_from_stg;
+      in_follows <= rst ? '0 : ch_word[145];
+      in_merge <= rst ? '0 : ch_word[144];
+      in_last <= rst ? '0 : ch_word[143];
+      in_row <= rst ? '0 : ch_word[142:132];
+      in_slot <= rst ? '0 : ch_word[131:128];
+      in_fills <= rst ? '0 : ch_end >= 5'd14;
+      in_exact <= rst ? '0 : ch_end == 5'd14;
+      in_range <= rst ? '0 : slot_mask(ch_word[131:128], ch_count);
+      in_below <= rst ? '0 : ch_below;
+      in_placed <= rst ? '0 : insert(ch_word[127:0], ch_word[131:128]);
     end
   end
 
@@ -669,21 +708,19 @@ module check_store #(
   logic            pk_continues;
   logic            pk_write;
   logic            pk_take;
-  logic            pk_fills;
   logic [RING-1:0] pk_placed;
   logic [RING-1:0] pk_in_range;
+  logic [RING-1:0] pk_below;
   logic [RING-1:0] pk_old;
   logic [RING-1:0] pk_row_data;
   logic [10:0]     pk_write_row;
   logic [RING-1:0] pk_next_ring;
-  logic [4:0]      pk_end;
   logic            pk_write_staging;
 
-  assign pk_continues = pk_open && pk_row == in_row && pk_slot == in_slot && pk_staging == in_staging;
-  assign pk_end = 5'(in_slot) + 5'(in_count);
-  assign pk_fills = pk_end >= 5'd14;
-  assign pk_placed = insert(in_data, in_slot);
-  assign pk_in_range = expand(slot_mask(in_slot, in_count));
+  assign pk_continues = pk_open && in_follows && pk_staging == in_staging;
+  assign pk_placed = in_placed & pk_in_range;
+  assign pk_in_range = expand(in_range);
+  assign pk_below = expand(in_below);
   assign pk_old = pk_continues ? pk_ring : '0;
 
   // The open row is written when it fills, on last, or when a word does not follow on.
@@ -703,24 +740,22 @@ module check_store #(
     pk_next_ring = pk_ring;
     if (pk_old_due) begin
       pk_write = 1'b1;
-      if (pk_word && !pk_fills) begin
+      if (pk_word && !in_fills) begin
         pk_take = 1'b1;
-        pk_next_ring = pk_placed & pk_in_range;
+        pk_next_ring = pk_placed;
       end
     end
     else if (pk_word) begin
       pk_take = 1'b1;
       pk_write_row = in_row;
       pk_write_staging = in_staging;
-      if (pk_fills) begin
+      if (in_fills) begin
         pk_write = 1'b1;
-        for (int s = 0; s < 14; s++) begin
-          pk_row_data[16*s +: 16] = (s >= int'(in_slot)) ? pk_placed[16*s +: 16] : pk_old[16*s +: 16];
-          pk_next_ring[16*s +: 16] = (s < int'(in_slot)) ? (pk_placed[16*s +: 16] & pk_in_range[16*s +: 16]) : 16'd0;
-        end
+        pk_row_data = (pk_placed & ~pk_below) | (pk_old & pk_below);
+        pk_next_ring = pk_placed & pk_below;
       end
       else begin
-        pk_next_ring = (pk_placed & pk_in_range) | (pk_old & ~pk_in_range);
+        pk_next_ring = pk_placed | (pk_old & ~pk_in_range);
       end
     end
   end
@@ -735,14 +770,12 @@ module check_store #(
       pk_flush <= 1'b0;
       pk_staging <= 1'b0;
       pk_row <= '0;
-      pk_slot <= '0;
     end
     else if (pk_take) begin
       pk_staging <= in_staging;
-      pk_row <= in_row + 11'(pk_fills);
-      pk_slot <= pk_fills ? 4'(pk_end - 5'd14) : pk_end[3:0];
-      pk_open <= !(in_last && (pk_fills && pk_end == 5'd14));
-      pk_flush <= in_last && !(pk_fills && pk_end == 5'd14);
+      pk_row <= in_row + 11'(in_fills);
+      pk_open <= !(in_last && in_exact);
+      pk_flush <= in_last && !in_exact;
     end
     else if (pk_write) begin
       pk_open <= 1'b0;
@@ -759,7 +792,7 @@ module check_store #(
 
   assign mg_start = in_valid && in_merge && !mg_busy && !pk_open && !pk_flush && !want_rec_write;
   assign mg_write_now = mg_busy && kind3 == MERGE_READ;
-  assign mg_mask = slot_mask(in_slot, 4'd8);
+  assign mg_mask = in_range;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -965,11 +998,10 @@ module check_store #(
   // ARBITER
   // One row access a cycle: a merge write back, a packer row, a record write, a merge read,
   // a record or extension read, then a staged read.
-  logic             acc_staging;
   logic [RING-1:0]  mg_placed;
   logic [RING-1:0]  mg_keep;
 
-  assign mg_placed = insert(in_data, in_slot);
+  assign mg_placed = in_placed;
   assign mg_keep = ~expand(mg_mask);
 
   always_comb begin
@@ -978,7 +1010,6 @@ module check_store #(
     acc_we = '0;
     acc_chunk = '0;
     acc_slot = '0;
-    acc_staging = 1'b0;
     grant_rec_write = 1'b0;
     grant_rec_read = 1'b0;
     grant_ext_read = 1'b0;
@@ -990,7 +1021,6 @@ module check_store #(
 
     if (mg_write_now) begin
       acc_kind = WRITE;
-      acc_staging = 1'b1;
       for (int m = 0; m < MACROS; m++) begin
         acc_addr[m] = in_row + 11'(HIGH_SLOT[4*m +: 4] < in_slot);
         acc_ce[m] = |(mg_mask & macro_slots(m));
@@ -1000,7 +1030,6 @@ module check_store #(
     end
     else if (pk_write) begin
       acc_kind = WRITE;
-      acc_staging = pk_write_staging;
       for (int m = 0; m < MACROS; m++) begin
         acc_addr[m] = pk_write_row;
         acc_ce[m] = 1'b1;

@@ -71,41 +71,47 @@ module posterior_store #(
   logic [2:0]   m_read;
   logic [2:0]   m_fe;
 
+  // Every decision is made for a running and for a stalled cycle, and stall picks one
+  // at the end, because it arrives late and drives much of the design.
   for (genvar b = 0; b < 3; b++) begin : g_bank
-    assign read_due[b] = stall ? (p1_valid && p1_bank == 2'(b)) : (issue_valid && issue_bank == 2'(b));
-    assign push_here[b] = push_valid && !stall && push_bank == 2'(b);
+    logic       run_due;
+    logic       run_push;
+    logic       run_preempt;
+    logic       run_drain;
+    logic       held_due;
+    logic       held_drain;
+    logic       fe_we;
+    logic [7:0] run_addr;
+    logic [7:0] held_addr;
+
     assign fe_here[b] = (fe_rd_en && fe_rd_bank == 2'(b)) || (fe_wr_en && fe_wr_bank == 2'(b));
+    assign fe_we = fe_wr_en && fe_wr_bank == 2'(b);
 
     // A full queue takes the macro from a due read, which waits behind a one-cycle stall.
-    assign preempt[b] = !stall && read_due[b] && push_here[b] && count[b] == 2'd3;
-    assign drain[b] = !fe_here[b] && (!read_due[b] || preempt[b]) && (count[b] != 2'd0 || push_here[b]);
+    assign run_due = issue_valid && issue_bank == 2'(b);
+    assign run_push = push_valid && push_bank == 2'(b);
+    assign run_preempt = run_due && run_push && count[b] == 2'd3;
+    assign run_drain = !fe_here[b] && (!run_due || run_preempt) && (count[b] != 2'd0 || run_push);
+    assign held_due = p1_valid && p1_bank == 2'(b);
+    assign held_drain = !fe_here[b] && !held_due && count[b] != 2'd0;
+
+    assign read_due[b] = stall ? held_due : run_due;
+    assign push_here[b] = !stall && run_push;
+    assign preempt[b] = !stall && run_preempt;
+    assign drain[b] = stall ? held_drain : run_drain;
 
     // Only the enables depend on stall, the data and address selects come from registers.
     assign head_addr[b] = (count[b] == 2'd0) ? push_addr : queue_addr[b][head[b]];
     assign head_data[b] = (count[b] == 2'd0) ? push_data : queue_data[b][head[b]];
 
-    always_comb begin
-      ce_next[b] = 1'b0;
-      we_next[b] = 1'b0;
-      frozen_next[b] = 1'b0;
-      addr_next[b] = '0;
-      wd_next[b] = fe_here[b] ? fe_wr_data : head_data[b];
-      if (fe_here[b]) begin
-        ce_next[b] = 1'b1;
-        we_next[b] = fe_wr_en && fe_wr_bank == 2'(b);
-        addr_next[b] = we_next[b] ? fe_wr_addr : fe_rd_addr;
-      end
-      else if (drain[b]) begin
-        ce_next[b] = 1'b1;
-        we_next[b] = 1'b1;
-        addr_next[b] = head_addr[b];
-      end
-      else if (read_due[b]) begin
-        ce_next[b] = 1'b1;
-        frozen_next[b] = 1'b1;
-        addr_next[b] = stall ? p1_addr : issue_addr;
-      end
-    end
+    assign run_addr = fe_here[b] ? (fe_we ? fe_wr_addr : fe_rd_addr) : run_drain ? head_addr[b] : issue_addr;
+    assign held_addr = fe_here[b] ? (fe_we ? fe_wr_addr : fe_rd_addr) : held_drain ? head_addr[b] : p1_addr;
+
+    assign ce_next[b] = fe_here[b] || (stall ? (held_drain || held_due) : (run_drain || run_due));
+    assign we_next[b] = fe_we || drain[b];
+    assign frozen_next[b] = !fe_here[b] && (stall ? (!held_drain && held_due) : (!run_drain && run_due));
+    assign addr_next[b] = stall ? held_addr : run_addr;
+    assign wd_next[b] = fe_here[b] ? fe_wr_data : head_data[b];
 
     // queue of three words in a ring; a word pushed into an empty queue may leave at once
     logic stored;
