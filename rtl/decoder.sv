@@ -343,6 +343,13 @@ module decoder #(
   // LANES
   logic [LANES-1:0] row_fail;
   logic [LANES-1:0] flip;
+  logic [LANES-1:0] lane_active;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_active[k] <= !rst && (k >> plog) == 0;
+    end
+  end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     localparam int L = k;
@@ -358,7 +365,7 @@ module decoder #(
       .clk(clk),
       .rst(rst),
       .advance(advance),
-      .active((L >> plog) == 0),
+      .active(lane_active[L]),
       .first_iter(pipe_first_iter),
       .degree(pipe_degree),
       .a_valid(t3.valid),

@@ -22,6 +22,11 @@ module rotator #(
   logic [LANES*8-1:0] step4;
   logic [1:0]         amount_high;
   logic [LANES-1:0]   kept;
+  logic [2:0]         group_log;   // plog, held here for its fanout
+
+  always_ff @(posedge clk) begin
+    group_log <= rst ? '0 : plog;
+  end
 
   // Word turned by s lanes: down for the forward rotator, up for the inverse
   function automatic logic [LANES*8-1:0] turn(input logic [LANES*8-1:0] word, input int s);
@@ -38,7 +43,7 @@ module rotator #(
   // STAGE 1
   for (genvar k = 0; k < LANES; k++) begin : g_copy
     always_comb begin
-      case (plog)
+      case (group_log)
         3'd0: copied[8*k +: 8] = data_in[0 +: 8];
         3'd1: copied[8*k +: 8] = data_in[8*(k % 2) +: 8];
         3'd2: copied[8*k +: 8] = data_in[8*(k % 4) +: 8];
@@ -63,7 +68,7 @@ module rotator #(
   assign step4 = amount_high[1] ? turn(step3, 8) : step3;
 
   for (genvar k = 0; k < LANES; k++) begin : g_keep
-    assign kept[k] = !INVERSE || (k >> plog) == 0;
+    assign kept[k] = !INVERSE || (k >> group_log) == 0;
   end
 
   always_ff @(posedge clk) begin

@@ -143,6 +143,7 @@ module scheduler (
   endfunction
 
   // BLOCK CONSTANTS
+  logic [4:0]  col_words;   // q, held here for its fanout
   logic [5:0]  rows;
   logic [5:0]  ne;
   logic [3:0]  rpc;
@@ -151,6 +152,7 @@ module scheduler (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      col_words <= '0;
       rows <= '0;
       ne <= '0;
       rpc <= '0;
@@ -158,6 +160,7 @@ module scheduler (
       pmask <= '0;
     end
     else begin
+      col_words <= q;
       rows <= bg ? 6'd42 : 6'd46;
       ne <= bg ? 6'd38 : 6'd42;
       rpc <= rows_of(8'(5 * int'(q)));
@@ -297,6 +300,7 @@ module scheduler (
   logic         dir_cached;
   logic [1:0]   dir_index;
   logic [15:0]  dir_entry;
+  logic [15:0]  pf_entry;       // directory entry of the layer looked at
   logic [4:0]   pf_degree;
   logic [7:0]   pf_start;
   logic         pf_active;
@@ -314,9 +318,8 @@ module scheduler (
   logic [5:0]   pf_whole;
 
   assign dir_entry = dir_word[16*pf_layer[3:0] +: 16];
-  assign pf_degree = dir_entry[15:11];
-  assign pf_start = dir_entry[7:0];
-  assign pf_active = pf_layer < 6'd4 || ext_active[pf_layer - 6'd4];
+  assign pf_degree = pf_entry[15:11];
+  assign pf_start = pf_entry[7:0];
   assign pf_dn = (pf_layer < 6'd4) ? pf_degree : pf_degree - 5'd1;
   assign pf_nw = words_of(pf_dn);
   assign pf_nw_rows = (pf_nw >= 4'd12) ? 2'd2 : (pf_nw >= 4'd6) ? 2'd1 : 2'd0;
@@ -381,6 +384,8 @@ module scheduler (
       pf_whole <= '0;
       pf_held_rows <= '0;
       pf_held_rest <= '0;
+      pf_entry <= '0;
+      pf_active <= 1'b0;
       next_ready <= 1'b0;
       if (rst || dec_start) begin
         pf_state <= P_IDLE;
@@ -397,6 +402,8 @@ module scheduler (
       case (pf_state)
         P_FIND: begin
           if (dir_cached && dir_index == pf_layer[5:4]) begin
+            pf_entry <= dir_entry;
+            pf_active <= pf_layer < 6'd4 || ext_active[pf_layer - 6'd4];
             pf_state <= P_EVAL;
           end
           else if (pf_granted) begin
@@ -407,7 +414,7 @@ module scheduler (
           if (t_kind3 == T_LAYERS) begin
             dir_cached <= 1'b1;
             dir_index <= pf_layer[5:4];
-            pf_state <= P_EVAL;
+            pf_state <= P_FIND;
           end
         end
         P_EVAL: begin
@@ -455,8 +462,8 @@ module scheduler (
         end
         P_ADVANCE: begin
           // record words of the layer, in rows of six and a rest
-          pf_partial <= {4'd0, pf_base_rot} + {2'd0, q} * {4'd0, pf_held_rest};
-          pf_whole <= {1'b0, q} * {4'd0, pf_held_rows};
+          pf_partial <= {4'd0, pf_base_rot} + {2'd0, col_words} * {4'd0, pf_held_rest};
+          pf_whole <= {1'b0, col_words} * {4'd0, pf_held_rows};
           pf_state <= P_ADD;
         end
         P_ADD: begin
@@ -526,8 +533,8 @@ module scheduler (
       end
       else if (pf_state == P_DIVIDE) begin
         dv_dividend[j] <= {dv_dividend[j][7:0], 1'b0};
-        dv_rem[j] <= (trial >= {1'b0, q}) ? trial - {1'b0, q} : trial;
-        dv_quot[j] <= {dv_quot[j][2:0], trial >= {1'b0, q}};
+        dv_rem[j] <= (trial >= {1'b0, col_words}) ? trial - {1'b0, col_words} : trial;
+        dv_quot[j] <= {dv_quot[j][2:0], trial >= {1'b0, col_words}};
       end
     end
 
@@ -535,7 +542,7 @@ module scheduler (
     logic [7:0] colbase;
 
     assign slot_of = col_slot[4*dv_column[j][4:0] +: 4];
-    assign colbase = dv_ext[j] ? 8'd0 : {4'd0, slot_of} * {3'd0, q};
+    assign colbase = dv_ext[j] ? 8'd0 : {4'd0, slot_of} * {3'd0, col_words};
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_store
       if (i % 3 == j) begin : g_own
@@ -616,7 +623,7 @@ module scheduler (
       if (e_cnt == cur_degree - 5'd1) begin
         e_cnt <= '0;
         g_cnt <= g_cnt + 5'd1;
-        if (g_cnt == q - 5'd1) begin
+        if (g_cnt == col_words - 5'd1) begin
           issuing <= 1'b0;
         end
       end
@@ -688,8 +695,8 @@ module scheduler (
       i2_bank <= i1_field[1:0];
       i2_colbase <= i1_field[9:2];
       i2_m0 <= i1_field[18:15];
-      i2_wrap <= i1_sum >= {1'b0, q};
-      i2_word <= (i1_sum >= {1'b0, q}) ? 5'(i1_sum - {1'b0, q}) : i1_sum[4:0];
+      i2_wrap <= i1_sum >= {1'b0, col_words};
+      i2_word <= (i1_sum >= {1'b0, col_words}) ? 5'(i1_sum - {1'b0, col_words}) : i1_sum[4:0];
     end
   end
 
@@ -771,9 +778,9 @@ module scheduler (
   assign ds1_rot = ({1'b0, next_rec_rot} + next_rest >= 4'd6) ? 3'({1'b0, next_rec_rot} + next_rest - 4'd6)
                                                               : 3'({1'b0, next_rec_rot} + next_rest);
 
-  assign push_cur = decoding && issuing && pushed < q && pushed <= g_cnt + 5'd1 && desc_space && !desc_valid;
+  assign push_cur = decoding && issuing && pushed < col_words && pushed <= g_cnt + 5'd1 && desc_space && !desc_valid;
   assign push_next0 = decoding && !push_cur && next_ready && !next0_pushed && !take
-                      && (pushed == q || !issuing) && desc_space && !desc_valid;
+                      && (pushed == col_words || !issuing) && desc_space && !desc_valid;
 
   always_ff @(posedge clk) begin
     if (rst || !decoding) begin
@@ -785,7 +792,7 @@ module scheduler (
       desc_ext <= 1'b0;
       desc_ext_row <= '0;
       desc_ext_slot <= '0;
-      pushed <= q;
+      pushed <= col_words;
       next0_pushed <= 1'b0;
       ds_row <= '0;
       ds_rot <= '0;
@@ -844,7 +851,7 @@ module scheduler (
   assign evaluate = next_ready && next_new_iter && !issuing && wait_done && !r0_valid && settle == 2'd3;
   assign finish = evaluate && (!iter_fail || iteration == max_iter);
   assign take = decoding && next_ready && !issuing && !(r0_valid && r0_layer_first)
-                && pushed == q && (!next_new_iter || (evaluate && !finish));
+                && pushed == col_words && (!next_new_iter || (evaluate && !finish));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -948,7 +955,7 @@ module scheduler (
         cc_count <= cc_count + 16'd1;
         if (cc_start3) begin
           cc_layer3 <= 1'b1;
-          cc_left <= 10'({5'd0, cur_degree} * {5'd0, q}) - 10'd1;
+          cc_left <= 10'({5'd0, cur_degree} * {5'd0, col_words}) - 10'd1;
         end
         else if (cc_layer3 && cc_left != 10'd0 && cc_fire) begin
           cc_left <= cc_left - 10'd1;
