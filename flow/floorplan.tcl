@@ -63,8 +63,8 @@ if {[llength $posterior] != 3 || [llength $table] != 1 || [llength $check] != 6}
 # western stack, the table sits over bank 2 in the eastern one, and the
 # channel between the stacks takes the pins of banks 0 and 1.
 set south_channel 40.0
-set west_band 22.0
-set stack_channel 10.0
+set west_band 40.0
+set stack_channel 12.0
 set stores_y [expr {$die_y1 + $south_channel}]
 set bank_width [microns [[[lindex $posterior 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $posterior 0] getMaster] getHeight]]
@@ -79,12 +79,18 @@ place_ram [lindex $posterior 2] [expr {$east_stack_right - $bank_width}] $stores
 place_ram [lindex $table 0] [expr {$east_stack_right - $table_width}] [expr {$stores_y + $bank_height}] MY
 
 # CHECK STORE
-# Three pairs whose pins face a shared channel. The row ends left of the
-# keep-out, since the macros reach above its lower edge.
+# Three pairs whose pins face a shared channel, east of the lanes, with a
+# band for the output registers between them and the east pins. If the
+# macros reach the keep-out's rows, the row ends left of the keep-out.
 set keepout $::env(KEEPOUT_SIZE)
+set east_band 20.0
 set check_channel 8.64
 set check_width [microns [[[lindex $check 0] getMaster] getWidth]]
-set check_right [expr {$die_x2 - $keepout - 2.0}]
+set check_height [microns [[[lindex $check 0] getMaster] getHeight]]
+set check_right [expr {$die_x2 - $east_band}]
+if {$stores_y + $check_height > $die_y2 - $keepout} {
+  set check_right [expr {min($check_right, $die_x2 - $keepout - 2.0)}]
+}
 set pair_width [expr {2 * $check_width + $check_channel}]
 set check_left [expr {$check_right - 3 * $pair_width}]
 for {set pair 0} {$pair < 3} {incr pair} {

@@ -32,7 +32,7 @@ close $fd
 # CONGESTION
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion -congestion_iterations 10 \
+global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
 estimate_parasitics -global_routing
 report_tns -digits 1 >> $out

@@ -7,17 +7,18 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # real cells for each module.
 synth -top $::env(DESIGN_NAME) -run :fine
 
-# CLOCK GATES
-# SE is tied low here and moved onto scan_en by the scan swap after floorplan.
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
-
 # FINE SYNTHESIS
 synth -top $::env(DESIGN_NAME) -run fine:check {*}$::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge
+
+# CLOCK GATES
+# clockgate only takes the fine-grained flops. SE is tied low here and moved
+# onto scan_en by the scan swap after floorplan.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # FLOP NAMES
 splitnets

@@ -1,0 +1,152 @@
+Floorplan of onaway_ldpc
+========================
+
+The block is a flat rectangle with the ten SRAMs placed by hand along the
+data flow: pins, combiner and transposer, posterior store, rotators, lanes,
+check store, east pins. ``flow/floorplan.tcl`` places the macros, the
+keep-out and the pins, and ``flow/pdn.tcl`` builds the supply grid. Both
+find the macros by master name and the ports by name pattern, so the
+numbers below follow from a few widths set in those scripts.
+``scripts/check_floorplan.tcl`` holds the placed design to this plan.
+
+Outline
+-------
+
+We size the outline from the netlist as it enters placement: after
+synthesis, with ABC's buffers removed and every flop swapped to its scan
+twin. The figures are from the RTL at commit cae0a13.
+
+==========================================  ==========
+Item                                        Area (um²)
+==========================================  ==========
+3 x fakeram_256x128 (16.72 x 84 um)         4,213
+6 x fakeram7_2048x39 (20.33 x 166.6 um)     20,322
+1 x fakeram7_256x256 (33.25 x 84 um)        2,793
+Standard cells, 140,700 after synthesis     19,890
+Total                                       47,218
+==========================================  ==========
+
+At the starting utilization of 53% the core needs 89,090 um². With an
+aspect of 1.4 that is 353.2 x 252.3 um. We round to the placement grid
+(0.054 um sites, 0.27 um rows) and keep a 2.16 um margin on every side for
+the pins, which gives:
+
+- die 356.40 x 255.96 um (``DIE_AREA``), aspect 1.39;
+- core 352.08 x 251.64 um (``CORE_AREA``), 88,598 um², at 53.3%.
+
+The plan's first cut of 300 x 214 um assumed about 6,500 um² of cells. The
+RTL came out three times larger, mostly in the transposer (6,400 flops),
+the check store's buffers and the sixteen lanes, so the outline grew with
+it. The outline is fixed at RTL freeze from the same table.
+
+Macros
+------
+
+All fakeram pins sit on the macro's left edge in M4. Every macro is turned
+so that its pins face the logic that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Place
+     - Orientation
+   * - Western stack
+     - posterior banks 0 (south) and 1 (north)
+     - x = 42.2, y = 40.0 and 123.9
+     - MY, pins east
+   * - Eastern stack
+     - bank 2 (south), table (north)
+     - east edges aligned at x = 104.1
+     - MY, pins east
+   * - Check store
+     - six fakeram7_2048x39 in three pairs
+     - x = 188.5 to 336.4, y = 40.0
+     - MY and R0, pins facing inside each pair
+
+The widths that place them are:
+
+- a 40 um west band between the west pins and the western stack, for the
+  port registers, the combiner and the transposer (about 5,700 um² of cells
+  at 65% density);
+- a 12 um channel between the two stacks, which takes the pins of banks 0
+  and 1;
+- an 8.64 um channel inside each check-store pair, which takes the pins of
+  both macros (92 each);
+- a 20 um east band for the output registers, between the check store and
+  the east pins;
+- the lanes band, what remains between the eastern stack and the check
+  store: 84.4 um.
+
+The macros start 40 um above the south edge, so a south channel of 40 um
+runs under all of them for the scheduler, the decision unit, the APB block
+and the pipeline stages of the HARQ-out and decision buses. The stacks are
+168 um tall and the check store 166.6 um, so their tops stay 48 um below the
+north edge. On a die small enough that the check store reaches the
+keep-out's rows, the script ends the row 2 um left of the keep-out.
+
+Keep-out
+--------
+
+The top level puts a sensor in the north-east 20 x 20 um of the die. The
+floorplan script puts a hard placement blockage and routing blockages on
+M1 to M5 over it, and shortens the rows that reach into it, because the tap
+inserter cuts rows only at macros. The grid builder then stops its rails
+and M5 straps at the blockage. M6 and M7 straps cross the keep-out, which
+the requirement allows.
+
+Pins
+----
+
+Each edge takes its groups in order, one pin every 0.6 um, alternating
+between two layers, so pins on one layer are 1.2 um apart. Pins sit on the
+layer's tracks and are 0.5 um long.
+
+=====  ==========  ====================================  =====  =====================
+Edge   Layers      Groups, in order                      Pins   Span
+=====  ==========  ====================================  =====  =====================
+West   M4, M6      desc, harq_in, llr (south to north)   328    y = 55.2 to 252.0
+East   M4, M6      dec, harq_out (south to north)        199    y = 6.0 to 125.4
+South  M5, M7      scan_in, scan_en, scan_mode, APB,     101    x = 55.0 to 176.2
+                   presetn, pclk
+South  M5          clk                                   1      x = 178.2, the centre
+South  M5, M7      rst_n, scan_out                       17     x = 180.2 to 200.6
+=====  ==========  ====================================  =====  =====================
+
+The east pins start at the south channel, where the HARQ-out and decision
+pipeline stages sit, and end 110 um below the keep-out.
+
+Power grid
+----------
+
+=====  =========  ==========  ===================================
+Layer  Width      Pitch       Use
+=====  =========  ==========  ===================================
+M1     0.018 um   0.54 um     rails on the rows
+M2     0.018 um   0.54 um     rails on the rows
+M5     0.12 um    5.4 um      straps, also over the macros
+M6     0.288 um   5.4 um      straps
+M7     0.544 um   10.8 um     straps, the block's supply pins
+=====  =========  ==========  ===================================
+
+Pitches are for one net, and VDD and VSS straps alternate at half the
+pitch. The fakeram supply pins are M4 bars across each macro, which the M5
+straps of the memory grid join to the core grid's M6 straps. M6 to M7 vias
+use a 78 nm cut pitch, because the DRC deck wants 45 nm between V6 cuts and
+the grid builder packs them 34 nm apart. M8 and M9 belong to the top.
+
+For the IR-drop analysis we assume the top's M8 straps cross the block every
+20 um for each net, VDD at y = 10, 30, 50 um and VSS at y = 20, 40, 60 um,
+and feed every M7 strap of their net at each crossing.
+``flow/power_sources.tcl`` writes these points (416 for VDD and 396 for VSS
+on this outline) to ``flow/power_sources.toml`` from the grid of the
+floorplan database.
+
+Clock
+-----
+
+``clk`` enters at the centre of the south edge, under the lanes band. The
+SRAM clock pins are to be balanced with the registers they talk to, not
+with each other. This is not done yet: the clock tree is built with the
+stock tree builder, which puts the macros on a tree of their own.
