@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place cts route final gds
 .PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image
-.PHONY: signoff clean-flow
+.PHONY: ci signoff clean-flow
 
 all: final
 
@@ -104,6 +104,15 @@ power-sources: floorplan
 layout-image: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 	python3 flow/layout_image.py $(BUILD)/objects/asap7/onaway_ldpc/base/layout_placed.txt doc/layout_placed.png
+
+# CI
+# Lock, design and bench first, since they fail fastest, then the flow
+# through placement with the floorplan check and the early sign-off run.
+ci:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
 
 # SIGN-OFF
 signoff: final

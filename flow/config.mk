@@ -27,6 +27,11 @@ export ASAP7_USE_VT = LVT SLVT
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# REPORTS
+# The stock metrics reports take minutes a stage at this size, and the flow
+# writes its own (flow/report_place.tcl).
+export SKIP_REPORT_METRICS = 1
+
 # STAGES
 include $(PROJECT_DIR)/flow/synth.mk
 include $(PROJECT_DIR)/flow/floorplan.mk

@@ -1,5 +1,7 @@
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Global routing after the first placement used 23% of the resources with
+# 4 edges of overflow, so placement runs without the routability passes.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS            = 16
