@@ -7,18 +7,19 @@ module check_lane #(
   input  logic        advance,      // low while stalled
   input  logic        active,       // lane below P
   input  logic        first_iter,   // old messages are zero
-  input  logic [4:0]  degree,
+  input  logic [DEPTH-2:0] tap_pick, // one-hot, slot degree-1
 
-  // old message select, edge in the capture stage
-  input  logic        a_valid,
-  input  logic        a_first,
-  input  logic        a_ext,
-  input  logic [4:0]  a_edge,
+  // old message select, edge entering the capture stage
+  input  logic        next_valid,
+  input  logic        next_first,
+  input  logic        next_ext,
+  input  logic [4:0]  next_edge,
   input  logic [3:0]  rec_min1,
   input  logic [3:0]  rec_min2,
   input  logic [4:0]  rec_idx,
   input  logic [18:0] rec_signs,
   input  logic [4:0]  rec_x,
+  input  logic        rec_total,
 
   // variable-to-check message
   input  logic        c_valid,
@@ -51,6 +52,12 @@ module check_lane #(
 );
 
   // OLD MESSAGE SELECT
+  // The lane keeps its own copy of the capture-stage tags to keep their fanout local. The
+  // stored signs shift by one each edge, so the current edge's sign is always bit 0.
+  logic        a_valid;
+  logic        a_first;
+  logic        a_ext;
+  logic [4:0]  a_edge;
   logic [3:0]  held_min1;
   logic [3:0]  held_min2;
   logic [4:0]  held_idx;
@@ -61,13 +68,22 @@ module check_lane #(
   logic [3:0]  cur_min2;
   logic [4:0]  cur_idx;
   logic        cur_total;
-  logic [18:0] cur_signs;
+  logic        cur_sign;
   logic [4:0]  cur_x;
-  logic        rec_total;
   logic        load_record;
+  logic        next_sign;
 
-  assign rec_total = (^rec_signs) ^ rec_x[4];
+  always_ff @(posedge clk) begin
+    if (rst || advance) begin
+      a_valid <= rst ? '0 : next_valid;
+      a_first <= rst ? '0 : next_first;
+      a_ext <= rst ? '0 : next_ext;
+      a_edge <= rst ? '0 : next_edge;
+    end
+  end
+
   assign load_record = advance & a_valid & a_first;
+  assign next_sign = advance & a_valid & !a_first;
 
   always_ff @(posedge clk) begin
     if (rst || load_record) begin
@@ -75,16 +91,19 @@ module check_lane #(
       held_min2 <= rst ? '0 : rec_min2;
       held_idx <= rst ? '0 : rec_idx;
       held_total <= rst ? '0 : rec_total;
-      held_signs <= rst ? '0 : rec_signs;
       held_x <= rst ? '0 : rec_x;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || load_record || next_sign) held_signs <= rst ? '0 : {1'b0, (load_record ? rec_signs[18:1] : held_signs[18:1])};
   end
 
   assign cur_min1 = a_first ? rec_min1 : held_min1;
   assign cur_min2 = a_first ? rec_min2 : held_min2;
   assign cur_idx = a_first ? rec_idx : held_idx;
   assign cur_total = a_first ? rec_total : held_total;
-  assign cur_signs = a_first ? rec_signs : held_signs;
+  assign cur_sign = a_first ? rec_signs[0] : held_signs[0];
   assign cur_x = a_first ? rec_x : held_x;
 
   logic [3:0] b_mag;
@@ -95,7 +114,7 @@ module check_lane #(
   always_ff @(posedge clk) begin
     if (rst || advance) begin
       b_mag <= rst ? '0 : ((a_edge == cur_idx) ? cur_min2 : cur_min1);
-      b_neg <= rst ? '0 : (cur_total ^ cur_signs[a_edge]);
+      b_neg <= rst ? '0 : (cur_total ^ cur_sign);
       b_zero <= rst ? '0 : (first_iter | a_ext);
       b_x <= rst ? '0 : cur_x;
     end
@@ -260,11 +279,9 @@ module check_lane #(
   end
 
   always_comb begin
-    tap_next = slot[DEPTH-1];
+    tap_next = '0;
     for (int i = 1; i < DEPTH; i++) begin
-      if (degree == 5'(i + 1)) begin
-        tap_next = slot[i];
-      end
+      tap_next = tap_next | (slot[i] & {9{tap_pick[i-1]}});
     end
   end
 

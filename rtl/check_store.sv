@@ -29,6 +29,7 @@ module check_store #(
   output logic [LANES*5-1:0]   rec_idx,
   output logic [19*LANES-1:0]  rec_signs,      // edge e, lane k at bit 16e+k
   output logic [LANES*5-1:0]   rec_x,
+  output logic [LANES-1:0]     rec_total,      // sign product of each lane's old messages
 
   // write-behind from the lanes
   input  logic                 wb_load,
@@ -93,16 +94,18 @@ module check_store #(
     return quotient;
   endfunction
 
-  function automatic logic [3:0] mod14(input logic [7:0] value);
-    logic [7:0] rest;
-    rest = value;
-    for (int k = 18; k > 0; k--) begin
-      if (rest >= 8'(14 * k)) begin
-        rest = rest - 8'(14 * k);
+  // Row and slot of slice size * index, counted from a column's first row
+  function automatic logic [7:0] place(input logic [4:0] index, input int size);
+    logic [7:0] where;
+    where = '0;
+    for (int k = 0; k < 32; k++) begin
+      if (index == 5'(k)) begin
+        where = {4'((size * k) / 14), 4'((size * k) % 14)};
       end
     end
-    return rest[3:0];
+    return where;
   endfunction
+
 
   // Slots s .. s+n-1 counted round the row
   function automatic logic [13:0] slot_mask(input logic [3:0] start, input logic [3:0] count);
@@ -201,6 +204,13 @@ module check_store #(
   function automatic logic [3:0] records_nr(input logic [3:0] nw);
     return (nw > 4'd12) ? 4'd3 : (nw > 4'd6) ? 4'd2 : 4'd1;
   endfunction
+
+  // The decode phase is held here a cycle late, because it reaches far.
+  logic decode_held;
+
+  always_ff @(posedge clk) begin
+    decode_held <= !rst && decoding;
+  end
 
   // BLOCK CONSTANTS
   logic [3:0] rpc;   // rows per extension column
@@ -319,6 +329,8 @@ module check_store #(
 
   // READ-AHEAD
   logic [RECORD-1:0] ra_buffer;
+  logic [127:0]      ext_slices;
+  logic [127:0]      stream_slices;
   logic [79:0]       ra_x;
   logic              ra_ready;
   logic              ra_busy;          // fetching into the buffer
@@ -409,21 +421,59 @@ module check_store #(
     end
   end
 
+  // The buffer is cleared the cycle after a fetch starts, well before its first word lands.
+  logic ra_clear;
+
+  always_ff @(posedge clk) begin
+    ra_clear <= !rst && ra_start;
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_chunk
     logic load;
 
-    assign load = ra_start || (kind3 == REC_READ && chunk3 == 2'(k));
+    assign load = ra_clear || (kind3 == REC_READ && chunk3 == 2'(k));
 
     always_ff @(posedge clk) begin
-      if (rst || load) ra_buffer[ROW*k +: (k < 2 ? ROW : TAIL)] <= (rst || ra_start) ? '0 : turned[0 +: (k < 2 ? ROW : TAIL)];
+      if (rst || load) ra_buffer[ROW*k +: (k < 2 ? ROW : TAIL)] <= (rst || ra_clear) ? '0 : turned[0 +: (k < 2 ? ROW : TAIL)];
     end
   end
 
-  logic [127:0] ext_slices;
-  logic [127:0] stream_slices;
+  // total sign of each lane's stored edges and extension value, gathered as words land
+  logic [LANES-1:0] ra_total;
+  logic [LANES-1:0] chunk_signs;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      chunk_signs[k] = 1'b0;
+      for (int e = 0; e < 19; e++) begin
+        for (int c = 0; c < 3; c++) begin
+          if (chunk3 == 2'(c) && 208 + 16 * e + k >= ROW * c && 208 + 16 * e + k < ROW * c + ROW) begin
+            chunk_signs[k] = chunk_signs[k] ^ turned[208 + 16 * e + k - ROW * c];
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst || ra_start || kind3 == EXT_READ) ra_x <= (rst || ra_start) ? '0 : ext_slices[79:0];
+    if (rst || ra_clear) begin
+      ra_total <= '0;
+    end
+    else if (kind3 == REC_READ) begin
+      ra_total <= ra_total ^ chunk_signs;
+    end
+    else if (kind3 == EXT_READ) begin
+      for (int k = 0; k < LANES; k++) begin
+        ra_total[k] <= ra_total[k] ^ ext_slices[5*k + 4];
+      end
+    end
+  end
+
+  assign rec_total = ra_total;
+
+
+  always_ff @(posedge clk) begin
+    if (rst || ra_clear || kind3 == EXT_READ) ra_x <= (rst || ra_clear) ? '0 : ext_slices[79:0];
   end
 
   // stall when the next first edge would find the buffer empty
@@ -558,9 +608,9 @@ module check_store #(
   logic [96:0]  eq_in;
   logic         eq_push;
 
-  logic [7:0]  stg_wr_start;
+  logic [7:0]  stg_wr_place;
   logic [10:0] stg_wr_row;
-  logic [7:0]  ext_wr_start;
+  logic [7:0]  ext_wr_place;
   logic [10:0] ext_wr_row;
   logic        stg_follows;
   logic        ext_follows;
@@ -571,16 +621,16 @@ module check_store #(
   logic [4:0]  ext_prev_w;
   logic        ext_prev_open;
 
-  assign stg_wr_start = {stg_wr_t, 3'b000};
-  assign stg_wr_row = 11'(STAGING_BASE) + ({5'd0, stg_wr_x} * {7'd0, rps}) + 11'(div14(stg_wr_start));
+  assign stg_wr_place = place(stg_wr_t, 8);
+  assign stg_wr_row = 11'(STAGING_BASE) + ({5'd0, stg_wr_x} * {7'd0, rps}) + {7'd0, stg_wr_place[7:4]};
   assign stg_follows = stg_prev_open && !stg_wr_merge && stg_wr_x == stg_prev_x && stg_wr_t == stg_prev_t + 5'd1;
-  assign sq_in = {stg_follows, stg_wr_merge, stg_wr_last, stg_wr_row, mod14(stg_wr_start), stg_wr_data};
+  assign sq_in = {stg_follows, stg_wr_merge, stg_wr_last, stg_wr_row, stg_wr_place[3:0], stg_wr_data};
   assign sq_push = stg_wr_valid && stg_wr_ready;
 
-  assign ext_wr_start = {3'd0, ext_wr_w} + {1'b0, ext_wr_w, 2'b00};
-  assign ext_wr_row = ({5'd0, ext_wr_x} * {7'd0, rpc}) + 11'(div14(ext_wr_start));
+  assign ext_wr_place = place(ext_wr_w, 5);
+  assign ext_wr_row = ({5'd0, ext_wr_x} * {7'd0, rpc}) + {7'd0, ext_wr_place[7:4]};
   assign ext_follows = ext_prev_open && ext_wr_x == ext_prev_x && ext_wr_w == ext_prev_w + 5'd1;
-  assign eq_in = {ext_follows, ext_wr_last, ext_wr_row, mod14(ext_wr_start), ext_wr_data};
+  assign eq_in = {ext_follows, ext_wr_last, ext_wr_row, ext_wr_place[3:0], ext_wr_data};
   assign eq_push = ext_wr_valid && ext_wr_ready;
 
   always_ff @(posedge clk) begin
@@ -825,16 +875,16 @@ module check_store #(
   logic [2:0]  rq_count;
   logic        rq_push;
   logic        rq_pop;
-  logic [7:0]  rq_start;
+  logic [7:0]  rq_place;
   logic [16:0] rq_in;
   logic [10:0] rq_row;
   logic [3:0]  rq_slot;
   logic        rq_two;
   logic        rq_end;
 
-  assign rq_start = {stg_rd_t, 3'b000};
-  assign rq_in = {11'(STAGING_BASE) + ({5'd0, stg_rd_x} * {7'd0, rps}) + 11'(div14(rq_start)), mod14(rq_start),
-                  mod14(rq_start) > 4'd6, stg_rd_t == nb - 5'd1};
+  assign rq_place = place(stg_rd_t, 8);
+  assign rq_in = {11'(STAGING_BASE) + ({5'd0, stg_rd_x} * {7'd0, rps}) + {7'd0, rq_place[7:4]}, rq_place[3:0],
+                  rq_place[3:0] > 4'd6, stg_rd_t == nb - 5'd1};
   assign rq_push = stg_rd_valid && stg_rd_ready;
   assign {rq_row, rq_slot, rq_two, rq_end} = rq_entry[0];
 
@@ -873,7 +923,7 @@ module check_store #(
                    && (rq_row < st_head || rq_row > st_next);
   assign rq_pop = serve;
   assign st_arrive = kind3 == STREAM_READ && st_stale == 3'd0;
-  assign want_stream_read = !decoding && !st_flush && !restart
+  assign want_stream_read = !decode_held && !st_flush && !restart
                             && (st_count + st_flight) < 3'(STREAM_ROWS) && st_next != 11'd2047;
 
   always_comb begin
@@ -902,7 +952,7 @@ module check_store #(
     end
   end
 
-  assign st_flush = staging_written || decoding;
+  assign st_flush = staging_written || decode_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -976,8 +1026,8 @@ module check_store #(
   logic [RING-1:0] source_ring;
   logic [3:0]      source_slot;
 
-  assign source_ring = decoding ? capture[RING-1:0] : window;
-  assign source_slot = decoding ? slot3 : rq_slot;
+  assign source_ring = decode_held ? capture[RING-1:0] : window;
+  assign source_slot = decode_held ? slot3 : rq_slot;
   assign slices = extract(source_ring, source_slot);
   assign stream_slices = slices;
   assign ext_slices = slices;

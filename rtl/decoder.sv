@@ -187,6 +187,7 @@ module decoder #(
   tag_t tb2;
   tag_t tag_slot [1:DEPTH-1];
   tag_t tap_next;
+  logic [DEPTH-2:0] tap_pick;
   logic advance;
 
   assign advance = !stall;
@@ -202,7 +203,7 @@ module decoder #(
       t6 <= rst ? '0 : t5;
       tag_slot[1] <= rst ? '0 : t6;
       for (int i = 2; i < DEPTH; i++) begin
-        tag_slot[i] <= (rst || pipe_degree == 5'(i)) ? '0 : tag_slot[i-1];
+        tag_slot[i] <= (rst || tap_pick[i-2]) ? '0 : tag_slot[i-1];
       end
       tap <= rst ? '0 : tap_next;
       te <= rst ? '0 : tap;
@@ -212,12 +213,17 @@ module decoder #(
     end
   end
 
-  always_comb begin
-    tap_next = tag_slot[DEPTH-1];
+  // slot degree-1 feeds the tap register, as a one-hot pick held for its fanout
+  always_ff @(posedge clk) begin
     for (int i = 1; i < DEPTH; i++) begin
-      if (pipe_degree == 5'(i + 1)) begin
-        tap_next = tag_slot[i];
-      end
+      tap_pick[i-1] <= !rst && pipe_degree == 5'(i + 1);
+    end
+  end
+
+  always_comb begin
+    tap_next = '0;
+    for (int i = 1; i < DEPTH; i++) begin
+      tap_next = tap_next | (tag_slot[i] & {$bits(tag_t){tap_pick[i-1]}});
     end
   end
 
@@ -281,6 +287,7 @@ module decoder #(
   logic [LANES*5-1:0]  rec_idx;
   logic [19*LANES-1:0] rec_signs;
   logic [LANES*5-1:0]  rec_x;
+  logic [LANES-1:0]    rec_total;
   logic [LANES*4-1:0]  wb_min1;
   logic [LANES*4-1:0]  wb_min2;
   logic [LANES*5-1:0]  wb_idx;
@@ -314,6 +321,7 @@ module decoder #(
     .rec_idx(rec_idx),
     .rec_signs(rec_signs),
     .rec_x(rec_x),
+    .rec_total(rec_total),
     .wb_load(wb_load),
     .wb_min1(wb_min1),
     .wb_min2(wb_min2),
@@ -367,16 +375,17 @@ module decoder #(
       .advance(advance),
       .active(lane_active[L]),
       .first_iter(pipe_first_iter),
-      .degree(pipe_degree),
-      .a_valid(t3.valid),
-      .a_first(t3.first),
-      .a_ext(t3.ext),
-      .a_edge(t3.edge_index),
+      .tap_pick(tap_pick),
+      .next_valid(t2.valid),
+      .next_first(t2.first),
+      .next_ext(t2.ext),
+      .next_edge(t2.edge_index),
       .rec_min1(rec_min1[4*L +: 4]),
       .rec_min2(rec_min2[4*L +: 4]),
       .rec_idx(rec_idx[5*L +: 5]),
       .rec_signs(lane_rec_signs),
       .rec_x(rec_x[5*L +: 5]),
+      .rec_total(rec_total[L]),
       .c_valid(t5.valid),
       .c_ext(t5.ext),
       .posterior(rotated[8*L +: 8]),

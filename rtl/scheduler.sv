@@ -778,8 +778,8 @@ module scheduler (
   assign ds1_rot = ({1'b0, next_rec_rot} + next_rest >= 4'd6) ? 3'({1'b0, next_rec_rot} + next_rest - 4'd6)
                                                               : 3'({1'b0, next_rec_rot} + next_rest);
 
-  assign push_cur = decoding && issuing && pushed < col_words && pushed <= g_cnt + 5'd1 && desc_space && !desc_valid;
-  assign push_next0 = decoding && !push_cur && next_ready && !next0_pushed && !take
+  assign push_cur = issuing && pushed < col_words && pushed <= g_cnt + 5'd1 && desc_space && !desc_valid;
+  assign push_next0 = !push_cur && next_ready && !next0_pushed && !take
                       && (pushed == col_words || !issuing) && desc_space && !desc_valid;
 
   always_ff @(posedge clk) begin
