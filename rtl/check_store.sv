@@ -351,13 +351,12 @@ module check_store #(
   logic              want_ext_read;
   logic              grant_rec_read;
   logic              grant_ext_read;
-  logic [3:0]        ra_nr;
+  logic [1:0]        ra_rows;          // row accesses of the record
 
-  assign ra_nr = records_nr(ra_nw);
   assign ra_start = !ra_busy && (!ra_ready || consume) && desc_count != 2'd0;
   assign desc_pop = ra_start;
   assign ra_land = (kind3 == REC_READ) || (kind3 == EXT_READ);
-  assign want_rec_read = ra_busy && ra_read_rec && 4'(ra_issued) != ra_nr;
+  assign want_rec_read = ra_busy && ra_read_rec && ra_issued != ra_rows;
   assign want_ext_read = ra_busy && ra_ext && !ra_ext_issued && !want_rec_read;
   assign ra_done = ra_busy && !want_rec_read && !want_ext_read
                    && (ra_pending == 3'd0 || (ra_pending == 3'd1 && ra_land));
@@ -402,6 +401,7 @@ module check_store #(
       ra_ext <= rst ? '0 : desc_entry[0][15];
       ra_ext_row <= rst ? '0 : desc_entry[0][14:4];
       ra_ext_slot <= rst ? '0 : desc_entry[0][3:0];
+      ra_rows <= rst ? '0 : 2'(records_nr(desc_entry[0][20:17]));
     end
   end
 
@@ -504,6 +504,7 @@ module check_store #(
   logic [10:0] wb_row;
   logic [2:0]  wb_rot;
   logic [3:0]  wb_nw;
+  logic [1:0]  wb_rows;
   logic        wb_busy;
   logic [1:0]  wb_issued;
   logic        want_rec_write;
@@ -541,10 +542,11 @@ module check_store #(
       wb_row <= rst ? '0 : wq_row[0];
       wb_rot <= rst ? '0 : wq_rot[0];
       wb_nw <= rst ? '0 : wq_nw[0];
+      wb_rows <= rst ? '0 : 2'(records_nr(wq_nw[0]));
     end
   end
 
-  assign want_rec_write = wb_busy && 4'(wb_issued) != records_nr(wb_nw);
+  assign want_rec_write = wb_busy && wb_issued != wb_rows;
 
   // chunk of six words, turned into macro order
   logic [ROW-1:0]    wb_chunk;
@@ -579,7 +581,7 @@ module check_store #(
     end
     else if (grant_rec_write) begin
       wb_issued <= wb_issued + 2'd1;
-      wb_busy <= 4'(wb_issued + 2'd1) != records_nr(wb_nw);
+      wb_busy <= wb_issued + 2'd1 != wb_rows;
     end
   end
 
@@ -1020,17 +1022,8 @@ module check_store #(
     end
   end
 
-  // one extractor: extension words while decoding, staged beats otherwise
-  logic [127:0] slices;
-
-  logic [RING-1:0] source_ring;
-  logic [3:0]      source_slot;
-
-  assign source_ring = decode_held ? capture[RING-1:0] : window;
-  assign source_slot = decode_held ? slot3 : rq_slot;
-  assign slices = extract(source_ring, source_slot);
-  assign stream_slices = slices;
-  assign ext_slices = slices;
+  assign stream_slices = extract(window, rq_slot);
+  assign ext_slices = extract(capture[RING-1:0], slot3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1054,81 +1047,73 @@ module check_store #(
   assign mg_placed = in_placed;
   assign mg_keep = ~expand(mg_mask);
 
+  // one-hot grants, highest first, and the access as an AND-OR of the candidates
+  logic [6:0]  wants;
+  logic [6:0]  grants;
+  logic [10:0] merge_addr [MACROS];
+  logic [10:0] record_write_addr [MACROS];
+  logic [10:0] record_read_addr [MACROS];
+  logic [10:0] extension_addr [MACROS];
+
+  assign wants = {want_stream_read, want_ext_read, want_rec_read, mg_start, want_rec_write, pk_write, mg_write_now};
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      grants[i] = wants[i];
+      for (int h = 0; h < i; h++) begin
+        grants[i] = grants[i] & !wants[h];
+      end
+    end
+  end
+
+  assign grant_rec_write = grants[2];
+  assign grant_rec_read = grants[4];
+  assign grant_ext_read = grants[5];
+  assign grant_stream_read = grants[6];
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_address
+    assign merge_addr[m] = in_row + 11'(HIGH_SLOT[4*m +: 4] < in_slot);
+    assign record_write_addr[m] = wb_row + 11'(wb_issued) + 11'(3'(m) < wb_rot);
+    assign record_read_addr[m] = ra_rec_row + 11'(ra_issued) + 11'(3'(m) < ra_rot);
+    assign extension_addr[m] = ra_ext_row + 11'(HIGH_SLOT[4*m +: 4] < ra_ext_slot);
+  end
+
   always_comb begin
     acc_kind = IDLE;
-    acc_ce = '0;
-    acc_we = '0;
-    acc_chunk = '0;
-    acc_slot = '0;
-    grant_rec_write = 1'b0;
-    grant_rec_read = 1'b0;
-    grant_ext_read = 1'b0;
-    grant_stream_read = 1'b0;
-    for (int m = 0; m < MACROS; m++) begin
-      acc_addr[m] = '0;
-      acc_wd[m] = '0;
-    end
-
-    if (mg_write_now) begin
+    if (grants[0] || grants[1] || grants[2]) begin
       acc_kind = WRITE;
-      for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = in_row + 11'(HIGH_SLOT[4*m +: 4] < in_slot);
-        acc_ce[m] = |(mg_mask & macro_slots(m));
-        acc_we[m] = acc_ce[m];
-        acc_wd[m] = 39'({10'd0, (mg_placed & ~mg_keep) | (capture[RING-1:0] & mg_keep)} >> (39 * m));
-      end
     end
-    else if (pk_write) begin
-      acc_kind = WRITE;
-      for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = pk_write_row;
-        acc_ce[m] = 1'b1;
-        acc_we[m] = 1'b1;
-        acc_wd[m] = 39'({10'd0, pk_row_data} >> (39 * m));
-      end
-    end
-    else if (want_rec_write) begin
-      acc_kind = WRITE;
-      grant_rec_write = 1'b1;
-      for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = wb_row + 11'(wb_issued) + 11'(3'(m) < wb_rot);
-        acc_ce[m] = wb_valid_words[m];
-        acc_we[m] = wb_valid_words[m];
-        acc_wd[m] = wb_turned[39*m +: 39];
-      end
-    end
-    else if (mg_start) begin
+    if (grants[3]) begin
       acc_kind = MERGE_READ;
-      for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = in_row + 11'(HIGH_SLOT[4*m +: 4] < in_slot);
-        acc_ce[m] = 1'b1;
-      end
     end
-    else if (want_rec_read) begin
+    if (grants[4]) begin
       acc_kind = REC_READ;
-      acc_chunk = ra_issued;
-      grant_rec_read = 1'b1;
-      for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = ra_rec_row + 11'(ra_issued) + 11'(m < int'(ra_rot));
-        acc_ce[m] = 1'b1;
-      end
     end
-    else if (want_ext_read) begin
+    if (grants[5]) begin
       acc_kind = EXT_READ;
-      acc_slot = ra_ext_slot;
-      grant_ext_read = 1'b1;
-      for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = ra_ext_row + 11'(HIGH_SLOT[4*m +: 4] < ra_ext_slot);
-        acc_ce[m] = 1'b1;
-      end
     end
-    else if (want_stream_read) begin
+    if (grants[6]) begin
       acc_kind = STREAM_READ;
-      grant_stream_read = 1'b1;
-      for (int m = 0; m < MACROS; m++) begin
-        acc_addr[m] = st_next;
-        acc_ce[m] = 1'b1;
-      end
+    end
+    acc_chunk = grants[4] ? ra_issued : 2'd0;
+    acc_slot = grants[5] ? ra_ext_slot : 4'd0;
+    for (int m = 0; m < MACROS; m++) begin
+      acc_addr[m] = ({11{grants[0] | grants[3]}} & merge_addr[m])
+                  | ({11{grants[1]}} & pk_write_row)
+                  | ({11{grants[2]}} & record_write_addr[m])
+                  | ({11{grants[4]}} & record_read_addr[m])
+                  | ({11{grants[5]}} & extension_addr[m])
+                  | ({11{grants[6]}} & st_next);
+      acc_ce[m] = (grants[0] & |(mg_mask & macro_slots(m)))
+                | grants[1]
+                | (grants[2] & wb_valid_words[m])
+                | grants[3] | grants[4] | grants[5] | grants[6];
+      acc_we[m] = (grants[0] & |(mg_mask & macro_slots(m)))
+                | grants[1]
+                | (grants[2] & wb_valid_words[m]);
+      acc_wd[m] = ({39{grants[0]}} & 39'({10'd0, (mg_placed & ~mg_keep) | (capture[RING-1:0] & mg_keep)} >> (39 * m)))
+                | ({39{grants[1]}} & 39'({10'd0, pk_row_data} >> (39 * m)))
+                | ({39{grants[2]}} & wb_turned[39*m +: 39]);
     end
   end
 
