@@ -588,9 +588,11 @@ Staged beats and extension words enter two-entry queues, so
 ``stg_wr_ready`` and ``ext_wr_ready`` are registers and one word a cycle is
 taken. With ``merge`` = 0 the packer places each beat's slices into a row
 register of 14 slots and writes the row when it fills. Slots that no beat
-supplied are written as zero. A beat that does not follow on from the open
-row (another column, a gap, or the other region) first flushes it, and
-``last`` flushes the partial row. With ``merge`` = 1 the beat's rows are
+supplied are written as zero. A beat follows on when it is the next beat of
+the same column, in the same queue, after a beat without ``last``. Any
+other beat first flushes the open row, in the same cycle when it does not
+fill a row itself, and ``last`` flushes the partial row. Extension words are
+packed the same way. With ``merge`` = 1 the beat's rows are
 read and written back with its eight slices in place, about one beat in four
 cycles, after any open row has been flushed.
 
