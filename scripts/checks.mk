@@ -1,0 +1,52 @@
+# OWN CHECKS
+# Scan shift, four-state reset and Vt mix, which signoff does not judge.
+# Each prints one PASS or FAIL line and exits non-zero on a failure or when
+# it cannot run.
+CHECK_RESULTS ?= build/flow/results/asap7/onaway_ldpc/base
+CHECK_DB      ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.odb) $(CHECK_RESULTS)/3_place.odb)
+CHECK_OUT     ?= build/checks
+CHECK_THREADS ?= 4
+
+.PHONY: check-own check-scan check-reset-x check-vt
+.PHONY: check-own-bad check-scan-bad check-reset-x-bad check-vt-bad
+
+check-own: check-scan check-reset-x check-vt
+
+check-scan:
+	python3 scripts/scan_shift.py --db $(CHECK_DB) --out $(CHECK_OUT)/scan --threads $(CHECK_THREADS)
+
+check-reset-x:
+	python3 scripts/reset_xcheck.py --out $(CHECK_OUT)/xcheck
+
+check-vt:
+	@mkdir -p $(CHECK_OUT)
+	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit scripts/check_vt.tcl | tee $(CHECK_OUT)/vt.txt
+
+# BAD INPUTS
+# Each check must fail on its planted fault, and name it.
+check-own-bad: check-scan-bad check-reset-x-bad check-vt-bad
+
+check-scan-bad:
+	@mkdir -p $(CHECK_OUT)
+	! python3 scripts/scan_shift.py --db $(CHECK_DB) --out $(CHECK_OUT)/scan_bad --threads $(CHECK_THREADS) \
+	  --patch tests/cases/scan_bad/make_bad.py > $(CHECK_OUT)/scan_bad.txt
+	cat $(CHECK_OUT)/scan_bad.txt
+	grep -q '^FAIL scan: chains 4, 9 wrong' $(CHECK_OUT)/scan_bad.txt
+	@echo "check-scan-bad: the swapped chains 4 and 9 failed"
+
+check-reset-x-bad:
+	@mkdir -p $(CHECK_OUT)
+	! python3 scripts/reset_xcheck.py --out $(CHECK_OUT)/xcheck_bad \
+	  --patch tests/cases/xcheck_bad/make_bad.py > $(CHECK_OUT)/xcheck_bad.txt
+	cat $(CHECK_OUT)/xcheck_bad.txt
+	grep -q '^FAIL reset-x: unknown control output' $(CHECK_OUT)/xcheck_bad.txt
+	grep -q 'harq_out_tvalid at' $(CHECK_OUT)/xcheck_bad.txt
+	@echo "check-reset-x-bad: the output register without reset failed"
+
+check-vt-bad:
+	@mkdir -p $(CHECK_OUT)
+	CHECK_DB=$(CHECK_DB) BAD_DB=$(CHECK_OUT)/vt_bad.odb openroad -no_splash -exit tests/cases/vt_bad/make_bad.tcl
+	! CHECK_DB=$(CHECK_OUT)/vt_bad.odb openroad -no_splash -exit scripts/check_vt.tcl > $(CHECK_OUT)/vt_bad.txt
+	cat $(CHECK_OUT)/vt_bad.txt
+	grep -q '^FAIL vt: SLVT' $(CHECK_OUT)/vt_bad.txt
+	@echo "check-vt-bad: the design with a third of its cells in SLVT failed"
