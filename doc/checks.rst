@@ -51,9 +51,10 @@ Scan shift
 ``scan_out`` port back to its ``scan_in`` port. Buffers pass. Inverters and
 the QN of every ``SDFH`` flop invert, so a chain's output is its input
 delayed by its length and inverted when the count of inversions is odd.
-The trace fails on a chain that reaches any other cell or port, on a flop
-that is on no chain or on two, and on a flop whose SE is not ``scan_en``
-through buffers. It then writes the netlist without taps and fill.
+The trace fails on a chain that reaches any other cell or port, on a chain
+whose flops are clocked from more than one clock port, on a flop that is on
+no chain or on two, and on a flop whose SE is not ``scan_en`` through
+buffers. It then writes the netlist without taps and fill.
 
 The netlist is simulated in Verilator with cell functions read from the
 ASAP7 TT Liberty files, the clock gate models of ``tb/scan/icg_cells.v``

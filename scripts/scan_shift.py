@@ -60,11 +60,13 @@ def read_chains(path):
     if not path.exists():
         raise CheckError(f"{path} is missing")
     chains = {}
+    clocks = {}
     flops = None
     for line in path.read_text().splitlines():
-        match = re.fullmatch(r"chain (\d+) length (\d+) inverted ([01]) buffers (\d+) first (\S+) last (\S+)", line)
+        match = re.fullmatch(r"chain (\d+) length (\d+) inverted ([01]) buffers (\d+) clock (\w+) first (\S+) last (\S+)", line)
         if match:
             chains[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+            clocks[int(match.group(1))] = match.group(5)
             continue
         match = re.fullmatch(r"flops (\d+)", line)
         if match:
@@ -75,7 +77,7 @@ def read_chains(path):
         raise CheckError(f"{path} does not list chains 0 to {CHAINS - 1} and the flop count")
     if sum(length for length, _ in chains.values()) != flops:
         raise CheckError(f"{path}: chain lengths do not add up to {flops} flops")
-    return chains, flops
+    return chains, flops, clocks
 
 
 # CELL MODELS FROM LIBERTY
@@ -549,10 +551,11 @@ def main():
         out.mkdir(parents=True, exist_ok=True)
         print(f"scan: database {database} of {time.ctime(database.stat().st_mtime)}")
 
-        chains, flops = trace_chains(database, out, args.threads)
+        chains, flops, clocks = trace_chains(database, out, args.threads)
         lengths = [chains[i][0] for i in range(CHAINS)]
         print("scan: lengths " + " ".join(str(n) for n in lengths))
         print("scan: inverted " + " ".join(str(chains[i][1]) for i in range(CHAINS)))
+        print("scan: clocks " + " ".join(clocks[i] for i in range(CHAINS)))
         netlist = out / "netlist.v"
         if args.patch:
             result = subprocess.run([sys.executable, str(args.patch.resolve()), str(out)],

@@ -66,9 +66,44 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# Clock port of a net, through buffers, inverters and clock gates.
+set clock_ports [dict create]
+proc clock_port {net} {
+  set seen {}
+  set port ""
+  while {$net ne "NULL"} {
+    if {[dict exists $::clock_ports [$net getName]]} {
+      set port [dict get $::clock_ports [$net getName]]
+      break
+    }
+    lappend seen [$net getName]
+    set source [driver $net]
+    if {[lindex $source 0] eq "port"} {
+      set port [lindex $source 1]
+      break
+    } elseif {[lindex $source 0] eq "none"} {
+      break
+    }
+    set inst [[lindex $source 1] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [single_input $inst]
+    } else {
+      break
+    }
+  }
+  foreach name $seen {
+    dict set ::clock_ports $name $port
+  }
+  return $port
+}
+
 # CHAINS
 # Each chain is traced from its scan_out port back to its scan_in port.
-# Buffers pass, inverters and the QN of every scan flop invert.
+# Buffers pass, inverters and the QN of every scan flop invert. Every flop
+# of a chain must be clocked from the same port.
 set on_chain [dict create]
 set report [open $out/chains.txt w]
 set order_file [open $out/chain_order.txt w]
@@ -105,6 +140,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
       }
       dict set on_chain [$inst getName] $index
       lappend flops [$inst getName]
+      set clock [clock_port [[$inst findITerm CLK] getNet]]
+      if {$clock eq ""} {
+        fail "chain $index: the clock of [$inst getName] comes from no port"
+      }
+      if {[llength $flops] == 1} {
+        set domain $clock
+      } elseif {$clock ne $domain} {
+        fail "chain $index: [$inst getName] is clocked from $clock, the chain's last flop from $domain"
+      }
       incr inversions
       set net [[$inst findITerm SI] getNet]
       if {$net eq "NULL"} {
@@ -126,8 +170,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   set first [lindex $flops end]
   set last [lindex $flops 0]
-  puts $report [format "chain %d length %d inverted %d buffers %d first %s last %s" \
-    $index [llength $flops] [expr {$inversions % 2}] $buffers $first $last]
+  puts $report [format "chain %d length %d inverted %d buffers %d clock %s first %s last %s" \
+    $index [llength $flops] [expr {$inversions % 2}] $buffers $domain $first $last]
   foreach name [lreverse $flops] {
     puts $order_file "$index $name"
   }
