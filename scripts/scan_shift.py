@@ -26,10 +26,8 @@ class CheckError(Exception):
 
 
 def default_database():
-    for stage in ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]:
-        if (RESULTS / stage).exists():
-            return RESULTS / stage
-    return RESULTS / "3_place.odb"
+    final = RESULTS / "6_final.odb"
+    return final if final.exists() else RESULTS / "3_place.odb"
 
 
 def run(command, log, timeout, env=None):
