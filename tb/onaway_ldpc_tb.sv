@@ -728,6 +728,13 @@ module onaway_ldpc_tb;
     end
   endtask
 
+  // Every counter counts from its reset, and no block has run since
+  task automatic expect_counters_clear();
+    apb_expect(ADDR_BLOCKS, 32'h0);
+    apb_expect(ADDR_CRC_FAILS, 32'h0);
+    apb_expect(ADDR_STALL_CYCLES, 32'h0);
+  endtask
+
   // SEQUENCING
   task automatic core_step();
     @(posedge clk);
@@ -949,6 +956,16 @@ module onaway_ldpc_tb;
     rst_n = 1'b1;
     wait_core_running();
 
+    // No descriptor is taken before TABLE_OK is written again, so the counters can be read clear
+    if (apb_checks) begin
+      polls = 0;
+      do begin
+        apb_read(ADDR_STATUS, status);
+        if (++polls > 20) fatal("STATUS.CORE_RESET still set long after the core left reset");
+      end while (status[0] !== 1'b0);
+      expect_counters_clear();
+    end
+
     // The table stays, its ready state does not
     apb_write(ADDR_CTRL, '0);
     apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
@@ -1020,6 +1037,32 @@ module onaway_ldpc_tb;
 
     apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
     wait_done("block after an APB reset");
+
+    // Core registers as the first access after an APB reset, with the core idle. Another core
+    // access comes just before each reset, so a stale answer from it would show.
+    idle_cycles(20);
+    apb_read(ADDR_CRC_FAILS, data);
+    reset_apb_domain(0.37, 0.71, 5);
+    apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
+    reset_apb_domain(0.58, 0.12, 4);
+    apb_write(ADDR_TABLE_CMD, TABLE_READ);
+    for (int i = 0; i < 8; i++)
+      apb_expect(ADDR_TABLE_DATA + 12'(4 * i), table_mem[0][32*i +: 32]);
+  endtask
+
+  // APB reset alone, released off the pclk edges; returns in the first APB cycle after it ends
+  task automatic reset_apb_domain(real fall_offset, real rise_offset, int hold_edges);
+    @(posedge pclk);
+    #(fall_offset * pclk_period_ns);
+    presetn = 1'b0;
+    repeat (hold_edges) @(posedge pclk);
+    #(rise_offset * pclk_period_ns);
+    presetn = 1'b1;
+    do begin
+      @(posedge pclk);
+      #(0.2 * pclk_period_ns);
+    end while (apb_sync != 3'b000);
+    apb_free_at = $realtime;
   endtask
 
   task automatic test_table();
@@ -1106,6 +1149,7 @@ module onaway_ldpc_tb;
     apb_expect(ADDR_CTRL, 32'h0, CTRL_RUN | CTRL_TABLE_OK);
     apb_expect(ADDR_TABLE_ADDR, 32'h0, 32'hFF);
     apb_expect(ADDR_STATUS, 32'h0, STATUS_RESET | STATUS_BUSY);
+    expect_counters_clear();
     load_table();
     apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
 
