@@ -36,6 +36,7 @@ module onaway_ldpc_tb;
   localparam int SINK_RANDOM  = 1;
   localparam int SINK_HOLDS   = 2;
   localparam int SINK_STOPPED = 3;
+  localparam int SINK_TAIL    = 4;
 
   // CLOCKS AND RESETS
   real  period_ns      = 0.9412;
@@ -275,6 +276,8 @@ module onaway_ldpc_tb;
   int beat  [STREAMS] = '{default: 0};
   int moved [STREAMS] = '{default: 0};
   int status_shown  = -1;              // last entry whose status beat has been offered at the port
+  longint first_move [STREAMS][MAX_SCHEDULE];
+  longint last_move  [STREAMS][MAX_SCHEDULE];
 
   function automatic void settle(int s);
     while (entry[s] < scheduled && beat[s] >= beat_count[s][schedule[entry[s]]]) begin
@@ -432,9 +435,15 @@ module onaway_ldpc_tb;
       return;
     end
     check_order(s, entry[s]);
+    note_move(s);
     beat[s]++;
     moved[s]++;
     progress_cycle = cycle;
+  endfunction
+
+  function automatic void note_move(int s);
+    if (beat[s] == 0) first_move[s][entry[s]] = cycle;
+    last_move[s][entry[s]] = cycle;
   endfunction
 
   function automatic void take_output(int s, logic [127:0] data, logic last, logic user);
@@ -473,6 +482,7 @@ module onaway_ldpc_tb;
         if (full_bg1[b]) core_cycles_asked++;
       end
     end
+    note_move(s);
     beat[s]++;
     moved[s]++;
     progress_cycle = cycle;
@@ -519,6 +529,10 @@ module onaway_ldpc_tb;
     if (quiet && (desc_move || llr_move || hin_move || s_hout_tvalid !== 1'b0 || s_dec_tvalid !== 1'b0))
       fail("a transfer or an output beat while the core must stay idle");
 
+    if (s_dec_tvalid === 1'b1 && !stream_done(DEC) && !passed(HOUT, entry[DEC]))
+      fail($sformatf("dec beat of block %0d offered before the block's last harq_out beat was taken",
+                     schedule[entry[DEC]]));
+
     // Each stream is judged before the streams whose earlier progress it depends on move.
     note_status_offered();
     if (hin_move)  take_input(HIN);
@@ -536,6 +550,10 @@ module onaway_ldpc_tb;
   int hold_left   [2] = '{0, 0};
   bit hold_ready  [2] = '{1'b1, 1'b1};
   int gap_percent     = 0;
+  int tail_entry      = -1;            // SINK_TAIL: the entry whose last harq_out beats are held
+  int tail_beats      = 1;
+  int tail_hold       = 0;             // cycles
+  longint tail_until  = -1;
   bit offered [3]     = '{1'b0, 1'b0, 1'b0};
 
   function automatic bit sink_ready(int sink);
@@ -543,6 +561,13 @@ module onaway_ldpc_tb;
       SINK_READY:   return 1'b1;
       SINK_RANDOM:  return random_below(100) >= sink_percent;
       SINK_STOPPED: return 1'b0;
+      SINK_TAIL: begin
+        if (stream_done(HOUT) || entry[HOUT] != tail_entry
+            || beat_count[HOUT][schedule[tail_entry]] - beat[HOUT] > tail_beats)
+          return 1'b1;
+        if (tail_until < 0) tail_until = cycle + tail_hold;
+        return cycle >= tail_until;
+      end
       default: begin
         if (hold_left[sink] == 0) begin
           hold_ready[sink] = !hold_ready[sink];
@@ -887,6 +912,63 @@ module onaway_ldpc_tb;
     apb_read(ADDR_STALL_CYCLES, stalls);
     $display("STALL_CYCLES %0d", stalls);
     if (stalls == 0) fail("STALL_CYCLES is 0 after long holds on both outputs");
+
+    sink_mode   = '{SINK_READY, SINK_READY};
+    gap_percent = 0;
+    order_checks();
+  endtask
+
+  // Cycles from a block's descriptor to its first or last beat on a stream
+  function automatic longint since_descriptor(bit last, int s, int position);
+    return (last ? last_move[s][position] : first_move[s][position]) - first_move[DESC][position];
+  endfunction
+
+  // One block played from idle three times with every sink ready, then with its last harq_out
+  // beats held while the decision sink stays ready
+  task automatic order_checks();
+    int     chosen = valid_block(0);
+    int     tails [4] = '{1, 2, 3, 7};
+    int     gaps  [3] = '{41, 43, 46};
+    int     plays [3];
+    longint latency;
+
+    if (chosen < 0) fatal("the order checks need a valid block");
+
+    // The block sequence has fixed waits, so the same stimulus from idle gives the same beat times.
+    foreach (gaps[i]) begin
+      idle_cycles(gaps[i]);
+      plays[i] = scheduled;
+      add_block(chosen);
+      wait_done("block played from idle");
+    end
+    for (int i = 1; i < 3; i++) begin
+      for (int s = LLR; s < STREAMS; s++) begin
+        if (beat_count[s][chosen] == 0) continue;
+        if (since_descriptor(1'b0, s, plays[i]) != since_descriptor(1'b0, s, plays[0])
+            || since_descriptor(1'b1, s, plays[i]) != since_descriptor(1'b1, s, plays[0]))
+          fail($sformatf("play %0d of block %0d: %s beats %0d to %0d cycles after the descriptor, not %0d to %0d",
+                         i, chosen, stream_name(s),
+                         since_descriptor(1'b0, s, plays[i]), since_descriptor(1'b1, s, plays[i]),
+                         since_descriptor(1'b0, s, plays[0]), since_descriptor(1'b1, s, plays[0])));
+      end
+    end
+
+    // Held for twice the time from the last harq_out beat to the first decision beat seen above,
+    // so decoding ends during the hold unless the held beats fill the HARQ-out FIFO
+    latency      = first_move[DEC][plays[0]] - last_move[HOUT][plays[0]];
+    if (latency <= 0) fatal("order checks: the first decision beat came before the last harq_out beat");
+    tail_hold    = 2 * latency < watchdog_limit / 2 ? 2 * int'(latency) : watchdog_limit / 2;
+    $display("order checks: block %0d, %0d cycles from the last harq_out beat to the first decision beat", chosen, latency);
+    sink_mode[0] = SINK_TAIL;
+    foreach (tails[i]) begin
+      tail_entry = scheduled;
+      tail_beats = tails[i];
+      tail_until = -1;
+      add_block(chosen);
+      if (i % 2 == 1) add_block(chosen);
+      wait_done("block with its last harq_out beats held");
+    end
+    sink_mode[0] = SINK_READY;
   endtask
 
   localparam int PHASE_INTAKE  = 0;
