@@ -168,6 +168,9 @@ module onaway_ldpc_tb;
   bit block_valid [MAX_BLOCKS];
   bit len_err     [MAX_BLOCKS];        // the expected status has LEN_ERR set
   bit full_bg1    [MAX_BLOCKS];        // BG1, Z = 384
+  bit full_fresh  [MAX_BLOCKS];        // BG1, Z = 384, no HARQ in: HARQ out leaves one beat a cycle
+  int llr_lanes   [MAX_BLOCKS];        // lanes that count in the last new-LLR beat
+  int hin_lanes   [MAX_BLOCKS];
   int watch_cycles [MAX_BLOCKS];
 
   // DESCRIPTOR FIELDS
@@ -214,6 +217,9 @@ module onaway_ldpc_tb;
     beat_count[HOUT][b]  = valid ? (n + 15) / 16 : 0;
     beat_count[DEC][b]   = valid ? (kprime + 63) / 64 + 1 : 1;
     full_bg1[b]          = valid && !bg2 && z == 384;
+    full_fresh[b]        = full_bg1[b] && !harq;
+    llr_lanes[b]         = e % 16 == 0 ? 16 : e % 16;
+    hin_lanes[b]         = n % 16 == 0 ? 16 : n % 16;
     watch_cycles[b]      = 20000 + (valid ? max_iter * ((bg2 ? 197 : 316) * q * 3 + 46 * 64) : 0);
   endfunction
 
@@ -394,6 +400,7 @@ module onaway_ldpc_tb;
   bit     quiet             = 1'b0;    // no transfer and no output beat may appear
   longint hout_first_cycle  = 0;
   longint harq_cycles       = 0;
+  bit     hout_paused       = 1'b0;    // the harq_out sink dropped tready since the block's first beat
   int     core_cycles_asked = 0;
 
   function automatic string stream_name(int s);
@@ -465,9 +472,15 @@ module onaway_ldpc_tb;
       if (data !== hout_mem[index] || last !== final_beat)
         fail($sformatf("harq_out beat %0d of block %0d: got %h tlast %b, expected %h tlast %b",
                        beat[s], b, data, last, hout_mem[index], final_beat));
-      if (beat[s] == 0) hout_first_cycle = cycle;
+      if (beat[s] == 0) begin
+        hout_first_cycle = cycle;
+        hout_paused      = 1'b0;
+      end
       if (final_beat && full_bg1[b] && cycle - hout_first_cycle + 1 > harq_cycles)
         harq_cycles = cycle - hout_first_cycle + 1;
+      if (final_beat && full_fresh[b] && !hout_paused && cycle - hout_first_cycle + 1 != beat_count[s][b])
+        fail($sformatf("harq_out of block %0d took %0d cycles for %0d beats with the sink ready",
+                       b, cycle - hout_first_cycle + 1, beat_count[s][b]));
     end else begin
       expected = dec_mem[index];
       if (final_beat && tlast_fault[entry[s]] != TLAST_RIGHT) expected[8] = 1'b1;
@@ -529,6 +542,7 @@ module onaway_ldpc_tb;
     if (quiet && (desc_move || llr_move || hin_move || s_hout_tvalid !== 1'b0 || s_dec_tvalid !== 1'b0))
       fail("a transfer or an output beat while the core must stay idle");
 
+    if (s_hout_tready !== 1'b1) hout_paused = 1'b1;
     if (s_dec_tvalid === 1'b1 && !stream_done(DEC) && !passed(HOUT, entry[DEC]))
       fail($sformatf("dec beat of block %0d offered before the block's last harq_out beat was taken",
                      schedule[entry[DEC]]));
@@ -579,6 +593,14 @@ module onaway_ldpc_tb;
     endcase
   endfunction
 
+  // Lanes past the count in a last beat carry non-zero junk, fixed for the beat, that the core must ignore
+  function automatic logic [127:0] with_junk(logic [127:0] data, int lanes, int index);
+    logic [127:0] result = data;
+    for (int lane = lanes; lane < 16; lane++)
+      result[8*lane +: 8] = 8'((index + 1) * 37 + lane * 101) | 8'h01;
+    return result;
+  endfunction
+
   // A beat on offer stays until taken; a new one may follow a random gap
   function automatic void drive_input(int s, bit taken);
     int b;
@@ -602,7 +624,7 @@ module onaway_ldpc_tb;
       end
       LLR: begin
         llr_tvalid = offered[s];
-        llr_tdata  = offered[s] ? llr_mem[index] : '0;
+        llr_tdata  = !offered[s] ? '0 : last ? with_junk(llr_mem[index], llr_lanes[b], index) : llr_mem[index];
         case (fault)
           TLAST_MISSING: llr_tlast = 1'b0;
           TLAST_EARLY:   llr_tlast = offered[s] && beat[s] == 0;
@@ -611,7 +633,7 @@ module onaway_ldpc_tb;
       end
       default: begin
         harq_in_tvalid = offered[s];
-        harq_in_tdata  = offered[s] ? hin_mem[index] : '0;
+        harq_in_tdata  = !offered[s] ? '0 : last ? with_junk(hin_mem[index], hin_lanes[b], index) : hin_mem[index];
         harq_in_tlast  = last;
       end
     endcase
@@ -1237,7 +1259,7 @@ module onaway_ldpc_tb;
 
     case (test)
       "workload":                                    test_workload();
-      "bg1_sizes", "bg2_sizes", "harq":              test_playback();
+      "bg1_sizes", "bg2_sizes", "harq", "lanes":     test_playback();
       "stop":                                        test_stop();
       "backpressure":                                test_backpressure();
       "reset_core":                                  test_reset_core();
