@@ -1060,8 +1060,10 @@ module check_store #(
   always_comb begin
     for (int i = 0; i < 7; i++) begin
       grants[i] = wants[i];
-      for (int h = 0; h < i; h++) begin
-        grants[i] = grants[i] & !wants[h];
+      for (int h = 0; h < 7; h++) begin
+        if (h < i) begin
+          grants[i] = grants[i] & !wants[h];
+        end
       end
     end
   end
