@@ -108,10 +108,19 @@ layout-image: place
 # CI
 # Lock, design and bench first, since they fail fastest, then the flow
 # through placement with the floorplan check and the early sign-off run.
-ci:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench
+# The function checks and the flow through placement run side by side.
+ci: model-check
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) check-own
+	$(MAKE) check-own-bad
 	$(MAKE) early
 
 # SIGN-OFF
@@ -123,4 +132,5 @@ clean-flow:
 
 # MODEL AND BENCH
 -include model/Makefile.inc
+include scripts/checks.mk
 -include tb/Makefile.inc
