@@ -77,7 +77,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=table",
-      "+test=stall +seed=2"
+      "+test=stall +seed=2",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -175,6 +175,16 @@ def small():
     return case
 
 
+def lanes():
+    # BG2 Z=32 rv0 F=0: the last new LLR of block L lands in lane L of column 2 + L.
+    case = Case("lanes")
+    for lane in range(16):
+        case.send(1.0, 700 + lane, bg=2, z=32, rv=0, e=33 * lane + 1, max_iter=3)
+    case.send(-5.0, 720, bg=2, z=32, rv=0, share=1.0, max_iter=6)
+    case.send(-5.5, 721, bg=1, z=64, rv=0, share=1.0, max_iter=6)
+    return case
+
+
 def summary(case, counts):
     blocks, llr, hin, hout, dec = counts
     cycles = sum(block_cycles(block) for block in case.blocks)
@@ -197,7 +207,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     folder = parser.parse_args().out
     os.makedirs(folder, exist_ok=True)
-    for build in (workload, bg1_sizes, bg2_sizes, harq, stop, small):
+    for build in (workload, bg1_sizes, bg2_sizes, harq, stop, small, lanes):
         case = build()
         summary(case, case.write(folder))
 
