@@ -677,6 +677,13 @@ One aligner serves the new LLRs during intake and HARQ in afterwards. HARQ
 in is taken once the intake is done, so ``harq_in_tready`` can stay low for
 a while after the last new-LLR beat.
 
+The aligner holds up to three beats and takes a new one whenever it holds
+32 lanes or fewer, so its refill and the port's pop come from registers and
+never wait for the consumer. It offers a beat, from a register already
+shifted into place, when it holds 16 lanes or its input has ended. While
+the input keeps up it never holds fewer, and a short beat at a column end
+waits at most until the next refill.
+
 Output paths
 ~~~~~~~~~~~~
 
@@ -703,7 +710,10 @@ A block's decision beats start only after its last HARQ-out beat has been
 taken at the port.
 
 Each input port has a two-entry register and a registered ``tready``. The
-descriptor port has one entry, which is the descriptor holding register.
+descriptor port has one entry, which is the descriptor holding register. A
+beat is written where the write index points and stays there, so the load
+enable is the pin's ``tvalid``, ``tready`` and the index, and a pop moves
+only the read index.
 
 Block sequence
 ~~~~~~~~~~~~~~

@@ -22,63 +22,69 @@ module axis_in_reg #(
   input  logic             m_pop
 );
 
+  localparam int INDEX = ENTRIES > 1 ? $clog2(ENTRIES) : 1;
+
   logic             ready;
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic [1:0]       kept;
+  logic [INDEX:0]   count;
+  logic [INDEX:0]   count_next;
+  logic [INDEX-1:0] write_index;
+  logic [INDEX-1:0] read_index;
   logic [BEATS-1:0] remaining;
   logic [BEATS-1:0] remaining_next;
+  logic             last_due;
   logic             window_next;
   logic             accept;
   logic             take;
   logic             final_in;
-  logic [WIDTH-1:0] data0;
-  logic [WIDTH-1:0] data1;
-  logic             final0;
-  logic             final1;
+  logic [WIDTH-1:0] slots [ENTRIES];
+  logic [ENTRIES-1:0] finals;
 
   // Tready is a flop gated by the registered reset, so no beat is taken at an edge that resets.
   assign s_tready = ready && !rst;
   assign accept   = s_tvalid && s_tready;
   assign take     = m_pop && m_valid;
-  assign final_in = COUNTED && remaining == BEATS'(1);
+  assign final_in = COUNTED && last_due;
 
-  assign m_valid = count != 2'd0;
-  assign m_data  = data0;
-  assign m_final = final0;
+  assign m_valid = count != '0;
+  assign m_data  = slots[read_index];
+  assign m_final = finals[read_index];
 
-  assign kept       = count - 2'(take);
-  assign count_next = kept + 2'(accept);
+  assign count_next = count + (INDEX + 1)'(accept) - (INDEX + 1)'(take);
+
+  function automatic logic [INDEX-1:0] advance(input logic [INDEX-1:0] index);
+    return index == INDEX'(ENTRIES - 1) ? '0 : index + 1'b1;
+  endfunction
 
   // WINDOW
   assign remaining_next = start ? beats : remaining - BEATS'(accept);
   assign window_next    = COUNTED ? remaining_next != '0 : open;
 
   always_ff @(posedge clk) begin
-    count      <= rst ? 2'd0 : count_next;
-    ready      <= rst ? 1'b0 : window_next && count_next < 2'(ENTRIES);
+    count      <= rst ? '0 : count_next;
+    ready      <= rst ? 1'b0 : window_next && count_next < (INDEX + 1)'(ENTRIES);
     taken_last <= rst ? 1'b0 : accept && final_in;
-    if (rst || start || accept) remaining <= rst ? '0 : remaining_next;
+    if (rst || start || accept) begin
+      remaining <= rst ? '0 : remaining_next;
+      last_due  <= !rst && remaining_next == BEATS'(1);
+    end
     if (rst || start || accept)
       len_err <= (rst || start) ? 1'b0 : len_err || (COUNTED && s_tlast != final_in);
   end
 
   // ENTRIES
-  always_ff @(posedge clk)
-    if (rst || (accept && kept == 2'd0) || (take && count == 2'd2)) begin
-      data0  <= rst ? '0 : (take && count == 2'd2) ? data1 : s_tdata;
-      final0 <= rst ? 1'b0 : (take && count == 2'd2) ? final1 : final_in;
-    end
-
-  if (ENTRIES > 1) begin : g_second
+  // A beat is written where the write index points and never moves, so the consumer's pop reaches
+  // only the read index and the count.
+  for (genvar s = 0; s < ENTRIES; s++) begin : g_slot
     always_ff @(posedge clk)
-      if (rst || (accept && kept == 2'd1)) begin
-        data1  <= rst ? '0 : s_tdata;
-        final1 <= rst ? 1'b0 : final_in;
+      if (rst || (accept && write_index == INDEX'(s))) begin
+        slots[s]  <= rst ? '0 : s_tdata;
+        finals[s] <= !rst && final_in;
       end
-  end else begin : g_single
-    assign data1  = '0;
-    assign final1 = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || accept) write_index <= rst ? '0 : advance(write_index);
+    if (rst || take) read_index <= rst ? '0 : advance(read_index);
   end
 
 endmodule

@@ -76,6 +76,8 @@ module combiner #(
   // ALIGNER
   // One aligner serves both inputs: the new LLRs during intake, then HARQ in once the intake is done.
   logic         harq_phase;
+  logic         harq_phase_next;
+  logic         hin_selected;
   logic         aligner_clear;
   logic         aligner_valid;
   logic [127:0] aligner_data;
@@ -85,6 +87,7 @@ module combiner #(
   logic [4:0]   aligner_want;
   logic         aligner_take;
   logic [4:0]   stage_want;
+  logic [4:0]   stage_want_next;
   logic         stage_take;
   logic         aligned_valid;
   logic [4:0]   given;
@@ -92,26 +95,38 @@ module combiner #(
   logic [127:0] aligned;
   logic         drained;
   logic [4:0]   pop_lanes;
+  logic [4:0]   pop_lanes_next;
   logic         pop;
 
+  assign harq_phase_next = (rst || intake_start) ? 1'b0 : harq_phase || intake_done;
+
   always_ff @(posedge clk)
-    if (rst || intake_start || intake_done) harq_phase <= !(rst || intake_start);
+    harq_phase <= harq_phase_next;
+
+  // A second copy of the phase drives the wide data select, so the handshake does not wait for its
+  // buffers. It leaves reset set, while neither port holds a beat, so synthesis keeps the two apart.
+  always_ff @(posedge clk)
+    if (rst || intake_start || intake_done) hin_selected <= !intake_start;
+
+  // The aligner's lane count is a register of its own, loaded with the value that the selected
+  // consumer's count takes next.
+  always_ff @(posedge clk)
+    aligner_want <= rst ? 5'd0 : harq_phase_next ? pop_lanes_next : stage_want_next;
 
   assign aligner_clear = intake_start || (intake_done && !harq_phase);
   assign aligner_valid = harq_phase ? hin_valid : llr_valid;
-  assign aligner_data  = harq_phase ? hin_data : llr_data;
+  assign aligner_data  = hin_selected ? hin_data : llr_data;
   assign aligner_final = harq_phase ? hin_final : llr_final;
   assign aligner_lanes = !aligner_final ? 5'd16 : harq_phase ? hin_last_lanes : llr_last_lanes;
   assign llr_pop       = aligner_pop && !harq_phase;
-  assign hin_pop       = aligner_pop && harq_phase && !aligner_clear;
-  assign aligner_want  = harq_phase ? pop_lanes : stage_want;
-  assign aligner_take  = harq_phase ? pop && harq : stage_take;
+  assign hin_pop       = aligner_pop && harq_phase;
+  assign aligner_take  = harq_phase ? pop : stage_take;
 
   lane_aligner u_aligner (
     .clk       (clk),
     .rst       (rst),
     .clear     (aligner_clear),
-    .in_valid  (aligner_valid && !aligner_clear),
+    .in_valid  (aligner_valid),
     .in_data   (aligner_data),
     .in_lanes  (aligner_lanes),
     .in_final  (aligner_final),
@@ -124,6 +139,12 @@ module combiner #(
     .out_data  (aligned),
     .drained   (drained)
   );
+
+  // Both ports count their beats, so neither holds one when the aligner is cleared: at the intake
+  // start nothing of the block has arrived, and at the switch to HARQ in the new LLRs are used up.
+  // The clear therefore needs no gate on the handshake.
+  always_ff @(posedge clk)
+    if (!rst) assert (!(aligner_clear && aligner_valid)) else $error("aligner cleared with a beat waiting");
 
   // INTAKE
   logic         running;
@@ -162,6 +183,7 @@ module combiner #(
     .end_col        (end_col),
     .end_off        (end_off),
     .want           (stage_want),
+    .want_next      (stage_want_next),
     .take           (stage_take),
     .aligned_valid  (aligned_valid && !harq_phase),
     .given          (given),
@@ -368,6 +390,12 @@ module combiner #(
 
   assign pop = popping && armed && slot_done[head] && (!harq || aligned_valid) && tp_ready && !hout_full;
 
+  assign pop_lanes_next = (rst || combine_start) ? 5'd0
+                        : (priming || pop) ? (ahead_beat == nb_last ? zlast : 5'd16) : pop_lanes;
+
+  always_ff @(posedge clk)
+    pop_lanes <= pop_lanes_next;
+
   always_ff @(posedge clk)
     rel_end <= rst ? '0 : distance(end_col);
 
@@ -380,7 +408,6 @@ module combiner #(
         ahead_beat <= 5'd0;
         pop_col    <= '0;
         pop_beat   <= '0;
-        pop_lanes  <= '0;
         pop_final  <= 1'b0;
         pop_ext    <= 1'b0;
         {filler, received, lane_on} <= '0;
@@ -389,7 +416,6 @@ module combiner #(
         popping    <= priming || !pop_final;
         pop_col    <= ahead_col;
         pop_beat   <= ahead_beat;
-        pop_lanes  <= ahead_beat == nb_last ? zlast : 5'd16;
         pop_final  <= ahead_beat == nb_last && ahead_col == ncol - 7'd1;
         pop_ext    <= ahead_col >= 7'(nc);
         ahead_col  <= ahead_beat == nb_last ? ahead_col + 7'd1 : ahead_col;
@@ -406,13 +432,14 @@ module combiner #(
 
 
   // COMBINE
+  // With harq = 0 the aligner stays cleared after the intake, so its beat reads zero.
   assign staged = slot_data[head];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic signed [8:0] total;
     logic        [7:0] value;
     assign total = 9'(signed'(received[lane] ? staged[8*lane +: 8] : 8'h00))
-                 + 9'(signed'(harq ? aligned[8*lane +: 8] : 8'h00));
+                 + 9'(signed'(aligned[8*lane +: 8]));
     assign value = total > 9'sd127 ? 8'h7F : total < -9'sd127 ? 8'h81 : total[7:0];
     assign combined[8*lane +: 8] = !lane_on[lane] ? 8'h00 : filler[lane] ? 8'h7F : value;
   end

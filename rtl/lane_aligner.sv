@@ -1,4 +1,4 @@
-// Two-beat window from which the leading lanes are taken, any number from 1 to 16 at a time.
+// Three-beat window from which the leading lanes are taken, any number from 1 to 16 at a time.
 module lane_aligner (
   input  logic         clk,
   input  logic         rst,
@@ -17,19 +17,27 @@ module lane_aligner (
   output logic         drained
 );
 
-  logic [127:0] low;
-  logic [127:0] high;
+  logic [127:0] part [3];
+  logic [1:0]   write_part;
+  logic [1:0]   read_part;
   logic [3:0]   head;
   logic [5:0]   count;
   logic         ended;
-  logic         high_used;
   logic [127:0] clamped;
-  logic [255:0] window;
+  logic         took;
+  logic [5:0]   added;
   logic [5:0]   head_sum;
-  logic         shift;
-  logic [3:0]   head_after;
-  logic [5:0]   count_after;
-  logic         refill;
+  logic [5:0]   count_kept;
+  logic [5:0]   count_taken;
+  logic         ended_next;
+  logic [127:0] view [3];
+  logic [4:0]   lead;
+
+  function automatic logic [1:0] following(input logic [1:0] index, input logic [1:0] steps);
+    logic [2:0] sum;
+    sum = 3'(index) + 3'(steps);
+    return sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
 
   // An LLR of -128 is read as -127.
   for (genvar lane = 0; lane < 16; lane++) begin : g_clamp
@@ -37,50 +45,53 @@ module lane_aligner (
   end
 
   // OUTPUT
-  assign window    = {high, low};
-  assign out_data  = 128'(window >> {head, 3'b000});
-  assign out_valid = count >= 6'(want) || (ended && count != 6'd0);
+  // The leading lanes are kept shifted into place in a register, so the consumer's data starts at a
+  // flop. The valid flag asks for a whole beat or the end of the data. While the input keeps up the
+  // window never holds less, and a short beat at most waits for the next refill.
   assign given     = count >= 6'(want) ? want : count[4:0];
   assign out_last  = ended && count <= 6'(want);
   assign drained   = ended && count == 6'd0;
 
-  // AFTER THE TAKE
-  // The state after a take is worked out beside the state without one, and the take only selects,
-  // because it arrives late from the consumer.
-  logic       took;
-  logic [5:0] taken_count;
-  logic       empty_taken;
-  logic       empty_kept;
-  logic       refill_taken;
-  logic       refill_kept;
-  logic [5:0] lanes_in;
+  // REFILL
+  // Until the final beat the data ends at the top of a part. With at most 32 lanes held, at most
+  // two parts are in use and the third is free, so the refill never waits for the consumer's take.
+  assign in_pop = in_valid && !ended && count <= 6'd32;
+  assign added  = in_pop ? 6'(in_lanes) : 6'd0;
 
-  assign took         = take && out_valid;
-  assign taken_count  = 6'(given);
-  assign head_sum     = 6'(head) + taken_count;
-  assign head_after   = head_sum[3:0];
-  assign empty_taken  = count == taken_count;
-  assign empty_kept   = count == 6'd0;
+  for (genvar p = 0; p < 3; p++) begin : g_part
+    always_ff @(posedge clk)
+      if (rst || clear || (in_pop && write_part == 2'(p))) part[p] <= (rst || clear) ? '0 : clamped;
+  end
 
-  // Until the final beat the data ends at the top of a half, so a whole beat fits when the high
-  // half is free after the take.
-  assign refill_taken = !ended && (empty_taken || !high_used || head_sum[4]);
-  assign refill_kept  = !ended && (empty_kept || !high_used);
-  assign refill       = took ? refill_taken : refill_kept;
-  assign in_pop       = in_valid && refill;
-  assign lanes_in     = in_pop ? 6'(in_lanes) : 6'd0;
-  assign shift        = took && head_sum[4];
-  assign count_after  = took ? count - taken_count : count;
+  // NEXT STATE
+  // The take arrives late from the consumer, so it only enables the loads. A valid beat has all its
+  // lanes, which a refill cannot change, so it is shifted on by the lanes given when taken and is
+  // otherwise kept. A beat that is not valid yet reloads every cycle as lanes arrive.
+  for (genvar k = 0; k < 3; k++) begin : g_view
+    logic [1:0] index;
+    assign index   = following(read_part, 2'(k));
+    assign view[k] = in_pop && write_part == index ? clamped : part[index];
+  end
+
+  assign head_sum    = 6'(head) + 6'(given);
+  assign count_kept  = count + added;
+  assign count_taken = count - 6'(given) + added;
+  assign ended_next  = ended || (in_pop && in_final);
+  assign lead        = out_valid ? head_sum[4:0] : 5'(head);
+  assign took        = take && out_valid;
 
   always_ff @(posedge clk) begin
-    if (rst || clear || (in_pop && count_after == 6'd0) || shift)
-      low <= (rst || clear) ? '0 : (in_pop && count_after == 6'd0) ? clamped : high;
-    if (rst || clear || (in_pop && count_after != 6'd0))
-      high <= (rst || clear) ? '0 : clamped;
-    head      <= (rst || clear) ? 4'd0 : took ? (empty_taken ? 4'd0 : head_after) : (empty_kept ? 4'd0 : head);
-    count     <= (rst || clear) ? 6'd0 : count_after + lanes_in;
-    ended     <= (rst || clear) ? 1'b0 : ended || (in_pop && in_final);
-    high_used <= (rst || clear) ? 1'b0 : in_pop ? count_after != 6'd0 : high_used && !shift && count_after != 6'd0;
+    write_part <= (rst || clear) ? 2'd0 : in_pop ? following(write_part, 2'd1) : write_part;
+    read_part  <= (rst || clear) ? 2'd0 : took && head_sum[4] ? following(read_part, 2'd1) : read_part;
+    head       <= (rst || clear) ? 4'd0 : took ? head_sum[3:0] : head;
+    count      <= (rst || clear) ? 6'd0 : took ? count_taken : count_kept;
+    ended      <= !(rst || clear) && ended_next;
+    out_valid  <= !(rst || clear) && (took ? count_taken >= 6'd16 || (ended_next && count_taken != 6'd0)
+                                           : count_kept >= 6'd16 || (ended_next && count_kept != 6'd0));
   end
+
+  always_ff @(posedge clk)
+    if (rst || clear || !out_valid || took)
+      out_data <= (rst || clear) ? '0 : 128'({view[2], view[1], view[0]} >> {lead, 3'b000});
 
 endmodule

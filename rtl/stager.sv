@@ -24,6 +24,7 @@ module stager #(
   output logic [6:0]    end_col,
   output logic [8:0]    end_off,
   output logic [4:0]    want,
+  output logic [4:0]    want_next,
   output logic          take,
   input  logic          aligned_valid,
   input  logic [4:0]    given,
@@ -143,7 +144,8 @@ module stager #(
   // WALK
   logic advance;
 
-  assign advance = priming || take;
+  assign advance   = priming || take;
+  assign want_next = (rst || start) ? 5'd0 : advance ? lanes_at(ahead_col, ahead_beat) : want;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -162,7 +164,7 @@ module stager #(
       walking           <= priming || given == want;
       column            <= ahead_col;
       beat              <= ahead_beat;
-      want              <= lanes_at(ahead_col, ahead_beat);
+      want              <= want_next;
       {ahead_col, ahead_beat} <= step(ahead_col, ahead_beat);
       if (take) begin
         lap2     <= lap2 || (ahead_col == start_col && ahead_beat == 5'd0);
