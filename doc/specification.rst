@@ -524,6 +524,13 @@ and lane ``k`` takes entry ``kq``, which gives word ``w`` on the ``w``-th
 drain cycle. At P = 16 one beat in and one word out a cycle keeps pace.
 Extension columns leave as ``sat5`` words.
 
+A beat first waits in a two-entry queue beside the fill buffer, with its
+row already decoded, so the combine stage drives one load a bit and sees a
+registered ready. Whether the drain buffer loads a column or shifts follows
+from registers alone, because a load needs a full column with the drain
+idle or on its last word. Only the enable waits for the extension port's
+ready.
+
 Readout
 ~~~~~~~
 

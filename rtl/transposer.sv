@@ -2,11 +2,11 @@
 module transposer (
   input  logic         clk,
   input  logic         rst,
-  input  logic [4:0]   q,
-  input  logic [4:0]   q_last,
-  input  logic [2:0]   plog,
-  input  logic [4:0]   nb_last,
-  input  logic [4:0]   nc,
+  input  logic [4:0]   q_in,
+  input  logic [4:0]   q_last_in,
+  input  logic [2:0]   plog_in,
+  input  logic [4:0]   nb_last_in,
+  input  logic [4:0]   nc_in,
   input  logic [51:0]  col_bank,
   input  logic [103:0] col_slot,
   input  logic         zero_start,
@@ -37,6 +37,25 @@ module transposer (
   localparam int QCOUNT = 19;
   localparam int QLIST [QCOUNT] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 18, 20, 22, 24};
 
+  // BLOCK PARAMETERS
+  // Local copies, with the tap choice and the lane mask decoded, so no path starts at the
+  // descriptor decode.
+  logic [4:0]        q_last;
+  logic [4:0]        nb_last;
+  logic [4:0]        nc;
+  logic [QCOUNT-1:0] q_pick;
+  logic [15:0]       lane_on;
+
+  always_ff @(posedge clk) begin
+    q_last  <= rst ? '0 : q_last_in;
+    nb_last <= rst ? '0 : nb_last_in;
+    nc      <= rst ? '0 : nc_in;
+    for (int i = 0; i < QCOUNT; i++)
+      q_pick[i] <= !rst && q_in == 5'(QLIST[i]);
+    for (int k = 0; k < 16; k++)
+      lane_on[k] <= !rst && 5'(k) < (5'd1 << plog_in);
+  end
+
   logic [127:0]           fill_buf [24];
   logic                   fill_full;
   logic [6:0]             fill_col;
@@ -44,6 +63,10 @@ module transposer (
   logic [8*ENTRIES-1:0]   drain_buf;
   logic                   drain_active;
   logic [4:0]             drain_w;
+  logic                   drain_last;
+  logic                   drain_load;
+  logic [8*ENTRIES-1:0]   load_lines;
+  logic [8*ENTRIES-1:0]   shift_lines;
   logic                   drain_ext;
   logic [5:0]             drain_x;
   logic [1:0]             drain_bank;
@@ -56,28 +79,68 @@ module transposer (
   logic [7:0]             map_base;
   logic [127:0]           word;
   logic [79:0]            ext_word;
-  logic [15:0]            lane_on;
   logic                   zeroing;
   logic                   zero_col;
   logic [4:0]             zero_w;
   logic [4:0]             map_col;
 
-  // FILL
-  assign accept = in_valid && in_ready;
+  // INPUT QUEUE
+  // Beats wait in a two-entry queue beside the fill buffer, each with its row already decoded, so
+  // the combine stage sees one load a bit and a registered ready.
+  logic         queue_ready;
+  logic [1:0]   queue_count;
+  logic         queue_in;
+  logic         queue_out;
+  logic [127:0] queue_data [2];
+  logic [23:0]  queue_row [2];
+  logic [1:0]   queue_last;
+  logic [6:0]   queue_col [2];
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic [23:0]  beat_row;
+  logic         beat_last;
+  logic [6:0]   beat_col;
+  logic         fill;
 
+  assign accept     = in_valid && in_ready;
+  assign in_ready   = queue_ready;
+  assign beat_valid = queue_count != 2'd0;
+  assign beat_data  = queue_data[queue_out];
+  assign beat_row   = queue_row[queue_out];
+  assign beat_last  = queue_last[queue_out];
+  assign beat_col   = queue_col[queue_out];
+  assign fill       = beat_valid && (!fill_full || drain_free);
+
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    always_ff @(posedge clk)
+      if (rst || (accept && queue_in == 1'(e))) begin
+        queue_data[e] <= rst ? '0 : in_data;
+        queue_row[e]  <= rst ? '0 : 24'(1) << in_beat;
+        queue_last[e] <= !rst && in_beat == nb_last;
+        queue_col[e]  <= rst ? '0 : in_col;
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || accept) queue_in <= !rst && !queue_in;
+    if (rst || fill) queue_out <= !rst && !queue_out;
+    queue_count <= rst ? 2'd0 : queue_count + 2'(accept) - 2'(fill);
+    queue_ready <= !rst && queue_count + 2'(accept) - 2'(fill) < 2'd2;
+  end
+
+  // FILL
   for (genvar t = 0; t < 24; t++) begin : g_fill
     always_ff @(posedge clk)
-      if (rst || (accept && in_beat == 5'(t))) fill_buf[t] <= rst ? '0 : in_data;
+      if (rst || (fill && beat_row[t])) fill_buf[t] <= rst ? '0 : beat_data;
     assign filled[128*t +: 128] = fill_buf[t];
   end
 
-  assign drain_free = !drain_active || (step && drain_w == q_last);
+  assign drain_free = !drain_active || (step && drain_last);
   assign copy       = fill_full && drain_free;
-  assign in_ready   = !fill_full || drain_free;
 
   always_ff @(posedge clk) begin
-    fill_full <= rst ? 1'b0 : (fill_full && !copy) || (accept && in_beat == nb_last);
-    if (rst || (accept && in_beat == nb_last)) fill_col <= rst ? '0 : in_col;
+    fill_full <= rst ? 1'b0 : (fill_full && !copy) || (fill && beat_last);
+    if (rst || (fill && beat_last)) fill_col <= rst ? '0 : beat_col;
   end
 
   // DRAIN
@@ -86,7 +149,7 @@ module transposer (
   column_map u_map (
     .col_bank (col_bank),
     .col_slot (col_slot),
-    .q        (q),
+    .q        (q_in),
     .column   (map_col),
     .bank     (map_bank),
     .base     (map_base)
@@ -94,12 +157,21 @@ module transposer (
 
   assign step = drain_active && (!drain_ext || !ext_wr_valid || ext_wr_ready);
 
+  // Copy and step wait for the extension port's ready, but the choice between load and shift does
+  // not. A load is the only move once the column is full and the drain is idle or on its last word,
+  // so the wide select comes from registers. Both selects carry the reset, which maps each bit to
+  // one gate.
+  assign drain_load  = fill_full && (!drain_active || drain_last);
+  assign load_lines  = {(8*ENTRIES){!rst && drain_load}};
+  assign shift_lines = {(8*ENTRIES){!rst && !drain_load}};
+
   always_ff @(posedge clk) begin
     if (rst || copy || step)
-      drain_buf <= rst ? '0 : copy ? filled : {8'b0, drain_buf[8*ENTRIES-1:8]};
+      drain_buf <= (load_lines & filled) | (shift_lines & {8'b0, drain_buf[8*ENTRIES-1:8]});
     if (rst || copy || step) begin
-      drain_active <= !rst && (copy || drain_w != q_last);
+      drain_active <= !rst && (copy || !drain_last);
       drain_w      <= (rst || copy) ? 5'd0 : drain_w + 5'd1;
+      drain_last   <= !(rst || copy) && drain_w + 5'd1 == q_last;
     end
     if (rst || copy) begin
       drain_ext  <= !rst && fill_col >= 7'(nc);
@@ -118,9 +190,8 @@ module transposer (
         tap = drain_buf[7:0];
       else
         for (int i = 0; i < QCOUNT; i++)
-          if (q == 5'(QLIST[i])) tap = drain_buf[8*k*QLIST[i] +: 8];
+          tap = tap | (q_pick[i] ? drain_buf[8*k*QLIST[i] +: 8] : 8'h00);
     end
-    assign lane_on[k]             = 5'(k) < (5'd1 << plog);
     assign word[8*k +: 8]         = lane_on[k] ? tap : 8'h00;
     assign ext_word[5*k +: 5]     = signed'(word[8*k +: 8]) > 8'sd15 ? 5'sd15
                                   : signed'(word[8*k +: 8]) < -8'sd15 ? -5'sd15 : word[8*k +: 5];
@@ -165,7 +236,7 @@ module transposer (
         ext_wr_x     <= drain_x;
         ext_wr_w     <= drain_w;
         ext_wr_data  <= ext_word;
-        ext_wr_last  <= drain_w == q_last;
+        ext_wr_last  <= drain_last;
       end else begin
         ext_wr_valid <= 1'b0;
       end
@@ -174,6 +245,6 @@ module transposer (
   // A posterior write follows a drain step by one cycle, so a read issued now must avoid this bank.
   assign write_busy = drain_active && !drain_ext;
   assign write_bank = drain_bank;
-  assign idle       = !fill_full && !drain_active && !ext_wr_valid && !pst_wr_en && !zeroing;
+  assign idle       = !beat_valid && !fill_full && !drain_active && !ext_wr_valid && !pst_wr_en && !zeroing;
 
 endmodule
