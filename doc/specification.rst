@@ -734,7 +734,7 @@ Block sequence
      - sizes checked and ``K' div Z`` found by subtraction, at most 24 cycles
    * - directory
      - ``dir_valid`` after ``dir_load``
-   * - slot ranks
+   * - slot ranks and column bases
      - 26 cycles
    * - zero columns 0 and 1
      - ``2q`` words written
@@ -748,6 +748,12 @@ Block sequence
      - the last HARQ-out beat taken at the port
    * - readout
      - the status beat loaded into the decision port register
+
+While the slot ranks are given out, the block control also works out each
+core column's first posterior address, slot times ``q``, so the stream
+units look it up instead of multiplying. The stream units keep registered
+copies of the descriptor's sizes and look up a column's store, slot, bank
+and address as they enter it.
 
 An invalid descriptor goes from decode straight to its status beat. A block
 ends when its status beat is loaded into the decision port register.

@@ -10,6 +10,7 @@ module block_control (
   input  logic         params_valid,
   input  logic         harq,
   input  logic [4:0]   nc,
+  input  logic [4:0]   q,
   input  logic [7:0]   tag,
   output logic         dir_load,
   input  logic         dir_valid,
@@ -17,6 +18,7 @@ module block_control (
   input  logic [103:0] dir_slot,
   output logic [51:0]  col_bank,
   output logic [103:0] col_slot,
+  output logic [207:0] col_base,
   output logic [25:0]  stage_ck,
   output logic [129:0] stage_slots,
   output logic [4:0]   stage_count,
@@ -221,6 +223,21 @@ module block_control (
   always_ff @(posedge clk)
     for (int c = 0; c < 26; c++)
       if (rst || (state == RANKS && rank_col == 5'(c))) stage_slots[5*c +: 5] <= rst ? '0 : stage_count;
+
+  // COLUMN BASES
+  // Each core column's first posterior address, slot times q, is worked out once here, so the
+  // stream units look it up instead of multiplying. At most ten columns a bank keep it below 240.
+  logic [127:0] slots;
+  logic [3:0]   rank_slot;
+  logic [8:0]   rank_base;
+
+  assign slots     = {24'b0, col_slot};
+  assign rank_slot = slots[4*rank_col +: 4];
+  assign rank_base = rank_slot * q;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 26; c++)
+      if (rst || (state == RANKS && rank_col == 5'(c))) col_base[8*c +: 8] <= rst ? '0 : rank_base[7:0];
 
   assign status_word = {34'b0, layers, tag, 7'b0, llr_len_err || hin_len_err, desc_err, iterations, parity_ok, 1'b0};
 

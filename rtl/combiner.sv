@@ -6,18 +6,17 @@ module combiner #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic [4:0]   nb_last,
-  input  logic [4:0]   zlast,
-  input  logic [4:0]   q,
-  input  logic [4:0]   kb,
-  input  logic [4:0]   nc,
-  input  logic [6:0]   ncol,
-  input  logic [4:0]   fill_col,
-  input  logic [8:0]   fill_off,
-  input  logic [6:0]   start_col,
-  input  logic         harq,
+  input  logic [4:0]   nb_last_in,
+  input  logic [4:0]   zlast_in,
+  input  logic [4:0]   kb_in,
+  input  logic [4:0]   nc_in,
+  input  logic [6:0]   ncol_in,
+  input  logic [4:0]   fill_col_in,
+  input  logic [8:0]   fill_off_in,
+  input  logic [6:0]   start_col_in,
+  input  logic         harq_in,
   input  logic [51:0]  col_bank,
-  input  logic [103:0] col_slot,
+  input  logic [207:0] col_base,
   input  logic [25:0]  stage_ck,
   input  logic [129:0] stage_slots,
   input  logic [4:0]   stage_count,
@@ -28,12 +27,12 @@ module combiner #(
   input  logic         llr_valid,
   input  logic [127:0] llr_data,
   input  logic         llr_final,
-  input  logic [4:0]   llr_last_lanes,
+  input  logic [4:0]   llr_last_lanes_in,
   output logic         llr_pop,
   input  logic         hin_valid,
   input  logic [127:0] hin_data,
   input  logic         hin_final,
-  input  logic [4:0]   hin_last_lanes,
+  input  logic [4:0]   hin_last_lanes_in,
   output logic         hin_pop,
   input  logic         stall,
   output logic         pst_rd_en,
@@ -72,6 +71,37 @@ module combiner #(
 );
 
   localparam int SW = $clog2(SLOTS);
+
+  // BLOCK PARAMETERS
+  // Local copies beside their loads, so no path starts at the descriptor decode. They follow it by
+  // one cycle and are settled long before the intake starts.
+  logic [4:0] nb_last;
+  logic [4:0] zlast;
+  logic [4:0] kb;
+  logic [4:0] nc;
+  logic [6:0] col_last;
+  logic [6:0] lap_cols;
+  logic [4:0] fill_col;
+  logic [8:0] fill_off;
+  logic [6:0] start_col;
+  logic       harq;
+  logic [4:0] llr_last_lanes;
+  logic [4:0] hin_last_lanes;
+
+  always_ff @(posedge clk) begin
+    nb_last        <= rst ? '0 : nb_last_in;
+    zlast          <= rst ? '0 : zlast_in;
+    kb             <= rst ? '0 : kb_in;
+    nc             <= rst ? '0 : nc_in;
+    col_last       <= rst ? '0 : ncol_in - 7'd1;
+    lap_cols       <= rst ? '0 : ncol_in - 7'd2;
+    fill_col       <= rst ? '0 : fill_col_in;
+    fill_off       <= rst ? '0 : fill_off_in;
+    start_col      <= rst ? '0 : start_col_in;
+    harq           <= !rst && harq_in;
+    llr_last_lanes <= rst ? '0 : llr_last_lanes_in;
+    hin_last_lanes <= rst ? '0 : hin_last_lanes_in;
+  end
 
   // ALIGNER
   // One aligner serves both inputs: the new LLRs during intake, then HARQ in once the intake is done.
@@ -165,15 +195,14 @@ module combiner #(
     .rst            (rst),
     .nb_last        (nb_last),
     .zlast          (zlast),
-    .q              (q),
     .kb             (kb),
     .nc             (nc),
-    .ncol           (ncol),
     .fill_col       (fill_col),
     .fill_off       (fill_off),
     .start_col      (start_col),
+    .col_last       (col_last),
     .col_bank       (col_bank),
-    .col_slot       (col_slot),
+    .col_base       (col_base),
     .stage_ck       (stage_ck),
     .stage_slots    (stage_slots),
     .stage_count    (stage_count),
@@ -221,6 +250,7 @@ module combiner #(
   logic           issue_check;
   logic [1:0]     issue_bank;
   logic [7:0]     issue_base;
+  logic [5:0]     issue_x;
   logic           issue;
   logic           issue_hold;
   logic [SW:0]    used;
@@ -249,8 +279,7 @@ module combiner #(
 
   column_map u_issue_map (
     .col_bank (col_bank),
-    .col_slot (col_slot),
-    .q        (q),
+    .col_base (col_base),
     .column   (map_col[4:0]),
     .bank     (map_bank),
     .base     (map_base)
@@ -269,7 +298,7 @@ module combiner #(
       end else begin
         issue_col  <= issue_beat == nb_last ? issue_col + 7'd1 : issue_col;
         issue_beat <= issue_beat == nb_last ? 5'd0 : issue_beat + 5'd1;
-        issuing    <= !(issue_beat == nb_last && issue_col == ncol - 7'd1);
+        issuing    <= !(issue_beat == nb_last && issue_col == col_last);
       end
     end
 
@@ -278,6 +307,8 @@ module combiner #(
       issue_check <= !rst && (map_col >= 7'(nc) || stage_ck[map_col[4:0]]);
       issue_bank  <= rst ? '0 : map_bank;
       issue_base  <= rst ? '0 : map_base;
+      issue_x     <= rst ? '0 : map_col < 7'(nc) ? 6'(stage_slots[5*map_col[4:0] +: 5])
+                                                  : 6'(stage_count) + map_col[5:0] - 6'(nc);
     end
 
   always_ff @(posedge clk) begin
@@ -300,8 +331,7 @@ module combiner #(
         cp_stg_rd_t     <= '0;
       end else if (issue && issue_check) begin
         cp_stg_rd_valid <= 1'b1;
-        cp_stg_rd_x     <= issue_col < 7'(nc) ? 6'(stage_slots[5*issue_col[4:0] +: 5])
-                                                  : 6'(stage_count) + issue_col[5:0] - 6'(nc);
+        cp_stg_rd_x     <= issue_x;
         cp_stg_rd_t     <= issue_beat;
       end else begin
         cp_stg_rd_valid <= 1'b0;
@@ -362,7 +392,7 @@ module combiner #(
 
   // Column distance from the first received column, around the circular buffer
   function automatic logic [6:0] distance(input logic [6:0] c);
-    return c >= start_col ? c - start_col : c - start_col + ncol - 7'd2;
+    return c >= start_col ? c - start_col : c - start_col + lap_cols;
   endfunction
 
   // Lanes below a count from -512 to 511, clipped to 0 and 16
@@ -416,7 +446,7 @@ module combiner #(
         popping    <= priming || !pop_final;
         pop_col    <= ahead_col;
         pop_beat   <= ahead_beat;
-        pop_final  <= ahead_beat == nb_last && ahead_col == ncol - 7'd1;
+        pop_final  <= ahead_beat == nb_last && ahead_col == col_last;
         pop_ext    <= ahead_col >= 7'(nc);
         ahead_col  <= ahead_beat == nb_last ? ahead_col + 7'd1 : ahead_col;
         ahead_beat <= ahead_beat == nb_last ? 5'd0 : ahead_beat + 5'd1;

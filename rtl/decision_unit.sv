@@ -5,12 +5,11 @@ module decision_unit #(
   input  logic         clk,
   input  logic         rst,
   input  logic [8:0]   z,
-  input  logic [4:0]   q,
   input  logic [4:0]   q_last,
   input  logic [13:0]  kprime,
   input  logic         crc_select,
   input  logic [51:0]  col_bank,
-  input  logic [103:0] col_slot,
+  input  logic [207:0] col_base,
   input  logic         start,
   input  logic         status_only,
   input  logic [63:0]  status_word,
@@ -58,8 +57,7 @@ module decision_unit #(
 
   column_map u_map (
     .col_bank (col_bank),
-    .col_slot (col_slot),
-    .q        (q),
+    .col_base (col_base),
     .column   (column),
     .bank     (bank),
     .base     (base)

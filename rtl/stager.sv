@@ -6,15 +6,14 @@ module stager #(
   input  logic          rst,
   input  logic [4:0]    nb_last,
   input  logic [4:0]    zlast,
-  input  logic [4:0]    q,
   input  logic [4:0]    kb,
   input  logic [4:0]    nc,
-  input  logic [6:0]    ncol,
+  input  logic [6:0]    col_last,
   input  logic [4:0]    fill_col,
   input  logic [8:0]    fill_off,
   input  logic [6:0]    start_col,
   input  logic [51:0]   col_bank,
-  input  logic [103:0]  col_slot,
+  input  logic [207:0]  col_base,
   input  logic [25:0]   stage_ck,
   input  logic [129:0]  stage_slots,
   input  logic [4:0]    stage_count,
@@ -69,11 +68,12 @@ module stager #(
 
   assign lap_full = lap2;
   logic         walking;
-  logic         core;
   logic         in_check;
   logic [5:0]   stage_x;
   logic [1:0]   bank;
   logic [7:0]   base;
+  logic [1:0]   map_bank;
+  logic [7:0]   map_base;
   logic         column_last;
   logic         priming;
   logic [6:0]   ahead_col;
@@ -92,17 +92,13 @@ module stager #(
   logic [4:0]   held_beat;
 
   // POSITION
-  assign core     = column < 7'(nc);
-  assign in_check = !core || stage_ck[column[4:0]];
-  assign stage_x  = core ? 6'(stage_slots[5*column[4:0] +: 5]) : 6'(stage_count) + column[5:0] - 6'(nc);
-
+  // The store, slot, bank and base of a column are looked up as the walk enters it.
   column_map u_map (
     .col_bank (col_bank),
-    .col_slot (col_slot),
-    .q        (q),
-    .column   (column[4:0]),
-    .bank     (bank),
-    .base     (base)
+    .col_base (col_base),
+    .column   (ahead_col[4:0]),
+    .bank     (map_bank),
+    .base     (map_base)
   );
 
   // Filler positions are skipped: the walk jumps from the first filler to column kb.
@@ -123,11 +119,9 @@ module stager #(
     c_next = c;
     t_next = t + 5'd1;
     if (t == nb_last) begin
-      c_next = c + 7'd1;
+      c_next = c == col_last ? 7'd2 : c + 7'd1;
       t_next = 5'd0;
     end
-    if (c_next == ncol)
-      c_next = 7'd2;
     if (filler_at(c_next, t_next)) begin
       c_next = 7'(kb);
       t_next = 5'd0;
@@ -159,11 +153,20 @@ module stager #(
       lap2       <= 1'b0;
       end_col    <= rst ? '0 : start_col;
       end_off    <= '0;
+      in_check   <= 1'b0;
+      stage_x    <= '0;
+      bank       <= '0;
+      base       <= '0;
     end else if (advance) begin
       priming           <= 1'b0;
       walking           <= priming || given == want;
       column            <= ahead_col;
       beat              <= ahead_beat;
+      in_check          <= ahead_col >= 7'(nc) || stage_ck[ahead_col[4:0]];
+      stage_x           <= ahead_col < 7'(nc) ? 6'(stage_slots[5*ahead_col[4:0] +: 5])
+                                              : 6'(stage_count) + ahead_col[5:0] - 6'(nc);
+      bank              <= map_bank;
+      base              <= map_base;
       want              <= want_next;
       {ahead_col, ahead_beat} <= step(ahead_col, ahead_beat);
       if (take) begin

@@ -8,7 +8,7 @@ module transposer (
   input  logic [4:0]   nb_last_in,
   input  logic [4:0]   nc_in,
   input  logic [51:0]  col_bank,
-  input  logic [103:0] col_slot,
+  input  logic [207:0] col_base,
   input  logic         zero_start,
   output logic         zero_done,
   input  logic         in_valid,
@@ -148,8 +148,7 @@ module transposer (
 
   column_map u_map (
     .col_bank (col_bank),
-    .col_slot (col_slot),
-    .q        (q_in),
+    .col_base (col_base),
     .column   (map_col),
     .bank     (map_bank),
     .base     (map_base)
