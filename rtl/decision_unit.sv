@@ -38,6 +38,8 @@ module decision_unit #(
   logic [4:0]   read_w;
   logic [4:0]   serial_w;
   logic [3:0]   serial_k;
+  logic [4:0]   serial_w_next;
+  logic [3:0]   serial_k_next;
   logic [8:0]   column_left;
   logic [13:0]  bits_left;
   logic [5:0]   position;
@@ -89,10 +91,29 @@ module decision_unit #(
   end
 
   // SERIALIZER
-  assign decided    = signs[serial_w][serial_k];
+  // The bit is read out of the sign array a cycle ahead, from the next position, so the CRC and
+  // the beat start at a register.
   assign shift      = state == SERIAL && !out_full;
   assign block_last = bits_left == 14'd1;
   assign beat_full  = position == 6'd63 || block_last;
+
+  always_comb begin
+    serial_w_next = serial_w;
+    serial_k_next = serial_k;
+    if (rst || start || status_only || (state == SETTLE && !pst_rd_en && arriving == '0)) begin
+      serial_w_next = 5'd0;
+      serial_k_next = 4'd0;
+    end else if (shift) begin
+      serial_w_next = serial_w == q_last ? 5'd0 : serial_w + 5'd1;
+      serial_k_next = serial_w == q_last ? serial_k + 4'd1 : serial_k;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    serial_w <= serial_w_next;
+    serial_k <= serial_k_next;
+    decided  <= !rst && signs[serial_w_next][serial_k_next];
+  end
 
   crc24 u_crc (
     .clk            (clk),
@@ -110,8 +131,6 @@ module decision_unit #(
       state       <= rst ? IDLE : start ? READ : STATUS;
       column      <= 5'd0;
       read_w      <= 5'd0;
-      serial_w    <= 5'd0;
-      serial_k    <= 4'd0;
       column_left <= 9'd0;
       bits_left   <= rst ? 14'd0 : kprime;
       position    <= 6'd0;
@@ -124,16 +143,12 @@ module decision_unit #(
         end
         SETTLE: if (!pst_rd_en && arriving == '0) begin
           state       <= SERIAL;
-          serial_w    <= 5'd0;
-          serial_k    <= 4'd0;
           column_left <= bits_left < 14'(z) ? bits_left[8:0] : z;
         end
         SERIAL: if (shift) begin
           bits_left   <= bits_left - 14'd1;
           column_left <= column_left - 9'd1;
           position    <= position + 6'd1;
-          serial_w    <= serial_w == q_last ? 5'd0 : serial_w + 5'd1;
-          serial_k    <= serial_w == q_last ? serial_k + 4'd1 : serial_k;
           if (block_last) begin
             state  <= STATUS;
             crc_ok <= remainder_next == 24'd0;
