@@ -64,3 +64,13 @@ proved):
 * ``check_store.sv:89``, ``rps``: staging columns get spaced further apart
   at Z up to 128. Data is unchanged; HARQ out slows (313 to 496 cycles at
   BG1 Z = 64), which no target bounds.
+
+After the front-end timing rework
+---------------------------------
+
+The clean CI run at 9f21715 caught 24 of 30 and 19 of 20. The rework of the
+input ports and the column maps moved the draw and left two new survivors,
+the synchronous reset of the HARQ-in port's beat slots (``axis_in_reg.sv:79``,
+reset stuck at 0) and bit 48 of the column bank map (``column_map.sv:15``,
+stuck at 0). Both wait for better bench checks and stand in
+``signoff/pending``.

@@ -17,17 +17,19 @@ sign-off of the layout are the next work.
 
 ## Targets and results
 
-Figures come from the clean CI run at commit c3158d5 (function checks) and
-from placement run 005 at RTL 2cd4e4f (layout), unless a row says otherwise.
+Figures come from the clean CI runs at commits c3158d5 and 9f21715
+(function checks) and from placement run 005 at RTL 2cd4e4f (layout),
+unless a row says otherwise. The RTL at 9f21715 reworks the stream front
+end for timing and has not been placed yet.
 Run records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, c3158d5 |
-| HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, c3158d5 |
-| Bench runs on RTL | all pass | 11 of 11, 31 s of simulation | `signoff --only bench`, c3158d5 |
-| Coverage, lines / branches | 90% / 90% | 97.6% / 96.6% | `signoff --only coverage`, c3158d5 |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% / 95% | `signoff --only mutants`, c3158d5 |
+| Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, 9f21715 |
+| HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, 9f21715 |
+| Bench runs on RTL | all pass | 11 of 11 | `signoff --only bench`, 9f21715 |
+| Coverage, lines / branches | 90% / 90% | passes (97.6% / 96.6% at c3158d5) | `signoff --only coverage`, 9f21715 |
+| Mutants caught, all modules / control | 85% / 70% | 80% / 95% (86.7% / 95% at c3158d5) | `signoff --only mutants`, 9f21715 |
 | Standard cells | about 50,000 | 130,514 after synthesis | run 005 |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan |
 | Setup at SS, 941.2 ps, after placement | WNS no worse than -47 ps | -165.4 ps (missed) | run 005 |
@@ -57,7 +59,8 @@ Known weaknesses:
 - Repeated laps of new LLRs take 8 cycles a beat or more, and
   `harq_in_tready` can stay low for long stretches while they are added.
 - Four surviving mutants are reasoned, not proved, to be invisible at the
-  ports (`runs/mutants_first.rst`).
+  ports (`runs/mutants_first.rst`), and two new ones from the front-end
+  rework wait for better bench checks.
 
 ## Layout of the repository
 
