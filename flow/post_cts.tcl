@@ -1,11 +1,73 @@
+# SRAM CLOCKS
+# Each macro goes on the tree leaf that clocks the ungated registers of its
+# own wrapper (its enables), so the macro and its input registers see the
+# same clock arrival.
+
+# True when a clock net is reached from the clock port through buffers and
+# inverters only, with no clock gate on the way.
+proc ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set registers {}
+foreach register [$block getInsts] {
+  if {[string match SDF* [[$register getMaster] getName]]} {
+    lappend registers [list [$register getName] $register]
+  }
+}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst sram_clock]
+  if {$property eq "NULL"} {
+    continue
+  }
+  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+  set leaves [dict create]
+  foreach entry $registers {
+    lassign $entry name register
+    if {![string equal -length [string length $wrapper] $wrapper $name]} {
+      continue
+    }
+    set net [[$register findITerm CLK] getNet]
+    if {[ungated $net]} {
+      dict incr leaves [$net getName]
+    }
+  }
+  if {[dict size $leaves] == 0} {
+    set leaf [$block findNet [$property getValue]]
+    puts "post_cts: [$inst getName] has no ungated register beside it, back on [$leaf getName]"
+  } else {
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    puts "post_cts: [$inst getName] on [$leaf getName]"
+  }
+  [$inst findITerm clk] connect $leaf
+  odb::dbProperty_destroy $property
+}
+
+# TIMING REPAIR
 # Port budgets count from the mean clock arrival at the port registers,
 # which exists only once the tree is built, so the SDC is read again here.
 # ORFS has unset SDC_FILE by this step.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
 estimate_parasitics -placement
-
-repair_timing_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

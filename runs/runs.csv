@@ -4,3 +4,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 003_placement,cae0a13,place,-322.9,-371282,-15.1,4,,21310,54.9,placement estimate; -566.2 ps after global routing
 004_floorplan_bad,cae0a13,place,,,,,,,,check_floorplan fails on three planted faults
 005_placement,2cd4e4f,place,-165.4,-182609,,,,20197,53.6,decoder meets timing at placement; front end misses
+006_cts,2cd4e4f,cts (repair stopped),-212.5,-513552,,,,,,SRAM clocks on register leaves; setup repair stopped after 45 min

@@ -1,0 +1,16 @@
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# before the registers that drive them. Their clock pins are taken off here
+# and hung on the register tree after it is built (post_cts.tcl). Each macro
+# remembers its clock net in a property.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "pre_cts: [$inst getName] has no clock"
+  }
+  odb::dbStringProperty_create $inst sram_clock [$net getName]
+  $pin disconnect
+}
