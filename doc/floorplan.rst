@@ -147,6 +147,8 @@ Clock
 -----
 
 ``clk`` enters at the centre of the south edge, under the lanes band. The
-SRAM clock pins are to be balanced with the registers they talk to, not
-with each other. This is not done yet: the clock tree is built with the
-stock tree builder, which puts the macros on a tree of their own.
+SRAM clock pins are balanced with the registers they talk to, not with each
+other. They are taken off before the tree is built, and each macro then
+joins the leaf that clocks its wrapper's ungated input registers
+(``flow/pre_cts.tcl``, ``flow/post_cts.tcl``). A leaf behind a clock gate is
+never used, since it would stop the SRAM clock with the enable.
