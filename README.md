@@ -12,15 +12,14 @@ or CRC-24B check and a status word. It is one flat ASAP7 hard macro,
 
 The design is **not signed off**. It is at the trial-netlist stage: the full
 RTL and its testbench pass, and the design is placed on its floorplan with
-setup still missed in the stream front end. Clock tree, routing and the
-sign-off of the layout are the next work.
+setup met at the slow corner (ideal clocks). Clock tree, routing and the
+sign-off of the layout are the next work. The picture shows run 005.
 
 ## Targets and results
 
 Figures come from the clean CI runs at commits c3158d5 and 9f21715
-(function checks) and from placement run 005 at RTL 2cd4e4f (layout),
-unless a row says otherwise. The RTL at 9f21715 reworks the stream front
-end for timing and has not been placed yet.
+(function checks) and from placement runs 005 (RTL 2cd4e4f) and 007 (RTL
+9f21715, in a clean CI clone), unless a row says otherwise.
 Run records are in `runs/`.
 
 | Target | Limit | Result | Run |
@@ -30,9 +29,9 @@ Run records are in `runs/`.
 | Bench runs on RTL | all pass | 11 of 11 | `signoff --only bench`, 9f21715 |
 | Coverage, lines / branches | 90% / 90% | passes (97.6% / 96.6% at c3158d5) | `signoff --only coverage`, 9f21715 |
 | Mutants caught, all modules / control | 85% / 70% | 80% / 95% (86.7% / 95% at c3158d5) | `signoff --only mutants`, 9f21715 |
-| Standard cells | about 50,000 | 130,514 after synthesis | run 005 |
+| Standard cells | about 50,000 | 134,878 after synthesis | run 007 |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan |
-| Setup at SS, 941.2 ps, after placement | WNS no worse than -47 ps | -165.4 ps (missed) | run 005 |
+| Setup at SS, 941.2 ps, after placement | WNS no worse than -47 ps | +10.8 ps, no failing endpoint | run 007, 9f21715 |
 | Hold at FF | met | not yet judged | |
 | SLVT share of cells | at most 28% | 0.0% after placement | `make check-vt`, run 003 |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.6% placed | run 005 |
