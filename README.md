@@ -13,7 +13,7 @@ or CRC-24B check and a status word. It is one flat ASAP7 hard macro,
 The design is **not signed off**. It is at the trial-netlist stage: the full
 RTL and its testbench pass, and the design is placed on its floorplan with
 setup met at the slow corner (ideal clocks). Clock tree, routing and the
-sign-off of the layout are the next work. The picture shows run 005.
+sign-off of the layout are the next work. The picture shows run 007.
 
 ## Targets and results
 
