@@ -35,5 +35,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
 estimate_parasitics -global_routing
+set fd [open $out a]
+puts $fd "\nAFTER GLOBAL ROUTING"
+close $fd
+report_checks -path_delay max -group_path_count 10 -format end -corner slow >> $out
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 -corner slow >> $out
 report_tns -digits 1 >> $out
 report_wns -digits 1 >> $out
