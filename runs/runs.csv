@@ -7,3 +7,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 006_cts,2cd4e4f,cts (repair stopped),-212.5,-513552,,,,,,SRAM clocks on register leaves; setup repair stopped after 45 min
 007_placement,9f21715,place,10.8,0,,,,,,clean CI clone; first placement with the reworked front end, no failing setup endpoint
 008_global_routing,8a3d20b,place and global route,10.8,0,-14.8,4,,20629,54.1,placed timing as run 007; -414.0 ps with global-routing parasitics
+009_cts,8a3d20b,cts (repair stopped),-67.3,-36748,,,,,,setup repair from -401.5 ps stopped after 2090 iterations; hold not repaired
