@@ -217,8 +217,9 @@ posterior LLR, and bits past ``K'`` are 0. One status beat follows with
        CRC polynomial (TS 38.212 section 5.1).
    * - ``[1]``
      - ``PARITY_OK``
-     - The last iteration met every active check and changed no hard
-       decision; decoding stopped early, or at the limit with this true.
+     - The last iteration met every check of the core layers and changed no
+       hard decision, so the decisions are the information bits of a
+       codeword. Decoding stopped early, or at the limit with this true.
    * - ``[6:2]``
      - ``ITERATIONS``
      - Iterations run, 1 to ``max_iter``; 0 for an invalid descriptor.

@@ -101,7 +101,7 @@ Layer activation
 
 Layers 0 to 3 are always active. Layer ``l >= 4`` is active when its
 extension column holds a non-zero ``C``. Inactive layers are skipped in every
-iteration and in the parity test.
+iteration.
 
 One layer
 ~~~~~~~~~
@@ -129,8 +129,7 @@ variable ``v_e = cZ + (r + s) mod Z``.
 4. New messages. ``m[e]`` as in step 1 from the new ``min1``, ``min2`` and
    ``idx``, and ``c2v[e] = (t XOR sg[e]) ? -m[e] : m[e]``.
 5. Update. ``P[v_e] = sat8(u[e] + c2v[e])`` for every non-extension edge.
-   The extension edge's ``y = sat8(X + c2v[e])`` is used only by the parity
-   test.
+   The extension edge is not updated.
 6. Record. ``min1``, ``min2``, ``idx`` and ``sg[e]`` of the non-extension
    edges are stored for the next iteration.
 
@@ -138,11 +137,20 @@ Iterations and early stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An iteration runs the active layers in ascending order. It passes when, for
-every row of every active layer, the XOR of ``hd`` of the row's updated
-values (``P[v_e]`` after step 5 and the extension edge's ``y``) is 0, and no
-update in the iteration changed ``hd(P[v])`` of any core variable. If no
-flip happened, every row's test saw the final signs, so a pass means that
-the hard decisions meet every active check.
+every row of the core layers, the XOR of ``hd`` of the row's values
+``P[v_e]`` after step 5 is 0, and no update in the iteration changed
+``hd(P[v])`` of any core variable. If no flip happened, every row's test saw
+the final signs, so a pass means that the core decisions meet every core
+check.
+
+The rows of the extension layers are not tested. Each holds one edge to a
+degree-1 extension column, so whatever the core decisions are, exactly one
+value of that column's bit meets the row. Core decisions that meet the core
+checks are therefore the core of a codeword, and its information bits are
+the decisions. Testing an extension row would instead judge the received
+sign of its extension bit, which decoding never changes. A sign received
+wrong at ``|X|`` = 15 could not be outweighed by a C2V of at most 14, and
+the block would run to ``max_iter``.
 
 Decoding stops after the first iteration that passes (``PARITY_OK`` = 1) or
 after ``max_iter`` iterations (``PARITY_OK`` as the last iteration gave).

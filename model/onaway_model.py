@@ -232,7 +232,8 @@ def decode(desc, combined):
             core[index] = new
 
             flipped |= bool(np.any(hd(new) != hd(old)))
-            checks_met &= not np.any(np.bitwise_xor.reduce(hd(updated), axis=0))
+            if l < 4:
+                checks_met &= not np.any(np.bitwise_xor.reduce(hd(updated), axis=0))
             records[l] = (min1, min2, idx, signs[:len(index)])
 
         passes.append(checks_met and not flipped)

@@ -52,7 +52,7 @@ def reference_combine(desc, llr, harq_in):
     return [127 if filler[p] else clamp(held[p] + staged[p], 127) for p in range(n)]
 
 
-def reference_decode(desc, combined):
+def reference_decode(desc, combined, extension_rows=False):
     graph, z = desc.graph, desc.z
     shift_set = lifting_set(z)
     nc = graph.nc
@@ -112,7 +112,8 @@ def reference_decode(desc, combined):
                     if not is_ext[e]:
                         flipped |= (value < 0) != (post[vs[e]] < 0)
                         post[vs[e]] = value
-                met &= parity == 0
+                if l < 4 or extension_rows:
+                    met &= parity == 0
                 records[(l, r)] = (min1, min2, idx, [sg[e] for e in range(d) if not is_ext[e]])
         if met and not flipped:
             passed = True
@@ -188,6 +189,28 @@ def check_reference():
               f"{iterations} iterations, {layers} layers, PARITY_OK {int(passed)}")
 
 
+def check_extension_sign():
+    # An extension bit received with the wrong sign at |15| can never meet its own row,
+    # because a new C2V reaches only 14. The early stop must not depend on that row.
+    desc = Descriptor(z=8, bg=2, max_iter=6, tag=5)
+    desc.e = desc.n
+    _, llr = transmit(desc, 6.0, 21)
+    positions, _ = selection(desc)
+    extension = np.flatnonzero(positions >= (desc.graph.nc - 2) * desc.z)[0]
+    llr[extension] = 15 if llr[extension] < 0 else -15
+    combined = combine(desc, llr)
+    _, old_iterations, old_passed, _ = reference_decode(desc, combined, extension_rows=True)
+    check(old_iterations == desc.max_iter and not old_passed,
+          f"with its extension rows in the parity test a block with one wrong extension sign "
+          f"runs {old_iterations} iterations, PARITY_OK {int(old_passed)}")
+    post, iterations, passed, _ = reference_decode(desc, combined)
+    result = decode(desc, combined)
+    block = run_block(desc.pack(), llr)
+    check(result.parity_ok and result.iterations < desc.max_iter and block.crc_ok
+          and list(result.posterior) == post and (result.iterations, result.parity_ok) == (iterations, passed),
+          f"with the core rows alone it stops after {result.iterations} iterations with PARITY_OK and CRC_OK")
+
+
 def check_table():
     words, assignments, _ = build_table()
     check(read_table(TABLE_PATH) == words, "table.hex matches the generator")
@@ -253,6 +276,7 @@ def main():
     check_table()
     check_strided()
     check_reference()
+    check_extension_sign()
     check_high_snr()
     check_low_snr()
     print(f"{len(failures)} failures")

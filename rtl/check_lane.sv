@@ -325,6 +325,8 @@ module check_lane #(
   end
 
   // CHECKS
+  // A row that ends on an extension edge is left out of the parity test. Its degree-1
+  // extension bit can always meet it, and a stored sign of -15 never would.
   logic parity;
   logic parity_next;
 
@@ -340,7 +342,7 @@ module check_lane #(
       flip <= 1'b0;
     end
     else begin
-      row_fail <= advance & v_valid & v_last & active & parity_next;
+      row_fail <= advance & v_valid & v_last & ~v_ext & active & parity_next;
       flip <= advance & v_valid & ~v_ext & active & (updated[7] ^ v_hd_old);
     end
   end
