@@ -451,8 +451,9 @@ One edge of one row group enters each cycle.
    * - rotate 1, 2
      - forward rotator
    * - V2C
-     - subtract old C2V from the record, keep 8-bit V2C in the lane's delay
-       line, saturate to 5 bits
+     - subtract old C2V from the record in 9 bits, saturate to ±127, keep
+       this 8-bit V2C in the lane's delay line, saturate it to 5 bits for
+       the search
    * - search
      - min1, min2, index, sign product
    * - C2V
