@@ -48,6 +48,20 @@ resets. A core reset discards the block in progress, the held descriptor, the
 table-ready state and the counters. The table contents are not cleared, but
 ``CTRL.TABLE_OK`` must be set again before the next descriptor is accepted.
 
+A core reset also ends every open packet: the new LLRs and HARQ-in beats of
+the block in progress, and its HARQ-out and decision beats. Beats already
+transferred belong to the dropped block, and an output packet stops without
+its ``tlast`` beat. The core does not know which beats a source or sink
+still holds, so the stream neighbours must discard the remainder of every
+open packet, and the sinks the part they have received, before ``rst_n`` is
+released. After the reset the core starts each stream afresh. The new-LLR
+and HARQ-in ports keep ``tready`` low until a descriptor has been taken and
+its block opens the port, and the first beat taken then is beat 0 of that
+block. A beat left over from the dropped block would be taken as new data,
+and a ``tlast`` out of place only sets ``LEN_ERR``. A descriptor that was
+still offered and not taken when the reset came is taken as a new block once
+descriptors are accepted again.
+
 A reset of the core alone leaves the APB domain running. An APB access to a
 core-domain register (see the register map) while the core is in reset, or
 that is still waiting when the core enters reset, completes with
