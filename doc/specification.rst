@@ -585,14 +585,18 @@ The scheduler sends one descriptor for each row group (record row and
 rotation, ``nw``, whether the record is read, extension row and slot) into a
 two-entry queue, one row group ahead of issue. The read-ahead fetches the
 head descriptor into a single buffer once the lanes have taken the previous
-record. The lanes take it when the row group's first edge is in the capture
-stage, and ``stall`` is raised for that cycle if the buffer will not be
-ready. The record's address then waits in a four-entry queue until the
-lanes hand over the new record, in the cycle that the row group's last edge
-is searched. Because writes come before reads, a record is written within
-``ceil(nw/6)`` cycles, which is never more than the layer's degree, so the
-write-behind needs no stall of its own. Sign bits past the last
-non-extension edge are written as zero.
+record, so a record is read at most one row group before its use. Its
+previous version was handed over when the same row group was searched an
+iteration earlier, with at least one layer wait and two whole layers in
+between, so the read never overtakes that record's write. The lanes take the
+record when the row group's first edge is in the capture stage, and
+``stall`` is raised for that cycle if the buffer will not be ready. The
+record's address then waits in a four-entry queue until the lanes hand over
+the new record, in the cycle that the row group's last edge is searched.
+Because writes come before reads, a record is written within ``ceil(nw/6)``
+cycles, which is never more than the layer's degree, so the write-behind
+needs no stall of its own. Sign bits past the last non-extension edge are
+written as zero.
 
 The read-ahead, the write-behind and the table prefetch keep running while
 stalled. Only the frozen stages and the posterior reads stop.
