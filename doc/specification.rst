@@ -652,6 +652,9 @@ Staging
 The intake walks the new LLRs from the first received column, skips the
 fillers and wraps at ``N``, and writes them as column-aligned beats. Every
 lap starts at a column boundary, so the first lap is written as whole beats.
+It ends at the last received position before the first received column,
+fillers skipped, so the first lap writes each staged beat once and never
+returns to the beat that it began with.
 The later laps are added by read-modify-write, one beat at a time, which
 takes eight cycles a beat in the posterior store and more in the check
 store. A staging write carries ``last`` on a column's
