@@ -41,12 +41,15 @@ rises and enters it three edges after the pin falls. Every flop of the domain
 then resets synchronously.
 
 While the core is in reset, every stream input holds ``tready`` low and every
-stream output holds ``tvalid`` low. This includes the cycles between the pin
-falling and the logic entering reset: each input ``tready`` is gated by the
-registered reset request, so no beat is accepted at the edge where the logic
-resets. A core reset discards the block in progress, the held descriptor, the
-table-ready state and the counters. The table contents are not cleared, but
-``CTRL.TABLE_OK`` must be set again before the next descriptor is accepted.
+stream output holds ``tvalid`` low. Each input ``tready`` is gated by the
+registered reset request, which rises one cycle before the flops reset, so
+no beat is accepted at the edge where the logic resets. Beats can still be
+transferred at the edges between the pin falling and that request, and an
+output can still hand over its beat at the edge where the logic resets.
+Input beats taken there are dropped with the block in progress. A core reset
+discards the block in progress, the held descriptor, the table-ready state
+and the counters. The table contents are not cleared, but ``CTRL.TABLE_OK``
+must be set again before the next descriptor is accepted.
 
 A core reset also ends every open packet: the new LLRs and HARQ-in beats of
 the block in progress, and its HARQ-out and decision beats. Beats already
