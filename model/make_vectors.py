@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import numpy as np
 
 from base_graph import GRAPHS, stride
-from onaway_model import Descriptor, pack_lanes, run_block
+from onaway_model import Descriptor, pack_lanes, run_block, selection
 from transmitter import channel, encode, information, rate_match
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -26,7 +26,7 @@ class Case:
         self.next_tag = 1
 
     def send(self, snr_db, seed, bits=None, earlier=None, share=None, llr_floor=-127,
-             crc_name=None, zero_punctured=False, **fields):
+             crc_name=None, zero_punctured=False, opposed=(), **fields):
         """Run one transmission through the channel and the model."""
         desc = Descriptor(tag=self.next_tag, **fields)
         self.next_tag += 1
@@ -35,7 +35,15 @@ class Case:
         rng = np.random.default_rng(seed)
         if bits is None:
             bits = information(desc, rng, crc_name, zero_punctured)
-        llr = channel(rate_match(desc, encode(desc, bits)), snr_db, rng)
+        sent = rate_match(desc, encode(desc, bits))
+        llr = channel(sent, snr_db, rng)
+
+        # buffer positions received at full magnitude with the wrong sign
+        positions, _ = selection(desc)
+        for position in opposed:
+            where = positions == position
+            assert where.any(), f"position {position} is not received"
+            llr[where] = np.where(sent[where] == 1, 127, -127)
         llr[llr == -127] = llr_floor
         harq_in = earlier.harq_out if desc.harq else None
         block = run_block(desc.pack(), llr, harq_in)
@@ -185,6 +193,33 @@ def lanes():
     return case
 
 
+def directed():
+    case = Case("directed")
+
+    # full first laps from k0 = 17Z and 56Z, which start inside a 16-LLR beat, the second combined with the first
+    first = case.send(0.0, 800, bg=1, z=15, rv=1, e=990, max_iter=4)
+    case.send(0.0, 801, bits=first.sent, earlier=first, bg=1, z=15, rv=3, harq=1, e=990, max_iter=4)
+    case.send(2.0, 802, bg=1, z=15, rv=2, fillers=10, share=1.0, max_iter=4)
+
+    # one extension-parity LLR received at full magnitude with the wrong sign
+    z = 16
+    case.send(8.0, 803, bg=1, z=z, rv=0, share=1.0, max_iter=8, opposed=[24 * z + 5])
+    case.send(8.0, 804, bg=1, z=z, rv=0, share=1.0, max_iter=8, opposed=[40 * z + 11, 63 * z + 15])
+
+    # saturated LLRs with a few opposed, so saturated posteriors meet opposing messages
+    case.send(20.0, 805, bg=1, z=16, rv=0, share=1.0, max_iter=5, opposed=[3, 77, 200, 333])
+    case.send(20.0, 806, bg=2, z=8, rv=0, share=1.0, fillers=6, max_iter=5, opposed=[0, 9, 30, 41, 66])
+
+    # core layers alone at the smallest lifting sizes, for the record read-ahead
+    for number, z in enumerate((2, 3, 4, 5, 6, 8)):
+        case.send(1.0 - 0.5 * (number % 2), 810 + number, bg=2, z=z, rv=0, e=12 * z, max_iter=8)
+
+    # a short HARQ pair for the core resets with streams stopped in mid-packet
+    first = case.send(0.0, 820, bg=2, z=16, rv=0, share=0.6, fillers=5, max_iter=3)
+    case.send(0.0, 821, bits=first.sent, earlier=first, bg=2, z=16, rv=2, harq=1, share=0.6, fillers=5, max_iter=4)
+    return case
+
+
 def summary(case, counts):
     blocks, llr, hin, hout, dec = counts
     cycles = sum(block_cycles(block) for block in case.blocks)
@@ -207,7 +242,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     folder = parser.parse_args().out
     os.makedirs(folder, exist_ok=True)
-    for build in (workload, bg1_sizes, bg2_sizes, harq, stop, small, lanes):
+    for build in (workload, bg1_sizes, bg2_sizes, harq, stop, small, lanes, directed):
         case = build()
         summary(case, case.write(folder))
 

@@ -90,7 +90,7 @@ def edge_field(graph, column, shifts, banks):
     return field
 
 
-def build_table():
+def build_table(relabel=(0, 1, 2)):
     words = [0] * TABLE_WORDS
     assignments = {}
     next_word = EDGE_BASE
@@ -98,6 +98,8 @@ def build_table():
     for bg in (1, 2):
         graph = GRAPHS[bg]
         banks, slots = assign_banks(graph)
+        banks = [relabel[bank] for bank in banks]
+        check_banks(graph, banks)
         assignments[bg] = (banks, slots)
 
         # column directory
@@ -137,8 +139,13 @@ def read_table(path=TABLE_PATH):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=TABLE_PATH)
-    path = parser.parse_args().out
-    words, assignments, used = build_table()
+    parser.add_argument("--relabel", default="0,1,2",
+                        help="new number of banks 0, 1 and 2; any order is an equally valid table")
+    options = parser.parse_args()
+    path = options.out
+    relabel = tuple(int(bank) for bank in options.relabel.split(","))
+    assert sorted(relabel) == list(range(BANKS)), "--relabel must order the banks 0 to 2"
+    words, assignments, used = build_table(relabel)
     write_table(words, path)
     for bg, (banks, slots) in assignments.items():
         print(f"BG{bg} bank assignment (column: bank/slot)")
