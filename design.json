@@ -78,7 +78,8 @@
       "+test=reset_apb",
       "+test=table",
       "+test=stall +seed=2",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=directed +seed=3 +table=table_banks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -120,6 +120,7 @@ module onaway_ldpc_tb;
   string       test       = "workload";
   string       case_name  = "";
   string       cases_dir  = "tests/cases";
+  string       table_name = "table";       // table image, any valid bank numbering
   int unsigned seed       = 1;
   int unsigned rng_state  = 32'h1234_5678;
   int          errors     = 0;
@@ -234,7 +235,7 @@ module onaway_ldpc_tb;
     $readmemh({stem, ".hin.hex"}, hin_mem);
     $readmemh({stem, ".hout.hex"}, hout_mem);
     $readmemh({stem, ".dec.hex"}, dec_mem);
-    $readmemh({cases_dir, "/table.hex"}, table_mem);
+    $readmemh({cases_dir, "/", table_name, ".hex"}, table_mem);
 
     blocks = int'(count_mem[0]);
     if (blocks < 1 || blocks > MAX_BLOCKS)
@@ -569,6 +570,7 @@ module onaway_ldpc_tb;
   int tail_hold       = 0;             // cycles
   longint tail_until  = -1;
   bit offered [3]     = '{1'b0, 1'b0, 1'b0};
+  bit paused  [3]     = '{1'b0, 1'b0, 1'b0};   // no new beat once the one on offer is taken
 
   function automatic bit sink_ready(int sink);
     case (sink_mode[sink])
@@ -611,7 +613,7 @@ module onaway_ldpc_tb;
     if (stream_done(s)) begin
       offered[s] = 1'b0;
     end else if (taken || !offered[s]) begin
-      offered[s] = random_below(100) >= gap_percent;
+      offered[s] = random_below(100) >= gap_percent && !paused[s];
     end
     b     = offered[s] ? schedule[entry[s]] : 0;
     index = offered[s] ? first_beat[s][b] + beat[s] : 0;
@@ -1000,9 +1002,12 @@ module onaway_ldpc_tb;
   localparam int PHASE_HELD    = 4;
   localparam int PHASE_IDLE    = 5;
 
-  // Reset of the core alone in one phase of a block, then a clean block from the first cycle
-  task automatic reset_core_once(int phase, real fall_offset, real rise_offset, int hold_edges, bit apb_checks);
-    int          first  = valid_block(0);
+  // Reset of the core alone in one phase of a block, then a clean block from the first cycle.
+  // With stop_streams the sources and sinks stop in mid-packet before the reset and resume after
+  // it, and the sources then start the next block, as the interface requires of them.
+  task automatic reset_core_once(int phase, real fall_offset, real rise_offset, int hold_edges, bit apb_checks,
+                                 int played = -1, bit stop_streams = 1'b0);
+    int          first  = played < 0 ? valid_block(0) : played;
     int          second = valid_block(1) < 0 ? first : valid_block(1);
     int          base   = scheduled;
     int          opened = phase == PHASE_IDLE ? 0 : 2;
@@ -1016,7 +1021,7 @@ module onaway_ldpc_tb;
       add_block(first);
       add_block(second);
     end
-    if (phase == PHASE_READOUT) sink_mode[1] = SINK_STOPPED;
+    if (phase == PHASE_READOUT && !stop_streams) sink_mode[1] = SINK_STOPPED;
 
     progress_cycle = cycle;
     case (phase)
@@ -1027,7 +1032,10 @@ module onaway_ldpc_tb;
         idle_cycles(4);
       end
       PHASE_READOUT: begin
-        while (s_dec_tvalid !== 1'b1) patient_step("readout phase");
+        if (stop_streams)
+          while (!reached(DEC, base, 2)) patient_step("readout phase");
+        else
+          while (s_dec_tvalid !== 1'b1) patient_step("readout phase");
         idle_cycles(6);
       end
       PHASE_HELD: wait_until_passed(DESC, base + 1, "held descriptor");
@@ -1037,13 +1045,15 @@ module onaway_ldpc_tb;
       end
     endcase
 
+    if (stop_streams) stop_in_packet(base, first);
+
     // Offsets stay clear of the falling edge: Verilator loses the opposite edge's event when a
     // process that waited for one edge resumes from a delay exactly on the other.
     @(posedge clk);
     #(fall_offset * period_ns);
     rst_n = 1'b0;
     while (!core_in_reset) core_step();
-    sink_mode[1] = SINK_READY;
+    if (!stop_streams) sink_mode[1] = SINK_READY;
 
     if (apb_checks) begin
       logic [31:0] data;
@@ -1059,6 +1069,11 @@ module onaway_ldpc_tb;
     #(rise_offset * period_ns);
     rst_n = 1'b1;
     wait_core_running();
+    if (stop_streams) begin
+      idle_cycles(11);
+      paused    = '{1'b0, 1'b0, 1'b0};
+      sink_mode = '{SINK_READY, SINK_READY};
+    end
 
     // No descriptor is taken before TABLE_OK is written again, so the counters can be read clear
     if (apb_checks) begin
@@ -1083,6 +1098,56 @@ module onaway_ldpc_tb;
     wait_done($sformatf("block after a core reset in phase %0d", phase));
     apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
     apb_expect(ADDR_CRC_FAILS, 32'(fails_since_reset));
+  endtask
+
+  // Sources stop after their beat on offer is taken and sinks drop tready, so at least one
+  // stream of the block stands in mid-packet when the reset comes. A source whose packet has
+  // not started keeps its first beat on offer, because AXI4-Stream does not let it withdraw.
+  function automatic bit in_packet(int s, int position);
+    return reached(s, position, 1) && !passed(s, position);
+  endfunction
+
+  task automatic stop_in_packet(int position, int b);
+    bit open_packet = 1'b0;
+
+    paused    = '{1'b0, 1'b1, 1'b1};
+    sink_mode = '{SINK_STOPPED, SINK_STOPPED};
+    progress_cycle = cycle;
+    while ((in_packet(LLR, position) && llr_tvalid) || (in_packet(HIN, position) && harq_in_tvalid))
+      patient_step("sources stopping");
+    idle_cycles(17);
+    for (int s = LLR; s < STREAMS; s++)
+      if (in_packet(s, position)) open_packet = 1'b1;
+    if (!open_packet) fail($sformatf("block %0d has no stream in mid-packet at the reset", b));
+    $display("reset with streams stopped: llr %0d, harq_in %0d, harq_out %0d, dec %0d of %0d, %0d, %0d, %0d beats",
+             entry[LLR] == position ? beat[LLR] : -1, entry[HIN] == position ? beat[HIN] : -1,
+             entry[HOUT] == position ? beat[HOUT] : -1, entry[DEC] == position ? beat[DEC] : -1,
+             beat_count[LLR][b], beat_count[HIN][b], beat_count[HOUT][b], beat_count[DEC][b]);
+  endtask
+
+  // The case with long holds on both outputs, then core resets with the streams stopped in
+  // mid-packet, around the case's last block with HARQ in
+  task automatic test_directed();
+    int          combined = -1;
+    logic [31:0] stalls;
+
+    sink_mode      = '{SINK_HOLDS, SINK_HOLDS};
+    hold_ready_max = 40;
+    hold_stop_max  = 120;
+    gap_percent    = 20;
+    queue_case();
+    wait_done(test);
+    apb_read(ADDR_STALL_CYCLES, stalls);
+    $display("STALL_CYCLES %0d", stalls);
+
+    sink_mode   = '{SINK_READY, SINK_READY};
+    gap_percent = 0;
+    for (int b = 0; b < blocks; b++)
+      if (block_valid[b] && beat_count[HIN][b] > 0) combined = b;
+    if (combined < 0) fatal("directed needs a block with HARQ in");
+    reset_core_once(PHASE_INTAKE,  0.17, 0.58, 5, 1'b0, combined, 1'b1);
+    reset_core_once(PHASE_COMBINE, 0.44, 0.09, 8, 1'b0, combined, 1'b1);
+    reset_core_once(PHASE_READOUT, 0.73, 0.36, 6, 1'b0, combined, 1'b1);
   endtask
 
   task automatic test_reset_core();
@@ -1230,6 +1295,7 @@ module onaway_ldpc_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("table=%s", table_name));
     case (test)
       "backpressure": case_name = "harq";
       "reset_core", "reset_apb", "table", "stall": case_name = "small";
@@ -1240,7 +1306,7 @@ module onaway_ldpc_tb;
     if (rng_state == 0) rng_state = 32'h1;
 
     #0.1;
-    $display("run %s, case %s, seed %0d, clk period %0.4f ns", test, case_name, seed, period_ns);
+    $display("run %s, case %s, table %s, seed %0d, clk period %0.4f ns", test, case_name, table_name, seed, period_ns);
     load_vectors();
 
     // Both resets from the start, released apart and off the clock edges
@@ -1266,6 +1332,7 @@ module onaway_ldpc_tb;
       "reset_apb":                                   test_reset_apb();
       "table":                                       test_table();
       "stall":                                       test_stall();
+      "directed":                                    test_directed();
       default: fatal($sformatf("unknown test %s", test));
     endcase
     final_checks();
