@@ -49,15 +49,22 @@ define stage
 	fi
 endef
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/onaway_ldpc.sdc \
+# Only the parts of design.json that synthesis reads count, so a new bench
+# run does not restart the flow.
+DESIGN_SYNTH := $(BUILD)/design_synth.json
+SYNTH_INPUTS = $(DESIGN_SYNTH) $(RTL_FILES) constraints/onaway_ldpc.sdc \
   flow/config.mk flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
-CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/icg_split.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/route.mk
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
+	@mkdir -p $(BUILD)
+	@python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
+	  json.dump({k: d.get(k) for k in ("top", "files", "inc", "defines", "macros")}, sys.stdout, indent=1)' \
+	  > $(DESIGN_SYNTH)
 	$(call stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb)
 
 floorplan: synth
@@ -90,6 +97,7 @@ check-floorplan-bad: place
 	grep -q '^FAIL pins: harq_out' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL macros:' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL keepout:' $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL keepout: 1 signal nets routed below M6' $(BUILD)/floorplan_bad.txt
 	@echo "check-floorplan-bad: the check failed on every planted fault"
 
 report-place: place
@@ -124,8 +132,13 @@ ci-flow:
 	$(MAKE) early
 
 # SIGN-OFF
+# The own checks run even when the command fails, and either failure fails
+# the target.
 signoff: final
-	signoff run $(SIGNOFF_TOML)
+	status=0; \
+	signoff run $(SIGNOFF_TOML) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-own || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

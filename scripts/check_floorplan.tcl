@@ -42,6 +42,9 @@ foreach name {DIE_AREA CORE_AREA UTILIZATION_TARGET ASPECT_TARGET KEEPOUT_SIZE M
 result settings 1 "read from flow/config.mk, flow/floorplan.mk and flow/place.mk"
 
 set database build/flow/results/asap7/onaway_ldpc/base/3_place.odb
+if {[file readable build/flow/results/asap7/onaway_ldpc/base/6_final.odb]} {
+  set database build/flow/results/asap7/onaway_ldpc/base/6_final.odb
+}
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
@@ -161,6 +164,32 @@ foreach net [$block getNets] {
   }
 }
 result keepout [expr {$low_wires == 0}] "$low_wires supply shapes below M6 in the keep-out"
+
+# Signal wires end inside the keep-out if they enter it, since its other
+# two sides are the die's edges, so their points are enough.
+set low_signals {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != $::odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] <= 5
+        && $x > $ko_x1 && $y > $ko_y1 && $x <= $die_x2 && $y <= $die_y2} {
+      lappend low_signals [$net getName]
+      break
+    }
+  }
+}
+result keepout [expr {[llength $low_signals] == 0}] \
+  "[llength $low_signals] signal nets routed below M6 in the keep-out [lrange $low_signals 0 4]"
 
 # PINS
 # Side, layers and patterns of each group, as the floorplan places them.

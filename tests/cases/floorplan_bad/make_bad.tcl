@@ -1,6 +1,7 @@
-# Plants three floorplan faults in a copy of the placed design: a HARQ-out
+# Plants four floorplan faults in a copy of the placed design: a HARQ-out
 # pin moved to the north edge, a check-store macro turned so that its pins
-# face away from its channel, and a cell moved into the keep-out.
+# face away from its channel, a cell moved into the keep-out and a signal
+# wire on M2 inside it.
 read_db build/flow/results/asap7/onaway_ldpc/base/3_place.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -31,6 +32,19 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && ![string match TAP* [[$inst getMaster] getName]]} {
     $inst setLocation [expr {[$die xMax] - 10000}] [expr {[$die yMax] - 10000}]
+    break
+  }
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer M2] ROUTED
+    $encoder addPoint [expr {[$die xMax] - 15000}] [expr {[$die yMax] - 5000}]
+    $encoder addPoint [expr {[$die xMax] - 5000}] [expr {[$die yMax] - 5000}]
+    $encoder end
     break
   }
 }
