@@ -71,6 +71,7 @@ module apb_regs #(
   // core side
   logic [4:0]   window;
   logic         resetting;
+  logic         busy_held;
   logic         apb_quiet_seen;
   logic         ack_pending;
   logic         ack_done;
@@ -82,10 +83,14 @@ module apb_regs #(
   logic [15:0]  core_cycles;
   logic [31:0]  counter;
 
+  // Busy is decoded from the block state, so it is registered before it crosses.
+  always_ff @(posedge clk)
+    busy_held <= rst ? 1'b0 : busy;
+
   sync_2ff #(.WIDTH(2)) u_core_state (
     .clk (pclk),
     .rst (prst),
-    .d   ({resetting, busy}),
+    .d   ({resetting, busy_held}),
     .q   ({core_resetting, core_busy})
   );
 
