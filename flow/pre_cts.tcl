@@ -1,3 +1,11 @@
+source $::env(PROJECT_DIR)/flow/icg_split.tcl
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on the middle layers.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCKS
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # before the registers that drive them. Their clock pins are taken off here
 # and hung on the register tree after it is built (post_cts.tcl). Each macro
