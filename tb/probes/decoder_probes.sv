@@ -1,0 +1,170 @@
+// Internal checks and event counts of the decoder, bound into the RTL for the probe build of the testbench.
+`timescale 1ns/1ps
+
+package probe_counts;
+  int queue_full_stalls [3];
+  int longest_stall;
+  int v2c_high;
+  int v2c_low;
+  int record_reads;
+  int record_reads_behind_write;
+endpackage
+
+// Posterior banks: a full queue that takes the macro from a read
+module posterior_probe (
+  input logic       clk,
+  input logic       rst,
+  input logic [2:0] preempt,
+  input logic       queue_stall
+);
+  logic held = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < 3; b++)
+        if (preempt[b]) probe_counts::queue_full_stalls[b]++;
+
+      // The queue drains in the cycle it takes the macro, so its stall lasts one cycle.
+      if (queue_stall && held) $error("posterior_store: queue-full stall in two cycles in a row");
+      held <= queue_stall;
+    end
+    else begin
+      held <= 1'b0;
+    end
+  end
+endmodule
+
+// Stall conditions of the decoder, other than full output FIFOs
+module stall_probe #(
+  parameter int LIMIT = 64
+) (
+  input logic clk,
+  input logic rst,
+  input logic queue_stall,
+  input logic ra_stall,
+  input logic out_full
+);
+  int run = 0;
+
+  always @(posedge clk) begin
+    if (rst || !(queue_stall || ra_stall) || out_full) begin
+      run = 0;
+    end
+    else begin
+      run++;
+      if (run > probe_counts::longest_stall) probe_counts::longest_stall = run;
+      if (run == LIMIT + 1) $error("scheduler: stall held %0d cycles with the output FIFOs free", run);
+    end
+  end
+endmodule
+
+// Lane V2C: the 8-bit message is sat8 of the difference, at both limits
+module lane_probe (
+  input logic              clk,
+  input logic              rst,
+  input logic              advance,
+  input logic              active,
+  input logic              c_valid,
+  input logic              c_ext,
+  input logic signed [8:0] diff,
+  input logic signed [4:0] c_c2v,
+  input logic [7:0]        v2c
+);
+  logic signed [8:0] expected;
+
+  assign expected = diff > 9'sd127 ? 9'sd127 : diff < -9'sd127 ? -9'sd127 : diff;
+
+  always @(posedge clk) begin
+    if (!rst && advance && active && c_valid && !c_ext) begin
+      if ($signed({v2c[7], v2c}) != expected)
+        $error("check_lane: V2C %0d for a difference of %0d", $signed(v2c), diff);
+      if (diff > 9'sd127 && c_c2v < 0) probe_counts::v2c_high++;
+      if (diff < -9'sd127 && c_c2v > 0) probe_counts::v2c_low++;
+    end
+  end
+endmodule
+
+// Check store: a record word is read only after its last write-back has been issued
+module record_probe (
+  input logic        clk,
+  input logic        rst,
+  input logic        grant_rec_read,
+  input logic [10:0] ra_rec_row,
+  input logic [2:0]  ra_rot,
+  input logic [3:0]  ra_nw,
+  input logic [1:0]  ra_issued,
+  input logic [2:0]  wq_count,
+  input logic [10:0] wq_row [4],
+  input logic [2:0]  wq_rot [4],
+  input logic [3:0]  wq_nw [4],
+  input logic        wb_busy,
+  input logic [10:0] wb_row,
+  input logic [2:0]  wb_rot,
+  input logic [3:0]  wb_nw,
+  input logic [1:0]  wb_issued
+);
+  // Word j of a record at row r with rotation t sits in macro (t + j) mod 6, row r + (t + j) / 6
+  function automatic bit holds(int row, int rot, int nw, int first, int macro, int address);
+    for (int j = first; j < nw; j++)
+      if ((rot + j) % 6 == macro && row + (rot + j) / 6 == address) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && grant_rec_read) begin
+      automatic bit behind = 1'b0;
+      probe_counts::record_reads++;
+      for (int i = 0; i < 6; i++) begin
+        automatic int j = 6 * int'(ra_issued) + i;
+        automatic int macro = (int'(ra_rot) + j) % 6;
+        automatic int address = int'(ra_rec_row) + (int'(ra_rot) + j) / 6;
+        if (j >= int'(ra_nw)) continue;
+        for (int e = 0; e < 4; e++)
+          if (e < int'(wq_count) && holds(wq_row[e], wq_rot[e], wq_nw[e], 0, macro, address)) behind = 1'b1;
+        if (wb_busy && holds(wb_row, wb_rot, wb_nw, 6 * int'(wb_issued), macro, address)) behind = 1'b1;
+      end
+      if (behind) begin
+        probe_counts::record_reads_behind_write++;
+        $error("check_store: record row %0d read while a write-back to it is still queued", ra_rec_row);
+      end
+    end
+  end
+endmodule
+
+module probe_report (
+  input logic clk
+);
+  final begin
+    $display("PROBE queue_full_stalls %0d (banks %0d %0d %0d)",
+             probe_counts::queue_full_stalls[0] + probe_counts::queue_full_stalls[1] + probe_counts::queue_full_stalls[2],
+             probe_counts::queue_full_stalls[0], probe_counts::queue_full_stalls[1], probe_counts::queue_full_stalls[2]);
+    $display("PROBE longest_decoder_stall %0d", probe_counts::longest_stall);
+    $display("PROBE v2c_saturated_high %0d", probe_counts::v2c_high);
+    $display("PROBE v2c_saturated_low %0d", probe_counts::v2c_low);
+    $display("PROBE record_reads %0d", probe_counts::record_reads);
+    $display("PROBE record_reads_behind_write %0d", probe_counts::record_reads_behind_write);
+  end
+endmodule
+
+// BINDINGS
+bind posterior_store posterior_probe u_probe (
+  .clk(clk), .rst(rst), .preempt(preempt), .queue_stall(queue_stall)
+);
+
+bind scheduler stall_probe u_probe (
+  .clk(clk), .rst(rst), .queue_stall(queue_stall), .ra_stall(ra_stall), .out_full(out_full)
+);
+
+bind check_lane lane_probe u_probe (
+  .clk(clk), .rst(rst), .advance(advance), .active(active), .c_valid(c_valid), .c_ext(c_ext),
+  .diff(diff), .c_c2v(c_c2v), .v2c(v2c)
+);
+
+bind check_store record_probe u_probe (
+  .clk(clk), .rst(rst), .grant_rec_read(grant_rec_read),
+  .ra_rec_row(ra_rec_row), .ra_rot(ra_rot), .ra_nw(ra_nw), .ra_issued(ra_issued),
+  .wq_count(wq_count), .wq_row(wq_row), .wq_rot(wq_rot), .wq_nw(wq_nw),
+  .wb_busy(wb_busy), .wb_row(wb_row), .wb_rot(wb_rot), .wb_nw(wb_nw), .wb_issued(wb_issued)
+);
+
+bind onaway_ldpc probe_report u_probe_report (.clk(clk));
