@@ -7,6 +7,33 @@ one kind of failure: ordinary operation, limits and mode changes, and the
 budgets. The passes worked concrete cases through the plan and reported only
 faults they could show. The plan was fixed as the table says.
 
+A second round read the plan again, once the RTL was running, and raised six
+cases. Each got a directed test against the design as it then stood. Two
+held for the plan and stand in the table as R9 and R10. The other four were
+already answered by the design:
+
+* A full posterior write queue takes the macro from the due read, so its
+  stall lasts one cycle and the queue always drains.
+* V2C is ``sat8`` of the difference in the arithmetic, the lanes and the
+  model. Only the edge pipeline's table left it out, and now states it.
+* The single-record read-ahead fetches a record at most one row group before
+  use, long after the record's last write.
+* A full first lap ends just before the first received column, so it never
+  rewrites a column-aligned staged beat.
+
+The probe build at commit 4ad7515 (below) gave these figures over the
+twelve bench runs. Write queues raised 323 queue-full stalls (in
+``bg2_sizes``, ``harq``, ``stop``, ``backpressure`` and ``directed``), each
+of one cycle, and no decoder stall other than the output FIFOs' lasted more
+than 6 cycles. 1,859 V2C values were saturated at +127 against a negative
+old message and 1,747 at -127 against a positive one, each equal to
+``sat8`` of its difference. Of 73,598 record reads, none was of a word
+whose write-back was still queued, including BG2 with the core layers alone
+at Z = 2, 3, 4, 5, 6 and 8 under output holds. In the bench run
+``directed``, BG1 at Z = 15 with E = 990 from RV 1 and from RV 3, the second
+combined with the first, matches the model's HARQ-out buffers and
+decisions.
+
 These figures were recomputed and found to close: 624 of 768 posterior
 words, 415,488 of 479,232 check-store bits, about 43 kbit of table, 1,940 to
 1,947 cycles for BG1's core layers at Z = 384 without stalls, the SRAM read
@@ -107,6 +134,42 @@ strided word and rotation formulas.
      - The SRAM wrappers come with the project's own overwrite models,
        named as each macro's model for sign-off.
      - Every bench run and the project's own simulations use those models.
+   * - R9
+     - BG1 with every extension layer active and one extension-parity LLR
+       received at -127 with the wrong sign. Its stored ``X`` is -15 and a
+       C2V reaches only 14, so the extension row fails in every iteration
+       and a block that has decoded runs to ``max_iter``.
+     - medium
+     - The early stop tests the core rows alone. An extension row is always
+       met by its degree-1 bit, so core decisions that meet the core checks
+       are a codeword's. A flip anywhere in the iteration still fails it.
+     - Bench run ``directed``: two BG1 Z = 16 blocks at 8 dB with one and
+       two opposed extension LLRs stop after 2 of 8 iterations, status
+       compared with the model.
+   * - R10
+     - ``rst_n`` alone after beat 600 of 1,584 LLR beats. A source that keeps
+       running offers beat 601 after the reset, and the core takes the rest
+       of the old block as the next block's data. Nothing said who ends an
+       open packet.
+     - medium
+     - A core reset ends every open packet. The stream neighbours discard
+       the remainders before release, and the core starts each stream at the
+       next block's beat 0.
+     - Bench run ``directed``: core resets with the LLR source stopped in
+       mid-packet, with HARQ in and HARQ out stopped in mid-packet, and with
+       the decision sink stopped after two beats. The next block is checked
+       against the model.
+
+The probe build of the testbench (``make check-probes``) binds internal
+checks into the decoder, because the sign-off bench may not reach inside the
+design. It runs every bench run and fails when a write queue's stall lasts
+two cycles, when a stall other than the output FIFOs' lasts over 64 cycles,
+when a V2C differs from ``sat8`` of its difference, or when a record word is
+read while a write-back to it is still queued. It also fails when no run
+reaches a queue-full stall or a saturated V2C at either limit.
+``make check-probes-bad`` plants one fault for each check and passes only
+when each fails with its own message. Neither target is part of ``make ci``
+yet.
 
 Notes that are not faults:
 
