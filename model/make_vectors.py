@@ -201,6 +201,10 @@ def directed():
     case.send(0.0, 801, bits=first.sent, earlier=first, bg=1, z=15, rv=3, harq=1, e=990, max_iter=4)
     case.send(2.0, 802, bg=1, z=15, rv=2, fillers=10, share=1.0, max_iter=4)
 
+    # a full lap from RV 1 at Z = 112: staged check-store columns end exactly at a row end,
+    # and column 14 is staged after column 20, whose rows follow its own
+    case.send(3.0, 822, bg=1, z=112, rv=1, share=1.0, max_iter=4)
+
     # one extension-parity LLR received at full magnitude with the wrong sign
     z = 16
     case.send(8.0, 803, bg=1, z=z, rv=0, share=1.0, max_iter=8, opposed=[24 * z + 5])
