@@ -53,6 +53,20 @@ foreach inst [$block getInsts] {
     puts "post_cts: [$inst getName] has no ungated register beside it, back on [$leaf getName]"
   } else {
     set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+
+    # A leaf's registers sit around its buffer, while the macro's clock pin
+    # is on its far edge, so on the leaf it was clocked 50 to 90 ps after
+    # them and every write pin missed hold. The macro takes the leaf
+    # buffer's input instead.
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set leaf [[$driver findITerm A] getNet]
+    }
     puts "post_cts: [$inst getName] on [$leaf getName]"
   }
   [$inst findITerm clk] connect $leaf
@@ -66,7 +80,9 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
 estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
 repair_timing_helper -setup
+write_db $::env(RESULTS_DIR)/4_1_setup.odb
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
