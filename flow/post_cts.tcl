@@ -53,11 +53,13 @@ foreach inst [$block getInsts] {
     puts "post_cts: [$inst getName] has no ungated register beside it, back on [$leaf getName]"
   } else {
     set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    puts "post_cts: [$inst getName] on [$leaf getName]"
 
     # A leaf's registers sit around its buffer, while the macro's clock pin
-    # is on its far edge, so on the leaf it was clocked 50 to 90 ps after
-    # them and every write pin missed hold. The macro takes the leaf
-    # buffer's input instead.
+    # is on its far edge, so on the leaf itself it was clocked 50 to 90 ps
+    # after them and every write pin missed hold. The macro gets a buffer of
+    # its own beside the leaf buffer, driven from the same net, so the long
+    # wire to the macro loads neither the leaf nor the net above it.
     set driver ""
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -65,13 +67,23 @@ foreach inst [$block getInsts] {
       }
     }
     if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      set leaf [[$driver findITerm A] getNet]
+      set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkbuf_$name]
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      set leaf [odb::dbNet_create $block clknet_$name]
+      $leaf setSigType CLOCK
+      [$buffer findITerm Y] connect $leaf
+      set box [$driver getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      puts "post_cts: [$inst getName] on its own buffer from [[[$driver findITerm A] getNet] getName]"
     }
-    puts "post_cts: [$inst getName] on [$leaf getName]"
   }
   [$inst findITerm clk] connect $leaf
   odb::dbProperty_destroy $property
 }
+global_connect
+detailed_placement
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival at the port registers,
