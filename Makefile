@@ -122,6 +122,8 @@ ci: model-check
 
 ci-function:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
+	$(MAKE) --no-print-directory check-probes
+	$(MAKE) --no-print-directory check-probes-bad
 
 ci-flow:
 	$(MAKE) place
