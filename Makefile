@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place cts route final gds
-.PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image
+.PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed
 .PHONY: ci signoff clean-flow
 
 all: final
@@ -112,6 +112,10 @@ power-sources: floorplan
 layout-image: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 	python3 flow/layout_image.py $(BUILD)/objects/asap7/onaway_ldpc/base/layout_placed.txt doc/layout_placed.png
+
+layout-routed: final
+	klayout -zz -r flow/layout_routed.py -rd gds=$(RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=doc/layout_routed.png
 
 # CI
 # Lock, design and bench first, since they fail fastest, then the flow

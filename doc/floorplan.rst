@@ -13,8 +13,9 @@ Outline
 -------
 
 We size the outline from the netlist as it enters placement: after
-synthesis, with ABC's buffers removed and every flop swapped to its scan
-twin. The figures are from the RTL at commit cae0a13.
+synthesis, with ABC's buffers removed, every flop swapped to its scan twin
+and the taps inserted. The outline was fixed at RTL freeze (commit
+c4f14ec) from the figures of run 011.
 
 ==========================================  ==========
 Item                                        Area (um²)
@@ -22,22 +23,23 @@ Item                                        Area (um²)
 3 x fakeram_256x128 (16.72 x 84 um)         4,213
 6 x fakeram7_2048x39 (20.33 x 166.6 um)     20,322
 1 x fakeram7_256x256 (33.25 x 84 um)        2,793
-Standard cells, 140,700 after synthesis     19,890
-Total                                       47,218
+Standard cells, 135,716 after synthesis     20,105
+Total                                       47,433
 ==========================================  ==========
 
-At the starting utilization of 53% the core needs 89,090 um². With an
-aspect of 1.4 that is 353.2 x 252.3 um. We round to the placement grid
+At the starting utilization of 53% the core needs 89,500 um². With an
+aspect of 1.4 that is 354.0 x 252.8 um. We round to the placement grid
 (0.054 um sites, 0.27 um rows) and keep a 2.16 um margin on every side for
-the pins, which gives:
+the pins, which gives the frozen outline:
 
-- die 356.40 x 255.96 um (``DIE_AREA``), aspect 1.39;
-- core 352.08 x 251.64 um (``CORE_AREA``), 88,598 um², at 53.3%.
+- die 356.40 x 255.96 um (``DIE_AREA``), 91,224 um², aspect 1.39;
+- core 352.08 x 251.64 um (``CORE_AREA``), 88,598 um², at 53.5%.
 
 The plan's first cut of 300 x 214 um assumed about 6,500 um² of cells. The
 RTL came out three times larger, mostly in the transposer (6,400 flops),
 the check store's buffers and the sixteen lanes, so the outline grew with
-it. The outline is fixed at RTL freeze from the same table.
+it. The same die was used from run 005 on, and the netlist at freeze
+fills it to within half a point of the 53% target.
 
 Macros
 ------

@@ -837,3 +837,17 @@ Timing plan
   gated bank with a synchronous reset is coded so that the reset acts with
   the enable (``if (rst || en) q <= rst ? '0 : d;``), or the gate is not
   inferred.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c4f14ec (20 December 2026), the RTL of the
+first full pass of the flow (run 011). The outline is fixed with it:
+
+- die 356.40 x 255.96 um, 91,224 um², aspect 1.39;
+- core 352.08 x 251.64 um, 88,598 um²;
+- 53.5% starting utilization of cells and macros as the netlist enters
+  placement (47,433 um²).
+
+The floorplan note derives these figures. A later change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit.
