@@ -1,0 +1,68 @@
+First full pass to GDS
+======================
+
+The frozen RTL (commit c4f14ec) through the whole flow: ``make place``,
+``make cts``, ``make route`` and ``make final`` at the flow files of commit
+ceca866, then ``make signoff``. Timing figures of the flow stages are the
+flow's own, at the slow corner for setup and the fast corner for hold, with
+placement or global-routing parasitics. Sign-off's figures are in the last
+section.
+
+Placement
+---------
+
+Synthesis gave 135,716 cells (45,541 um² with the macros). The netlist
+entered placement at 47,433 um², 53.5% of the core, and ``make place``
+took 41 min at 6 threads.
+
+Clock tree
+----------
+
+The clock gates were split as in run 010 (164 of 320 gates into 689 more
+copies), and each macro got its own clock buffer beside its leaf buffer.
+``make cts`` took 35 min at 8 threads.
+
+=================================  ====================
+Figure                             Run 011
+=================================  ====================
+Setup WNS before repair            -405.2 ps (``icg_split_653/ENA``)
+Failing endpoints before repair    1,755
+Setup WNS after repair             +0.07 ps, 649 s
+Hold endpoints before repair       12,747 at a 5 ps margin
+Hold after repair                  WNS -124.8 ps, TNS -75.2 ns
+Area added by repair               +2.3%
+=================================  ====================
+
+Hold repair stopped on its own:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1876 hold buffers.
+
+Before hold repair, 9,218 endpoints missed hold at the fast corner without
+the margin:
+
+==========================  =========  ===========
+Endpoint pin                Endpoints  TNS (ns)
+==========================  =========  ===========
+scan input ``SI``           6,315      -80.1
+data ``D``                  1,912      -28.1
+macro ``wd_in``             874        -61.3
+other macro pins            117        -7.6
+==========================  =========  ===========
+
+The cause is the spread of the clock arrivals, not the paths. Two of the
+worst, at the fast corner:
+
+.. code-block:: text
+
+   258.3  u_decision_unit.beat_data[25]_reg/CLK
+   395.0  u_decision_unit.bits[14]_reg/CLK          SI slack -122.4
+   243.8  u_decoder.u_posterior.g_bank[2].macro.wd_q[119]_reg/CLK
+   360.4  u_decoder.u_posterior.g_bank[2].macro.macro/clk   slack -128.1
+
+Neighbours on a scan chain are stitched by location, not by leaf, so each
+hop between leaves sees their whole skew. The macros' own buffers bring
+them to within 25 to 50 ps of the register mass at the slow corner, but
+not of the registers that write them.

@@ -10,56 +10,68 @@ or CRC-24B check and a status word. It is one flat ASAP7 hard macro,
 
 ![placed layout](doc/layout_placed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: the full
-RTL and its testbench pass, and the design is placed on its floorplan with
-setup met at the slow corner (ideal clocks). Clock tree, routing and the
-sign-off of the layout are the next work. The picture shows run 007.
+The design is **not signed off**. The RTL is frozen at commit c4f14ec with
+the outline fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39, 53.5%
+starting utilization; see the specification's "RTL freeze" and the
+floorplan note). The first full pass of the flow (run 011) has placed the
+frozen RTL, built the clock tree with setup met at the slow corner, and is
+being routed. Hold after the tree is far from met, and the sign-off of a
+routed layout has not been run yet. The picture shows the placement of
+run 007.
 
 ## Targets and results
 
-Figures come from the clean CI runs at commits c3158d5 and 9f21715
-(function checks) and from placement runs 005 (RTL 2cd4e4f) and 007 (RTL
-9f21715, in a clean CI clone), unless a row says otherwise.
-Run records are in `runs/`.
+Function figures come from the sign-off command's bench, coverage and
+mutant checks at commit 6a2da5f (the RTL of the freeze with the bench of
+the second review), layout figures from run 011 (RTL c4f14ec), unless a
+row says otherwise. Run records are in `runs/`.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, 9f21715 |
-| HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, 9f21715 |
-| Bench runs on RTL | all pass | 11 of 11 | `signoff --only bench`, 9f21715 |
-| Coverage, lines / branches | 90% / 90% | passes (97.6% / 96.6% at c3158d5) | `signoff --only coverage`, 9f21715 |
-| Mutants caught, all modules / control | 85% / 70% | 80% / 95% (86.7% / 95% at c3158d5) | `signoff --only mutants`, 9f21715 |
-| Standard cells | about 50,000 | 134,878 after synthesis | run 007 |
-| Macro area | at least 27,300 um² | 27,328 um² | floorplan |
-| Setup at SS, 941.2 ps, after placement | WNS no worse than -47 ps | +10.8 ps, no failing endpoint | run 007, 9f21715 |
-| Hold at FF | met | not yet judged | |
-| SLVT share of cells | at most 28% | 0.0% after placement | `make check-vt`, run 003 |
-| Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.6% placed | run 005 |
-| Keep-out, pin sides, macro orientation, layers, scan | as planned | pass | `scripts/check_floorplan.tcl`, run 005 |
-| Scan shift through all 16 chains | every bit | pass on the placed netlist | `make check-scan`, run 003 |
-| Control outputs known after each reset | no X | pass | `make check-reset-x` |
-| Static IR drop | 3% per rail | not yet judged | |
-| DRC, LVS, antennas | clean | not yet judged | |
+| Target | Limit | Result | Run | State |
+|---|---|---|---|---|
+| Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, 6a2da5f | met |
+| HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, 6a2da5f | met |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench`, 6a2da5f | met |
+| Probe build (internal checks of the second review) | all pass | 12 of 12 runs | `make check-probes`, 88219cd | met |
+| Coverage, lines / branches | 90% / 90% | 97.98% / 97.13% | `signoff --only coverage`, 6a2da5f | met |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% / 95% (26 of 30, 19 of 20) | `signoff --only mutants`, 6a2da5f | met |
+| Standard cells | about 50,000 | 135,716 after synthesis | run 011 | open |
+| Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times | `signoff --only size`, run 010 netlist | met |
+| Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
+| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -0.14 ps (placement parasitics) | run 011, flow report | nearly met |
+| Hold at FF, after the clock tree | WNS 0 | -124.8 ps, TNS -75.2 ns | run 011, flow report | open |
+| Routing, DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet judged | run 011 in progress | open |
+| SLVT share of cells | at most 28% | 0.0% after placement | `make check-vt`, run 003 | met at placement |
+| Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
+| Keep-out, pin sides, macro orientation, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, run 010 | met at placement |
+| Scan shift through all 16 chains | every bit | pass on the placed netlist | `make check-scan`, run 003 | met at placement |
+| Control outputs known after each reset | no X | pass | `make check-reset-x` | met |
 
 Open items stand in `signoff/pending`.
 
 The cell count is well above the plan's 50,000. The two 384-entry
 transposer buffers, the check store's read-ahead and write-behind buffers
-and the lanes' delay lines hold about 28,000 flops, and every flop carries a
+and the lanes' delay lines hold about 29,000 flops, and every flop carries a
 synchronous reset. `LANES` stays at 16, since eight lanes would double the
 core-layer cycles past the 2,000-cycle limit. The locked sign-off size is
 100,000 cells with a margin of 1.5, which the synthesized netlist meets.
 
 Known weaknesses:
 
+- Clock arrivals at the registers spread by about 140 ps at the fast
+  corner after the tree, and scan chains are stitched by location rather
+  than by clock leaf, so about 6,300 scan inputs and 1,900 data inputs
+  miss hold before repair, and repair gives up at -124.8 ps (run 011).
+  The macros' write pins miss hold by up to 128 ps for the same reason.
 - The combine pass keeps one beat a cycle only at Z = 384; at 16 lanes and
   smaller Z it is slower (313 cycles for 264 beats at BG1 Z = 64). No target
   bounds it, but the specification claims one beat a cycle.
 - Repeated laps of new LLRs take 8 cycles a beat or more, and
   `harq_in_tready` can stay low for long stretches while they are added.
 - Four surviving mutants are reasoned, not proved, to be invisible at the
-  ports (`runs/mutants_first.rst`), and two new ones from the front-end
-  rework wait for better bench checks.
+  ports, and one more (the check store's `rps`) only slows HARQ out at
+  smaller Z, which no target bounds.
+- CI takes about an hour, against an aim of 20 minutes, most of it in
+  global placement.
 
 ## Layout of the repository
 
@@ -93,11 +105,13 @@ make ci
 
 `make ci` regenerates the vectors and compares them with the committed ones,
 then runs two jobs side by side: `signoff run signoff/onaway_ldpc.toml --only
-lock,design,bench,coverage,mutants`, and the flow through placement followed
+lock,design,bench,coverage,mutants` followed by the probe build and its
+planted faults, and the flow through placement followed
 by the floorplan check, the own checks (scan shift, reset X, Vt mix), each
 of them once more on its planted bad input, and `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it. It takes
 about an hour on the 15-core machine, most of it in global placement.
 
-`make signoff` rebuilds every result from a clean checkout and runs the full
-sign-off. Open items stand in `signoff/pending`.
+`make signoff` rebuilds every result from a clean checkout, runs the full
+sign-off and then the floorplan check and the own checks on the final
+database. Open items stand in `signoff/pending`.
