@@ -57,9 +57,9 @@ foreach inst [$block getInsts] {
 
     # A leaf's registers sit around its buffer, while the macro's clock pin
     # is on its far edge, so on the leaf itself it was clocked 50 to 90 ps
-    # after them and every write pin missed hold. The macro gets a buffer of
-    # its own beside the leaf buffer, driven from the same net, so the long
-    # wire to the macro loads neither the leaf nor the net above it.
+    # after them and every write pin missed hold. The macro gets a strong
+    # buffer of its own at its clock pin, driven from the net two levels up,
+    # which clocks it at or before the registers that write it.
     set driver ""
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -67,16 +67,22 @@ foreach inst [$block getInsts] {
       }
     }
     if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set upper [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
       set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkbuf_$name]
-      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_$name]
+      [$buffer findITerm A] connect $upper
       set leaf [odb::dbNet_create $block clknet_$name]
       $leaf setSigType CLOCK
       [$buffer findITerm Y] connect $leaf
-      set box [$driver getBBox]
+      set box [[$inst findITerm clk] getBBox]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
-      puts "post_cts: [$inst getName] on its own buffer from [[[$driver findITerm A] getNet] getName]"
+      puts "post_cts: [$inst getName] on its own buffer from [$upper getName]"
     }
   }
   [$inst findITerm clk] connect $leaf
@@ -84,6 +90,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
+
+source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival at the port registers,

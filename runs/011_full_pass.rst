@@ -66,3 +66,37 @@ Neighbours on a scan chain are stitched by location, not by leaf, so each
 hop between leaves sees their whole skew. The macros' own buffers bring
 them to within 25 to 50 ps of the register mass at the slow corner, but
 not of the registers that write them.
+
+Scan enable and global routing
+------------------------------
+
+The first global routing found ``scan_en`` driving 30,235 pins on one
+wire:
+
+.. code-block:: text
+
+   [WARNING GRT-0281] Net scan_en has a large fanout of 30235 terminals.
+
+The flow times the functional mode, in which the SDC holds ``scan_en`` at
+0, and repair leaves a held net alone. ``flow/scan_enable.tcl`` now lifts
+the case ahead of global routing while repair buffers the net: 2,142
+buffers (+0.6% area), after which ``scan_en`` drives one pin. Global
+routing then took 1,004 s at 12 threads, after 721 s of pin access:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1582427        532931           33.68%             0 /  0 /  0
+   M3             2180057        784308           35.98%             0 /  0 /  0
+   M4             1683739        368016           21.86%             0 /  0 /  0
+   M5             1906049        468809           24.60%             0 /  0 /  0
+   M6             1491398        280399           18.80%             0 /  0 /  0
+   M7             1501002        126421            8.42%             0 /  0 /  0
+   Total         10344672       2560884           24.76%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1788766 um
+
+The overflow of the first pass (about 850 edges in the report after five
+extra iterations) was gone after 16. The run was stopped during the repair
+after global routing (63,000 of 157,000 nets), to take the tree again with
+the fixes below, so no detailed routing, GDS or sign-off of this run
+exists.
