@@ -100,3 +100,45 @@ extra iterations) was gone after 16. The run was stopped during the repair
 after global routing (63,000 of 157,000 nets), to take the tree again with
 the fixes below, so no detailed routing, GDS or sign-off of this run
 exists.
+
+Clock tree again, with chains by leaf and macro buffers
+-------------------------------------------------------
+
+Two fixes went in after trials on the tree of run 010 (same flow, 4
+threads, figures before any repair):
+
+==================================  ===========  ===========  ===========
+Trial on the run 010 tree           Leaf hookup  Own buffer   BUFx12f at
+                                                 by the leaf  the macro,
+                                                              two levels up
+==================================  ===========  ===========  ===========
+Macro clock arrival, slow corner    520-582 ps   536-599 ps   455-540 ps
+Hold WNS, fast corner               -106.5 ps    -124.7 ps    -138.2 ps
+Hold TNS, fast corner               -172.4 ns    -185.9 ns    -142.8 ns
+==================================  ===========  ===========  ===========
+
+Most registers arrive between 475 and 550 ps there, so the last column
+clocks the macros at or before them. Reordering each chain by leaf
+(``flow/scan_restitch.tcl``) on the same tree took the failing scan inputs
+from 6,315 to 844 and their TNS from -80.1 to -11.9 ns.
+
+``make cts`` with both, on the placement of run 011, at 12 threads:
+
+=================================  ====================  ====================
+Figure                             First tree            Second tree
+=================================  ====================  ====================
+Setup WNS before repair            -405.2 ps             -494.9 ps
+Failing setup endpoints            1,755                 7,580
+Setup WNS after repair             +0.07 ps              -0.64 ps, 1 endpoint
+Hold endpoints before repair       12,747                4,258
+Hold WNS, TNS before repair        (not read)            -159.2 ps, -45.6 ns
+Hold buffers                       1,876 and gave up     5,949
+Setup / hold WNS at the end        -0.14 / -124.8 ps     -1.68 / +1.06 ps
+Time of ``make cts``               35 min at 8 threads   28 min at 12 threads
+=================================  ====================  ====================
+
+These are the flow's own figures with placement parasitics and the M5
+clock-wire estimate. The scan chains' order after the tree is checked only
+by the scan shift simulation on the final netlist, which has not run yet.
+Global routing of this tree was started at the end of the run's time, so
+its figures are not in this record.

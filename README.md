@@ -14,10 +14,11 @@ The design is **not signed off**. The RTL is frozen at commit c4f14ec with
 the outline fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39, 53.5%
 starting utilization; see the specification's "RTL freeze" and the
 floorplan note). The first full pass of the flow (run 011) has placed the
-frozen RTL, built the clock tree with setup met at the slow corner, and is
-being routed. Hold after the tree is far from met, and the sign-off of a
-routed layout has not been run yet. The picture shows the placement of
-run 007.
+frozen RTL, built the clock tree with setup met at the slow corner and
+routed a first tree globally without overflow. On the second tree, with
+the scan chains reordered by clock leaf, setup and hold are within 2 ps of
+zero before routing. Detailed routing, the GDS and the sign-off of a routed
+layout have not been run yet. The picture shows the placement of run 011.
 
 ## Targets and results
 
@@ -37,9 +38,10 @@ row says otherwise. Run records are in `runs/`.
 | Standard cells | about 50,000 | 135,716 after synthesis | run 011 | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
-| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -0.14 ps (placement parasitics) | run 011, flow report | nearly met |
-| Hold at FF, after the clock tree | WNS 0 | -124.8 ps, TNS -75.2 ns | run 011, flow report | open |
-| Routing, DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet judged | run 011 in progress | open |
+| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -1.68 ps (placement parasitics) | run 011, second tree, flow report | nearly met |
+| Hold at FF, after the clock tree | WNS 0 | +1.06 ps | run 011, second tree, flow report | met before routing |
+| Global routing | no overflow | 0 overflow, 24.8% of resources | run 011, before the last tree change | met |
+| Detailed routing, DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet run | | open |
 | SLVT share of cells | at most 28% | 0.0% after placement | `make check-vt`, run 003 | met at placement |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
 | Keep-out, pin sides, macro orientation, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, run 010 | met at placement |
@@ -58,10 +60,11 @@ core-layer cycles past the 2,000-cycle limit. The locked sign-off size is
 Known weaknesses:
 
 - Clock arrivals at the registers spread by about 140 ps at the fast
-  corner after the tree, and scan chains are stitched by location rather
-  than by clock leaf, so about 6,300 scan inputs and 1,900 data inputs
-  miss hold before repair, and repair gives up at -124.8 ps (run 011).
-  The macros' write pins miss hold by up to 128 ps for the same reason.
+  corner after the tree. Hold repair after the first tree of run 011 gave
+  up at -124.8 ps. Reordering the chains by clock leaf and giving each
+  macro a strong clock buffer two levels above its leaf brought the second
+  tree's hold to +1.06 ps with 5,949 buffers, but the spread itself is
+  untouched.
 - The combine pass keeps one beat a cycle only at Z = 384; at 16 lanes and
   smaller Z it is slower (313 cycles for 264 beats at BG1 Z = 64). No target
   bounds it, but the specification claims one beat a cycle.
