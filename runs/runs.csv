@@ -8,3 +8,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 007_placement,9f21715,place,10.8,0,,,,,,clean CI clone; first placement with the reworked front end, no failing setup endpoint
 008_global_routing,8a3d20b,place and global route,10.8,0,-14.8,4,,20629,54.1,placed timing as run 007; -414.0 ps with global-routing parasitics
 009_cts,8a3d20b,cts (repair stopped),-67.3,-36748,,,,,,setup repair from -401.5 ps stopped after 2090 iterations; hold not repaired
+010_cts,3583789,cts (hold repair stopped),0.02,,-90.7,,,,,clock gates split into copies of at most 32 registers; setup closed in 533 s; hold held up by macros clocked 50 to 90 ps late
+011_cts_first,c4f14ec,cts,-0.14,,-124.8,,,,,hold repair gave up (RSZ-0064); scan hops between leaves and late macro clocks
+011_global_routing,c4f14ec,global route (first tree),,,,0,,,24.76,scan_en buffered first (2142 buffers); routing usage in the utilization column; stopped during repair
+011_cts_second,c4f14ec,cts,-1.68,,1.06,,,,,chains reordered by clock leaf and macro clock buffers; 5949 hold buffers
