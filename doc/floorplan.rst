@@ -96,7 +96,9 @@ floorplan script puts a hard placement blockage and routing blockages on
 M1 to M5 over it, and shortens the rows that reach into it, because the tap
 inserter cuts rows only at macros. The grid builder then stops its rails
 and M5 straps at the blockage. M6 and M7 straps cross the keep-out, which
-the requirement allows.
+the requirement allows. ``scripts/check_floorplan.tcl`` also fails on any
+signal wire below M6 whose points lie in the keep-out, on the routed
+database.
 
 Pins
 ----
@@ -150,7 +152,18 @@ Clock
 
 ``clk`` enters at the centre of the south edge, under the lanes band. The
 SRAM clock pins are balanced with the registers they talk to, not with each
-other. They are taken off before the tree is built, and each macro then
-joins the leaf that clocks its wrapper's ungated input registers
-(``flow/pre_cts.tcl``, ``flow/post_cts.tcl``). A leaf behind a clock gate is
-never used, since it would stop the SRAM clock with the enable.
+other. They are taken off before the tree is built (``flow/pre_cts.tcl``).
+Afterwards (``flow/post_cts.tcl``) each macro finds the leaf that clocks
+its wrapper's ungated input registers and gets a BUFx12f at its own clock
+pin, driven from the net two levels above that leaf. On the leaf itself
+the long wire to the pin clocked the macros 50 to 90 ps after their write
+registers (run 010). A leaf behind a clock gate is never used, since it
+would stop the SRAM clock with the enable.
+
+Before the tree, every clock gate with more than 32 registers is split into
+copies of at most 32, grouped by location (``flow/icg_split.tcl``), so that
+each gate sits one level above its registers and its enable is timed to a
+clock close to theirs. After the tree, each scan chain keeps its registers
+but is reordered so that registers of one leaf follow each other
+(``flow/scan_restitch.tcl``), and hold repair meets the skew between leaves
+once a leaf rather than once a register.
