@@ -31,6 +31,13 @@ cannot parse, a crash or a time-out).
      - ``scripts/check_vt.tcl``
      - the placed or routed database
      - SLVT cells exceed 28% of the cells
+   * - ``check-probes``
+     - ``tb/probes/run_probes.py``
+     - the RTL and the testbench with ``tb/probes/decoder_probes.sv`` bound
+       into the decoder
+     - a probe fires in any bench run, or no run reaches a queue-full stall,
+       a saturated V2C at either limit or a record read (design review,
+       second round)
    * - ``check-own``
      - all three
      -

@@ -42,7 +42,7 @@ row says otherwise. Run records are in `runs/`.
 | Hold at FF, after the clock tree | WNS 0 | +1.06 ps | run 011, second tree, flow report | met before routing |
 | Global routing | no overflow | 0 overflow, 24.8% of resources | run 011, before the last tree change | met |
 | Detailed routing, DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet run | | open |
-| SLVT share of cells | at most 28% | 0.0% after placement | `make check-vt`, run 003 | met at placement |
+| SLVT share of cells | at most 28% | 0.82% after the clock tree (1,196 of 146,595) | `make check-vt`, run 011 second tree | met before routing |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
 | Keep-out, pin sides, macro orientation, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, run 010 | met at placement |
 | Scan shift through all 16 chains | every bit | pass on the placed netlist | `make check-scan`, run 003 | met at placement |
