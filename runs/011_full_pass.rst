@@ -140,5 +140,12 @@ Time of ``make cts``               35 min at 8 threads   28 min at 12 threads
 These are the flow's own figures with placement parasitics and the M5
 clock-wire estimate. The scan chains' order after the tree is checked only
 by the scan shift simulation on the final netlist, which has not run yet.
-Global routing of this tree was started at the end of the run's time, so
-its figures are not in this record.
+
+``make route`` on the second tree then stalled in ``flow/scan_enable.tcl``:
+``repair_design`` with the case on ``scan_en`` lifted ran for 24 minutes
+on one thread without finishing its first 1,000 of 147,865 nets, where the
+same step on the first tree took 245 s in all. The cause was not found
+before the run was stopped. The second tree differs from the first by its
+5,949 hold buffers and the reordered chains, whose scan inputs become
+live paths once ``scan_en`` is free. Building the ``scan_en`` tree before
+the clock tree, where none of these exist yet, is the next thing to try.

@@ -40,7 +40,7 @@ row says otherwise. Run records are in `runs/`.
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
 | Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -1.68 ps (placement parasitics) | run 011, second tree, flow report | nearly met |
 | Hold at FF, after the clock tree | WNS 0 | +1.06 ps | run 011, second tree, flow report | met before routing |
-| Global routing | no overflow | 0 overflow, 24.8% of resources | run 011, before the last tree change | met |
+| Global routing | no overflow | 0 overflow, 24.8% of resources on the first tree; the second tree not yet routed | run 011 | open |
 | Detailed routing, DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet run | | open |
 | SLVT share of cells | at most 28% | 0.82% after the clock tree (1,196 of 146,595) | `make check-vt`, run 011 second tree | met before routing |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
