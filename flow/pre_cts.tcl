@@ -1,3 +1,4 @@
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 source $::env(PROJECT_DIR)/flow/icg_split.tcl
 
 # CLOCK WIRES

@@ -3,4 +3,3 @@
 # expected to find nothing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scan_enable.tcl

@@ -147,5 +147,7 @@ on one thread without finishing its first 1,000 of 147,865 nets, where the
 same step on the first tree took 245 s in all. The cause was not found
 before the run was stopped. The second tree differs from the first by its
 5,949 hold buffers and the reordered chains, whose scan inputs become
-live paths once ``scan_en`` is free. Building the ``scan_en`` tree before
-the clock tree, where none of these exist yet, is the next thing to try.
+live paths once ``scan_en`` is free. The same step on the placement of
+run 011, before the tree, took 218 s at 8 threads and inserted 2,126
+buffers, so ``flow/scan_enable.tcl`` now runs at the start of the clock
+tree stage. The tree and routing have not been run again with it.
