@@ -151,3 +151,23 @@ live paths once ``scan_en`` is free. The same step on the placement of
 run 011, before the tree, took 218 s at 8 threads and inserted 2,126
 buffers, so ``flow/scan_enable.tcl`` now runs at the start of the clock
 tree stage. The tree and routing have not been run again with it.
+
+Third tree, with the scan-enable tree first
+-------------------------------------------
+
+``make cts`` at commit fbf4143, on the same placement, at 14 threads, took
+26 min. The scan-enable step at the start of the stage inserted 2,126
+buffers.
+
+=================================  ====================
+Figure                             Third tree
+=================================  ====================
+Setup WNS before repair            -495.1 ps, 7,596 endpoints
+Setup WNS after repair             -9.32 ps, 2 endpoints
+Hold before repair                 -159.2 ps, -45.6 ns, 4,256 endpoints
+Hold buffers                       8,058
+Setup / hold WNS at the end        -9.33 / +1.06 ps
+=================================  ====================
+
+The worst setup endpoint is ``u_decision_unit.decided_reg/D``. Routing of
+this tree has not been started.

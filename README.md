@@ -15,9 +15,9 @@ the outline fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39, 53.5%
 starting utilization; see the specification's "RTL freeze" and the
 floorplan note). The first full pass of the flow (run 011) has placed the
 frozen RTL, built the clock tree with setup met at the slow corner and
-routed a first tree globally without overflow. On the second tree, with
-the scan chains reordered by clock leaf, setup and hold are within 2 ps of
-zero before routing. Detailed routing, the GDS and the sign-off of a routed
+routed a first tree globally without overflow. On the latest tree, with
+the scan chains reordered by clock leaf and the scan enable buffered first,
+hold is met and setup misses by 9.3 ps at two endpoints before routing. Detailed routing, the GDS and the sign-off of a routed
 layout have not been run yet. The picture shows the placement of run 011.
 
 ## Targets and results
@@ -38,8 +38,8 @@ row says otherwise. Run records are in `runs/`.
 | Standard cells | about 50,000 | 135,716 after synthesis | run 011 | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
-| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -1.68 ps (placement parasitics) | run 011, second tree, flow report | nearly met |
-| Hold at FF, after the clock tree | WNS 0 | +1.06 ps | run 011, second tree, flow report | met before routing |
+| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -9.33 ps, 2 endpoints (placement parasitics) | run 011, third tree (flow at fbf4143), flow report | open |
+| Hold at FF, after the clock tree | WNS 0 | +1.06 ps | run 011, third tree (flow at fbf4143), flow report | met before routing |
 | Global routing | no overflow | 0 overflow, 24.8% of resources on the first tree; the second tree not yet routed | run 011 | open |
 | Detailed routing, DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet run | | open |
 | SLVT share of cells | at most 28% | 0.82% after the clock tree (1,196 of 146,595) | `make check-vt`, run 011 second tree | met before routing |
@@ -63,8 +63,8 @@ Known weaknesses:
   corner after the tree. Hold repair after the first tree of run 011 gave
   up at -124.8 ps. Reordering the chains by clock leaf and giving each
   macro a strong clock buffer two levels above its leaf brought the second
-  tree's hold to +1.06 ps with 5,949 buffers, but the spread itself is
-  untouched.
+  tree's hold to +1.06 ps with 5,949 buffers (8,058 on the third), but the
+  spread itself is untouched.
 - The combine pass keeps one beat a cycle only at Z = 384; at 16 lanes and
   smaller Z it is slower (313 cycles for 264 beats at BG1 Z = 64). No target
   bounds it, but the specification claims one beat a cycle.
