@@ -152,4 +152,5 @@ clean-flow:
 # MODEL AND BENCH
 -include model/Makefile.inc
 include scripts/checks.mk
+include flow/views.mk
 -include tb/Makefile.inc

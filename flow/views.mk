@@ -2,6 +2,7 @@ VIEWS_DB   ?= $(RESULTS)/6_final.odb
 VIEWS_GDS  ?= $(RESULTS)/6_final.gds
 VIEWS_OUT  ?= build/views
 VIEWS_SPEF ?= 1
+KEEPOUT    := $(shell sed -n 's/^export KEEPOUT_SIZE *= *//p' flow/floorplan.mk)
 VIEWS = onaway_ldpc.gds onaway_ldpc.lef onaway_ldpc_slow.lib onaway_ldpc_fast.lib \
   onaway_ldpc.v onaway_ldpc.spef onaway_ldpc.sdc
 
@@ -29,6 +30,7 @@ views:
 	    VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) VIEWS_SPEF=$(VIEWS_SPEF); \
 	  echo "views: $$corner session took $$(( $$(date +%s) - start )) s"; \
 	done
+	python3 flow/lef_keepout.py $(VIEWS_OUT)/onaway_ldpc.lef $(KEEPOUT)
 	@status=0; \
 	for view in $(VIEWS); do \
 	  if [ -s $(VIEWS_OUT)/$$view ]; then \

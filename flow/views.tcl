@@ -13,8 +13,9 @@ set spef $out/$design.spef
 # PHYSICAL VIEWS
 if {$::env(VIEWS_PHYSICAL)} {
   # Every layer with a shape of the block (M1 to M7 and the implants) is
-  # closed over the whole die, the keep-out included, so the top routes over
-  # the block on M8 and M9 only. The pin shapes lie inside these obstructions.
+  # closed over the whole die, so the top routes over the block on M8 and M9
+  # only. flow/lef_keepout.py then opens the keep-out below M6. The pin
+  # shapes lie inside these obstructions.
   log_cmd write_abstract_lef -bloat_occupied_layers $out/$design.lef
   write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
 
