@@ -26,19 +26,37 @@ proc instances_of {master_name} {
   return $sorted
 }
 
-# Origin on the site and row grid, so that rows end cleanly at the macro.
+# Origin on the site grid, and at a height that puts the signal pins on M4
+# tracks. The router reaches these small edge pins only along a track
+# through their centres, and half a track off it gave up on them.
 proc place_ram {inst x y orient} {
   set site_width 0.054
-  set row_height 0.27
   set core [[ord::get_db_block] getCoreArea]
   set x0 [microns [$core xMin]]
-  set y0 [microns [$core yMin]]
   set x [expr {$x0 + round(($x - $x0) / $site_width) * $site_width}]
-  set y [expr {$y0 + round(($y - $y0) / $row_height) * $row_height}]
+
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set pin ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin [$mterm getBBox]
+      break
+    }
+  }
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set base [expr {(($origin - $centre) % $pitch + $pitch) % $pitch}]
+  set y [expr {$base + round(double([um $y] - $base) / $pitch) * $pitch}]
+
   $inst setOrient $orient
-  $inst setLocation [um $x] [um $y]
+  $inst setLocation [um $x] $y
   $inst setPlacementStatus FIRM
-  puts [format "macro %-40s %-26s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+  puts [format "macro %-40s %-26s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x [microns $y] $orient]
+}
+
+# Top edge of a placed macro, where the one stacked on it starts.
+proc top_of {inst} {
+  return [microns [[$inst getBBox] yMax]]
 }
 
 set die [$block getDieArea]
@@ -67,16 +85,15 @@ set west_band 40.0
 set stack_channel 12.0
 set stores_y [expr {$die_y1 + $south_channel}]
 set bank_width [microns [[[lindex $posterior 0] getMaster] getWidth]]
-set bank_height [microns [[[lindex $posterior 0] getMaster] getHeight]]
 set table_width [microns [[[lindex $table 0] getMaster] getWidth]]
 
 set west_stack_x [expr {$core_x1 + $west_band}]
 place_ram [lindex $posterior 0] $west_stack_x $stores_y MY
-place_ram [lindex $posterior 1] $west_stack_x [expr {$stores_y + $bank_height}] MY
+place_ram [lindex $posterior 1] $west_stack_x [top_of [lindex $posterior 0]] MY
 
 set east_stack_right [expr {$west_stack_x + $bank_width + $stack_channel + $table_width}]
 place_ram [lindex $posterior 2] [expr {$east_stack_right - $bank_width}] $stores_y MY
-place_ram [lindex $table 0] [expr {$east_stack_right - $table_width}] [expr {$stores_y + $bank_height}] MY
+place_ram [lindex $table 0] [expr {$east_stack_right - $table_width}] [top_of [lindex $posterior 2]] MY
 
 # CHECK STORE
 # Three pairs whose pins face a shared channel, east of the lanes, with a

@@ -329,6 +329,36 @@ foreach inst $west_stores {
 }
 result macros $east_of_lanes "posterior banks and table lie west of the check store"
 
+# The router reaches a macro pin only along an M4 track through it, and
+# macros must not overlap.
+set grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+foreach inst $macros {
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {($centre - $track_origin) % $track_pitch != 0} {
+      incr off
+    }
+  }
+  result macros [expr {$off == 0}] "[$inst getName] has $off signal pins off the M4 tracks"
+  set box [$inst getBBox]
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      result macros 0 "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
 # LAYERS
 set top_layer [dict get $settings MAX_ROUTING_LAYER]
 result layers [expr {$top_layer eq "M7"}] "MAX_ROUTING_LAYER is $top_layer, M7 planned"

@@ -1,7 +1,8 @@
-# Plants four floorplan faults in a copy of the placed design: a HARQ-out
+# Plants five floorplan faults in a copy of the placed design: a HARQ-out
 # pin moved to the north edge, a check-store macro turned so that its pins
-# face away from its channel, a cell moved into the keep-out and a signal
-# wire on M2 inside it.
+# face away from its channel, a posterior bank moved half a track down onto
+# the bank below it, a cell moved into the keep-out and a signal wire on M2
+# inside it.
 read_db build/flow/results/asap7/onaway_ldpc/base/3_place.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -28,6 +29,12 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set bank [$block findInst {u_decoder.u_posterior.g_bank\[1\].macro.macro}]
+lassign [$bank getLocation] x y
+$bank setPlacementStatus PLACED
+$bank setLocation $x [expr {$y - 24}]
+$bank setPlacementStatus FIRM
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && ![string match TAP* [[$inst getMaster] getName]]} {
