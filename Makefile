@@ -96,8 +96,8 @@ check-floorplan-bad: place
 	  > $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL pins: harq_out' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL macros:' $(BUILD)/floorplan_bad.txt
-	grep -q '^FAIL macros: .*g_bank.1.*has [0-9]* signal pins off the M4 tracks' $(BUILD)/floorplan_bad.txt
-	grep -q '^FAIL macros: .*g_bank.1.* overlaps ' $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL macros: .*g_bank[^ ]*1[^ ]* has [0-9]* signal pins off the M4 tracks' $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL macros: .*g_bank[^ ]*1[^ ]* overlaps ' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL keepout:' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL keepout: 1 signal nets routed below M6' $(BUILD)/floorplan_bad.txt
 	@echo "check-floorplan-bad: the check failed on every planted fault"
