@@ -56,7 +56,7 @@ so that its pins face the logic that drives it.
      - Orientation
    * - Western stack
      - posterior banks 0 (south) and 1 (north)
-     - x = 42.2, y = 40.0 and 123.9
+     - x = 42.2, y = 39.984 and 123.984
      - MY, pins east
    * - Eastern stack
      - bank 2 (south), table (north)
@@ -64,8 +64,18 @@ so that its pins face the logic that drives it.
      - MY, pins east
    * - Check store
      - six fakeram7_2048x39 in three pairs
-     - x = 188.5 to 336.4, y = 40.0
+     - x = 188.5 to 336.4, y = 39.984
      - MY and R0, pins facing inside each pair
+
+Each pin is a 24 nm square on the macro's edge, 60 nm above a multiple of
+48 nm in the macro. The router reaches such a pin only along an M4 track
+through its centre, so every macro's origin is put on a multiple of the M4
+pitch from the track origin, and a stacked macro starts at the top edge of
+the one below. Run 011 placed the macros on the row grid instead. Its pins
+sat half a track off M4, its upper macros overlapped the lower ones by
+30 nm, and detailed routing stopped on bank 2's pins (DRT-0255).
+``scripts/check_floorplan.tcl`` fails on a signal pin off the M4 tracks
+and on overlapping macros.
 
 The widths that place them are:
 
