@@ -642,7 +642,9 @@ module onaway_ldpc_tb;
   endfunction
 
   initial begin : core_side
-    bit desc_taken, llr_taken, hin_taken;
+    bit          desc_taken, llr_taken, hin_taken;
+    bit          desc_was_offered;
+    logic [63:0] desc_was_data;
     forever begin
       @(posedge clk);
       desc_taken = s_desc_tvalid && s_desc_tready;
@@ -650,7 +652,12 @@ module onaway_ldpc_tb;
       hin_taken  = s_hin_tvalid && s_hin_tready;
       core_edge();
       #(0.2 * period_ns);
+      desc_was_offered = desc_tvalid;
+      desc_was_data    = desc_tdata;
       drive_input(DESC, desc_taken);
+      // A core reset does not release the descriptor source from its offer
+      if (desc_was_offered && !desc_taken && (desc_tvalid !== 1'b1 || desc_tdata !== desc_was_data))
+        fail("the bench withdrew or changed a descriptor on offer before it was taken");
       drive_input(LLR, llr_taken);
       drive_input(HIN, hin_taken);
       harq_out_tready = sink_ready(0);
@@ -1001,10 +1008,13 @@ module onaway_ldpc_tb;
   localparam int PHASE_READOUT = 3;
   localparam int PHASE_HELD    = 4;
   localparam int PHASE_IDLE    = 5;
+  localparam int PHASE_OFFERED = 6;    // held descriptor, and the next one waiting at the port
 
   // Reset of the core alone in one phase of a block, then a clean block from the first cycle.
   // With stop_streams the sources and sinks stop in mid-packet before the reset and resume after
   // it, and the sources then start the next block, as the interface requires of them.
+  // In PHASE_OFFERED a third descriptor is on offer and not taken when the reset comes. It stays
+  // on offer through the reset and is the clean block that follows.
   task automatic reset_core_once(int phase, real fall_offset, real rise_offset, int hold_edges, bit apb_checks,
                                  int played = -1, bit stop_streams = 1'b0);
     int          first  = played < 0 ? valid_block(0) : played;
@@ -1013,6 +1023,8 @@ module onaway_ldpc_tb;
     int          opened = phase == PHASE_IDLE ? 0 : 2;
     logic [31:0] status;
     int          polls;
+    int          desc_moves;
+    longint      left_reset;
 
     place_block(base + opened, first);
     restart_entry           = base + opened;
@@ -1021,6 +1033,7 @@ module onaway_ldpc_tb;
       add_block(first);
       add_block(second);
     end
+    if (phase == PHASE_OFFERED) add_block(first);
     if (phase == PHASE_READOUT && !stop_streams) sink_mode[1] = SINK_STOPPED;
 
     progress_cycle = cycle;
@@ -1039,6 +1052,9 @@ module onaway_ldpc_tb;
         idle_cycles(6);
       end
       PHASE_HELD: wait_until_passed(DESC, base + 1, "held descriptor");
+      PHASE_OFFERED:
+        while (!passed(DESC, base + 1) || !reached(HOUT, base, beat_count[HOUT][first] / 2))
+          patient_step("descriptor waiting at the port");
       default: begin
         idle_cycles(20);
         if (s_desc_tready !== 1'b1) fail("desc_tready low while idle with RUN and TABLE_OK set");
@@ -1046,13 +1062,19 @@ module onaway_ldpc_tb;
     endcase
 
     if (stop_streams) stop_in_packet(base, first);
+    if (phase == PHASE_OFFERED && (reached(DESC, restart_entry, 1) || s_desc_tvalid !== 1'b1 || s_desc_tready !== 1'b0))
+      fail($sformatf("no descriptor waiting at the port before the reset: tvalid %b tready %b, %0d of %0d taken",
+                     s_desc_tvalid, s_desc_tready, entry[DESC] - base, scheduled - base));
 
     // Offsets stay clear of the falling edge: Verilator loses the opposite edge's event when a
     // process that waited for one edge resumes from a delay exactly on the other.
     @(posedge clk);
     #(fall_offset * period_ns);
     rst_n = 1'b0;
+    desc_moves = moved[DESC];
     while (!core_in_reset) core_step();
+    if (moved[DESC] != desc_moves)
+      fail("a descriptor was taken between the reset pin falling and the reset, with the hold register full");
     if (!stop_streams) sink_mode[1] = SINK_READY;
 
     if (apb_checks) begin
@@ -1069,6 +1091,7 @@ module onaway_ldpc_tb;
     #(rise_offset * period_ns);
     rst_n = 1'b1;
     wait_core_running();
+    left_reset = cycle;
     if (stop_streams) begin
       idle_cycles(11);
       paused    = '{1'b0, 1'b0, 1'b0};
@@ -1087,6 +1110,9 @@ module onaway_ldpc_tb;
 
     // The table stays, its ready state does not
     apb_write(ADDR_CTRL, '0);
+    if (reached(DESC, restart_entry, 1))
+      fail($sformatf("descriptor of block %0d taken after the core reset before TABLE_OK was written again",
+                     schedule[restart_entry]));
     apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
     polls = 0;
     do begin
@@ -1096,6 +1122,9 @@ module onaway_ldpc_tb;
     apb_expect(ADDR_BLOCKS, 32'h0);
 
     wait_done($sformatf("block after a core reset in phase %0d", phase));
+    if (phase == PHASE_OFFERED)
+      $display("descriptor on offer through the reset: block %0d taken %0d cycles after the core left reset",
+               schedule[restart_entry], first_move[DESC][restart_entry] - left_reset);
     apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
     apb_expect(ADDR_CRC_FAILS, 32'(fails_since_reset));
   endtask
@@ -1148,6 +1177,7 @@ module onaway_ldpc_tb;
     reset_core_once(PHASE_INTAKE,  0.17, 0.58, 5, 1'b0, combined, 1'b1);
     reset_core_once(PHASE_COMBINE, 0.44, 0.09, 8, 1'b0, combined, 1'b1);
     reset_core_once(PHASE_READOUT, 0.73, 0.36, 6, 1'b0, combined, 1'b1);
+    reset_core_once(PHASE_OFFERED, 0.61, 0.19, 7, 1'b0, combined, 1'b1);
   endtask
 
   task automatic test_reset_core();
@@ -1158,6 +1188,7 @@ module onaway_ldpc_tb;
     reset_core_once(PHASE_DECODE,  0.87, 0.41, 5,  1'b0);
     reset_core_once(PHASE_READOUT, 0.31, 0.95, 12, 1'b0);
     reset_core_once(PHASE_HELD,    0.69, 0.27, 7,  1'b0);
+    reset_core_once(PHASE_OFFERED, 0.26, 0.84, 5,  1'b1);
   endtask
 
   // Reset of the APB domain alone while a block runs, with a core access in flight
