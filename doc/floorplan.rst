@@ -77,6 +77,14 @@ sat half a track off M4, its upper macros overlapped the lower ones by
 ``scripts/check_floorplan.tcl`` fails on a signal pin off the M4 tracks
 and on overlapping macros.
 
+The channel between the stacks and the channel inside each check-store pair
+carry soft placement blockages. In run 011 the placer filled the stack
+channel to 80% of its area, with up to 2,600 pins in 100 um², and detailed
+routing of that database took an hour for 60% of its first pass. Global placement keeps out of these channels, while
+repair and tree buffers may still be placed in them. The placement density
+target is 0.50, because repair, the clock tree and the hold buffers had
+raised 10 um bins placed at 0.62 to as much as 81%.
+
 The widths that place them are:
 
 - a 40 um west band between the west pins and the western stack, for the

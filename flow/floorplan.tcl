@@ -117,6 +117,28 @@ for {set pair 0} {$pair < 3} {incr pair} {
 }
 puts [format "floorplan: lanes band %.2f um wide" [expr {$check_left - $east_stack_right}]]
 
+# PIN CHANNELS
+# The placer filled the channel between the stacks to 80% of its area
+# (2,300 to 2,600 pins in 100 um2), and detailed routing of that database
+# had not ended its first pass after an hour. Soft blockages keep the first
+# placement out of the channels that take macro pins, while buffers from
+# repair and the clock tree may still go there.
+proc soft_blockage {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2]
+  $blockage setSoft
+  puts [format "floorplan: soft blockage %.3f %.3f %.3f %.3f" [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+}
+
+set west_box [[lindex $posterior 1] getBBox]
+set east_box [[lindex $table 0] getBBox]
+soft_blockage [[[lindex $posterior 0] getBBox] xMax] [[[lindex $posterior 0] getBBox] yMin] \
+  [expr {min([[[lindex $posterior 2] getBBox] xMin], [$east_box xMin])}] [$west_box yMax]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set left [[lindex $check [expr {2 * $pair}]] getBBox]
+  set right [[lindex $check [expr {2 * $pair + 1}]] getBBox]
+  soft_blockage [$left xMax] [$left yMin] [$right xMin] [$left yMax]
+}
+
 # KEEP-OUT
 # The top puts a sensor here: no cells, and no block routing below M6.
 set keepout_box [list [um [expr {$die_x2 - $keepout}]] [um [expr {$die_y2 - $keepout}]] \
