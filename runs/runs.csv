@@ -14,3 +14,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 011_cts_second,c4f14ec,cts,-1.68,,1.06,,,,,chains reordered by clock leaf and macro clock buffers; 5949 hold buffers
 011_route_second,c4f14ec,global route (second tree; stopped),,,,,,,,scan_en repair_design did not finish its first 1000 nets in 24 min; stopped before global routing
 011_cts_third,c4f14ec,cts,-9.33,,1.06,,,,,scan_en tree ahead of the clock tree (2126 buffers); 8058 hold buffers; flow at fbf4143
+012_route_first,c4f14ec,detailed route (stopped),,,,,,,,DRT-0255 on posterior bank 2 pins; every macro pin half an M4 track off; stacked macros overlapped by 30 nm
+012_route_second,c4f14ec,detailed route (stopped),,,,0,,,27.13,macros moved onto M4 tracks; global routing usage in the utilization column; first DRT pass 60% after 59 min at 40 GB; stopped

@@ -13,12 +13,16 @@ or CRC-24B check and a status word. It is one flat ASAP7 hard macro,
 The design is **not signed off**. The RTL is frozen at commit c4f14ec with
 the outline fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39, 53.5%
 starting utilization; see the specification's "RTL freeze" and the
-floorplan note). The first full pass of the flow (run 011) has placed the
-frozen RTL, built the clock tree with setup met at the slow corner and
-routed a first tree globally without overflow. On the latest tree, with
-the scan chains reordered by clock leaf and the scan enable buffered first,
-hold is met and setup misses by 9.3 ps at two endpoints before routing. Detailed routing, the GDS and the sign-off of a routed
-layout have not been run yet. The picture shows the placement of run 011.
+floorplan note). The first full pass of the flow (runs 011 and 012) has
+placed the frozen RTL, built the clock tree with hold met and setup 9.3 ps
+short before routing, and routed it globally without overflow. Detailed
+routing has not finished. It first stopped on macro pins that lay half an M4
+track off the routing grid, and with the macros moved onto the tracks its
+first pass was too slow to finish in the time left (60% after an hour, at
+40 GB). No GDS and no sign-off of a routed layout exist yet. The floorplan
+now puts the macros on track, keeps the placer out of the macro pin
+channels and places at a lower density; that placement is built, its
+routing is not. The picture shows the placement of run 011.
 
 ## Targets and results
 
@@ -40,12 +44,13 @@ row says otherwise. Run records are in `runs/`.
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
 | Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -9.33 ps, 2 endpoints (placement parasitics) | run 011, third tree (flow at fbf4143), flow report | open |
 | Hold at FF, after the clock tree | WNS 0 | +1.06 ps | run 011, third tree (flow at fbf4143), flow report | met before routing |
-| Global routing | no overflow | 0 overflow, 24.8% of resources on the first tree; the second tree not yet routed | run 011 | open |
-| Detailed routing, DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet run | | open |
-| SLVT share of cells | at most 28% | 0.82% after the clock tree (1,196 of 146,595) | `make check-vt`, run 011 second tree | met before routing |
+| Global routing | no overflow | 0 overflow, 27.1% of resources on the third tree | run 012 (flow at 6665463, macros moved onto tracks) | met before detailed routing |
+| Detailed routing | clean | stopped at 60% of the first pass | run 012 | open |
+| DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet run | | open |
+| SLVT share of cells | at most 28% | 0.77% after the clock tree (1,146 of 148,714) | `make check-vt`, run 011 third tree | met before routing |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
-| Keep-out, pin sides, macro orientation, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, run 010 | met at placement |
-| Scan shift through all 16 chains | every bit | pass on the placed netlist | `make check-scan`, run 003 | met at placement |
+| Keep-out, pin sides, macro orientation and tracks, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, placement at 60d20ae | met at placement |
+| Scan shift through all 16 chains | every bit | pass on the tree database, chains reordered by leaf | `make check-scan`, run 011 third tree | met before routing |
 | Control outputs known after each reset | no X | pass | `make check-reset-x` | met |
 
 Open items stand in `signoff/pending`.
@@ -75,6 +80,10 @@ Known weaknesses:
   smaller Z, which no target bounds.
 - CI takes about an hour, against an aim of 20 minutes, most of it in
   global placement.
+- Detailed routing of the tree database of run 012 needed 40 GB of memory
+  at 11 threads and would have taken over 100 minutes for its first pass.
+  Whether the lower placement density and the channel blockages cure that
+  has not been seen yet.
 
 ## Layout of the repository
 
@@ -87,7 +96,7 @@ Known weaknesses:
 | `model/` | bit-exact reference model, table generator, vector generator |
 | `tests/cases/` | generated vectors and table image, bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
-| `flow/` | synthesis, floorplan, power grid, scan and placement scripts on OpenROAD-flow-scripts |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and hand-off view scripts on OpenROAD-flow-scripts |
 | `scripts/` | the block's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
@@ -114,6 +123,16 @@ by the floorplan check, the own checks (scan shift, reset X, Vt mix), each
 of them once more on its planted bad input, and `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it. It takes
 about an hour on the 15-core machine, most of it in global placement.
+
+`make views` writes the hand-off views of a routed database into
+`build/views/`: the abstract LEF (closed on M1 to M7 except the keep-out
+below M6), Liberty timing models for the slow and the fast corner (each
+from a session of its own, without the SDC's driving cell on `clk` and
+`pclk`), the extracted SPEF, the netlist without physical-only cells, the
+SDC and the GDS. The SDC sources the sign-off command's `sdc.tcl` for its
+port budgets. It has run on the tree-stage database of run 011 only, with
+extraction left out, so the SPEF and a complete set of views have not been
+made yet.
 
 `make signoff` rebuilds every result from a clean checkout, runs the full
 sign-off and then the floorplan check and the own checks on the final
