@@ -1,10 +1,10 @@
-# MACROS ONTO M4 TRACKS
-# Moves each macro up to the next origin on the M4 track grid, and a stacked
-# macro clear of the one below, then builds the power grid again.
+# Run 012 only: moves the macros of run 011's tree database onto the M4
+# tracks, as flow/floorplan.tcl now places them, and builds the power grid
+# again. IN_DB, OUT_DB and PDN_TCL (flow/pdn.tcl) come from the environment.
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-lassign [list [lindex [$grid getGridPatternY 0] 0] [lindex [$grid getGridPatternY 0] 2]] origin pitch
+lassign [$grid getGridPatternY 0] origin count pitch
 puts "M4 tracks from $origin every $pitch"
 
 set macros {}
@@ -13,8 +13,8 @@ foreach inst [$block getInsts] {
     lappend macros [list [lindex [$inst getLocation] 1] $inst]
   }
 }
-# The pins sit 60 nm above a multiple of 48 nm in the macro, so an origin on
-# a multiple of the pitch (from the track origin less 12 nm) puts them on tracks.
+# The pins sit 60 nm above a multiple of 48 nm in the macro, so an origin
+# 60 nm below a track puts them all on tracks.
 set base [expr {(($origin - 60) % $pitch + $pitch) % $pitch}]
 set placed {}
 foreach entry [lsort -integer -index 0 $macros] {
