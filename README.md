@@ -14,15 +14,17 @@ The design is **not signed off**. The RTL is frozen at commit c4f14ec with
 the outline fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39, 53.5%
 starting utilization; see the specification's "RTL freeze" and the
 floorplan note). The first full pass of the flow (runs 011 and 012) has
-placed the frozen RTL, built the clock tree with hold met and setup 9.3 ps
-short before routing, and routed it globally without overflow. Detailed
+placed the frozen RTL, built the clock tree and routed it globally without
+overflow. Detailed
 routing has not finished. It first stopped on macro pins that lay half an M4
 track off the routing grid, and with the macros moved onto the tracks its
 first pass was too slow to finish in the time left (60% after an hour, at
 40 GB). No GDS and no sign-off of a routed layout exist yet. The floorplan
 now puts the macros on track, keeps the placer out of the macro pin
-channels and places at a lower density; that placement is built, its
-routing is not. The picture shows the placement of run 011.
+channels and places at a lower density (run 013). That build meets hold
+and misses setup by 54 ps before routing, routes globally without
+overflow, and has not been routed in detail. The picture shows the
+placement of run 011.
 
 ## Targets and results
 
@@ -42,9 +44,9 @@ row says otherwise. Run records are in `runs/`.
 | Standard cells | about 50,000 | 135,716 after synthesis | run 011 | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
-| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -9.33 ps, 2 endpoints (placement parasitics) | run 011, third tree (flow at fbf4143), flow report | open |
-| Hold at FF, after the clock tree | WNS 0 | +1.06 ps | run 011, third tree (flow at fbf4143), flow report | met before routing |
-| Global routing | no overflow | 0 overflow, 27.1% of resources on the third tree | run 012 (flow at 6665463, macros moved onto tracks) | met before detailed routing |
+| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -54.03 ps, 479 endpoints (placement parasitics); -9.33 ps at 2 endpoints in run 011 at density 0.62 | run 013 (flow at 60d20ae), flow report | open |
+| Hold at FF, after the clock tree | WNS 0 | +1.95 ps (5,225 hold buffers) | run 013 (flow at 60d20ae), flow report | met before routing |
+| Global routing | no overflow | 0 overflow, 25.9% of resources, 1.83 m of wire | run 013 (flow at 60d20ae) | met before detailed routing |
 | Detailed routing | clean | stopped at 60% of the first pass | run 012 | open |
 | DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet run | | open |
 | SLVT share of cells | at most 28% | 0.77% after the clock tree (1,146 of 148,714) | `make check-vt`, run 011 third tree | met before routing |
