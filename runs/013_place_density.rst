@@ -65,3 +65,27 @@ overflow. Against run 012 the wire is shorter and M5 to M7 carry less.
 A timing report from the saved global route was tried with ``read_guides``
 and ``estimate_parasitics -global_routing``, but OpenROAD does not estimate
 parasitics from a guide file (GRT-0008), so its figures are not used.
+
+Detailed routing, first pass
+----------------------------
+
+Detailed routing at 14 threads started at 19:10 and was stopped at 60% of
+its first pass, 45 minutes in, to end the session. Against run 012 at 11
+threads, with its times scaled by 14/11, the first pass went no faster:
+
+==============  ==========================  ==========================
+First pass      Run 012, 11 threads         Run 013, 14 threads
+==============  ==========================  ==========================
+10%             7:53 (6:12 scaled)          3:58
+30%             18:56 (14:53 scaled)        14:22, 15,237 violations
+50%             37:30 (29:28 scaled)        29:54, 27,035 violations
+60%             58:36 (46:03 scaled)        45:24, 28,219 violations
+Memory at 60%   40.4 GB                     41.0 GB
+==============  ==========================  ==========================
+
+So the lower density and the channel blockages did not change the first
+pass's speed or memory, and the slow stretch between 50% and 60% came
+back. What makes that stretch slow has not been found. The global-route
+database of this run is kept for a detailed-routing restart, and a full
+detailed route of it has to show whether the later passes converge better
+than the setup loss of 45 ps is worth.

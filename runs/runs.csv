@@ -18,3 +18,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 012_route_second,c4f14ec,detailed route (stopped),,,,0,,,27.13,macros moved onto M4 tracks; global routing usage in the utilization column; first DRT pass 60% after 59 min at 40 GB; stopped
 013_cts,c4f14ec,cts,-54.03,,1.95,,,,,flow at 60d20ae: soft blockages over pin channels and density 0.50; 5225 hold buffers; densest bin 69% after the tree (81% in run 011)
 013_global_routing,c4f14ec,global route,,,,0,,,25.90,usage in the utilization column; 1826435 um of wire; 683 s at 14 threads
+013_route,c4f14ec,detailed route (stopped),,,,,,,,first pass 60% after 45 min at 14 threads and 41 GB with 28219 violations; no faster than run 012; stopped to end the session

@@ -82,10 +82,10 @@ Known weaknesses:
   smaller Z, which no target bounds.
 - CI takes about an hour, against an aim of 20 minutes, most of it in
   global placement.
-- Detailed routing of the tree database of run 012 needed 40 GB of memory
-  at 11 threads and would have taken over 100 minutes for its first pass.
-  Whether the lower placement density and the channel blockages cure that
-  has not been seen yet.
+- Detailed routing needs about 41 GB of the machine's 47 and over 100
+  minutes for its first pass (runs 012 and 013, stopped at 60% of it).
+  The lower placement density and the channel blockages of run 013 did
+  not speed the first pass, and cost 45 ps of setup before routing.
 
 ## Layout of the repository
 
