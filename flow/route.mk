@@ -7,7 +7,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # No repair with global-route parasitics. On run 011's first tree the
 # repair after global routing worked through about 1,000 of 157,000 nets
 # every 12 s, after a 17-minute global route. The tree stage ends with its
-# own setup and hold repair, and what misses after detailed routing is
-# repaired on the routed database by the ECO stage, with extracted
-# parasitics in place of global-route estimates.
+# own setup and hold repair. What misses after detailed routing is to be
+# repaired on the routed database with extracted parasitics, by an ECO
+# step that is not written yet.
 export SKIP_INCREMENTAL_REPAIR = 1
