@@ -24,7 +24,8 @@ now puts the macros on track, keeps the placer out of the macro pin
 channels and places at a lower density (run 013). That build meets hold
 and misses setup by 54 ps before routing, routes globally without
 overflow, and has not been routed in detail. The picture shows the
-placement of run 011.
+placement of run 013 (commit 60d20ae), with the macros in grey, the soft
+blockages over the pin channels and the keep-out in red.
 
 ## Targets and results
 
