@@ -11,3 +11,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # repaired on the routed database with extracted parasitics, by an ECO
 # step that is not written yet.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed routing stops after its first pass (iteration 0). In run 014
+# that pass took 96 minutes at 14 threads and 47 GB and left 64,030
+# violations; the first repair iteration had reached 10% after 21 minutes,
+# so the repair iterations do not fit a working session. The routed layout
+# of this pass is dirty, and the sign-off run lists its routing, DRC and
+# LVS misses as open items until the cause of the slow routing is found.
+export DETAILED_ROUTE_END_ITERATION = 0
