@@ -54,3 +54,61 @@ Second attempt: first pass only
 route stage ends after the first pass and writes its dirty result, which
 the final stage and the sign-off run take as it is. This is the first full
 pass the plan asks for, not a routed layout that can be signed off.
+
+The second attempt repeated the first pass exactly: 64,030 violations,
+1,540,707 um of wire and 1,818,390 vias, in 1 h 46 min of routing (the
+swap file was in use again near the end), with pin access before it. Fill,
+the final stage (extraction, the flow's drop report, 945 s) and the GDS
+merge followed in 17 minutes.
+
+The router's report lists at most 10,000 violations of a kind, so it holds
+44,523 of them. Counted in 20 um bins by ``runs/014_drc_bins.py``, they
+spread over the whole logic area at 300 to 800 a bin, with nothing over
+the macros or in the keep-out; no channel or macro edge stands out:
+
+.. code-block:: text
+
+   by layer: M2 24149, M3 11351, M4 3947, M5 1945, V4 1182, V3 817, M1 575, V2 278, ...
+   densest 20 um bins (x0, y0): (80, 20) 807, (140, 140) 744, (160, 140) 692, (120, 160) 689
+
+Cells in the final database (the flow's cell type report): 164,544 placed
+instances besides fill and the macros, of them 12,942 taps, 29,225
+registers, 19,809 repair buffers, 5,740 clock buffers and 1,011 clock
+gates.
+
+The flow's own drop report (its default feed, not the plan's source points)
+gave 3.79% on VDD and 2.11% on VSS at the slow corner, 0.225 W.
+
+Hand-off views
+--------------
+
+``make views`` on the final database wrote all seven views: the slow
+session (with extraction of 150,476 nets) took 463 s, the fast one 291 s.
+They are views of a dirty layout and are not for hand-off.
+
+Sign-off groups
+---------------
+
+``signoff run --only timing,layout`` and ``--only decks,logic`` ran side
+by side (``--record``, their own ``--out``). The function groups were not
+run on this layout; the RTL and bench are those of the last function run.
+
+LVS, traced from the GDS's metal (the kit has no LVS deck), found the
+route's shorts:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 996 s
+         fail shorts: 4266 shorts: _118524_ to pclk, _031525_ to dec_tdata[44], VDD to VSS to _000611_ to _000776_, ...
+
+Worst paths read from the timing check's reports (extracted from the
+dirty route, whose detours and shorts load the nets):
+
+.. code-block:: text
+
+   func SS setup  -219.1 ps  u_transposer.q_pick[0]_reg -> u_transposer.ext_wr_data[52]_reg
+   func SS setup  -210.7 ps  u_core_reset.rst_reg -> icg_split_685 (clock gating check)
+   func SS setup  -200.3 ps  u_decoder.u_posterior.c_sel_reg -> u_decoder.u_rotate.stage1[64]_reg
+   func SS hold   -127.5 ps  u_transposer.fill_buf[2][673]_reg -> u_decoder.u_posterior.capture[2][218]_reg
+   func FF hold   -139.5 ps
+   capture SS setup +223.4 ps, shift FF setup +531.9 ps; hold -127.5 / -139.5 ps in both test modes

@@ -5,7 +5,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 004_floorplan_bad,cae0a13,place,,,,,,,,check_floorplan fails on three planted faults
 005_placement,2cd4e4f,place,-165.4,-182609,,,,20197,53.6,decoder meets timing at placement; front end misses
 006_cts,2cd4e4f,cts (repair stopped),-212.5,-513552,,,,,,SRAM clocks on register leaves; setup repair stopped after 45 min
-007_placement,9f21715,place,10.8,0,,,,,,clean CI clone; first placement with the reworked front end, no failing setup endpoint
+007_placement,9f21715,place,10.8,0,,,,,clean CI clone; first placement with the reworked front end, no failing setup endpoint
 008_global_routing,8a3d20b,place and global route,10.8,0,-14.8,4,,20629,54.1,placed timing as run 007; -414.0 ps with global-routing parasitics
 009_cts,8a3d20b,cts (repair stopped),-67.3,-36748,,,,,,setup repair from -401.5 ps stopped after 2090 iterations; hold not repaired
 010_cts,3583789,cts (hold repair stopped),0.02,,-90.7,,,,,clock gates split into copies of at most 32 registers; setup closed in 533 s; hold held up by macros clocked 50 to 90 ps late
@@ -19,3 +19,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 013_cts,c4f14ec,cts,-54.03,,1.95,,,,,flow at 60d20ae: soft blockages over pin channels and density 0.50; 5225 hold buffers; densest bin 69% after the tree (81% in run 011)
 013_global_routing,c4f14ec,global route,,,,0,,,25.90,usage in the utilization column; 1826435 um of wire; 683 s at 14 threads
 013_route,c4f14ec,detailed route (stopped),,,,,,,,first pass 60% after 45 min at 14 threads and 41 GB with 28219 violations; no faster than run 012; stopped to end the session
+014_route_first,c4f14ec,detailed route (stopped),,,,,64030,,,run 013 global route; iteration limit 20; first pass 96 min at 14 threads and 47.8 GB peak (swap); first repair iteration 10% after 21 min; stopped
+014_route,c4f14ec,detailed route + final,-219.1,,-139.5,,64030,,,flow at e6d2aa2: first pass only; violations in the drc column; setup and hold from the sign-off timing reports of the dirty route (func SS / FF); LVS 4266 shorts

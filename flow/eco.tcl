@@ -1,0 +1,124 @@
+# ECO ON THE ROUTED DATABASE (not run yet, and not a stage of the Makefile)
+# Reads the routed and filled database, extracts it, repairs setup and hold
+# on the extracted parasitics, and routes what changed. The routed database
+# of the route stage (5_3_fillcell.odb) is never written, so the step can
+# run again from the same start; its result is 5_route.odb, which the final
+# stage reads. It is meant to run after the route stage's repair
+# iterations have finished, which no run has reached yet.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# Port budgets count from the mean clock arrival at the port registers, as
+# in the tree stage.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
+set_propagated_clock [all_clocks]
+
+proc extract {tag} {
+  set spef $::env(RESULTS_DIR)/5_eco_$tag.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc summary {tag} {
+  puts "eco $tag: setup WNS [format %.1f [sta::worst_slack_cmd max]] ps,\
+    hold WNS [format %.1f [sta::worst_slack_cmd min]] ps"
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+# Each net's pins and their places, so that nets whose pins changed or
+# moved lose their wires and are routed again.
+proc pin_map {block} {
+  set map [dict create]
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set map [$net getName] [lsort $pins]
+  }
+  return $map
+}
+
+define_process_corner -ext_model_index 0 X
+extract before
+summary before
+
+set slack_setup [sta::worst_slack_cmd max]
+set slack_hold [sta::worst_slack_cmd min]
+if {$slack_setup >= 0 && $slack_hold >= 0} {
+  puts "eco: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# Hold keeps the tree stage's 5 ps margin, since the top adds a few ps of
+# hold miss that the block alone does not show.
+set setup_margin 0
+set hold_margin 5
+set before [pin_map $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+if {$slack_setup < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
+    -max_passes 1000
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+# Only new and resized cells may move: the others are locked around the
+# legalization and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [pin_map $block]
+set changed 0
+foreach name [dict keys $after] {
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets with new or moved pins lose their wires"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer M7 -save_guide_updates -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract after
+summary after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -8,24 +8,21 @@ min-sum on 16 check-node lanes, and returns the hard decisions with a CRC-24A
 or CRC-24B check and a status word. It is one flat ASAP7 hard macro,
 `onaway_ldpc`, clocked at 1.0625 GHz, with ten SRAM macros.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit c4f14ec with
 the outline fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39, 53.5%
 starting utilization; see the specification's "RTL freeze" and the
-floorplan note). The first full pass of the flow (runs 011 and 012) has
-placed the frozen RTL, built the clock tree and routed it globally without
-overflow. Detailed
-routing has not finished. It first stopped on macro pins that lay half an M4
-track off the routing grid, and with the macros moved onto the tracks its
-first pass was too slow to finish in the time left (60% after an hour, at
-40 GB). No GDS and no sign-off of a routed layout exist yet. The floorplan
-now puts the macros on track, keeps the placer out of the macro pin
-channels and places at a lower density (run 013). That build meets hold
-and misses setup by 54 ps before routing, routes globally without
-overflow, and has not been routed in detail. The picture shows the
-placement of run 013 (commit 60d20ae), with the macros in grey, the soft
-blockages over the pin channels and the keep-out in red.
+floorplan note). The first full pass has reached a GDS: run 014 took run
+013's placement and tree through detailed routing, fill and the final
+stage, and ran the sign-off command's timing, layout, deck and logic
+groups on the result (runs/014_route.rst). The route is dirty by design of
+that pass: detailed routing stops after its first iteration, which took
+96 minutes at 14 threads and left 64,030 violations, since the repair
+iterations were on course for several hours each at this size. The picture
+shows the final GDS of run 014 (flow at e6d2aa2), M2 to M7 by colour, with
+the ten macros as the open rectangles; the placed layout of run 013 is in
+`doc/layout_placed.png`.
 
 ## Targets and results
 
@@ -48,8 +45,11 @@ row says otherwise. Run records are in `runs/`.
 | Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -54.03 ps, 479 endpoints (placement parasitics); -9.33 ps at 2 endpoints in run 011 at density 0.62 | run 013 (flow at 60d20ae), flow report | open |
 | Hold at FF, after the clock tree | WNS 0 | +1.95 ps (5,225 hold buffers) | run 013 (flow at 60d20ae), flow report | met before routing |
 | Global routing | no overflow | 0 overflow, 25.9% of resources, 1.83 m of wire | run 013 (flow at 60d20ae) | met before detailed routing |
-| Detailed routing | clean | stopped at 60% of the first pass | run 012 | open |
-| DRC, LVS, antennas, IR drop, power | clean, 3% drop | not yet run | | open |
+| Detailed routing | clean | first pass only: 64,030 violations (most on M2), 1.54 m of wire | run 014 (flow at e6d2aa2) | open |
+| LVS (metal traced to the cell pins) | clean | 4,266 shorts, VDD to VSS among them | `signoff --only decks,logic`, run 014 | open |
+| Setup / hold after routing, SS / FF, func | WNS 0 | -219.1 ps / -139.5 ps (extracted from the dirty route) | `signoff --only timing,layout`, run 014 | open |
+| Equivalence, structure, crossings, size on the final netlist | pass | pass | `signoff --only decks,logic`, run 014 | met |
+| Placement, grid, macros on the final database | pass | pass | `signoff --only timing,layout`, run 014 | met |
 | SLVT share of cells | at most 28% | 0.77% after the clock tree (1,146 of 148,714) | `make check-vt`, run 011 third tree | met before routing |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
 | Keep-out, pin sides, macro orientation and tracks, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, placement at 60d20ae | met at placement |
@@ -81,12 +81,18 @@ Known weaknesses:
 - Four surviving mutants are reasoned, not proved, to be invisible at the
   ports, and one more (the check store's `rps`) only slows HARQ out at
   smaller Z, which no target bounds.
-- CI takes about an hour, against an aim of 20 minutes, most of it in
-  global placement.
-- Detailed routing needs about 41 GB of the machine's 47 and over 100
-  minutes for its first pass (runs 012 and 013, stopped at 60% of it).
-  The lower placement density and the channel blockages of run 013 did
-  not speed the first pass, and cost 45 ps of setup before routing.
+- CI takes 44 minutes (2,638 s at the last stop), against an aim of 20
+  minutes, most of it in global placement.
+- Detailed routing needs up to 48 GB of the machine's 47 (it swaps) and
+  106 minutes for its first pass, which leaves 64,030 violations spread
+  evenly over the logic (run 014). The first repair iteration was on
+  course for about 3.5 hours, so no run has finished the repair
+  iterations; the route stage stops after the first pass, and the layout
+  is dirty (shorts, and timing read from detoured wires). The lower
+  placement density and the channel blockages of run 013 did not speed
+  the first pass, and cost 45 ps of setup before routing.
+- The repair on the routed database with extracted parasitics
+  (`flow/eco.tcl`) is written but has not run, and no stage calls it.
 
 ## Layout of the repository
 
@@ -125,7 +131,8 @@ planted faults, and the flow through placement followed
 by the floorplan check, the own checks (scan shift, reset X, Vt mix), each
 of them once more on its planted bad input, and `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it. It takes
-about an hour on the 15-core machine, most of it in global placement.
+44 minutes on the 15-core machine (the last stop's CI run), most of it in
+global placement.
 
 `make views` writes the hand-off views of a routed database into
 `build/views/`: the abstract LEF (closed on M1 to M7 except the keep-out
