@@ -112,3 +112,42 @@ dirty route, whose detours and shorts load the nets):
    func SS hold   -127.5 ps  u_transposer.fill_buf[2][673]_reg -> u_decoder.u_posterior.capture[2][218]_reg
    func FF hold   -139.5 ps
    capture SS setup +223.4 ps, shift FF setup +531.9 ps; hold -127.5 / -139.5 ps in both test modes
+
+The timing and layout group's verdicts that had come in when the session
+ended:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 157 s
+   PASS  grid         7 of 7 items passed, 363 s
+   PASS  macros       15 of 15 items passed, 1671 s
+   PASS  parasitics   3 of 3 items passed, 2161 s
+   FAIL  electrical   0 of 19 items passed, 2162 s
+         fail slew/func/SS: 2382 pins over; worst icg_split_634/SE 3.665 ns (at most 0.32), icg_split_633/SE 3.665 ns (at most 0.32)
+         fail capacitance/func/SS: 14 pins over; worst u_decoder.g_lane[14].u_lane.signs[18]_reg/QN 55.55 fF (at most 46.08)
+   PASS  corners      14 of 14 items passed, 2175 s
+   FAIL  slack        44 of 54 items passed, 2176 s
+         fail setup/func/SS: -0.21908 ns (at least 0), u_transposer.q_pick[0]_reg/QN to u_transposer.ext_wr_data[52]_reg/D; 1091 of 60429 endpoints miss, by 52.62 ns in all
+         fail hold/func/FF: -0.13948 ns (at least 0), u_transposer.fill_buf[2][673]_reg/QN to u_decoder.u_posterior.capture[2][218]_reg/SI; 1194 of 60443 endpoints miss, by 14.57 ns in all
+
+and of the deck and logic group:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 290 s
+   PASS  crossings    10 of 10 items passed, 332 s
+   FAIL  lvs          6 of 7 items passed, 996 s
+
+Setup in the capture and shift modes passes; hold fails in all three
+modes, on the same scan-in path.
+
+The slew failure is a flow fault, not a routing one: ``flow/pre_cts.tcl``
+buffers the scan-enable net (``flow/scan_enable.tcl``) before it splits
+the clock gates (``flow/icg_split.tcl``), and each split copy joins its
+original's SE net, so the leaf nets of the enable tree carry up to a few
+dozen gate pins each with no repair after. Splitting first is the fix;
+it changes the tree stage and has not been run.
