@@ -148,6 +148,8 @@ modes, on the same scan-in path.
 The slew failure is a flow fault, not a routing one: ``flow/pre_cts.tcl``
 buffers the scan-enable net (``flow/scan_enable.tcl``) before it splits
 the clock gates (``flow/icg_split.tcl``), and each split copy joins its
-original's SE net, so the leaf nets of the enable tree carry up to a few
-dozen gate pins each with no repair after. Splitting first is the fix;
+original's SE net with no repair after. In the final database 167 nets
+feed clock-gate SE pins; the largest, net23936 (which drives
+icg_split_633 and 634), has 112 pins, 99 of them clock gates, and the
+next ones 33, 32, 32 and 30 gates (``runs/014_se_nets.tcl``). Splitting first is the fix;
 it changes the tree stage and has not been run.

@@ -1,0 +1,19 @@
+# Counts the clock gates on each net that feeds clock-gate SE pins (run 014).
+# Run as: openroad -no_splash -exit runs/014_se_nets.tcl DATABASE
+if {[llength $argv] != 1} { error "usage: openroad -exit runs/014_se_nets.tcl DATABASE" }
+read_db [lindex $argv 0]
+set block [ord::get_db_block]
+set seen {}
+foreach name {icg_split_634 icg_split_633} {
+  set net [[[$block findInst $name] findITerm SE] getNet]
+  puts "$name SE net [$net getName]: [llength [$net getITerms]] pins"
+}
+set counts {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} continue
+  dict incr counts [$net getName]
+}
+set sizes [lsort -integer -decreasing [dict values $counts]]
+puts "clock-gate SE nets: [dict size $counts], gates on the largest: [lrange $sizes 0 5]"
