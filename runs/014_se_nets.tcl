@@ -1,7 +1,7 @@
 # Counts the clock gates on each net that feeds clock-gate SE pins (run 014).
-# Run as: openroad -no_splash -exit runs/014_se_nets.tcl DATABASE
-if {[llength $argv] != 1} { error "usage: openroad -exit runs/014_se_nets.tcl DATABASE" }
-read_db [lindex $argv 0]
+# Run as: SE_DB=DATABASE openroad -no_splash -exit runs/014_se_nets.tcl
+if {![info exists ::env(SE_DB)]} { error "usage: SE_DB=DATABASE openroad -exit runs/014_se_nets.tcl" }
+read_db $::env(SE_DB)
 set block [ord::get_db_block]
 set seen {}
 foreach name {icg_split_634 icg_split_633} {
