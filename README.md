@@ -146,4 +146,7 @@ made yet.
 
 `make signoff` rebuilds every result from a clean checkout, runs the full
 sign-off and then the floorplan check and the own checks on the final
-database. Open items stand in `signoff/pending`.
+database. Open items stand in `signoff/pending`. It has not yet run whole on
+a routed layout: run 014 ran the timing, layout, deck and logic groups
+side by side with `--only`, and not all of them had ended when the session
+closed (runs/014_route.rst).
