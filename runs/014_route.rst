@@ -141,6 +141,23 @@ and of the deck and logic group:
    PASS  equiv        6 of 6 items passed, 290 s
    PASS  crossings    10 of 10 items passed, 332 s
    FAIL  lvs          6 of 7 items passed, 996 s
+   FAIL  rtl          5 of 6 items passed, 2611 s
+         fail registers: 6196 of 26508 registers' next states differ from the RTL: u_combiner.aligner_want[0], ...
+         note: 2754 registers of the RTL have no partner: u_combiner.read_slot[4][2], ..., u_transposer.fill_buf[23][127] and 2749 more
+         note: 2725 registers of the final netlist have no partner: _142987_, _142988_, ... and 2720 more
+
+``power`` passed as well (4 of 4 items, 2,235 s; activity from the bench's
+workload without cell delays). Both runs were stopped at 02:25, 62 minutes
+after they started, to end the session: the ``routing``, ``ir``,
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks of the first
+and ``drc`` of the second had not reported, and neither run wrote its
+report or its figures to ``runs/signoff.csv``.
+
+The ``rtl`` failure is new: no earlier run reached a final netlist. The
+final netlist is proved equal to the synthesized one (``equiv`` passes),
+and about 2,700 registers on each side found no partner, so the matching
+of registers from the RTL to synthesis is the first suspect; it has not
+been examined.
 
 Setup in the capture and shift modes passes; hold fails in all three
 modes, on the same scan-in path.

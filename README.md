@@ -49,7 +49,8 @@ row says otherwise. Run records are in `runs/`.
 | LVS (metal traced to the cell pins) | clean | 4,266 shorts, VDD to VSS among them | `signoff --only decks,logic`, run 014 | open |
 | Setup / hold after routing, SS / FF, func | WNS 0 | -219.1 ps / -139.5 ps (extracted from the dirty route) | `signoff --only timing,layout`, run 014 | open |
 | Equivalence, structure, crossings, size on the final netlist | pass | pass | `signoff --only decks,logic`, run 014 | met |
-| Placement, grid, macros on the final database | pass | pass | `signoff --only timing,layout`, run 014 | met |
+| Final netlist against the RTL (`rtl`) | proved | 6,196 of 26,508 registers not proved; 2,754 without a partner | `signoff --only decks,logic`, run 014 | open |
+| Placement, grid, macros, parasitics, corners, power on the final database | pass | pass | `signoff --only timing,layout`, run 014 | met |
 | SLVT share of cells | at most 28% | 0.77% after the clock tree (1,146 of 148,714) | `make check-vt`, run 011 third tree | met before routing |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
 | Keep-out, pin sides, macro orientation and tracks, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, placement at 60d20ae | met at placement |
