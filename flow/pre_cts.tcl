@@ -1,5 +1,8 @@
-source $::env(PROJECT_DIR)/flow/scan_enable.tcl
+# The clock gates are split first, so that the scan-enable repair sees
+# every copy's SE pin. In the reverse order the copies joined their
+# originals' buffered SE nets, and one leaf net drove 99 gates.
 source $::env(PROJECT_DIR)/flow/icg_split.tcl
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed

@@ -4,6 +4,9 @@
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Layer adjustments for global routing (see the script).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
+
 # No repair with global-route parasitics. On run 011's first tree the
 # repair after global routing worked through about 1,000 of 157,000 nets
 # every 12 s, after a 17-minute global route. The tree stage ends with its

@@ -2,6 +2,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# MEMORIES
+# Arrays such as the transposer's fill buffer read as memories. Left to the
+# coarse pass, memory_share widens them, and the flops come out named after
+# the first word with a running bit index (fill_buf[0][1000]), so the
+# register matching against the RTL loses them. Mapped here without
+# widening, each word keeps its RTL name (fill_buf[7][104]).
+proc
+memory -nowiden
+
 # COARSE SYNTHESIS
 # Hierarchy is kept until after mapping so that the unit report counts
 # real cells for each module.
