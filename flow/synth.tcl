@@ -8,8 +8,8 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # the first word with a running bit index (fill_buf[0][1000]), so the
 # register matching against the RTL loses them. Mapped here without
 # widening, each word keeps its RTL name (fill_buf[7][104]).
-proc
-memory -nowiden
+yosys proc
+yosys memory -nowiden
 
 # COARSE SYNTHESIS
 # Hierarchy is kept until after mapping so that the unit report counts
