@@ -141,9 +141,8 @@ below M6), Liberty timing models for the slow and the fast corner (each
 from a session of its own, without the SDC's driving cell on `clk` and
 `pclk`), the extracted SPEF, the netlist without physical-only cells, the
 SDC and the GDS. The SDC sources the sign-off command's `sdc.tcl` for its
-port budgets. It has run on the tree-stage database of run 011 only, with
-extraction left out, so the SPEF and a complete set of views have not been
-made yet.
+port budgets. All seven views were last written from run 014's final
+database, whose route is dirty, so they are not for hand-off.
 
 `make signoff` rebuilds every result from a clean checkout, runs the full
 sign-off and then the floorplan check and the own checks on the final
