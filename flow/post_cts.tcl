@@ -101,13 +101,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
-
-# In run 015 the setup repair reached its best slack (-130.6 ps, a clock
-# gate's enable) at iteration 279, then ran 1,400 more iterations in an
-# hour with all 6,532 failing endpoints still failing. The cap ends it once
-# the worst paths are done. What fails after routing is left to the repair
-# on the routed database.
-repair_timing_helper -setup -max_iterations 600
+repair_timing_helper -setup
 write_db $::env(RESULTS_DIR)/4_1_setup.odb
 repair_timing_helper -hold
 detailed_placement
