@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)" \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route route-repair final gds
+.PHONY: all synth floorplan place cts route final gds
 .PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed
 .PHONY: ci signoff clean-flow
 
@@ -79,48 +79,8 @@ cts: place
 route: cts
 	$(call stage,route,cts,$(ROUTE_INPUTS),do-route,$(RESULTS)/5_route.odb)
 
-# ROUTE REPAIR
-# The route stage ends after the router's first pass (flow/route.mk). Its
-# repair iterations run here, and may take more than one working session:
-# the router writes the database after every iteration, and a run that was
-# stopped starts again from the newest snapshot that belongs to the same
-# first pass. A snapshot cut short by the stop fails to load; delete it and
-# the run takes the one before. Fill follows once the router has ended.
-# ROUTE_REPAIR_END_ITERATION=0 skips the repair and passes the first pass on
-# as it is; the value counts in the stage's hash, so the final stage says
-# which it was made from.
-REPAIR_DIR := $(BUILD)/route_repair
-ROUTE_REPAIR_END_ITERATION ?= 64
-
-route-repair: route
-	@route_hash=$$(cat $(STAMPS)/route.hash); \
-	hash=$$(printf '%s\n' "$$route_hash" "$$(sha256sum flow/route_repair.tcl)" '$(ROUTE_REPAIR_END_ITERATION)' \
-	  | sha256sum | cut -d' ' -f1); \
-	if [ -f $(RESULTS)/5_route.odb ] && [ "$$hash" = "$$(cat $(STAMPS)/route_repair.hash 2>/dev/null)" ]; then \
-	  echo "route-repair: up to date"; exit 0; \
-	fi; \
-	rm -f $(STAMPS)/route_repair.hash; \
-	if [ '$(ROUTE_REPAIR_END_ITERATION)' = 0 ]; then \
-	  echo "route-repair: skipped (ROUTE_REPAIR_END_ITERATION=0), the first pass goes on as it is"; \
-	  echo "$$hash" > $(STAMPS)/route_repair.hash; exit 0; \
-	fi; \
-	if [ "$$route_hash" != "$$(cat $(REPAIR_DIR)/route.hash 2>/dev/null)" ]; then \
-	  rm -rf $(REPAIR_DIR); mkdir -p $(REPAIR_DIR); \
-	  cp $(RESULTS)/5_2_route.odb $(REPAIR_DIR)/first_pass.odb; \
-	  echo "$$route_hash" > $(REPAIR_DIR)/route.hash; \
-	fi; \
-	start=$$(ls -t $(REPAIR_DIR)/run_*/drt_iter*.odb 2>/dev/null | head -1 || true); \
-	start=$${start:-$(REPAIR_DIR)/first_pass.odb}; \
-	run=$(REPAIR_DIR)/run_$$(date -u +%Y%m%d_%H%M%S); \
-	echo "route-repair: from $$start, snapshots in $$run"; \
-	ln -sfn $$start $(RESULTS)/5_2_route_start.odb; \
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=route_repair \
-	  ROUTE_REPAIR_SNAPSHOTS=$$run ROUTE_REPAIR_END_ITERATION=$(ROUTE_REPAIR_END_ITERATION); \
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
-	echo "$$hash" > $(STAMPS)/route_repair.hash
-
-final: route-repair
-	$(call stage,final,route_repair,flow/config.mk,do-finish do-gds,$(RESULTS)/6_final.gds)
+final: route
+	$(call stage,final,route,flow/config.mk,do-finish do-gds,$(RESULTS)/6_final.gds)
 
 gds: final
 

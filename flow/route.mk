@@ -21,4 +21,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # so the repair iterations do not fit a working session. The routed layout
 # of this pass is dirty, and the sign-off run lists its routing, DRC and
 # LVS misses as open items until the cause of the slow routing is found.
+# Continuing the router on that dirty database was tried in run 015 and is
+# no way round it: its first pass over the existing wires reached 10% after
+# 20 minutes at 10 threads, and nine register pins lost their access points
+# (DRT-1231).
 export DETAILED_ROUTE_END_ITERATION = 0
