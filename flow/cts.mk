@@ -6,10 +6,11 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 5
-# Setup repair after the tree works on the worst tenth of the failing
-# endpoints. In run 015 it reached its best slack (-130.6 ps, a clock gate's
-# enable) at iteration 279 and then ran another hour on all 6,532 failing
-# endpoints with TNS down by 2%, and -max_iterations did not end it. The
+# Setup repair after the tree works on the worst path only. In run 015,
+# repair over all 6,532 failing endpoints reached its best slack (-130.6 ps,
+# a clock gate's enable) at iteration 279 and then ran another hour with
+# TNS down by 2%. A tenth of them and -max_iterations ran the same course.
+# On the worst path alone it ended after 466 iterations in 10 minutes. The
 # rest is left to the repair on the routed database.
-export TNS_END_PERCENT        = 10
+export TNS_END_PERCENT        = 0
 export SETUP_SLACK_MARGIN     = 0
