@@ -10,7 +10,8 @@ export HOLD_SLACK_MARGIN      = 5
 # repair over all 6,532 failing endpoints reached its best slack (-130.6 ps,
 # a clock gate's enable) at iteration 279 and then ran another hour with
 # TNS down by 2%. A tenth of them and -max_iterations ran the same course.
-# On the worst path alone it ended after 466 iterations in 10 minutes. The
-# rest is left to the repair on the routed database.
+# In a trial on the same database, repair of the worst path alone left that
+# phase after 466 iterations and 10 minutes. The rest is left to the repair
+# on the routed database.
 export TNS_END_PERCENT        = 0
 export SETUP_SLACK_MARGIN     = 0
