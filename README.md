@@ -15,11 +15,14 @@ the outline fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39, 53.5%
 starting utilization; see the specification's "RTL freeze" and the
 floorplan note). The first full pass has reached a GDS: run 014 took run
 013's placement and tree through detailed routing, fill and the final
-stage, and ran the sign-off command's timing, layout, deck and logic
-groups on the result (runs/014_route.rst). The route is dirty by design of
-that pass: detailed routing stops after its first iteration, which took
-96 minutes at 14 threads and left 64,030 violations, since the repair
-iterations were on course for several hours each at this size. The picture
+stage (runs/014_route.rst), and the whole sign-off run on it failed only on
+what the dirty route and the tree leave open (runs/015_flow_fixes.rst).
+The route is dirty by design of that pass: detailed routing stops after its
+first iteration, which took 96 minutes at 14 threads and left 64,030
+violations, since the repair iterations were on course for several hours
+each at this size. The flow has since been changed for the register names,
+the scan-enable buffering, the setup repair after the tree and the routing
+layers, and no layout has been routed with those changes yet. The picture
 shows the final GDS of run 014 (flow at e6d2aa2), M2 to M7 by colour, with
 the ten macros as the open rectangles; the placed layout of run 013 is in
 `doc/layout_placed.png`.
@@ -49,13 +52,18 @@ row says otherwise. Run records are in `runs/`.
 | LVS (metal traced to the cell pins) | clean | 4,266 shorts, VDD to VSS among them | `signoff --only decks,logic`, run 014 | open |
 | Setup / hold after routing, SS / FF, func | WNS 0 | -219.1 ps / -139.5 ps (extracted from the dirty route) | `signoff --only timing,layout`, run 014 | open |
 | Equivalence, structure, crossings, size on the final netlist | pass | pass | `signoff --only decks,logic`, run 014 | met |
-| Final netlist against the RTL (`rtl`) | proved | 6,196 of 26,508 registers not proved; 2,754 without a partner | `signoff --only decks,logic`, run 014 | open |
+| Final netlist against the RTL (`rtl`) | proved | 6,196 of 26,508 registers not proved; 2,754 without a partner (memory flops renamed by synthesis) | whole sign-off, run 014 | open |
+| Synthesized netlist of the new flow against the RTL (`rtl`) | proved | pass, 745 s | `signoff --only rtl` on `1_synth.odb`, run 015 | met before layout |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
+| Routing and DRC deck | clean | 41,981 violations read back (17,022 M2 end-of-line keep-out); 14 of 17 deck rules broken | whole sign-off, run 014 | open |
+| Clocks | pass | port skew 69.8 ps against 47.06 ps; clock slew 354.7 ps at TT on detoured leaf nets | whole sign-off, run 014 | open |
 | Placement, grid, macros, parasitics, corners, power on the final database | pass | pass | `signoff --only timing,layout`, run 014 | met |
 | SLVT share of cells | at most 28% | 0.77% after the clock tree (1,146 of 148,714) | `make check-vt`, run 011 third tree | met before routing |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
 | Keep-out, pin sides, macro orientation and tracks, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, placement at 60d20ae | met at placement |
-| Scan shift through all 16 chains | every bit | pass on the tree database, chains reordered by leaf | `make check-scan`, run 011 third tree | met before routing |
-| Control outputs known after each reset | no X | pass | `make check-reset-x` | met |
+| Scan shift through all 16 chains | every bit | pass on the final netlist (29,225 flops, 94 s) | `make check-own`, run 014 final | met |
+| Control outputs known after each reset | no X | pass | `make check-own`, run 014 final | met |
+| Largest scan-enable net on the clock gates | no slew miss | 12 gates (99 in run 014, whose SE pins missed slew at 3.67 ns) | `runs/014_se_nets.tcl`, run 015 tree | met before routing |
 
 Open items stand in `signoff/pending`.
 
@@ -82,7 +90,7 @@ Known weaknesses:
 - Four surviving mutants are reasoned, not proved, to be invisible at the
   ports, and one more (the check store's `rps`) only slows HARQ out at
   smaller Z, which no target bounds.
-- CI takes 44 minutes (2,638 s at the last stop), against an aim of 20
+- CI takes 54 minutes (3,230 s at the last stop), against an aim of 20
   minutes, most of it in global placement.
 - Detailed routing needs up to 48 GB of the machine's 47 (it swaps) and
   106 minutes for its first pass, which leaves 64,030 violations spread
@@ -92,6 +100,15 @@ Known weaknesses:
   is dirty (shorts, and timing read from detoured wires). The lower
   placement density and the channel blockages of run 013 did not speed
   the first pass, and cost 45 ps of setup before routing.
+- Continuing the router on a routed database, to spread the repair over
+  sessions, is no way out: on run 014's first pass the first iteration
+  over the existing wires ran at a quarter of the first pass's speed and
+  lost access points on nine pins (runs/015_flow_fixes.rst).
+- The setup repair after the tree now works on the worst path only. Over
+  every failing endpoint it stalled for an hour at -130.6 ps on a clock
+  gate's enable, which is clocked 164 ps before its launching register.
+- Port registers' clock arrivals spread by up to 70 ps against the
+  limit of 47 ps (run 014), a fault of the tree that is not yet worked on.
 - The repair on the routed database with extracted parasitics
   (`flow/eco.tcl`) is written but has not run, and no stage calls it.
 
@@ -132,7 +149,7 @@ planted faults, and the flow through placement followed
 by the floorplan check, the own checks (scan shift, reset X, Vt mix), each
 of them once more on its planted bad input, and `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it. It takes
-44 minutes on the 15-core machine (the last stop's CI run), most of it in
+54 minutes on the 15-core machine (the last stop's CI run), most of it in
 global placement.
 
 `make views` writes the hand-off views of a routed database into
@@ -146,7 +163,6 @@ database, whose route is dirty, so they are not for hand-off.
 
 `make signoff` rebuilds every result from a clean checkout, runs the full
 sign-off and then the floorplan check and the own checks on the final
-database. Open items stand in `signoff/pending`. It has not yet run whole on
-a routed layout: run 014 ran the timing, layout, deck and logic groups
-side by side with `--only`, and not all of them had ended when the session
-closed (runs/014_route.rst).
+database. Open items stand in `signoff/pending`. It has run whole once, on
+run 014's layout, in 2 h 56 min with eight jobs, most of it in the routing
+and deck checks (runs/015_flow_fixes.rst).
