@@ -12,8 +12,8 @@ export HOLD_SLACK_MARGIN      = 5
 # TNS down by 2%. A tenth of them and -max_iterations ran the same course.
 # In a trial on the same database, repair of the worst path alone left that
 # phase after 466 iterations and 10 minutes, but the last-gasp phase that
-# follows ran through the 2,368 endpoints still failing for another 600
-# iterations and more without moving the worst slack, so it is skipped too.
+# follows ran through the 2,368 endpoints still failing for nearly 600
+# more iterations without moving the worst slack, so it is skipped too.
 # The rest is left to the repair on the routed database.
 export TNS_END_PERCENT        = 0
 export SKIP_LAST_GASP         = 1
