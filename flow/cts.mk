@@ -8,8 +8,9 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 5
 # Setup repair after the tree works on the worst path only. In run 015,
 # repair over all 6,532 failing endpoints reached its best slack (-130.6 ps,
-# a clock gate's enable) at iteration 279 and then ran another hour with
-# TNS down by 2%. A tenth of them and -max_iterations ran the same course.
+# a clock gate's enable) at iteration 279 and was still running an hour
+# later, at iteration 1,670, with all 6,532 endpoints failing. A tenth of
+# them and -max_iterations ran the same course.
 # In a trial on the same database, repair of the worst path alone left that
 # phase after 466 iterations and 10 minutes, but the last-gasp phase that
 # follows ran through the 2,368 endpoints still failing for nearly 600
