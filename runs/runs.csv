@@ -21,3 +21,8 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 013_route,c4f14ec,detailed route (stopped),,,,,,,,first pass 60% after 45 min at 14 threads and 41 GB with 28219 violations; no faster than run 012; stopped to end the session
 014_route_first,c4f14ec,detailed route (stopped),,,,,64030,,,run 013 global route; iteration limit 20; first pass 96 min at 14 threads and 47.8 GB peak (swap); first repair iteration 10% after 21 min; stopped
 014_route,c4f14ec,detailed route + final,-219.1,,-139.5,,64030,,,flow at e6d2aa2: first pass only; violations in the drc column; setup and hold from the sign-off timing reports of the dirty route (func SS / FF); LVS 4266 shorts
+014_signoff,c4f14ec,whole sign-off,-219.1,,-139.5,,41981,23314,,first whole make signoff (2 h 56 min): 21 checks pass; routing; drc and clocks fail; drc column: violations read back by the routing check
+015_cts_first,c4f14ec,cts (setup repair stopped),-130.6,,,,,,,flow at 2e3939c: memories mapped without widening; clock gates split before the scan_en repair; repair stalled at -130.6 ps on a clock-gate enable from iteration 279 to 1670; stopped
+015_cts_second,c4f14ec,cts (setup repair stopped),-130.6,,,,,,,-max_iterations 600 did not end the repair; stopped at iteration 1168
+015_cts_third,c4f14ec,cts (setup repair stopped),-130.6,,,,,,,TNS_END_PERCENT 10 ran the same course to iteration 950; stopped
+015_route_resume,c4f14ec,detailed route (stopped),,,,,,,,router continued on run 014's first pass: first iteration 10% after 20 min at 10 threads; DRT-1231 on nine pins; stopped
