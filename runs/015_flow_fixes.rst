@@ -104,6 +104,26 @@ minutes, at -97.2 ps. The last-gasp phase that follows worked through the
 to -61.6 ns) without moving the worst slack, and was stopped. The tree
 stage now repairs with ``TNS_END_PERCENT`` 0 and ``SKIP_LAST_GASP`` 1.
 
+The tree stage with that setting (flow at ded2e87, ``make cts`` at 12
+threads) took 37 minutes, 13 of them in the clock-gate split and the
+scan-enable repair ahead of the tree:
+
+=================================  ==================  ==================
+Figure                             Run 013 tree        Run 015 tree
+=================================  ==================  ==================
+Setup WNS before repair            -549.2 ps           -687.3 ps
+Failing setup endpoints            11,611              6,532
+Setup repair                       1,382 s             352 s
+Setup WNS after repair             -52.84 ps, 479      -153.0 ps, 2,175
+Hold before repair                 -125.6 ps, 4,545    -166.3 ps, 4,957
+Hold buffers                       5,225               11,252
+Setup / hold WNS at the end        -54.03 / +1.95 ps   -154.14 / +0.35 ps
+=================================  ==================  ==================
+
+The worst hold path before repair is a scan path into
+``u_dec_port.m_tvalid_reg/SI``. We have not found why the hold buffers
+doubled. They add 6,000 cells to what detailed routing has to connect.
+
 Global routing layers
 ---------------------
 
@@ -139,9 +159,8 @@ stage. The route stage still ends after its first pass.
 Not done
 --------
 
-- Run 015's tree stage with the new repair setting, global routing and
-  detailed routing had not ended when this record was written; see the
-  run table.
+- Run 015 has not been routed in detail, so the effect of the layer
+  adjustments on the router's violations is not known.
 - The clock checks' port skew (70 ps against 47 ps) is a fault of the tree,
   not of the route, and has not been worked on.
 - The rtl, electrical and clocks items are not judged on a layout of the new

@@ -26,3 +26,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 015_cts_second,c4f14ec,cts (setup repair stopped),-130.6,,,,,,,-max_iterations 600 did not end the repair; stopped at iteration 1168
 015_cts_third,c4f14ec,cts (setup repair stopped),-130.6,,,,,,,TNS_END_PERCENT 10 ran the same course to iteration 950; stopped
 015_route_resume,c4f14ec,detailed route (stopped),,,,,,,,router continued on run 014's first pass: first iteration 10% after 20 min at 10 threads; DRT-1231 on nine pins; stopped
+015_cts,c4f14ec,cts,-154.14,,0.35,,,,,flow at ded2e87: setup repair on the worst path only and no last gasp (352 s); 2175 failing endpoints; 11252 hold buffers (5225 in run 013)
+015_global_routing,c4f14ec,global route,,,,0,,,27.17,M2 0.60 M3 0.45 M5-M7 0.15: M2 demand down 41%; 1778287 um of wire; 1563020 vias; usage in the utilization column
