@@ -133,6 +133,28 @@ while global routing used 26% of the resources. Global routing now offers
 less of M2 (0.60) and M3 (0.45) and more of M5 to M7 (0.15), set in
 ``flow/pre_grt.tcl`` so that placement is unchanged.
 
+Global routing of run 015's tree database at 14 threads (24 minutes with
+pin access, the router itself 7 min 45 s) shows the demand moved up as
+intended, with no overflow:
+
+=========  ==================  ==================
+Layer      Run 013 demand      Run 015 demand
+=========  ==================  ==================
+M2         580,375 (36.7%)     345,127 (44.6%)
+M3         873,263 (40.1%)     647,524 (43.0%)
+M4         406,748 (24.2%)     557,163 (33.1%)
+M5         445,239 (23.4%)     564,750 (26.1%)
+M6         247,546 (16.6%)     311,643 (18.4%)
+M7         126,594 (8.4%)      165,692 (9.7%)
+Wire       1,826,435 um        1,778,287 um
+Vias       1,415,418           1,563,020
+=========  ==================  ==================
+
+The percentages are of each layer's resource after the adjustment, so M2's
+rises while its demand falls by 41%. Whether the router's first pass gains
+from it has not been tried: detailed routing takes about two hours and did
+not fit in this session.
+
 Continuing the router on a routed database
 ------------------------------------------
 
