@@ -45,9 +45,9 @@ row says otherwise. Run records are in `runs/`.
 | Standard cells | about 50,000 | 135,716 after synthesis | run 011 | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
-| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -54.03 ps, 479 endpoints (placement parasitics); -9.33 ps at 2 endpoints in run 011 at density 0.62 | run 013 (flow at 60d20ae), flow report | open |
-| Hold at FF, after the clock tree | WNS 0 | +1.95 ps (5,225 hold buffers) | run 013 (flow at 60d20ae), flow report | met before routing |
-| Global routing | no overflow | 0 overflow, 25.9% of resources, 1.83 m of wire | run 013 (flow at 60d20ae) | met before detailed routing |
+| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -154.14 ps, 2,175 endpoints (placement parasitics, repair of the worst path only); -54.03 ps with repair over every endpoint in run 013 | run 015 (flow at ded2e87), flow report | open |
+| Hold at FF, after the clock tree | WNS 0 | +0.35 ps (11,252 hold buffers, against 5,225 in run 013) | run 015 (flow at ded2e87), flow report | met before routing |
+| Global routing | no overflow | 0 overflow, 27.2% of resources, 1.78 m of wire, M2 demand 41% below run 013's | run 015 (flow at ded2e87) | met before detailed routing |
 | Detailed routing | clean | first pass only: 64,030 violations (most on M2), 1.54 m of wire | run 014 (flow at e6d2aa2) | open |
 | LVS (metal traced to the cell pins) | clean | 4,266 shorts, VDD to VSS among them | `signoff --only decks,logic`, run 014 | open |
 | Setup / hold after routing, SS / FF, func | WNS 0 | -219.1 ps / -139.5 ps (extracted from the dirty route) | `signoff --only timing,layout`, run 014 | open |
@@ -107,6 +107,9 @@ Known weaknesses:
 - The setup repair after the tree now works on the worst path only. Over
   every failing endpoint it stalled for an hour at -130.6 ps on a clock
   gate's enable, which is clocked 164 ps before its launching register.
+- The tree stage of run 015 inserted 11,252 hold buffers, twice run 013's,
+  for reasons not yet found; they add to the cells that detailed routing
+  has to connect.
 - Port registers' clock arrivals spread by up to 70 ps against the
   limit of 47 ps (run 014), a fault of the tree that is not yet worked on.
 - The repair on the routed database with extracted parasitics
