@@ -32,7 +32,10 @@ the ten macros as the open rectangles; the placed layout of run 013 is in
 Function figures come from the sign-off command's bench, coverage and
 mutant checks at commit 6a2da5f (the RTL of the freeze with the bench of
 the second review), layout figures from run 011 (RTL c4f14ec), unless a
-row says otherwise. Run records are in `runs/`.
+row says otherwise. Every layout run is of the frozen RTL c4f14ec. Run 014
+is the flow at e6d2aa2 (first-pass route and the whole sign-off run), run
+015 the flow at ded2e87 through global routing. Run records are in
+`runs/`.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -42,7 +45,7 @@ row says otherwise. Run records are in `runs/`.
 | Probe build (internal checks of the second review) | all pass | 12 of 12 runs | `make check-probes`, 88219cd | met |
 | Coverage, lines / branches | 90% / 90% | 97.98% / 97.13% | `signoff --only coverage`, 6a2da5f | met |
 | Mutants caught, all modules / control | 85% / 70% | 86.7% / 95% (26 of 30, 19 of 20) | `signoff --only mutants`, 6a2da5f | met |
-| Standard cells | about 50,000 | 135,716 after synthesis | run 011 | open |
+| Standard cells | about 50,000 | 135,403 after synthesis (135,716 in run 011) | run 015 | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
 | Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -154.14 ps, 2,175 endpoints (placement parasitics, repair of the worst path only); -54.03 ps with repair over every endpoint in run 013 | run 015 (flow at ded2e87), flow report | open |
@@ -54,7 +57,7 @@ row says otherwise. Run records are in `runs/`.
 | Equivalence, structure, crossings, size on the final netlist | pass | pass | `signoff --only decks,logic`, run 014 | met |
 | Final netlist against the RTL (`rtl`) | proved | 6,196 of 26,508 registers not proved; 2,754 without a partner (memory flops renamed by synthesis) | whole sign-off, run 014 | open |
 | Synthesized netlist of the new flow against the RTL (`rtl`) | proved | pass, 745 s | `signoff --only rtl` on `1_synth.odb`, run 015 | met before layout |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; routing, drc, clocks fail (since listed as open items); rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | Routing and DRC deck | clean | 41,981 violations read back (17,022 M2 end-of-line keep-out); 14 of 17 deck rules broken | whole sign-off, run 014 | open |
 | Clocks | pass | port skew 69.8 ps against 47.06 ps; clock slew 354.7 ps at TT on detoured leaf nets | whole sign-off, run 014 | open |
 | Placement, grid, macros, parasitics, corners, power on the final database | pass | pass | `signoff --only timing,layout`, run 014 | met |
