@@ -57,7 +57,7 @@ SYNTH_INPUTS = $(DESIGN_SYNTH) $(RTL_FILES) constraints/onaway_ldpc.sdc \
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/icg_split.tcl flow/post_cts.tcl flow/scan_restitch.tcl
-ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl
+ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/pre_drt.tcl
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }

@@ -10,7 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+# The M2-to-M5 via stacks stand wherever an M5 strap crosses a rail, and
+# each blocks M3 and M4 tracks. At a 5.4 um pitch they stood every 2.7 um
+# across every row, under most of the first route's M3 spacing markers.
+# A pitch of 21.6 um keeps a stack every 21.6 um on each rail, which adds
+# about 0.15% of rail drop (derived in the floorplan note).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 10.68 -pitch 21.6 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -15,14 +15,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
 # step that is not written yet.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing stops after its first pass (iteration 0). In run 014
-# that pass took 96 minutes at 14 threads and 47 GB and left 64,030
-# violations; the first repair iteration had reached 10% after 21 minutes,
-# so the repair iterations do not fit a working session. The routed layout
-# of this pass is dirty, and the sign-off run lists its routing, DRC and
-# LVS misses as open items until the cause of the slow routing is found.
-# Continuing the router on that dirty database was tried in run 015 and is
-# no way round it: its first pass over the existing wires reached 10% after
-# 20 minutes at 10 threads, and nine register pins lost their access points
-# (DRT-1231).
-export DETAILED_ROUTE_END_ITERATION = 0
+# Detailed routing runs its repair iterations to the end. The router
+# writes its database after every iteration (pre_drt.tcl), so that a run
+# stopped at the session's end still leaves its last iteration.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_drt.tcl
