@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)" \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final gds
+.PHONY: all synth floorplan place cts route eco final gds
 .PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed
 .PHONY: ci signoff clean-flow
 
@@ -79,8 +79,13 @@ cts: place
 route: cts
 	$(call stage,route,cts,$(ROUTE_INPUTS),do-route,$(RESULTS)/5_route.odb)
 
-final: route
-	$(call stage,final,route,flow/config.mk,do-finish do-gds,$(RESULTS)/6_final.gds)
+# Setup and hold repair on the extracted routed database, then a route of
+# the nets whose pins changed.
+eco: route
+	$(call stage,eco,route,flow/eco.tcl,run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_route.odb)
+
+final: eco
+	$(call stage,final,eco,flow/config.mk,do-finish do-gds,$(RESULTS)/6_final.gds)
 
 gds: final
 

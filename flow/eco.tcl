@@ -1,10 +1,6 @@
-# ECO ON THE ROUTED DATABASE (not run yet, and not a stage of the Makefile)
-# Reads the routed and filled database, extracts it, repairs setup and hold
-# on the extracted parasitics, and routes what changed. The routed database
-# of the route stage (5_3_fillcell.odb) is never written, so the step can
-# run again from the same start; its result is 5_route.odb, which the final
-# stage reads. It is meant to run after the route stage's repair
-# iterations have finished, which no run has reached yet.
+# The routed and filled database of the route stage (5_3_fillcell.odb) is
+# never written here, so the stage can run again from the same start. Its
+# result is 5_route.odb, which the final stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
@@ -81,6 +77,22 @@ if {$slack_setup < 0} {
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
+
+# SHIFT AND CAPTURE HOLD
+# Both test modes run the same tree with slow clocks and the same minimum
+# port delays as func, so only their case analysis changes their hold
+# paths: shift selects every SI pin. Setup in those modes has 10 ns and is
+# left to sign-off.
+foreach {mode scan_en} {shift 1 capture 0} {
+  set_case_analysis $scan_en [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+  puts "eco $mode: hold WNS [format %.1f [sta::worst_slack_cmd min]] ps"
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 # Only new and resized cells may move: the others are locked around the
 # legalization and placed again after it.
 set locked {}
