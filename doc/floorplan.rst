@@ -147,7 +147,7 @@ Layer  Width      Pitch       Use
 =====  =========  ==========  ===================================
 M1     0.018 um   0.54 um     rails on the rows
 M2     0.018 um   0.54 um     rails on the rows
-M5     0.12 um    5.4 um      straps, also over the macros
+M5     0.12 um    21.6 um     straps (5.4 um over the macros)
 M6     0.288 um   5.4 um      straps
 M7     0.544 um   10.8 um     straps, the block's supply pins
 =====  =========  ==========  ===================================
@@ -157,6 +157,26 @@ pitch. The fakeram supply pins are M4 bars across each macro, which the M5
 straps of the memory grid join to the core grid's M6 straps. M6 to M7 vias
 use a 78 nm cut pitch, because the DRC deck wants 45 nm between V6 cuts and
 the grid builder packs them 34 nm apart. M8 and M9 belong to the top.
+
+The M5 pitch comes from the drop budget and from routing. Every crossing of
+an M5 strap and a rail of its net carries an M2-to-M5 via stack, and each
+stack blocks M3 and M4 tracks. At a 5.4 um pitch the stacks stood every
+2.7 um along every row, and 2,992 of the 4,696 M3 spacing markers of run
+014's first route lay against them. The budget is 3% of 0.7 V (21 mV) on
+each rail, and run 014's grid dropped 7.99 mV (1.14%) on VDD in the
+sign-off ir check, at 105.7 mW. A rail takes its current from the stacks
+on both sides, so its own drop between two stacks L apart is r j L^2 / 8:
+
+- current: 105.7 mW at 0.7 V over about 61,000 um2 of standard-cell rows
+  is 2.5 uA/um2, and a rail serves 0.27 um of row height (0.67 uA/um)
+- resistance: the M1 and M2 rails in parallel, about 28 ohm/um from the
+  platform's layer values (70 and 46 ohm/um at 18 nm width)
+- drop: 0.07 mV at L = 5.4 um, 1.1 mV (0.16%) at L = 21.6 um
+
+The straps above carry the same current at any M5 pitch, so we expect
+about 1.3% at a 21.6 um pitch and keep it, with a quarter of the stacks.
+The figure after the change comes from the sign-off ir check of the first
+layout built with it.
 
 For the IR-drop analysis we assume the top's M8 straps cross the block every
 20 um for each net, VDD at y = 10, 30, 50 um and VSS at y = 20, 40, 60 um,
