@@ -22,8 +22,8 @@ proc extract {tag} {
 }
 
 proc summary {tag} {
-  puts "eco $tag: setup WNS [format %.1f [sta::worst_slack_cmd max]] ps,\
-    hold WNS [format %.1f [sta::worst_slack_cmd min]] ps"
+  puts "eco $tag: setup WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    hold WNS [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
@@ -86,7 +86,7 @@ if {[sta::worst_slack_cmd min] < 0} {
 foreach {mode scan_en} {shift 1 capture 0} {
   set_case_analysis $scan_en [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
-  puts "eco $mode: hold WNS [format %.1f [sta::worst_slack_cmd min]] ps"
+  puts "eco $mode: hold WNS [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
   if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   }
