@@ -59,9 +59,14 @@ estimate_parasitics -placement
 measure platform
 
 # FLOW VALUES
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-measure flow
+# The tree stage takes clock wires as M5, and M4 and M6 show which way a
+# better value lies.
+foreach layer {M4 M5 M6} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $layer
+  estimate_parasitics -placement
+  measure clock-$layer
+}
 
 # EXTRACTION
 read_spef $::env(CORR_SPEF)
