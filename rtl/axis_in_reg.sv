@@ -76,9 +76,9 @@ module axis_in_reg #(
   // only the read index and the count.
   for (genvar s = 0; s < ENTRIES; s++) begin : g_slot
     always_ff @(posedge clk)
-      if (rst || (accept && write_index == INDEX'(s))) begin
-        slots[s]  <= rst ? '0 : s_tdata;
-        finals[s] <= !rst && final_in;
+      if (accept && write_index == INDEX'(s)) begin
+        slots[s]  <= s_tdata;
+        finals[s] <= final_in;
       end
   end
 

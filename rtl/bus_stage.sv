@@ -12,7 +12,7 @@ module bus_stage #(
 
   always_ff @(posedge clk) begin
     out_valid <= rst ? 1'b0 : in_valid;
-    if (rst || in_valid) out_data <= rst ? '0 : in_data;
+    if (in_valid) out_data <= in_data;
   end
 
 endmodule

@@ -74,11 +74,11 @@ module check_lane #(
   logic        next_sign;
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      a_valid <= rst ? '0 : next_valid;
-      a_first <= rst ? '0 : next_first;
-      a_ext <= rst ? '0 : next_ext;
-      a_edge <= rst ? '0 : next_edge;
+    if (rst || advance) a_valid <= !rst && next_valid;
+    if (advance) begin
+      a_first <= next_first;
+      a_ext <= next_ext;
+      a_edge <= next_edge;
     end
   end
 
@@ -86,17 +86,17 @@ module check_lane #(
   assign next_sign = advance & a_valid & !a_first;
 
   always_ff @(posedge clk) begin
-    if (rst || load_record) begin
-      held_min1 <= rst ? '0 : rec_min1;
-      held_min2 <= rst ? '0 : rec_min2;
-      held_idx <= rst ? '0 : rec_idx;
-      held_total <= rst ? '0 : rec_total;
-      held_x <= rst ? '0 : rec_x;
+    if (load_record) begin
+      held_min1 <= rec_min1;
+      held_min2 <= rec_min2;
+      held_idx <= rec_idx;
+      held_total <= rec_total;
+      held_x <= rec_x;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || load_record || next_sign) held_signs <= rst ? '0 : {1'b0, (load_record ? rec_signs[18:1] : held_signs[18:1])};
+    if (load_record || next_sign) held_signs <= {1'b0, (load_record ? rec_signs[18:1] : held_signs[18:1])};
   end
 
   assign cur_min1 = a_first ? rec_min1 : held_min1;
@@ -112,11 +112,11 @@ module check_lane #(
   logic [4:0] b_x;
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      b_mag <= rst ? '0 : ((a_edge == cur_idx) ? cur_min2 : cur_min1);
-      b_neg <= rst ? '0 : (cur_total ^ cur_sign);
-      b_zero <= rst ? '0 : (first_iter | a_ext);
-      b_x <= rst ? '0 : cur_x;
+    if (advance) begin
+      b_mag <= (a_edge == cur_idx) ? cur_min2 : cur_min1;
+      b_neg <= cur_total ^ cur_sign;
+      b_zero <= first_iter | a_ext;
+      b_x <= cur_x;
     end
   end
 
@@ -128,9 +128,9 @@ module check_lane #(
   assign b_offset = (b_mag == 4'd0) ? 4'd0 : b_mag - 4'd1;
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      c_c2v <= (rst || b_zero) ? '0 : (b_neg ? -$signed({1'b0, b_offset}) : $signed({1'b0, b_offset}));
-      c_x <= rst ? '0 : b_x;
+    if (advance) begin
+      c_c2v <= b_zero ? '0 : (b_neg ? -$signed({1'b0, b_offset}) : $signed({1'b0, b_offset}));
+      c_x <= b_x;
     end
   end
 
@@ -176,11 +176,11 @@ module check_lane #(
   logic       d_hd_old;
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      d_v2c <= rst ? '0 : v2c;
-      d_mag <= rst ? '0 : v2c_mag;
-      d_sign <= rst ? '0 : v2c_sign;
-      d_hd_old <= rst ? '0 : posterior[7];
+    if (advance) begin
+      d_v2c <= v2c;
+      d_mag <= v2c_mag;
+      d_sign <= v2c_sign;
+      d_hd_old <= posterior[7];
     end
   end
 
@@ -233,12 +233,12 @@ module check_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || (advance && d_valid)) begin
-      min1 <= rst ? '0 : next_min1;
-      min2 <= rst ? '0 : next_min2;
-      idx <= rst ? '0 : next_idx;
-      total <= rst ? '0 : next_total;
-      signs <= rst ? '0 : next_signs;
+    if (advance && d_valid) begin
+      min1 <= next_min1;
+      min2 <= next_min2;
+      idx <= next_idx;
+      total <= next_total;
+      signs <= next_signs;
     end
   end
 
@@ -254,11 +254,11 @@ module check_lane #(
   logic       bank_total;
 
   always_ff @(posedge clk) begin
-    if (rst || (advance && d_valid && d_last)) begin
-      bank_min1 <= rst ? '0 : next_min1;
-      bank_min2 <= rst ? '0 : next_min2;
-      bank_idx <= rst ? '0 : next_idx;
-      bank_total <= rst ? '0 : next_total;
+    if (advance && d_valid && d_last) begin
+      bank_min1 <= next_min1;
+      bank_min2 <= next_min2;
+      bank_idx <= next_idx;
+      bank_total <= next_total;
     end
   end
 
@@ -270,10 +270,10 @@ module check_lane #(
   logic [8:0] tap_next;
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      slot[1] <= rst ? '0 : {d_hd_old, d_v2c};
+    if (advance) begin
+      slot[1] <= {d_hd_old, d_v2c};
       for (int i = 2; i < DEPTH; i++) begin
-        slot[i] <= rst ? '0 : slot[i-1];
+        slot[i] <= slot[i-1];
       end
     end
   end
@@ -286,7 +286,7 @@ module check_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || advance) tap <= rst ? '0 : tap_next;
+    if (advance) tap <= tap_next;
   end
 
   // NEW MESSAGE
@@ -302,10 +302,10 @@ module check_lane #(
   assign u_neg = bank_total ^ tap[7];
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      e_v2c <= rst ? '0 : tap[7:0];
-      e_c2v <= rst ? '0 : (u_neg ? -$signed({1'b0, u_offset}) : $signed({1'b0, u_offset}));
-      e_hd_old <= rst ? '0 : tap[8];
+    if (advance) begin
+      e_v2c <= tap[7:0];
+      e_c2v <= u_neg ? -$signed({1'b0, u_offset}) : $signed({1'b0, u_offset});
+      e_hd_old <= tap[8];
     end
   end
 
@@ -318,9 +318,9 @@ module check_lane #(
   assign sum_sat = (sum > 9'sd127) ? 8'sd127 : (sum < -9'sd127) ? -8'sd127 : sum[7:0];
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      updated <= (rst || !active) ? '0 : sum_sat;
-      v_hd_old <= rst ? '0 : e_hd_old;
+    if (advance) begin
+      updated <= !active ? '0 : sum_sat;
+      v_hd_old <= e_hd_old;
     end
   end
 
@@ -333,7 +333,7 @@ module check_lane #(
   assign parity_next = v_first ? updated[7] : (parity ^ updated[7]);
 
   always_ff @(posedge clk) begin
-    if (rst || (advance && v_valid)) parity <= rst ? '0 : parity_next;
+    if (advance && v_valid) parity <= parity_next;
   end
 
   always_ff @(posedge clk) begin

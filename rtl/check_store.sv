@@ -290,7 +290,7 @@ module check_store #(
   assign capture_load = kind2 != IDLE && kind2 != WRITE;
 
   always_ff @(posedge clk) begin
-    if (rst || capture_load) capture <= rst ? '0 : rd;
+    if (capture_load) capture <= rd;
   end
 
   // DESCRIPTOR QUEUE
@@ -322,7 +322,7 @@ module check_store #(
     assign take_next = desc_pop && i == 0 && desc_count == 2'd2;
 
     always_ff @(posedge clk) begin
-      if (rst || take_push || take_next) desc_entry[i] <= rst ? '0 : (take_push ? desc_in : desc_entry[1]);
+      if (take_push || take_next) desc_entry[i] <= take_push ? desc_in : desc_entry[1];
     end
   end
 
@@ -434,7 +434,7 @@ module check_store #(
     assign load = ra_clear || (kind3 == REC_READ && chunk3 == 2'(k));
 
     always_ff @(posedge clk) begin
-      if (rst || load) ra_buffer[ROW*k +: (k < 2 ? ROW : TAIL)] <= (rst || ra_clear) ? '0 : turned[0 +: (k < 2 ? ROW : TAIL)];
+      if (load) ra_buffer[ROW*k +: (k < 2 ? ROW : TAIL)] <= ra_clear ? '0 : turned[0 +: (k < 2 ? ROW : TAIL)];
     end
   end
 
@@ -473,7 +473,7 @@ module check_store #(
 
 
   always_ff @(posedge clk) begin
-    if (rst || ra_clear || kind3 == EXT_READ) ra_x <= (rst || ra_clear) ? '0 : ext_slices[79:0];
+    if (ra_clear || kind3 == EXT_READ) ra_x <= ra_clear ? '0 : ext_slices[79:0];
   end
 
   // stall when the next first edge would find the buffer empty
@@ -528,21 +528,21 @@ module check_store #(
     assign take_next = wb_load && i < 3 && wq_count > 3'(i + 1);
 
     always_ff @(posedge clk) begin
-      if (rst || take_push || take_next) begin
-        wq_row[i] <= rst ? '0 : (take_push ? ra_rec_row : wq_row[(i + 1) % 4]);
-        wq_rot[i] <= rst ? '0 : (take_push ? ra_rot : wq_rot[(i + 1) % 4]);
-        wq_nw[i] <= rst ? '0 : (take_push ? ra_nw : wq_nw[(i + 1) % 4]);
+      if (take_push || take_next) begin
+        wq_row[i] <= take_push ? ra_rec_row : wq_row[(i + 1) % 4];
+        wq_rot[i] <= take_push ? ra_rot : wq_rot[(i + 1) % 4];
+        wq_nw[i] <= take_push ? ra_nw : wq_nw[(i + 1) % 4];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || wb_load) begin
-      wb_buffer <= rst ? '0 : {{(RECORD - 208 - 19*LANES){1'b0}}, wb_signs, wb_idx, wb_min2, wb_min1};
-      wb_row <= rst ? '0 : wq_row[0];
-      wb_rot <= rst ? '0 : wq_rot[0];
-      wb_nw <= rst ? '0 : wq_nw[0];
-      wb_rows <= rst ? '0 : 2'(records_nr(wq_nw[0]));
+    if (wb_load) begin
+      wb_buffer <= {{(RECORD - 208 - 19*LANES){1'b0}}, wb_signs, wb_idx, wb_min2, wb_min1};
+      wb_row <= wq_row[0];
+      wb_rot <= wq_rot[0];
+      wb_nw <= wq_nw[0];
+      wb_rows <= 2'(records_nr(wq_nw[0]));
     end
   end
 
@@ -635,19 +635,20 @@ module check_store #(
   assign eq_in = {ext_follows, ext_wr_last, ext_wr_row, ext_wr_place[3:0], ext_wr_data};
   assign eq_push = ext_wr_valid && ext_wr_ready;
 
+  // The open flags are read at the first word, so they keep their reset
   always_ff @(posedge clk) begin
-    if (rst || sq_push) begin
-      stg_prev_x <= rst ? '0 : stg_wr_x;
-      stg_prev_t <= rst ? '0 : stg_wr_t;
-      stg_prev_open <= rst ? '0 : (!stg_wr_merge && !stg_wr_last);
+    if (rst || sq_push) stg_prev_open <= !rst && !stg_wr_merge && !stg_wr_last;
+    if (sq_push) begin
+      stg_prev_x <= stg_wr_x;
+      stg_prev_t <= stg_wr_t;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || eq_push) begin
-      ext_prev_x <= rst ? '0 : ext_wr_x;
-      ext_prev_w <= rst ? '0 : ext_wr_w;
-      ext_prev_open <= rst ? '0 : !ext_wr_last;
+    if (rst || eq_push) ext_prev_open <= !rst && !ext_wr_last;
+    if (eq_push) begin
+      ext_prev_x <= ext_wr_x;
+      ext_prev_w <= ext_wr_w;
     end
   end
 
@@ -676,11 +677,11 @@ module check_store #(
 
   for (genvar i = 0; i < 2; i++) begin : g_inq
     always_ff @(posedge clk) begin
-      if (rst || (sq_push && sq_tail == 1'(i))) sq_entry[i] <= rst ? '0 : sq_in;
+      if (sq_push && sq_tail == 1'(i)) sq_entry[i] <= sq_in;
     end
 
     always_ff @(posedge clk) begin
-      if (rst || (eq_push && eq_tail == 1'(i))) eq_entry[i] <= rst ? '0 : eq_in;
+      if (eq_push && eq_tail == 1'(i)) eq_entry[i] <= eq_in;
     end
   end
 
@@ -738,18 +739,18 @@ module check_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || ch_load) begin
-      in_staging <= rst ? '0 : ch_from_stg;
-      in_follows <= rst ? '0 : ch_word[145];
-      in_merge <= rst ? '0 : ch_word[144];
-      in_last <= rst ? '0 : ch_word[143];
-      in_row <= rst ? '0 : ch_word[142:132];
-      in_slot <= rst ? '0 : ch_word[131:128];
-      in_fills <= rst ? '0 : ch_end >= 5'd14;
-      in_exact <= rst ? '0 : ch_end == 5'd14;
-      in_range <= rst ? '0 : slot_mask(ch_word[131:128], ch_count);
-      in_below <= rst ? '0 : ch_below;
-      in_placed <= rst ? '0 : insert(ch_word[127:0], ch_word[131:128]);
+    if (ch_load) begin
+      in_staging <= ch_from_stg;
+      in_follows <= ch_word[145];
+      in_merge <= ch_word[144];
+      in_last <= ch_word[143];
+      in_row <= ch_word[142:132];
+      in_slot <= ch_word[131:128];
+      in_fills <= ch_end >= 5'd14;
+      in_exact <= ch_end == 5'd14;
+      in_range <= slot_mask(ch_word[131:128], ch_count);
+      in_below <= ch_below;
+      in_placed <= insert(ch_word[127:0], ch_word[131:128]);
     end
   end
 
@@ -836,7 +837,7 @@ module check_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || pk_take) pk_ring <= rst ? '0 : pk_next_ring;
+    if (pk_take) pk_ring <= pk_next_ring;
   end
 
   // MERGE
@@ -909,7 +910,7 @@ module check_store #(
     assign take_next = rq_pop && i < 3 && rq_count > 3'(i + 1);
 
     always_ff @(posedge clk) begin
-      if (rst || take_push || take_next) rq_entry[i] <= rst ? '0 : (take_push ? rq_in : rq_entry[(i + 1) % 4]);
+      if (take_push || take_next) rq_entry[i] <= take_push ? rq_in : rq_entry[(i + 1) % 4];
     end
   end
 
@@ -996,11 +997,8 @@ module check_store #(
     assign take_shift = !st_flush && !restart && st_drop != 2'd0 && 3'(i) + 3'(st_drop) < st_count;
 
     always_ff @(posedge clk) begin
-      if (rst || take_arrival || take_shift) begin
-        if (rst) begin
-          st_row[i] <= '0;
-        end
-        else if (take_arrival) begin
+      if (take_arrival || take_shift) begin
+        if (take_arrival) begin
           st_row[i] <= capture[RING-1:0];
         end
         else if (st_drop == 2'd1 || i + 2 >= STREAM_ROWS) begin
@@ -1035,7 +1033,7 @@ module check_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || serve) stg_rsp_data <= rst ? '0 : stream_slices;
+    if (serve) stg_rsp_data <= stream_slices;
   end
 
   // ARBITER

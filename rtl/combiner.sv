@@ -313,9 +313,9 @@ module combiner #(
 
   always_ff @(posedge clk) begin
     cp_pst_rd_en <= !rst && issue && !issue_check;
-    if (rst || (issue && !issue_check)) begin
-      cp_pst_rd_bank <= rst ? '0 : issue_bank;
-      cp_pst_rd_addr <= rst ? '0 : issue_base + 8'(issue_beat);
+    if (issue && !issue_check) begin
+      cp_pst_rd_bank <= issue_bank;
+      cp_pst_rd_addr <= issue_base + 8'(issue_beat);
     end
     if (rst || issue) read_slot[0] <= rst ? '0 : tail;
     for (int i = 1; i <= READ_LATENCY; i++)
@@ -346,8 +346,8 @@ module combiner #(
     assign from_pst = read_pending[READ_LATENCY] && read_slot[READ_LATENCY] == SW'(s);
     assign from_stg = running && stg_rsp_valid && stg_slots[stg_out[SW-1:0]] == SW'(s);
     always_ff @(posedge clk) begin
-      if (rst || from_pst || from_stg)
-        slot_data[s] <= rst ? '0 : from_pst ? pst_rd_data : stg_rsp_data;
+      if (from_pst || from_stg)
+        slot_data[s] <= from_pst ? pst_rd_data : stg_rsp_data;
       if (rst || combine_start || from_pst || from_stg || (pop && head == SW'(s)))
         slot_done[s] <= !(rst || combine_start) && (from_pst || from_stg);
     end
@@ -489,12 +489,12 @@ module combiner #(
 
   always_ff @(posedge clk) begin
     packed_valid <= !rst && pop;
-    if (rst || pop) begin
-      packed_data  <= rst ? '0 : combined;
-      packed_lanes <= rst ? '0 : pop_lanes;
-      packed_final <= !rst && pop_final;
-      packed_ext   <= !rst && pop_ext;
-      packed_x     <= rst ? '0 : pop_col[5:0] - 6'(nc);
+    if (pop) begin
+      packed_data  <= combined;
+      packed_lanes <= pop_lanes;
+      packed_final <= pop_final;
+      packed_ext   <= pop_ext;
+      packed_x     <= pop_col[5:0] - 6'(nc);
     end
   end
 

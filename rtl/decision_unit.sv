@@ -70,14 +70,14 @@ module decision_unit #(
 
   always_ff @(posedge clk) begin
     pst_rd_en <= !rst && issue;
-    if (rst || issue) begin
-      pst_rd_bank <= rst ? '0 : bank;
-      pst_rd_addr <= rst ? '0 : base + 8'(read_w);
-      arrive_w[0] <= rst ? '0 : read_w;
+    if (issue) begin
+      pst_rd_bank <= bank;
+      pst_rd_addr <= base + 8'(read_w);
+      arrive_w[0] <= read_w;
     end
     arriving <= rst ? '0 : READ_LATENCY'({arriving, pst_rd_en});
     for (int i = 1; i <= READ_LATENCY; i++)
-      arrive_w[i] <= rst ? '0 : arrive_w[i-1];
+      arrive_w[i] <= arrive_w[i-1];
   end
 
   // Word w of the column keeps the sign of each lane: bit k is variable w + k*q.
@@ -87,7 +87,7 @@ module decision_unit #(
       assign msbs[k] = pst_rd_data[8*k + 7];
     end
     always_ff @(posedge clk)
-      if (rst || (arriving[READ_LATENCY] && arrive_w[READ_LATENCY] == 5'(w))) signs[w] <= rst ? '0 : msbs;
+      if (arriving[READ_LATENCY] && arrive_w[READ_LATENCY] == 5'(w)) signs[w] <= msbs;
   end
 
   // SERIALIZER

@@ -173,6 +173,8 @@ module decoder #(
     logic [3:0] rot;
   } tag_t;
 
+  localparam int TAG_VALID = $bits(tag_t) - 1;
+
   tag_t issue_tag;
   tag_t t1;
   tag_t t2;
@@ -194,22 +196,41 @@ module decoder #(
   assign issue_tag = {iss_valid, iss_ext, iss_first, iss_last, iss_edge, iss_bank, iss_addr, iss_rot};
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      t1 <= rst ? '0 : issue_tag;
-      t2 <= rst ? '0 : t1;
-      t3 <= rst ? '0 : t2;
-      t4 <= rst ? '0 : t3;
-      t5 <= rst ? '0 : t4;
-      t6 <= rst ? '0 : t5;
-      tag_slot[1] <= rst ? '0 : t6;
+    if (advance) begin
+      t1 <= issue_tag;
+      t2 <= t1;
+      t3 <= t2;
+      t4 <= t3;
+      t5 <= t4;
+      t6 <= t5;
+      tag_slot[1] <= t6;
       for (int i = 2; i < DEPTH; i++) begin
-        tag_slot[i] <= (rst || tap_pick[i-2]) ? '0 : tag_slot[i-1];
+        tag_slot[i] <= tap_pick[i-2] ? '0 : tag_slot[i-1];
       end
-      tap <= rst ? '0 : tap_next;
-      te <= rst ? '0 : tap;
-      tv <= rst ? '0 : te;
-      tb1 <= rst ? '0 : tv;
-      tb2 <= rst ? '0 : tb1;
+      tap <= tap_next;
+      te <= tap;
+      tv <= te;
+      tb1 <= tv;
+      tb2 <= tb1;
+    end
+
+    // Only the valid bits are reset. Every other field is read together with its valid bit.
+    if (rst) begin
+      t1.valid <= 1'b0;
+      t2.valid <= 1'b0;
+      t3.valid <= 1'b0;
+      t4.valid <= 1'b0;
+      t5.valid <= 1'b0;
+      t6.valid <= 1'b0;
+      // A bit select, because Icarus takes no member select of an array element
+      for (int i = 1; i < DEPTH; i++) begin
+        tag_slot[i][TAG_VALID] <= 1'b0;
+      end
+      tap.valid <= 1'b0;
+      te.valid <= 1'b0;
+      tv.valid <= 1'b0;
+      tb1.valid <= 1'b0;
+      tb2.valid <= 1'b0;
     end
   end
 

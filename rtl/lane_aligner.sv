@@ -60,7 +60,7 @@ module lane_aligner (
 
   for (genvar p = 0; p < 3; p++) begin : g_part
     always_ff @(posedge clk)
-      if (rst || clear || (in_pop && write_part == 2'(p))) part[p] <= (rst || clear) ? '0 : clamped;
+      if (clear || (in_pop && write_part == 2'(p))) part[p] <= clear ? '0 : clamped;
   end
 
   // NEXT STATE
@@ -91,7 +91,7 @@ module lane_aligner (
   end
 
   always_ff @(posedge clk)
-    if (rst || clear || !out_valid || took)
-      out_data <= (rst || clear) ? '0 : 128'({view[2], view[1], view[0]} >> {lead, 3'b000});
+    if (clear || !out_valid || took)
+      out_data <= clear ? '0 : 128'({view[2], view[1], view[0]} >> {lead, 3'b000});
 
 endmodule

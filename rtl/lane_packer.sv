@@ -30,26 +30,29 @@ module lane_packer (
 
   always_ff @(posedge clk) begin
     out_valid <= !(rst || clear) && ((in_valid && (spill || in_final)) || flush);
-    if (rst || clear || in_valid || flush) begin
-      if (rst || clear) begin
-        out_data <= '0;
-        out_last <= 1'b0;
-        part     <= '0;
-        fill     <= 4'd0;
-        flush    <= 1'b0;
+    if (rst || clear || in_valid || flush)
+      flush <= !(rst || clear) && in_valid && in_final && spill && left != 6'd0;
+
+    // The part beat and its fill are cleared at each block's start, not by the reset
+    if (clear || in_valid || flush) begin
+      if (clear) begin
+        part <= '0;
+        fill <= 4'd0;
       end else if (in_valid) begin
-        out_data <= merged[127:0];
-        out_last <= in_final && (!spill || left == 6'd0);
-        part     <= in_final && !spill ? '0 : spill ? merged[255:128] : merged[127:0];
-        fill     <= in_final && !spill ? 4'd0 : left[3:0];
-        flush    <= in_final && spill && left != 6'd0;
+        part <= in_final && !spill ? '0 : spill ? merged[255:128] : merged[127:0];
+        fill <= in_final && !spill ? 4'd0 : left[3:0];
       end else begin
-        out_data <= part;
-        out_last <= 1'b1;
-        part     <= '0;
-        fill     <= 4'd0;
-        flush    <= 1'b0;
+        part <= '0;
+        fill <= 4'd0;
       end
+    end
+
+    if (in_valid) begin
+      out_data <= merged[127:0];
+      out_last <= in_final && (!spill || left == 6'd0);
+    end else if (flush) begin
+      out_data <= part;
+      out_last <= 1'b1;
     end
   end
 

@@ -40,10 +40,10 @@ module posterior_store #(
   logic [7:0] p1_addr;
 
   always_ff @(posedge clk) begin
-    if (rst || !stall) begin
-      p1_valid <= rst ? 1'b0 : issue_valid;
-      p1_bank <= rst ? '0 : issue_bank;
-      p1_addr <= rst ? '0 : issue_addr;
+    if (rst || !stall) p1_valid <= !rst && issue_valid;
+    if (!stall) begin
+      p1_bank <= issue_bank;
+      p1_addr <= issue_addr;
     end
   end
 
@@ -139,9 +139,9 @@ module posterior_store #(
 
     for (genvar i = 0; i < 3; i++) begin : g_entry
       always_ff @(posedge clk) begin
-        if (rst || (stored && tail[b] == 2'(i))) begin
-          queue_addr[b][i] <= rst ? '0 : push_addr;
-          queue_data[b][i] <= rst ? '0 : push_data;
+        if (stored && tail[b] == 2'(i)) begin
+          queue_addr[b][i] <= push_addr;
+          queue_data[b][i] <= push_data;
         end
       end
     end
@@ -213,7 +213,7 @@ module posterior_store #(
       assign load = (performed_read[b] || performed_fe[b]) && target[b] == 1'(s);
 
       always_ff @(posedge clk) begin
-        if (rst || load) capture[b][s] <= rst ? '0 : rd[b];
+        if (load) capture[b][s] <= rd[b];
       end
     end
   end
@@ -230,7 +230,6 @@ module posterior_store #(
     if (rst) begin
       c_valid <= 1'b0;
       c_bank <= '0;
-      c_sel <= 1'b0;
       caught_valid <= 1'b0;
       caught_bank <= '0;
       caught_sel <= 1'b0;
@@ -238,7 +237,6 @@ module posterior_store #(
     else if (!stall) begin
       c_valid <= caught_valid | returned;
       c_bank <= caught_valid ? caught_bank : returned_bank;
-      c_sel <= caught_valid ? caught_sel : target[returned_bank];
       caught_valid <= 1'b0;
     end
     else if (returned) begin
@@ -248,7 +246,25 @@ module posterior_store #(
     end
   end
 
-  assign word = capture[c_bank][c_sel];
+  // c_sel serves the capture targets, and a copy of it per four lanes drives the word select,
+  // so that no single register fans out to the whole word. All carry keep, because synthesis
+  // merges equal registers.
+  localparam int SELECTS = 4;
+  localparam int PART = W / SELECTS;
+
+  (* keep *) always_ff @(posedge clk)
+    if (rst) c_sel <= 1'b0;
+    else if (!stall) c_sel <= caught_valid ? caught_sel : target[returned_bank];
+
+  for (genvar g = 0; g < SELECTS; g++) begin : g_word
+    logic word_sel;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst) word_sel <= 1'b0;
+      else if (!stall) word_sel <= caught_valid ? caught_sel : target[returned_bank];
+
+    assign word[PART*g +: PART] = capture[c_bank][word_sel][PART*g +: PART];
+  end
 
   // FRONT-END READ DATA
   logic [1:0] fe_bank;
@@ -274,6 +290,6 @@ module posterior_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || fe_ready) fe_rd_data <= rst ? '0 : capture[fe_ready_bank][0];
+    if (fe_ready) fe_rd_data <= capture[fe_ready_bank][0];
   end
 endmodule

@@ -57,9 +57,9 @@ module rotator #(
   assign step2 = amount[1] ? turn(step1, 2) : step1;
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
-      stage1 <= rst ? '0 : step2;
-      amount_high <= rst ? '0 : amount[3:2];
+    if (advance) begin
+      stage1 <= step2;
+      amount_high <= amount[3:2];
     end
   end
 
@@ -72,9 +72,9 @@ module rotator #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || advance) begin
+    if (advance) begin
       for (int k = 0; k < LANES; k++) begin
-        data_out[8*k +: 8] <= (rst || !kept[k]) ? 8'd0 : step4[8*k +: 8];
+        data_out[8*k +: 8] <= !kept[k] ? 8'd0 : step4[8*k +: 8];
       end
     end
   end

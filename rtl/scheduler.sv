@@ -263,7 +263,7 @@ module scheduler (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || (t_kind2 != T_IDLE && t_kind2 != T_HOST_WRITE)) t_capture <= rst ? '0 : t_rd;
+    if (t_kind2 != T_IDLE && t_kind2 != T_HOST_WRITE) t_capture <= t_rd;
   end
 
   assign tbl_rdata = t_capture;
@@ -489,7 +489,7 @@ module scheduler (
 
   // directory word and layer of the next slot
   always_ff @(posedge clk) begin
-    if (rst || (pf_state == P_DIR_WAIT && t_kind3 == T_LAYERS)) dir_word <= rst ? '0 : t_capture;
+    if (pf_state == P_DIR_WAIT && t_kind3 == T_LAYERS) dir_word <= t_capture;
   end
 
   always_ff @(posedge clk) begin
@@ -547,8 +547,8 @@ module scheduler (
     for (genvar i = 0; i < DEPTH; i++) begin : g_store
       if (i % 3 == j) begin : g_own
         always_ff @(posedge clk) begin
-          if (rst || (pf_state == P_STORE && pf_edge_base == 5'(i - j))) begin
-            next_edge[i] <= rst ? '0 : {dv_ext[j], dv_quot[j] & pmask, dv_rem[j][4:0], colbase, dv_bank[j]};
+          if (pf_state == P_STORE && pf_edge_base == 5'(i - j)) begin
+            next_edge[i] <= {dv_ext[j], dv_quot[j] & pmask, dv_rem[j][4:0], colbase, dv_bank[j]};
           end
         end
       end
@@ -640,8 +640,10 @@ module scheduler (
       cur_nw <= rst ? '0 : next_nw;
       cur_is_ext <= rst ? '0 : next_is_ext;
       cur_first_iter <= rst ? '0 : next_first_iter;
+    end
+    if (take) begin
       for (int i = 0; i < DEPTH; i++) begin
-        cur_edge[i] <= rst ? '0 : next_edge[i];
+        cur_edge[i] <= next_edge[i];
       end
     end
   end

@@ -33,13 +33,13 @@ module sram_posterior (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || ce_next) addr_q <= rst ? '0 : addr_next;
+    if (ce_next) addr_q <= addr_next;
   end
 
   assign wd_load = ce_next & we_next;
 
   always_ff @(posedge clk) begin
-    if (rst || wd_load) wd_q <= rst ? '0 : wd_next;
+    if (wd_load) wd_q <= wd_next;
   end
 
   // MACRO

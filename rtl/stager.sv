@@ -201,13 +201,13 @@ module stager #(
 
   // HELD BEAT
   always_ff @(posedge clk)
-    if (rst || (take && lap2)) begin
-      held_lanes <= rst ? '0 : given;
-      held_check <= rst ? 1'b0 : in_check;
-      held_bank  <= rst ? '0 : bank;
-      held_addr  <= rst ? '0 : base + 8'(beat);
-      held_x     <= rst ? '0 : stage_x;
-      held_beat  <= rst ? '0 : beat;
+    if (take && lap2) begin
+      held_lanes <= given;
+      held_check <= in_check;
+      held_bank  <= bank;
+      held_addr  <= base + 8'(beat);
+      held_x     <= stage_x;
+      held_beat  <= beat;
     end
 
   // Lanes of a later lap add to the staged value with saturation, the others keep it.
@@ -232,15 +232,15 @@ module stager #(
   assign arrived = state == MERGE_WAIT && (held_check ? stg_rsp_valid : read_wait == 3'd0);
 
   always_ff @(posedge clk)
-    if (rst || (take && lap2) || arrived)
-      held <= rst ? '0 : arrived ? add_lanes(held_check ? stg_rsp_data : pst_rd_data, held, held_lanes) : aligned;
+    if ((take && lap2) || arrived)
+      held <= arrived ? add_lanes(held_check ? stg_rsp_data : pst_rd_data, held, held_lanes) : aligned;
 
   // POSTERIOR PORT
   always_ff @(posedge clk) begin
     pst_rd_en <= !rst && state == MERGE_READ && !held_check;
-    if (rst || (state == MERGE_READ && !held_check)) begin
-      pst_rd_bank <= rst ? '0 : held_bank;
-      pst_rd_addr <= rst ? '0 : held_addr;
+    if (state == MERGE_READ && !held_check) begin
+      pst_rd_bank <= held_bank;
+      pst_rd_addr <= held_addr;
     end
   end
 
@@ -261,17 +261,17 @@ module stager #(
   assign read_merge  = state == MERGE_READ && held_check && (!stg_rd_valid || stg_rd_ready);
 
   always_ff @(posedge clk)
-    if (rst || post_first || post_merge || stage_first || stage_merge)
-      write_data <= rst ? '0 : state == MERGE_WRITE ? held : aligned;
+    if (post_first || post_merge || stage_first || stage_merge)
+      write_data <= state == MERGE_WRITE ? held : aligned;
 
   assign pst_wr_data = write_data;
   assign stg_wr_data = write_data;
 
   always_ff @(posedge clk) begin
     pst_wr_en <= !rst && (post_first || post_merge);
-    if (rst || post_first || post_merge) begin
-      pst_wr_bank <= rst ? '0 : post_merge ? held_bank : bank;
-      pst_wr_addr <= rst ? '0 : post_merge ? held_addr : base + 8'(beat);
+    if (post_first || post_merge) begin
+      pst_wr_bank <= post_merge ? held_bank : bank;
+      pst_wr_addr <= post_merge ? held_addr : base + 8'(beat);
     end
   end
 

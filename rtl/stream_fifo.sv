@@ -36,7 +36,7 @@ module stream_fifo #(
   // STORAGE
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
     always_ff @(posedge clk)
-      if (rst || (push && write_index == INDEX'(s))) slots[s] <= rst ? '0 : push_data;
+      if (push && write_index == INDEX'(s)) slots[s] <= push_data;
   end
 
   // POINTERS

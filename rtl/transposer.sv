@@ -40,20 +40,29 @@ module transposer (
   // BLOCK PARAMETERS
   // Local copies, with the tap choice and the lane mask decoded, so no path starts at the
   // descriptor decode.
+  localparam int PICKS = 4;   // copies of the tap choice, one per four lanes
+
   logic [4:0]        q_last;
   logic [4:0]        nb_last;
   logic [4:0]        nc;
-  logic [QCOUNT-1:0] q_pick;
   logic [15:0]       lane_on;
 
   always_ff @(posedge clk) begin
     q_last  <= rst ? '0 : q_last_in;
     nb_last <= rst ? '0 : nb_last_in;
     nc      <= rst ? '0 : nc_in;
-    for (int i = 0; i < QCOUNT; i++)
-      q_pick[i] <= !rst && q_in == 5'(QLIST[i]);
     for (int k = 0; k < 16; k++)
-      lane_on[k] <= !rst && 5'(k) < (5'd1 << plog_in);
+      lane_on[k] <= 5'(k) < (5'd1 << plog_in);
+  end
+
+  // Each copy of the tap choice drives the taps of four lanes only. The copies are equal, so
+  // they carry keep to stop synthesis from merging them back into one register.
+  for (genvar c = 0; c < PICKS; c++) begin : g_pick
+    logic [QCOUNT-1:0] q_pick;
+
+    (* keep *) always_ff @(posedge clk)
+      for (int i = 0; i < QCOUNT; i++)
+        q_pick[i] <= q_in == 5'(QLIST[i]);
   end
 
   logic [127:0]           fill_buf [24];
@@ -113,11 +122,11 @@ module transposer (
 
   for (genvar e = 0; e < 2; e++) begin : g_queue
     always_ff @(posedge clk)
-      if (rst || (accept && queue_in == 1'(e))) begin
-        queue_data[e] <= rst ? '0 : in_data;
-        queue_row[e]  <= rst ? '0 : 24'(1) << in_beat;
-        queue_last[e] <= !rst && in_beat == nb_last;
-        queue_col[e]  <= rst ? '0 : in_col;
+      if (accept && queue_in == 1'(e)) begin
+        queue_data[e] <= in_data;
+        queue_row[e]  <= 24'(1) << in_beat;
+        queue_last[e] <= in_beat == nb_last;
+        queue_col[e]  <= in_col;
       end
   end
 
@@ -131,7 +140,7 @@ module transposer (
   // FILL
   for (genvar t = 0; t < 24; t++) begin : g_fill
     always_ff @(posedge clk)
-      if (rst || (fill && beat_row[t])) fill_buf[t] <= rst ? '0 : beat_data;
+      if (fill && beat_row[t]) fill_buf[t] <= beat_data;
     assign filled[128*t +: 128] = fill_buf[t];
   end
 
@@ -140,7 +149,7 @@ module transposer (
 
   always_ff @(posedge clk) begin
     fill_full <= rst ? 1'b0 : (fill_full && !copy) || (fill && beat_last);
-    if (rst || (fill && beat_last)) fill_col <= rst ? '0 : beat_col;
+    if (fill && beat_last) fill_col <= beat_col;
   end
 
   // DRAIN
@@ -158,25 +167,25 @@ module transposer (
 
   // Copy and step wait for the extension port's ready, but the choice between load and shift does
   // not. A load is the only move once the column is full and the drain is idle or on its last word,
-  // so the wide select comes from registers. Both selects carry the reset, which maps each bit to
-  // one gate.
+  // so the wide select comes from registers.
   assign drain_load  = fill_full && (!drain_active || drain_last);
-  assign load_lines  = {(8*ENTRIES){!rst && drain_load}};
-  assign shift_lines = {(8*ENTRIES){!rst && !drain_load}};
+  assign load_lines  = {(8*ENTRIES){drain_load}};
+  assign shift_lines = {(8*ENTRIES){!drain_load}};
 
   always_ff @(posedge clk) begin
-    if (rst || copy || step)
+    if (copy || step)
       drain_buf <= (load_lines & filled) | (shift_lines & {8'b0, drain_buf[8*ENTRIES-1:8]});
     if (rst || copy || step) begin
       drain_active <= !rst && (copy || !drain_last);
       drain_w      <= (rst || copy) ? 5'd0 : drain_w + 5'd1;
       drain_last   <= !(rst || copy) && drain_w + 5'd1 == q_last;
     end
-    if (rst || copy) begin
-      drain_ext  <= !rst && fill_col >= 7'(nc);
-      drain_x    <= rst ? '0 : fill_col[5:0] - 6'(nc);
-      drain_bank <= rst ? '0 : map_bank;
-      drain_base <= rst ? '0 : map_base;
+    if (rst || copy)
+      drain_ext <= !rst && fill_col >= 7'(nc);
+    if (copy) begin
+      drain_x    <= fill_col[5:0] - 6'(nc);
+      drain_bank <= map_bank;
+      drain_base <= map_base;
     end
   end
 
@@ -189,7 +198,7 @@ module transposer (
         tap = drain_buf[7:0];
       else
         for (int i = 0; i < QCOUNT; i++)
-          tap = tap | (q_pick[i] ? drain_buf[8*k*QLIST[i] +: 8] : 8'h00);
+          tap = tap | (g_pick[k / 4].q_pick[i] ? drain_buf[8*k*QLIST[i] +: 8] : 8'h00);
     end
     assign word[8*k +: 8]         = lane_on[k] ? tap : 8'h00;
     assign ext_word[5*k +: 5]     = signed'(word[8*k +: 8]) > 8'sd15 ? 5'sd15
@@ -215,31 +224,23 @@ module transposer (
   // STORE PORTS
   always_ff @(posedge clk) begin
     pst_wr_en <= !rst && ((step && !drain_ext) || zeroing);
-    if (rst || (step && !drain_ext) || zeroing) begin
-      pst_wr_bank <= rst ? '0 : zeroing ? map_bank : drain_bank;
-      pst_wr_addr <= rst ? '0 : zeroing ? map_base + 8'(zero_w) : drain_base + 8'(drain_w);
-      pst_wr_data <= (rst || zeroing) ? '0 : word;
+    if ((step && !drain_ext) || zeroing) begin
+      pst_wr_bank <= zeroing ? map_bank : drain_bank;
+      pst_wr_addr <= zeroing ? map_base + 8'(zero_w) : drain_base + 8'(drain_w);
+      pst_wr_data <= zeroing ? '0 : word;
     end
   end
 
-  always_ff @(posedge clk)
-    if (rst || (step && drain_ext) || ext_wr_ready) begin
-      if (rst) begin
-        ext_wr_valid <= 1'b0;
-        ext_wr_x     <= '0;
-        ext_wr_w     <= '0;
-        ext_wr_data  <= '0;
-        ext_wr_last  <= 1'b0;
-      end else if (step && drain_ext) begin
-        ext_wr_valid <= 1'b1;
-        ext_wr_x     <= drain_x;
-        ext_wr_w     <= drain_w;
-        ext_wr_data  <= ext_word;
-        ext_wr_last  <= drain_last;
-      end else begin
-        ext_wr_valid <= 1'b0;
-      end
+  always_ff @(posedge clk) begin
+    if (rst || (step && drain_ext) || ext_wr_ready)
+      ext_wr_valid <= !rst && step && drain_ext;
+    if (step && drain_ext) begin
+      ext_wr_x    <= drain_x;
+      ext_wr_w    <= drain_w;
+      ext_wr_data <= ext_word;
+      ext_wr_last <= drain_last;
     end
+  end
 
   // A posterior write follows a drain step by one cycle, so a read issued now must avoid this bank.
   assign write_busy = drain_active && !drain_ext;
