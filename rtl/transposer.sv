@@ -167,10 +167,11 @@ module transposer (
 
   // Copy and step wait for the extension port's ready, but the choice between load and shift does
   // not. A load is the only move once the column is full and the drain is idle or on its last word,
-  // so the wide select comes from registers.
+  // so the wide select comes from registers. Both selects carry the reset although the buffer has
+  // none. The selects are then not complements, and each bit maps to one gate instead of a mux.
   assign drain_load  = fill_full && (!drain_active || drain_last);
-  assign load_lines  = {(8*ENTRIES){drain_load}};
-  assign shift_lines = {(8*ENTRIES){!drain_load}};
+  assign load_lines  = {(8*ENTRIES){!rst && drain_load}};
+  assign shift_lines = {(8*ENTRIES){!rst && !drain_load}};
 
   always_ff @(posedge clk) begin
     if (copy || step)
