@@ -6,10 +6,20 @@ PROJECT_DIR := $(CURDIR)
 DESIGN_JSON ?= design.json
 NUM_CORES   ?= 8
 BUILD       := $(PROJECT_DIR)/build/flow
-RESULTS     := $(BUILD)/results/asap7/onaway_ldpc/base
-REPORTS     := $(BUILD)/reports/asap7/onaway_ldpc/base
-STAMPS      := $(BUILD)/stamps
+FLOW_VARIANT ?= base
+RESULTS     := $(BUILD)/results/asap7/onaway_ldpc/$(FLOW_VARIANT)
+REPORTS     := $(BUILD)/reports/asap7/onaway_ldpc/$(FLOW_VARIANT)
 SIGNOFF_TOML := signoff/onaway_ldpc.toml
+
+# The CI variant has its own stamps and results beside the normal build, and
+# the same synthesis and floorplan settings.
+ifeq ($(FLOW_VARIANT),ci)
+FLOW_CONFIG := flow/ci.mk
+STAMPS      := $(BUILD)/stamps/ci
+else
+FLOW_CONFIG := flow/config.mk
+STAMPS      := $(BUILD)/stamps
+endif
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
@@ -18,9 +28,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) \
   PROJECT_DIR=$(PROJECT_DIR) \
   WORK_HOME=$(BUILD) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   DONT_USE_CELLS="$(DONT_USE)" \
   NUM_CORES=$(NUM_CORES)
@@ -34,7 +45,7 @@ all: final
 # STAGES
 # A stage runs again when the hash of its inputs, which includes the hash of
 # the stage before it, differs from the one stored after its last good run.
-# Arguments: stage, stage before, input files, ORFS targets, result.
+# Arguments: stage, stage before, input files, commands, result.
 define stage
 	@mkdir -p $(STAMPS)
 	@sums=$$(sha256sum $(3)); \
@@ -44,7 +55,7 @@ define stage
 	  echo "$(1): up to date"; \
 	else \
 	  rm -f $(STAMPS)/$(1).hash; \
-	  $(ORFS) $(4); \
+	  $(4); \
 	  echo "$$hash" > $(STAMPS)/$(1).hash; \
 	fi
 endef
@@ -56,6 +67,16 @@ SYNTH_INPUTS = $(DESIGN_SYNTH) $(RTL_FILES) constraints/onaway_ldpc.sdc \
   flow/config.mk flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+PLACE_STEPS = $(ORFS) do-place
+
+# ORFS has no switch to leave out the repair after global placement, so the
+# CI variant takes the global placement as the resized database.
+ifeq ($(FLOW_VARIANT),ci)
+PLACE_INPUTS += flow/ci.mk
+PLACE_STEPS = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
+  cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb; \
+  $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+endif
 CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/icg_split.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl
 
@@ -65,33 +86,34 @@ synth:
 	@python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
 	  json.dump({k: d.get(k) for k in ("top", "files", "inc", "defines", "macros")}, sys.stdout, indent=1)' \
 	  > $(DESIGN_SYNTH)
-	$(call stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb)
+	$(call stage,synth,none,$(SYNTH_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb)
 
 floorplan: synth
-	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,$(RESULTS)/2_floorplan.odb)
+	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan,$(RESULTS)/2_floorplan.odb)
 
 place: floorplan
-	$(call stage,place,floorplan,$(PLACE_INPUTS),do-place,$(RESULTS)/3_place.odb)
+	$(call stage,place,floorplan,$(PLACE_INPUTS),$(PLACE_STEPS),$(RESULTS)/3_place.odb)
 
 cts: place
-	$(call stage,cts,place,$(CTS_INPUTS),do-cts,$(RESULTS)/4_cts.odb)
+	$(call stage,cts,place,$(CTS_INPUTS),$(ORFS) do-cts,$(RESULTS)/4_cts.odb)
 
 route: cts
-	$(call stage,route,cts,$(ROUTE_INPUTS),do-route,$(RESULTS)/5_route.odb)
+	$(call stage,route,cts,$(ROUTE_INPUTS),$(ORFS) do-route,$(RESULTS)/5_route.odb)
 
 final: route
-	$(call stage,final,route,flow/config.mk,do-finish do-gds,$(RESULTS)/6_final.gds)
+	$(call stage,final,route,flow/config.mk,$(ORFS) do-finish do-gds,$(RESULTS)/6_final.gds)
 
 gds: final
 
 # CHECKS
 check-floorplan: place
-	openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
 	  | tee $(REPORTS)/check_floorplan.txt
 
 # The bad case must fail, and fail for the planted faults.
 check-floorplan-bad: place
-	openroad -no_splash -exit tests/cases/floorplan_bad/make_bad.tcl
+	CHECK_DB=$(RESULTS)/3_place.odb BAD_DB=$(BUILD)/floorplan_bad.odb \
+	  openroad -no_splash -exit tests/cases/floorplan_bad/make_bad.tcl
 	! CHECK_DB=$(BUILD)/floorplan_bad.odb openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL pins: harq_out' $(BUILD)/floorplan_bad.txt
@@ -106,7 +128,7 @@ report-place: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 early: place
-	signoff run $(SIGNOFF_TOML) --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_TOML) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)
 
 power-sources: floorplan
 	openroad -no_splash -exit flow/power_sources.tcl
@@ -120,9 +142,14 @@ layout-routed: final
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=doc/layout_routed.png
 
 # CI
-# Lock, design and bench first, since they fail fastest, then the flow
-# through placement with the floorplan check and the early sign-off run.
-# The function checks and the flow through placement run side by side.
+# CI places the variant ci (flow/ci.mk) with its own stamps and results, so
+# a normal make never sees it. Synthesis and the floorplan are the normal
+# ones. Global placement is not timing driven and stops at 20% overflow, and
+# the repair after it and the improvement pass of detailed placement are
+# left out. The floorplan, scan, Vt, tap and constraint checks read this
+# placement. Its slack, wire length, repair buffers and bin density are not
+# judged in CI. They are left to make signoff, which places with the normal
+# settings, together with every stage after placement.
 ci: model-check
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
@@ -131,13 +158,12 @@ ci-function:
 	$(MAKE) --no-print-directory check-probes
 	$(MAKE) --no-print-directory check-probes-bad
 
+# ORFS steps named on one command line would run at once under a job server,
+# so the flow itself runs with one job.
 ci-flow:
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	$(MAKE) check-own
-	$(MAKE) check-own-bad
-	$(MAKE) early
+	$(MAKE) --no-print-directory -j 1 FLOW_VARIANT=ci place
+	$(MAKE) --no-print-directory -j 1 FLOW_VARIANT=ci check-floorplan check-floorplan-bad \
+	  check-own check-own-bad early
 
 # SIGN-OFF
 # The own checks run even when the command fails, and either failure fails

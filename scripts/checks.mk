@@ -2,7 +2,7 @@
 # Scan shift, four-state reset and Vt mix, which signoff does not judge.
 # Each prints one PASS or FAIL line and exits non-zero on a failure or when
 # it cannot run.
-CHECK_RESULTS ?= build/flow/results/asap7/onaway_ldpc/base
+CHECK_RESULTS ?= $(RESULTS)
 CHECK_DB      ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.odb) $(CHECK_RESULTS)/3_place.odb)
 CHECK_OUT     ?= build/checks
 CHECK_THREADS ?= 4

@@ -3,7 +3,13 @@
 # face away from its channel, a posterior bank moved half a track down onto
 # the bank below it, a cell moved into the keep-out and a signal wire on M2
 # inside it.
-read_db build/flow/results/asap7/onaway_ldpc/base/3_place.odb
+foreach name {CHECK_DB BAD_DB} {
+  if {![info exists ::env($name)]} {
+    puts "make_bad: $name is not set"
+    exit 1
+  }
+}
+read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -56,4 +62,4 @@ foreach net [$block getNets] {
   }
 }
 
-write_db build/flow/floorplan_bad.odb
+write_db $::env(BAD_DB)
