@@ -150,20 +150,27 @@ layout-routed: final
 # placement. Its slack, wire length, repair buffers and bin density are not
 # judged in CI. They are left to make signoff, which places with the normal
 # settings, together with every stage after placement.
-ci: model-check
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+# The function checks, the probe build and the reset check need no layout,
+# so they start with the flow, and the checks of the placement take the job
+# slots that they leave.
+CI_JOBS      ?= 6
+SIGNOFF_JOBS ?= 6
 
-ci-function:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
-	$(MAKE) --no-print-directory check-probes
-	$(MAKE) --no-print-directory check-probes-bad
+ci: model-check
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-flow
+
+.PHONY: ci-function ci-signoff ci-flow
+ci-function: ci-signoff check-probes check-probes-bad check-reset-x check-reset-x-bad
+
+ci-signoff:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 
 # ORFS steps named on one command line would run at once under a job server,
 # so the flow itself runs with one job.
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 FLOW_VARIANT=ci place
-	$(MAKE) --no-print-directory -j 1 FLOW_VARIANT=ci check-floorplan check-floorplan-bad \
-	  check-own check-own-bad early
+	$(MAKE) --no-print-directory FLOW_VARIANT=ci check-floorplan check-floorplan-bad \
+	  check-scan check-scan-bad check-vt check-vt-bad early
 
 # SIGN-OFF
 # The own checks run even when the command fails, and either failure fails
