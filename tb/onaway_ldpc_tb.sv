@@ -172,6 +172,7 @@ module onaway_ldpc_tb;
   bit full_fresh  [MAX_BLOCKS];        // BG1, Z = 384, no HARQ in: HARQ out leaves one beat a cycle
   int llr_lanes   [MAX_BLOCKS];        // lanes that count in the last new-LLR beat
   int hin_lanes   [MAX_BLOCKS];
+  int lap_beat    [MAX_BLOCKS];        // new-LLR beat that holds the first repeated LLR, or -1
   int watch_cycles [MAX_BLOCKS];
 
   // DESCRIPTOR FIELDS
@@ -221,6 +222,7 @@ module onaway_ldpc_tb;
     full_fresh[b]        = full_bg1[b] && !harq;
     llr_lanes[b]         = e % 16 == 0 ? 16 : e % 16;
     hin_lanes[b]         = n % 16 == 0 ? 16 : n % 16;
+    lap_beat[b]          = valid && e > n - fillers ? (n - fillers) / 16 : -1;
     watch_cycles[b]      = 20000 + (valid ? max_iter * ((bg2 ? 197 : 316) * q * 3 + 46 * 64) : 0);
   endfunction
 
@@ -285,6 +287,16 @@ module onaway_ldpc_tb;
   int status_shown  = -1;              // last entry whose status beat has been offered at the port
   longint first_move [STREAMS][MAX_SCHEDULE];
   longint last_move  [STREAMS][MAX_SCHEDULE];
+
+  // RATES
+  // Kept for each entry and printed at its status beat when every source offered and every
+  // sink was ready throughout, so the times are the core's own.
+  longint lap_move      [MAX_SCHEDULE];
+  int     hin_low       [MAX_SCHEDULE];
+  int     hin_stretches [MAX_SCHEDULE];
+  int     hin_longest   [MAX_SCHEDULE];
+  bit     disturbed     [MAX_SCHEDULE];
+  int     hin_run       = 0;
 
   function automatic void settle(int s);
     while (entry[s] < scheduled && beat[s] >= beat_count[s][schedule[entry[s]]]) begin
@@ -450,7 +462,16 @@ module onaway_ldpc_tb;
   endfunction
 
   function automatic void note_move(int s);
-    if (beat[s] == 0) first_move[s][entry[s]] = cycle;
+    if (beat[s] == 0) begin
+      first_move[s][entry[s]] = cycle;
+      if (s == DESC) begin
+        hin_low[entry[s]]       = 0;
+        hin_stretches[entry[s]] = 0;
+        hin_longest[entry[s]]   = 0;
+        disturbed[entry[s]]     = 1'b0;
+      end
+    end
+    if (s == LLR && beat[s] == lap_beat[schedule[entry[s]]]) lap_move[entry[s]] = cycle;
     last_move[s][entry[s]] = cycle;
   endfunction
 
@@ -491,6 +512,7 @@ module onaway_ldpc_tb;
       if (expected[64] !== final_beat)
         fatal($sformatf("case %s block %0d: the status beat is not the block's last decision beat", case_name, b));
       if (final_beat) begin
+        print_rates(entry[s]);
         blocks_since_reset++;
         if (expected[0] == 1'b0) fails_since_reset++;
         if (full_bg1[b]) core_cycles_asked++;
@@ -549,6 +571,7 @@ module onaway_ldpc_tb;
                      schedule[entry[DEC]]));
 
     // Each stream is judged before the streams whose earlier progress it depends on move.
+    note_rates();
     note_status_offered();
     if (hin_move)  take_input(HIN);
     if (llr_move)  take_input(LLR);
@@ -571,6 +594,50 @@ module onaway_ldpc_tb;
   longint tail_until  = -1;
   bit offered [3]     = '{1'b0, 1'b0, 1'b0};
   bit paused  [3]     = '{1'b0, 1'b0, 1'b0};   // no new beat once the one on offer is taken
+
+  // harq_in_tready low with a beat on offer, between the block's first and last HARQ-in beat
+  function automatic void note_rates();
+    if (!stream_done(HIN) && beat[HIN] > 0) begin
+      if (s_hin_tvalid && !s_hin_tready) begin
+        hin_run++;
+        hin_low[entry[HIN]]++;
+      end else if (hin_run > 0) begin
+        hin_stretches[entry[HIN]]++;
+        if (hin_run > hin_longest[entry[HIN]]) hin_longest[entry[HIN]] = hin_run;
+        hin_run = 0;
+      end
+    end else begin
+      hin_run = 0;
+    end
+
+    if (gap_percent != 0 || sink_mode[0] != SINK_READY || sink_mode[1] != SINK_READY || paused[LLR] || paused[HIN]) begin
+      for (int s = LLR; s <= HOUT; s++)
+        if (!stream_done(s)) disturbed[entry[s]] = 1'b1;
+    end
+  endfunction
+
+  function automatic void print_rates(int position);
+    int          b    = schedule[position];
+    logic [63:0] word = desc_mem[b];
+    int          first_lap;
+    string       text;
+
+    if (!block_valid[b] || disturbed[position]) return;
+    first_lap = lap_beat[b] >= 0 ? lap_beat[b] : beat_count[LLR][b];
+    text = $sformatf("rate BG%0d Z=%0d E=%0d harq %0d: first lap %0d beats in %0d cycles, harq_out %0d beats in %0d cycles",
+                     word[9] + 1, word[8:0], word[48:32], word[13], first_lap,
+                     (lap_beat[b] >= 0 ? lap_move[position] : last_move[LLR][position] + 1) - first_move[LLR][position],
+                     beat_count[HOUT][b], last_move[HOUT][position] - first_move[HOUT][position] + 1);
+    if (beat_count[HIN][b] > 0)
+      text = {text, $sformatf(", harq_in %0d beats in %0d cycles, %0d cycles after the last llr beat, tready low %0d cycles in %0d stretches, longest %0d",
+                              beat_count[HIN][b], last_move[HIN][position] - first_move[HIN][position] + 1,
+                              first_move[HIN][position] - last_move[LLR][position],
+                              hin_low[position], hin_stretches[position], hin_longest[position])};
+    if (lap_beat[b] >= 0 && lap_beat[b] < beat_count[LLR][b] - 1)
+      text = {text, $sformatf(", later laps %0d beats in %0d cycles",
+                              beat_count[LLR][b] - 1 - lap_beat[b], last_move[LLR][position] - lap_move[position])};
+    $display("%s", text);
+  endfunction
 
   function automatic bit sink_ready(int sink);
     case (sink_mode[sink])
@@ -678,6 +745,10 @@ module onaway_ldpc_tb;
   bit  apb_lock    = 1'b0;
   real apb_free_at = -1.0;             // an access may start at once when called at this time
 
+  // Wait states of the accesses that completed without an error: APB registers, counters, table commands
+  int  waits_least [3] = '{default: APB_TIMEOUT};
+  int  waits_most  [3] = '{default: 0};
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit abandoned);
     int waits = 0;
@@ -714,6 +785,11 @@ module onaway_ldpc_tb;
       rdata = apb_prdata;
       error = apb_pslverr;
       if (waits == 0) fail($sformatf("APB access to 0x%03h completed without a wait state", address));
+      if (error === 1'b0) begin
+        int kind = address < ADDR_TABLE_CMD ? 0 : address == ADDR_TABLE_CMD ? 2 : 1;
+        if (waits < waits_least[kind]) waits_least[kind] = waits;
+        if (waits > waits_most[kind]) waits_most[kind] = waits;
+      end
       if ($isunknown(error) || (!write && $isunknown(rdata)))
         fail($sformatf("APB access to 0x%03h returned unknown bits", address));
     end
@@ -860,6 +936,8 @@ module onaway_ldpc_tb;
     end
     $display("beats moved: %0d descriptors, %0d llr, %0d harq_in, %0d harq_out, %0d dec",
              moved[DESC], moved[LLR], moved[HIN], moved[HOUT], moved[DEC]);
+    $display("APB wait states: APB registers %0d to %0d, counters %0d to %0d, table commands %0d to %0d",
+             waits_least[0], waits_most[0], waits_least[1], waits_most[1], waits_least[2], waits_most[2]);
   endtask
 
   function automatic int valid_block(int rank);
@@ -1189,6 +1267,90 @@ module onaway_ldpc_tb;
     reset_core_once(PHASE_READOUT, 0.31, 0.95, 12, 1'b0);
     reset_core_once(PHASE_HELD,    0.69, 0.27, 7,  1'b0);
     reset_core_once(PHASE_OFFERED, 0.26, 0.84, 5,  1'b1);
+    reset_core_table_write();
+    reset_core_early_write();
+  endtask
+
+  // Core reset while idle, with CTRL left at RUN and TABLE_OK and a descriptor on offer from the
+  // reset on. A CTRL write that ends while rst_n is low must not make the table ready, and
+  // neither must the value that CTRL keeps. A write of that same value after the reset must.
+  task automatic reset_core_table_write();
+    int          first = valid_block(0);
+    int          base  = scheduled;
+    logic [31:0] status;
+    int          polls = 0;
+    longint      written;
+
+    place_block(base, first);
+    restart_entry = base;
+    restart_end   = base + 1;
+    idle_cycles(20);
+
+    @(posedge clk);
+    #(0.38 * period_ns);
+    rst_n = 1'b0;
+    while (!core_in_reset) core_step();
+    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+    if (!core_in_reset) fail("the core left reset during the CTRL write");
+    @(posedge clk);
+    #(0.57 * period_ns);
+    rst_n = 1'b1;
+
+    // A core register in the first APB cycle after rst_n rises
+    apb_read(ADDR_BLOCKS, status, 1'b1);
+    wait_core_running();
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if (++polls > 20) fatal("STATUS.CORE_RESET still set long after the core left reset");
+    end while (status[0] !== 1'b0);
+    apb_expect(ADDR_BLOCKS, 32'h0);
+    apb_expect(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+
+    idle_cycles(400);
+    if (reached(DESC, base, 1))
+      fail("descriptor taken after a core reset with no CTRL write since rst_n rose");
+    written = cycle;
+    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+    wait_done("block after rewriting CTRL with its own value");
+    if (first_move[DESC][base] < written)
+      fail("descriptor taken before CTRL was written after the core reset");
+    apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
+  endtask
+
+  // Core reset while idle, and CTRL written in the first APB cycle after rst_n rises. The write
+  // counts, and the descriptor waits out the 24 cycles in which the core stays quiet.
+  task automatic reset_core_early_write();
+    int     first = valid_block(0);
+    int     base  = scheduled;
+    longint left_reset;
+
+    place_block(base, first);
+    restart_entry = base;
+    restart_end   = base + 1;
+    idle_cycles(20);
+
+    @(posedge clk);
+    #(0.71 * period_ns);
+    rst_n = 1'b0;
+    while (!core_in_reset) core_step();
+    repeat (6) @(posedge clk);
+    #(0.23 * period_ns);
+    rst_n = 1'b1;
+    fork
+      apb_write(ADDR_CTRL, CTRL_RUN | CTRL_TABLE_OK);
+      begin
+        wait_core_running();
+        left_reset = cycle;
+      end
+    join
+
+    wait_done("block after a CTRL write in the first APB cycle after a core reset");
+    $display("CTRL written in the first APB cycle after the core reset: block %0d taken %0d cycles after the core left reset",
+             first, first_move[DESC][base] - left_reset);
+    if (first_move[DESC][base] - left_reset <= 24)
+      fail($sformatf("descriptor taken %0d cycles after the core left reset, inside its 24 quiet cycles",
+                     first_move[DESC][base] - left_reset));
+    apb_expect(ADDR_BLOCKS, 32'(blocks_since_reset));
   endtask
 
   // Reset of the APB domain alone while a block runs, with a core access in flight
@@ -1356,7 +1518,8 @@ module onaway_ldpc_tb;
 
     case (test)
       "workload":                                    test_workload();
-      "bg1_sizes", "bg2_sizes", "harq", "lanes":     test_playback();
+      "bg1_sizes", "bg2_sizes", "harq", "lanes",
+      "rates":                                       test_playback();
       "stop":                                        test_stop();
       "backpressure":                                test_backpressure();
       "reset_core":                                  test_reset_core();
