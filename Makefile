@@ -123,7 +123,7 @@ layout-routed: final
 # Lock, design and bench first, since they fail fastest, then the flow
 # through placement with the floorplan check and the early sign-off run.
 # The function checks and the flow through placement run side by side.
-ci: model-check
+ci: model-check vectors-bad
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 ci-function:
