@@ -9,9 +9,10 @@ set design $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
 set out $::env(VIEWS_OUT)
 set spef $out/$design.spef
+set step $::env(VIEWS_STEP)
 
 # PHYSICAL VIEWS
-if {$::env(VIEWS_PHYSICAL)} {
+if {$step eq "physical"} {
   # Every layer with a shape of the block (M1 to M7 and the implants) is
   # closed over the whole die, so the top routes over the block on M8 and M9
   # only. flow/lef_keepout.py then opens the keep-out below M6. The pin
@@ -19,39 +20,92 @@ if {$::env(VIEWS_PHYSICAL)} {
   log_cmd write_abstract_lef -bloat_occupied_layers $out/$design.lef
   write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
 
-  if {$::env(VIEWS_SPEF)} {
-    define_process_corner -ext_model_index 0 X
-    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-    log_cmd write_spef $spef
-    file delete $design.totCap
-    set nets 0
-    catch {set nets [exec grep -c {^\*D_NET} $spef]}
-    if {$nets == 0} {
-      error "views: extraction wrote no nets to $spef"
-    }
-    puts "views: $nets nets extracted"
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  file delete $design.totCap
+  set nets 0
+  catch {set nets [exec grep -c {^\*D_NET} $spef]}
+  if {$nets == 0} {
+    error "views: extraction wrote no nets to $spef"
   }
+  puts "views: $nets nets extracted"
+  exit
 }
 
 # PARASITICS
-if {$::env(VIEWS_SPEF)} {
-  log_cmd read_spef $spef
-} else {
-  estimate_parasitics -placement
+log_cmd read_spef $spef
+
+# MODE CONSTRAINTS
+# Port budgets count from the mean clock arrival at the port registers, as
+# in the tree stage. The register chosen as reference is the one nearest
+# the mean at this session's corner, so these files come from the slow
+# session only.
+if {$step eq "constraints"} {
+  set mode $::env(VIEWS_MODE)
+  set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
+  write_sdc -no_timestamp -digits 4 $out/${design}_$mode.sdc
+  report_worst_slack -max
+  report_worst_slack -min
+  exit
 }
 
-# CONSTRAINTS
-# Port budgets count from the mean clock arrival at the port registers, as
-# in the tree stage.
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
-set_propagated_clock [all_clocks]
-# The model would carry the SDC's driving cell on clk and pclk in every arc (about 20 ps), so it is dropped there.
-foreach port [get_ports {clk pclk}] {
-  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+# TIMING MODEL
+# write_timing_model adds the driving cell of the clock port into every
+# arc (about 20 ps on clk and pclk), so the func constraints are read
+# without their set_driving_cell commands.
+set handle [open $out/${design}_func.sdc]
+set commands [split [string map [list "\\\n" " "] [read $handle]] "\n"]
+close $handle
+set kept {}
+set dropped 0
+foreach command $commands {
+  if {[string match "set_driving_cell *" $command]} {
+    incr dropped
+  } else {
+    lappend kept $command
+  }
 }
+set model_sdc $out/work/${design}_func_model_$corner.sdc
+file mkdir $out/work
+set handle [open $model_sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+puts "views: $dropped set_driving_cell commands left out of $model_sdc"
+
+read_sdc $model_sdc
 report_worst_slack -max
 report_worst_slack -min
 
-# TIMING MODEL
-log_cmd write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+set library $out/${design}_$corner.lib
+log_cmd write_timing_model -library_name ${design}_$corner -cell_name $design $library
+
+# The header names what the model leaves out. Liberty comments go before
+# the library group, where every reader skips them.
+set handle [open $library]
+set body [read $handle]
+close $handle
+set corner_name [dict get {slow SS fast FF} $corner]
+set header [string map [list @CORNER@ $corner_name @SOURCE@ $::env(VIEWS_SOURCE) @COMMIT@ $::env(VIEWS_COMMIT)] {/*
+ * onaway_ldpc timing model, @CORNER@ corner, func mode.
+ * Written by write_timing_model from @SOURCE@ with the flow at @COMMIT@.
+ * Every figure in this file is an estimate, for these reasons:
+ *  - The ten SRAM macros have typical views only. They are timed at the
+ *    typical figures in both corners, under a derate of 0.90 early and
+ *    1.10 late, so arcs that start or end at a macro are not true
+ *    @CORNER@ figures.
+ *  - Only the func mode is modelled. The shift and capture modes are
+ *    covered by their own SDC files against the netlist and SPEF.
+ *  - The driving cell of the SDC is left out. Arcs are indexed by the
+ *    input transition and the output load.
+ *  - No power, leakage, noise or CCS data is given.
+ *  - Delays rest on parasitics extracted from the database above.
+ */
+}]
+set note "Estimate. SRAM arcs rest on typical views under a 10% derate. Func mode only, no power data."
+set body [regsub {comment\s*:\s*"";} $body "comment : \"$note\";"]
+set handle [open $library w]
+puts -nonewline $handle $header$body
+close $handle
