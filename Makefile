@@ -161,7 +161,7 @@ layout-routed: final
 CI_JOBS      ?= 6
 SIGNOFF_JOBS ?= 6
 
-ci: model-check
+ci: model-check vectors-bad
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-flow
 
 .PHONY: ci-function ci-signoff ci-flow
