@@ -5,8 +5,9 @@ Onaway-LDPC is the HARQ-combining LDPC decoder of a 5G NR uplink
 accelerator. It decodes one code block at a time on base graph 1 or 2 at any
 of the 51 lifting sizes, with layered offset min-sum on 16 check-node lanes.
 It is one flat ASAP7 hard macro, ``onaway_ldpc``, clocked at 1.0625 GHz
-(941.2 ps), with about 50,000 standard cells and ten SRAM macros. The card
-carries sixteen copies. Ports, registers and the visible behaviour are in the
+(941.2 ps), with ten SRAM macros. The statement of work estimated about
+50,000 standard cells. Synthesis of commit 31a8663 gives 125,011, of which
+the transposer holds 14,316. The card carries sixteen copies. Ports, registers and the visible behaviour are in the
 interface note; this document gives the arithmetic that the reference model
 and the RTL share, and the design that implements it.
 
@@ -232,7 +233,8 @@ Microarchitecture
 -----------------
 
 The RTL is SystemVerilog, one module per file in ``rtl/``, parameter
-``LANES`` = 16. All flops reset synchronously. Every SRAM output is
+``LANES`` = 16. Resets are synchronous and reach only the registers named
+under "Reset rule" below. Every SRAM output is
 registered before any logic and every SRAM input comes from a flop, except
 the ``ce_in`` of a frozen access, which is gated by ``stall`` at the macro.
 
@@ -287,6 +289,118 @@ the ``ce_in`` of a frozen access, which is gated by ``stall`` at the macro.
 as the macros. A write replaces the word (the kit's models OR it into the old
 one), and a cycle with ``ce_in`` low drives X on ``rd_out``. Synthesis reads
 the macros as black boxes.
+
+Reset rule
+~~~~~~~~~~
+
+Each domain's reset leaves its synchronizer from one register
+(``u_core_reset`` for ``clk``, ``u_apb_reset`` for ``pclk``), and every
+reset in the domain is synchronous to it. Since commit 5600ba4 a register
+keeps the reset only where its value could be used before the logic first
+writes it. Storage that is always written before it is read has none.
+
+.. list-table:: Registers that keep the reset
+   :header-rows: 1
+
+   * - Class
+     - Registers
+   * - state
+     - the state registers of the block control, descriptor intake, stager,
+       decision unit, scheduler prefetch and APB access sequence, the
+       combiner's HARQ phase and the core's table-ready state
+   * - valid bits
+     - the valid bits of the lanes, the posterior read stages and the edge
+       tags, the bus stages' valid, ``ext_wr_valid`` and ``drain_ext``
+   * - counters
+     - FIFO, queue and port-register indices and counts, beat counters, the
+       24-cycle quiet window, ``BLOCKS``, ``CRC_FAILS``, ``CORE_CYCLES`` and
+       the stall count
+   * - output port registers
+     - ``tvalid`` and payload of the HARQ-out and decision port registers,
+       and the registered ``tready`` of every input port
+   * - APB registers
+     - ``CTRL``, ``TABLE_ADDR``, ``TABLE_DATA``, the response registers, both
+       handshake toggles and the synchronizer stages between the domains
+   * - check store open flags
+     - ``stg_prev_open`` and ``ext_prev_open``, which the first staging or
+       extension word of a block reads
+   * - SRAM controls
+     - ``ce``, ``we`` and the frozen flag in front of every macro
+   * - word selects
+     - the posterior store's ``c_sel`` and its four copies
+
+.. list-table:: Registers without reset
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - transposer
+     - the two-entry beat queue, the fill and drain buffers, the column
+       registers of both buffers, ``lane_on`` and the four copies of
+       ``q_pick``
+   * - check store
+     - the row capture, the descriptor, record-write and request queues, the
+       read-ahead and write-behind buffers, the staging and extension queues
+       and their last positions, the packer's input stage and ring, the
+       stream rows and the staged response
+   * - check lanes
+     - the held record, every datapath and delay-line stage, the search
+       results and their copy for the record, the parity
+   * - posterior store
+     - write-queue addresses and data, capture registers, the read stage's
+       bank and address, the front-end read data
+   * - rotators
+     - both stages
+   * - decoder
+     - the payload fields of the edge tags (their valid bits keep the reset)
+   * - scheduler
+     - the table capture, the directory word and the edge lists of the
+       prefetched and the current layer
+   * - stream units
+     - FIFO slots, input port-register slots, bus-stage data, the
+       combiner's reorder slots and packed beat, the stager's held beat and
+       write data, the aligner's output, the decision unit's sign array
+   * - SRAM wrappers
+     - address and write-data registers in front of every macro
+
+The lane packer's part beat and fill count and the lane aligner's parts
+have no reset either. They are cleared at the start of every block. The two
+reset synchronizers have no reset, because they are its source.
+
+A register without reset is safe because it is written before it is read,
+and until that first write no path leads from it to a port, a decision or a
+memory enable. Each one is loaded under a valid bit, a state or an enable
+that keeps the reset, and its value is used only while that qualifier is
+set. An SRAM address or write-data register reaches its macro only with
+``ce``, which is reset. Payload leaves the block only through the output
+port registers, whose payload is reset to 0.
+
+``q_pick`` (the transposer's tap choice) and ``c_sel`` (the posterior
+store's word select) are kept as one copy per four lanes, marked ``keep``
+so that synthesis does not merge them. Each copy drives the taps or the
+word select of four lanes only. The drain buffer has no reset, but its load
+and shift selects are gated by the reset (commit 31a8663). Without the gate
+the two selects are complements, and synthesis maps each of the 3,072
+buffer bits to a multiplexer of two or three cells instead of one AO22.
+
+.. list-table:: Synthesis before and after the rule
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Core reset loads
+   * - run 015 (RTL c4f14ec)
+     - 135,403
+     - 14,430
+   * - commit 5600ba4
+     - 127,718
+     - 1,971
+   * - commit 31a8663
+     - 125,011
+     - 1,969
+
+The figures are those of the two commits' messages. The transposer came to
+16,950 cells at 5600ba4 and 14,316 at 31a8663.
 
 Stores
 ~~~~~~
@@ -804,9 +918,14 @@ after an APB reset, while the core drops any request that the reset
 abandoned.
 
 ``CTRL`` keeps its value across a core reset. The core's table-ready state
-is cleared by the reset and set again by a write of ``CTRL`` with
-``TABLE_OK`` = 1 made after it. Descriptors are taken while ``RUN``,
-``TABLE_OK`` and this state are all set.
+is cleared by the reset and set again only by a write of ``CTRL`` with
+``TABLE_OK`` = 1 made after ``rst_n`` rises, whatever value ``CTRL`` held.
+Each such write toggles a mark in the APB domain. The core takes the mark
+as it stands during its first three cycles out of reset and sets the state
+on the next change, so neither the kept value nor a write made while
+``rst_n`` is low counts. Descriptors are taken while ``RUN``, ``TABLE_OK``
+and this state are all set, and not before the 24-cycle window has ended.
+The testbench run ``reset_core`` checks each of these cases.
 
 Every input ``tready`` is its flop gated by the registered reset. The
 output registers keep ``tvalid`` and their beat until the edge at which the
