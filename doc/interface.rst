@@ -37,8 +37,10 @@ Clocks and resets
 
 Each reset passes through a two-stage synchronizer and one more register in
 its own domain, so the logic leaves reset three clock edges after the pin
-rises and enters it three edges after the pin falls. Every flop of the domain
-then resets synchronously.
+rises and enters it three edges after the pin falls. The domain's state,
+valid bits, counters, port registers and APB registers then reset
+synchronously. Storage that is always written before it is read has no
+reset (specification, section "Reset rule").
 
 While the core is in reset, every stream input holds ``tready`` low and every
 stream output holds ``tvalid`` low. Each input ``tready`` is gated by the
@@ -48,8 +50,12 @@ transferred at the edges between the pin falling and that request, and an
 output can still hand over its beat at the edge where the logic resets.
 Input beats taken there are dropped with the block in progress. A core reset
 discards the block in progress, the held descriptor, the table-ready state
-and the counters. The table contents are not cleared, but ``CTRL.TABLE_OK``
-must be set again before the next descriptor is accepted.
+and the counters. The table contents and ``CTRL`` are kept, but the table
+counts as ready again only after a write of ``CTRL`` with ``TABLE_OK`` = 1
+made after ``rst_n`` rises. Neither the value that ``CTRL`` keeps nor a
+write made while ``rst_n`` is low counts, and a write of the value that
+``CTRL`` already holds does. The host must therefore write ``CTRL`` after
+every core reset, or no descriptor is taken.
 
 A core reset also ends every open packet: the new LLRs and HARQ-in beats of
 the block in progress, and its HARQ-out and decision beats. Beats already
@@ -76,9 +82,19 @@ no further descriptor until ``CTRL.RUN`` is set again. A core-domain access
 in flight when ``presetn`` falls is abandoned and has no effect on the core
 beyond a completed register write.
 
-The first stream beat or APB access in the cycle after a reset ends is served
-normally: a stream input may be accepted in the first cycle in which its
+For 24 ``clk`` cycles after the core leaves reset, ``STATUS.CORE_RESET``
+stays set, no descriptor is taken and every core-domain access completes
+with ``apb_pslverr`` = 1 and read data 0. A core-domain access in the first
+APB cycle after ``rst_n`` rises is therefore refused. APB-domain registers
+are served in that cycle, and a ``CTRL`` write made there counts for the
+table-ready state, but the descriptor it lets in is taken only after the 24
+cycles. A stream input may be accepted in the first cycle in which its
 ``tready`` is high.
+
+After an APB reset, an access in the first cycle after the APB logic leaves
+reset is served. A core-domain access made then is held until four ``pclk``
+cycles have passed since the APB logic left reset, and then completes
+normally.
 
 Streams
 -------
