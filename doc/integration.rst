@@ -1,0 +1,417 @@
+Integration notes for onaway_ldpc
+=================================
+
+``onaway_ldpc`` is a flat ASAP7 hard macro with a die of 356.40 x 255.96 um
+(91,224 um²), ten SRAM macros inside and two clocks, ``clk`` at 1.0625 GHz
+and ``pclk`` at 200 MHz. The card carries sixteen copies. The block uses
+M1 to M7, and M8 and M9 belong to the top. This note gives what the top
+level must provide and may assume. The ports and their behaviour are in the
+interface note, and the floorplan note derives the outline, the pin places
+and the supply grid.
+
+The design is not signed off. Figures below name the run or commit that
+made them. Where a figure has not been measured, the table says so.
+
+Pins
+----
+
+Pins sit on the die edge, 0.5 um long and as wide as their layer, on the
+layer's tracks. The two layers of an edge alternate from pin to pin, so
+pins on one layer are twice the step apart. Spans are in die coordinates
+and follow from ``flow/floorplan.tcl`` at the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layers (pins)
+     - Step
+     - Span
+   * - west
+     - ``desc_*``, ``harq_in_*``, ``llr_*`` (south to north)
+     - M4 (164), M6 (164)
+     - 0.6 um
+     - y = 55.2 to 252.0
+   * - east
+     - ``dec_*``, ``harq_out_*`` (south to north)
+     - M4 (100), M6 (99)
+     - 0.6 um
+     - y = 6.0 to 125.4
+   * - south
+     - ``scan_in``, ``scan_en``, ``scan_mode``, ``apb_*``, ``presetn``,
+       ``pclk`` (west to east)
+     - M5 (51), M7 (50)
+     - 1.2 um
+     - x = 55.0 to 176.2
+   * - south
+     - ``clk``, at the centre of the edge
+     - M5 (1)
+     -
+     - x = 178.2
+   * - south
+     - ``rst_n``, ``scan_out``
+     - M5 (9), M7 (8)
+     - 1.2 um
+     - x = 180.2 to 200.6
+
+The north edge has no pins. The east pins end 110 um below the keep-out.
+
+Budgets
+~~~~~~~
+
+Each budget is the external delay of the func constraints
+(``constraints/onaway_ldpc.sdc``), the part of the period that the top may
+use outside the block. It counts from the clock's arrival at the port
+register nearest the mean arrival, so the top must add the insertion delay
+of the block's tree (see "Clocks") when it times these paths. Every minimum external
+delay is 0. Clock uncertainty is 28 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay, func
+     - Left inside the block
+   * - west inputs: ``tvalid``, ``tdata`` and ``tlast`` of the descriptor,
+       new-LLR and HARQ-in ports
+     - ``clk``
+     - 420 ps
+     - 493.2 ps
+   * - west outputs: ``desc_tready``, ``llr_tready``, ``harq_in_tready``
+     - ``clk``
+     - 420 ps
+     - 493.2 ps
+   * - ``harq_out_tvalid``, ``harq_out_tdata``, ``harq_out_tlast`` and
+       ``harq_out_tready``
+     - ``clk``
+     - 380 ps
+     - 533.2 ps
+   * - ``dec_tvalid``, ``dec_tdata``, ``dec_tlast``, ``dec_tuser`` and
+       ``dec_tready``
+     - ``clk``
+     - 470 ps
+     - 443.2 ps
+   * - APB inputs and outputs
+     - ``pclk``
+     - 2,000 ps
+     - 2,972 ps
+   * - ``rst_n``, ``presetn``
+     - none
+     - pin to the first synchronizer stage at most 941.2 ps in func, no
+       hold check; 2,500 ps of 10 ns in shift and capture
+     -
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - ``clk`` (chains 0 to 14), ``pclk`` (chain 15)
+     - 2,500 ps of 10 ns in shift and capture
+     -
+
+In func ``scan_en`` and ``scan_mode`` are held at 0, and the chain ports
+have no setup check.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``clk``
+     - ``pclk``
+   * - period, func
+     - 941.2 ps
+     - 5 ns
+   * - period, shift and capture
+     - 10 ns
+     - 10 ns
+   * - pin
+     - south edge centre, M5
+     - south edge, M5, east end of the APB group
+   * - relation
+     - asynchronous to ``pclk``
+     - asynchronous to ``clk``
+   * - uncertainty, setup and hold
+     - 28 ps, 8 ps
+     - 28 ps, 8 ps
+   * - insertion delay
+     - to come from ``scripts/clock_report.tcl`` on the signed-off layout
+     - to come from ``scripts/clock_report.tcl`` on the signed-off layout
+   * - skew
+     - to come from ``scripts/clock_report.tcl`` on the signed-off layout
+     - to come from ``scripts/clock_report.tcl`` on the signed-off layout
+
+``scripts/clock_report.tcl`` is not yet in the repository. The only
+clock figure measured on a layout is the port-register skew of run 014,
+69.8 ps at func SS against a limit of 47.06 ps in the sign-off clocks
+check. That layout has a first-pass route and is not for hand-off.
+
+Every path between the two clocks passes a two-stage synchronizer, and the
+data it qualifies is held across the handshake. The constraints bound each
+such path to 941.2 ps and check no hold on it. The top needs no relation
+between the two clocks.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - supply
+     - 0.7 V, one domain (``VDD``, ``VSS``)
+     - platform
+   * - supply pins
+     - vertical M7 straps over the whole die, 0.544 um wide, 10.8 um
+       pitch a net, ``VDD`` and ``VSS`` alternating 5.4 um apart; 32
+       ``VDD`` and 33 ``VSS``
+     - ``flow/pdn.tcl``
+   * - grid the block assumes above it
+     - M8 straps of the top every 20 um for each net, ``VDD`` at y = 10,
+       30, 50 um and ``VSS`` at y = 20, 40, 60 um, each feeding every M7
+       strap of its net that it crosses: 416 ``VDD`` and 396 ``VSS``
+       points. M9 is the top's and carries nothing of the block.
+     - ``flow/power_sources.toml``, generated by ``flow/power_sources.tcl``
+   * - drop budget
+     - 3% of 0.7 V (21 mV) on each rail
+     - floorplan note
+   * - static IR drop, measured
+     - 7.99 mV (1.14%) on ``VDD`` at 105.7 mW, with the M5 straps at
+       5.4 um
+     - sign-off ir check, run 014
+   * - static IR drop, current grid
+     - not measured; about 1.3% expected with the M5 straps at 21.6 um
+     - derived in the floorplan note
+
+The measured drop rests on three things. The M8 feed is the assumption
+above, so a top grid with fewer crossings will drop more. The power is
+that of the sign-off power check of run 014, with activity from the
+testbench's workload run without cell delays. The layout is that of run
+014 (RTL c4f14ec), which still had a reset on every flop and 135,716 cells.
+The flow's own drop report on the same layout, fed from its default points
+instead of the M8 crossings, gave 3.79% on ``VDD`` at 0.225 W at the slow
+corner.
+
+Keep-out
+--------
+
+The top places a sensor in the north-east corner of the die, x = 336.40 to
+356.40 um and y = 235.96 to 255.96 um (20 x 20 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Block inside the keep-out
+     - In the LEF
+   * - base layers to M5
+     - no cells (hard placement blockage, rows cut) and no wires (routing
+       blockages, rails and M5 straps end at it)
+     - open
+   * - M6, M7
+     - supply straps cross it, signal wires are allowed
+     - closed
+
+The floorplan check fails on any signal wire below M6 inside the keep-out
+of the routed database.
+
+Scan and test modes
+-------------------
+
+The flow replaces every flop by its scan twin and stitches the chains.
+The RTL reads none of the scan pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - 1 shifts every chain. It also drives the test enable of every clock
+       gate, so the gates pass the clock while it is 1.
+   * - ``scan_mode``
+     - No logic of the block reads it. The constraints take it as 1 in
+       shift and capture and 0 in func, and the top must drive it so.
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - chains 0 to 14, core registers on ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - chain 15, APB registers on ``pclk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 941.2 ps and 5 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns each, ``rst_n`` and ``presetn`` held at 1
+   * - capture
+     - 0
+     - 1
+     - 10 ns each
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Flops
+     - Lengths
+   * - run 003 placement (RTL cae0a13)
+     - 16
+     - 28,266
+     - 1,862 or 1,863 on chains 0 to 14, 325 on chain 15
+   * - run 014 final layout (RTL c4f14ec)
+     - 16
+     - 29,225
+     - 322 to 1,927
+
+Both rows come from the scan shift check (``make check-own``), which
+passed on both netlists with every bit through every chain. From run 011
+on, the tree stage reorders each chain by clock leaf and keeps its
+registers. The RTL has changed since run 014 (commit 5600ba4 added 61 flops),
+and no layout of it exists yet. Capture mode has not been simulated, and
+no ATPG patterns exist.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and passes a two-stage synchronizer
+and one more register in its own domain. Its logic enters reset three
+clock edges after the pin falls and leaves it three edges after the pin
+rises. Either reset can be used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rst_n`` (core)
+     - ``presetn`` (APB)
+   * - clears
+     - the block in progress, the held descriptor, the table-ready state,
+       the counters
+     - ``CTRL`` (``RUN`` and ``TABLE_OK`` to 0), ``TABLE_ADDR``,
+       ``TABLE_DATA``, a core access in flight
+   * - keeps
+     - the table contents and ``CTRL``
+     - the core and its block in progress, which finishes
+   * - APB access during the reset
+     - a core-domain access completes with ``apb_pslverr`` = 1, APB-domain
+       registers are served
+     - not answered while the APB logic is in reset
+   * - after release
+     - ``STATUS.CORE_RESET`` for 24 ``clk`` cycles, core-domain accesses
+       refused, no descriptor taken
+     - core-domain accesses held for four ``pclk`` cycles
+   * - host action
+     - write ``CTRL`` with ``RUN`` and ``TABLE_OK`` after ``rst_n`` rises
+     - write ``CTRL`` with ``RUN`` and ``TABLE_OK``
+
+A write of ``CTRL`` while ``rst_n`` is low, or the value that ``CTRL``
+kept, does not make the table ready. The testbench run ``reset_core`` checks
+this, the refusal of a core register in the first APB cycle after ``rst_n``
+rises and the 24-cycle wait for a descriptor.
+
+A core reset in mid-packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input ``tready`` is its flop gated by the registered reset, which
+rises one cycle before the logic resets, so no input beat is taken at the
+edge where the logic resets. Beats can still move at the edges between the
+pin falling and the registered reset, and an output can hand over its beat
+at the edge where the logic resets. A core reset ends every open packet,
+and the core does not know which beats its neighbours still hold. Before
+``rst_n`` is released the neighbours must do the following:
+
+- The new-LLR and HARQ-in sources discard the rest of every open packet.
+  A beat left over would be taken as data of the next block.
+- The HARQ-out and decision sinks discard the part of the packet they have
+  received, which stops without its ``tlast`` beat.
+- The descriptor source may keep a descriptor on offer. It is taken as a
+  new block once descriptors are accepted again.
+
+After release the new-LLR and HARQ-in ports keep ``tready`` low until a
+descriptor has been taken and its block opens the port, and the first beat
+taken is beat 0 of that block.
+
+Table load at boot
+------------------
+
+The table SRAM holds the edge lists and shifts of both base graphs and
+comes up unknown, so the host loads it over APB after power-up and before
+the first descriptor. The image is ``tests/cases/table.hex``, 256 words of
+256 bits, one a line with bit 255 first, written by ``model/table_gen.py``.
+
+#. Write ``CTRL`` = 0, since ``TABLE_CMD`` is refused while ``CTRL.RUN``
+   or ``STATUS.BUSY`` is set.
+#. For each word ``w`` from 0 to 255, write ``TABLE_ADDR`` = ``w``, write
+   ``TABLE_DATA0`` to ``TABLE_DATA7`` (``TABLE_DATA0`` holds bits 31:0),
+   then write ``TABLE_CMD`` = 1. The ``TABLE_CMD`` write completes when the
+   core has written the word.
+#. To read a word back, write ``TABLE_ADDR``, write ``TABLE_CMD`` = 2 and
+   read ``TABLE_DATA0`` to ``TABLE_DATA7``.
+#. Write ``CTRL`` = 3 (``RUN`` and ``TABLE_OK``).
+
+The table survives a core reset and an APB reset, so only step 4 is
+needed after either. A table command while the core is in reset completes
+with ``apb_pslverr`` = 1 and does nothing.
+
+Timing models and views
+-----------------------
+
+``make views`` writes the hand-off views from a final database and reads
+every one back. The timing models are written from the func constraints,
+so they hold no shift or capture arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made from
+     - Corner and mode
+   * - ``onaway_ldpc.gds``
+     - copy of the final GDS
+     -
+   * - ``onaway_ldpc.lef``
+     - abstract of the final database, M1 to M7 closed over the whole die,
+       the keep-out opened below M6
+     -
+   * - ``onaway_ldpc.v``
+     - netlist of the final database without physical-only cells
+     -
+   * - ``onaway_ldpc.spef``
+     - one extraction of the final database with the platform's RC rules
+     - read by both corners
+   * - ``onaway_ldpc_func.sdc``, ``onaway_ldpc_shift.sdc``,
+       ``onaway_ldpc_capture.sdc``
+     - the block's constraints read in each mode on the timed layout,
+       written back with the port budgets resolved at the slow corner
+     - one a mode
+   * - ``onaway_ldpc_slow.lib``
+     - ``write_timing_model`` on the netlist and SPEF with the func SDC,
+       its driving cells left out
+     - SS, func
+   * - ``onaway_ldpc_fast.lib``
+     - the same
+     - FF, func
+
+The driving cells are left out because the model writer would add the
+clock port's driver into every arc (about 20 ps on ``clk`` and ``pclk``).
+Arcs are indexed by input transition and output load instead. The SRAM
+macros have typical views only, and they are timed at the typical figures
+in both corners under a derate of 0.90 early and 1.10 late. Every arc that
+starts or ends at a macro is therefore an estimate, and each model says so
+in its header. The models carry no power, leakage or noise data.
+
+No view set from the current views flow (commit 2037498) has been written
+yet. Run 014 wrote all seven views with the flow before that commit, from a
+layout with a first-pass route, and those are not for hand-off.
