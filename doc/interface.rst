@@ -211,7 +211,9 @@ block is otherwise decoded normally.
 
 ``llr_tready`` is high only from the block's start until its last new-LLR
 beat is accepted. ``harq_in_tready`` is high only from then until its last
-HARQ-in beat is accepted, and may drop for a cycle at any time in between.
+HARQ-in beat is accepted, and may drop at any time in between, for many
+cycles at a time. The measured stretches (specification, section "Measured
+rates") last up to 161 cycles.
 
 HARQ out
 ~~~~~~~~
@@ -227,7 +229,9 @@ past ``N`` zero. Combined position ``p`` is
 
 Saturation is to [-127, +127]; an input LLR of -128 is read as -127.
 With the sink always ready, a full BG1 buffer at Z = 384 (1,584 beats) leaves
-the core in 1,584 consecutive cycles once the first beat is out.
+the core in 1,584 consecutive cycles once the first beat is out. Smaller
+lifting sizes leave at lower rates, down to one beat in about 15 cycles at
+Z = 15 (specification, section "Measured rates").
 
 Decisions and status
 ~~~~~~~~~~~~~~~~~~~~

@@ -27,11 +27,12 @@ A block runs in five phases. Blocks never overlap in the stores.
 1. Intake. The new LLRs are written, fillers skipped, into a natural-order
    staging area: systematic and core-parity columns in the posterior store,
    extension columns in the check store. The first lap is written whole
-   beats through an aligner, one beat per cycle. Later laps (repetition) are
-   added with saturation by read-modify-write at a lower rate.
-2. Combine. The combiner walks the buffer in natural order, one beat per
-   cycle: HARQ-in beat plus staged beat gives the combined beat, which goes to
-   HARQ out and to the transposer. It marks each extension column that holds
+   beats through an aligner, one staged beat per cycle. Later laps
+   (repetition) are added with saturation by read-modify-write at a lower
+   rate.
+2. Combine. The combiner walks the buffer in natural order, at most one
+   beat per cycle: HARQ-in beat plus staged beat gives the combined beat,
+   which goes to HARQ out and to the transposer. It marks each extension column that holds
    a non-zero combined LLR.
 3. Distribute, in the same pass. The transposer turns each column into
    strided words: posterior words for the systematic and core-parity
@@ -635,7 +636,8 @@ about five accesses in 3 cycles and stall, which no cycle target counts.
 
 In the combine pass an extension column costs 8 slices of staged read and
 5 slices of extension write a beat, 13 of the 14 that one row access moves,
-so the pass keeps one beat a cycle.
+so the check store can take one beat a cycle. The rates that the pass
+reaches are under "Measured rates".
 
 Transposer
 ~~~~~~~~~~
@@ -771,7 +773,8 @@ fillers skipped, so the first lap writes each staged beat once and never
 returns to the beat that it began with.
 The later laps are added by read-modify-write, one beat at a time, which
 takes eight cycles a beat in the posterior store and more in the check
-store. A staging write carries ``last`` on a column's
+store. Over both stores the measured cases took 9.8 to 18.2 cycles a beat
+at the port (see "Measured rates"). A staging write carries ``last`` on a column's
 last beat and on the block's last new LLR. A merge beat always carries
 ``last``.
 
@@ -939,6 +942,299 @@ have 76 edges, so 1,824 cycles, plus four layer waits of about ``d + 10`` =
 29 cycles, give 1,940 cycles. The limit is 2,000, which leaves 60 cycles an
 iteration for stalls. The HARQ-out stream of a full BG1 buffer at Z = 384 is
 1,584 beats at one a cycle.
+
+Measured rates
+~~~~~~~~~~~~~~
+
+``make bench-rates`` runs both graphs at twelve lifting sizes. Each size
+has a first transmission with E = N and a retransmission (RV 2, HARQ in)
+with E = 1.3 N, whose new LLRs wrap into later laps. Every source offers
+and every sink is ready throughout, so the times are the core's own. The
+run below was made at commit bf3941e, which holds the RTL of commit 31a8663
+and the testbench of commit f8cc662. The first-lap and HARQ-out columns are
+those of the first transmission, and the retransmission gave the same
+HARQ-out figures at every size. The ``harq_in_tready`` and later-lap
+columns are those of the retransmission.
+
+.. list-table:: Measured rates, ``make bench-rates`` at commit bf3941e
+   :header-rows: 1
+
+   * - BG
+     - Z
+     - P
+     - q
+     - First lap, beats in cycles
+     - HARQ out, beats in cycles
+     - ``harq_in_tready`` low, cycles in stretches
+     - Longest stretch
+     - Later laps, beats
+     - Cycles a later-lap beat
+   * - 1
+     - 8
+     - 4
+     - 2
+     - 33 in 60
+     - 33 in 127
+     - 255 in 29
+     - 161
+     - 9
+     - 15.78
+   * - 1
+     - 15
+     - 1
+     - 15
+     - 62 in 65
+     - 62 in 934
+     - 887 in 56
+     - 71
+     - 19
+     - 12.05
+   * - 1
+     - 16
+     - 8
+     - 2
+     - 66 in 66
+     - 66 in 128
+     - 157 in 59
+     - 86
+     - 19
+     - 11.16
+   * - 1
+     - 24
+     - 8
+     - 3
+     - 99 in 129
+     - 99 in 228
+     - 257 in 61
+     - 120
+     - 29
+     - 17.24
+   * - 1
+     - 32
+     - 16
+     - 2
+     - 132 in 132
+     - 132 in 177
+     - 145 in 41
+     - 89
+     - 39
+     - 13.56
+   * - 1
+     - 36
+     - 4
+     - 9
+     - 149 in 196
+     - 149 in 582
+     - 522 in 66
+     - 88
+     - 45
+     - 18.18
+   * - 1
+     - 64
+     - 16
+     - 4
+     - 264 in 264
+     - 264 in 316
+     - 154 in 42
+     - 89
+     - 79
+     - 14.54
+   * - 1
+     - 104
+     - 8
+     - 13
+     - 429 in 461
+     - 429 in 846
+     - 514 in 100
+     - 89
+     - 128
+     - 16.05
+   * - 1
+     - 128
+     - 16
+     - 8
+     - 528 in 528
+     - 528 in 528
+     - 103 in 2
+     - 89
+     - 158
+     - 14.90
+   * - 1
+     - 208
+     - 16
+     - 13
+     - 858 in 858
+     - 858 in 858
+     - 103 in 2
+     - 89
+     - 257
+     - 15.17
+   * - 1
+     - 256
+     - 16
+     - 16
+     - 1056 in 1056
+     - 1056 in 1056
+     - 103 in 2
+     - 89
+     - 316
+     - 15.20
+   * - 1
+     - 384
+     - 16
+     - 24
+     - 1584 in 1584
+     - 1584 in 1584
+     - 103 in 2
+     - 89
+     - 475
+     - 15.26
+   * - 2
+     - 8
+     - 4
+     - 2
+     - 25 in 44
+     - 25 in 95
+     - 216 in 21
+     - 146
+     - 7
+     - 11.71
+   * - 2
+     - 15
+     - 1
+     - 15
+     - 47 in 49
+     - 47 in 694
+     - 677 in 41
+     - 86
+     - 14
+     - 9.93
+   * - 2
+     - 16
+     - 8
+     - 2
+     - 50 in 50
+     - 50 in 96
+     - 141 in 43
+     - 86
+     - 14
+     - 9.79
+   * - 2
+     - 24
+     - 8
+     - 3
+     - 75 in 97
+     - 75 in 185
+     - 215 in 49
+     - 105
+     - 22
+     - 16.36
+   * - 2
+     - 32
+     - 16
+     - 2
+     - 100 in 100
+     - 100 in 141
+     - 141 in 35
+     - 89
+     - 29
+     - 12.90
+   * - 2
+     - 36
+     - 4
+     - 9
+     - 113 in 148
+     - 113 in 438
+     - 414 in 50
+     - 88
+     - 34
+     - 17.74
+   * - 2
+     - 64
+     - 16
+     - 4
+     - 200 in 200
+     - 200 in 237
+     - 139 in 35
+     - 89
+     - 59
+     - 14.22
+   * - 2
+     - 104
+     - 8
+     - 13
+     - 325 in 349
+     - 325 in 638
+     - 410 in 74
+     - 89
+     - 97
+     - 15.76
+   * - 2
+     - 128
+     - 16
+     - 8
+     - 400 in 400
+     - 400 in 400
+     - 102 in 2
+     - 88
+     - 119
+     - 14.75
+   * - 2
+     - 208
+     - 16
+     - 13
+     - 650 in 650
+     - 650 in 650
+     - 103 in 2
+     - 89
+     - 194
+     - 15.07
+   * - 2
+     - 256
+     - 16
+     - 16
+     - 800 in 800
+     - 800 in 800
+     - 103 in 2
+     - 89
+     - 239
+     - 15.12
+   * - 2
+     - 384
+     - 16
+     - 24
+     - 1200 in 1200
+     - 1200 in 1200
+     - 102 in 2
+     - 88
+     - 359
+     - 15.21
+
+We read the table as follows:
+
+- First lap. The aligner writes one staged beat a cycle. A column of Z
+  LLRs takes ceil(Z/16) staged beats against Z/16 beats at the port, so
+  the port runs below one beat a cycle where 16 does not divide Z (99
+  beats in 129 cycles at BG1 Z = 24).
+- Combine. The transposer drains one word of P lanes a cycle, so the pass
+  can leave at most P/16 HARQ-out beats a cycle. It reaches one beat a
+  cycle only with P = 16 and q of 8 or more (Z = 128 and above in this
+  run). Below P = 16 it came out 1% to 9% above P/16, since the window
+  runs from the first HARQ-out beat to the last and leaves out part of the
+  drain, except at Z = 24 (0.43 and 0.41 beats a cycle against 0.5).
+  With P = 16 and a small q it falls
+  short as well: 132 beats in 177 cycles at BG1 Z = 32 and 264 beats in
+  316 cycles at BG1 Z = 64. We have not traced these three shortfalls.
+- HARQ in. The first HARQ-in beat was taken 3 cycles after the last
+  new-LLR beat in every case. With P = 16 and q of 8 or more,
+  ``harq_in_tready`` was then low for 102 or 103 cycles in two stretches,
+  the longer of 88 or 89 cycles. At the smaller sizes it was low for 139 to
+  887 cycles in 21 to 100 stretches, the longest of 71 to 161 cycles. Only
+  blocks with later laps were measured with HARQ in.
+- Later laps. A repeated beat took 9.8 to 18.2 cycles at the port.
+
+No target bounds these rates except the HARQ-out target at BG1 Z = 384,
+which the run meets with 1,584 beats in 1,584 cycles.
 
 Timing plan
 -----------
