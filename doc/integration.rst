@@ -319,7 +319,9 @@ rises. Either reset can be used alone.
 A write of ``CTRL`` while ``rst_n`` is low, or the value that ``CTRL``
 kept, does not make the table ready. The testbench run ``reset_core`` checks
 this, the refusal of a core register in the first APB cycle after ``rst_n``
-rises and the 24-cycle wait for a descriptor.
+rises and the 24-cycle wait for a descriptor. It passed at commit bf3941e
+(the RTL of commit 31a8663), where a ``CTRL`` write in the first APB cycle
+after the reset let the descriptor in 26 cycles after the core left reset.
 
 A core reset in mid-packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,6 +362,12 @@ the first descriptor. The image is ``tests/cases/table.hex``, 256 words of
 #. To read a word back, write ``TABLE_ADDR``, write ``TABLE_CMD`` = 2 and
    read ``TABLE_DATA0`` to ``TABLE_DATA7``.
 #. Write ``CTRL`` = 3 (``RUN`` and ``TABLE_OK``).
+
+The bench's rates run at commit bf3941e measured one wait state on every
+APB-domain register and six on each table command. Back to back, a word
+then costs at most nine register writes of three ``pclk`` cycles and one
+table command of eight, 35 cycles or 175 ns, and the whole table about
+45 us. The load time itself has not been measured.
 
 The table survives a core reset and an APB reset, so only step 4 is
 needed after either. A table command while the core is in reset completes

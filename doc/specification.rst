@@ -403,6 +403,12 @@ buffer bits to a multiplexer of two or three cells instead of one AO22.
 The figures are those of the two commits' messages. The transposer came to
 16,950 cells at 5600ba4 and 14,316 at 31a8663.
 
+At commit bf3941e, which holds the RTL of 31a8663, the four-state reset
+check (``make check-reset-x``) passed in both reset orders, and the
+testbench runs ``rates`` and ``reset_core`` passed with Verilator's random
+initial values. The other bench runs were not repeated on this RTL for
+these figures.
+
 Stores
 ~~~~~~
 
