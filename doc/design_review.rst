@@ -173,13 +173,14 @@ yet.
 
 Notes that are not faults:
 
-* Yosys ``clockgate`` skips registers coded reset-first. With a synchronous
-  reset on every flop, a gated bank is coded so that the reset acts with the
-  enable (``if (rst || en) q <= rst ? '0 : d;``), or ``stall`` drives
-  thousands of enable multiplexers instead of a few hundred gate enables.
+* Yosys ``clockgate`` skips registers coded reset-first. A gated bank with a
+  synchronous reset is coded so that the reset acts with the enable
+  (``if (rst || en) q <= rst ? '0 : d;``), or ``stall`` drives thousands of
+  enable multiplexers instead of a few hundred gate enables. Since commit
+  5600ba4 most storage has no reset and is coded ``if (en) q <= d;``.
 * The stall net reaches every macro's ``ce_in``, which sits at the top of
   each macro: about 350 um from source to the farthest enable, estimated at
   500 to 600 ps at SS against about 800 ps. It is the first path read after
   each placement.
-* The SRAMs need about 50 ps of hold at every corner, which costs hold
+* The SRAMs need 50 ps of hold in their views, which costs hold
   buffers on about 1,000 macro inputs.

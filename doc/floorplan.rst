@@ -36,7 +36,8 @@ the pins, which gives the frozen outline:
 - core 352.08 x 251.64 um (``CORE_AREA``), 88,598 um², at 53.5%.
 
 The plan's first cut of 300 x 214 um assumed about 6,500 um² of cells. The
-RTL came out three times larger, mostly in the transposer (6,400 flops),
+RTL came out three times larger, mostly in the transposer (6,415 flops in
+run 002's synthesis),
 the check store's buffers and the sixteen lanes, so the outline grew with
 it. The same die was used from run 005 on, and the netlist at freeze
 fills it to within half a point of the 53% target.
@@ -80,16 +81,16 @@ and on overlapping macros.
 The channel between the stacks and the channel inside each check-store pair
 carry soft placement blockages. In run 011 the placer filled the stack
 channel to 80% of its area, with up to 2,600 pins in 100 um², and detailed
-routing of that database took an hour for 60% of its first pass. Global placement keeps out of these channels, while
+routing of that database (run 012) took an hour for 60% of its first pass. Global placement keeps out of these channels, while
 repair and tree buffers may still be placed in them. The placement density
 target is 0.50, because repair, the clock tree and the hold buffers had
-raised 10 um bins placed at 0.62 to as much as 81%.
+raised 10 um bins placed at 0.62 to as much as 81% in run 011.
 
 The widths that place them are:
 
 - a 40 um west band between the west pins and the western stack, for the
   port registers, the combiner and the transposer (about 5,700 um² of cells
-  at 65% density);
+  in run 002's synthesis, at 65% density);
 - a 12 um channel between the two stacks, which takes the pins of banks 0
   and 1;
 - an 8.64 um channel inside each check-store pair, which takes the pins of

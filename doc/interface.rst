@@ -284,7 +284,9 @@ APB registers
 
 APB3 on ``pclk``, 12-bit byte address, 32-bit data. Every access has at
 least one wait state. Core-domain registers cross into ``clk`` through a
-request and acknowledge handshake and take about ten ``pclk`` cycles.
+request and acknowledge handshake. The testbench's rates run at commit
+bf3941e measured one wait state on every APB-domain register, five on a
+counter read and six on a table command.
 An address that is not listed reads 0 and completes with ``apb_pslverr``.
 
 .. list-table::

@@ -403,10 +403,10 @@ buffer bits to a multiplexer of two or three cells instead of one AO22.
 The figures are those of the two commits' messages. The transposer came to
 16,950 cells at 5600ba4 and 14,316 at 31a8663.
 
-At commit bf3941e, which holds the RTL of 31a8663, the four-state reset
-check (``make check-reset-x``) passed in both reset orders, and the
-testbench runs ``rates`` and ``reset_core`` passed with Verilator's random
-initial values. The other bench runs were not repeated on this RTL for
+On the RTL of commit 31a8663, which the later commits up to bf3941e leave
+unchanged, the four-state reset check (``make check-reset-x``) passed in
+both reset orders, and the testbench runs ``rates`` and ``reset_core``
+passed with Verilator's random initial values. The other bench runs were not repeated on this RTL for
 these figures.
 
 Stores
@@ -564,7 +564,8 @@ One edge of one row group enters each cycle.
    * - issue
      - scheduler gives column, bank, word, rotation, first and last flags
    * - read
-     - posterior bank read (218 ps, 240 ps derated)
+     - posterior bank read (218 ps in the macro's typical view, 240 ps with
+       the 10% derate)
    * - capture
      - read data registered; freezes with the pipeline; a skid register per
        bank catches the word that returns in the first stall cycle and gives
