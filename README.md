@@ -72,8 +72,9 @@ Open items stand in `signoff/pending`.
 
 The cell count is well above the plan's 50,000. The two 384-entry
 transposer buffers, the check store's read-ahead and write-behind buffers
-and the lanes' delay lines hold about 29,000 flops, and every flop carries a
-synchronous reset. `LANES` stays at 16, since eight lanes would double the
+and the lanes' delay lines hold about 29,000 flops. Since commits 5600ba4
+and 31a8663 only control registers carry a synchronous reset, and synthesis
+of 31a8663 gives 125,011 cells (the specification's "Reset rule"). `LANES` stays at 16, since eight lanes would double the
 core-layer cycles past the 2,000-cycle limit. The locked sign-off size is
 100,000 cells with a margin of 1.5, which the synthesized netlist meets.
 
@@ -85,9 +86,10 @@ Known weaknesses:
   macro a strong clock buffer two levels above its leaf brought the second
   tree's hold to +1.06 ps with 5,949 buffers (8,058 on the third), but the
   spread itself is untouched.
-- The combine pass keeps one beat a cycle only at Z = 384; at 16 lanes and
-  smaller Z it is slower (313 cycles for 264 beats at BG1 Z = 64). No target
-  bounds it, but the specification claims one beat a cycle.
+- The combine pass keeps one beat a cycle only with 16 lanes and q of 8 or
+  more (Z = 128 and up). Below that it is slower, 264 beats in 316 cycles at
+  BG1 Z = 64 and P/16 beats a cycle at fewer lanes (`make bench-rates` at
+  bf3941e, in the specification's "Measured rates"). No target bounds it.
 - Repeated laps of new LLRs take 8 cycles a beat or more, and
   `harq_in_tready` can stay low for long stretches while they are added.
 - Four surviving mutants are reasoned, not proved, to be invisible at the
