@@ -64,8 +64,9 @@ Each budget is the external delay of the func constraints
 (``constraints/onaway_ldpc.sdc``), the part of the period that the top may
 use outside the block. It counts from the clock's arrival at the port
 register nearest the mean arrival, so the top must add the insertion delay
-of the block's tree (see "Clocks") when it times these paths. Every minimum external
-delay is 0. Clock uncertainty is 28 ps for setup and 8 ps for hold.
+of the block's tree (see "Clocks") when it times these paths. Every
+minimum external delay is 0. Clock uncertainty is 28 ps for setup and 8 ps
+for hold.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +100,9 @@ delay is 0. Clock uncertainty is 28 ps for setup and 8 ps for hold.
      - 2,972 ps
    * - ``rst_n``, ``presetn``
      - none
-     - pin to the first synchronizer stage at most 941.2 ps in func, no
-       hold check; 2,500 ps of 10 ns in shift and capture
+     - at most 941.2 ps from the pin to the first synchronizer stage in
+       func, with no hold check, and 2,500 ps of 10 ns in shift and
+       capture
      -
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - ``clk`` (chains 0 to 14), ``pclk`` (chain 15)
@@ -164,9 +166,9 @@ Power
      - 0.7 V, one domain (``VDD``, ``VSS``)
      - platform
    * - supply pins
-     - vertical M7 straps over the whole die, 0.544 um wide, 10.8 um
-       pitch a net, ``VDD`` and ``VSS`` alternating 5.4 um apart; 32
-       ``VDD`` and 33 ``VSS``
+     - 32 ``VDD`` and 33 ``VSS`` vertical M7 straps over the whole die,
+       0.544 um wide at a pitch of 10.8 um a net, the two nets alternating
+       5.4 um apart
      - ``flow/pdn.tcl``
    * - grid the block assumes above it
      - M8 straps of the top every 20 um for each net, ``VDD`` at y = 10,
@@ -182,14 +184,15 @@ Power
        5.4 um
      - sign-off ir check, run 014
    * - static IR drop, current grid
-     - not measured; about 1.3% expected with the M5 straps at 21.6 um
+     - not measured, about 1.3% expected with the M5 straps at 21.6 um
      - derived in the floorplan note
 
 The measured drop rests on three things. The M8 feed is the assumption
 above, so a top grid with fewer crossings will drop more. The power is
 that of the sign-off power check of run 014, with activity from the
 testbench's workload run without cell delays. The layout is that of run
-014 (RTL c4f14ec), which still had a reset on every flop and 135,716 cells.
+014 (RTL c4f14ec), which still had a reset on every flop and whose
+synthesis gave 135,716 cells.
 The flow's own drop report on the same layout, fed from its default points
 instead of the M8 crossings, gave 3.79% on ``VDD`` at 0.225 W at the slow
 corner.
