@@ -359,8 +359,13 @@ writes it. Storage that is always written before it is read has none.
        prefetched and the current layer
    * - stream units
      - FIFO slots, input port-register slots, bus-stage data, the
-       combiner's reorder slots and packed beat, the stager's held beat and
-       write data, the aligner's output, the decision unit's sign array
+       combiner's reorder slots and packed beat, the packer's output beat,
+       the stager's held beat and write data, the aligner's output, the
+       decision unit's sign array and word tags
+   * - store requests
+     - bank, address and data of the requests that the combiner, stager,
+       transposer and decision unit make of the stores (their enables and
+       valid bits keep the reset)
    * - SRAM wrappers
      - address and write-data registers in front of every macro
 
@@ -406,8 +411,8 @@ The figures are those of the two commits' messages. The transposer came to
 On the RTL of commit 31a8663, which the later commits up to bf3941e leave
 unchanged, the four-state reset check (``make check-reset-x``) passed in
 both reset orders, and the testbench runs ``rates`` and ``reset_core``
-passed with Verilator's random initial values. The other bench runs were not repeated on this RTL for
-these figures.
+passed with Verilator's random initial values. The other bench runs were
+not repeated on this RTL for these figures.
 
 Stores
 ~~~~~~
