@@ -377,7 +377,8 @@ A register without reset is safe because it is written before it is read,
 and until that first write no path leads from it to a port, a decision or a
 memory enable. Each one is loaded under a valid bit, a state or an enable
 that keeps the reset, and its value is used only while that qualifier is
-set. An SRAM address or write-data register reaches its macro only with
+set. ``lane_on`` and ``q_pick`` are loaded every cycle from the block
+parameters, which are stable from ``dir_load`` on. An SRAM address or write-data register reaches its macro only with
 ``ce``, which is reset. Payload leaves the block only through the output
 port registers, whose payload is reset to 0.
 
