@@ -1279,3 +1279,8 @@ first full pass of the flow (run 011). The outline is fixed with it:
 
 The floorplan note derives these figures. A later change to the RTL needs a
 reason from a report, a review or a failing test, named in its commit.
+
+Commits 5600ba4 and 31a8663 changed the RTL after the freeze, for the
+timing paths of run 014 through the core reset, ``q_pick`` and ``c_sel``
+and for run 015's cell count, as their messages state. They changed the
+reset rule and duplicated the two selects, and left the outline as it was.
