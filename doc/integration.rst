@@ -17,8 +17,10 @@ Pins
 
 Pins sit on the die edge, 0.5 um long and as wide as their layer, on the
 layer's tracks. The two layers of an edge alternate from pin to pin, so
-pins on one layer are twice the step apart. Spans are in die coordinates
-and follow from ``flow/floorplan.tcl`` at the frozen outline.
+pins on one layer are twice the step apart. The table gives the centres of
+the first and last pin of each group in die coordinates, as
+``flow/floorplan.tcl`` places them on the frozen outline before it moves
+each pin to the nearest track of its layer.
 
 .. list-table::
    :header-rows: 1
@@ -27,23 +29,23 @@ and follow from ``flow/floorplan.tcl`` at the frozen outline.
      - Ports, in order
      - Layers (pins)
      - Step
-     - Span
+     - First to last pin
    * - west
      - ``desc_*``, ``harq_in_*``, ``llr_*`` (south to north)
      - M4 (164), M6 (164)
      - 0.6 um
-     - y = 55.2 to 252.0
+     - y = 55.16 to 251.36
    * - east
      - ``dec_*``, ``harq_out_*`` (south to north)
      - M4 (100), M6 (99)
      - 0.6 um
-     - y = 6.0 to 125.4
+     - y = 6.0 to 124.8
    * - south
      - ``scan_in``, ``scan_en``, ``scan_mode``, ``apb_*``, ``presetn``,
        ``pclk`` (west to east)
      - M5 (51), M7 (50)
      - 1.2 um
-     - x = 55.0 to 176.2
+     - x = 55.0 to 175.0
    * - south
      - ``clk``, at the centre of the edge
      - M5 (1)
@@ -53,7 +55,7 @@ and follow from ``flow/floorplan.tcl`` at the frozen outline.
      - ``rst_n``, ``scan_out``
      - M5 (9), M7 (8)
      - 1.2 um
-     - x = 180.2 to 200.6
+     - x = 180.2 to 199.4
 
 The north edge has no pins. The east pins end 110 um below the keep-out.
 
