@@ -124,7 +124,7 @@ Known weaknesses:
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, floorplan |
+| `doc/` | specification, interface, integration notes, design review, floorplan, own checks |
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the three SRAM macros (a write replaces the word) |
 | `tb/` | self-checking top-level testbench |
