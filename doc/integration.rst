@@ -57,7 +57,8 @@ each pin to the nearest track of its layer.
      - 1.2 um
      - x = 180.2 to 199.4
 
-The north edge has no pins. The last east pin is about 111 um below the keep-out.
+The north edge has no pins. The last east pin is about 111 um below the
+keep-out.
 
 Budgets
 ~~~~~~~
