@@ -7,9 +7,10 @@ of the 51 lifting sizes, with layered offset min-sum on 16 check-node lanes.
 It is one flat ASAP7 hard macro, ``onaway_ldpc``, clocked at 1.0625 GHz
 (941.2 ps), with ten SRAM macros. The statement of work estimated about
 50,000 standard cells. Synthesis of commit 31a8663 gives 125,011, of which
-the transposer holds 14,316. The card carries sixteen copies. Ports, registers and the visible behaviour are in the
-interface note; this document gives the arithmetic that the reference model
-and the RTL share, and the design that implements it.
+the transposer holds 14,316. The card carries sixteen copies. Ports,
+registers and the visible behaviour are in the interface note; this document
+gives the arithmetic that the reference model and the RTL share, and the
+design that implements it.
 
 We rely on TS 38.212 (sections 5.1, 5.3.2 and 5.4.2.1) for the code, the
 rate matching and the CRC; on the diploma thesis "Hardware Acceleration of
@@ -32,8 +33,8 @@ A block runs in five phases. Blocks never overlap in the stores.
    rate.
 2. Combine. The combiner walks the buffer in natural order, at most one
    beat per cycle: HARQ-in beat plus staged beat gives the combined beat,
-   which goes to HARQ out and to the transposer. It marks each extension column that holds
-   a non-zero combined LLR.
+   which goes to HARQ out and to the transposer. It marks each extension
+   column that holds a non-zero combined LLR.
 3. Distribute, in the same pass. The transposer turns each column into
    strided words: posterior words for the systematic and core-parity
    columns, 5-bit extension words in the check store's extension region.
@@ -378,9 +379,10 @@ and until that first write no path leads from it to a port, a decision or a
 memory enable. Each one is loaded under a valid bit, a state or an enable
 that keeps the reset, and its value is used only while that qualifier is
 set. ``lane_on`` and ``q_pick`` are loaded every cycle from the block
-parameters, which are stable from ``dir_load`` on. An SRAM address or write-data register reaches its macro only with
-``ce``, which is reset. Payload leaves the block only through the output
-port registers, whose payload is reset to 0.
+parameters, which are stable from ``dir_load`` on. An SRAM address or
+write-data register reaches its macro only with ``ce``, which is reset.
+Payload leaves the block only through the output port registers, whose
+payload is reset to 0.
 
 ``q_pick`` (the transposer's tap choice) and ``c_sel`` (the posterior
 store's word select) are kept as one copy per four lanes, marked ``keep``
