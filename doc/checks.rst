@@ -76,9 +76,10 @@ length(i) cycles before, inverted when the chain inverts.
 Before simulation the four held pins are propagated as constants through
 the cells, and every cell that cannot reach a ``scan_out`` port is dropped.
 The bench reads nothing else, so this changes no bit that it checks. With
-``scan_en`` at 1 the functional logic falls away, and Verilator builds in
-under a minute instead of about four. ``scan_shift.py --full`` simulates
-every cell.
+``scan_en`` at 1 the functional logic falls away. On run 003's placed
+database Verilator built the reduced netlist in 46 to 65 s and the whole
+one in 293 s (run record "Own checks on the placed design").
+``scan_shift.py --full`` simulates every cell.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
