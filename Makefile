@@ -79,6 +79,7 @@ PLACE_STEPS = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; 
 endif
 CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/icg_split.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/pre_drt.tcl
+ECO_INPUTS = flow/eco.tcl flow/slvt_swap.tcl
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
@@ -103,7 +104,7 @@ route: cts
 # Setup and hold repair on the extracted routed database, then a route of
 # the nets whose pins changed.
 eco: route
-	$(call stage,eco,route,flow/eco.tcl,$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_route.odb)
+	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_route.odb)
 
 final: eco
 	$(call stage,final,eco,flow/config.mk,$(ORFS) do-finish do-gds,$(RESULTS)/6_final.gds)

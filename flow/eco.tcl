@@ -70,7 +70,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# The SLVT allowance is 28% of the cells. The swap stops at 20%, so that
+# repair keeps room for its own swaps.
 if {$slack_setup < 0} {
+  source $::env(PROJECT_DIR)/flow/slvt_swap.tcl
+  slvt_swap 20 20000
+  summary slvt
+}
+if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
     -max_passes 1000
 }
