@@ -20,8 +20,7 @@ proc slvt_swap {limit_percent max_paths} {
   set seen [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths \
                       -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
+    foreach pin [[$path_end path] pins] {
       set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
       if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
         continue

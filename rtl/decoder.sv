@@ -3,7 +3,7 @@ module decoder #(
   parameter int LANES = 16
 ) (
   input  logic         clk,
-  input  logic         rst,
+  input  logic [3:0]   rst,  // own registers and rotators, scheduler, check store, posterior store and lanes
 
   // block parameters
   input  logic         bg,
@@ -106,7 +106,7 @@ module decoder #(
 
   scheduler u_scheduler (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[1]),
     .bg(bg),
     .ils(ils),
     .plog(plog),
@@ -215,7 +215,7 @@ module decoder #(
     end
 
     // Only the valid bits are reset. Every other field is read together with its valid bit.
-    if (rst) begin
+    if (rst[0]) begin
       t1.valid <= 1'b0;
       t2.valid <= 1'b0;
       t3.valid <= 1'b0;
@@ -237,7 +237,7 @@ module decoder #(
   // slot degree-1 feeds the tap register, as a one-hot pick held for its fanout
   always_ff @(posedge clk) begin
     for (int i = 1; i < DEPTH; i++) begin
-      tap_pick[i-1] <= !rst && pipe_degree == 5'(i + 1);
+      tap_pick[i-1] <= !rst[0] && pipe_degree == 5'(i + 1);
     end
   end
 
@@ -256,7 +256,7 @@ module decoder #(
 
   posterior_store #(.LANES(LANES)) u_posterior (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[3]),
     .stall(stall),
     .issue_valid(iss_valid && !iss_ext),
     .issue_bank(iss_bank),
@@ -281,7 +281,7 @@ module decoder #(
   // ROTATORS
   rotator #(.LANES(LANES), .INVERSE(1'b0)) u_rotate (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[0]),
     .advance(advance),
     .plog(plog),
     .amount(t3.rot),
@@ -291,7 +291,7 @@ module decoder #(
 
   rotator #(.LANES(LANES), .INVERSE(1'b1)) u_rotate_back (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[0]),
     .advance(advance),
     .plog(plog),
     .amount(tv.rot),
@@ -320,7 +320,7 @@ module decoder #(
 
   check_store #(.LANES(LANES)) u_check (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[2]),
     .q(q),
     .nb(nb),
     .decoding(decoding),
@@ -376,7 +376,7 @@ module decoder #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      lane_active[k] <= !rst && (k >> plog) == 0;
+      lane_active[k] <= !rst[0] && (k >> plog) == 0;
     end
   end
 
@@ -392,7 +392,7 @@ module decoder #(
 
     check_lane #(.DEPTH(DEPTH)) u_lane (
       .clk(clk),
-      .rst(rst),
+      .rst(rst[3]),
       .advance(advance),
       .active(lane_active[L]),
       .first_iter(pipe_first_iter),
@@ -431,7 +431,7 @@ module decoder #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[0]) begin
       row_fail_any <= 1'b0;
       flip_any <= 1'b0;
     end

@@ -46,10 +46,10 @@ module onaway_ldpc (
   assign scan_out = 16'h0000;
 
   // RESETS
-  logic rst;
+  logic [10:0] rst;  // copies of the core reset, one for each group of units
   logic prst;
 
-  reset_sync u_core_reset (
+  reset_sync #(.COPIES(11)) u_core_reset (
     .clk   (clk),
     .rst_n (rst_n),
     .rst   (rst)
@@ -186,7 +186,7 @@ module onaway_ldpc (
     .pready            (apb_pready),
     .pslverr           (apb_pslverr),
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst[1]),
     .run               (run),
     .table_ok          (table_ok),
     .quiet             (quiet),
@@ -213,7 +213,7 @@ module onaway_ldpc (
     .BEATS   (1)
   ) u_desc_port (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst[6]),
     .s_tvalid   (desc_tvalid),
     .s_tready   (desc_tready),
     .s_tdata    (desc_tdata),
@@ -231,7 +231,7 @@ module onaway_ldpc (
 
   desc_intake u_desc_intake (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst[6]),
     .take           (take),
     .held           (held),
     .ready          (params_ready),
@@ -266,7 +266,7 @@ module onaway_ldpc (
 
   block_control u_block_control (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst[2]),
     .hold_valid        (held_valid),
     .run               (run),
     .quiet             (quiet),
@@ -333,7 +333,7 @@ module onaway_ldpc (
     .BEATS   (14)
   ) u_llr_port (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst[6]),
     .s_tvalid   (llr_tvalid),
     .s_tready   (llr_tready),
     .s_tdata    (llr_tdata),
@@ -356,7 +356,7 @@ module onaway_ldpc (
     .BEATS   (11)
   ) u_hin_port (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst[6]),
     .s_tvalid   (harq_in_tvalid),
     .s_tready   (harq_in_tready),
     .s_tdata    (harq_in_tdata),
@@ -400,7 +400,7 @@ module onaway_ldpc (
     .READ_LATENCY (PST_READ_LATENCY)
   ) u_combiner (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst[3]),
     .nb_last_in        (nb_last),
     .zlast_in          (zlast),
     .kb_in             (kb),
@@ -467,7 +467,7 @@ module onaway_ldpc (
 
   transposer u_transposer (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[0]),
     .q_in         (q),
     .q_last_in    (q_last),
     .plog_in      (plog),
@@ -510,7 +510,7 @@ module onaway_ldpc (
     .READ_LATENCY (PST_READ_LATENCY)
   ) u_decision_unit (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst[5]),
     .z           (z),
     .q_last      (q_last),
     .kprime      (kprime),
@@ -551,7 +551,7 @@ module onaway_ldpc (
 
   bus_stage #(.WIDTH(129)) u_hout_bus (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst[4]),
     .in_valid  (hout_valid),
     .in_data   ({hout_last, hout_data}),
     .out_valid (hout_bus_valid),
@@ -564,7 +564,7 @@ module onaway_ldpc (
     .THRESHOLD (2)
   ) u_hout_fifo (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[4]),
     .push         (hout_bus_valid),
     .push_data    (hout_bus),
     .pop          (hout_pop),
@@ -577,7 +577,7 @@ module onaway_ldpc (
 
   axis_out_reg #(.WIDTH(129)) u_hout_port (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst[4]),
     .s_valid  (hout_queued),
     .s_data   (hout_head),
     .s_pop    (hout_pop),
@@ -597,7 +597,7 @@ module onaway_ldpc (
 
   bus_stage #(.WIDTH(65)) u_dec_bus (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst[5]),
     .in_valid  (dec_beat_valid),
     .in_data   ({dec_beat_status, dec_beat_data}),
     .out_valid (dec_bus_valid),
@@ -610,7 +610,7 @@ module onaway_ldpc (
     .THRESHOLD (2)
   ) u_dec_fifo (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[5]),
     .push         (dec_bus_valid),
     .push_data    (dec_bus),
     .pop          (dec_pop),
@@ -623,7 +623,7 @@ module onaway_ldpc (
 
   axis_out_reg #(.WIDTH(65)) u_dec_port (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst[5]),
     .s_valid  (dec_queued),
     .s_data   (dec_head),
     .s_pop    (dec_pop),
@@ -639,15 +639,15 @@ module onaway_ldpc (
 
   // BLOCK EVENTS AT THE PORTS
   always_ff @(posedge clk) begin
-    status_loaded <= !rst && dec_pop && dec_head[64];
-    hout_sent     <= !rst && hout_port_sent && harq_out_tlast;
-    out_full      <= !rst && (hout_full || dec_full);
+    status_loaded <= !rst[0] && dec_pop && dec_head[64];
+    hout_sent     <= !rst[0] && hout_port_sent && harq_out_tlast;
+    out_full      <= !rst[0] && (hout_full || dec_full);
   end
 
   // DECODE SIDE
   decoder u_decoder (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[10:7]),
     .bg            (bg),
     .z             (z),
     .ils           (ils),
