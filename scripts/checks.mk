@@ -50,3 +50,30 @@ check-vt-bad:
 	cat $(CHECK_OUT)/vt_bad.txt
 	grep -q '^FAIL vt: SLVT' $(CHECK_OUT)/vt_bad.txt
 	@echo "check-vt-bad: the design with a third of its cells in SLVT failed"
+
+# CLOCK REPORT
+# Clock arrivals at every register and at the port registers, one corner a
+# session. The figures go into the integration notes, and sign-off judges
+# the skew. Without CLOCK_SPEF the wires are estimated from placement.
+CLOCK_DB   ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULTS)/4_cts.odb))
+CLOCK_SPEF ?=
+CLOCK_RUN   = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl NUM_CORES=$(CHECK_THREADS)
+
+.PHONY: clock-report clock-report-bad
+
+clock-report:
+	@mkdir -p $(CHECK_OUT)
+	for corner in slow fast; do \
+	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_CORNER=$$corner \
+	    $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_report_$$corner | tee $(CHECK_OUT)/clock_$$corner.txt; \
+	done
+
+clock-report-bad:
+	@mkdir -p $(CHECK_OUT)
+	CLOCK_DB=$(abspath $(CLOCK_DB)) BAD_DB=$(abspath $(CHECK_OUT))/clock_bad.odb \
+	  openroad -no_splash -exit tests/cases/clock_bad/make_bad.tcl
+	! CLOCK_DB=$(abspath $(CHECK_OUT))/clock_bad.odb CLOCK_CORNER=slow \
+	  $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_report_bad > $(CHECK_OUT)/clock_bad.txt
+	tail -5 $(CHECK_OUT)/clock_bad.txt
+	grep -q '^FAIL clock_report: clk reaches no register clock pin' $(CHECK_OUT)/clock_bad.txt
+	@echo "clock-report-bad: the database with its clock port cut off failed"

@@ -1,0 +1,104 @@
+proc fail {message} {
+  puts "FAIL clock_report: $message"
+  exit 1
+}
+
+foreach name {CLOCK_DB CLOCK_CORNER} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set database $::env(CLOCK_DB)
+set corner $::env(CLOCK_CORNER)
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+if {$corner ni {slow fast}} {
+  fail "unknown corner $corner"
+}
+foreach input [list $database $spef] {
+  if {$input ne "" && (![file readable $input] || [file size $input] == 0)} {
+    fail "$input is missing or empty"
+  }
+}
+
+# ONE CORNER
+# Each corner is loaded in a session of its own, as at sign-off, since a
+# session with both mixes their clock latencies.
+source $::env(PROJECT_DIR)/flow/port_skew.tcl
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $library
+}
+read_db $database
+if {[ord::get_db_block] eq "NULL"} {
+  fail "$database holds no block"
+}
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
+if {[llength [get_clocks -quiet clk]] == 0} {
+  fail "the SDC defines no clock clk"
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Without a SPEF the clock wires are estimated as M5, as in the tree stage.
+if {$spef ne ""} {
+  read_spef $spef
+  set source "extracted ($spef)"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set source "placement estimate, clock wires as M5"
+}
+puts "clock_report $corner: $database, parasitics $source"
+
+# ARRIVALS
+set arrivals [clock_arrivals clk $corner]
+if {[dict size $arrivals] == 0} {
+  fail "clk reaches no register clock pin at the $corner corner"
+}
+set registers [llength [all_registers -clock [get_clocks clk] -clock_pins]]
+set ports [port_register_pins $arrivals]
+if {[llength $ports] == 0} {
+  fail "no port registers found on clk"
+}
+
+set all_times [dict values $arrivals]
+set mean [mean_of $all_times]
+set port_times [lmap pin $ports {dict get $arrivals $pin}]
+set port_mean [mean_of $port_times]
+foreach {label times} [list "all registers " $all_times "port registers" $port_times] {
+  set least [tcl::mathfunc::min {*}$times]
+  set most [tcl::mathfunc::max {*}$times]
+  puts [format "clock_report %s: %s %6d pins  min %6.1f  mean %6.1f  max %6.1f ps  spread %5.1f ps" \
+    $corner $label [llength $times] $least [mean_of $times] $most [expr {$most - $least}]]
+}
+puts "clock_report $corner: [expr {$registers - [dict size $arrivals]}] clock pins of clk left out (clock gates and macros)"
+
+# PORT SKEW
+# The sign-off bar is the distance of each port register from the mean of
+# all registers, so that is the figure ranked here beside the spread.
+set ranked {}
+foreach pin $ports time $port_times {
+  lappend ranked [list [expr {abs($time - $mean)}] $pin $time]
+}
+set ranked [lsort -real -decreasing -index 0 $ranked]
+puts [format "clock_report %s: port skew (max-min) %.1f ps, farthest from the all-register mean %.1f ps, port mean %+.1f ps from it" \
+  $corner [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}] \
+  [lindex $ranked 0 0] [expr {$port_mean - $mean}]]
+
+set block [ord::get_db_block]
+puts "clock_report $corner: worst port registers by distance from the all-register mean"
+puts [format "  %-60s %8s %8s  %s" register arrival offset "clock path, nearest first"]
+foreach entry [lrange $ranked 0 9] {
+  lassign $entry distance pin time
+  set branch [clock_branch [sta::sta_to_db_pin [dict get $::clock_pins $pin]]]
+  set cells [lmap name $branch {
+    regsub {_ASAP7_75t_.*} [[[$block findInst $name] getMaster] getName] {}
+  }]
+  puts [format "  %-60s %8.1f %+8.1f  %s (%s)" $pin $time [expr {$time - $mean}] [join $cells " < "] [lindex $branch 0]]
+}
+puts "clock_report $corner: done"
+exit 0
