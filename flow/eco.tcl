@@ -51,9 +51,13 @@ define_process_corner -ext_model_index 0 X
 extract before
 summary before
 
+source $::env(PROJECT_DIR)/flow/port_skew.tcl
+set apart [port_registers_apart [port_offsets]]
+puts "eco: $apart port registers outside the clock window at the slow corner"
+
 set slack_setup [sta::worst_slack_cmd max]
 set slack_hold [sta::worst_slack_cmd min]
-if {$slack_setup >= 0 && $slack_hold >= 0} {
+if {$slack_setup >= 0 && $slack_hold >= 0 && $apart == 0} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -70,7 +74,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {$slack_setup < 0} {
+
+# The new clock nets are timed by their pin loads until the extraction
+# after the route.
+balance_port_clocks eco
+if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
     -max_passes 1000
 }

@@ -8,6 +8,7 @@ proc clock_arrivals {clock corner} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
   set ::clock_pins [dict create]
+  set ::clock_unreached 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
     if {[$master isBlock] || [string match ICG* [$master getName]]} {
@@ -30,6 +31,8 @@ proc clock_arrivals {clock corner} {
       dict set ::clock_pins [get_full_name $pin] $pin
       dict set arrivals [get_full_name $pin] \
         [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    } else {
+      incr ::clock_unreached
     }
   }
   return $arrivals
@@ -89,7 +92,7 @@ proc clock_branch {iterm} {
     if {$driver eq ""} {
       break
     }
-    lappend cells [$driver getName]
+    lappend cells $driver
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
       set input [$driver findITerm CLK]
@@ -102,58 +105,85 @@ proc clock_branch {iterm} {
   return $cells
 }
 
+# The nearest clock gate above a clock pin, or NULL on a free branch.
+proc branch_gate {iterm} {
+  foreach cell [clock_branch $iterm] {
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+  }
+  return NULL
+}
+
 # PORT REGISTER BALANCE
 # Port registers clocked more than port_skew_early ps before the mean of all
 # registers at the slow corner are split off their leaf onto a buffer of
-# their own, one stage a pass, until they come within the window. Late port
-# registers are moved to the nearest leaf of their own branch whose
-# registers are clocked near the mean. The update script refreshes the
-# parasitics between passes (none on an extracted database, where the new
-# nets are timed by their pin loads only).
+# their own, one stage a pass, until they come within the window. Those
+# more than port_skew_late ps after it move to the nearest leaf of their own
+# branch that is clocked near the mean. The update script refreshes the
+# parasitics between passes. On an extracted database it is empty, and the
+# new nets are timed by their pin loads.
 set ::port_skew_early 20
 set ::port_skew_late 25
 set ::port_skew_passes 8
 set ::port_skew_buffer BUFx2_ASAP7_75t_L
 
+# Port register offsets from the mean at the slow corner, keyed by pin. The
+# port registers are found once a session, since the fix keeps them.
+proc port_offsets {} {
+  set arrivals [clock_arrivals clk slow]
+  if {[dict size $arrivals] == 0} {
+    error "port_skew: clk reaches no register at the slow corner"
+  }
+  if {![info exists ::port_registers]} {
+    set ::port_registers [port_register_pins $arrivals]
+    if {[llength $::port_registers] == 0} {
+      error "port_skew: no port registers found"
+    }
+  }
+  set mean [mean_of [dict values $arrivals]]
+  set offsets [dict create]
+  foreach pin $::port_registers {
+    dict set offsets $pin [expr {[dict get $arrivals $pin] - $mean}]
+  }
+  set ::port_skew_arrivals $arrivals
+  set ::port_skew_mean $mean
+  return $offsets
+}
+
+proc port_registers_apart {offsets} {
+  set apart 0
+  dict for {pin offset} $offsets {
+    if {$offset < -$::port_skew_early || $offset > $::port_skew_late} {
+      incr apart
+    }
+  }
+  return $apart
+}
+
 proc balance_port_clocks {tag {update {}}} {
-  set block [ord::get_db_block]
-  set ports {}
   set inserted 0
   set moved 0
   for {set pass 0} {$pass <= $::port_skew_passes} {incr pass} {
-    if {$update ne ""} {
+    if {$update ne "" && $pass > 0} {
       uplevel #0 $update
     }
-    set arrivals [clock_arrivals clk slow]
-    if {[dict size $arrivals] == 0} {
-      error "port_skew: clk reaches no register at the slow corner"
-    }
-    if {$pass == 0} {
-      set ports [port_register_pins $arrivals]
-      if {[llength $ports] == 0} {
-        error "port_skew: no port registers found"
-      }
-    }
-    set mean [mean_of [dict values $arrivals]]
-    set offsets {}
-    foreach pin $ports {
-      lappend offsets [expr {[dict get $arrivals $pin] - $mean}]
-    }
-    set early [llength [lmap offset $offsets {expr {$offset < -$::port_skew_early ? 1 : [continue]}}]]
-    set late [llength [lmap offset $offsets {expr {$offset > $::port_skew_late ? 1 : [continue]}}]]
-    puts [format "port_skew %s pass %d: mean %.1f ps, port registers %d from %+.1f to %+.1f ps, %d early, %d late" \
-      $tag $pass $mean [llength $ports] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $early $late]
-    if {($early == 0 && $late == 0) || $pass == $::port_skew_passes} {
+    set offsets [port_offsets]
+    set values [dict values $offsets]
+    set early [dict filter $offsets script {pin offset} {expr {$offset < -$::port_skew_early}}]
+    set late [dict filter $offsets script {pin offset} {expr {$offset > $::port_skew_late}}]
+    puts [format "port_skew %s pass %d: mean %.1f ps, %d port registers from %+.1f to %+.1f ps, %d early, %d late" \
+      $tag $pass $::port_skew_mean [llength $values] [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values] [dict size $early] [dict size $late]]
+    if {([dict size $early] == 0 && [dict size $late] == 0) || $pass == $::port_skew_passes} {
       break
     }
 
     # Early registers, one new buffer for each leaf that holds some.
     set leaves [dict create]
-    foreach pin $ports offset $offsets {
-      if {$offset < -$::port_skew_early} {
-        set object [dict get $::clock_pins $pin]
-        dict lappend leaves [sta::sta_to_db_net [$object net]] $object
-      }
+    dict for {pin offset} $early {
+      set object [dict get $::clock_pins $pin]
+      dict lappend leaves [sta::sta_to_db_net [$object net]] $object
     }
     dict for {leaf pins} $leaves {
       set name port_skew_${tag}_$inserted
@@ -162,62 +192,55 @@ proc balance_port_clocks {tag {update {}}} {
       incr inserted
     }
 
-    # Late registers, each to the nearest leaf of its branch that is
-    # clocked within the window.
-    set late_pins [lmap pin $ports offset $offsets {expr {$offset > $::port_skew_late ? $pin : [continue]}}]
-    if {[llength $late_pins]} {
-      incr moved [move_late_registers $block $arrivals $mean $late_pins]
+    if {[dict size $late]} {
+      incr moved [move_late_registers [dict keys $late]]
     }
   }
   puts "port_skew $tag: $inserted buffers inserted, $moved registers moved to earlier leaves"
   return [expr {$inserted + $moved}]
 }
 
-proc move_late_registers {block arrivals mean pins} {
-  # Leaves with their mean arrival, their branch root and their centre.
-  set leaf_times [dict create]
-  dict for {pin arrival} $arrivals {
-    dict lappend leaf_times [[[sta::sta_to_db_pin [dict get $::clock_pins $pin]] getNet] getName] $arrival
+# Leaves clocked within the window, by their gate, with their driver.
+proc move_late_registers {pins} {
+  set times [dict create]
+  dict for {pin arrival} $::port_skew_arrivals {
+    dict lappend times [[sta::sta_to_db_pin [dict get $::clock_pins $pin]] getNet] $arrival
   }
+  set candidates {}
+  dict for {net values} $times {
+    if {abs([mean_of $values] - $::port_skew_mean) <= $::port_skew_early} {
+      set iterm [lindex [$net getITerms] 0]
+      lappend candidates [list $net [branch_gate $iterm] [lindex [clock_branch $iterm] 0]]
+    }
+  }
+
   set moved 0
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin [dict get $::clock_pins $pin]]
-    set own [$iterm getNet]
-    set branch [clock_branch $iterm]
-    set gate [lsearch -inline -glob [lmap name $branch {
-      expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $name : [continue]}
-    }] *]
-    lassign [$iterm getAvgXY] found x y
+    set gate [branch_gate $iterm]
+    lassign [[$iterm getInst] getLocation] x y
     set best ""
     set best_distance 1e30
-    dict for {leaf times} $leaf_times {
-      if {$leaf eq [$own getName] || abs([mean_of $times] - $mean) > $::port_skew_early} {
+    foreach candidate $candidates {
+      lassign $candidate net leaf_gate driver
+      if {$leaf_gate ne $gate || $net eq [$iterm getNet]} {
         continue
       }
-      set net [$block findNet $leaf]
-      set leaf_branch [clock_branch [lindex [$net getITerms] 0]]
-      set leaf_gate [lsearch -inline -glob [lmap name $leaf_branch {
-        expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $name : [continue]}
-      }] *]
-      if {$leaf_gate ne $gate} {
-        continue
-      }
-      set driver [lindex $leaf_branch 0]
-      set location [[$block findInst $driver] getLocation]
-      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
-    if {$best ne ""} {
-      $iterm disconnect
-      $iterm connect $best
-      puts "port_skew: $pin from [$own getName] to [$best getName]"
-      incr moved
-    } else {
+    if {$best eq ""} {
       puts "port_skew: $pin is late and its branch has no leaf within the window"
+      continue
     }
+    puts "port_skew: $pin from [[$iterm getNet] getName] to [$best getName]"
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
   }
   return $moved
 }

@@ -101,6 +101,14 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# PORT REGISTER CLOCKS
+# Sign-off holds every port register within 47 ps of the mean arrival, and
+# the tree builder leaves some 70 ps off it.
+source $::env(PROJECT_DIR)/flow/port_skew.tcl
+balance_port_clocks tree {estimate_parasitics -placement}
+write_db $::env(RESULTS_DIR)/4_1_ports.odb
+
 repair_timing_helper -setup
 write_db $::env(RESULTS_DIR)/4_1_setup.odb
 repair_timing_helper -hold

@@ -59,12 +59,12 @@ set arrivals [clock_arrivals clk $corner]
 if {[dict size $arrivals] == 0} {
   fail "clk reaches no register clock pin at the $corner corner"
 }
-set registers [llength [all_registers -clock [get_clocks clk] -clock_pins]]
 set ports [port_register_pins $arrivals]
 if {[llength $ports] == 0} {
   fail "no port registers found on clk"
 }
 
+set registers [llength [all_registers -clock [get_clocks clk] -clock_pins]]
 set all_times [dict values $arrivals]
 set mean [mean_of $all_times]
 set port_times [lmap pin $ports {dict get $arrivals $pin}]
@@ -75,7 +75,7 @@ foreach {label times} [list "all registers " $all_times "port registers" $port_t
   puts [format "clock_report %s: %s %6d pins  min %6.1f  mean %6.1f  max %6.1f ps  spread %5.1f ps" \
     $corner $label [llength $times] $least [mean_of $times] $most [expr {$most - $least}]]
 }
-puts "clock_report $corner: [expr {$registers - [dict size $arrivals]}] clock pins of clk left out (clock gates and macros)"
+puts "clock_report $corner: left out [expr {$registers - [dict size $arrivals] - $::clock_unreached}] clock gates and macros, $::clock_unreached register clock pins without a clk arrival"
 
 # PORT SKEW
 # The sign-off bar is the distance of each port register from the mean of
@@ -89,16 +89,14 @@ puts [format "clock_report %s: port skew (max-min) %.1f ps, farthest from the al
   $corner [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}] \
   [lindex $ranked 0 0] [expr {$port_mean - $mean}]]
 
-set block [ord::get_db_block]
 puts "clock_report $corner: worst port registers by distance from the all-register mean"
 puts [format "  %-60s %8s %8s  %s" register arrival offset "clock path, nearest first"]
 foreach entry [lrange $ranked 0 9] {
   lassign $entry distance pin time
   set branch [clock_branch [sta::sta_to_db_pin [dict get $::clock_pins $pin]]]
-  set cells [lmap name $branch {
-    regsub {_ASAP7_75t_.*} [[[$block findInst $name] getMaster] getName] {}
-  }]
-  puts [format "  %-60s %8.1f %+8.1f  %s (%s)" $pin $time [expr {$time - $mean}] [join $cells " < "] [lindex $branch 0]]
+  set cells [lmap cell $branch {regsub {_ASAP7_75t_.*} [[$cell getMaster] getName] {}}]
+  set leaf [expr {[llength $branch] ? [[lindex $branch 0] getName] : "the port"}]
+  puts [format "  %-60s %8.1f %+8.1f  %s (%s)" $pin $time [expr {$time - $mean}] [join $cells " < "] $leaf]
 }
 puts "clock_report $corner: done"
 exit 0
