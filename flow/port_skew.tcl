@@ -1,39 +1,53 @@
 # CLOCK ARRIVALS
 # Midway between the early and the late arrival of the rising edge at one
-# corner, in ps, keyed by register clock pin. Clock gates and macros are no
-# sinks of the tree. The timer must be updated before the path iterators are
-# read, or OpenROAD crashes on the missing graph. Pins are kept as objects in
-# ::clock_pins, since names with bus indices do not survive get_pins.
+# corner, in ps, or empty where the clock does not reach the pin.
+proc pin_arrival {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]
+          && $path_corner eq $corner && $path_clock eq $clock} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Arrivals keyed by register clock pin. Clock gates and macros are no sinks
+# of the tree, and the gates' pins are kept apart in ::clock_gate_pins. The
+# timer must be updated before the path iterators are read, or OpenROAD
+# crashes on the missing graph. Pins are kept as objects in ::clock_pins,
+# since names with bus indices do not survive get_pins.
 proc clock_arrivals {clock corner} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
   set ::clock_pins [dict create]
+  set ::clock_gate_pins [dict create]
   set ::clock_unreached 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]]} {
+      dict set ::clock_gate_pins [get_full_name $pin] $pin
       continue
     }
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]
-            && $path_corner eq $corner && $path_clock eq $clock} {
-          lappend times [expr {[$path arrival] * 1e12}]
-        }
-      }
-      $paths finish
+    if {[$master isBlock]} {
+      continue
     }
-    if {[llength $times]} {
-      dict set ::clock_pins [get_full_name $pin] $pin
-      dict set arrivals [get_full_name $pin] \
-        [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-    } else {
+    set arrival [pin_arrival $pin $clock $corner]
+    if {$arrival eq ""} {
       incr ::clock_unreached
+      continue
     }
+    dict set ::clock_pins [get_full_name $pin] $pin
+    dict set arrivals [get_full_name $pin] $arrival
   }
   return $arrivals
 }
@@ -185,15 +199,21 @@ proc balance_port_clocks {tag {update {}}} {
       set object [dict get $::clock_pins $pin]
       dict lappend leaves [sta::sta_to_db_net [$object net]] $object
     }
+    set changes 0
     dict for {leaf pins} $leaves {
-      set name port_skew_${tag}_$inserted
       insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-        -buffer_cell $::port_skew_buffer -buffer_name $name -net_name ${name}_net
+        -buffer_cell $::port_skew_buffer -buffer_name port_skew_${tag}_ -net_name port_skew_${tag}_net_
       incr inserted
+      incr changes
     }
 
     if {[dict size $late]} {
-      incr moved [move_late_registers [dict keys $late]]
+      set count [move_late_registers [dict keys $late]]
+      incr moved $count
+      incr changes $count
+    }
+    if {$changes == 0} {
+      break
     }
   }
   puts "port_skew $tag: $inserted buffers inserted, $moved registers moved to earlier leaves"
@@ -214,13 +234,20 @@ proc move_late_registers {pins} {
     }
   }
 
+  # A register on a buffer of its own was delayed on purpose, and a leaf
+  # further than 25 um would break the clock slew limit.
+  set block [ord::get_db_block]
+  set reach [expr {25 * [$block getDbUnitsPerMicron]}]
   set moved 0
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin [dict get $::clock_pins $pin]]
+    if {[string match port_skew_* [[lindex [clock_branch $iterm] 0] getName]]} {
+      continue
+    }
     set gate [branch_gate $iterm]
     lassign [[$iterm getInst] getLocation] x y
     set best ""
-    set best_distance 1e30
+    set best_distance $reach
     foreach candidate $candidates {
       lassign $candidate net leaf_gate driver
       if {$leaf_gate ne $gate || $net eq [$iterm getNet]} {
@@ -234,7 +261,7 @@ proc move_late_registers {pins} {
       }
     }
     if {$best eq ""} {
-      puts "port_skew: $pin is late and its branch has no leaf within the window"
+      puts "port_skew: $pin is late and no leaf of its branch within 25 um is clocked within the window"
       continue
     }
     puts "port_skew: $pin from [[$iterm getNet] getName] to [$best getName]"
