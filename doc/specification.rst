@@ -5,10 +5,12 @@ Onaway-LDPC is the HARQ-combining LDPC decoder of a 5G NR uplink
 accelerator. It decodes one code block at a time on base graph 1 or 2 at any
 of the 51 lifting sizes, with layered offset min-sum on 16 check-node lanes.
 It is one flat ASAP7 hard macro, ``onaway_ldpc``, clocked at 1.0625 GHz
-(941.2 ps), with about 50,000 standard cells and ten SRAM macros. The card
-carries sixteen copies. Ports, registers and the visible behaviour are in the
-interface note; this document gives the arithmetic that the reference model
-and the RTL share, and the design that implements it.
+(941.2 ps), with ten SRAM macros. The statement of work estimated about
+50,000 standard cells. Synthesis of commit 31a8663 gives 125,011, of which
+the transposer holds 14,316. The card carries sixteen copies. Ports,
+registers and the visible behaviour are in the interface note; this document
+gives the arithmetic that the reference model and the RTL share, and the
+design that implements it.
 
 We rely on TS 38.212 (sections 5.1, 5.3.2 and 5.4.2.1) for the code, the
 rate matching and the CRC; on the diploma thesis "Hardware Acceleration of
@@ -26,12 +28,13 @@ A block runs in five phases. Blocks never overlap in the stores.
 1. Intake. The new LLRs are written, fillers skipped, into a natural-order
    staging area: systematic and core-parity columns in the posterior store,
    extension columns in the check store. The first lap is written whole
-   beats through an aligner, one beat per cycle. Later laps (repetition) are
-   added with saturation by read-modify-write at a lower rate.
-2. Combine. The combiner walks the buffer in natural order, one beat per
-   cycle: HARQ-in beat plus staged beat gives the combined beat, which goes to
-   HARQ out and to the transposer. It marks each extension column that holds
-   a non-zero combined LLR.
+   beats through an aligner, one staged beat per cycle. Later laps
+   (repetition) are added with saturation by read-modify-write at a lower
+   rate.
+2. Combine. The combiner walks the buffer in natural order, at most one
+   beat per cycle: HARQ-in beat plus staged beat gives the combined beat,
+   which goes to HARQ out and to the transposer. It marks each extension
+   column that holds a non-zero combined LLR.
 3. Distribute, in the same pass. The transposer turns each column into
    strided words: posterior words for the systematic and core-parity
    columns, 5-bit extension words in the check store's extension region.
@@ -232,7 +235,8 @@ Microarchitecture
 -----------------
 
 The RTL is SystemVerilog, one module per file in ``rtl/``, parameter
-``LANES`` = 16. All flops reset synchronously. Every SRAM output is
+``LANES`` = 16. Resets are synchronous and reach only the registers named
+under "Reset rule" below. Every SRAM output is
 registered before any logic and every SRAM input comes from a flop, except
 the ``ce_in`` of a frozen access, which is gated by ``stall`` at the macro.
 
@@ -287,6 +291,131 @@ the ``ce_in`` of a frozen access, which is gated by ``stall`` at the macro.
 as the macros. A write replaces the word (the kit's models OR it into the old
 one), and a cycle with ``ce_in`` low drives X on ``rd_out``. Synthesis reads
 the macros as black boxes.
+
+Reset rule
+~~~~~~~~~~
+
+Each domain's reset leaves its synchronizer from one register
+(``u_core_reset`` for ``clk``, ``u_apb_reset`` for ``pclk``), and every
+reset in the domain is synchronous to it. Since commit 5600ba4 a register
+keeps the reset only where its value could be used before the logic first
+writes it. Storage that is always written before it is read has none.
+
+.. list-table:: Registers that keep the reset
+   :header-rows: 1
+
+   * - Class
+     - Registers
+   * - state
+     - the state registers of the block control, descriptor intake, stager,
+       decision unit, scheduler prefetch and APB access sequence, the
+       combiner's HARQ phase and the core's table-ready state
+   * - valid bits
+     - the valid bits of the lanes, the posterior read stages and the edge
+       tags, the bus stages' valid, ``ext_wr_valid`` and ``drain_ext``
+   * - counters
+     - FIFO, queue and port-register indices and counts, beat counters, the
+       24-cycle quiet window, ``BLOCKS``, ``CRC_FAILS``, ``CORE_CYCLES`` and
+       the stall count
+   * - output port registers
+     - ``tvalid`` and payload of the HARQ-out and decision port registers,
+       and the registered ``tready`` of every input port
+   * - APB registers
+     - ``CTRL``, ``TABLE_ADDR``, ``TABLE_DATA``, the response registers, both
+       handshake toggles and the synchronizer stages between the domains
+   * - check store open flags
+     - ``stg_prev_open`` and ``ext_prev_open``, which the first staging or
+       extension word of a block reads
+   * - SRAM controls
+     - ``ce``, ``we`` and the frozen flag in front of every macro
+   * - word selects
+     - the posterior store's ``c_sel`` and its four copies
+
+.. list-table:: Registers without reset
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - transposer
+     - the two-entry beat queue, the fill and drain buffers, the column
+       registers of both buffers, ``lane_on`` and the four copies of
+       ``q_pick``
+   * - check store
+     - the row capture, the descriptor, record-write and request queues, the
+       read-ahead and write-behind buffers, the staging and extension queues
+       and their last positions, the packer's input stage and ring, the
+       stream rows and the staged response
+   * - check lanes
+     - the held record, every datapath and delay-line stage, the search
+       results and their copy for the record, the parity
+   * - posterior store
+     - write-queue addresses and data, capture registers, the read stage's
+       bank and address, the front-end read data
+   * - rotators
+     - both stages
+   * - decoder
+     - the payload fields of the edge tags (their valid bits keep the reset)
+   * - scheduler
+     - the table capture, the directory word and the edge lists of the
+       prefetched and the current layer
+   * - stream units
+     - FIFO slots, input port-register slots, bus-stage data, the
+       combiner's reorder slots and packed beat, the packer's output beat,
+       the stager's held beat and write data, the aligner's output, the
+       decision unit's sign array and word tags
+   * - store requests
+     - bank, address and data of the requests that the combiner, stager,
+       transposer and decision unit make of the stores (their enables and
+       valid bits keep the reset)
+   * - SRAM wrappers
+     - address and write-data registers in front of every macro
+
+The lane packer's part beat and fill count and the lane aligner's parts
+have no reset either. They are cleared at the start of every block. The two
+reset synchronizers have no reset, because they are its source.
+
+A register without reset is safe because it is written before it is read,
+and until that first write no path leads from it to a port, a decision or a
+memory enable. Each one is loaded under a valid bit, a state or an enable
+that keeps the reset, and its value is used only while that qualifier is
+set. ``lane_on`` and ``q_pick`` are loaded every cycle from the block
+parameters, which are stable from ``dir_load`` on. An SRAM address or
+write-data register reaches its macro only with ``ce``, which is reset.
+Payload leaves the block only through the output port registers, whose
+payload is reset to 0.
+
+``q_pick`` (the transposer's tap choice) and ``c_sel`` (the posterior
+store's word select) are kept as one copy per four lanes, marked ``keep``
+so that synthesis does not merge them. Each copy drives the taps or the
+word select of four lanes only. The drain buffer has no reset, but its load
+and shift selects are gated by the reset (commit 31a8663). Without the gate
+the two selects are complements, and synthesis maps each of the 3,072
+buffer bits to a multiplexer of two or three cells instead of one AO22.
+
+.. list-table:: Synthesis before and after the rule
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Core reset loads
+   * - run 015 (RTL c4f14ec)
+     - 135,403
+     - 14,430
+   * - commit 5600ba4
+     - 127,718
+     - 1,971
+   * - commit 31a8663
+     - 125,011
+     - 1,969
+
+The figures are those of the two commits' messages. The transposer came to
+16,950 cells at 5600ba4 and 14,316 at 31a8663.
+
+On the RTL of commit 31a8663, which the later commits up to bf3941e leave
+unchanged, the four-state reset check (``make check-reset-x``) passed in
+both reset orders, and the testbench runs ``rates`` and ``reset_core``
+passed with Verilator's random initial values. The other bench runs were
+not repeated on this RTL for these figures.
 
 Stores
 ~~~~~~
@@ -443,7 +572,8 @@ One edge of one row group enters each cycle.
    * - issue
      - scheduler gives column, bank, word, rotation, first and last flags
    * - read
-     - posterior bank read (218 ps, 240 ps derated)
+     - posterior bank read (218 ps in the macro's typical view, 240 ps with
+       the 10% derate)
    * - capture
      - read data registered; freezes with the pipeline; a skid register per
        bank catches the word that returns in the first stall cycle and gives
@@ -521,7 +651,8 @@ about five accesses in 3 cycles and stall, which no cycle target counts.
 
 In the combine pass an extension column costs 8 slices of staged read and
 5 slices of extension write a beat, 13 of the 14 that one row access moves,
-so the pass keeps one beat a cycle.
+so the check store can take one beat a cycle. The rates that the pass
+reaches are under "Measured rates".
 
 Transposer
 ~~~~~~~~~~
@@ -657,7 +788,8 @@ fillers skipped, so the first lap writes each staged beat once and never
 returns to the beat that it began with.
 The later laps are added by read-modify-write, one beat at a time, which
 takes eight cycles a beat in the posterior store and more in the check
-store. A staging write carries ``last`` on a column's
+store. Over both stores the measured cases took 9.8 to 18.2 cycles a beat
+at the port (see "Measured rates"). A staging write carries ``last`` on a column's
 last beat and on the block's last new LLR. A merge beat always carries
 ``last``.
 
@@ -804,9 +936,14 @@ after an APB reset, while the core drops any request that the reset
 abandoned.
 
 ``CTRL`` keeps its value across a core reset. The core's table-ready state
-is cleared by the reset and set again by a write of ``CTRL`` with
-``TABLE_OK`` = 1 made after it. Descriptors are taken while ``RUN``,
-``TABLE_OK`` and this state are all set.
+is cleared by the reset and set again only by a write of ``CTRL`` with
+``TABLE_OK`` = 1 made after ``rst_n`` rises, whatever value ``CTRL`` held.
+Each such write toggles a mark in the APB domain. The core takes the mark
+as it stands during its first three cycles out of reset and sets the state
+on the next change, so neither the kept value nor a write made while
+``rst_n`` is low counts. Descriptors are taken while ``RUN``, ``TABLE_OK``
+and this state are all set, and not before the 24-cycle window has ended.
+The testbench run ``reset_core`` checks each of these cases.
 
 Every input ``tready`` is its flop gated by the registered reset. The
 output registers keep ``tvalid`` and their beat until the edge at which the
@@ -820,6 +957,299 @@ have 76 edges, so 1,824 cycles, plus four layer waits of about ``d + 10`` =
 29 cycles, give 1,940 cycles. The limit is 2,000, which leaves 60 cycles an
 iteration for stalls. The HARQ-out stream of a full BG1 buffer at Z = 384 is
 1,584 beats at one a cycle.
+
+Measured rates
+~~~~~~~~~~~~~~
+
+``make bench-rates`` runs both graphs at twelve lifting sizes. Each size
+has a first transmission with E = N and a retransmission (RV 2, HARQ in)
+with E = 1.3 N, whose new LLRs wrap into later laps. Every source offers
+and every sink is ready throughout, so the times are the core's own. The
+run below was made at commit bf3941e, which holds the RTL of commit 31a8663
+and the testbench of commit f8cc662. The first-lap and HARQ-out columns are
+those of the first transmission, and the retransmission gave the same
+HARQ-out figures at every size. The ``harq_in_tready`` and later-lap
+columns are those of the retransmission.
+
+.. list-table:: Measured rates, ``make bench-rates`` at commit bf3941e
+   :header-rows: 1
+
+   * - BG
+     - Z
+     - P
+     - q
+     - First lap, beats in cycles
+     - HARQ out, beats in cycles
+     - ``harq_in_tready`` low, cycles in stretches
+     - Longest stretch
+     - Later laps, beats
+     - Cycles a later-lap beat
+   * - 1
+     - 8
+     - 4
+     - 2
+     - 33 in 60
+     - 33 in 127
+     - 255 in 29
+     - 161
+     - 9
+     - 15.78
+   * - 1
+     - 15
+     - 1
+     - 15
+     - 62 in 65
+     - 62 in 934
+     - 887 in 56
+     - 71
+     - 19
+     - 12.05
+   * - 1
+     - 16
+     - 8
+     - 2
+     - 66 in 66
+     - 66 in 128
+     - 157 in 59
+     - 86
+     - 19
+     - 11.16
+   * - 1
+     - 24
+     - 8
+     - 3
+     - 99 in 129
+     - 99 in 228
+     - 257 in 61
+     - 120
+     - 29
+     - 17.24
+   * - 1
+     - 32
+     - 16
+     - 2
+     - 132 in 132
+     - 132 in 177
+     - 145 in 41
+     - 89
+     - 39
+     - 13.56
+   * - 1
+     - 36
+     - 4
+     - 9
+     - 149 in 196
+     - 149 in 582
+     - 522 in 66
+     - 88
+     - 45
+     - 18.18
+   * - 1
+     - 64
+     - 16
+     - 4
+     - 264 in 264
+     - 264 in 316
+     - 154 in 42
+     - 89
+     - 79
+     - 14.54
+   * - 1
+     - 104
+     - 8
+     - 13
+     - 429 in 461
+     - 429 in 846
+     - 514 in 100
+     - 89
+     - 128
+     - 16.05
+   * - 1
+     - 128
+     - 16
+     - 8
+     - 528 in 528
+     - 528 in 528
+     - 103 in 2
+     - 89
+     - 158
+     - 14.90
+   * - 1
+     - 208
+     - 16
+     - 13
+     - 858 in 858
+     - 858 in 858
+     - 103 in 2
+     - 89
+     - 257
+     - 15.17
+   * - 1
+     - 256
+     - 16
+     - 16
+     - 1056 in 1056
+     - 1056 in 1056
+     - 103 in 2
+     - 89
+     - 316
+     - 15.20
+   * - 1
+     - 384
+     - 16
+     - 24
+     - 1584 in 1584
+     - 1584 in 1584
+     - 103 in 2
+     - 89
+     - 475
+     - 15.26
+   * - 2
+     - 8
+     - 4
+     - 2
+     - 25 in 44
+     - 25 in 95
+     - 216 in 21
+     - 146
+     - 7
+     - 11.71
+   * - 2
+     - 15
+     - 1
+     - 15
+     - 47 in 49
+     - 47 in 694
+     - 677 in 41
+     - 86
+     - 14
+     - 9.93
+   * - 2
+     - 16
+     - 8
+     - 2
+     - 50 in 50
+     - 50 in 96
+     - 141 in 43
+     - 86
+     - 14
+     - 9.79
+   * - 2
+     - 24
+     - 8
+     - 3
+     - 75 in 97
+     - 75 in 185
+     - 215 in 49
+     - 105
+     - 22
+     - 16.36
+   * - 2
+     - 32
+     - 16
+     - 2
+     - 100 in 100
+     - 100 in 141
+     - 141 in 35
+     - 89
+     - 29
+     - 12.90
+   * - 2
+     - 36
+     - 4
+     - 9
+     - 113 in 148
+     - 113 in 438
+     - 414 in 50
+     - 88
+     - 34
+     - 17.74
+   * - 2
+     - 64
+     - 16
+     - 4
+     - 200 in 200
+     - 200 in 237
+     - 139 in 35
+     - 89
+     - 59
+     - 14.22
+   * - 2
+     - 104
+     - 8
+     - 13
+     - 325 in 349
+     - 325 in 638
+     - 410 in 74
+     - 89
+     - 97
+     - 15.76
+   * - 2
+     - 128
+     - 16
+     - 8
+     - 400 in 400
+     - 400 in 400
+     - 102 in 2
+     - 88
+     - 119
+     - 14.75
+   * - 2
+     - 208
+     - 16
+     - 13
+     - 650 in 650
+     - 650 in 650
+     - 103 in 2
+     - 89
+     - 194
+     - 15.07
+   * - 2
+     - 256
+     - 16
+     - 16
+     - 800 in 800
+     - 800 in 800
+     - 103 in 2
+     - 89
+     - 239
+     - 15.12
+   * - 2
+     - 384
+     - 16
+     - 24
+     - 1200 in 1200
+     - 1200 in 1200
+     - 102 in 2
+     - 88
+     - 359
+     - 15.21
+
+We read the table as follows:
+
+- First lap. The aligner writes one staged beat a cycle. A column of Z
+  LLRs takes ceil(Z/16) staged beats against Z/16 beats at the port, so
+  the port runs below one beat a cycle where 16 does not divide Z (99
+  beats in 129 cycles at BG1 Z = 24).
+- Combine. The transposer drains one word of P lanes a cycle, so the pass
+  can leave at most P/16 HARQ-out beats a cycle. It reaches one beat a
+  cycle only with P = 16 and q of 8 or more (Z = 128 and above in this
+  run). Below P = 16 it came out 1% to 9% above P/16, since the window
+  runs from the first HARQ-out beat to the last and leaves out part of the
+  drain, except at Z = 24 (0.43 and 0.41 beats a cycle against 0.5).
+  With P = 16 and a small q it falls
+  short as well: 132 beats in 177 cycles at BG1 Z = 32 and 264 beats in
+  316 cycles at BG1 Z = 64. We have not traced these three shortfalls.
+- HARQ in. The first HARQ-in beat was taken 3 cycles after the last
+  new-LLR beat in every case. With P = 16 and q of 8 or more,
+  ``harq_in_tready`` was then low for 102 or 103 cycles in two stretches,
+  the longer of 88 or 89 cycles. At the smaller sizes it was low for 139 to
+  887 cycles in 21 to 100 stretches, the longest of 71 to 161 cycles. Only
+  blocks with later laps were measured with HARQ in.
+- Later laps. A repeated beat took 9.8 to 18.2 cycles at the port.
+
+No target bounds these rates except the HARQ-out target at BG1 Z = 384,
+which the run meets with 1,584 beats in 1,584 cycles.
 
 Timing plan
 -----------
@@ -851,3 +1281,8 @@ first full pass of the flow (run 011). The outline is fixed with it:
 
 The floorplan note derives these figures. A later change to the RTL needs a
 reason from a report, a review or a failing test, named in its commit.
+
+Commits 5600ba4 and 31a8663 changed the RTL after the freeze, for the
+timing paths of run 014 through the core reset, ``q_pick`` and ``c_sel``
+and for run 015's cell count, as their messages state. They changed the
+reset rule and duplicated the two selects, and left the outline as it was.
