@@ -132,9 +132,10 @@ proc branch_gate {iterm} {
 # PORT REGISTER BALANCE
 # Port registers clocked more than port_skew_early ps before the mean of all
 # registers at the slow corner are split off their leaf onto a buffer of
-# their own, one stage a pass, until they come within the window. Those
-# more than port_skew_late ps after it move to the nearest leaf of their own
-# branch that is clocked near the mean. The update script refreshes the
+# their own, one stage a pass, until they come within the window. Where
+# they lie more than port_skew_late ps after it, their leaf buffer is fed
+# from a nearby net of its own branch that is clocked earlier by about the
+# same amount. The update script refreshes the
 # parasitics between passes. On an extracted database it is empty, and the
 # new nets are timed by their pin loads.
 set ::port_skew_early 20
@@ -208,7 +209,7 @@ proc balance_port_clocks {tag {update {}}} {
     }
 
     if {[dict size $late]} {
-      set count [move_late_registers [dict keys $late]]
+      set count [retap_late_leaves $late]
       incr moved $count
       incr changes $count
     }
@@ -216,58 +217,87 @@ proc balance_port_clocks {tag {update {}}} {
       break
     }
   }
-  puts "port_skew $tag: $inserted buffers inserted, $moved registers moved to earlier leaves"
+  puts "port_skew $tag: $inserted buffers inserted, $moved leaves fed from earlier nets"
   return [expr {$inserted + $moved}]
 }
 
-# Leaves clocked within the window, by their gate, with their driver.
-proc move_late_registers {pins} {
-  set times [dict create]
-  dict for {pin arrival} $::port_skew_arrivals {
-    dict lappend times [[sta::sta_to_db_pin [dict get $::clock_pins $pin]] getNet] $arrival
+# Late leaves. On this tree they are leaves at the die edge that a level-4
+# buffer some 140 um inside drives through unbuffered wire. Each leaf buffer
+# takes its input from the clock cell within 30 um whose input is clocked
+# earliest short of the leaf's lateness, on its own branch and outside its
+# own subtree.
+proc retap_late_leaves {late} {
+  set block [ord::get_db_block]
+  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  set offsets [dict create]
+  dict for {pin offset} $late {
+    set leaf [[sta::sta_to_db_pin [dict get $::clock_pins $pin]] getNet]
+    dict lappend offsets $leaf $offset
   }
-  set candidates {}
-  dict for {net values} $times {
-    if {abs([mean_of $values] - $::port_skew_mean) <= $::port_skew_early} {
-      set iterm [lindex [$net getITerms] 0]
-      lappend candidates [list $net [branch_gate $iterm] [lindex [clock_branch $iterm] 0]]
+
+  # Clock cells and their input pins
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match BUF* $name]} {
+      set input [$inst findITerm A]
+    } else {
+      continue
+    }
+    set net [$input getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend cells [list $inst $input]
     }
   }
 
-  # A register on a buffer of its own was delayed on purpose, and a leaf
-  # further than 25 um would break the clock slew limit.
-  set block [ord::get_db_block]
-  set reach [expr {25 * [$block getDbUnitsPerMicron]}]
-  set moved 0
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin [dict get $::clock_pins $pin]]
-    if {[string match port_skew_* [[lindex [clock_branch $iterm] 0] getName]]} {
+  set retapped 0
+  dict for {leaf values} $offsets {
+    set driver [lindex [clock_branch [lindex [$leaf getITerms] 0]] 0]
+    if {$driver eq "" || [string match port_skew_* [$driver getName]]} {
       continue
     }
-    set gate [branch_gate $iterm]
-    lassign [[$iterm getInst] getLocation] x y
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      continue
+    }
+    set gate [branch_gate $input]
+    set now [pin_arrival [get_pins [$driver getName]/A] clk slow]
+    set target [expr {$now - [mean_of $values]}]
+    lassign [$driver getLocation] x y
+
     set best ""
-    set best_distance $reach
-    foreach candidate $candidates {
-      lassign $candidate net leaf_gate driver
-      if {$leaf_gate ne $gate || $net eq [$iterm getNet]} {
+    set best_arrival ""
+    foreach entry $cells {
+      lassign $entry cell cell_input
+      lassign [$cell getLocation] cell_x cell_y
+      if {abs($cell_x - $x) + abs($cell_y - $y) > $reach || [$cell_input getNet] eq [$input getNet]} {
         continue
       }
-      lassign [$driver getLocation] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      set branch [clock_branch $cell_input]
+      if {$driver in $branch || [branch_gate $cell_input] ne $gate} {
+        continue
+      }
+      set pin_name "[$cell getName]/[[$cell_input getMTerm] getName]"
+      if {[catch {pin_arrival [get_pins $pin_name] clk slow} arrival] || $arrival eq ""} {
+        continue
+      }
+      if {$arrival <= $target + 5 && ($best eq "" || $arrival > $best_arrival)} {
+        set best $cell_input
+        set best_arrival $arrival
       }
     }
-    if {$best eq ""} {
-      puts "port_skew: $pin is late and no leaf of its branch within 25 um is clocked within the window"
+    if {$best eq "" || $best_arrival < $target - 60} {
+      puts "port_skew: [$leaf getName] is late by [format %.1f [mean_of $values]] ps and has no earlier net within 30 um"
       continue
     }
-    puts "port_skew: $pin from [[$iterm getNet] getName] to [$best getName]"
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
+    puts [format "port_skew: %s from %s (%.1f ps) to %s (%.1f ps)" [$driver getName] \
+      [[$input getNet] getName] $now [[$best getNet] getName] $best_arrival]
+    set net [$best getNet]
+    $input disconnect
+    $input connect $net
+    incr retapped
   }
-  return $moved
+  return $retapped
 }

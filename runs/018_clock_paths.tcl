@@ -145,3 +145,16 @@ foreach end $ends {
   puts [format "enable %-20s slack %7.1f ps, gate clocked at %6.1f, launch %s at %s" [get_full_name [$end pin]] \
     [expr {[$end slack] * 1e12}] $gate [get_full_name $start] [expr {$launch eq "" ? "-" : [format %.1f $launch]}]]
 }
+
+# HOLD MISSES BY PIN
+set misses [dict create]
+set worst [dict create]
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [regsub {.*/} [get_full_name [$end pin]] {}]
+  set slack [expr {[$end slack] * 1e12}]
+  dict lappend misses $pin $slack
+}
+dict for {pin slacks} $misses {
+  puts [format "hold misses at %-6s %6d  worst %7.1f ps  total %9.1f ps" $pin [llength $slacks] \
+    [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ {*}$slacks]]
+}

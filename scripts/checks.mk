@@ -64,16 +64,16 @@ CLOCK_RUN   = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl NUM
 clock-report:
 	@mkdir -p $(CHECK_OUT)
 	for corner in slow fast; do \
-	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_CORNER=$$corner \
-	    $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_report_$$corner | tee $(CHECK_OUT)/clock_$$corner.txt; \
+	  $(CLOCK_RUN) CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner | tee $(CHECK_OUT)/clock_$$corner.txt; \
 	done
 
 clock-report-bad:
 	@mkdir -p $(CHECK_OUT)
 	CLOCK_DB=$(abspath $(CLOCK_DB)) BAD_DB=$(abspath $(CHECK_OUT))/clock_bad.odb \
 	  openroad -no_splash -exit tests/cases/clock_bad/make_bad.tcl
-	! CLOCK_DB=$(abspath $(CHECK_OUT))/clock_bad.odb CLOCK_CORNER=slow \
-	  $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_report_bad > $(CHECK_OUT)/clock_bad.txt
+	! $(CLOCK_RUN) CLOCK_DB=$(abspath $(CHECK_OUT))/clock_bad.odb CLOCK_SPEF= CLOCK_CORNER=slow \
+	  RUN_LOG_NAME_STEM=clock_report_bad > $(CHECK_OUT)/clock_bad.txt
 	tail -5 $(CHECK_OUT)/clock_bad.txt
 	grep -q '^FAIL clock_report: clk reaches no register clock pin' $(CHECK_OUT)/clock_bad.txt
 	@echo "clock-report-bad: the database with its clock port cut off failed"

@@ -36,8 +36,10 @@ set_thread_count $::env(NUM_CORES)
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
-if {[llength [get_clocks -quiet clk]] == 0} {
-  fail "the SDC defines no clock clk"
+foreach clock {clk pclk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    fail "the SDC defines no clock $clock"
+  }
 }
 set_propagated_clock [all_clocks]
 
@@ -55,48 +57,52 @@ if {$spef ne ""} {
 puts "clock_report $corner: $database, parasitics $source"
 
 # ARRIVALS
-set arrivals [clock_arrivals clk $corner]
-if {[dict size $arrivals] == 0} {
-  fail "clk reaches no register clock pin at the $corner corner"
-}
-set ports [port_register_pins $arrivals]
-if {[llength $ports] == 0} {
-  fail "no port registers found on clk"
-}
-
-set registers [llength [all_registers -clock [get_clocks clk] -clock_pins]]
-set all_times [dict values $arrivals]
-set mean [mean_of $all_times]
-set port_times [lmap pin $ports {dict get $arrivals $pin}]
-set port_mean [mean_of $port_times]
-foreach {label times} [list "all registers " $all_times "port registers" $port_times] {
-  set least [tcl::mathfunc::min {*}$times]
-  set most [tcl::mathfunc::max {*}$times]
-  puts [format "clock_report %s: %s %6d pins  min %6.1f  mean %6.1f  max %6.1f ps  spread %5.1f ps" \
-    $corner $label [llength $times] $least [mean_of $times] $most [expr {$most - $least}]]
-}
-puts "clock_report $corner: left out [expr {$registers - [dict size $arrivals] - $::clock_unreached}] clock gates and macros, $::clock_unreached register clock pins without a clk arrival"
-
-# PORT SKEW
 # The sign-off bar is the distance of each port register from the mean of
-# all registers, so that is the figure ranked here beside the spread.
-set ranked {}
-foreach pin $ports time $port_times {
-  lappend ranked [list [expr {abs($time - $mean)}] $pin $time]
-}
-set ranked [lsort -real -decreasing -index 0 $ranked]
-puts [format "clock_report %s: port skew (max-min) %.1f ps, farthest from the all-register mean %.1f ps, port mean %+.1f ps from it" \
-  $corner [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}] \
-  [lindex $ranked 0 0] [expr {$port_mean - $mean}]]
+# all registers of its clock, so that is the figure ranked here beside the
+# spread.
+foreach clock {clk pclk} {
+  set label "clock_report $corner $clock"
+  set arrivals [clock_arrivals $clock $corner]
+  if {[dict size $arrivals] == 0} {
+    fail "$clock reaches no register clock pin at the $corner corner"
+  }
+  set ports [port_register_pins $arrivals]
+  if {[llength $ports] == 0} {
+    fail "no port registers found on $clock"
+  }
 
-puts "clock_report $corner: worst port registers by distance from the all-register mean"
-puts [format "  %-60s %8s %8s  %s" register arrival offset "clock path, nearest first"]
-foreach entry [lrange $ranked 0 9] {
-  lassign $entry distance pin time
-  set branch [clock_branch [sta::sta_to_db_pin [dict get $::clock_pins $pin]]]
-  set cells [lmap cell $branch {regsub {_ASAP7_75t_.*} [[$cell getMaster] getName] {}}]
-  set leaf [expr {[llength $branch] ? [[lindex $branch 0] getName] : "the port"}]
-  puts [format "  %-60s %8.1f %+8.1f  %s (%s)" $pin $time [expr {$time - $mean}] [join $cells " < "] $leaf]
+  set registers [llength [all_registers -clock [get_clocks $clock] -clock_pins]]
+  set all_times [dict values $arrivals]
+  set mean [mean_of $all_times]
+  set port_times [lmap pin $ports {dict get $arrivals $pin}]
+  set port_mean [mean_of $port_times]
+  foreach {group times} [list "all registers " $all_times "port registers" $port_times] {
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    puts [format "%s: %s %6d pins  min %6.1f  mean %6.1f  max %6.1f ps  spread %5.1f ps" \
+      $label $group [llength $times] $least [mean_of $times] $most [expr {$most - $least}]]
+  }
+  puts "$label: left out [expr {$registers - [dict size $arrivals] - $::clock_unreached}] clock gates and macros,\
+    $::clock_unreached register clock pins without a $clock arrival"
+
+  set ranked {}
+  foreach pin $ports time $port_times {
+    lappend ranked [list [expr {abs($time - $mean)}] $pin $time]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  puts [format "%s: port skew (max-min) %.1f ps, farthest from the all-register mean %.1f ps, port mean %+.1f ps from it" \
+    $label [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}] \
+    [lindex $ranked 0 0] [expr {$port_mean - $mean}]]
+
+  puts "$label: worst port registers by distance from the all-register mean"
+  puts [format "  %-60s %8s %8s  %s" register arrival offset "clock path, nearest first"]
+  foreach entry [lrange $ranked 0 9] {
+    lassign $entry distance pin time
+    set branch [clock_branch [sta::sta_to_db_pin [dict get $::clock_pins $pin]]]
+    set cells [lmap cell $branch {regsub {_ASAP7_75t_.*} [[$cell getMaster] getName] {}}]
+    set leaf [expr {[llength $branch] ? [[lindex $branch 0] getName] : "the port"}]
+    puts [format "  %-60s %8.1f %+8.1f  %s (%s)" $pin $time [expr {$time - $mean}] [join $cells " < "] $leaf]
+  }
 }
 puts "clock_report $corner: done"
 exit 0
