@@ -139,20 +139,32 @@ set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter
 set enables [lsearch -all -inline -glob [lmap pin $enables {get_full_name $pin}] */ENA]
 set ends [find_timing_paths -to [get_pins $enables] -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 foreach end $ends {
-  set start [get_property $end startpoint]
-  set launch [pin_arrival $start clk $corner]
+  set start [regsub {/QN?$} [get_full_name [get_property $end startpoint]] /CLK]
+  set launch [expr {[dict exists $arrivals $start] ? [format %.1f [dict get $arrivals $start]] : "-"}]
   set gate [pin_arrival [get_pins [regsub {/ENA$} [get_full_name [$end pin]] /CLK]] clk $corner]
-  puts [format "enable %-20s slack %7.1f ps, gate clocked at %6.1f, launch %s at %s" [get_full_name [$end pin]] \
-    [expr {[$end slack] * 1e12}] $gate [get_full_name $start] [expr {$launch eq "" ? "-" : [format %.1f $launch]}]]
+  set gate [expr {$gate eq "" ? "-" : [format %.1f $gate]}]
+  puts [format "enable %-20s slack %7.1f ps, gate clocked at %s, launch %s at %s" [get_full_name [$end pin]] \
+    [expr {[$end slack] * 1e12}] $gate $start $launch]
 }
 
 # HOLD MISSES BY PIN
 set misses [dict create]
 set worst [dict create]
+set skews [dict create]
 foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
   set pin [regsub {.*/} [get_full_name [$end pin]] {}]
   set slack [expr {[$end slack] * 1e12}]
   dict lappend misses $pin $slack
+  set start [regsub {/QN?$} [get_full_name [get_property $end startpoint]] /CLK]
+  set capture [regsub {/[^/]*$} [get_full_name [$end pin]] /CLK]
+  if {[dict exists $arrivals $start] && [dict exists $arrivals $capture]} {
+    dict lappend skews $pin [expr {[dict get $arrivals $capture] - [dict get $arrivals $start]}]
+  } else {
+    dict lappend skews "$pin (port or macro end)" 0
+  }
+}
+dict for {pin values} $skews {
+  summary "capture after launch, $pin" $values
 }
 dict for {pin slacks} $misses {
   puts [format "hold misses at %-6s %6d  worst %7.1f ps  total %9.1f ps" $pin [llength $slacks] \
