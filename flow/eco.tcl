@@ -89,6 +89,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
     -max_passes 1000
+  balance_port_clocks eco_setup
 }
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -170,3 +170,19 @@ dict for {pin slacks} $misses {
   puts [format "hold misses at %-6s %6d  worst %7.1f ps  total %9.1f ps" $pin [llength $slacks] \
     [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ {*}$slacks]]
 }
+
+# HOLD MISSES BY BLOCK
+set blocks [dict create]
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+  set name [get_full_name [$end pin]]
+  set block_name [join [lrange [split [regsub {\[[0-9]+\]} [regsub {/[^/]*$} $name {}] {}] .] 0 1] .]
+  dict lappend blocks $block_name [expr {[$end slack] * 1e12}]
+}
+set ranked {}
+dict for {block_name slacks} $blocks {
+  lappend ranked [list [tcl::mathop::+ {*}$slacks] $block_name [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+}
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 14] {
+  lassign $entry total block_name count worst
+  puts [format "hold misses in %-40s %5d  worst %7.1f  total %9.1f ps" $block_name $count $worst $total]
+}
