@@ -117,6 +117,11 @@ write_db $::env(RESULTS_DIR)/4_1_setup.odb
 # earlier and free port registers ended up to 36 ps late, so the port
 # registers are balanced again ahead of hold repair.
 balance_port_clocks setup {estimate_parasitics -placement}
+
+# Hold repair may use the HB delay cells, which the platform's *xp* pattern
+# bars. On run 018's tree it then needed 3,215 cells in place of 9,761
+# BUFx2, for the same setup and hold slack.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
