@@ -28,3 +28,6 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 015_route_resume,c4f14ec,detailed route (stopped),,,,,,,,router continued on run 014's first pass: first iteration 10% after 20 min at 10 threads; DRT-1231 on nine pins; stopped
 015_cts,c4f14ec,cts,-154.14,,0.35,,,,,flow at ded2e87: setup repair on the worst path only and no last gasp (352 s); 2175 failing endpoints; 11252 hold buffers (5225 in run 013)
 015_global_routing,c4f14ec,global route,,,,0,,,27.17,M2 0.60 M3 0.45 M5-M7 0.15: M2 demand down 41%; 1778287 um of wire; 1563020 vias; usage in the utilization column
+016_cts,31a8663,cts,-181.1,-442956,5.0,,,,,flow at 5888a7e (M5 straps 21.6 um; one site of padding): 6329 failing setup endpoints after worst-path repair; 9761 hold buffers; worst paths from the single core reset register
+016_global_routing,31a8663,global route,,,,0,,,28.02,1838942 um of wire; 1494168 vias; usage in the utilization column
+016_route_first_pass,31a8663,detailed route first pass,,,,,40448,,,71 min at 8 threads; peak 44.8 GB; repair iterations stopped at their start for run 017
