@@ -8,6 +8,7 @@ package probe_counts;
   int v2c_low;
   int record_reads;
   int record_reads_behind_write;
+  int ext_behind_core_stalls;
 endpackage
 
 // Posterior banks: a full queue that takes the macro from a read
@@ -55,6 +56,27 @@ module stall_probe #(
       if (run > probe_counts::longest_stall) probe_counts::longest_stall = run;
       if (run == LIMIT + 1) $error("scheduler: stall held %0d cycles with the output FIFOs free", run);
     end
+  end
+endmodule
+
+// Decoder: stalls that start with a core edge in the capture stage and an extension edge in the read stage
+// A count, not a check. Only in such a stall would a lane that loads its capture tags while stalled
+// zero the wrong old C2V.
+module edge_stall_probe (
+  input logic clk,
+  input logic rst,
+  input logic stall,
+  input logic capture_valid,
+  input logic capture_ext,
+  input logic read_valid,
+  input logic read_ext
+);
+  logic stalled = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && stall && !stalled && capture_valid && !capture_ext && read_valid && read_ext)
+      probe_counts::ext_behind_core_stalls++;
+    stalled <= !rst && stall;
   end
 endmodule
 
@@ -143,6 +165,7 @@ module probe_report (
     $display("PROBE v2c_saturated_low %0d", probe_counts::v2c_low);
     $display("PROBE record_reads %0d", probe_counts::record_reads);
     $display("PROBE record_reads_behind_write %0d", probe_counts::record_reads_behind_write);
+    $display("PROBE ext_behind_core_stalls %0d", probe_counts::ext_behind_core_stalls);
   end
 endmodule
 
@@ -153,6 +176,11 @@ bind posterior_store posterior_probe u_probe (
 
 bind scheduler stall_probe u_probe (
   .clk(clk), .rst(rst), .queue_stall(queue_stall), .ra_stall(ra_stall), .out_full(out_full)
+);
+
+bind decoder edge_stall_probe u_edge_probe (
+  .clk(clk), .rst(rst), .stall(stall), .capture_valid(t3.valid), .capture_ext(t3.ext),
+  .read_valid(t2.valid), .read_ext(t2.ext)
 );
 
 bind check_lane lane_probe u_probe (

@@ -50,7 +50,7 @@ def run(binary, plusargs, period_ns, out):
     lines = [line for line in text.splitlines() if line.strip()]
     counts = {key: int(value) for key, value in re.findall(r"^PROBE (\w+) (\d+)", text, re.M)}
     passed = (result.returncode == 0 and "BENCH PASS" in text and "BENCH FAIL" not in text
-              and "%Error" not in text and "ERROR" not in text and len(counts) == 6)
+              and "%Error" not in text and "ERROR" not in text and len(counts) == 7)
     last = next((line for line in reversed(lines) if not line.startswith("PROBE")), "")
     return name, passed, counts, last
 
@@ -78,7 +78,7 @@ def main():
         results = list(pool.map(lambda plusargs: run(binary, plusargs, period_ns, options.out), runs))
 
     keys = ["queue_full_stalls", "longest_decoder_stall", "v2c_saturated_high", "v2c_saturated_low",
-            "record_reads", "record_reads_behind_write"]
+            "record_reads", "record_reads_behind_write", "ext_behind_core_stalls"]
     totals = dict.fromkeys(keys, 0)
     print(f"{'run':28s} {'result':6s} " + " ".join(f"{key:>26s}" for key in keys))
     for name, passed, counts, last in results:
