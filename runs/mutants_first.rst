@@ -74,3 +74,104 @@ the synchronous reset of the HARQ-in port's beat slots (``axis_in_reg.sv:79``,
 reset stuck at 0) and bit 48 of the column bank map (``column_map.sv:15``,
 stuck at 0). Both wait for better bench checks and stand in
 ``signoff/pending``.
+
+After the reset rule
+--------------------
+
+Commit 31a8663 took the synchronous reset off the storage that is written
+before it is read. On that RTL the mutant check drew the five survivors
+explained above, now at ``check_store.sv:90`` (``rps``),
+``lane_packer.sv:43``, ``check_store.sv:648`` (``!ext_wr_last``),
+``check_store.sv:935`` and ``desc_intake.sv:181``, and two new ones in
+control logic:
+
+* 90, ``check_store.sv:648``: the enable ``rst || eq_push`` of
+  ``ext_prev_open`` stuck at 0
+* 94, ``check_lane.sv:78``: the enable of lane 2's ``a_ext`` stuck on, so
+  that the register also loads while the decoder is stalled
+
+We built each by hand in a copy of the RTL outside the tree and ran the
+twelve bench runs on it from a start of all ones, as the check does. Both
+passed every run. We found no test at the ports that catches either in the
+check as it is run, and added none. The reasons below are read from the RTL
+and backed by the runs named. They are not proved.
+
+Mutant 90
+~~~~~~~~~
+
+With its enable stuck, ``ext_prev_open`` keeps its start value. The
+check's run commands for these mutants carry ``+verilator+rand+reset+1``,
+which starts every register at one. A flag held at 1 differs from the real one
+only after a reset and after a column's last word. The next extension word
+then has word number 0, which follows on only from a stored word number of
+31. A stored word number is at most 23, and before the first word the
+stored column is 63, which no extension column reaches.
+
+From a start of zeros the flag stays at 0, no extension word follows on,
+and each packer row keeps only the slices of the last word written to it.
+From that start our mutant failed all twelve runs, the workload run with:
+
+::
+
+  [43878.831 ns] ERROR harq_out of block 0 took 2771 cycles for 1584 beats with the sink ready
+  [127942.911 ns] ERROR dec beat 0 of block 0: got 317b1a2bfa76ef0a tuser 0 tlast 0,
+                  expected 357b1a2bfa76ef0b tuser 0 tlast 0
+
+So 90 is not equivalent. The bench cannot set the start state of registers
+inside the design, and the check as run does not see it.
+
+Mutant 94
+~~~~~~~~~
+
+``a_ext`` is read only to zero the old C2V one stage later, and only a
+core edge after the first iteration uses that value. In a stall the mutant
+register takes the flag of the edge in the read stage. The outputs can
+therefore change only when a stall starts with lane 2 active (P of 4 or
+more), a core edge in the capture stage and an extension edge in the read
+stage. The extension edge is the last of its layer, so the capture stage
+then holds a row group's last core edge.
+
+* The read-ahead stall starts with a row group's first edge in the capture
+  stage. Every layer has degree 3 or more, so the read stage then holds a
+  core edge.
+* No HARQ-out beat enters the output FIFOs while decoding, so ``out_full``
+  can only hold the decoder from its first cycle and then falls for good.
+* A queue-full stall follows a cycle in which the issue register reads the
+  bank of a full queue. With the extension edge in the read stage, the
+  cycle before that issued the extension edge, which reads no bank, so
+  every queue drained a word in it. The queue must have held three words
+  and taken a write-back in both cycles.
+
+A probe of the real RTL, outside the tree, counted the stall starts in the
+twelve runs and in 70 further blocks made with the model (each lifting size
+with P of 4 or more on both graphs, E = N, so that every layer is active).
+Queue-full stalls started only in layers of degree 10, and no stall
+started with an extension edge in the read stage. A Python model of the
+write queues without the read-ahead stall, also outside the tree, gave
+queue-full stalls only at degree 10 and none in that position, for every
+bank pattern that the table rules allow in an extension layer of degree 3
+to 10. We therefore do not expect another valid table to
+reach it either. The hand-built mutant also passed the 70 blocks, run from
+a start of zeros.
+
+The probe build now counts these stalls as ``ext_behind_core_stalls``.
+``make check-probes`` at commit 301074b passed with the count at 0 in all
+twelve runs and 323 queue-full stalls. The count has not been seen above
+zero, so that it counts at all rests on reading the probe.
+
+Sign-off rerun
+~~~~~~~~~~~~~~
+
+``signoff run signoff/onaway_ldpc.toml --only bench,mutants`` with four
+jobs, at commit 26ef70d. Commit 301074b after it changes only the probe
+build. The bench passed 16 of 16 items in 461 s and the mutant check passed in
+1,561 s with the same seven survivors:
+
+=================  ==========  ==========  =================
+Draw               Caught      Bar         Proved equivalent
+=================  ==========  ==========  =================
+all modules        26 of 30    26          3
+control logic      17 of 20    14          0
+=================  ==========  ==========  =================
+
+Coverage was not rerun.
