@@ -156,8 +156,33 @@ a start of zeros.
 
 The probe build now counts these stalls as ``ext_behind_core_stalls``.
 ``make check-probes`` at commit 301074b passed with the count at 0 in all
-twelve runs and 323 queue-full stalls. The count has not been seen above
-zero, so that it counts at all rests on reading the probe.
+twelve runs and 323 queue-full stalls.
+
+To see the other side, we planted in a copy of the scheduler, outside the
+tree, a one-cycle stall whenever an extension edge enters the read stage
+behind a core edge. We built it with the probes bound in and ran the
+twelve runs from a start of ones:
+
+===================  ==========================  ===========================
+RTL                  Runs passed, of twelve      ``ext_behind_core_stalls``
+===================  ==========================  ===========================
+real                 12                          0
+real with the plant  12                          530 to 11,088 a run
+mutant 94            12                          not built with the probes
+mutant with plant    9                           as with the plant alone
+===================  ==========================  ===========================
+
+With the plant, mutant 94 failed the ``harq``, ``backpressure`` and
+``lanes`` runs, the first two on block 3 of the ``harq`` case:
+
+::
+
+  [74818.821 ns] ERROR dec beat 0 of block 3: got effd26685c25aad9 tuser 0 tlast 0,
+                 expected effd26685c25a2d1 tuser 0 tlast 0
+
+So the mutant shows once such stalls exist, and the probe counts them. The
+design makes none in our runs, and the bench cannot raise a stall at that
+point from the ports.
 
 Sign-off rerun
 ~~~~~~~~~~~~~~
