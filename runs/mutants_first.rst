@@ -150,9 +150,8 @@ started with an extension edge in the read stage. A Python model of the
 write queues without the read-ahead stall, also outside the tree, gave
 queue-full stalls only at degree 10 and none in that position, for every
 bank pattern that the table rules allow in an extension layer of degree 3
-to 10. We therefore do not expect another valid table to
-reach it either. The hand-built mutant also passed the 70 blocks, run from
-a start of zeros.
+to 10. We therefore do not expect another valid table to reach it either.
+The hand-built mutant also passed the 70 blocks, run from a start of zeros.
 
 The probe build now counts these stalls as ``ext_behind_core_stalls``.
 ``make check-probes`` at commit 301074b passed with the count at 0 in all
@@ -161,7 +160,8 @@ twelve runs and 323 queue-full stalls.
 To see the other side, we planted in a copy of the scheduler, outside the
 tree, a one-cycle stall whenever an extension edge enters the read stage
 behind a core edge. We built it with the probes bound in and ran the
-twelve runs from a start of ones:
+twelve runs from a start of ones. The first row is ``make check-probes``
+above:
 
 ===================  ==========================  ===========================
 RTL                  Runs passed, of twelve      ``ext_behind_core_stalls``
@@ -189,8 +189,8 @@ Sign-off rerun
 
 ``signoff run signoff/onaway_ldpc.toml --only bench,mutants`` with four
 jobs, at commit 26ef70d. Commit 301074b after it changes only the probe
-build. The bench passed 16 of 16 items in 461 s and the mutant check passed in
-1,561 s with the same seven survivors:
+build. The bench passed 16 of 16 items in 461 s and the mutant check
+passed in 1,561 s with the same seven survivors:
 
 =================  ==========  ==========  =================
 Draw               Caught      Bar         Proved equivalent
