@@ -281,7 +281,7 @@ the ``ce_in`` of a frozen access, which is gated by ``stall`` at the macro.
    * - ``axis_in_reg``, ``axis_out_reg``, ``stream_fifo``
      - port registers and the output FIFOs
    * - ``reset_sync``, ``sync_2ff``, ``toggle_sync``
-     - reset synchronizer with its registered tree driver, two-stage
+     - reset synchronizer with its registered tree drivers, two-stage
        synchronizers
    * - ``sram_posterior``, ``sram_check``, ``sram_table``
      - SRAM wrappers around ``fakeram_256x128``, ``fakeram7_2048x39`` and
@@ -295,9 +295,35 @@ the macros as black boxes.
 Reset rule
 ~~~~~~~~~~
 
-Each domain's reset leaves its synchronizer from one register
-(``u_core_reset`` for ``clk``, ``u_apb_reset`` for ``pclk``), and every
-reset in the domain is synchronous to it. Since commit 5600ba4 a register
+Each domain's reset leaves its synchronizer (``u_core_reset`` for ``clk``,
+``u_apb_reset`` for ``pclk``), and every reset in the domain is synchronous
+to it. The APB reset leaves from one register. The core reset leaves from
+eleven equal registers (commit 981a33e), each driving one group of units:
+
+.. list-table:: Copies of the core reset
+   :header-rows: 1
+
+   * - Copy
+     - Units
+   * - 0
+     - transposer and the top's own status registers
+   * - 1
+     - APB registers (their ``clk`` side)
+   * - 2
+     - block control
+   * - 3
+     - combiner
+   * - 4
+     - HARQ-out bus stage, FIFO and port register
+   * - 5
+     - decision unit and the decision bus stage, FIFO and port register
+   * - 6
+     - descriptor, LLR and HARQ-in port registers and descriptor intake
+   * - 7 to 10
+     - decoder: its own registers and the rotators, the scheduler, the
+       check store, the posterior store and the lanes
+
+Synthesis of commit 981a33e (run 017) gave 125,031 cells. Since commit 5600ba4 a register
 keeps the reset only where its value could be used before the logic first
 writes it. Storage that is always written before it is read has none.
 
@@ -1286,3 +1312,8 @@ Commits 5600ba4 and 31a8663 changed the RTL after the freeze, for the
 timing paths of run 014 through the core reset, ``q_pick`` and ``c_sel``
 and for run 015's cell count, as their messages state. They changed the
 reset rule and duplicated the two selects, and left the outline as it was.
+Commit 981a33e followed for run 016's tree report, whose worst paths
+started at the single core reset register (1,969 loads behind seven buffer
+levels). The core reset now leaves ``reset_sync`` from eleven equal
+registers, one for each group of units, which all take the same
+synchronized value in the same cycle.
