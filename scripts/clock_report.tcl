@@ -99,7 +99,21 @@ foreach clock {clk pclk} {
   foreach entry [lrange $ranked 0 9] {
     lassign $entry distance pin time
     set branch [clock_branch [sta::sta_to_db_pin [dict get $::clock_pins $pin]]]
-    set cells [lmap cell $branch {regsub {_ASAP7_75t_.*} [[$cell getMaster] getName] {}}]
+    set cells {}
+    set previous ""
+    set run 0
+    foreach cell [concat $branch [list ""]] {
+      set master [expr {$cell eq "" ? "" : [regsub {_ASAP7_75t_.*} [[$cell getMaster] getName] {}]}]
+      if {$master eq $previous} {
+        incr run
+        continue
+      }
+      if {$previous ne ""} {
+        lappend cells [expr {$run > 1 ? "$previous x$run" : $previous}]
+      }
+      set previous $master
+      set run 1
+    }
     set leaf [expr {[llength $branch] ? [[lindex $branch 0] getName] : "the port"}]
     puts [format "  %-60s %8.1f %+8.1f  %s (%s)" $pin $time [expr {$time - $mean}] [join $cells " < "] $leaf]
   }
