@@ -112,10 +112,10 @@ write_db $::env(RESULTS_DIR)/4_1_ports.odb
 repair_timing_helper -setup
 write_db $::env(RESULTS_DIR)/4_1_setup.odb
 
-# Setup repair also swaps clock buffers to SLVT. In run 018 it swapped 16
-# on the clock-gate side of the tree, the mean arrival at SS moved 23 ps
-# earlier and free port registers ended up to 36 ps late, so the port
-# registers are balanced again ahead of hold repair.
+# Setup repair also swaps clock buffers to SLVT. In run 018 it swapped 16,
+# the mean arrival at SS moved 23 ps earlier and free port registers ended
+# up to 36 ps late, so the port registers are balanced again ahead of hold
+# repair.
 balance_port_clocks setup {estimate_parasitics -placement}
 
 # Hold repair may use the HB delay cells, which the platform's *xp* pattern
