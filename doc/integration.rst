@@ -146,10 +146,40 @@ Clocks
      - to come from ``scripts/clock_report.tcl`` on the signed-off layout
      - to come from ``scripts/clock_report.tcl`` on the signed-off layout
 
-``scripts/clock_report.tcl`` is not yet in the repository. The only
-clock figure measured on a layout is the port-register skew of run 014,
-69.8 ps at func SS against a limit of 47.06 ps in the sign-off clocks
-check. That layout has a first-pass route and is not for hand-off.
+``make clock-report`` runs ``scripts/clock_report.tcl`` on a database,
+one corner per session, and gives the arrival at every register clock pin
+and at the port registers. No signed-off layout exists yet. The latest
+figures are from the end of run 018's tree stage (flow at 37caed0), with
+placement parasitics, so routing will add to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Arrival min / mean / max
+     - Farthest port register from the mean
+   * - ``clk``, SS
+     - 28,947
+     - 449.1 / 513.9 / 598.3 ps
+     - 36.0 ps
+   * - ``clk``, FF
+     - 28,947
+     - 287.1 / 319.4 / 384.0 ps
+     - 27.1 ps
+   * - ``pclk``, SS
+     - 322
+     - 243.0 / 251.0 / 271.5 ps
+     - 8.0 ps
+   * - ``pclk``, FF
+     - 322
+     - 147.7 / 151.9 / 170.7 ps
+     - 4.5 ps
+
+The sign-off clocks check holds every port register within 47.06 ps of the
+mean at each corner. On a layout it has only been run on run 014, whose
+port registers reached 69.8 ps at func SS. That layout has a first-pass
+route and is not for hand-off.
 
 Every path between the two clocks passes a two-stage synchronizer, and the
 data it qualifies is held across the handshake. The constraints bound each
