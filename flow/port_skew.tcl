@@ -22,23 +22,17 @@ proc pin_arrival {pin clock corner} {
 }
 
 # Arrivals keyed by register clock pin. Clock gates and macros are no sinks
-# of the tree, and the gates' pins are kept apart in ::clock_gate_pins. The
-# timer must be updated before the path iterators are read, or OpenROAD
-# crashes on the missing graph. Pins are kept as objects in ::clock_pins,
-# since names with bus indices do not survive get_pins.
+# of the tree. The timer must be updated before the path iterators are read,
+# or OpenROAD crashes on the missing graph. Pins are kept as objects in
+# ::clock_pins, since names with bus indices do not survive get_pins.
 proc clock_arrivals {clock corner} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
   set ::clock_pins [dict create]
-  set ::clock_gate_pins [dict create]
   set ::clock_unreached 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {[string match ICG* [$master getName]]} {
-      dict set ::clock_gate_pins [get_full_name $pin] $pin
-      continue
-    }
-    if {[$master isBlock]} {
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
       continue
     }
     set arrival [pin_arrival $pin $clock $corner]
@@ -135,9 +129,9 @@ proc branch_gate {iterm} {
 # their own, one stage a pass, until they come within the window. Where
 # they lie more than port_skew_late ps after it, their leaf buffer is fed
 # from a nearby net of its own branch that is clocked earlier by about the
-# same amount. The update script refreshes the
-# parasitics between passes. On an extracted database it is empty, and the
-# new nets are timed by their pin loads.
+# same amount. The update script refreshes the parasitics between passes.
+# On an extracted database it is empty, and the new nets are timed by their
+# pin loads.
 set ::port_skew_early 20
 set ::port_skew_late 25
 set ::port_skew_passes 8
@@ -194,7 +188,7 @@ proc balance_port_clocks {tag {update {}}} {
       break
     }
 
-    # Early registers, one new buffer for each leaf that holds some.
+    # One buffer for each leaf with early registers
     set leaves [dict create]
     dict for {pin offset} $early {
       set object [dict get $::clock_pins $pin]
@@ -221,11 +215,11 @@ proc balance_port_clocks {tag {update {}}} {
   return [expr {$inserted + $moved}]
 }
 
-# Late leaves. On this tree they are leaves at the die edge that a level-4
-# buffer some 140 um inside drives through unbuffered wire. Each leaf buffer
-# takes its input from the clock cell within 30 um whose input is clocked
-# earliest short of the leaf's lateness, on its own branch and outside its
-# own subtree.
+# Late leaves. In run 018 they were free leaves at the die edge, driven by
+# a level-4 buffer through 120 to 140 um of unbuffered wire. Each leaf
+# buffer takes its input from a clock cell within 30 um, on its own branch
+# and outside its own subtree, whose input is clocked closest to, and not
+# after, the arrival that brings the leaf to the mean.
 proc retap_late_leaves {late} {
   set block [ord::get_db_block]
   set reach [expr {30 * [$block getDbUnitsPerMicron]}]

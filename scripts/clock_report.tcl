@@ -21,8 +21,7 @@ foreach input [list $database $spef] {
 }
 
 # ONE CORNER
-# Each corner is loaded in a session of its own, as at sign-off, since a
-# session with both mixes their clock latencies.
+# Each corner is loaded in a session of its own, as at sign-off.
 source $::env(PROJECT_DIR)/flow/port_skew.tcl
 define_corners $corner
 foreach library $::env([string toupper $corner]_LIB_FILES) {
