@@ -2,9 +2,9 @@ Clock tree: port-register balance, hold cells and gate enables
 ==============================================================
 
 The tree stage of the flow on branch clock2, run from the placed database
-of the integration build (flow at dbf2f5b, RTL 31a8663) at 3 threads. The
-integration build's own tree stage ran on the same placement, and its tree
-(``4_1_tree.odb``) came out identical to ours, so it is the baseline below.
+of run 016 (flow at dbf2f5b, RTL 31a8663) at 3 threads. Run 016's own tree
+stage ran on the same placement, and its tree (``4_1_tree.odb``) came out
+identical to ours, so it is the baseline below.
 Slack and arrivals are from placement parasitics with clock wires
 estimated as M5, as in the tree stage. Clock figures come from
 ``make clock-report``, which loads one corner per session.
@@ -14,7 +14,7 @@ Port-register skew
 
 Sign-off measures each port register's clock arrival against the mean of
 all registers of its clock, at every corner, and allows 47.06 ps (5% of
-941.2 ps). On the baseline tree the port registers lay from -33.3 to
+941.2 ps). On run 016's tree the port registers lay from -33.3 to
 +61.4 ps of the mean at SS:
 
 .. code-block:: text
@@ -54,7 +54,7 @@ ahead of its repair and again after its setup repair:
   west leaves now take their clock from nearby nets such as
   ``clknet_leaf_64_clk`` instead of the long wire.
 
-On the baseline tree this took four passes, with 20 buffers and 9 leaves
+On run 016's tree this took four passes, with 20 buffers and 9 leaves
 fed from earlier nets:
 
 .. code-block:: text
@@ -71,7 +71,7 @@ repair answers that. It was added after our run and has not yet been run
 in a whole tree stage.
 
 ==========================================  ==================  ==================
-Figure                                      Baseline            Run 018
+Figure                                      Run 016             Run 018
 ==========================================  ==================  ==================
 Port registers, farthest from mean, SS      61.4 ps             21.5 ps
 Port registers, farthest from mean, FF      62.2 ps             22.6 ps
@@ -92,9 +92,9 @@ Hold buffers
 ------------
 
 Run 015 needed 11,252 hold buffers where run 013 had needed 5,225, for a
-similar count of failing endpoints (4,957 and 4,545). Here the baseline
-needed 9,761 for 4,438, about 2.2 a failing endpoint. At FF, one corner
-loaded, the misses before repair are:
+similar count of failing endpoints (4,957 and 4,545). Run 016 needed 9,761
+for 4,438, about 2.2 a failing endpoint. At FF, one corner loaded, the
+misses before repair are:
 
 ==========================  =========  ===========  ===========
 Endpoint pin                Misses     Worst        Total
@@ -112,13 +112,13 @@ The register-to-register D misses come from leaf-to-leaf skew (capture on
 average 23 ps after launch at FF), and 594 D misses start at ports and
 SRAMs.
 
-Two trials of hold repair alone on the baseline's ``4_1_setup.odb``
+Two trials of hold repair alone on run 016's ``4_1_setup.odb``
 (``runs/018_hold_trial.tcl``):
 
 =======================================  ==============  ============  ===========
 Hold repair                              Cells inserted  Hold WNS      Setup WNS
 =======================================  ==============  ============  ===========
-Tree stage as it was (baseline log)      9,761           +1.94 ps      -181.10 ps
+Run 016's tree stage                     9,761           +1.94 ps      -181.10 ps
 Setup violations allowed                 9,936           +5.00 ps      -181.08 ps
 HB delay cells freed                     3,215           +5.00 ps      -181.08 ps
 =======================================  ==============  ============  ===========
@@ -140,7 +140,7 @@ At SS every clock gate is clocked 57 to 152 ps ahead of its own registers
 (68.6 ps on average), since its own cell and the buffers below it come
 between. The worst
 enables start at registers that are themselves late. At the end of the
-baseline stage:
+stage of run 016:
 
 .. code-block:: text
 
@@ -149,7 +149,9 @@ baseline stage:
    enable icg_split_250/ENA slack  -167.9 ps, gate clocked at 436.5, launch u_decoder.u_check.rq_entry[0][5]_reg/CLK at 539.2
 
 The mean arrival there is 514.2 ps, so these enables lose 100 to 173 ps to
-the clock alone. We propose to clock their launch registers early, where
+the clock alone. The RTL at 981a33e drives the core reset from eleven
+registers in place of ``u_core_reset.rst_reg``, and this run does not
+include it. We propose to clock their launch registers early, where
 their own inputs have the slack. ``flow/gate_enables.tcl`` moves each
 launch register of a failing enable to a clock net within 25 um, on its own
 branch, clocked up to 120 ps earlier. On run 018's balanced tree it moved
@@ -171,6 +173,6 @@ Not checked
 - The ECO's two balance calls have not run.
 - The sign-off clocks check has not been run on any of these databases.
   Its slew item needs a routed layout.
-- ``make clock-report-bad`` failed as planned on the baseline tree with the
+- ``make clock-report-bad`` failed as planned on run 016's tree with the
   clock port cut off (``FAIL clock_report: clk reaches no register clock
   pin at the slow corner``).
