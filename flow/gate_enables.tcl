@@ -3,7 +3,8 @@
 # worst enables start at registers clocked 25 to 57 ps after the mean (the
 # core reset register, check-store counters). Each such launch register
 # whose D input has the slack to spare moves to a clock net within 25 um,
-# on its own branch, clocked up to lead ps earlier. Needs port_skew.tcl.
+# on its own branch, clocked up to lead ps earlier. Port registers stay, and
+# the procedures of port_skew.tcl are needed.
 proc pull_enable_launchers {count lead} {
   set block [ord::get_db_block]
   set reach [expr {25 * [$block getDbUnitsPerMicron]}]
