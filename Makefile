@@ -78,7 +78,7 @@ PLACE_STEPS = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; 
   $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 endif
 CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/icg_split.tcl flow/post_cts.tcl flow/scan_restitch.tcl \
-  flow/port_skew.tcl flow/gate_enables.tcl
+  flow/port_skew.tcl
 ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/pre_drt.tcl
 ECO_INPUTS = flow/eco.tcl flow/slvt_swap.tcl flow/port_skew.tcl
 

@@ -109,11 +109,6 @@ source $::env(PROJECT_DIR)/flow/port_skew.tcl
 balance_port_clocks tree {estimate_parasitics -placement}
 write_db $::env(RESULTS_DIR)/4_1_ports.odb
 
-# GATE ENABLES
-source $::env(PROJECT_DIR)/flow/gate_enables.tcl
-pull_enable_launchers 500 120
-estimate_parasitics -placement
-
 repair_timing_helper -setup
 write_db $::env(RESULTS_DIR)/4_1_setup.odb
 
