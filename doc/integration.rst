@@ -149,7 +149,7 @@ Clocks
 ``make clock-report`` runs ``scripts/clock_report.tcl`` on a database,
 one corner per session, and gives the arrival at every register clock pin
 and at the port registers. No signed-off layout exists yet. The latest
-figures are from the end of run 018's tree stage (flow at 37caed0), with
+figures are from the end of run 018's second tree stage (flow at c3e08db), with
 placement parasitics, so routing will add to them:
 
 .. list-table::
@@ -161,12 +161,12 @@ placement parasitics, so routing will add to them:
      - Farthest port register from the mean
    * - ``clk``, SS
      - 28,947
-     - 449.1 / 513.9 / 598.3 ps
-     - 36.0 ps
+     - 449.1 / 513.8 / 598.3 ps
+     - 26.5 ps
    * - ``clk``, FF
      - 28,947
      - 287.1 / 319.4 / 384.0 ps
-     - 27.1 ps
+     - 27.0 ps
    * - ``pclk``, SS
      - 322
      - 243.0 / 251.0 / 271.5 ps

@@ -66,27 +66,48 @@ fed from earlier nets:
 Setup repair then changed the tree. It swapped 16 clock buffers to SLVT
 (among them ``clkbuf_0_clk`` and eight delay buffers) while it worked on
 the gate enables, the mean arrival at SS moved from 537.0 to 513.9 ps, and
-free port registers of the HARQ output FIFO were left 36.0 ps late. The second balance after setup
-repair answers that. It was added after our run and has not yet been run
-in a whole tree stage.
+free port registers of the HARQ output FIFO were left 36.0 ps late. The
+balance now runs again after setup repair:
 
-==========================================  ==================  ==================
-Figure                                      Run 016             Run 018
-==========================================  ==================  ==================
-Port registers, farthest from mean, SS      61.4 ps             21.5 ps
-Port registers, farthest from mean, FF      62.2 ps             22.6 ps
-Port register spread, SS / FF               94.6 / 76.5 ps      41.2 / 38.6 ps
-All-register spread, SS / FF                162.3 / 118.7 ps    137.2 / 94.0 ps
-Failing setup endpoints before repair       6,878               4,860
-Setup WNS at the end of the stage           -181.10 ps          -175.62 ps
-Failing hold endpoints before repair        4,438               4,422
-Hold buffers                                9,761               9,297
-Port registers at the end, SS / FF          not measured        36.0 / 27.1 ps
-==========================================  ==================  ==================
+.. code-block:: text
 
-The first four rows are taken after the balance and before repair
-(``4_1_ports.odb``), the others from the stage's own log and from the
-final tree database. Run 018's stage (flow at 37caed0) took 21 minutes.
+   port_skew setup pass 0: mean 513.9 ps, 830 port registers from -29.8 to +36.0 ps, 7 early, 34 late
+   port_skew: clknet_1_1__leaf_icg_split_net_487 is late by 26.3 ps and has no earlier net within 30 um
+   port_skew setup pass 1: mean 513.8 ps, 830 port registers from -19.0 to +26.5 ps, 0 early, 26 late
+
+The 26 registers left at +26.3 ps sit on two leaves below one clock gate
+(``icg_split_487``), whose branch has no earlier net nearby.
+
+We ran the tree stage three times on run 016's placement. The first had
+the balance after the tree only (flow at 37caed0). The second added the
+balance after setup repair and the HB cells for hold repair (see "Hold
+buffers"), and is the flow as committed (run at c3e08db). The third added the
+move of gate-enable launch registers (see "Clock-gate enables"), which was
+then taken out again (05451bc).
+
+=======================================  =================  =================  =================  =================
+Figure                                   Run 016            Run 018 1st        Run 018 2nd        Run 018 3rd
+=======================================  =================  =================  =================  =================
+Farthest port register, tree, SS / FF    61.4 / 62.2        21.5 / 22.6        21.5 / 22.6        21.5 / 22.6
+Farthest port register, end, SS / FF     84.6 / 68.9        36.0 / 27.1        26.5 / 27.0        not measured
+Port register spread, end, SS / FF       105.6 / 79.4       65.8 / 46.2        45.5 / 37.0        not measured
+All-register spread, end, SS / FF        174.5 / 121.6      149.3 / 96.9       149.3 / 96.9       not measured
+Failing setup endpoints before repair    6,878              4,860              4,860              4,782
+Setup WNS after setup repair             -181.08            -175.13            -175.13            -178.42
+Failing hold endpoints before repair     4,438              4,422              4,428              4,434
+Hold cells inserted                      9,761              9,297              2,760              2,770
+Setup / hold WNS at the end              -181.10 / +1.94    -175.62 / +1.94    -175.62 / +4.75    -178.78 / +4.75
+Worst gate enable at the end             -181.1             not measured       -175.6             not measured
+=======================================  =================  =================  =================  =================
+
+Slack and arrivals are in ps. Rows marked "tree" are taken after the first
+balance and before repair (``4_1_ports.odb``, and ``4_1_tree.odb`` for
+run 016), rows marked "end" from the stage's final database with ``make
+clock-report``, and the others from the stage's log. Each of our stages
+took about 22 minutes at 3 threads, with 3.0 to 3.2 GB. Run 016's port
+registers ended 84.6 ps from the mean at SS, more than on its tree,
+because setup repair moved the mean and nothing moved them back. The
+sign-off check read 69.8 ps on the routed run 014.
 
 Hold buffers
 ------------
@@ -127,20 +148,21 @@ Unrepaired setup paths do not block hold repair, since allowing setup
 violations changed nothing. The count is set by the cell, because the
 platform's ``*xp*`` pattern in ``DONT_USE_CELLS`` bars the HB delay cells
 and leaves the plain buffers. The tree stage now frees ``HB1xp67`` to
-``HB4xp67`` for its hold repair. The ECO sets no dont-use list, so it could
-already use them. We have not found
-why run 015 needed twice run 013's count, since neither database exists on
-this machine any more. Run 011 needed 8,058, so the count has varied by
-that much between trees before.
+``HB4xp67`` for its hold repair, and in run 018's second stage it inserted
+2,760 cells where the first inserted 9,297. The ECO sets no dont-use list,
+so it could already use them.
+
+We have not found why run 015 needed twice run 013's count, since neither
+database exists on this machine any more. Run 011 needed 8,058, so the
+count has varied by that much between trees before.
 
 Clock-gate enables
 ------------------
 
 At SS every clock gate is clocked 57 to 152 ps ahead of its own registers
 (68.6 ps on average), since its own cell and the buffers below it come
-between. The worst
-enables start at registers that are themselves late. At the end of the
-stage of run 016:
+between. The worst enables start at registers that are themselves late.
+At the end of the stage of run 016:
 
 .. code-block:: text
 
@@ -150,29 +172,42 @@ stage of run 016:
 
 The mean arrival there is 514.2 ps, so these enables lose 100 to 173 ps to
 the clock alone. The RTL at 981a33e drives the core reset from eleven
-registers in place of ``u_core_reset.rst_reg``, and this run does not
-include it. We propose to clock their launch registers early, where
-their own inputs have the slack. ``flow/gate_enables.tcl`` moves each
-launch register of a failing enable to a clock net within 25 um, on its own
-branch, clocked up to 120 ps earlier. On run 018's balanced tree it moved
-8 of 12 such registers (``runs/018_enable_trial.tcl``). Setup TNS before
-repair went from -458.1 to -379.9 ns and the failing endpoints from 4,860
-to 3,503. At iteration 120 of setup repair the worst slack was -183.4 ps
-against -204.6 ps at that iteration in run 018's stage. The trial was
-ended there by a termination signal while the machine's memory was nearly
-full, and the procedure is not part of the flow.
+registers in place of ``u_core_reset.rst_reg``, and our runs do not
+include it.
+
+We propose to clock the launch registers early where their own inputs
+have the slack. ``flow/gate_enables.tcl`` moves each launch register of a
+failing enable to a clock net within 25 um, on its own branch, clocked up
+to 120 ps earlier. Two measurements:
+
+- A trial on the first stage's balanced tree (``runs/018_enable_trial.tcl``)
+  moved 8 of 12 launch registers, among them ``u_core_reset.rst_reg`` and
+  ``u_hout_fifo.at_threshold_reg``. Setup repair then ended at -150.85 ps,
+  with 2,187 endpoints failing by -113.9 ns in all, against -175.13 ps,
+  3,936 and -211.4 ns without the move.
+- In run 018's third stage those two were left in place, since they are
+  port registers and the balance holds them near the mean. The other six
+  moved, and setup repair ended at -178.42 ps, 3,778 endpoints and
+  -170.4 ns.
+
+Without the two port registers the move gains total slack but not the
+worst path, so it was taken out of the flow again. With the reset split in
+the RTL at 981a33e, the launch registers of the worst enables change, and
+the trial should be repeated on that netlist.
 
 Not checked
 -----------
 
-- The whole tree stage with the second balance and the HB cells has not
-  been run, so its port skew, hold count and slack are not known.
+- The third stage's final database was not read with ``make
+  clock-report``.
 - ``make clock-report`` was run on tree databases with placement
   estimates only. Reading a SPEF (``CLOCK_SPEF``) has not been tried, and no
   routed database of this flow exists.
 - The ECO's two balance calls have not run.
 - The sign-off clocks check has not been run on any of these databases.
   Its slew item needs a routed layout.
+- Slew and capacitance on the nets that the HB cells drive were not
+  checked.
 - ``make clock-report-bad`` failed as planned on run 016's tree with the
   clock port cut off (``FAIL clock_report: clk reaches no register clock
   pin at the slow corner``).
