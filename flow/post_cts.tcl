@@ -119,8 +119,8 @@ write_db $::env(RESULTS_DIR)/4_1_setup.odb
 balance_port_clocks setup {estimate_parasitics -placement}
 
 # Hold repair may use the HB delay cells, which the platform's *xp* pattern
-# bars. On run 018's tree it then needed 3,215 cells in place of 9,761
-# BUFx2, for the same setup and hold slack.
+# bars. On run 018's tree it then placed 4,541 HB4xp67 in place of 9,297
+# BUFx2, for 0.9% more cell area instead of 1.4% and the same setup slack.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
 detailed_placement

@@ -95,7 +95,7 @@ All-register spread, end, SS / FF        174.5 / 121.6      149.3 / 96.9       1
 Failing setup endpoints before repair    6,878              4,860              4,860              4,782
 Setup WNS after setup repair             -181.08            -175.13            -175.13            -178.42
 Failing hold endpoints before repair     4,438              4,422              4,428              4,434
-Hold cells inserted                      9,761              9,297              2,760              2,770
+Hold cells in the database               9,761              9,297              4,542              4,560
 Setup / hold WNS at the end              -181.10 / +1.94    -175.62 / +1.94    -175.62 / +4.75    -178.78 / +4.75
 Worst gate enable at the end             -181.1             not measured       -175.6             not measured
 =======================================  =================  =================  =================  =================
@@ -137,7 +137,7 @@ Two trials of hold repair alone on run 016's ``4_1_setup.odb``
 (``runs/018_hold_trial.tcl``):
 
 =======================================  ==============  ============  ===========
-Hold repair                              Cells inserted  Hold WNS      Setup WNS
+Hold repair                              Insertions      Hold WNS      Setup WNS
 =======================================  ==============  ============  ===========
 Run 016's tree stage                     9,761           +1.94 ps      -181.10 ps
 Setup violations allowed                 9,936           +5.00 ps      -181.08 ps
@@ -148,9 +148,15 @@ Unrepaired setup paths do not block hold repair, since allowing setup
 violations changed nothing. The count is set by the cell, because the
 platform's ``*xp*`` pattern in ``DONT_USE_CELLS`` bars the HB delay cells
 and leaves the plain buffers. The tree stage now frees ``HB1xp67`` to
-``HB4xp67`` for its hold repair, and in run 018's second stage it inserted
-2,760 cells where the first inserted 9,297. The ECO sets no dont-use list,
-so it could already use them.
+``HB4xp67`` for its hold repair. In run 018's second stage it placed
+4,541 ``HB4xp67`` and one ``BUFx2``, where the first stage placed 9,297
+``BUFx2``, and the repair added 0.9% to the cell area instead of 1.4%.
+Hold repair's own message counts 2,760 insertions there, and the trial's
+3,215 is of that kind. Slew and capacitance misses at SS did not change
+with them (1,559 in the second stage's database, 1,553 in run 016's, by
+``runs/018_electrical.tcl``). Most of them are scan inputs, up to 833 ps
+against the 320 ps limit, in both. The ECO sets no dont-use list, so it
+could already use the HB cells.
 
 We have not found why run 015 needed twice run 013's count, since neither
 database exists on this machine any more. Run 011 needed 8,058, so the
@@ -206,8 +212,6 @@ Not checked
 - The ECO's two balance calls have not run.
 - The sign-off clocks check has not been run on any of these databases.
   Its slew item needs a routed layout.
-- Slew and capacitance on the nets that the HB cells drive were not
-  checked.
 - ``make clock-report-bad`` failed as planned on run 016's tree with the
   clock port cut off (``FAIL clock_report: clk reaches no register clock
   pin at the slow corner``).

@@ -29,7 +29,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 015_cts,c4f14ec,cts,-154.14,,0.35,,,,,flow at ded2e87: setup repair on the worst path only and no last gasp (352 s); 2175 failing endpoints; 11252 hold buffers (5225 in run 013)
 015_global_routing,c4f14ec,global route,,,,0,,,27.17,M2 0.60 M3 0.45 M5-M7 0.15: M2 demand down 41%; 1778287 um of wire; 1563020 vias; usage in the utilization column
 018_cts,31a8663,cts,-175.62,,1.94,,,,,flow at 37caed0 on run 016's placement (flow at dbf2f5b): port registers balanced after the tree; farthest port register 61.4 to 21.5 ps at SS and 62.2 to 22.6 ps at FF before repair and 36.0 / 27.1 ps at the end; 9297 hold buffers (9761 in run 016 on the same tree without the balance)
-018_hold_trial,31a8663,cts (hold repair only),-181.08,-445121,5.00,,,,,run 016's 4_1_setup.odb with the HB delay cells freed: 3215 hold cells against 9761 in run 016; with setup violations allowed instead 9936
+018_hold_trial,31a8663,cts (hold repair only),-181.08,-445121,5.00,,,,,run 016's 4_1_setup.odb with the HB delay cells freed: 3215 hold insertions against 9761 in run 016; with setup violations allowed instead 9936
 018_enable_trial,31a8663,cts (setup repair only),-150.85,-113924,,,,,,run 018's first 4_1_ports.odb: 8 of 12 launch registers of failing gate enables (core reset and at_threshold among them) moved to earlier clock nets; 2187 endpoints failing after setup repair against 3936
-018_cts_second,31a8663,cts,-175.62,,4.75,,,,,flow at c3e08db: balance again after setup repair and HB delay cells for hold; farthest port register 26.5 ps at SS and 27.0 ps at FF at the end; 2760 hold cells
+018_cts_second,31a8663,cts,-175.62,,4.75,,,,,flow at c3e08db: balance again after setup repair and HB delay cells for hold; farthest port register 26.5 ps at SS and 27.0 ps at FF at the end; 4541 HB4xp67 as hold cells (9297 BUFx2 in 018_cts)
 018_cts_third,31a8663,cts,-178.78,,4.75,,,,,flow at 05451bc: gate-enable launch registers moved ahead of setup repair (6 of 10; port registers stay); setup repair -178.42 ps against -175.13; taken out again
