@@ -109,6 +109,19 @@ registers ended 84.6 ps from the mean at SS, more than on its tree,
 because setup repair moved the mean and nothing moved them back. The
 sign-off check read 69.8 ps on the routed run 014.
 
+Clock slew
+----------
+
+Sign-off allows 60 ps at clock pins at TT. The balance buffers keep to it:
+their 147 clock pins reach at most 45.2 ps at TT in the second stage's
+database (``runs/018_clock_slew.tcl``, placement parasitics). The tree
+itself does not. 478 clock pins are over 60 ps at TT there, and 479 in run
+016's, up to 211.9 ps at ``u_decoder.u_check.in_placed[65]_reg/CLK``. They
+hang on ``BUFx12f`` leaves with 6 to 17 loads, which points to long leaf
+wires rather than load counts. So the slew item of run 014 (354.7 ps) is
+not only a fault of its dirty route, and the tree's leaf size or diameter
+must change as well. We have not tried that.
+
 Hold buffers
 ------------
 
@@ -210,8 +223,8 @@ Not checked
   estimates only. Reading a SPEF (``CLOCK_SPEF``) has not been tried, and no
   routed database of this flow exists.
 - The ECO's two balance calls have not run.
-- The sign-off clocks check has not been run on any of these databases.
-  Its slew item needs a routed layout.
+- The sign-off clocks check has not been run on any of these databases,
+  since it needs a routed layout.
 - ``make clock-report-bad`` failed as planned on run 016's tree with the
   clock port cut off (``FAIL clock_report: clk reaches no register clock
   pin at the slow corner``).
