@@ -163,6 +163,10 @@ placement parasitics, so routing will add to them:
      - 28,947
      - 449.1 / 513.8 / 598.3 ps
      - 26.5 ps
+   * - ``clk``, TT
+     - 28,947
+     - 344.6 / 388.0 / 459.7 ps
+     - 25.3 ps
    * - ``clk``, FF
      - 28,947
      - 287.1 / 319.4 / 384.0 ps
@@ -171,6 +175,10 @@ placement parasitics, so routing will add to them:
      - 322
      - 243.0 / 251.0 / 271.5 ps
      - 8.0 ps
+   * - ``pclk``, TT
+     - 322
+     - 182.0 / 187.5 / 206.9 ps
+     - 5.5 ps
    * - ``pclk``, FF
      - 322
      - 147.7 / 151.9 / 170.7 ps

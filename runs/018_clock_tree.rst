@@ -100,6 +100,8 @@ Setup / hold WNS at the end              -181.10 / +1.94    -175.62 / +1.94    -
 Worst gate enable at the end             -181.1             not measured       -175.6             not measured
 =======================================  =================  =================  =================  =================
 
+At TT the second stage's port registers end at most 25.3 ps from the mean.
+
 Slack and arrivals are in ps. Rows marked "tree" are taken after the first
 balance and before repair (``4_1_ports.odb``, and ``4_1_tree.odb`` for
 run 016), rows marked "end" from the stage's final database with ``make

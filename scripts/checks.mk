@@ -53,8 +53,9 @@ check-vt-bad:
 
 # CLOCK REPORT
 # Clock arrivals at every register and at the port registers, one corner a
-# session. The figures go into the integration notes, and sign-off judges
-# the skew. Without CLOCK_SPEF the wires are estimated from placement.
+# session (SS, TT, FF). The figures go into the integration notes, and
+# sign-off judges the skew. Without CLOCK_SPEF the wires are estimated from
+# placement.
 CLOCK_DB   ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULTS)/4_cts.odb))
 CLOCK_SPEF ?=
 CLOCK_RUN   = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl NUM_CORES=$(CHECK_THREADS)
@@ -63,7 +64,7 @@ CLOCK_RUN   = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl NUM
 
 clock-report:
 	@mkdir -p $(CHECK_OUT)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(CLOCK_RUN) CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_CORNER=$$corner \
 	    RUN_LOG_NAME_STEM=clock_report_$$corner | tee $(CHECK_OUT)/clock_$$corner.txt; \
 	done

@@ -11,7 +11,7 @@ foreach name {CLOCK_DB CLOCK_CORNER} {
 set database $::env(CLOCK_DB)
 set corner $::env(CLOCK_CORNER)
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-if {$corner ni {slow fast}} {
+if {$corner ni {slow fast typical}} {
   fail "unknown corner $corner"
 }
 foreach input [list $database $spef] {
@@ -21,10 +21,16 @@ foreach input [list $database $spef] {
 }
 
 # ONE CORNER
-# Each corner is loaded in a session of its own, as at sign-off.
+# Each corner is loaded in a session of its own, as at sign-off. The flow
+# lists no typical views, so they are the slow list's files renamed.
 source $::env(PROJECT_DIR)/flow/port_skew.tcl
 define_corners $corner
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+  set libraries [lmap library $::env(SLOW_LIB_FILES) {regsub {_SS_} $library {_TT_}}]
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
   read_liberty -corner $corner $library
 }
 read_db $database
