@@ -22,14 +22,15 @@ all registers of its clock, at every corner, and allows 47.06 ps (5% of
    clock_report slow clk: all registers   28947 pins  min  461.0  mean  537.2  max  623.3 ps  spread 162.3 ps
    clock_report slow clk: port registers    830 pins  min  504.0  mean  534.1  max  598.6 ps  spread  94.6 ps
    clock_report slow clk: port skew (max-min) 94.6 ps, farthest from the all-register mean 61.4 ps, port mean -3.1 ps from it
-     u_llr_port.taken_last_reg/CLK     598.6    +61.4  BUFx12f x19 (clkbuf_leaf_20_clk_regs)
-     u_desc_port.ready_reg/CLK         597.8    +60.6  BUFx12f x19 (clkbuf_leaf_23_clk_regs)
+     u_llr_port.taken_last_reg/CLK                                   598.6    +61.4  BUFx12f x19 (clkbuf_leaf_20_clk_regs)
+     u_hin_port.count[0]_reg/CLK                                     598.1    +60.9  BUFx12f x19 (clkbuf_leaf_22_clk_regs)
+     u_desc_port.write_index_reg/CLK                                 597.9    +60.7  BUFx12f x19 (clkbuf_leaf_23_clk_regs)
 
 The late ones are free registers of the west stream ports (descriptor, LLR
-and HARQ input) and of the decoder and HARQ output FIFOs. The tree builder
+and HARQ input) and of the decoder output FIFO. The tree builder
 puts them in small leaves at the die edge, and drives those leaves from a
 level-4 buffer through 120 to 140 um of unbuffered wire. For
-``u_desc_port.ready_reg`` the leaf buffer sits at (13.4, 162.8) and its
+``u_desc_port.write_index_reg`` the leaf buffer sits at (13.4, 162.8) and its
 driver ``clkbuf_4_1_0_clk_regs`` at (119.8, 128.2). That one stage takes
 133 ps at SS, where the other stages take 18 to 32 ps. The early port
 registers (117 of them beyond -20 ps) are all gated. Gated registers with
@@ -38,8 +39,8 @@ registers have 18 or 19 and average 537 to 546 ps.
 
 Gating is not the cause. Of 28,947 register clock pins, 27,019 are behind
 a clock gate, and at SS the gated registers average 536.6 ps against
-546.4 ps for the free ones, so the tree builder's delay chains balance the
-two sides well. Only the free edge leaves stand out.
+546.4 ps for the free ones, so the two sides are balanced to within 10 ps
+on average. Only the free edge leaves stand out.
 
 The fix is in ``flow/port_skew.tcl``, which the tree stage runs after the
 tree (before setup repair) and again after setup repair, and the ECO runs
