@@ -145,7 +145,7 @@ SRAM address                51         -50.8 ps     -1.5 ns
 Scan hops are a small part. Of 28,932 hops, 23,971 stay on one leaf, and
 only 92 capture more than 30 ps after their launch (340 at SS). The chains
 as ordered by ``flow/scan_restitch.tcl`` are therefore not the main cause.
-The register-to-register D misses come from leaf-to-leaf skew (capture on
+The register-to-register D misses come with leaf-to-leaf skew (capture on
 average 23 ps after launch at FF), and 594 D misses start at ports and
 SRAMs.
 
@@ -170,8 +170,8 @@ and leaves the plain buffers. The tree stage now frees ``HB1xp67`` to
 Hold repair's own message counts 2,760 insertions there, and the trial's
 3,215 is of that kind. Slew and capacitance misses at SS did not change
 with them (1,559 in the second stage's database, 1,553 in run 016's, by
-``runs/018_electrical.tcl``). Most of them are scan inputs, up to 833 ps
-against the 320 ps limit, in both. The ECO sets no dont-use list, so it
+``runs/018_electrical.tcl``). The largest groups are 452 scan inputs, up
+to 833 ps against the 320 ps limit, and 405 register outputs. The ECO sets no dont-use list, so it
 could already use the HB cells.
 
 We have not found why run 015 needed twice run 013's count, since neither
