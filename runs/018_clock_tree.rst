@@ -225,7 +225,11 @@ Not checked
 - ``make clock-report`` was run on tree databases with placement
   estimates only. Reading a SPEF (``CLOCK_SPEF``) has not been tried, and no
   routed database of this flow exists.
-- The ECO's two balance calls have not run.
+- The ECO has not run with the balance. Called as the ECO calls it, with
+  no parasitic refresh between passes, on run 016's tree it took three
+  passes to -18.2..+22.7 ps (22 buffers, 9 leaves moved), and a fresh
+  placement estimate then read -8.9..+21.5 ps, since the new nets are timed
+  by their pin loads alone.
 - The sign-off clocks check has not been run on any of these databases,
   since it needs a routed layout.
 - ``make clock-report-bad`` failed as planned on run 016's tree with the
