@@ -131,7 +131,7 @@ Hold buffers
 Run 015 needed 11,252 hold buffers where run 013 had needed 5,225, for a
 similar count of failing endpoints (4,957 and 4,545). Run 016 needed 9,761
 for 4,438, about 2.2 a failing endpoint. At FF, one corner loaded, the
-misses before repair are:
+misses on run 016's tree before repair are (``runs/018_clock_paths.tcl``):
 
 ==========================  =========  ===========  ===========
 Endpoint pin                Misses     Worst        Total
@@ -182,8 +182,8 @@ Clock-gate enables
 ------------------
 
 At SS every clock gate is clocked 57 to 152 ps ahead of its own registers
-(68.6 ps on average), since its own cell and the buffers below it come
-between. The worst enables start at registers that are themselves late.
+(68.6 ps on average, by ``runs/018_clock_paths.tcl``), since its own cell
+and the buffers below it come between. The worst enables start at registers that are themselves late.
 At the end of the stage of run 016:
 
 .. code-block:: text
