@@ -104,7 +104,7 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # PORT REGISTER CLOCKS
 # Sign-off holds every port register within 47 ps of the mean arrival, and
-# the tree builder leaves some 70 ps off it.
+# the tree builder clocks its free edge leaves about 60 ps late.
 source $::env(PROJECT_DIR)/flow/port_skew.tcl
 balance_port_clocks tree {estimate_parasitics -placement}
 write_db $::env(RESULTS_DIR)/4_1_ports.odb
