@@ -22,14 +22,15 @@ all registers of its clock, at every corner, and allows 47.06 ps (5% of
    clock_report slow clk: all registers   28947 pins  min  461.0  mean  537.2  max  623.3 ps  spread 162.3 ps
    clock_report slow clk: port registers    830 pins  min  504.0  mean  534.1  max  598.6 ps  spread  94.6 ps
    clock_report slow clk: port skew (max-min) 94.6 ps, farthest from the all-register mean 61.4 ps, port mean -3.1 ps from it
-     u_llr_port.taken_last_reg/CLK     598.6    +61.4  BUFx12f x19 (clkbuf_leaf_20_clk_regs)
-     u_desc_port.ready_reg/CLK         597.8    +60.6  BUFx12f x19 (clkbuf_leaf_23_clk_regs)
+     u_llr_port.taken_last_reg/CLK                                   598.6    +61.4  BUFx12f x19 (clkbuf_leaf_20_clk_regs)
+     u_hin_port.count[0]_reg/CLK                                     598.1    +60.9  BUFx12f x19 (clkbuf_leaf_22_clk_regs)
+     u_desc_port.write_index_reg/CLK                                 597.9    +60.7  BUFx12f x19 (clkbuf_leaf_23_clk_regs)
 
 The late ones are free registers of the west stream ports (descriptor, LLR
-and HARQ input) and of the decoder and HARQ output FIFOs. The tree builder
+and HARQ input) and of the decoder output FIFO. The tree builder
 puts them in small leaves at the die edge, and drives those leaves from a
 level-4 buffer through 120 to 140 um of unbuffered wire. For
-``u_desc_port.ready_reg`` the leaf buffer sits at (13.4, 162.8) and its
+``u_desc_port.write_index_reg`` the leaf buffer sits at (13.4, 162.8) and its
 driver ``clkbuf_4_1_0_clk_regs`` at (119.8, 128.2). That one stage takes
 133 ps at SS, where the other stages take 18 to 32 ps. The early port
 registers (117 of them beyond -20 ps) are all gated. Gated registers with
@@ -38,8 +39,8 @@ registers have 18 or 19 and average 537 to 546 ps.
 
 Gating is not the cause. Of 28,947 register clock pins, 27,019 are behind
 a clock gate, and at SS the gated registers average 536.6 ps against
-546.4 ps for the free ones, so the tree builder's delay chains balance the
-two sides well. Only the free edge leaves stand out.
+546.4 ps for the free ones, so the two sides are balanced to within 10 ps
+on average. Only the free edge leaves stand out.
 
 The fix is in ``flow/port_skew.tcl``, which the tree stage runs after the
 tree (before setup repair) and again after setup repair, and the ECO runs
@@ -100,6 +101,8 @@ Setup / hold WNS at the end              -181.10 / +1.94    -175.62 / +1.94    -
 Worst gate enable at the end             -181.1             not measured       -175.6             not measured
 =======================================  =================  =================  =================  =================
 
+At TT the second stage's port registers end at most 25.3 ps from the mean.
+
 Slack and arrivals are in ps. Rows marked "tree" are taken after the first
 balance and before repair (``4_1_ports.odb``, and ``4_1_tree.odb`` for
 run 016), rows marked "end" from the stage's final database with ``make
@@ -109,13 +112,26 @@ registers ended 84.6 ps from the mean at SS, more than on its tree,
 because setup repair moved the mean and nothing moved them back. The
 sign-off check read 69.8 ps on the routed run 014.
 
+Clock slew
+----------
+
+Sign-off allows 60 ps at clock pins at TT. The balance buffers keep to it:
+their 147 clock pins reach at most 45.2 ps at TT in the second stage's
+database (``runs/018_clock_slew.tcl``, placement parasitics). The tree
+itself does not. 478 clock pins are over 60 ps at TT there, and 479 in run
+016's, up to 211.9 ps at ``u_decoder.u_check.in_placed[65]_reg/CLK``. They
+hang on ``BUFx12f`` leaves with 6 to 17 loads, which points to long leaf
+wires rather than load counts. So the slew item of run 014 (354.7 ps) is
+not only a fault of its dirty route, and the tree's leaf size or diameter
+must change as well. We have not tried that.
+
 Hold buffers
 ------------
 
 Run 015 needed 11,252 hold buffers where run 013 had needed 5,225, for a
 similar count of failing endpoints (4,957 and 4,545). Run 016 needed 9,761
 for 4,438, about 2.2 a failing endpoint. At FF, one corner loaded, the
-misses before repair are:
+misses on run 016's tree before repair are (``runs/018_clock_paths.tcl``):
 
 ==========================  =========  ===========  ===========
 Endpoint pin                Misses     Worst        Total
@@ -129,7 +145,7 @@ SRAM address                51         -50.8 ps     -1.5 ns
 Scan hops are a small part. Of 28,932 hops, 23,971 stay on one leaf, and
 only 92 capture more than 30 ps after their launch (340 at SS). The chains
 as ordered by ``flow/scan_restitch.tcl`` are therefore not the main cause.
-The register-to-register D misses come from leaf-to-leaf skew (capture on
+The register-to-register D misses come with leaf-to-leaf skew (capture on
 average 23 ps after launch at FF), and 594 D misses start at ports and
 SRAMs.
 
@@ -154,8 +170,8 @@ and leaves the plain buffers. The tree stage now frees ``HB1xp67`` to
 Hold repair's own message counts 2,760 insertions there, and the trial's
 3,215 is of that kind. Slew and capacitance misses at SS did not change
 with them (1,559 in the second stage's database, 1,553 in run 016's, by
-``runs/018_electrical.tcl``). Most of them are scan inputs, up to 833 ps
-against the 320 ps limit, in both. The ECO sets no dont-use list, so it
+``runs/018_electrical.tcl``). The largest groups are 452 scan inputs, up
+to 833 ps against the 320 ps limit, and 405 register outputs. The ECO sets no dont-use list, so it
 could already use the HB cells.
 
 We have not found why run 015 needed twice run 013's count, since neither
@@ -166,8 +182,8 @@ Clock-gate enables
 ------------------
 
 At SS every clock gate is clocked 57 to 152 ps ahead of its own registers
-(68.6 ps on average), since its own cell and the buffers below it come
-between. The worst enables start at registers that are themselves late.
+(68.6 ps on average, by ``runs/018_clock_paths.tcl``), since its own cell
+and the buffers below it come between. The worst enables start at registers that are themselves late.
 At the end of the stage of run 016:
 
 .. code-block:: text
@@ -209,9 +225,13 @@ Not checked
 - ``make clock-report`` was run on tree databases with placement
   estimates only. Reading a SPEF (``CLOCK_SPEF``) has not been tried, and no
   routed database of this flow exists.
-- The ECO's two balance calls have not run.
-- The sign-off clocks check has not been run on any of these databases.
-  Its slew item needs a routed layout.
+- The ECO has not run with the balance. Called as the ECO calls it, with
+  no parasitic refresh between passes, on run 016's tree it took three
+  passes to -18.2..+22.7 ps (22 buffers, 9 leaves moved), and a fresh
+  placement estimate then read -8.9..+21.5 ps, since the new nets are timed
+  by their pin loads alone.
+- The sign-off clocks check has not been run on any of these databases,
+  since it needs a routed layout.
 - ``make clock-report-bad`` failed as planned on run 016's tree with the
   clock port cut off (``FAIL clock_report: clk reaches no register clock
   pin at the slow corner``).
