@@ -86,11 +86,18 @@ if {[sta::worst_slack_cmd max] < 0} {
   slvt_swap 20 20000
   summary slvt
 }
+# Setup repair works on the worst path only, as in the tree stage. Over
+# every endpoint it ran for over half an hour on run 016's route without
+# ending, and in run 015's tree it stalled on clock-gate enables.
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
-    -max_passes 1000
+    -repair_tns 0 -skip_last_gasp -verbose
   balance_port_clocks eco_setup
 }
+
+# The HB delay cells are barred by the platform's *xp* pattern, and hold
+# repair needs a third as many of them as of plain buffers.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
