@@ -1,0 +1,66 @@
+Copies of the core reset, port-register balance and HB hold cells (run 017)
+==========================================================================
+
+Run 017 built the RTL of commit 981a33e (the core reset leaves its
+synchronizer from eleven equal registers) with the flow at 041c1a9 (run
+016's grid and padding, the port-register balance of run 018 after the tree
+and after setup repair, and the HB delay cells freed for hold repair), from
+an empty build: synthesis and placement at 4 threads, the tree stage at 4,
+routing at 8.
+
+Function checks on the RTL
+--------------------------
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 520 s
+   PASS  coverage     3 of 3 items passed, 549 s      (lines 97.99%, branches 96.61%)
+   PASS  mutants      2 of 2 items passed, 1703 s     (26 of 30, 17 of 20; same seven survivors as run 016)
+   PASS reset-x: no unknown control output; core_first 5126 clk and 660 pclk cycles,
+     apb_first 3446 clk and 966 pclk cycles, 4 Icarus workarounds, 37 s
+   FAIL  rtl          7 of 8 items passed, 1006 s
+         fail pending/*: nothing fails under the pending row onaway_ldpc:rtl: remove the row
+         note: not a full proof: 6 of 89144 compare points rest on 20000 random cycles
+
+The ``rtl`` check ran on the synthesized netlist (``1_synth.odb``) through a
+scratch copy of the configuration. Every compare item passed. It fails only
+because the pending row, written for run 014's final netlist, has nothing
+under it on this netlist. The row stays until a final netlist of the
+current flow has been checked.
+
+Tree stage
+----------
+
+=====================================  ==================  ==================
+Figure                                 Run 016             Run 017
+=====================================  ==================  ==================
+Cells after synthesis                  125,011             125,031
+Legalized HPWL                         1,121,462 um        1,134,292 um
+Setup WNS before repair                -407.2 ps, 6,878    -403.3 ps, 2,411
+Setup WNS after worst-path repair      -181.1 ps, 6,329    -134.2 ps, 1,365
+Setup TNS after repair (endpoints)     -443.0 ns           -37.8 ns
+Hold endpoints before repair           4,438               4,355
+Hold cells inserted                    9,761 BUFx2         4,762 (HB cells)
+Port registers from the mean, SS       not balanced        -20.0 to +26.6 ps
+Tree stage time                        16 min (8 threads)  21.6 min (4)
+=====================================  ==================  ==================
+
+.. code-block:: text
+
+   port_skew tree pass 0: mean 501.9 ps, 830 port registers from -23.9 to +56.9 ps, 78 early, 20 late
+   port_skew tree pass 3: mean 501.8 ps, 830 port registers from -15.2 to +20.6 ps, 0 early, 0 late
+   [INFO RSZ-0094] Found 2411 endpoints with setup violations.
+       0* | ... | -403.316 |   -33620.1 |  -247635.4 |   2411 | icg_split_249/ENA
+    final | ... | -134.203 |    -7460.9 |   -37801.9 |   1365 | icg_split_506/ENA
+   port_skew setup pass 3: mean 484.4 ps, 830 port registers from -20.0 to +26.6 ps, 0 early, 15 late
+   [INFO RSZ-0032] Inserted 4762 hold buffers.
+
+The copies of the reset took the reset paths off the top of the list and
+cut the failing endpoints after repair from 6,329 to 1,365. The worst path
+is now a clock-gate enable again.
+
+Global routing
+--------------
+
+No overflow, 28.26% of the resources, 1,849,696 um of wire and 1,469,700
+vias.
