@@ -64,3 +64,43 @@ Global routing
 
 No overflow, 28.26% of the resources, 1,849,696 um of wire and 1,469,700
 vias.
+
+Detailed routing
+----------------
+
+The first pass at 8 threads took 71 minutes and left 39,802 violations,
+with the same mix as run 016 (peak 44.4 GB). The first repair iteration
+then ran at about 13 minutes for each tenth of the die:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 39802.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0   1517      0    174      0    276      0     61      0     21
+   Metal Spacing      511    829      0    924      0   1016      0    853      0     71
+   Recheck             40   7395      0   4591      0   1479      0    335      0     24
+   Short                0   2177     75    405     10    611    186    683      5     96
+   eolKeepOut           0  11247      0    704      0   1321      0    234      0     63
+   [INFO DRT-0267] cpu time = 08:58:14, elapsed time = 01:10:59, memory = 41523.96 (MB), peak = 44414.85 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 39802 violations.
+       elapsed time = 00:12:58, memory = 43308.68 (MB).
+       Completing 20% with 30960 violations.
+       elapsed time = 00:25:49, memory = 44885.93 (MB).
+       Completing 30% with 29024 violations.
+       elapsed time = 00:34:24, memory = 44927.73 (MB).
+
+At that pace one repair iteration takes about two hours, and the count
+fell by 27% over the first 30% of it. The route was stopped there, at
+15:09, to leave the machine's memory to CI and the ECO trial: with the
+router at 45 GB nothing else fits on the 47 GB machine, and no route of
+this size can finish its repair within a working session at this speed.
+The first pass's database is kept as the router's snapshot
+(``drt_snapshots/drt_iter0.odb``).
+
+Not done
+--------
+
+- No route finished, so the ECO, the final stage, the views and the
+  sign-off run were not run on this layout.
+- The static IR drop of the 21.6 um straps has not been measured.

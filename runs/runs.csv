@@ -36,3 +36,6 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 018_enable_trial,31a8663,cts (setup repair only),-150.85,-113924,,,,,,run 018's first 4_1_ports.odb: 8 of 12 launch registers of failing gate enables (core reset and at_threshold among them) moved to earlier clock nets; 2187 endpoints failing after setup repair against 3936
 018_cts_second,31a8663,cts,-175.62,,4.75,,,,,flow at c3e08db: balance again after setup repair and HB delay cells for hold; farthest port register 26.5 ps at SS and 27.0 ps at FF at the end; 4541 HB4xp67 as hold cells (9297 BUFx2 in 018_cts)
 018_cts_third,31a8663,cts,-178.78,,4.75,,,,,flow at 05451bc: gate-enable launch registers moved ahead of setup repair (6 of 10; port registers stay); setup repair -178.42 ps against -175.13; taken out again
+017_cts,981a33e,cts,-134.2,-37802,5.0,,,,,flow at 041c1a9: eleven copies of the core reset; port registers -20.0 to +26.6 ps of the mean at SS after the balance; 1365 failing setup endpoints after worst-path repair (6329 in run 016); 4762 hold cells with HB freed (9761)
+017_global_routing,981a33e,global route,,,,0,,,28.26,1849696 um of wire; 1469700 vias; usage in the utilization column
+017_route,981a33e,detailed route (stopped),,,,,39802,,,first pass 71 min at 8 threads (peak 44.4 GB); first repair iteration 29024 violations at 30% after 34 min; stopped for memory and time
