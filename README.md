@@ -17,8 +17,10 @@ timing reports, as the specification records: only control registers keep a
 synchronous reset (5600ba4, 31a8663), two high-fanout selects are copied
 per four lanes, and the core reset leaves its synchronizer from eleven
 equal registers (981a33e). The newest layout, run 017 (RTL 981a33e, flow at
-041c1a9), has been built through the tree and global routing and is in
-detailed routing; no layout of the current flow has reached a GDS. The
+041c1a9), was built through the tree, global routing and the first pass of
+detailed routing, and stopped early in the first repair iteration, which
+runs at about two hours an iteration. No layout of the current flow has
+reached a GDS. The
 picture shows the final GDS of run 014 (RTL c4f14ec, flow at e6d2aa2, first
 routing pass only), M2 to M7 by colour, with the ten macros as the open
 rectangles; the placed layout of run 013 is in `doc/layout_placed.png`.
@@ -47,7 +49,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Hold at FF, after the clock tree | WNS 0 | +5.0 ps with 4,762 hold cells (9,761 in run 016) | run 017, flow report | met before routing |
 | Port registers' clock, after the tree | within 47.06 ps of the mean | -20.0 to +26.6 ps at SS (placement parasitics) | run 017, tree stage log | met before routing |
 | Global routing | no overflow | 0 overflow, 28.3% of resources, 1.85 m of wire | run 017 | met before detailed routing |
-| Detailed routing | clean | first pass 40,448 violations in 71 min at 8 threads, peak 44.8 GB (64,030 in 96 min in run 014); repair iterations not finished | run 016 | open |
+| Detailed routing | clean | first pass 39,802 violations in 71 min at 8 threads, peak 44.4 GB (40,448 in run 016, 64,030 in 96 min in run 014); first repair iteration at 29,024 after 30% of it (34 min), stopped | run 017 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
 | SLVT share of cells | at most 28% | 0.77% after the clock tree | `make check-vt`, run 011 third tree | met before routing |
@@ -67,8 +69,8 @@ Known weaknesses:
 
 - Detailed routing is the limit of a session. Its first pass takes over an
   hour at 8 threads and 45 GB of the machine's 47, so nothing else can run
-  beside it, and the repair iterations had not ended on any layout (run
-  016, run 017 in progress).
+  beside it, and a repair iteration takes about two hours (run 017). No
+  layout has finished its repair iterations.
 - Setup after the tree misses by 134 ps, on clock-gate enables. Every gate
   is clocked 57 to 152 ps ahead of its own registers (runs/018_clock_tree.rst),
   and the worst enables come from the check store's counters.
