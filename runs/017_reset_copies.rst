@@ -98,9 +98,46 @@ this size can finish its repair within a working session at this speed.
 The first pass's database is kept as the router's snapshot
 (``drt_snapshots/drt_iter0.odb``).
 
+ECO trial on the first pass
+---------------------------
+
+``flow/eco.tcl`` (at 735a7a3) was run on the first pass's database up to
+its incremental route, through a scratch copy that stops there, since the
+route of a database with 39,802 violations would be the whole repair
+again. Figures are from extraction of the dirty route, so detours count:
+
+.. code-block:: text
+
+   eco before: setup WNS -114.9 ps, hold WNS -38.2 ps
+   tns max -24975.6
+   port_skew eco pass 8: mean 461.0 ps, 830 port registers from -19.9 to +31.3 ps, 0 early, 12 late
+   slvt_swap: 2842 cells to SLVT, SLVT now 5290 of 151930 cells (3.48%)
+   eco slvt: setup WNS -87.3 ps, hold WNS -38.2 ps
+   tns max -2185.6
+    final | ... | -36.994 |     -889.9 |     -487.4 |     26 | icg_split_264/ENA
+   [INFO RSZ-0032] Inserted 801 hold buffers.
+   eco shift: hold WNS 5.3 ps
+   eco capture: hold WNS 5.0 ps
+   eco: 135864 unchanged cells locked for legalization
+   eco: 1704 nets with new or moved pins lose their wires
+
+=================================  ==================  ==================
+Step                               Setup WNS, TNS      Failing endpoints
+=================================  ==================  ==================
+Extracted first pass               -114.9 ps, -25.0 ns not counted
+After the SLVT swap                -87.3 ps, -2.19 ns  88
+After worst-path repair            -37.0 ps, -0.49 ns  26
+=================================  ==================  ==================
+
+Hold reached the 5 ps margin in func, shift and capture with 801 cells.
+The worst remaining miss is a clock-gate enable (``icg_split_264``); the
+others were not listed. The port-register balance
+left 12 registers of one leaf 31 ps late, which its retap could not move.
+The incremental route, the fill and the extraction after it were not run.
+
 Not done
 --------
 
-- No route finished, so the ECO, the final stage, the views and the
-  sign-off run were not run on this layout.
+- No route finished, so the ECO's own route, the final stage, the views
+  and the sign-off run were not run on this layout.
 - The static IR drop of the 21.6 um straps has not been measured.
