@@ -52,7 +52,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Detailed routing | clean | first pass 39,802 violations in 71 min at 8 threads, peak 44.4 GB (40,448 in run 016, 64,030 in 96 min in run 014); first repair iteration at 29,024 after 30% of it (34 min), stopped | run 017 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
-| SLVT share of cells | at most 28% | 0.77% after the clock tree | `make check-vt`, run 011 third tree | met before routing |
+| SLVT share of cells | at most 28% | 3.48% after the ECO's swap (5,290 of 151,930 cells; 0.77% after run 011's tree by `make check-vt`) | ECO trial on run 017's first pass, its own count | met before the final route |
 | Keep-out, pin sides, macro orientation and tracks, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, placement at 60d20ae | met at placement |
 | Scan shift through all 16 chains | every bit | pass on the final netlist (29,225 flops, 94 s) | `make check-own`, run 014 final | met on run 014 |
 
@@ -84,10 +84,13 @@ Known weaknesses:
   the ports. Survivor 90 shows only from a start state of zeros, which the
   mutant check does not use, and survivor 94 only on a stall pattern that
   the design was never seen to make (runs/mutants_first.rst).
-- The ECO stage (`flow/eco.tcl`) has run only in part, on run 016's first
-  routing pass: its extraction, port-register balance and SLVT swap ran,
-  and its setup repair over every endpoint did not end in 35 minutes. It
-  now repairs the worst path only. The rest of it has not run.
+- The ECO stage (`flow/eco.tcl`) has run only up to its incremental
+  route, on run 017's extracted first routing pass: the port-register
+  balance, the SLVT swap (3.48% SLVT) and worst-path repair took setup from
+  -114.9 to -37.0 ps (26 endpoints), and hold repair reached its 5 ps
+  margin in func, shift and capture (runs/017_reset_copies.rst). Its route
+  of the changed nets, and the Vt script and power figure after it, have
+  not run.
 - The wire models of the tree stage were compared with extraction only on
   run 014's dirty route, where the M5 clock-wire estimate was 22 ps late on
   the mean arrival.
