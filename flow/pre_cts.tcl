@@ -6,8 +6,10 @@ source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on the middle layers.
-set_wire_rc -clock -layer M5
+# on the middle layers. Against extraction of two routed databases (runs 014
+# and 017) the M6 values came within 6 ps of the mean clock arrival, where
+# M5 was 22 ps late (scripts/wire_correlation.tcl).
+set_wire_rc -clock -layer M6
 
 # SRAM CLOCKS
 # The tree builder would put the SRAMs on a tree of their own, clocked well

@@ -135,6 +135,31 @@ others were not listed. The port-register balance
 left 12 registers of one leaf 31 ps late, which its retap could not move.
 The incremental route, the fill and the extraction after it were not run.
 
+Wire models against extraction
+------------------------------
+
+``scripts/wire_correlation.tcl`` timed run 017's first-pass database at SS
+with placement estimates and with the ECO trial's extraction
+(``5_eco_before.spef``), over all 29,279 register clock pins:
+
+.. code-block:: text
+
+   correlation platform   clock arrival min  284.4 mean  570.5 max  698.3 ps  setup WNS  -139.3 TNS  -52789  hold WNS  -63.8
+   correlation clock-M4   clock arrival min  269.5 mean  535.1 max  618.3 ps  setup WNS  -139.7 TNS  -39608  hold WNS    5.3
+   correlation clock-M5   clock arrival min  258.5 mean  515.3 max  592.6 ps  setup WNS  -133.8 TNS  -37604  hold WNS    6.2
+   correlation clock-M6   clock arrival min  249.9 mean  498.3 max  566.0 ps  setup WNS  -134.7 TNS  -40305  hold WNS    0.1
+   correlation extracted  clock arrival min  236.9 mean  492.7 max  568.0 ps  setup WNS  -114.9 TNS  -25001  hold WNS  -33.0
+
+The same script on run 014's final database (first-pass route) gave mean
+arrivals of 584.0 ps (platform), 549.7 (M4), 529.3 (M5), 512.8 (M6) and
+507.1 ps extracted. On both databases the M6 values come within 6 ps of the
+extracted mean, and the tree stage's M5 values lie 22 ps late. The tree
+stage and the clock report now take clock wires as M6; no tree has been
+built with it yet. The estimates read setup about 20 ps worse than
+extraction and hold about 35 ps better, so hold misses appear only once the
+route is extracted, which the ECO's hold repair is there to mend. Both
+routes are first passes, whose detours count in the extraction.
+
 Not done
 --------
 

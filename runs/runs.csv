@@ -40,3 +40,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 017_global_routing,981a33e,global route,,,,0,,,28.26,1849696 um of wire; 1469700 vias; usage in the utilization column
 017_route,981a33e,detailed route (stopped),,,,,39802,,,first pass 71 min at 8 threads (peak 44.4 GB); first repair iteration 29024 violations at 30% after 34 min; stopped for memory and time
 017_eco_trial,981a33e,eco (no route) on the first pass,-37.0,-487,5.0,,,,,flow/eco.tcl at 735a7a3 on run 017's first routing pass (extracted; dirty): SLVT swap 2842 cells (3.48% SLVT) took setup from -114.9 to -87.3 ps and 88 endpoints; worst-path repair to -37.0 ps with 26; 801 hold cells; incremental route not run
+017_wire_correlation,981a33e,analysis of the first pass,-114.9,-25001,-33.0,,,,,scripts/wire_correlation.tcl at SS: mean clock arrival 570.5 ps platform / 515.3 M5 / 498.3 M6 / 492.7 extracted; setup and hold in the figures columns are extracted; the tree stage moves to M6 clock wires

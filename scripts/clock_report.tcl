@@ -49,15 +49,15 @@ foreach clock {clk pclk} {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Without a SPEF the clock wires are estimated as M5, as in the tree stage.
+# Without a SPEF the clock wires are estimated as M6, as in the tree stage.
 if {$spef ne ""} {
   read_spef $spef
   set source "extracted ($spef)"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
-  set source "placement estimate, clock wires as M5"
+  set source "placement estimate, clock wires as M6"
 }
 puts "clock_report $corner: $database, parasitics $source"
 

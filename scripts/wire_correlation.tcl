@@ -1,6 +1,6 @@
 # WIRE MODELS AGAINST EXTRACTION
 # Times one routed database at the slow corner three ways: the platform's
-# wire values, the flow's values (clock wires as M5, as in the tree stage),
+# wire values, clock wires as M4, M5 and M6 (the tree stage takes M6),
 # and the extracted SPEF. Placement estimates are what the tree stage's
 # repair sees, so their gap to extraction is its error.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -59,8 +59,8 @@ estimate_parasitics -placement
 measure platform
 
 # FLOW VALUES
-# The tree stage takes clock wires as M5, and M4 and M6 show which way a
-# better value lies.
+# Clock wires as each of the middle layers, to show which one lies closest
+# to extraction.
 foreach layer {M4 M5 M6} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $layer
