@@ -91,9 +91,11 @@ Known weaknesses:
   margin in func, shift and capture (runs/017_reset_copies.rst). Its route
   of the changed nets, and the Vt script and power figure after it, have
   not run.
-- The wire models of the tree stage were compared with extraction only on
-  run 014's dirty route, where the M5 clock-wire estimate was 22 ps late on
-  the mean arrival.
+- The tree stage's wire estimates read hold about 35 ps better than the
+  extraction of run 017's first routing pass, so hold misses appear only
+  after routing. Clock wires are now estimated as M6, which came within
+  6 ps of the extracted mean arrival on runs 014 and 017; no tree has been
+  built with it yet.
 
 ## Layout of the repository
 
