@@ -144,8 +144,8 @@ unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies in the early run, and the floorplan script's targets.
 Slack, wire length, repair buffers and bin density of a placement are not
 judged in CI and are left to `make signoff`, which places with the normal
-settings. The flow side of CI took 24 minutes at 4 threads in its trial
-(branch of e40ea72), against 53 minutes for the whole flow before.
+settings. `.ci/run` passed in a clean clone of dab6e9e with an empty HOME
+in 1,526 s (25 minutes), against 54 minutes at the stop before.
 
 ## Vectors
 
