@@ -52,7 +52,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Detailed routing | clean | first pass 39,802 violations in 71 min at 8 threads, peak 44.4 GB (40,448 in run 016, 64,030 in 96 min in run 014); first repair iteration at 29,024 after 30% of it (34 min), stopped | run 017 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
-| SLVT share of cells | at most 28% | 3.48% after the ECO's swap (5,290 of 151,930 cells; 0.77% after run 011's tree by `make check-vt`) | ECO trial on run 017's first pass, its own count | met before the final route |
+| SLVT share of cells | at most 28% | 1.76% after the tree (2,448 of 138,940 cells); 3.48% after the ECO trial's swap by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 017's tree; ECO trial on run 017's first pass | met before the final route |
 | Keep-out, pin sides, macro orientation and tracks, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, placement at 60d20ae | met at placement |
 | Scan shift through all 16 chains | every bit | pass on the final netlist (29,225 flops, 94 s) | `make check-own`, run 014 final | met on run 014 |
 
