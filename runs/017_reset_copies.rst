@@ -165,4 +165,12 @@ Not done
 
 - No route finished, so the ECO's own route, the final stage, the views
   and the sign-off run were not run on this layout.
-- The static IR drop of the 21.6 um straps has not been measured.
+- The static IR drop of the 21.6 um straps has not been measured. The
+  sign-off command's ``power`` and ``ir`` checks were run on the first
+  pass's database through a scratch copy of the configuration. Power
+  passed (105.14 mW, against 105.7 mW for run 014's final layout), but
+  ``ir`` stopped with an error: 4,863 cells inserted after the floorplan
+  (repair buffers, the port balance's buffers, hold cells) have no supply
+  connection in the router's database, since the supplies are connected
+  again only at the ECO's and the final stage's ``global_connect``. It
+  has to be read from a final database.
