@@ -160,6 +160,28 @@ extraction and hold about 35 ps better, so hold misses appear only once the
 route is extracted, which the ECO's hold repair is there to mend. Both
 routes are first passes, whose detours count in the extraction.
 
+Global-route layer trial
+------------------------
+
+Most of the first pass's violations lie on M2 (about 23,000 of 39,802) and
+M3 (about 6,800). From run 017's tree database we routed once more with
+less of both offered to the global router (M2 0.75 in place of 0.60, M3
+0.55 in place of 0.45, through a scratch copy of ``flow/pre_grt.tcl``).
+Global routing moved 30% of the M2 demand and 11% of the M3 demand up,
+with no overflow, 1,855,384 um of wire and 1,574,928 vias (7% more). The
+first pass of detailed routing was stopped at 60%:
+
+=========  =============================  =============================
+Progress   Run 017 (M2 0.60, M3 0.45)     Trial (M2 0.75, M3 0.55)
+=========  =============================  =============================
+30%        8,943 at 11:15                 8,600 at 10:32
+50%        14,555 at 21:33                13,371 at 22:19
+60%        15,829 at 31:36                14,281 at 33:21
+=========  =============================  =============================
+
+The trial gives about 10% fewer violations at the same speed, which does
+not change the route's outlook, so the flow keeps its settings.
+
 Not done
 --------
 

@@ -41,3 +41,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 017_route,981a33e,detailed route (stopped),,,,,39802,,,first pass 71 min at 8 threads (peak 44.4 GB); first repair iteration 29024 violations at 30% after 34 min; stopped for memory and time
 017_eco_trial,981a33e,eco (no route) on the first pass,-37.0,-487,5.0,,,,,flow/eco.tcl at 735a7a3 on run 017's first routing pass (extracted; dirty): SLVT swap 2842 cells (3.48% SLVT) took setup from -114.9 to -87.3 ps and 88 endpoints; worst-path repair to -37.0 ps with 26; 801 hold cells; incremental route not run
 017_wire_correlation,981a33e,analysis of the first pass,-114.9,-25001,-33.0,,,,,scripts/wire_correlation.tcl at SS: mean clock arrival 570.5 ps platform / 515.3 M5 / 498.3 M6 / 492.7 extracted; setup and hold in the figures columns are extracted; the tree stage moves to M6 clock wires
+017_grt_trial,981a33e,detailed route first pass (stopped at 60%),,,,0,14281,,29.93,global route with M2 0.75 and M3 0.55 (0.60 and 0.45 in the flow) on run 017's tree: M2 demand down 30%; 14281 violations at 60% of the first pass against 15829 in run 017; flow unchanged
