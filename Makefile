@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place cts route eco final gds
-.PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed
+.PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed layout-snapshot
 .PHONY: ci signoff clean-flow
 
 all: final
@@ -146,6 +146,22 @@ layout-image: place
 
 layout-routed: final
 	klayout -zz -r flow/layout_routed.py -rd gds=$(RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=doc/layout_routed.png
+
+# A router snapshot (drt_snapshots/drt_iterN.odb) streamed to GDS without
+# fill and rendered like the final layout, for a route that has not reached
+# the final stage.
+SNAPSHOT ?= $(RESULTS)/drt_snapshots/drt_iter0.odb
+SNAPSHOT_WORK := $(BUILD)/snapshot
+layout-snapshot:
+	test -s $(SNAPSHOT)
+	rm -rf $(SNAPSHOT_WORK) && mkdir -p $(SNAPSHOT_WORK)/results/asap7/onaway_ldpc/base \
+	  $(SNAPSHOT_WORK)/logs/asap7/onaway_ldpc/base
+	SNAPSHOT=$(abspath $(SNAPSHOT)) SNAPSHOT_DEF=$(SNAPSHOT_WORK)/results/asap7/onaway_ldpc/base/6_final.def \
+	  openroad -no_splash -exit flow/snapshot_def.tcl
+	$(ORFS) WORK_HOME=$(SNAPSHOT_WORK) do-gds
+	test -s $(SNAPSHOT_WORK)/results/asap7/onaway_ldpc/base/6_1_merged.gds
+	klayout -zz -r flow/layout_routed.py -rd gds=$(SNAPSHOT_WORK)/results/asap7/onaway_ldpc/base/6_1_merged.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=doc/layout_routed.png
 
 # CI

@@ -1,4 +1,4 @@
-# Renders the final GDS to a PNG: the signal and grid metal of M2 to M7,
+# Renders a routed GDS to a PNG: the signal and grid metal of M2 to M7,
 # each in one colour, drawn bottom up. Cell outlines are left out, since at
 # this scale they cover the die. The platform's layer file is only checked
 # for, so that a broken kit path still fails.

@@ -1,0 +1,2 @@
+read_db $::env(SNAPSHOT)
+write_def $::env(SNAPSHOT_DEF)

@@ -20,10 +20,14 @@ equal registers (981a33e). The newest layout, run 017 (RTL 981a33e, flow at
 041c1a9), was built through the tree, global routing and the first pass of
 detailed routing, and stopped early in the first repair iteration, which
 runs at about two hours an iteration. No layout of the current flow has
-reached a GDS. The
-picture shows the final GDS of run 014 (RTL c4f14ec, flow at e6d2aa2, first
-routing pass only), M2 to M7 by colour, with the ten macros as the open
-rectangles; the placed layout of run 013 is in `doc/layout_placed.png`.
+reached the final stage. The picture shows run 017's first routing pass (the
+router's snapshot after its first iteration, streamed without fill by
+`make layout-snapshot`), M2 to M7 by colour, with the ten macros as the
+open rectangles. It still holds 39,802 violations. The placed layout of
+run 013 is in `doc/layout_placed.png`. Excerpts of the tree stage's worst
+paths, the router's reports, the ECO trial and the wire-model correlation
+are in `runs/016_reset_rule_grid.rst` and `runs/017_reset_copies.rst`; the
+last whole sign-off summary (run 014) is in `runs/015_flow_fixes.rst`.
 
 ## Targets and results
 
@@ -43,7 +47,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Synthesized netlist against the RTL (`rtl`) | proved | all compare items pass (6 of 89,144 points on 20,000 random cycles); the check fails only on its stale pending row | `signoff --only rtl` on `1_synth.odb`, run 017 | met before layout |
 | Standard cells | about 50,000 | 125,031 after synthesis (135,403 in run 015) | run 017 | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times at 135,716 cells | `signoff --only size`, run 010 netlist | met |
-| Macro area | at least 27,300 um² | 27,328 um² | floorplan | met |
+| Macro area | at least 27,300 um² | 27,328 um² | floorplan note, run 011 | met |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
 | Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -134.2 ps, 1,365 endpoints (placement parasitics, repair of the worst path only; -181.1 ps and 6,329 in run 016) | run 017, flow report | open |
 | Hold at FF, after the clock tree | WNS 0 | +5.0 ps with 4,762 hold cells (9,761 in run 016) | run 017, flow report | met before routing |
