@@ -5,27 +5,32 @@
 # below it. Each gate is split here into copies of at most ICG_MAX_SINKS
 # registers, grouped by location and placed at their centres, so every
 # copy sits a level above its registers.
+# A group must also fit in a square of ICG_MAX_SPAN. On run 017's tree every
+# one of the 35 leaf nets over the 60 ps clock-slew limit at TT hung below a
+# gate whose registers spread over 50 to 160 um, while the other 3,452
+# leaves spanned 9 um on average.
 
 set block [ord::get_db_block]
 set max_sinks [expr {[info exists ::env(ICG_MAX_SINKS)] ? $::env(ICG_MAX_SINKS) : 32}]
+set max_span [expr {round(([info exists ::env(ICG_MAX_SPAN)] ? $::env(ICG_MAX_SPAN) : 1e6) * [$block getDbUnitsPerMicron])}]
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc split_sinks {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
 
   # Halves keep whole groups of the limit where they can.
-  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set groups [expr {max(2, ([llength $sinks] + $limit - 1) / $limit)}]
   set half [expr {(($groups + 1) / 2) * [llength $sinks] / $groups}]
   return [concat \
-    [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+    [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 set gates {}
@@ -47,7 +52,8 @@ foreach gate $gates {
     set box [[$iterm getInst] getBBox]
     lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {[llength $sinks] <= $max_sinks} {
+  set groups [split_sinks $sinks $max_sinks $max_span]
+  if {[llength $groups] == 1} {
     continue
   }
   incr count
@@ -61,7 +67,7 @@ foreach gate $gates {
   $gate swapMaster $strong
 
   set first 1
-  foreach group [split_sinks $sinks $max_sinks] {
+  foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     if {$first} {
@@ -90,7 +96,7 @@ foreach gate $gates {
     incr copies
   }
 }
-puts "icg_split: [llength $gates] clock gates, $count split into $copies more copies of at most $max_sinks registers"
+puts "icg_split: [llength $gates] clock gates, $count split into $copies more copies of at most $max_sinks registers within [expr {$max_span / double([$block getDbUnitsPerMicron])}] um"
 
 global_connect
 estimate_parasitics -placement

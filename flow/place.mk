@@ -13,4 +13,5 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # 4 edges of overflow, so placement runs without the routability passes.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/supplies.tcl
 export SCAN_CHAINS            = 16

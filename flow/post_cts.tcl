@@ -100,6 +100,15 @@ source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
 estimate_parasitics -placement
+
+# DESIGN RULES
+# The scan inputs rewired above hang on their registers' output nets by
+# unbuffered wire, and nothing had repaired those nets. On run 017's tree
+# 1,575 pins missed the 320 ps slew limit at SS: 495 scan inputs (up to
+# 795 ps), 427 register outputs and 653 other inputs.
+repair_design
+detailed_placement
+estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # PORT REGISTER CLOCKS
@@ -123,6 +132,7 @@ balance_port_clocks setup {estimate_parasitics -placement}
 # BUFx2, for 0.9% more cell area instead of 1.4% and the same setup slack.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
