@@ -60,7 +60,14 @@ CLOCK_DB   ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULT
 CLOCK_SPEF ?=
 CLOCK_RUN   = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl NUM_CORES=$(CHECK_THREADS)
 
-.PHONY: clock-report clock-report-bad
+.PHONY: clock-report clock-report-bad enable-report
+
+# The worst clock-gate enable paths at SS, with the clock arrival at each end.
+enable-report:
+	@mkdir -p $(CHECK_OUT)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/enable_report.tcl NUM_CORES=$(CHECK_THREADS) \
+	  CLOCK_DB=$(abspath $(CLOCK_DB)) RUN_LOG_NAME_STEM=enable_report > $(CHECK_OUT)/enable_paths.log
+	grep -E '^(slack|ps|-?[0-9]|enable_report)' $(CHECK_OUT)/enable_paths.log | tee $(CHECK_OUT)/enable_paths.txt
 
 clock-report:
 	@mkdir -p $(CHECK_OUT)
