@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)" \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route eco final gds
+.PHONY: all synth floorplan place cts route eco eco-route final gds
 .PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed layout-snapshot
 .PHONY: ci signoff clean-flow
 
@@ -66,7 +66,7 @@ DESIGN_SYNTH := $(BUILD)/design_synth.json
 SYNTH_INPUTS = $(DESIGN_SYNTH) $(RTL_FILES) constraints/onaway_ldpc.sdc \
   flow/config.mk flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/supplies.tcl
 PLACE_STEPS = $(ORFS) do-place
 
 # ORFS has no switch to leave out the repair after global placement, so the
@@ -79,8 +79,19 @@ PLACE_STEPS = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; 
 endif
 CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/icg_split.tcl flow/post_cts.tcl flow/scan_restitch.tcl \
   flow/port_skew.tcl
-ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/pre_drt.tcl
-ECO_INPUTS = flow/eco.tcl flow/slvt_swap.tcl flow/port_skew.tcl
+ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/supplies.tcl flow/detail_route.tcl flow/router_env.sh
+
+# Detailed routing runs the flow's own pass schedule (flow/detail_route.tcl)
+# under jemalloc and a memory limit, at a pinned thread count, so that its
+# passes repeat exactly.
+ROUTE_THREADS ?= 14
+ROUTE_STEPS = $(ORFS) do-5_1_grt; \
+  flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run \
+    RUN_SCRIPT=$(PROJECT_DIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route; \
+  test -s $(RESULTS)/5_2_route.odb; \
+  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/slvt_swap.tcl
+ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_procs.tcl flow/port_skew.tcl flow/router_env.sh
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
@@ -100,15 +111,20 @@ cts: place
 	$(call stage,cts,place,$(CTS_INPUTS),$(ORFS) do-cts,$(RESULTS)/4_cts.odb)
 
 route: cts
-	$(call stage,route,cts,$(ROUTE_INPUTS),$(ORFS) do-route,$(RESULTS)/5_route.odb)
+	$(call stage,route,cts,$(ROUTE_INPUTS),$(ROUTE_STEPS),$(RESULTS)/5_route.odb)
 
-# Setup and hold repair on the extracted routed database, then a route of
-# the nets whose pins changed.
+# The ECO works on the extracted routed database. Its first stage only
+# swaps Vt, which keeps every wire. The second changes cells where timing
+# or the port-register window still miss, and routes the nets they touch;
+# with nothing left to repair it keeps the route as it is.
 eco: route
-	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_route.odb)
+	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
 
-final: eco
-	$(call stage,final,eco,flow/config.mk,$(ORFS) do-finish do-gds,$(RESULTS)/6_final.gds)
+eco-route: eco
+	$(call stage,eco_route,eco,$(ECO_ROUTE_INPUTS),flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_route.odb)
+
+final: eco-route
+	$(call stage,final,eco_route,flow/config.mk,$(ORFS) do-finish do-gds,$(RESULTS)/6_final.gds)
 
 gds: final
 
@@ -148,10 +164,10 @@ layout-routed: final
 	klayout -zz -r flow/layout_routed.py -rd gds=$(RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=doc/layout_routed.png
 
-# A router snapshot (drt_snapshots/drt_iterN.odb) streamed to GDS without
-# fill and rendered like the final layout, for a route that has not reached
-# the final stage.
-SNAPSHOT ?= $(RESULTS)/drt_snapshots/drt_iter0.odb
+# A routed database that has not reached the final stage (by default the
+# route stage's own) streamed to GDS without fill and rendered like the
+# final layout.
+SNAPSHOT ?= $(RESULTS)/5_2_route.odb
 SNAPSHOT_WORK := $(BUILD)/snapshot
 layout-snapshot:
 	test -s $(SNAPSHOT)
