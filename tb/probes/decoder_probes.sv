@@ -9,6 +9,8 @@ package probe_counts;
   int record_reads;
   int record_reads_behind_write;
   int ext_behind_core_stalls;
+  int ext_words_after_close;
+  int ext_follow_after_close;
 endpackage
 
 // Posterior banks: a full queue that takes the macro from a read
@@ -77,6 +79,27 @@ module edge_stall_probe (
     if (!rst && stall && !stalled && capture_valid && !capture_ext && read_valid && read_ext)
       probe_counts::ext_behind_core_stalls++;
     stalled <= !rst && stall;
+  end
+endmodule
+
+// Check store: extension words taken while the open flag is low, and how many of them would
+// follow on from the stored word with the flag high. A count, not a check. Only such a word
+// would show an open flag that stays high.
+module ext_follow_probe (
+  input logic       clk,
+  input logic       rst,
+  input logic       eq_push,
+  input logic       open_flag,
+  input logic [5:0] x,
+  input logic [4:0] w,
+  input logic [5:0] prev_x,
+  input logic [4:0] prev_w
+);
+  always @(posedge clk) begin
+    if (!rst && eq_push && !open_flag) begin
+      probe_counts::ext_words_after_close++;
+      if (x == prev_x && w == prev_w + 5'd1) probe_counts::ext_follow_after_close++;
+    end
   end
 endmodule
 
@@ -166,6 +189,8 @@ module probe_report (
     $display("PROBE record_reads %0d", probe_counts::record_reads);
     $display("PROBE record_reads_behind_write %0d", probe_counts::record_reads_behind_write);
     $display("PROBE ext_behind_core_stalls %0d", probe_counts::ext_behind_core_stalls);
+    $display("PROBE ext_words_after_close %0d", probe_counts::ext_words_after_close);
+    $display("PROBE ext_follow_after_close %0d", probe_counts::ext_follow_after_close);
   end
 endmodule
 
@@ -193,6 +218,11 @@ bind check_store record_probe u_probe (
   .ra_rec_row(ra_rec_row), .ra_rot(ra_rot), .ra_nw(ra_nw), .ra_issued(ra_issued),
   .wq_count(wq_count), .wq_row(wq_row), .wq_rot(wq_rot), .wq_nw(wq_nw),
   .wb_busy(wb_busy), .wb_row(wb_row), .wb_rot(wb_rot), .wb_nw(wb_nw), .wb_issued(wb_issued)
+);
+
+bind check_store ext_follow_probe u_follow_probe (
+  .clk(clk), .rst(rst), .eq_push(eq_push), .open_flag(ext_prev_open), .x(ext_wr_x), .w(ext_wr_w),
+  .prev_x(ext_prev_x), .prev_w(ext_prev_w)
 );
 
 bind onaway_ldpc probe_report u_probe_report (.clk(clk));

@@ -13,7 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 PROBES = os.path.join("tb", "probes", "decoder_probes.sv")
 
 # Totals over all runs that must not stay at zero: the event is what the check looks at.
-MUST_HAPPEN = ("queue_full_stalls", "v2c_saturated_high", "v2c_saturated_low", "record_reads")
+MUST_HAPPEN = ("queue_full_stalls", "v2c_saturated_high", "v2c_saturated_low", "record_reads",
+               "ext_words_after_close")
 
 # Planted faults of tests/cases/probes_bad, the run that shows each, and the probe's message
 PLANTED = [
@@ -50,7 +51,7 @@ def run(binary, plusargs, period_ns, out):
     lines = [line for line in text.splitlines() if line.strip()]
     counts = {key: int(value) for key, value in re.findall(r"^PROBE (\w+) (\d+)", text, re.M)}
     passed = (result.returncode == 0 and "BENCH PASS" in text and "BENCH FAIL" not in text
-              and "%Error" not in text and "ERROR" not in text and len(counts) == 7)
+              and "%Error" not in text and "ERROR" not in text and len(counts) == 9)
     last = next((line for line in reversed(lines) if not line.startswith("PROBE")), "")
     return name, passed, counts, last
 
@@ -78,7 +79,8 @@ def main():
         results = list(pool.map(lambda plusargs: run(binary, plusargs, period_ns, options.out), runs))
 
     keys = ["queue_full_stalls", "longest_decoder_stall", "v2c_saturated_high", "v2c_saturated_low",
-            "record_reads", "record_reads_behind_write", "ext_behind_core_stalls"]
+            "record_reads", "record_reads_behind_write", "ext_behind_core_stalls", "ext_words_after_close",
+            "ext_follow_after_close"]
     totals = dict.fromkeys(keys, 0)
     print(f"{'run':28s} {'result':6s} " + " ".join(f"{key:>26s}" for key in keys))
     for name, passed, counts, last in results:
