@@ -200,3 +200,113 @@ control logic      17 of 20    14          0
 =================  ==========  ==========  =================
 
 Coverage was not rerun.
+
+Survivors 90 and 94 at c8a5b62
+------------------------------
+
+We looked again for port stimulus that catches either survivor. The RTL is
+that of 981a33e, unchanged at c8a5b62. Each mutant was built by hand in a
+copy of the RTL outside the tree, with the probe build's Verilator options,
+and the twelve bench runs were run on it one after another, from all ones
+(``+verilator+rand+reset+1``) as the check starts them. The builds of the
+real RTL and of mutant 94 had the probes bound in.
+
+==================  ===========  ========================
+RTL                 Start state  Runs passed, of twelve
+==================  ===========  ========================
+real                all ones     12
+mutant 90           all ones     12
+mutant 90           zeros        0
+mutant 94           all ones     12
+==================  ===========  ========================
+
+From zeros, mutant 90 failed all twelve runs as before, the workload run
+with the same first errors as above. In the runs of mutant 94 the probes
+counted 0 ``ext_behind_core_stalls`` and 323 queue-full stalls in all.
+Neither mutant can be told from the design at the ports from the check's
+start state, so both stand as misses and no bench case was added for them.
+
+Mutant 90
+~~~~~~~~~
+
+A core reset does not help. ``ext_prev_x`` and ``ext_prev_w`` keep their
+values through it, but the transposer starts every extension column at
+word 0, the first column after a reset included, and ends it on word
+``q - 1`` with ``last`` set. The real flag is therefore low only in front
+of a word 0, and word 0 follows on only from a stored word number of 31.
+With ``q`` at most 24 a stored word number is at most 23, so 31 can only be
+the start value, and from all ones the stored column is then 63. Extension
+columns run from 0 to 41. In every state that the ports can reach from all
+ones, the stuck flag and the real one give the same follow-on bit.
+
+To check this in the runs, the probe build now counts the extension words
+that are taken while the flag is low (``ext_words_after_close``) and those
+of them that would follow on with the flag high (``ext_follow_after_close``).
+The ``reset_core`` and ``directed`` runs reset the core in the combine
+pass, in which the extension words are written. ``make check-probes`` at
+a9ee74b passed 12 of 12 runs:
+
+::
+
+  totals: queue_full_stalls 323, ..., ext_behind_core_stalls 0, ext_words_after_close 4046, ext_follow_after_close 0
+  PASS probes: 12 runs
+
+The words taken with the flag low number 80 to 860 a run, and none of them
+would follow on.
+
+Mutant 94
+~~~~~~~~~
+
+During decoding only ``out_full`` reaches the decoder from the ports. The
+HARQ-out FIFO takes no beat after the combine pass and the decision FIFO is
+empty until the readout, so ``out_full`` can only hold the first issue of a
+block. Sink back-pressure, source gaps, APB traffic and core resets
+therefore cannot place a stall inside a layer. The stalls inside a layer
+follow from the block's parameters and the table alone.
+
+Such a stall must be a queue-full stall raised by the first edge of the next
+row group, because a read-ahead stall starts with a first edge in the
+capture stage. The extension edge reads no bank, so every queue that holds a
+word drains in the cycle it is issued. The queue therefore has to hold three
+words and take a write-back in that cycle and the next. Those write-backs
+come from two consecutive core edges of one row group in the bank of edge 0,
+``d + 10`` cycles after their reads.
+
+``tb/probes/queue_reach.py`` (c71ac5c) searches this exhaustively. For each
+extension layer degree in the table image (3 to 10) it takes every bank set
+that holds edge 0 and at most ``floor(d/2)`` edges, the bank rule of the
+specification's "Posterior banks" section. Core layers have no extension
+edge. The search allows any bubbles before a row group's first edge, any
+stall cycles and any number of row groups, which covers more patterns than
+the scheduler makes. No bank set reaches the stall. With one edge more a
+bank than the rule allows, 58 sets reach it, from degree 3 up. ``make check-
+queue-reach`` runs the search and ``make check-queue-reach-bad`` runs the
+loosened rule, which must fail.
+
+::
+
+  degree 10:  163 bank sets with edge 0, at most 5 edges a bank, 0 reach the stall
+  PASS queue-reach: no bank set raises a queue-full stall with the extension edge in the read stage
+
+  degree 10:  219 bank sets with edge 0, at most 6 edges a bank, 30 reach the stall
+  FAIL queue-reach: 58 bank sets raise a queue-full stall with the extension edge in the read stage
+
+We held the search's timing against the RTL with a probe outside the tree,
+in the twelve runs from all ones. All 299,327 write-backs came exactly
+``d + 10`` advancing cycles after their reads. All 323 queue-full stalls
+started with edges 2 and 3 of a row group of BG2 layer 3 (degree 10, no
+extension edge) in the capture and read stages. The search's queue rules,
+given that layer's banks and the regular issue order, raise the stall at
+the same edge, in bank 1 of the default table and bank 2 of
+``table_banks``, as the probe counted. With 9 or 11 cycles in place of 10
+the search finds no such stall either.
+
+The search is a model of the write queues read from the RTL, not a proof
+on the RTL itself.
+
+Not run
+~~~~~~~
+
+Nothing that the sign-off bench reads changed, so we did not rerun
+``signoff --only bench,mutants``. The last run of it (four jobs, 2,022 s)
+would take about an hour at two jobs. Coverage was not rerun either.
