@@ -252,7 +252,8 @@ a9ee74b passed 12 of 12 runs:
   PASS probes: 12 runs
 
 The words taken with the flag low number 80 to 860 a run, and none of them
-would follow on.
+would follow on. ``make check-probes-bad`` at a9ee74b still failed each of
+its four planted faults with the probe's own message.
 
 Mutant 94
 ~~~~~~~~~
