@@ -199,7 +199,7 @@ ci: model-check vectors-bad
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-flow
 
 .PHONY: ci-function ci-signoff ci-flow
-ci-function: ci-signoff check-probes check-probes-bad check-reset-x check-reset-x-bad
+ci-function: ci-signoff check-probes check-probes-bad check-reset-x check-reset-x-bad check-queue-reach check-queue-reach-bad
 
 ci-signoff:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
