@@ -6,10 +6,12 @@ export ICG_MAX_SPAN           = 20
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
-# Hold is closed here with a margin of the gap between placement estimates
-# and extraction, which read hold 35 ps better than extraction on run 017's
-# routed first pass, so that the routed database needs no new hold cells.
-export HOLD_SLACK_MARGIN      = 40
+# Hold keeps a 5 ps margin. Placement estimates read hold up to 35 ps
+# better than extraction on run 017's routed first pass, but a 40 ps margin
+# here (run 019's first tree) put in 33,866 delay cells for 44,311 failing
+# endpoints, against 4,762 at 5 ps, and the ECO fixed the extracted misses
+# of run 017 with 801. The rest is left to the ECO.
+export HOLD_SLACK_MARGIN      = 5
 # Setup repair after the tree works on the worst path only. In run 015,
 # repair over all 6,532 failing endpoints reached its best slack (-130.6 ps,
 # a clock gate's enable) at iteration 279 and was still running an hour
