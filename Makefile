@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)" \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route eco eco-route final gds
+.PHONY: all synth floorplan place cts grt route eco eco-route final gds
 .PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed layout-snapshot
 .PHONY: ci signoff clean-flow
 
@@ -79,14 +79,14 @@ PLACE_STEPS = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; 
 endif
 CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/icg_split.tcl flow/post_cts.tcl flow/scan_restitch.tcl \
   flow/port_skew.tcl
-ROUTE_INPUTS = flow/route.mk flow/pre_grt.tcl flow/supplies.tcl flow/detail_route.tcl flow/router_env.sh
+GRT_INPUTS = flow/route.mk flow/pre_grt.tcl flow/supplies.tcl
+ROUTE_INPUTS = flow/detail_route.tcl flow/router_env.sh
 
 # Detailed routing runs the flow's own pass schedule (flow/detail_route.tcl)
 # under jemalloc and a memory limit, at a pinned thread count, so that its
 # passes repeat exactly.
 ROUTE_THREADS ?= 14
-ROUTE_STEPS = $(ORFS) do-5_1_grt; \
-  flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run \
+ROUTE_STEPS = flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run \
     RUN_SCRIPT=$(PROJECT_DIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route; \
   test -s $(RESULTS)/5_2_route.odb; \
   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -110,8 +110,11 @@ place: floorplan
 cts: place
 	$(call stage,cts,place,$(CTS_INPUTS),$(ORFS) do-cts,$(RESULTS)/4_cts.odb)
 
-route: cts
-	$(call stage,route,cts,$(ROUTE_INPUTS),$(ROUTE_STEPS),$(RESULTS)/5_route.odb)
+grt: cts
+	$(call stage,grt,cts,$(GRT_INPUTS),$(ORFS) do-5_1_grt,$(RESULTS)/5_1_grt.odb)
+
+route: grt
+	$(call stage,route,grt,$(ROUTE_INPUTS),$(ROUTE_STEPS),$(RESULTS)/5_route.odb)
 
 # The ECO works on the extracted routed database. Its first stage only
 # swaps Vt, which keeps every wire. The second changes cells where timing

@@ -122,8 +122,9 @@ Known weaknesses:
 The project needs the installed `signoff` command (its sign-off), OpenROAD
 and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3
-with `py3gpp` 0.6.0 (for the model and the vectors). Only SIGNOFF PASS is a
-sign-off.
+with `py3gpp` 0.6.0 (for the model and the vectors). The route stages run
+the router under jemalloc, from Debian's `libjemalloc2`. Only SIGNOFF PASS
+is a sign-off.
 
 ## Test command
 
