@@ -1,0 +1,134 @@
+Clock-gate spans, the router's memory and its pass schedule (run 019)
+=====================================================================
+
+Run 019 builds the RTL of commit 981a33e with the flow of this session:
+synthesis and the floorplan were reused from run 017 (same inputs), then
+placement and the tree stage at 6 threads, global routing at 6 and
+detailed routing at 14. Two trials on run 017's global-route database come
+first, since they set the route stage.
+
+Router memory
+-------------
+
+Run 017's router held 41.5 GB at the end of its first pass, with every
+window freed. We ran the same first pass on run 017's global-route database
+with jemalloc preloaded, at the same 8 threads, and stopped it at 20%:
+
+=================  ======================  ======================
+Point in pass 0    glibc (run 017)         jemalloc
+=================  ======================  ======================
+Before the pass    5.1 GB                  2.5 GB
+10%                4:05, 21.7 GB, 0        3:27, 19.6 GB, 0
+20%                7:45, 33.0 GB, 7,542    6:32, 6.3 GB, 7,542
+=================  ======================  ======================
+
+Each cell gives elapsed time, resident memory and markers. The markers
+are the same, and the time is 16% shorter. The freed memory of finished
+windows goes back to the system under jemalloc, so most of the 41.5 GB was
+the allocator's. The peak is not: it comes from the windows of one batch
+that live at the same time. In the schedule trial below (jemalloc, 9
+threads) the router stood at 31.2 GB at 40% of the first pass and 37.9 GB
+at 90%, and its memory cgroup recorded 40.4 GB at most, page cache
+included (glibc: 44.4 GB peak at 8 threads).
+
+The route stage now runs the router under jemalloc (``flow/router_env.sh``,
+Debian's ``libjemalloc2``) and in a memory cgroup of its own with a limit
+3 GB under the machine's memory, so that an overrun stops the router and
+not another job. Its thread count is pinned at 14, which the peak allows:
+at 10% of run 019's first pass the router stood at 21.9 GB at 14 threads,
+against 19.6 to 19.7 GB at 8 and 9.
+
+Pass schedule
+-------------
+
+The router's stock schedule follows its first pass with two passes that
+rip up and reroute every net of every window holding a marker, with three
+maze iterations each. After the first pass of runs 016 and 017 about seven
+markers stood in every window, so each of those passes is a second full
+route of the die (two hours each at 8 threads). The passes from the
+fourth on rip up only the nets at markers, with eight maze iterations and
+marker costs. The stage now runs the schedule itself, one pass at a time
+(``detailed_route -single_step_dr`` and ``drt::step_dr``), and leaves out
+the two full rip-up passes. Every pass writes its count, time and memory
+to ``5_route_passes.txt``, and a pass that returns at once with markers
+left stops the stage.
+
+The trial ran that schedule on run 017's global-route database at 9
+threads, beside run 019's tree stage at 6:
+
+=====================  =====================  =====================
+Pass 1                 Stock (run 017)        Marker-driven (trial)
+=====================  =====================  =====================
+Rip-up                 all nets, 3 iterations nets at markers, 8
+10%                    12:58, 39,802          12:24, 39,802
+20%                    25:49, 30,960          23:43, 30,194
+30%                    34:24, 29,024          not reached
+=====================  =====================  =====================
+
+The first pass was the same in both (39,802 markers, 66 min in the trial
+against 71). Over the first fifth of pass 1 the marker-driven pass ran at
+the stock pass's speed and removed slightly more markers. Both passes
+visit nearly every window, so their time goes into setting up and checking
+the windows rather than into the nets rerouted. The trial was stopped
+there to free the memory for run 019's route, so the later passes were not
+compared on this database.
+
+Clock-gate groups by span
+-------------------------
+
+``runs/019_leaf_slew.tcl`` (TT, M6 clock wires, placement parasitics) gave
+35 leaf nets over the 60 ps clock-slew limit on run 017's tree, up to
+225 ps. Every one hung below a clock gate whose registers spread over 50 to
+160 um, while the other 3,452 leaves spanned 11 um on average. The gate
+split (``flow/icg_split.tcl``) now also splits a group until it fits a
+20 um square (``ICG_MAX_SPAN``). It made 2,171 copies of 241 of the 335
+gates.
+
+===================================  ===================  ===================
+Tree stage figure                    Run 017              Run 019
+===================================  ===================  ===================
+Clock-gate copies                    not recorded         2,171
+Leaves over 60 ps at TT              35                   1 (104.4 ps)
+Setup WNS before repair              -403.3 ps, 2,411     -407.5 ps, 2,509
+Setup WNS after worst-path repair    -134.2 ps, 1,365     -71.4 ps, 765
+Worst endpoint after repair          clock-gate enable    transposer data
+Hold cells (5 ps margin)             4,762                4,406
+Slew misses fixed after restitch     none                 1,399 buffers
+===================================  ===================  ===================
+
+The leaf left over 60 ps is ``clknet_3_6__leaf_pclk_regs``, nine APB-clock
+registers spread over 157 um, on a tree that no gate splits.
+
+Clock-gate enables
+------------------
+
+``make enable-report`` lists the worst enable paths with the clock arrival
+at each end. On run 017's tree the worst was -136.5 ps
+(``ext_wr_ready_reg`` to ``icg_split_506``), with the gate clocked 229 ps
+before its launch register and 255 ps of slew at the enable. On run 019's
+tree after setup repair the worst enable is -57.4 ps:
+
+.. code-block:: text
+
+   -57.4  u_decoder.u_check.st_next[6]_reg  icg_split_974  512.4  335.9  176.5  71.3  -55.5  6
+   -51.7  u_combiner.head[0]_reg            _207486_       530.9  340.1  190.8  75.0  -51.7  12
+   -50.9  u_decoder.u_check.st_count[2]_reg icg_split_912  503.3  335.8  167.5  67.7  -50.1  6
+   enable_report: 50 paths, gates clocked 177.5 ps before their launch registers on average
+
+The columns are slack, launch register, gate, launch and gate clock
+arrivals, their difference, enable slew and the gate's setup time, in ps.
+The gates still lead their launch registers by 177.5 ps on average (191.0
+on run 017), so the span split took the enable slews down but not the
+lead. The target of -40 ps after the tree is not met.
+
+Hold margin
+-----------
+
+The tree stage first closed hold with a 40 ps margin, the gap between
+placement estimates and extraction on run 017's first pass. It found
+44,311 endpoints under that margin and put in 33,866 ``HB4xp67`` cells,
+raising the instance count to 187,740, and left one scan input at
+-39.8 ps. That would have cost the router more than the ECO's repair of
+run 017's extracted misses (801 cells), so the stage was run again with
+the 5 ps margin and the rest is left to the ECO, whose route is a stage of
+its own.
