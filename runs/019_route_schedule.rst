@@ -106,20 +106,49 @@ Clock-gate enables
 at each end. On run 017's tree the worst was -136.5 ps
 (``ext_wr_ready_reg`` to ``icg_split_506``), with the gate clocked 229 ps
 before its launch register and 255 ps of slew at the enable. On run 019's
-tree after setup repair the worst enable is -57.4 ps:
+tree stage's final database the worst enable is -58.1 ps:
 
 .. code-block:: text
 
-   -57.4  u_decoder.u_check.st_next[6]_reg  icg_split_974  512.4  335.9  176.5  71.3  -55.5  6
-   -51.7  u_combiner.head[0]_reg            _207486_       530.9  340.1  190.8  75.0  -51.7  12
-   -50.9  u_decoder.u_check.st_count[2]_reg icg_split_912  503.3  335.8  167.5  67.7  -50.1  6
-   enable_report: 50 paths, gates clocked 177.5 ps before their launch registers on average
+   -58.1  u_decoder.u_check.st_next[7]_reg  icg_split_974   512.3  335.9  176.4  71.3  -55.5  6
+   -51.9  u_combiner.head[0]_reg            _207486_        530.9  340.1  190.8  75.0  -51.7  12
+   -45.9  u_decoder.u_check.st_next[2]_reg  icg_split_912   513.6  335.8  177.8  67.7  -50.1  6
+   enable_report: 50 paths, gates clocked 179.0 ps before their launch registers on average
 
 The columns are slack, launch register, gate, launch and gate clock
 arrivals, their difference, enable slew and the gate's setup time, in ps.
-The gates still lead their launch registers by 177.5 ps on average (191.0
-on run 017), so the span split took the enable slews down but not the
-lead. The target of -40 ps after the tree is not met.
+The gates still lead their launch registers by 179.0 ps on average (191.0
+on run 017). The launch registers of the worst paths are clocked at 512
+to 531 ps and their gates at 336 to 341 ps, while the 830 port registers
+average 440 ps. The span split took the enable slews down (255 ps at the
+worst enable of run 017, 71 ps now) but not the lead. The target of
+-40 ps after the tree is not met.
+
+The expanded clock paths of the worst one show why. The tree builder puts
+the gates on one tree and the ungated registers on another, and delays the
+second by a chain of seven ``delaybuf`` cells at its root (160 ps), so that
+the ungated registers meet the gated ones below the gates:
+
+.. code-block:: text
+
+    72.8   72.8 ^ clk (in)
+    38.5  111.3 ^ delaybuf_847_clk/Y (BUFx12f_ASAP7_75t_L)
+   ...
+    20.1  233.9 ^ delaybuf_853_clk/Y (BUFx12f_ASAP7_75t_L)
+   ...
+    66.9  511.9 ^ clkbuf_leaf_127_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+     0.4  512.3 ^ u_decoder.u_check.st_next[7]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+    34.4 1276.4 ^ clkbuf_leaf_455_clk/Y (BUFx12f_ASAP7_75t_L)
+     0.6 1277.1 ^ icg_split_974/CLK (ICGx4_ASAP7_75t_L)
+   -55.5 1193.6   library setup time
+
+The lead is therefore the gate's own insertion delay to its registers, and
+the enable logic (fifteen cells after ``st_next[7]_reg``, 739 ps from its clock pin) does not
+fit in the rest of the cycle. Moving the gates lower in the tree would move
+their registers later by the same amount. The remaining fix is in the RTL,
+where the failing enables can be computed a cycle early from registers
+(``runs/019_clock_paths.tcl``).
 
 Hold margin
 -----------

@@ -49,10 +49,10 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times at 135,716 cells | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan note, run 011 | met |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
-| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -134.2 ps, 1,365 endpoints (placement parasitics, repair of the worst path only; -181.1 ps and 6,329 in run 016) | run 017, flow report | open |
-| Hold at FF, after the clock tree | WNS 0 | +5.0 ps with 4,762 hold cells (9,761 in run 016) | run 017, flow report | met before routing |
-| Port registers' clock, after the tree | within 47.06 ps of the mean | -20.0 to +26.6 ps at SS (placement parasitics) | run 017, tree stage log | met before routing |
-| Global routing | no overflow | 0 overflow, 28.3% of resources, 1.85 m of wire | run 017 | met before detailed routing |
+| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -71.4 ps, 765 endpoints (placement parasitics, repair of the worst path only; -134.2 ps and 1,365 in run 017) | run 019, tree stage log | open |
+| Hold at FF, after the clock tree | WNS 0 | +3.7 ps with 4,406 delay cells (4,762 in run 017) | run 019, tree stage log | met before routing |
+| Port registers' clock, after the tree | within 47.06 ps of the mean | -19.9 to +23.5 ps at SS (placement parasitics) | run 019, tree stage log | met before routing |
+| Global routing | no overflow | 0 overflow, 27.9% of resources, 1.84 m of wire | run 019 | met before detailed routing |
 | Detailed routing | clean | first pass 39,802 violations in 71 min at 8 threads, peak 44.4 GB (40,448 in run 016, 64,030 in 96 min in run 014); first repair iteration at 29,024 after 30% of it (34 min), stopped | run 017 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
@@ -71,35 +71,45 @@ which the synthesized netlist meets.
 
 Known weaknesses:
 
-- Detailed routing is the limit of a session. Its first pass takes over an
-  hour at 8 threads and 45 GB of the machine's 47, so nothing else can run
-  beside it, and a repair iteration takes about two hours (run 017). No
-  layout has finished its repair iterations.
-- Setup after the tree misses by 134 ps, on clock-gate enables. Every gate
-  is clocked 57 to 152 ps ahead of its own registers (runs/018_clock_tree.rst),
-  and the worst enables come from the check store's counters.
+- Detailed routing is the limit of a session. Under jemalloc at 14
+  threads the first pass takes 53 minutes and peaks at 43 GiB of the
+  machine's 47, so nothing heavy can run beside it, and each repair pass
+  that visits most of the die takes well over an hour (run 019). No layout
+  has finished its repair passes.
+- Setup after the tree misses by 71.4 ps (765 endpoints, run 019), on
+  transposer data and clock-gate enables.
 - The combine pass keeps one beat a cycle only with 16 lanes and q of 8 or
   more (Z = 128 and up). Below that it is slower, 264 beats in 316 cycles at
   BG1 Z = 64 and P/16 beats a cycle at fewer lanes (`make bench-rates` at
   bf3941e, in the specification's "Measured rates"). No target bounds it.
 - Repeated laps of new LLRs take 9.8 to 18.2 cycles a beat, and
   `harq_in_tready` stays low for up to 161 cycles while they are added.
-- Seven mutants survive. Five are reasoned, not proved, to be invisible at
-  the ports. Survivor 90 shows only from a start state of zeros, which the
-  mutant check does not use, and survivor 94 only on a stall pattern that
-  the design was never seen to make (runs/mutants_first.rst).
-- The ECO stage (`flow/eco.tcl`) has run only up to its incremental
-  route, on run 017's extracted first routing pass: the port-register
-  balance, the SLVT swap (3.48% SLVT) and worst-path repair took setup from
-  -114.9 to -37.0 ps (26 endpoints), and hold repair reached its 5 ps
-  margin in func, shift and capture (runs/017_reset_copies.rst). Its route
-  of the changed nets, and the Vt script and power figure after it, have
-  not run.
-- The tree stage's wire estimates read hold about 35 ps better than the
-  extraction of run 017's first routing pass, so hold misses appear only
-  after routing. Clock wires are now estimated as M6, which came within
-  6 ps of the extracted mean arrival on runs 014 and 017; no tree has been
-  built with it yet.
+- Seven mutants survive, and each is listed as a miss. Five are reasoned,
+  not proved, to be invisible at the ports. Survivor 90 differs from the
+  design only from a start state of zeros, which the mutant check does not
+  use; from its start of ones no port sequence reaches the one word it
+  changes (0 of 4,046 such words in `make check-probes`). Survivor 94
+  differs only in a queue-full stall behind an extension edge, which an
+  exhaustive search of the bank sets that the table rule allows never
+  raises (`make check-queue-reach`). The search is a model of the write
+  queues, held against the RTL's stall positions, not a proof on the RTL
+  (runs/mutants_first.rst).
+- The ECO runs in two stages. `make eco` swaps failing paths to SLVT on
+  the extracted route, which keeps every wire, and `make eco-route`
+  changes cells and reroutes only where setup, hold in a test mode or the
+  port-register window still miss. Neither has run on a finished route.
+  The first stage ran up to its swap on run 017's extracted first pass
+  (setup -114.9 ps, hold -38.2 ps in capture) and was stopped there to
+  leave the memory to run 019's router.
+- The tree stage's wire estimates read hold up to 35 ps better than the
+  extraction of run 017's first routing pass. A 40 ps hold margin at the
+  tree put in 33,866 delay cells (run 019's first tree), so the tree keeps
+  5 ps and the extracted misses are left to `make eco-route`.
+- Clock-gate enables still miss after the tree (-58.1 ps in run 019). The
+  tree builder clocks each gate by its own insertion delay ahead of its
+  registers (179 ps on average over the 50 worst), and the failing enables
+  take up to fifteen cells. The fix left is in the RTL
+  (runs/019_route_schedule.rst).
 
 ## Layout of the repository
 
