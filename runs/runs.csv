@@ -42,3 +42,8 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 017_eco_trial,981a33e,eco (no route) on the first pass,-37.0,-487,5.0,,,,,flow/eco.tcl at 735a7a3 on run 017's first routing pass (extracted; dirty): SLVT swap 2842 cells (3.48% SLVT) took setup from -114.9 to -87.3 ps and 88 endpoints; worst-path repair to -37.0 ps with 26; 801 hold cells; incremental route not run
 017_wire_correlation,981a33e,analysis of the first pass,-114.9,-25001,-33.0,,,,,scripts/wire_correlation.tcl at SS: mean clock arrival 570.5 ps platform / 515.3 M5 / 498.3 M6 / 492.7 extracted; setup and hold in the figures columns are extracted; the tree stage moves to M6 clock wires
 017_grt_trial,981a33e,detailed route first pass (stopped at 60%),,,,0,14281,,29.93,global route with M2 0.75 and M3 0.55 (0.60 and 0.45 in the flow) on run 017's tree: M2 demand down 30%; 14281 violations at 60% of the first pass against 15829 in run 017; flow unchanged
+019_alloc_trial,981a33e,detailed route first pass (stopped at 20%),,,,,7542,,,run 017's global route at 8 threads under jemalloc: 20% in 6:32 at 6.3 GB against 7:45 at 33.0 GB under glibc; same markers
+019_schedule_trial,981a33e,detailed route passes 0 and 1 (stopped at 25% of pass 1),,,,,39802,,,run 017's global route at 9 threads under jemalloc; pass 0 39802 in 66.3 min (stock 71 min at 8); marker-driven pass 1 at 20% 30194 in 23:43 (stock full rip-up 30960 in 25:49); cgroup peak 40.4 GiB
+019_tree_margin40,981a33e,cts (repeated),-71.4,-13321,-39.8,,,,,hold margin 40 ps: 44311 endpoints under the margin and 33866 HB4xp67 cells (187740 instances); stage run again at 5 ps
+019_cts,981a33e,cts,-71.5,-13321,3.7,,,,,clock-gate groups split to 20 um (2171 copies); 1 leaf over 60 ps at TT (35 in run 017); design-rule repair after the scan restitch (1399 buffers); 4406 hold cells; port registers -19.9 to +23.5 ps; worst enable -58.1 ps
+019_global_routing,981a33e,global route,,,,0,,,27.88,1838661 um of wire; 1542883 vias; usage in the utilization column
