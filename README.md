@@ -45,7 +45,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Mutants caught, all modules / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | `signoff --only mutants`, RTL 981a33e | met |
 | Control outputs known after each reset | no X | pass | `make check-reset-x`, RTL 981a33e | met on RTL |
 | Synthesized netlist against the RTL (`rtl`) | proved | all compare items pass (6 of 89,144 points on 20,000 random cycles); the check fails only on its stale pending row | `signoff --only rtl` on `1_synth.odb`, run 017 | met before layout |
-| Standard cells | about 50,000 | 125,031 after synthesis (135,403 in run 015) | run 017 | open |
+| Standard cells | about 50,000 | 125,031 after synthesis (135,403 in run 015), 145,292 after the tree stage | runs 017 and 019, `make check-vt` count | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times at 135,716 cells | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan note, run 011 | met |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
@@ -56,7 +56,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Detailed routing | clean | first pass 39,802 violations in 71 min at 8 threads, peak 44.4 GB (40,448 in run 016, 64,030 in 96 min in run 014); first repair iteration at 29,024 after 30% of it (34 min), stopped | run 017 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
-| SLVT share of cells | at most 28% | 1.76% after the tree (2,448 of 138,940 cells); 3.48% after the ECO trial's swap by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 017's tree; ECO trial on run 017's first pass | met before the final route |
+| SLVT share of cells | at most 28% | 1.74% after the tree (2,533 of 145,292 cells); 3.48% after the ECO trial's swap on run 017's first pass by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 019's tree; ECO trial on run 017 | met before the final route |
 | Keep-out, pin sides, macro orientation and tracks, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, placement at 60d20ae | met at placement |
 | Scan shift through all 16 chains | every bit | pass on the final netlist (29,225 flops, 94 s) | `make check-own`, run 014 final | met on run 014 |
 
