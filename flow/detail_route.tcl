@@ -72,8 +72,10 @@ puts $record [format "setup: %d s, %s GB, peak %s GB, %d threads" [expr {[clock 
 flush $record
 
 # PASSES
-# A pass that returns at once with markers left has routed nothing, so the
-# stage stops there.
+# A marker-driven pass on a database without markers returns at once and
+# reports zero, so the first pass, which routes every net, must take real
+# time before any count is believed. Later passes may take no time when
+# only a few markers are left.
 set count -1
 foreach arguments $passes pass [lsearch -all $passes *] {
   set start [clock seconds]
@@ -85,12 +87,16 @@ foreach arguments $passes pass [lsearch -all $passes *] {
   puts "detail_route $line"
   puts $record $line
   flush $record
-  if {$count > 0 && $seconds < 2} {
-    error "detail_route: pass $pass returned in $seconds s with $count violations"
+  if {$pass == 0 && $seconds < 60} {
+    error "detail_route: the first pass returned in $seconds s"
   }
   if {$count == 0} {
     break
   }
+}
+if {$count > 0} {
+  puts $record "detail_route: $count violations left after the last pass"
+  puts "detail_route: $count violations left after the last pass"
 }
 close $record
 drt::step_end

@@ -16,8 +16,9 @@ fi
 export LD_PRELOAD="$jemalloc${LD_PRELOAD:+:$LD_PRELOAD}"
 
 # MEMORY LIMIT
-# The limit leaves ROUTER_SPARE_GB of the machine to everything else.
-spare_gb=${ROUTER_SPARE_GB:-3}
+# The limit leaves ROUTER_SPARE_GB of the machine to everything else. Run
+# 019's router peaked at 43.7 GiB of the 47.2 GiB machine.
+spare_gb=${ROUTER_SPARE_GB:-2}
 total_kb=$(awk '/^MemTotal:/ {print $2}' /proc/meminfo)
 limit=$(( (total_kb - spare_gb * 1048576) * 1024 ))
 group=""
