@@ -161,3 +161,59 @@ raising the instance count to 187,740, and left one scan input at
 run 017's extracted misses (801 cells), so the stage was run again with
 the 5 ps margin and the rest is left to the ECO, whose route is a stage of
 its own.
+
+Detailed routing
+----------------
+
+Run 019's route stage ran the flow's schedule at 14 threads under
+jemalloc, with nothing heavy beside it but CI at two jobs (niced) during
+passes 1 and 2. Each line is from ``5_route_passes.txt``; the peak is the
+router's own high-water mark in GiB:
+
+.. code-block:: text
+
+   setup: 56 s, 3.4 GB, peak 4.8 GB, 14 threads
+   pass  0: {7 0 3 8 0 8 0.95 1 1} 40598 violations, 3174 s, 5.1 GB, peak 43.1 GB
+   pass  1: {7 0 8 8 32 16 0.95 0 0} 11925 violations, 4319 s, 7.3 GB, peak 43.7 GB
+   pass  2: {7 -1 8 8 32 16 0.95 0 0} 178 violations, 2380 s, 7.0 GB, peak 43.7 GB
+   pass  3: {7 -2 8 8 32 16 0.95 0 0} 4 violations, 167 s, 4.7 GB, peak 43.7 GB
+   pass  4: {7 -3 8 8 32 16 0.95 0 0} 3 violations, 31 s, 4.7 GB, peak 43.7 GB
+   pass  5: {7 -4 8 8 32 16 0.95 0 0} 3 violations, 35 s, 4.7 GB, peak 43.7 GB
+   pass  6: {7 -5 8 8 32 16 0.95 0 0} 2 violations, 151 s, 7.2 GB, peak 43.7 GB
+   pass  7: {7 -6 8 8 32 16 0.95 0 0} 2 violations, 8 s, 7.0 GB, peak 43.7 GB
+   pass  8: {7 0 8 16 32 24 0.95 0 0} 2 violations, 7 s, 6.8 GB, peak 43.7 GB
+   pass  9: {7 -1 8 16 32 24 0.95 0 0} 2 violations, 43 s, 5.7 GB, peak 43.7 GB
+   pass 10: {7 -2 8 16 32 24 0.95 0 0} 2 violations, 0 s, 5.7 GB, peak 43.7 GB
+   Error: detail_route.tcl, 94 detail_route: pass 10 returned in 0 s with 2 violations
+
+The first pass took 53 minutes against 71 at 8 threads under glibc (run
+017), for a similar count. The two marker-driven passes after it took the
+count from 40,598 to 178 in 1 h 51 min, and passes 3 to 9 to 2 in 7
+minutes more: 2 h 55 min from the global route to two violations, within
+one sitting. Pass 1 over the die:
+
+=======  ===================  ===================
+Pass 1   Elapsed              Markers
+=======  ===================  ===================
+10%      10:49                40,598
+20%      19:20                31,249
+30%      24:17                29,074
+50%      38:00                22,626
+80%      57:10                15,644
+100%     72:00                11,925
+=======  ===================  ===================
+
+The stage then stopped itself. Its guard against a pass that reports a
+count without routing took pass 10, which had only the windows of two
+markers to visit, for such a pass, and raised an error before the router
+wrote its wires, so no database was kept. The guard now applies to the
+first pass only, which routes every net and must take a minute or more,
+and the stage writes its database with any violations left for sign-off
+to judge. The route was started again from the same global route at
+22:24 (same schedule and threads, so the same passes are expected).
+
+The memory limit of the stage's cgroup was raised by hand from 44 to
+45.5 GiB during pass 0, when the router stood at 42 GiB with its peak
+still to come. A reading beside the router was stopped by the kernel for
+memory, and a trial of the ECO stage beside it was stopped to give the
+router room. The limit now leaves 2 GiB of the machine.
