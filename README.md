@@ -16,23 +16,26 @@ and the floorplan note). The RTL froze at c4f14ec and changed since for
 timing reports, as the specification records: only control registers keep a
 synchronous reset (5600ba4, 31a8663), two high-fanout selects are copied
 per four lanes, and the core reset leaves its synchronizer from eleven
-equal registers (981a33e). The newest layout, run 017 (RTL 981a33e, flow at
-041c1a9), was built through the tree, global routing and the first pass of
-detailed routing, and stopped early in the first repair iteration, which
-runs at about two hours an iteration. No layout of the current flow has
-reached the final stage. The picture shows run 017's first routing pass (the
-router's snapshot after its first iteration, streamed without fill by
-`make layout-snapshot`), M2 to M7 by colour, with the ten macros as the
-open rectangles. It still holds 39,802 violations. The placed layout of
-run 013 is in `doc/layout_placed.png`. Excerpts of the tree stage's worst
-paths, the router's reports, the ECO trial and the wire-model correlation
-are in `runs/016_reset_rule_grid.rst` and `runs/017_reset_copies.rst`; the
-last whole sign-off summary (run 014) is in `runs/015_flow_fixes.rst`.
+equal registers (981a33e). The newest layout, run 019 (RTL 981a33e, flow
+at 5085849), was built through the tree and global routing, and its
+detailed route went from 40,598 violations after the first pass to 2
+after the tenth, in 2 h 55 min at 14 threads. The stage then stopped on
+its own guard before the router wrote its wires, so no routed database was
+kept; the guard is fixed and the route was started again. No layout of the
+current flow has reached the final stage. The picture shows run 017's
+first routing pass (streamed without fill by `make layout-snapshot`), M2
+to M7 by colour, with the ten macros as the open rectangles. It still
+holds 39,802 violations. The placed layout of run 013 is in
+`doc/layout_placed.png`. Excerpts of the tree stage's worst paths, the
+router's passes and the enable paths are in `runs/019_route_schedule.rst`,
+the ECO trial and the wire-model correlation in
+`runs/017_reset_copies.rst`; the last whole sign-off summary (run 014) is
+in `runs/015_flow_fixes.rst`.
 
 ## Targets and results
 
 Function figures come from the sign-off command's checks on the RTL of
-981a33e, and layout figures from runs 016 and 017, unless a row says
+981a33e, and layout figures from runs 017 and 019, unless a row says
 otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Limit | Result | Run | State |
@@ -53,7 +56,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Hold at FF, after the clock tree | WNS 0 | +3.7 ps with 4,406 delay cells (4,762 in run 017) | run 019, tree stage log | met before routing |
 | Port registers' clock, after the tree | within 47.06 ps of the mean | -19.9 to +23.5 ps at SS (placement parasitics) | run 019, tree stage log | met before routing |
 | Global routing | no overflow | 0 overflow, 27.9% of resources, 1.84 m of wire | run 019 | met before detailed routing |
-| Detailed routing | clean | first pass 39,802 violations in 71 min at 8 threads, peak 44.4 GB (40,448 in run 016, 64,030 in 96 min in run 014); first repair iteration at 29,024 after 30% of it (34 min), stopped | run 017 | open |
+| Detailed routing | clean | 2 violations after 10 passes, 2 h 55 min at 14 threads under jemalloc, peak 43.7 GiB (first pass 40,598 in 53 min; run 017: 39,802 in 71 min at 8 threads and about two hours a repair iteration); the stage stopped on its own guard before writing its database | run 019 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
 | SLVT share of cells | at most 28% | 1.74% after the tree (2,533 of 145,292 cells); 3.48% after the ECO trial's swap on run 017's first pass by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 019's tree; ECO trial on run 017 | met before the final route |
@@ -71,11 +74,11 @@ which the synthesized netlist meets.
 
 Known weaknesses:
 
-- Detailed routing is the limit of a session. Under jemalloc at 14
-  threads the first pass takes 53 minutes and peaks at 43 GiB of the
-  machine's 47, so nothing heavy can run beside it, and each repair pass
-  that visits most of the die takes well over an hour (run 019). No layout
-  has finished its repair passes.
+- Detailed routing takes most of a sitting. Under jemalloc at 14 threads
+  run 019's route took 2 h 55 min to two violations, with a peak of
+  43.7 GiB of the machine's 47.2, so nothing heavy can run beside it. The
+  last two violations stood through passes 6 to 10, and no route has yet
+  been written with zero.
 - Setup after the tree misses by 71.4 ps (765 endpoints, run 019), on
   transposer data and clock-gate enables.
 - The combine pass keeps one beat a cycle only with 16 lanes and q of 8 or
