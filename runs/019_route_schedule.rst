@@ -28,12 +28,12 @@ windows goes back to the system under jemalloc, so most of the 41.5 GB was
 the allocator's. The peak is not: it comes from the windows of one batch
 that live at the same time. In the schedule trial below (jemalloc, 9
 threads) the router stood at 31.2 GB at 40% of the first pass and 37.9 GB
-at 90%, and its memory cgroup recorded 40.4 GB at most, page cache
+at 90%, and its memory cgroup recorded 40.4 GiB at most, page cache
 included (glibc: 44.4 GB peak at 8 threads).
 
 The route stage now runs the router under jemalloc (``flow/router_env.sh``,
 Debian's ``libjemalloc2``) and in a memory cgroup of its own with a limit
-3 GB under the machine's memory, so that an overrun stops the router and
+2 GiB under the machine's memory, so that an overrun stops the router and
 not another job. Its thread count is pinned at 14, which the peak allows:
 at 10% of run 019's first pass the router stood at 21.9 GB at 14 threads,
 against 19.6 to 19.7 GB at 8 and 9.
@@ -50,8 +50,9 @@ fourth on rip up only the nets at markers, with eight maze iterations and
 marker costs. The stage now runs the schedule itself, one pass at a time
 (``detailed_route -single_step_dr`` and ``drt::step_dr``), and leaves out
 the two full rip-up passes. Every pass writes its count, time and memory
-to ``5_route_passes.txt``, and a pass that returns at once with markers
-left stops the stage.
+to ``5_route_passes.txt``, and a first pass that returns in under a
+minute stops the stage, since a marker-driven pass on a database without
+markers reports zero at once.
 
 The trial ran that schedule on run 017's global-route database at 9
 threads, beside run 019's tree stage at 6:
@@ -68,8 +69,9 @@ Rip-up                 all nets, 3 iterations nets at markers, 8
 The first pass was the same in both (39,802 markers, 66 min in the trial
 against 71). Over the first fifth of pass 1 the marker-driven pass ran at
 the stock pass's speed and removed slightly more markers. Both passes
-visit nearly every window, so their time goes into setting up and checking
-the windows rather than into the nets rerouted. The trial was stopped
+visit nearly every window, which suggests that their time goes into
+setting up and checking the windows more than into the nets rerouted. We
+did not profile the router to confirm it. The trial was stopped
 there to free the memory for run 019's route, so the later passes were not
 compared on this database.
 
@@ -93,7 +95,7 @@ Setup WNS before repair              -403.3 ps, 2,411     -407.5 ps, 2,509
 Setup WNS after worst-path repair    -134.2 ps, 1,365     -71.4 ps, 765
 Worst endpoint after repair          clock-gate enable    transposer data
 Hold cells (5 ps margin)             4,762                4,406
-Slew misses fixed after restitch     none                 1,399 buffers
+Design-rule buffers after restitch   none                 1,399
 ===================================  ===================  ===================
 
 The leaf left over 60 ps is ``clknet_3_6__leaf_pclk_regs``, nine APB-clock
@@ -143,10 +145,10 @@ the ungated registers meet the gated ones below the gates:
      0.6 1277.1 ^ icg_split_974/CLK (ICGx4_ASAP7_75t_L)
    -55.5 1193.6   library setup time
 
-The lead is therefore the gate's own insertion delay to its registers, and
-the enable logic (fifteen cells after ``st_next[7]_reg``, 739 ps from its clock pin) does not
-fit in the rest of the cycle. Moving the gates lower in the tree would move
-their registers later by the same amount. The remaining fix is in the RTL,
+We read the lead as the gate's own insertion delay to its registers. The
+enable logic (fifteen cells after ``st_next[7]_reg``, 739 ps from its clock
+pin) does not fit in the rest of the cycle, and moving the gates lower in
+the tree would move their registers later by the same amount. The remaining fix is in the RTL,
 where the failing enables can be computed a cycle early from registers
 (``runs/019_clock_paths.tcl``).
 
@@ -188,8 +190,8 @@ router's own high-water mark in GiB:
 
 The first pass took 53 minutes against 71 at 8 threads under glibc (run
 017), for a similar count. The two marker-driven passes after it took the
-count from 40,598 to 178 in 1 h 51 min, and passes 3 to 9 to 2 in 7
-minutes more: 2 h 55 min from the global route to two violations, within
+count from 40,598 to 178 in 1 h 52 min, and passes 3 to 9 to 2 in 7
+minutes more: 2 h 53 min from the global route to two violations, within
 one sitting. Pass 1 over the die:
 
 =======  ===================  ===================

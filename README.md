@@ -19,7 +19,7 @@ per four lanes, and the core reset leaves its synchronizer from eleven
 equal registers (981a33e). The newest layout, run 019 (RTL 981a33e, flow
 at 5085849), was built through the tree and global routing, and its
 detailed route went from 40,598 violations after the first pass to 2
-after the tenth, in 2 h 55 min at 14 threads. The stage then stopped on
+after the tenth, in 2 h 53 min at 14 threads. The stage then stopped on
 its own guard before the router wrote its wires, so no routed database was
 kept; the guard is fixed and the route was started again. No layout of the
 current flow has reached the final stage. The picture shows run 017's
@@ -56,7 +56,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Hold at FF, after the clock tree | WNS 0 | +3.7 ps with 4,406 delay cells (4,762 in run 017) | run 019, tree stage log | met before routing |
 | Port registers' clock, after the tree | within 47.06 ps of the mean | -19.9 to +23.5 ps at SS (placement parasitics) | run 019, tree stage log | met before routing |
 | Global routing | no overflow | 0 overflow, 27.9% of resources, 1.84 m of wire | run 019 | met before detailed routing |
-| Detailed routing | clean | 2 violations after 10 passes, 2 h 55 min at 14 threads under jemalloc, peak 43.7 GiB (first pass 40,598 in 53 min; run 017: 39,802 in 71 min at 8 threads and about two hours a repair iteration); the stage stopped on its own guard before writing its database | run 019 | open |
+| Detailed routing | clean | 2 violations after 10 passes, 2 h 53 min at 14 threads under jemalloc, peak 43.7 GiB (first pass 40,598 in 53 min; run 017: 39,802 in 71 min at 8 threads and about two hours a repair iteration); the stage stopped on its own guard before writing its database | run 019 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
 | SLVT share of cells | at most 28% | 1.74% after the tree (2,533 of 145,292 cells); 3.48% after the ECO trial's swap on run 017's first pass by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 019's tree; ECO trial on run 017 | met before the final route |
@@ -75,7 +75,7 @@ which the synthesized netlist meets.
 Known weaknesses:
 
 - Detailed routing takes most of a sitting. Under jemalloc at 14 threads
-  run 019's route took 2 h 55 min to two violations, with a peak of
+  run 019's route took 2 h 53 min to two violations, with a peak of
   43.7 GiB of the machine's 47.2, so nothing heavy can run beside it. The
   last two violations stood through passes 6 to 10, and no route has yet
   been written with zero.
