@@ -219,3 +219,71 @@ The memory limit of the stage's cgroup was raised by hand from 44 to
 still to come. A reading beside the router was stopped by the kernel for
 memory, and a trial of the ECO stage beside it was stopped to give the
 router room. The limit now leaves 2 GiB of the machine.
+
+Second route
+------------
+
+The route stage ran again from the same global route with the guard on
+the first pass only, at 14 threads and with nothing heavy beside it:
+
+.. code-block:: text
+
+   setup: 45 s, 3.6 GB, peak 4.8 GB, 14 threads
+   pass  0: {7 0 3 8 0 8 0.95 1 1} 40598 violations, 2246 s, 5.9 GB, peak 43.1 GB
+   pass  1: {7 0 8 8 32 16 0.95 0 0} 11925 violations, 3920 s, 8.0 GB, peak 43.8 GB
+   pass  2: {7 -1 8 8 32 16 0.95 0 0} 178 violations, 2492 s, 7.1 GB, peak 43.8 GB
+   pass  3: {7 -2 8 8 32 16 0.95 0 0} 4 violations, 172 s, 4.9 GB, peak 43.8 GB
+   pass  4: {7 -3 8 8 32 16 0.95 0 0} 3 violations, 28 s, 4.6 GB, peak 43.8 GB
+   pass  5: {7 -4 8 8 32 16 0.95 0 0} 3 violations, 28 s, 4.7 GB, peak 43.8 GB
+   pass  6: {7 -5 8 8 32 16 0.95 0 0} 2 violations, 132 s, 7.3 GB, peak 43.8 GB
+   pass  7: {7 -6 8 8 32 16 0.95 0 0} 2 violations, 8 s, 7.1 GB, peak 43.8 GB
+   pass  8: {7 0 8 16 32 24 0.95 0 0} 2 violations, 8 s, 6.6 GB, peak 43.8 GB
+   pass  9: {7 -1 8 16 32 24 0.95 0 0} 2 violations, 47 s, 5.7 GB, peak 43.8 GB
+   pass 10: {7 -2 8 16 32 24 0.95 0 0} 2 violations, 0 s, 5.7 GB, peak 43.8 GB
+   pass 11: {7 -3 8 16 32 24 0.95 0 0} 2 violations, 0 s, 5.7 GB, peak 43.8 GB
+   pass 12: {7 -4 8 16 32 24 0.95 0 0} 2 violations, 0 s, 5.7 GB, peak 43.8 GB
+   pass 13: {7 -5 8 16 32 32 0.95 0 0} 2 violations, 9 s, 5.5 GB, peak 43.8 GB
+   pass 14: {7 -6 8 16 32 32 0.95 0 0} 2 violations, 47 s, 5.8 GB, peak 43.8 GB
+   pass 15: {7 -3 8 8 32 32 0.95 1 0} 2 violations, 16 s, 4.5 GB, peak 43.8 GB
+   pass 16: {7 0 8 32 32 32 0.95 0 0} 2 violations, 8 s, 4.5 GB, peak 43.8 GB
+   pass 17: {7 -1 8 32 32 32 0.95 0 0} 2 violations, 44 s, 5.7 GB, peak 43.8 GB
+   pass 18: {7 -2 8 32 32 80 0.95 0 0} 2 violations, 7 s, 5.6 GB, peak 43.8 GB
+   pass 19: {7 -3 8 32 32 80 0.95 0 0} 2 violations, 42 s, 5.7 GB, peak 43.8 GB
+   pass 20: {7 -4 8 32 32 80 0.95 0 0} 2 violations, 0 s, 5.7 GB, peak 43.8 GB
+   pass 21: {7 -5 8 8 32 80 0.95 2 0} 2 violations, 7 s, 5.9 GB, peak 43.8 GB
+   pass 22: {7 -6 8 32 32 80 0.95 0 0} 2 violations, 8 s, 5.5 GB, peak 43.8 GB
+   pass 23: {5 -2 8 8 32 80 0.95 1 0} 2 violations, 38 s, 4.4 GB, peak 43.8 GB
+   pass 24: {7 0 8 64 64 80 0.95 0 0} 2 violations, 8 s, 4.4 GB, peak 43.8 GB
+   pass 25: {7 -1 8 64 64 80 0.95 0 0} 2 violations, 49 s, 5.8 GB, peak 43.8 GB
+   pass 26: {7 -2 8 64 64 80 0.95 0 0} 2 violations, 0 s, 5.8 GB, peak 43.8 GB
+   pass 27: {7 -3 8 64 64 80 0.95 0 0} 2 violations, 0 s, 5.8 GB, peak 43.8 GB
+   pass 28: {7 -4 8 8 32 400 0.95 2 0} 2 violations, 7 s, 5.7 GB, peak 43.8 GB
+   pass 29: {7 -5 8 64 64 400 0.95 0 0} 2 violations, 8 s, 5.6 GB, peak 43.8 GB
+   pass 30: {7 -6 8 64 64 400 0.95 0 0} 2 violations, 50 s, 5.8 GB, peak 43.8 GB
+   pass 31: {3 -1 8 8 32 400 0.95 1 0} 2 violations, 22 s, 4.6 GB, peak 43.8 GB
+   detail_route: 2 violations left after the last pass
+
+It ended after 32 passes with 2 violations, in 2 h 38 min from setup to
+the last pass, peak 43.8 GiB. The counts differ slightly from the first
+route's at the same point of pass 1, so the passes do not repeat exactly at
+14 threads.
+
+The two that stay are M4 spacing markers where a stacked macro meets the
+one above it: the ``rd[0]`` pin of the upper macro (posterior bank 1, and
+the schedule table) sits at its lower edge, 0.02 um from the obstruction
+of the macro below (posterior banks 0 and 2), at y = 124.0 um:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_decoder.u_posterior.g_bank\[0\].macro.macro net:u_decoder.u_posterior.g_bank\[1\].macro.rd[0]
+     bbox = (58.8700, 123.9840) - (58.8940, 124.0320) on Layer M4
+   violation type: Metal Spacing
+     srcs: inst:u_decoder.u_posterior.g_bank\[2\].macro.macro net:u_decoder.u_scheduler.table_macro.rd[0]
+     bbox = (104.1280, 123.9840) - (104.1460, 124.0320) on Layer M4
+
+No pass of the router can clear them, since both shapes are fixed. The
+stacked macros need a gap of at least one M4 spacing between them in the
+floorplan. The routed database (1,538,951 um of wire, 1,614,678 vias) is
+kept in the build as the route stage's result.
+

@@ -48,3 +48,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 019_cts,981a33e,cts,-71.5,-13321,3.7,,,,,clock-gate groups split to 20 um (2171 copies); 1 leaf over 60 ps at TT (35 in run 017); design-rule repair after the scan restitch (1399 buffers); 4406 hold cells; port registers -19.9 to +23.5 ps; worst enable -58.1 ps
 019_global_routing,981a33e,global route,,,,0,,,27.88,1838661 um of wire; 1542883 vias; usage in the utilization column
 019_route,981a33e,detailed route (stopped by the stage's guard),,,,,2,,,flow schedule at 14 threads under jemalloc: pass 0 40598 in 53 min; pass 1 11925 in 72 min; pass 2 178 in 40 min; passes 3 to 9 down to 2 in 7 min; peak 43.7 GiB; the guard stopped the stage at pass 10 before the wires were written; rerun started
+019_route_second,981a33e,detailed route,,,,,2,,,flow schedule at 14 threads under jemalloc from the same global route: 32 passes in 2 h 38 min; peak 43.8 GiB

@@ -17,11 +17,10 @@ timing reports, as the specification records: only control registers keep a
 synchronous reset (5600ba4, 31a8663), two high-fanout selects are copied
 per four lanes, and the core reset leaves its synchronizer from eleven
 equal registers (981a33e). The newest layout, run 019 (RTL 981a33e, flow
-at 5085849), was built through the tree and global routing, and its
-detailed route went from 40,598 violations after the first pass to 2
-after the tenth, in 2 h 53 min at 14 threads. The stage then stopped on
-its own guard before the router wrote its wires, so no routed database was
-kept; the guard is fixed and the route was started again. No layout of the
+at 5085849), was routed from its global route to 2 violations in 2 h 38
+min at 14 threads. The two are M4 spacing markers where a stacked SRAM's
+edge pin meets the macro below it, which only a floorplan change can clear.
+The ECO, final and sign-off stages have not run on it, so no layout of the
 current flow has reached the final stage. The picture shows run 017's
 first routing pass (streamed without fill by `make layout-snapshot`), M2
 to M7 by colour, with the ten macros as the open rectangles. It still
@@ -56,7 +55,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Hold at FF, after the clock tree | WNS 0 | +3.7 ps with 4,406 delay cells (4,762 in run 017) | run 019, tree stage log | met before routing |
 | Port registers' clock, after the tree | within 47.06 ps of the mean | -19.9 to +23.5 ps at SS (placement parasitics) | run 019, tree stage log | met before routing |
 | Global routing | no overflow | 0 overflow, 27.9% of resources, 1.84 m of wire | run 019 | met before detailed routing |
-| Detailed routing | clean | 2 violations after 10 passes, 2 h 53 min at 14 threads under jemalloc, peak 43.7 GiB (first pass 40,598 in 53 min; run 017: 39,802 in 71 min at 8 threads and about two hours a repair iteration); the stage stopped on its own guard before writing its database | run 019 | open |
+| Detailed routing | clean | 2 violations after 32 passes in 2 h 38 min at 14 threads under jemalloc, peak 43.8 GiB (first pass 40,598 in 37 min); both are M4 spacing between a stacked SRAM's edge pin and the macro below | run 019, second route | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
 | SLVT share of cells | at most 28% | 1.74% after the tree (2,533 of 145,292 cells); 3.48% after the ECO trial's swap on run 017's first pass by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 019's tree; ECO trial on run 017 | met before the final route |
@@ -75,10 +74,10 @@ which the synthesized netlist meets.
 Known weaknesses:
 
 - Detailed routing takes most of a sitting. Under jemalloc at 14 threads
-  run 019's route took 2 h 53 min to two violations, with a peak of
-  43.7 GiB of the machine's 47.2, so nothing heavy can run beside it. The
-  last two violations stood through passes 6 to 10, and no route has yet
-  been written with zero.
+  run 019's route took 2 h 38 min to two violations, with a peak of
+  43.8 GiB of the machine's 47.2, so nothing heavy can run beside it. The
+  two left are M4 spacing at the edge pins of two stacked SRAMs, fixed
+  shapes that the router cannot move; the floorplan needs a gap there.
 - Setup after the tree misses by 71.4 ps (765 endpoints, run 019), on
   transposer data and clock-gate enables.
 - The combine pass keeps one beat a cycle only with 16 lanes and q of 8 or
