@@ -287,3 +287,20 @@ stacked macros need a gap of at least one M4 spacing between them in the
 floorplan. The routed database (1,538,951 um of wire, 1,614,678 vias) is
 kept in the build as the route stage's result.
 
+ECO on the route
+----------------
+
+``make eco`` was started on the second route at the end of the session.
+Its extraction of the routed database gave, before any swap:
+
+.. code-block:: text
+
+   eco routed: setup WNS -122.3 ps, hold WNS -44.0 ps
+   eco routed shift: hold WNS -25.9 ps
+
+The estimates of the tree stage read setup at -71.5 ps and hold at
++3.7 ps, so extraction read setup 51 ps and hold 48 ps worse. The Vt swap
+and the rest of the stage had not finished when the session ended. The
+picture in ``doc/layout_routed.png`` is this route, streamed by ``make
+layout-snapshot``.
+

@@ -21,10 +21,10 @@ at 5085849), was routed from its global route to 2 violations in 2 h 38
 min at 14 threads. The two are M4 spacing markers where a stacked SRAM's
 edge pin meets the macro below it, which only a floorplan change can clear.
 The ECO, final and sign-off stages have not run on it, so no layout of the
-current flow has reached the final stage. The picture shows run 017's
-first routing pass (streamed without fill by `make layout-snapshot`), M2
-to M7 by colour, with the ten macros as the open rectangles. It still
-holds 39,802 violations. The placed layout of run 013 is in
+current flow has reached the final stage. The picture shows run 019's
+routed and filled database, with its 2 violations, streamed without metal
+fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as
+the open rectangles. The placed layout of run 013 is in
 `doc/layout_placed.png`. Excerpts of the tree stage's worst paths, the
 router's passes and the enable paths are in `runs/019_route_schedule.rst`,
 the ECO trial and the wire-model correlation in
