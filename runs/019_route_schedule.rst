@@ -299,8 +299,23 @@ Its extraction of the routed database gave, before any swap:
    eco routed shift: hold WNS -25.9 ps
 
 The estimates of the tree stage read setup at -71.5 ps and hold at
-+3.7 ps, so extraction read setup 51 ps and hold 48 ps worse. The Vt swap
-and the rest of the stage had not finished when the session ended. The
-picture in ``doc/layout_routed.png`` is this route, streamed by ``make
++3.7 ps, so extraction read setup 51 ps and hold 48 ps worse. The stage
+then ran its three rounds of Vt swap:
+
+.. code-block:: text
+
+   eco routed capture: hold WNS -44.0 ps
+   slvt_swap: 2931 cells to SLVT, SLVT now 10685 of 454713 cells (2.35%)
+   eco slvt 1: setup WNS -119.1 ps, hold WNS -44.0 ps
+   eco slvt 3: setup WNS -104.3 ps, hold WNS -44.0 ps
+   eco swapped shift: hold WNS -25.9 ps
+   eco swapped capture: hold WNS -44.0 ps
+
+The swap alone took setup from -122.3 to -104.3 ps, so the rest needs the
+cell changes of ``make eco-route``, which has not run, as has hold in
+every mode. The swap's own count includes the filler cells of the routed
+database (454,713 cells), so its percentage is not the Vt share; the Vt
+script was not run on this database. The picture in
+``doc/layout_routed.png`` is this route, streamed by ``make
 layout-snapshot``.
 
