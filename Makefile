@@ -24,8 +24,9 @@ endif
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
-# line. DFFHQx4 is barred because it has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# line. DFFHQx4 is barred because it has no scan twin, and RVT is kept for
+# the ECO's hold swap.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) \
@@ -90,7 +91,7 @@ ROUTE_STEPS = flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run \
     RUN_SCRIPT=$(PROJECT_DIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route; \
   test -s $(RESULTS)/5_2_route.odb; \
   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/slvt_swap.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/slvt_swap.tcl flow/rvt_swap.tcl
 ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_procs.tcl flow/port_skew.tcl flow/router_env.sh
 
 synth:
@@ -146,6 +147,7 @@ check-floorplan-bad: place
 	grep -q '^FAIL macros:' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL macros: .*g_bank[^ ]*1[^ ]* has [0-9]* signal pins off the M4 tracks' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL macros: .*g_bank[^ ]*1[^ ]* overlaps ' $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL macros: .*g_bank[^ ]*2[^ ]* is 0.000 um from .*table_macro' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL keepout:' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL keepout: 1 signal nets routed below M6' $(BUILD)/floorplan_bad.txt
 	@echo "check-floorplan-bad: the check failed on every planted fault"

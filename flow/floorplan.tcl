@@ -28,12 +28,15 @@ proc instances_of {master_name} {
 
 # Origin on the site grid, and at a height that puts the signal pins on M4
 # tracks. The router reaches these small edge pins only along a track
-# through their centres, and half a track off it gave up on them.
-proc place_ram {inst x y orient} {
+# through their centres, and half a track off it gave up on them. A macro
+# that must keep clear of another is snapped up and right, never back.
+proc place_ram {inst x y orient {snap_x nearest} {snap_y nearest}} {
   set site_width 0.054
   set core [[ord::get_db_block] getCoreArea]
   set x0 [microns [$core xMin]]
-  set x [expr {$x0 + round(($x - $x0) / $site_width) * $site_width}]
+  set steps [expr {($x - $x0) / $site_width}]
+  set steps [expr {$snap_x eq "up" ? ceil($steps - 1e-6) : round($steps)}]
+  set x [expr {$x0 + $steps * $site_width}]
 
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
   lassign [$grid getGridPatternY 0] origin count pitch
@@ -46,7 +49,9 @@ proc place_ram {inst x y orient} {
   }
   set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set base [expr {(($origin - $centre) % $pitch + $pitch) % $pitch}]
-  set y [expr {$base + round(double([um $y] - $base) / $pitch) * $pitch}]
+  set tracks [expr {double([um $y] - $base) / $pitch}]
+  set tracks [expr {$snap_y eq "up" ? ceil($tracks - 1e-6) : round($tracks)}]
+  set y [expr {$base + int($tracks) * $pitch}]
 
   $inst setOrient $orient
   $inst setLocation [um $x] $y
@@ -54,10 +59,18 @@ proc place_ram {inst x y orient} {
   puts [format "macro %-40s %-26s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x [microns $y] $orient]
 }
 
-# Top edge of a placed macro, where the one stacked on it starts.
+# Top edge of a placed macro. A macro stacked on it starts a gap higher.
 proc top_of {inst} {
   return [microns [[$inst getBBox] yMax]]
 }
+
+# MACRO GAP
+# An edge pin of a macro that sat directly on the one below it broke M4
+# spacing to that macro's top edge (run 019, two markers left after routing).
+# Macros that share an edge keep an M4 pitch and an M4 spacing apart.
+set m4 [$tech findLayer M4]
+set macro_gap [microns [expr {[$m4 getPitch] + [$m4 getSpacing]}]]
+puts [format "floorplan: macro gap %.3f um" $macro_gap]
 
 set die [$block getDieArea]
 set die_x1 [microns [$die xMin]]
@@ -89,11 +102,12 @@ set table_width [microns [[[lindex $table 0] getMaster] getWidth]]
 
 set west_stack_x [expr {$core_x1 + $west_band}]
 place_ram [lindex $posterior 0] $west_stack_x $stores_y MY
-place_ram [lindex $posterior 1] $west_stack_x [top_of [lindex $posterior 0]] MY
+place_ram [lindex $posterior 1] $west_stack_x [expr {[top_of [lindex $posterior 0]] + $macro_gap}] MY nearest up
 
 set east_stack_right [expr {$west_stack_x + $bank_width + $stack_channel + $table_width}]
 place_ram [lindex $posterior 2] [expr {$east_stack_right - $bank_width}] $stores_y MY
-place_ram [lindex $table 0] [expr {$east_stack_right - $table_width}] [top_of [lindex $posterior 2]] MY
+place_ram [lindex $table 0] [expr {$east_stack_right - $table_width}] \
+  [expr {[top_of [lindex $posterior 2]] + $macro_gap}] MY nearest up
 
 # CHECK STORE
 # Three pairs whose pins face a shared channel, east of the lanes, with a
@@ -108,13 +122,19 @@ set check_right [expr {$die_x2 - $east_band}]
 if {$stores_y + $check_height > $die_y2 - $keepout} {
   set check_right [expr {min($check_right, $die_x2 - $keepout - 2.0)}]
 }
-set pair_width [expr {2 * $check_width + $check_channel}]
-set check_left [expr {$check_right - 3 * $pair_width}]
+set pair_width [expr {2 * $check_width + $check_channel + $macro_gap}]
+set check_left [expr {$check_right - 3 * $pair_width + $macro_gap}]
+set x $check_left
+set snap nearest
 for {set pair 0} {$pair < 3} {incr pair} {
-  set x [expr {$check_left + $pair * $pair_width}]
-  place_ram [lindex $check [expr {2 * $pair}]] $x $stores_y MY
-  place_ram [lindex $check [expr {2 * $pair + 1}]] [expr {$x + $check_width + $check_channel}] $stores_y R0
+  set left [lindex $check [expr {2 * $pair}]]
+  set right [lindex $check [expr {2 * $pair + 1}]]
+  place_ram $left $x $stores_y MY $snap
+  place_ram $right [expr {[microns [[$left getBBox] xMax]] + $check_channel}] $stores_y R0
+  set x [expr {[microns [[$right getBBox] xMax]] + $macro_gap}]
+  set snap up
 }
+set check_left [microns [[[lindex $check 0] getBBox] xMin]]
 puts [format "floorplan: lanes band %.2f um wide" [expr {$check_left - $east_stack_right}]]
 
 # PIN CHANNELS

@@ -329,9 +329,15 @@ foreach inst $west_stores {
 }
 result macros $east_of_lanes "posterior banks and table lie west of the check store"
 
-# The router reaches a macro pin only along an M4 track through it, and
-# macros must not overlap.
-set grid [$block findTrackGrid [$tech findLayer M4]]
+# The router reaches a macro pin only along an M4 track through it. Macros
+# must not overlap, and macros that face each other along an edge keep an M4
+# pitch and an M4 spacing apart, since an edge pin on a touching macro
+# breaks M4 spacing to the other one.
+set m4 [$tech findLayer M4]
+set macro_gap [expr {[$m4 getPitch] + [$m4 getSpacing]}]
+set grid [$block findTrackGrid $m4]
+set pairs 0
+set close 0
 lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
 foreach inst $macros {
   set off 0
@@ -355,9 +361,21 @@ foreach inst $macros {
     if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
         [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
       result macros 0 "[$inst getName] overlaps [$other getName]"
+    } elseif {[string compare [$inst getName] [$other getName]] < 0} {
+      set apart_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+      set apart_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+      set apart [expr {max($apart_x, $apart_y)}]
+      incr pairs
+      if {min($apart_x, $apart_y) < 0 && $apart < $macro_gap} {
+        result macros 0 [format "%s is %.3f um from %s, %.3f um needed" [$inst getName] \
+          [microns $apart] [$other getName] [microns $macro_gap]]
+        incr close
+      }
     }
   }
 }
+result macros [expr {$close == 0}] [format "%d of %d macro pairs facing along an edge closer than %.3f um" \
+  $close $pairs [microns $macro_gap]]
 
 # LAYERS
 set top_layer [dict get $settings MAX_ROUTING_LAYER]

@@ -1,8 +1,8 @@
-# Plants five floorplan faults in a copy of the placed design: a HARQ-out
+# Plants six floorplan faults in a copy of the placed design: a HARQ-out
 # pin moved to the north edge, a check-store macro turned so that its pins
 # face away from its channel, a posterior bank moved half a track down onto
-# the bank below it, a cell moved into the keep-out and a signal wire on M2
-# inside it.
+# the bank below it, the table set directly on the bank below it, a cell
+# moved into the keep-out and a signal wire on M2 inside it.
 foreach name {CHECK_DB BAD_DB} {
   if {![info exists ::env($name)]} {
     puts "make_bad: $name is not set"
@@ -36,11 +36,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+set below [$block findInst {u_decoder.u_posterior.g_bank\[0\].macro.macro}]
 set bank [$block findInst {u_decoder.u_posterior.g_bank\[1\].macro.macro}]
 lassign [$bank getLocation] x y
 $bank setPlacementStatus PLACED
-$bank setLocation $x [expr {$y - 24}]
+$bank setLocation $x [expr {[[$below getBBox] yMax] - 24}]
 $bank setPlacementStatus FIRM
+
+set below [$block findInst {u_decoder.u_posterior.g_bank\[2\].macro.macro}]
+set table [$block findInst {u_decoder.u_scheduler.table_macro.macro}]
+lassign [$table getLocation] x y
+$table setPlacementStatus PLACED
+$table setLocation $x [[$below getBBox] yMax]
+$table setPlacementStatus FIRM
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && ![string match TAP* [[$inst getMaster] getName]]} {
