@@ -19,8 +19,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# LVT comes first, so flops, ties and clock buffers are LVT.
-export ASAP7_USE_VT = LVT SLVT
+# LVT comes first, so flops, ties and clock buffers are LVT. RVT is read so
+# that its LEF, Liberty and GDS are in every stage and view, but it is barred
+# (DONT_USE in the Makefile) except for the ECO's hold swap.
+export ASAP7_USE_VT = LVT SLVT RVT
 
 # LAYERS
 # Signals stay on M1 to M7, M8 and M9 carry the top's grid.

@@ -30,5 +30,15 @@ for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
   summary "slvt $round"
 }
 test_mode_hold swapped
+
+# RVT SWAP
+# Hold misses of up to 10 ps, in func and in both test modes. Larger ones
+# need delay cells and the ECO route.
+source $::env(PROJECT_DIR)/flow/rvt_swap.tcl
+if {[sta::worst_slack_cmd min] < 0} {
+  rvt_swap 10 2000
+  summary rvt
+}
+test_mode_hold rvt [list rvt_swap 10 2000]
 report_power -corner slow > $::env(REPORTS_DIR)/5_eco_power_after.txt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -7,8 +7,10 @@ proc slvt_swap {limit_percent max_paths} {
   set block [ord::get_db_block]
   set total 0
   set slvt 0
+  # Fill, decap and taps are left out by their LEF class, as the Vt check does
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore]} {
+    set type [[$inst getMaster] getType]
+    if {[$inst getMaster] isCore && $type ni {CORE_SPACER CORE_WELLTAP}} {
       incr total
       if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
         incr slvt
