@@ -110,8 +110,7 @@ foreach name [dict keys $after] {
 }
 puts "eco_route: $changed nets with new or moved pins lose their wires"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer M7 -save_guide_updates -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -save_guide_updates -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
