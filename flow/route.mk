@@ -5,12 +5,15 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Layer adjustments for global routing (see the script).
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export POST_FILLCELL_TCL     = $(PROJECT_DIR)/flow/supplies.tcl
 
-# No repair with global-route parasitics. On run 011's first tree the
-# repair after global routing worked through about 1,000 of 157,000 nets
-# every 12 s, after a 17-minute global route. The tree stage ends with its
-# own setup and hold repair, and what misses after detailed routing is
-# repaired on the extracted routed database by the ECO stage.
+# The stock repair after global routing stays off: on run 011's first tree
+# it worked through about 1,000 of 157,000 nets every 12 s. The flow's own
+# repair (flow/post_grt.tcl) repairs setup and hold with global-route
+# parasitics, with a hold margin for each class of capture pin and a cell
+# budget, so that the detailed route starts with timing met.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/post_grt.tcl
+export GRT_SETUP_ITERATIONS    ?= 600
+export GRT_HOLD_MARGINS        ?= register 5
+export GRT_HOLD_BUFFER_PERCENT ?= 5
