@@ -861,6 +861,10 @@ module check_store #(
 
   // STREAM OF STAGED ROWS
   logic [RING-1:0] st_row [STREAM_ROWS];
+  logic [2:0]      st_first;        // entry of the stream's head row
+  logic [2:0]      st_free;         // entry that the next row fills
+  logic [2:0]      st_free_next;
+  logic [STREAM_ROWS-1:0] st_fill;  // entries written this cycle
   logic [2:0]      st_count;        // rows held
   logic [2:0]      st_flight;       // rows read, not yet held
   logic [2:0]      st_stale;        // rows in flight to be dropped
@@ -986,37 +990,48 @@ module check_store #(
     end
   end
 
+  function automatic logic [2:0] stream_entry(input logic [2:0] entry, input logic [1:0] step);
+    logic [3:0] sum;
+    sum = 4'(entry) + 4'(step);
+    return sum >= 4'(STREAM_ROWS) ? 3'(sum - 4'(STREAM_ROWS)) : 3'(sum);
+  endfunction
+
+  // STREAM ENTRIES
+  // The rows stay where they land and two pointers walk the ring. Every row that the
+  // arbiter read three cycles before is written at the free entry, dropped or not. The
+  // free entry is never a held row, because a row in flight leaves at most four held, so
+  // the write enables come straight from registers decided a cycle ahead.
+  assign st_free_next = st_arrive ? stream_entry(st_free, 2'd1) : st_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_first <= '0;
+      st_free <= '0;
+    end
+    else begin
+      st_free <= st_free_next;
+      st_first <= (st_flush || restart) ? st_free_next : stream_entry(st_first, st_drop);
+    end
+  end
+
   for (genvar i = 0; i < STREAM_ROWS; i++) begin : g_stream
-    logic [2:0] after_drop;
-    logic       take_arrival;
-    logic       take_shift;
-
-    // entry i takes entry i+drop, or the arriving row at the new tail
-    assign after_drop = st_count - 3'(st_drop);
-    assign take_arrival = !st_flush && !restart && st_arrive && after_drop == 3'(i);
-    assign take_shift = !st_flush && !restart && st_drop != 2'd0 && 3'(i) + 3'(st_drop) < st_count;
-
     always_ff @(posedge clk) begin
-      if (take_arrival || take_shift) begin
-        if (take_arrival) begin
-          st_row[i] <= capture[RING-1:0];
-        end
-        else if (st_drop == 2'd1 || i + 2 >= STREAM_ROWS) begin
-          st_row[i] <= st_row[(i + 1) % STREAM_ROWS];
-        end
-        else begin
-          st_row[i] <= st_row[(i + 2) % STREAM_ROWS];
-        end
-      end
+      st_fill[i] <= !rst && kind2 == STREAM_READ && st_free_next == 3'(i);
+      if (st_fill[i]) st_row[i] <= capture[RING-1:0];
     end
   end
 
   // EXTRACTION
   logic [RING-1:0] window;
+  logic [RING-1:0] head_row;
+  logic [RING-1:0] second_row;
+
+  assign head_row = st_row[st_first];
+  assign second_row = st_row[stream_entry(st_first, 2'd1)];
 
   always_comb begin
     for (int s = 0; s < 14; s++) begin
-      window[16*s +: 16] = (4'(s) >= rq_slot) ? st_row[0][16*s +: 16] : st_row[1][16*s +: 16];
+      window[16*s +: 16] = (4'(s) >= rq_slot) ? head_row[16*s +: 16] : second_row[16*s +: 16];
     end
   end
 
