@@ -60,13 +60,13 @@ module combiner #(
   output logic [127:0] tp_data,
   output logic [6:0]   tp_col,
   output logic [4:0]   tp_beat,
-  input  logic         tp_ready,
+  input  logic         tp_ready_next,
   input  logic         tp_write_busy,
   input  logic [1:0]   tp_write_bank,
   output logic         hout_valid,
   output logic [127:0] hout_data,
   output logic         hout_last,
-  input  logic         hout_full,
+  input  logic         hout_full_next,
   output logic [41:0]  ext_active
 );
 
@@ -84,7 +84,6 @@ module combiner #(
   logic [4:0] fill_col;
   logic [8:0] fill_off;
   logic [6:0] start_col;
-  logic       harq;
   logic [4:0] llr_last_lanes;
   logic [4:0] hin_last_lanes;
 
@@ -98,7 +97,6 @@ module combiner #(
     fill_col       <= rst ? '0 : fill_col_in;
     fill_off       <= rst ? '0 : fill_off_in;
     start_col      <= rst ? '0 : start_col_in;
-    harq           <= !rst && harq_in;
     llr_last_lanes <= rst ? '0 : llr_last_lanes_in;
     hin_last_lanes <= rst ? '0 : hin_last_lanes_in;
   end
@@ -120,6 +118,7 @@ module combiner #(
   logic [4:0]   stage_want_next;
   logic         stage_take;
   logic         aligned_valid;
+  logic         aligned_valid_next;
   logic [4:0]   given;
   logic         aligned_last;
   logic [127:0] aligned;
@@ -164,6 +163,7 @@ module combiner #(
     .want      (aligner_want),
     .take      (aligner_take),
     .out_valid (aligned_valid),
+    .out_valid_next (aligned_valid_next),
     .given     (given),
     .out_last  (aligned_last),
     .out_data  (aligned),
@@ -269,6 +269,8 @@ module combiner #(
   logic [SW:0]    stg_out;
   logic [127:0]   slot_data [SLOTS];
   logic [SLOTS-1:0] slot_done;
+  logic [SLOTS-1:0] slot_done_next;
+  logic [SW-1:0]  head_next;
 
   // Bank, base and store of the issue column are registered as the walk enters the column.
   logic [6:0] map_col;
@@ -345,11 +347,13 @@ module combiner #(
     logic from_stg;
     assign from_pst = read_pending[READ_LATENCY] && read_slot[READ_LATENCY] == SW'(s);
     assign from_stg = running && stg_rsp_valid && stg_slots[stg_out[SW-1:0]] == SW'(s);
+    assign slot_done_next[s] = (rst || combine_start || from_pst || from_stg || (pop && head == SW'(s)))
+                             ? !(rst || combine_start) && (from_pst || from_stg) : slot_done[s];
+
     always_ff @(posedge clk) begin
       if (from_pst || from_stg)
         slot_data[s] <= from_pst ? pst_rd_data : stg_rsp_data;
-      if (rst || combine_start || from_pst || from_stg || (pop && head == SW'(s)))
-        slot_done[s] <= !(rst || combine_start) && (from_pst || from_stg);
+      slot_done[s] <= slot_done_next[s];
     end
   end
 
@@ -360,13 +364,15 @@ module combiner #(
 
   always_ff @(posedge clk) begin
     if (rst || combine_start || issue) tail <= (rst || combine_start) ? '0 : SW'(tail + 1'b1);
-    if (rst || combine_start || pop) head <= (rst || combine_start) ? '0 : SW'(head + 1'b1);
+    head <= head_next;
     if (rst || combine_start || (issue && issue_check))
       stg_in <= (rst || combine_start) ? '0 : stg_in + 1'b1;
     if (rst || combine_start || (running && stg_rsp_valid))
       stg_out <= (rst || combine_start) ? '0 : stg_out + 1'b1;
     used <= (rst || combine_start) ? '0 : used + (SW + 1)'(issue) - (SW + 1)'(pop);
   end
+
+  assign head_next = (rst || combine_start) ? '0 : pop ? SW'(head + 1'b1) : head;
 
   always_ff @(posedge clk)
     if (!rst) assert (!(running && stg_rsp_valid && stg_in == stg_out)) else $error("staging answer without a request");
@@ -418,7 +424,20 @@ module combiner #(
     return {fill, got, on};
   endfunction
 
-  assign pop = popping && armed && slot_done[head] && (!harq || aligned_valid) && tp_ready && !hout_full;
+  // POP REGISTER
+  // The pop enables the clock gates of the slots, the beat registers and the transposer's
+  // queue, which are clocked well ahead of their flops. It is therefore a flop, loaded with
+  // the pop of the next cycle as worked out from the next values of its terms, the
+  // transposer's ready and the HARQ-out flag among them.
+  logic popping_next;
+  logic armed_next;
+
+  assign popping_next = (rst || combine_start) ? 1'b0 : (priming || pop) ? priming || !pop_final : popping;
+  assign armed_next   = (rst || combine_start) ? 1'b0 : armed || used >= (SW + 1)'(LEAD) || !issuing;
+
+  always_ff @(posedge clk)
+    pop <= popping_next && armed_next && slot_done_next[head_next] && (!harq_in || aligned_valid_next)
+           && tp_ready_next && !hout_full_next;
 
   assign pop_lanes_next = (rst || combine_start) ? 5'd0
                         : (priming || pop) ? (ahead_beat == nb_last ? zlast : 5'd16) : pop_lanes;
@@ -456,7 +475,7 @@ module combiner #(
 
   always_ff @(posedge clk) begin
     if (rst || intake_start || combine_start) running <= !rst && combine_start;
-    armed <= (rst || combine_start) ? 1'b0 : armed || used >= (SW + 1)'(LEAD) || !issuing;
+    armed <= armed_next;
   end
 
 

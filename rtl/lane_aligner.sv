@@ -11,6 +11,7 @@ module lane_aligner (
   input  logic [4:0]   want,
   input  logic         take,
   output logic         out_valid,
+  output logic         out_valid_next,
   output logic [4:0]   given,
   output logic         out_last,
   output logic [127:0] out_data,
@@ -80,14 +81,16 @@ module lane_aligner (
   assign lead        = out_valid ? head_sum[4:0] : 5'(head);
   assign took        = take && out_valid;
 
+  assign out_valid_next = !(rst || clear) && (took ? count_taken >= 6'd16 || (ended_next && count_taken != 6'd0)
+                                                   : count_kept >= 6'd16 || (ended_next && count_kept != 6'd0));
+
   always_ff @(posedge clk) begin
     write_part <= (rst || clear) ? 2'd0 : in_pop ? following(write_part, 2'd1) : write_part;
     read_part  <= (rst || clear) ? 2'd0 : took && head_sum[4] ? following(read_part, 2'd1) : read_part;
     head       <= (rst || clear) ? 4'd0 : took ? head_sum[3:0] : head;
     count      <= (rst || clear) ? 6'd0 : took ? count_taken : count_kept;
     ended      <= !(rst || clear) && ended_next;
-    out_valid  <= !(rst || clear) && (took ? count_taken >= 6'd16 || (ended_next && count_taken != 6'd0)
-                                           : count_kept >= 6'd16 || (ended_next && count_kept != 6'd0));
+    out_valid  <= out_valid_next;
   end
 
   always_ff @(posedge clk)

@@ -384,7 +384,7 @@ module onaway_ldpc (
   logic [127:0] tp_data;
   logic [6:0]   tp_col;
   logic [4:0]   tp_beat;
-  logic         tp_ready;
+  logic         tp_ready_next;
   logic         tp_write_busy;
   logic [1:0]   tp_write_bank;
   logic         tp_pst_wr_en;
@@ -395,6 +395,7 @@ module onaway_ldpc (
   logic [127:0] hout_data;
   logic         hout_last;
   logic         hout_full;
+  logic         hout_full_next;
 
   combiner #(
     .READ_LATENCY (PST_READ_LATENCY)
@@ -455,13 +456,13 @@ module onaway_ldpc (
     .tp_data           (tp_data),
     .tp_col            (tp_col),
     .tp_beat           (tp_beat),
-    .tp_ready          (tp_ready),
+    .tp_ready_next     (tp_ready_next),
     .tp_write_busy     (tp_write_busy),
     .tp_write_bank     (tp_write_bank),
     .hout_valid        (hout_valid),
     .hout_data         (hout_data),
     .hout_last         (hout_last),
-    .hout_full         (hout_full),
+    .hout_full_next    (hout_full_next),
     .ext_active        (ext_active)
   );
 
@@ -481,7 +482,8 @@ module onaway_ldpc (
     .in_data      (tp_data),
     .in_col       (tp_col),
     .in_beat      (tp_beat),
-    .in_ready     (tp_ready),
+    .in_ready     (),
+    .in_ready_next (tp_ready_next),
     .write_busy   (tp_write_busy),
     .write_bank   (tp_write_bank),
     .idle         (transpose_idle),
@@ -570,7 +572,8 @@ module onaway_ldpc (
     .pop          (hout_pop),
     .valid        (hout_queued),
     .head         (hout_head),
-    .at_threshold (hout_full)
+    .at_threshold (hout_full),
+    .at_threshold_next (hout_full_next)
   );
 
   logic hout_port_sent;
@@ -616,7 +619,8 @@ module onaway_ldpc (
     .pop          (dec_pop),
     .valid        (dec_queued),
     .head         (dec_head),
-    .at_threshold (dec_full)
+    .at_threshold (dec_full),
+    .at_threshold_next ()
   );
 
   logic [64:0] dec_port_data;

@@ -11,7 +11,8 @@ module stream_fifo #(
   input  logic             pop,
   output logic             valid,
   output logic [WIDTH-1:0] head,
-  output logic             at_threshold
+  output logic             at_threshold,
+  output logic             at_threshold_next
 );
 
   localparam int INDEX = DEPTH > 1 ? $clog2(DEPTH) : 1;
@@ -28,6 +29,7 @@ module stream_fifo #(
   assign take  = pop && valid;
 
   assign count_next = count + (INDEX + 1)'(push) - (INDEX + 1)'(take);
+  assign at_threshold_next = !rst && count_next >= (INDEX + 1)'(THRESHOLD);
 
   function automatic logic [INDEX-1:0] advance(input logic [INDEX-1:0] index);
     return index == INDEX'(DEPTH - 1) ? '0 : index + 1'b1;
@@ -44,7 +46,7 @@ module stream_fifo #(
     if (rst || push) write_index <= rst ? '0 : advance(write_index);
     if (rst || take) read_index <= rst ? '0 : advance(read_index);
     count        <= rst ? '0 : count_next;
-    at_threshold <= rst ? 1'b0 : count_next >= (INDEX + 1)'(THRESHOLD);
+    at_threshold <= at_threshold_next;
   end
 
   always_ff @(posedge clk)

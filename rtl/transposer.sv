@@ -16,6 +16,7 @@ module transposer (
   input  logic [6:0]   in_col,
   input  logic [4:0]   in_beat,
   output logic         in_ready,
+  output logic         in_ready_next,
   output logic         write_busy,
   output logic [1:0]   write_bank,
   output logic         idle,
@@ -113,6 +114,7 @@ module transposer (
 
   assign accept     = in_valid && in_ready;
   assign in_ready   = queue_ready;
+  assign in_ready_next = !rst && queue_count + 2'(accept) - 2'(fill) < 2'd2;
   assign beat_valid = queue_count != 2'd0;
   assign beat_data  = queue_data[queue_out];
   assign beat_row   = queue_row[queue_out];
@@ -134,7 +136,7 @@ module transposer (
     if (rst || accept) queue_in <= !rst && !queue_in;
     if (rst || fill) queue_out <= !rst && !queue_out;
     queue_count <= rst ? 2'd0 : queue_count + 2'(accept) - 2'(fill);
-    queue_ready <= !rst && queue_count + 2'(accept) - 2'(fill) < 2'd2;
+    queue_ready <= in_ready_next;
   end
 
   // FILL
