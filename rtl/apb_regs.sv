@@ -18,6 +18,7 @@ module apb_regs #(
   output logic         run,
   output logic         table_ok,
   output logic         quiet,
+  output logic         quiet_next,
   input  logic         busy,
   input  logic         block_end,
   input  logic         block_crc_ok,
@@ -253,10 +254,11 @@ module apb_regs #(
   // sees even a short reset. At the end the core takes the request state as served.
   always_ff @(posedge clk) begin
     if (rst || window != 5'd0) window <= rst ? 5'(CORE_QUIET) : window - 5'd1;
-    resetting <= rst || window > 5'd1;
+    resetting <= quiet_next;
   end
 
   assign quiet = resetting;
+  assign quiet_next = rst || window > 5'd1;
 
   always_comb begin
     ack_done = 1'b0;

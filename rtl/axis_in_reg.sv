@@ -17,6 +17,7 @@ module axis_in_reg #(
   output logic             taken_last,
   output logic             len_err,
   output logic             m_valid,
+  output logic             m_valid_next,
   output logic [WIDTH-1:0] m_data,
   output logic             m_final,
   input  logic             m_pop
@@ -46,6 +47,7 @@ module axis_in_reg #(
   assign final_in = COUNTED && last_due;
 
   assign m_valid = count != '0;
+  assign m_valid_next = !rst && count_next != '0;
   assign m_data  = slots[read_index];
   assign m_final = finals[read_index];
 

@@ -2,9 +2,9 @@
 module block_control (
   input  logic         clk,
   input  logic         rst,
-  input  logic         hold_valid,
+  input  logic         hold_valid_next,
   input  logic         run,
-  input  logic         quiet,
+  input  logic         quiet_next,
   output logic         take,
   input  logic         params_ready,
   input  logic         params_valid,
@@ -78,7 +78,18 @@ module block_control (
   logic       desc_err;
 
   assign busy = state != IDLE;
-  assign take = state == IDLE && hold_valid && run && !quiet;
+  // TAKE
+  // The take enables the descriptor decode's registers through clock gates that run well
+  // ahead of them, so all of it but run is registered from the next values of its terms.
+  // Run stays a gate input because its next value is the first synchronizer stage.
+  logic take_due;
+  logic idle_next;
+
+  assign idle_next = rst || (state == IDLE && !take) || state == FINISH || state > FINISH;
+  assign take = take_due && run;
+
+  always_ff @(posedge clk)
+    take_due <= idle_next && hold_valid_next && !quiet_next;
 
   // Two SRAM ports meet only if a core column shares a bank with either of the two before it.
   function automatic logic [25:0] check_staged(input logic [51:0] banks, input logic [4:0] cores);

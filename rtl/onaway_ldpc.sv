@@ -93,9 +93,10 @@ module onaway_ldpc (
   logic         run;
   logic         table_ok;
   logic         quiet;
+  logic         quiet_next;
   logic         busy;
   logic         take;
-  logic         held_valid;
+  logic         held_valid_next;
   logic [63:0]  held;
   logic [51:0]  col_bank;
   logic [103:0] col_slot;
@@ -190,6 +191,7 @@ module onaway_ldpc (
     .run               (run),
     .table_ok          (table_ok),
     .quiet             (quiet),
+    .quiet_next        (quiet_next),
     .busy              (busy),
     .block_end         (block_end),
     .block_crc_ok      (crc_ok),
@@ -223,7 +225,8 @@ module onaway_ldpc (
     .beats      (1'b0),
     .taken_last (),
     .len_err    (),
-    .m_valid    (held_valid),
+    .m_valid    (),
+    .m_valid_next (held_valid_next),
     .m_data     (held),
     .m_final    (),
     .m_pop      (take)
@@ -267,9 +270,9 @@ module onaway_ldpc (
   block_control u_block_control (
     .clk               (clk),
     .rst               (rst[2]),
-    .hold_valid        (held_valid),
+    .hold_valid_next   (held_valid_next),
     .run               (run),
-    .quiet             (quiet),
+    .quiet_next        (quiet_next),
     .take              (take),
     .params_ready      (params_ready),
     .params_valid      (params_valid),
@@ -344,6 +347,7 @@ module onaway_ldpc (
     .taken_last (llr_taken_last),
     .len_err    (llr_len_err),
     .m_valid    (llr_valid),
+    .m_valid_next (),
     .m_data     (llr_data),
     .m_final    (llr_final),
     .m_pop      (llr_pop)
@@ -367,6 +371,7 @@ module onaway_ldpc (
     .taken_last (),
     .len_err    (hin_len_err),
     .m_valid    (hin_valid),
+    .m_valid_next (),
     .m_data     (hin_data),
     .m_final    (hin_final),
     .m_pop      (hin_pop)
