@@ -13,7 +13,6 @@ module sram_check (
   logic        we_q;
   logic [10:0] addr_q;
   logic [38:0] wd_q;
-  logic        wd_load;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -27,14 +26,15 @@ module sram_check (
     end
   end
 
+  // The macro reads its address and data only with ce, so the address loads every cycle and
+  // the data on every write. This keeps the arbiter's stream-read grant, which waits for the
+  // stream's row compares, off the clock gates of these registers.
   always_ff @(posedge clk) begin
-    if (ce_next) addr_q <= addr_next;
+    addr_q <= addr_next;
   end
 
-  assign wd_load = ce_next & we_next;
-
   always_ff @(posedge clk) begin
-    if (wd_load) wd_q <= wd_next;
+    if (we_next) wd_q <= wd_next;
   end
 
   // MACRO
