@@ -270,6 +270,8 @@ module combiner #(
   logic [127:0]   slot_data [SLOTS];
   logic [SLOTS-1:0] slot_done;
   logic [SLOTS-1:0] slot_done_next;
+  logic [SLOTS-1:0] slot_from_pst;
+  logic [SLOTS-1:0] slot_from_stg;
   logic [SW-1:0]  head_next;
 
   // Bank, base and store of the issue column are registered as the walk enters the column.
@@ -347,6 +349,8 @@ module combiner #(
     logic from_stg;
     assign from_pst = read_pending[READ_LATENCY] && read_slot[READ_LATENCY] == SW'(s);
     assign from_stg = running && stg_rsp_valid && stg_slots[stg_out[SW-1:0]] == SW'(s);
+    assign slot_from_pst[s] = from_pst;
+    assign slot_from_stg[s] = from_stg;
     assign slot_done_next[s] = (rst || combine_start || from_pst || from_stg || (pop && head == SW'(s)))
                              ? !(rst || combine_start) && (from_pst || from_stg) : slot_done[s];
 
@@ -481,8 +485,13 @@ module combiner #(
 
 
   // COMBINE
+  // The head slot's beat is copied a cycle ahead, from the slot that the next head points at
+  // or the answer landing in it, so the slot select stays off the adders.
+  always_ff @(posedge clk)
+    staged <= slot_from_pst[head_next] ? pst_rd_data
+            : slot_from_stg[head_next] ? stg_rsp_data : slot_data[head_next];
+
   // With harq = 0 the aligner stays cleared after the intake, so its beat reads zero.
-  assign staged = slot_data[head];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic signed [8:0] total;
