@@ -386,15 +386,19 @@ writes it. Storage that is always written before it is read has none.
        prefetched and the current layer
    * - stream units
      - FIFO slots, input port-register slots, bus-stage data, the
-       combiner's reorder slots and packed beat, the packer's output beat,
-       the stager's held beat and write data, the aligner's output, the
-       decision unit's sign array and word tags
+       combiner's reorder slots, head beat and packed beat, the packer's
+       output beat, the stager's held beat and write data, the aligner's
+       output, the decision unit's sign array and word tags
    * - store requests
      - bank, address and data of the requests that the combiner, stager,
        transposer and decision unit make of the stores (their enables and
        valid bits keep the reset)
    * - SRAM wrappers
      - address and write-data registers in front of every macro
+
+The check store's stream entry flags, the combiner's ``pop`` and the block
+control's ``take_due`` have no reset of their own. Each is loaded every
+cycle with a value that the reset forces to 0 in the cycle it acts.
 
 The lane packer's part beat and fill count and the lane aligner's parts
 have no reset either. They are cleared at the start of every block. The two
@@ -780,6 +784,13 @@ are dropped. Every staging write empties the stream, which then refills
 from row 1024, and no staged read is served while a staging write is queued
 or in progress. With its rows in the stream a request is answered two
 cycles after it is taken. The stream is idle while decoding.
+
+The five rows stay where they land, in a ring of registers with a head
+pointer and a free pointer. Every row that the stream reads is written at
+the free entry when it returns, even one that a restart or a flush has
+dropped. The free entry never holds a row in use, because the stream
+holds at most four rows while a read is in flight. Each entry's write
+enable is therefore a register set a cycle ahead from the access pipeline.
 
 Issue and layer control
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1293,6 +1304,11 @@ Timing plan
   gated bank with a synchronous reset is coded so that the reset acts with
   the enable (``if (rst || en) q <= rst ? '0 : d;``), or the gate is not
   inferred.
+* After the clock tree a gate is clocked by its own insertion delay ahead of
+  its registers (179 ps on average over run 019's 50 worst enables), so an
+  enable must reach its gate from a register with little logic between.
+  The deep enables are computed a cycle early from the next values of
+  their terms (see "RTL freeze").
 
 RTL freeze
 ----------
@@ -1317,3 +1333,44 @@ started at the single core reset register (1,969 loads behind seven buffer
 levels). The core reset now leaves ``reset_sync`` from eleven equal
 registers, one for each group of units, which all take the same
 synchronized value in the same cycle.
+
+The next changes answer run 019's tree-stage report of clock-gate enables.
+The tree clocks each gate by its own insertion delay ahead of its
+registers, 179 ps on average over the 50 worst enables, and those enables
+failed by up to 58.1 ps through up to fifteen cells. Each deep enable is
+now computed a cycle early from the next values of its terms, so that the
+gate takes it from a register. No unit's ports change their cycle timing.
+The bench passed after each change with 1,943 core-layer and 1,584
+HARQ-out cycles, as before.
+
+- Commit 5686bc2 (stream of staged rows, worst enable -58.1 ps from
+  ``st_next``). The five rows no longer shift. They stay in a ring, and
+  each entry's write enable is a register set from the access pipeline
+  (see "Staged beats and extension words").
+- Commit a7de294 (combiner pop, -51.9 ps from ``head``). ``pop`` is a
+  register loaded with the next cycle's pop. Its terms enter as next
+  values: the next head's ``slot_done``, ``popping``, ``armed``, the
+  aligner's valid, the transposer's ready and the HARQ-out FIFO's flag.
+  The last three are brought out of their units as next-value ports, so a
+  full FIFO or a busy transposer still holds the pop in the cycle it is
+  decided.
+- Commit 357b900 (descriptor take, -34.6 ps from the descriptor port's
+  count). The block control registers the take from the next idle state,
+  the port's next valid and the next quiet flag. The synchronized ``RUN``
+  stays a gate input, because its next value is the synchronizer's first
+  stage, which must drive nothing but the second.
+- Commit 5ebc584 (check-store macro registers). After the first three
+  changes the synthesized netlist showed the stream-read grant reaching
+  the gates of the check-store macros' address and data registers through
+  16 cells, against 14 on the previous RTL. The address register now loads
+  every cycle and the data register on every write, which the macro reads
+  only with ``ce``.
+- Commit f915b32 (combine data). The same run's list of deepest data paths
+  put 64 of the 100 worst non-enable endpoints on paths from ``head`` into
+  the transposer's beat queue and the packed HARQ-out beat (up to
+  -71.5 ps, 16 cells). The head slot's beat is now a register loaded from
+  the slot of the next head, so the slot select leaves the adders. No
+  latency changes.
+
+The enable depths before and after are in the run record "Clock-gate
+enables a cycle early (run 020)".

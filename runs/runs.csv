@@ -49,3 +49,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 019_global_routing,981a33e,global route,,,,0,,,27.88,1838661 um of wire; 1542883 vias; usage in the utilization column
 019_route,981a33e,detailed route (stopped by the stage's guard),,,,,2,,,flow schedule at 14 threads under jemalloc: pass 0 40598 in 53 min; pass 1 11925 in 72 min; pass 2 178 in 40 min; passes 3 to 9 down to 2 in 7 min; peak 43.7 GiB; the guard stopped the stage at pass 10 before the wires were written; rerun started
 019_route_second,981a33e,detailed route,,,,,2,,,flow schedule at 14 threads under jemalloc from the same global route: 32 passes in 2 h 38 min; peak 43.8 GiB
+020_enable_depth,f915b32,synth,,,,,,44500,,124365 cells and 329 clock gates; enable depth at SS with ideal clocks and gates 180 ps early: stream rows 15 cells to 1; pop-fed gates at most 4 cells; descriptor decode 8 to 6; check-store macro registers 14 to 11; main synthesized alike gave 125031 cells

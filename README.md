@@ -107,11 +107,15 @@ Known weaknesses:
   extraction of run 017's first routing pass. A 40 ps hold margin at the
   tree put in 33,866 delay cells (run 019's first tree), so the tree keeps
   5 ps and the extracted misses are left to `make eco-route`.
-- Clock-gate enables still miss after the tree (-58.1 ps in run 019). The
-  tree builder clocks each gate by its own insertion delay ahead of its
+- Clock-gate enables missed after run 019's tree (-58.1 ps). The tree
+  builder clocks each gate by its own insertion delay ahead of its
   registers (179 ps on average over the 50 worst), and the failing enables
-  take up to fifteen cells. The fix left is in the RTL
-  (runs/019_route_schedule.rst).
+  took up to fifteen cells. The RTL now computes them a cycle early from
+  registers (5686bc2 to f915b32). On the synthesized netlist the stream
+  rows' enables went from 15 cells to one and no enable starts at the
+  combiner's head (run 020's record). No tree has been built from
+  this RTL yet. The deepest enables left in that reading are the stall's
+  and the combiner aligner's own.
 
 ## Layout of the repository
 
