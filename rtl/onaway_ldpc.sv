@@ -93,9 +93,10 @@ module onaway_ldpc (
   logic         run;
   logic         table_ok;
   logic         quiet;
+  logic         quiet_next;
   logic         busy;
   logic         take;
-  logic         held_valid;
+  logic         held_valid_next;
   logic [63:0]  held;
   logic [51:0]  col_bank;
   logic [103:0] col_slot;
@@ -190,6 +191,7 @@ module onaway_ldpc (
     .run               (run),
     .table_ok          (table_ok),
     .quiet             (quiet),
+    .quiet_next        (quiet_next),
     .busy              (busy),
     .block_end         (block_end),
     .block_crc_ok      (crc_ok),
@@ -223,7 +225,8 @@ module onaway_ldpc (
     .beats      (1'b0),
     .taken_last (),
     .len_err    (),
-    .m_valid    (held_valid),
+    .m_valid    (),
+    .m_valid_next (held_valid_next),
     .m_data     (held),
     .m_final    (),
     .m_pop      (take)
@@ -267,9 +270,9 @@ module onaway_ldpc (
   block_control u_block_control (
     .clk               (clk),
     .rst               (rst[2]),
-    .hold_valid        (held_valid),
+    .hold_valid_next   (held_valid_next),
     .run               (run),
-    .quiet             (quiet),
+    .quiet_next        (quiet_next),
     .take              (take),
     .params_ready      (params_ready),
     .params_valid      (params_valid),
@@ -344,6 +347,7 @@ module onaway_ldpc (
     .taken_last (llr_taken_last),
     .len_err    (llr_len_err),
     .m_valid    (llr_valid),
+    .m_valid_next (),
     .m_data     (llr_data),
     .m_final    (llr_final),
     .m_pop      (llr_pop)
@@ -367,6 +371,7 @@ module onaway_ldpc (
     .taken_last (),
     .len_err    (hin_len_err),
     .m_valid    (hin_valid),
+    .m_valid_next (),
     .m_data     (hin_data),
     .m_final    (hin_final),
     .m_pop      (hin_pop)
@@ -384,7 +389,7 @@ module onaway_ldpc (
   logic [127:0] tp_data;
   logic [6:0]   tp_col;
   logic [4:0]   tp_beat;
-  logic         tp_ready;
+  logic         tp_ready_next;
   logic         tp_write_busy;
   logic [1:0]   tp_write_bank;
   logic         tp_pst_wr_en;
@@ -395,6 +400,7 @@ module onaway_ldpc (
   logic [127:0] hout_data;
   logic         hout_last;
   logic         hout_full;
+  logic         hout_full_next;
 
   combiner #(
     .READ_LATENCY (PST_READ_LATENCY)
@@ -455,13 +461,13 @@ module onaway_ldpc (
     .tp_data           (tp_data),
     .tp_col            (tp_col),
     .tp_beat           (tp_beat),
-    .tp_ready          (tp_ready),
+    .tp_ready_next     (tp_ready_next),
     .tp_write_busy     (tp_write_busy),
     .tp_write_bank     (tp_write_bank),
     .hout_valid        (hout_valid),
     .hout_data         (hout_data),
     .hout_last         (hout_last),
-    .hout_full         (hout_full),
+    .hout_full_next    (hout_full_next),
     .ext_active        (ext_active)
   );
 
@@ -481,7 +487,8 @@ module onaway_ldpc (
     .in_data      (tp_data),
     .in_col       (tp_col),
     .in_beat      (tp_beat),
-    .in_ready     (tp_ready),
+    .in_ready     (),
+    .in_ready_next (tp_ready_next),
     .write_busy   (tp_write_busy),
     .write_bank   (tp_write_bank),
     .idle         (transpose_idle),
@@ -570,7 +577,8 @@ module onaway_ldpc (
     .pop          (hout_pop),
     .valid        (hout_queued),
     .head         (hout_head),
-    .at_threshold (hout_full)
+    .at_threshold (hout_full),
+    .at_threshold_next (hout_full_next)
   );
 
   logic hout_port_sent;
@@ -616,7 +624,8 @@ module onaway_ldpc (
     .pop          (dec_pop),
     .valid        (dec_queued),
     .head         (dec_head),
-    .at_threshold (dec_full)
+    .at_threshold (dec_full),
+    .at_threshold_next ()
   );
 
   logic [64:0] dec_port_data;
