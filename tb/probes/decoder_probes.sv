@@ -11,6 +11,14 @@ package probe_counts;
   int ext_behind_core_stalls;
   int ext_words_after_close;
   int ext_follow_after_close;
+  int writeback_checked;
+  int writeback_stalled;
+  int writeback_reset;
+  int writeback_worst = -1;
+  int core_words [32];      // by degree
+  int core_worst [32];
+  int ext_words [32];
+  int ext_worst [32];
 endpackage
 
 // Posterior banks: a full queue that takes the macro from a read
@@ -176,6 +184,156 @@ module record_probe (
   end
 endmodule
 
+// Decoder: a posterior word reaches its bank's write queue at most d + 10 cycles after its bank read
+module writeback_probe #(
+  parameter int SLACK = 10
+) (
+  input logic        clk,
+  input logic [3:0]  rst,
+  input logic        stall,
+  input logic        dec_done,
+  input logic        iss_valid,
+  input logic        iss_ext,
+  input logic        iss_first,
+  input logic        iss_last,
+  input logic [1:0]  iss_bank,
+  input logic [7:0]  iss_addr,
+  input logic [2:0]  bank_ce,    // macro pins, bank 2 down to 0
+  input logic [2:0]  bank_we,
+  input logic [23:0] bank_addr,
+  input logic        push_valid,
+  input logic [1:0]  push_bank,
+  input logic [7:0]  push_addr
+);
+  typedef struct packed {
+    logic [1:0] bank;
+    logic [7:0] addr;
+    int         group;
+  } issued_t;
+
+  typedef struct packed {
+    logic [1:0] bank;
+    logic [7:0] addr;
+    int         group;
+    int         read;
+    logic       stalled;
+    logic       late;
+  } word_t;
+
+  issued_t issued [$];   // issued core edges not yet seen at a bank
+  word_t   words [$];    // read, not yet written back
+  int      degree [64];  // by row group, 0 until its last edge is issued
+  logic    extension [64];
+  int      group = 0;
+  int      edges = 0;
+  int      cycle = 0;
+
+  function automatic void record(int d, logic ext, int latency);
+    if (ext) begin
+      probe_counts::ext_words[d]++;
+      if (latency > probe_counts::ext_worst[d]) probe_counts::ext_worst[d] = latency;
+    end
+    else begin
+      probe_counts::core_words[d]++;
+      if (latency > probe_counts::core_worst[d]) probe_counts::core_worst[d] = latency;
+    end
+    if (latency - d > probe_counts::writeback_worst) probe_counts::writeback_worst = latency - d;
+  endfunction
+
+  // Events are taken at the edge that ends the cycle in which they are seen. A read is the
+  // cycle in which the bank's pins carry it, a write-back the first cycle in the queue, which
+  // is the cycle after a push with stall low.
+  always @(posedge clk) begin
+    if (|rst) begin
+      probe_counts::writeback_reset += words.size();
+      issued.delete();
+      words.delete();
+      edges = 0;
+    end
+    else begin
+      // BANK READS
+      for (int b = 0; b < 3; b++) begin
+        if (bank_ce[b] && !bank_we[b]) begin
+          for (int i = 0; i < issued.size(); i++) begin
+            if (issued[i].bank == 2'(b) && issued[i].addr == bank_addr[8*b +: 8]) begin
+              words.push_back('{bank: 2'(b), addr: issued[i].addr, group: issued[i].group, read: cycle,
+                                stalled: 1'b0, late: 1'b0});
+              issued.delete(i);
+              break;
+            end
+          end
+        end
+      end
+
+      // STALL
+      if (stall) begin
+        foreach (words[i]) words[i].stalled = 1'b1;
+      end
+
+      // WRITE-BACKS
+      if (push_valid && !stall) begin
+        int found = -1;
+        foreach (words[i]) begin
+          if (found < 0 && words[i].bank == push_bank && words[i].addr == push_addr) found = i;
+        end
+        if (found < 0) begin
+          $error("decoder: write-back of bank %0d word %0d without a read", push_bank, push_addr);
+        end
+        else begin
+          automatic word_t word = words[found];
+          automatic int d = degree[word.group % 64];
+          automatic int latency = cycle + 1 - word.read;
+          words.delete(found);
+          if (d == 0) begin
+            $error("decoder: write-back of bank %0d word %0d before its row group's last edge", push_bank,
+                   push_addr);
+          end
+          else if (word.stalled) begin
+            probe_counts::writeback_stalled++;
+          end
+          else begin
+            probe_counts::writeback_checked++;
+            record(d, extension[word.group % 64], latency);
+            if (latency > d + SLACK)
+              $error("decoder: write-back of bank %0d word %0d %0d cycles after its read in a degree-%0d layer",
+                     push_bank, push_addr, latency, d);
+          end
+        end
+      end
+
+      // ISSUE
+      if (iss_valid && !stall) begin
+        if (iss_first) begin
+          group++;
+          edges = 0;
+          degree[group % 64] = 0;
+          extension[group % 64] = 1'b0;
+        end
+        edges++;
+        if (iss_ext) extension[group % 64] = 1'b1;
+        if (iss_last) degree[group % 64] = edges;
+        if (!iss_ext) issued.push_back('{bank: iss_bank, addr: iss_addr, group: group});
+      end
+
+      // DEADLINES
+      // A word still unwritten here cannot enter its queue before cycle + 2.
+      foreach (words[i]) begin
+        automatic int d = degree[words[i].group % 64];
+        if (d != 0 && !words[i].stalled && !words[i].late && cycle + 2 - words[i].read > d + SLACK) begin
+          $error("decoder: write-back of bank %0d word %0d missing %0d cycles after its read in a degree-%0d layer",
+                 words[i].bank, words[i].addr, d + SLACK, d);
+          words[i].late = 1'b1;
+        end
+      end
+
+      if (dec_done && (words.size() != 0 || issued.size() != 0))
+        $error("decoder: write-back missing for %0d read and %0d issued words at the end of decoding",
+               words.size(), issued.size());
+    end
+    cycle++;
+  end
+endmodule
+
 module probe_report (
   input logic clk
 );
@@ -191,6 +349,16 @@ module probe_report (
     $display("PROBE ext_behind_core_stalls %0d", probe_counts::ext_behind_core_stalls);
     $display("PROBE ext_words_after_close %0d", probe_counts::ext_words_after_close);
     $display("PROBE ext_follow_after_close %0d", probe_counts::ext_follow_after_close);
+    $display("PROBE writeback_checked %0d", probe_counts::writeback_checked);
+    $display("PROBE writeback_stalled %0d", probe_counts::writeback_stalled);
+    $display("PROBE writeback_reset %0d", probe_counts::writeback_reset);
+    $display("PROBE writeback_worst_over_degree %0d", probe_counts::writeback_worst);
+    for (int d = 0; d < 32; d++) begin
+      if (probe_counts::core_words[d] != 0)
+        $display("LATENCY core %0d %0d %0d", d, probe_counts::core_words[d], probe_counts::core_worst[d]);
+      if (probe_counts::ext_words[d] != 0)
+        $display("LATENCY extension %0d %0d %0d", d, probe_counts::ext_words[d], probe_counts::ext_worst[d]);
+    end
   end
 endmodule
 
@@ -223,6 +391,19 @@ bind check_store record_probe u_probe (
 bind check_store ext_follow_probe u_follow_probe (
   .clk(clk), .rst(rst), .eq_push(eq_push), .open_flag(ext_prev_open), .x(ext_wr_x), .w(ext_wr_w),
   .prev_x(ext_prev_x), .prev_w(ext_prev_w)
+);
+
+bind decoder writeback_probe u_writeback_probe (
+  .clk(clk), .rst(rst), .stall(stall), .dec_done(dec_done),
+  .iss_valid(iss_valid), .iss_ext(iss_ext), .iss_first(iss_first), .iss_last(iss_last),
+  .iss_bank(iss_bank), .iss_addr(iss_addr),
+  .bank_ce({u_posterior.g_bank[2].macro.macro.ce_in, u_posterior.g_bank[1].macro.macro.ce_in,
+            u_posterior.g_bank[0].macro.macro.ce_in}),
+  .bank_we({u_posterior.g_bank[2].macro.macro.we_in, u_posterior.g_bank[1].macro.macro.we_in,
+            u_posterior.g_bank[0].macro.macro.we_in}),
+  .bank_addr({u_posterior.g_bank[2].macro.macro.addr_in, u_posterior.g_bank[1].macro.macro.addr_in,
+              u_posterior.g_bank[0].macro.macro.addr_in}),
+  .push_valid(u_posterior.push_valid), .push_bank(u_posterior.push_bank), .push_addr(u_posterior.push_addr)
 );
 
 bind onaway_ldpc probe_report u_probe_report (.clk(clk));

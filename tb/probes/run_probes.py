@@ -14,7 +14,13 @@ PROBES = os.path.join("tb", "probes", "decoder_probes.sv")
 
 # Totals over all runs that must not stay at zero: the event is what the check looks at.
 MUST_HAPPEN = ("queue_full_stalls", "v2c_saturated_high", "v2c_saturated_low", "record_reads",
-               "ext_words_after_close")
+               "ext_words_after_close", "writeback_checked")
+
+KEYS = ["queue_full_stalls", "longest_decoder_stall", "v2c_saturated_high", "v2c_saturated_low",
+        "record_reads", "record_reads_behind_write", "ext_behind_core_stalls", "ext_words_after_close",
+        "ext_follow_after_close", "writeback_checked", "writeback_stalled", "writeback_reset",
+        "writeback_worst_over_degree"]
+LARGEST = ("longest_decoder_stall", "writeback_worst_over_degree")
 
 # Planted faults of tests/cases/probes_bad, the run that shows each, and the probe's message
 PLANTED = [
@@ -50,10 +56,17 @@ def run(binary, plusargs, period_ns, out):
     text = open(os.path.join(out, f"{name}.log")).read()
     lines = [line for line in text.splitlines() if line.strip()]
     counts = {key: int(value) for key, value in re.findall(r"^PROBE (\w+) (\d+)", text, re.M)}
+    latency = [(kind, int(d), int(words), int(worst))
+               for kind, d, words, worst in re.findall(r"^LATENCY (core|extension) (\d+) (\d+) (\d+)$", text, re.M)]
     passed = (result.returncode == 0 and "BENCH PASS" in text and "BENCH FAIL" not in text
-              and "%Error" not in text and "ERROR" not in text and len(counts) == 9)
-    last = next((line for line in reversed(lines) if not line.startswith("PROBE")), "")
-    return name, passed, counts, last
+              and "%Error" not in text and "ERROR" not in text and all(key in counts for key in KEYS))
+    last = next((line for line in reversed(lines) if not line.startswith(("PROBE", "LATENCY"))), "")
+
+    # A run that decodes must give the write-back latency something to check.
+    if passed and counts["writeback_checked"] == 0:
+        passed = False
+        last = "no posterior write-back checked"
+    return name, passed, counts, last, latency
 
 
 def main():
@@ -78,21 +91,24 @@ def main():
     with ThreadPoolExecutor(options.threads) as pool:
         results = list(pool.map(lambda plusargs: run(binary, plusargs, period_ns, options.out), runs))
 
-    keys = ["queue_full_stalls", "longest_decoder_stall", "v2c_saturated_high", "v2c_saturated_low",
-            "record_reads", "record_reads_behind_write", "ext_behind_core_stalls", "ext_words_after_close",
-            "ext_follow_after_close"]
-    totals = dict.fromkeys(keys, 0)
-    print(f"{'run':28s} {'result':6s} " + " ".join(f"{key:>26s}" for key in keys))
-    for name, passed, counts, last in results:
+    totals = dict.fromkeys(KEYS, 0)
+    print(f"{'run':28s} {'result':6s} " + " ".join(f"{key:>27s}" for key in KEYS))
+    for name, passed, counts, last, _ in results:
         print(f"{name:28s} {'pass' if passed else 'FAIL':6s} "
-              + " ".join(f"{counts.get(key, -1):26d}" for key in keys))
+              + " ".join(f"{counts.get(key, -1):27d}" for key in KEYS))
         if not passed:
             print(f"  {last}")
-        for key in keys:
+        for key in KEYS:
             value = counts.get(key, 0)
-            totals[key] = max(totals[key], value) if key == "longest_decoder_stall" else totals[key] + value
+            totals[key] = max(totals[key], value) if key in LARGEST else totals[key] + value
 
-    failed = [name for name, passed, _, _ in results if not passed]
+    # WRITE-BACK LATENCY
+    print("write-back latency by layer kind and degree d: worst cycles of the d + 10 allowed, words checked")
+    for name, _, counts, _, latency in results:
+        layers = ", ".join(f"{kind} {d}: {worst} of {d + 10}, {words}" for kind, d, words, worst in latency)
+        print(f"  {name:28s} {layers or 'none'}")
+
+    failed = [name for name, passed, _, _, _ in results if not passed]
     missing = [key for key in MUST_HAPPEN if totals[key] == 0] if not options.only else []
     print("totals: " + ", ".join(f"{key} {value}" for key, value in totals.items()))
     if failed or missing:
@@ -117,7 +133,7 @@ def planted(design, options, period_ns):
 
     missed = []
     for plant, plusargs, message in PLANTED:
-        name, passed, _, last = run(binary, f"{plusargs} {plant}", period_ns, options.out)
+        name, passed, _, last, _ = run(binary, f"{plusargs} {plant}", period_ns, options.out)
         text = open(os.path.join(options.out, f"{name}.log")).read()
         shown = not passed and message in text
         print(f"{plant:16s} {plusargs:28s} {'fails as it must' if shown else 'NOT SHOWN'}: "
