@@ -28,6 +28,7 @@ PLANTED = [
     ("+plant_stall", "+test=directed +seed=3", "posterior_store: queue-full stall in two cycles"),
     ("+plant_hold", "+test=directed +seed=3", "scheduler: stall held 65 cycles"),
     ("+plant_record", "+test=directed +seed=3", "check_store: record row"),
+    ("+plant_stage", "+test=workload", "decoder: write-back"),
 ]
 
 

@@ -2,12 +2,26 @@
 import sys
 from pathlib import Path
 
-# Four faults, each switched on by its own plusarg, so one build serves all four runs:
+# Five faults, each switched on by its own plusarg, so one build serves all five runs:
 # +plant_v2c wraps V2C instead of saturating it, +plant_stall keeps a queue-full stall
-# raised for ever, +plant_hold does the same to a read-ahead stall, and +plant_record
+# raised for ever, +plant_hold does the same to a read-ahead stall, +plant_record
 # makes the read-ahead fetch the oldest record still waiting for its write-back, ahead
-# of that write.
+# of that write, and +plant_stage adds a pipeline register, frozen by the stall like the
+# others, between the inverse rotator and the write queues.
 PLANTS = {
+    "decoder.sv": [
+        ("  logic [W-1:0] write_word;\n",
+         "  logic [W-1:0] write_word;\n  logic planted;\n  initial planted = $test$plusargs(\"plant_stage\");\n"
+         "  tag_t tb3;\n  logic [W-1:0] write_late;\n\n"
+         "  always_ff @(posedge clk) begin\n"
+         "    if (advance) begin\n      tb3 <= tb2;\n      write_late <= write_word;\n    end\n"
+         "    if (rst[0]) tb3.valid <= 1'b0;\n  end\n"),
+        ("    .push_valid(tb2.valid && !tb2.ext),\n    .push_bank(tb2.bank),\n    .push_addr(tb2.addr),\n"
+         "    .push_data(write_word),\n",
+         "    .push_valid(planted ? tb3.valid && !tb3.ext : tb2.valid && !tb2.ext),\n"
+         "    .push_bank(planted ? tb3.bank : tb2.bank),\n    .push_addr(planted ? tb3.addr : tb2.addr),\n"
+         "    .push_data(planted ? write_late : write_word),\n"),
+    ],
     "check_lane.sv": [
         ("  logic [7:0]        v2c;\n",
          "  logic [7:0]        v2c;\n  logic planted;\n  initial planted = $test$plusargs(\"plant_v2c\");\n"),
