@@ -37,7 +37,7 @@ cannot parse, a crash or a time-out).
        into the decoder
      - a probe fires in any bench run, or no run reaches a queue-full stall,
        a saturated V2C at either limit or a record read (design review,
-       second round)
+       second round), or a run checks no write-back latency
    * - ``check-own``
      - all three
      -
@@ -126,6 +126,124 @@ and the ten macros (``BLOCK``) are left out. Any other cell without one of
 the three suffixes fails the check. SLVT must not exceed 28% of the cells
 counted.
 
+Write-back latency
+~~~~~~~~~~~~~~~~~~
+
+The specification ("Edge pipeline") allows at most ``d + 10`` cycles from a
+posterior word's read to its write-back in a layer of degree ``d``. The
+probe ``writeback_probe`` in ``tb/probes/decoder_probes.sv`` checks this in
+every run of the probe build. It is bound into ``decoder`` and watches:
+
+- the issue stage (``iss_valid``, ``iss_first``, ``iss_last``, ``iss_ext``,
+  ``iss_bank``, ``iss_addr``), taking an edge in a cycle with ``stall``
+  low. ``d`` is the number of edges issued from a row group's first edge to
+  its last, the extension edge included;
+- the pins of the three posterior macros. A read is a cycle with ``ce_in``
+  high and ``we_in`` low at the bank and address of an issued core edge
+  that has not been read yet;
+- the pushes into the write queues (``push_valid``, ``push_bank`` and
+  ``push_addr`` of ``posterior_store``). The write-back is the first cycle
+  in which the word is in its queue, which is the cycle after a push with
+  ``stall`` low.
+
+The latency is the write-back cycle less the read cycle. A word is left
+out when ``stall`` is high in any cycle from its read to its write-back,
+because a frozen pipeline adds the stall's length to every word in flight.
+Words in flight when a decoder reset arrives are dropped. Both are counted.
+The extension edge reads no bank and is not written back, so it only counts
+in ``d``.
+
+The probe fails a run on a write-back later than ``d + 10`` cycles, on a
+word still not in its queue by then, on a push that matches no read, and on
+a read or issued word left over at ``dec_done``. The runner fails a run in
+which no word was checked.
+
+``make check-probes`` at commit f6b090a (RTL of 981a33e, ``PROBE_THREADS=4``)
+gave these counts. The worst latency was exactly ``d + 10`` at every degree
+in every run, core and extension layers alike, so the margin is 0 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Words checked
+     - Left out (stall)
+     - Degrees checked, core / extension
+     - Margin
+   * - ``workload``
+     - 38,687
+     - 33,649
+     - 19 / 4 to 10
+     - 0
+   * - ``bg1_sizes``
+     - 38,318
+     - 23,822
+     - 19 / 3 to 10
+     - 0
+   * - ``bg2_sizes``
+     - 12,766
+     - 24,084
+     - 8, 10 / 3 to 6
+     - 0
+   * - ``harq``
+     - 8,366
+     - 7,390
+     - 8, 10, 19 / 3 to 10
+     - 0
+   * - ``stop``
+     - 3,449
+     - 3,196
+     - 8, 10, 19 / 3 to 10
+     - 0
+   * - ``backpressure,seed=1``
+     - 8,366
+     - 7,390
+     - 8, 10, 19 / 3 to 10
+     - 0
+   * - ``reset_core``
+     - 3,050
+     - 3,310
+     - 8, 10 / 4 to 6
+     - 0
+   * - ``reset_apb``
+     - 1,861
+     - 1,241
+     - 8, 10, 19 / 3 to 10
+     - 0
+   * - ``table``
+     - 1,861
+     - 1,241
+     - 8, 10, 19 / 3 to 10
+     - 0
+   * - ``stall,seed=2``
+     - 4,606
+     - 4,220
+     - 8, 10, 19 / 3 to 10
+     - 0
+   * - ``lanes``
+     - 7,457
+     - 4,591
+     - 8, 10, 19 / 4 to 10
+     - 0
+   * - ``directed,seed=3,table=table_banks``
+     - 34,077
+     - 22,329
+     - 8, 10, 19 / 3 to 10
+     - 0
+
+In total 162,864 words were checked and 136,463 left out. No word was in
+flight at a decoder reset. Extension layers of degree 3 stall on the check
+store's read-ahead, as the specification's "Check store timing" expects,
+so only 2 to 60 of their words a run are checked.
+
+The planted fault ``+plant_stage`` puts one more register between the
+inverse rotator and the write queues, and every checked word then takes
+``d + 11`` cycles. We ran ``workload`` on the build of
+``make check-probes-bad`` at commit f6b090a with Verilator's error limit
+raised, so that the probe's errors do not stop it. The run still ends with
+BENCH PASS and 1,947 core cycles, within the 2,000-cycle target, so only
+this probe shows the extra stage.
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -147,3 +265,9 @@ Bad inputs
      - ``tests/cases/vt_bad/make_bad.tcl`` swaps every third LVT cell of a
        copy of the database to its SLVT twin
      - ``FAIL vt: SLVT``
+   * - write-back latency
+     - ``tests/cases/probes_bad/make_bad.py`` adds a pipeline register,
+       frozen by the stall, between the inverse rotator and the write queues
+       (``+plant_stage``, run ``workload``)
+     - ``decoder: write-back`` (bank 0 word 19 missing 29 cycles after its
+       read in a degree-19 layer)
