@@ -64,9 +64,12 @@ def run(binary, plusargs, period_ns, out):
     last = next((line for line in reversed(lines) if not line.startswith(("PROBE", "LATENCY"))), "")
 
     # A run that decodes must give the write-back latency something to check.
+    missing = [key for key in KEYS if key not in counts]
     if passed and counts["writeback_checked"] == 0:
         passed = False
         last = "no posterior write-back checked"
+    elif missing and result.returncode == 0:
+        last = f"no probe count {', '.join(missing)}"
     return name, passed, counts, last, latency
 
 
