@@ -147,8 +147,8 @@ every run of the probe build. It is bound into ``decoder`` and watches:
   ``stall`` low.
 
 The latency is the write-back cycle less the read cycle. A word is left
-out when ``stall`` is high in any cycle from its read to its write-back,
-because a frozen pipeline adds the stall's length to every word in flight.
+out when ``stall`` is high in any cycle from its read to its push, because
+a frozen pipeline adds the stall's length to every word in flight.
 Words in flight when a decoder reset arrives are dropped. Both are counted.
 The extension edge reads no bank and is not written back, so it only counts
 in ``d``.
@@ -158,9 +158,11 @@ word still not in its queue by then, on a push that matches no read, and on
 a read or issued word left over at ``dec_done``. The runner fails a run in
 which no word was checked.
 
-``make check-probes`` at commit f6b090a (RTL of 981a33e, ``PROBE_THREADS=4``)
+``make check-probes`` at commit 62392d6 (RTL of 981a33e, ``PROBE_THREADS=4``)
 gave these counts. The worst latency was exactly ``d + 10`` at every degree
-in every run, core and extension layers alike, so the margin is 0 cycles.
+in every run, core and extension layers alike, so the margin is 0 cycles
+and one more cycle anywhere from the bank read to the write queue fails the
+check.
 
 .. list-table::
    :header-rows: 1

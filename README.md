@@ -42,7 +42,7 @@ otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 | Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, RTL 981a33e | met |
 | HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, RTL 981a33e | met |
 | Bench runs on RTL | all pass | 16 of 16 | `signoff --only bench`, RTL 981a33e | met |
-| Probe build (internal checks of the second review, write-back latency) | all pass | 12 of 12 runs; 162,864 write-backs checked, worst exactly d + 10 | `make check-probes`, f6b090a | met |
+| Probe build (internal checks of the second review, write-back latency) | all pass | 12 of 12 runs; 162,864 write-backs checked, worst exactly d + 10 | `make check-probes`, 62392d6 | met |
 | Coverage, lines / branches | 90% / 90% | 97.99% / 96.61% | `signoff --only coverage`, RTL 981a33e | met |
 | Mutants caught, all modules / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | `signoff --only mutants`, RTL 981a33e | met |
 | Control outputs known after each reset | no X | pass | `make check-reset-x`, RTL 981a33e | met on RTL |
