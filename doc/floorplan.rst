@@ -57,7 +57,7 @@ so that its pins face the logic that drives it.
      - Orientation
    * - Western stack
      - posterior banks 0 (south) and 1 (north)
-     - x = 42.2, y = 39.984 and 123.984
+     - x = 42.2, y = 39.984 and 124.080
      - MY, pins east
    * - Eastern stack
      - bank 2 (south), table (north)
@@ -65,18 +65,28 @@ so that its pins face the logic that drives it.
      - MY, pins east
    * - Check store
      - six fakeram7_2048x39 in three pairs
-     - x = 188.5 to 336.4, y = 39.984
+     - x = 188.4 to 336.3, y = 39.984
      - MY and R0, pins facing inside each pair
 
 Each pin is a 24 nm square on the macro's edge, 60 nm above a multiple of
 48 nm in the macro. The router reaches such a pin only along an M4 track
 through its centre, so every macro's origin is put on a multiple of the M4
-pitch from the track origin, and a stacked macro starts at the top edge of
-the one below. Run 011 placed the macros on the row grid instead. Its pins
-sat half a track off M4, its upper macros overlapped the lower ones by
-30 nm, and detailed routing stopped on bank 2's pins (DRT-0255).
-``scripts/check_floorplan.tcl`` fails on a signal pin off the M4 tracks
-and on overlapping macros.
+pitch from the track origin. Run 011 placed the macros on the row grid
+instead. Its pins sat half a track off M4, its upper macros overlapped the
+lower ones by 30 nm, and detailed routing stopped on bank 2's pins
+(DRT-0255).
+
+Macros that face each other along an edge keep at least an M4 pitch and an
+M4 spacing apart (72 nm). In run 019 bank 1 sat directly on bank 0 and the
+table on bank 2. The lowest edge pin of each upper macro (``rd[0]``) then
+broke M4 spacing to the top edge of the macro below, and these were the
+two violations that detailed routing could not clear, since both shapes
+are fixed. A stacked macro now starts at the first M4-aligned height at
+least 72 nm above the one below (96 nm), and the check-store pairs stand
+at least 72 nm apart (108 nm). ``scripts/check_floorplan.tcl`` fails on a
+signal pin off the M4 tracks, on overlapping macros and on macros closer
+than the gap. On run 019's placement it found four such pairs: the two
+stacks at 0 nm and two check-store pairs at 28 nm.
 
 The channel between the stacks and the channel inside each check-store pair
 carry soft placement blockages. In run 011 the placer filled the stack
@@ -98,12 +108,12 @@ The widths that place them are:
 - a 20 um east band for the output registers, between the check store and
   the east pins;
 - the lanes band, what remains between the eastern stack and the check
-  store: 84.4 um.
+  store: 84.22 um (84.37 um before the macro gaps).
 
 The macros start 40 um above the south edge, so a south channel of 40 um
 runs under all of them for the scheduler, the decision unit, the APB block
 and the pipeline stages of the HARQ-out and decision buses. The stacks are
-168 um tall and the check store 166.6 um, so their tops stay 48 um below the
+168.1 um tall with their gap and the check store 166.6 um, so their tops stay about 48 um below the
 north edge. On a die small enough that the check store reaches the
 keep-out's rows, the script ends the row 2 um left of the keep-out.
 
