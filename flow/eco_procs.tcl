@@ -25,10 +25,29 @@ proc summary {tag} {
 # paths: shift selects every SI pin. Setup in those modes has 10 ns and is
 # left to sign-off. Returns the worst hold slack over the two modes, in
 # seconds, with the design left in func.
+# In shift the constant goes on the registers' SE pins, not on scan_en: a
+# clock gate whose SE is held at 1 passes no clock edge in OpenSTA, and
+# with scan_en held only 1,780 of run 019's 29,279 SI pins were timed.
+proc scan_enable_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input"] {
+    if {[string match */SE [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc test_mode_hold {tag {repair {}}} {
   set worst 1
-  foreach {mode scan_en} {shift 1 capture 0} {
-    set_case_analysis $scan_en [get_ports scan_en]
+  set enables [scan_enable_pins]
+  foreach mode {shift capture} {
+    if {$mode eq "shift"} {
+      set_case_analysis 1 $enables
+    } else {
+      unset_case_analysis $enables
+      set_case_analysis 0 [get_ports scan_en]
+    }
     set_case_analysis 1 [get_ports scan_mode]
     if {$repair ne "" && [sta::worst_slack_cmd min] < 0} {
       {*}$repair

@@ -2,8 +2,9 @@
 # The detailed route must start from a database that meets setup and the
 # hold margins in every mode: an ECO route after it does not fit in memory
 # (run 019's ECO route passed 44 GB at 12% of its first pass). Global-route
-# parasitics track extraction per endpoint class (runs/020_correlation.rst),
-# so setup and hold are repaired here rather than at the tree.
+# parasitics track extraction far better than the tree stage's estimates
+# (runs/020_correlation.rst), so setup and hold are repaired here with
+# margins taken from that comparison.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
@@ -21,9 +22,12 @@ global_route -start_incremental
 # SETUP
 # Every failing endpoint, within an iteration bound, since repair over all
 # endpoints at the tree ran for over an hour without ending (run 015).
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -max_iterations $::env(GRT_SETUP_ITERATIONS) \
-    -verbose
+# Extraction after the route read setup 36 ps worse than the global route
+# on average over run 019's 500 worst func endpoints, so that is the margin.
+set setup_margin $::env(GRT_SETUP_MARGIN)
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
+    -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
   balance_port_clocks grt_setup {estimate_parasitics -global_routing}
 }
 
@@ -58,7 +62,7 @@ proc capture_pins {class} {
 proc set_hold_margins {margins} {
   foreach class {register port sram enable} {
     if {[dict exists $margins $class] && [dict get $margins $class] > 0} {
-      set_clock_uncertainty -hold [expr {[dict get $margins $class] * 1e-12}] [capture_pins $class]
+      set_clock_uncertainty -hold [dict get $margins $class] [capture_pins $class]
     }
   }
 }
@@ -74,9 +78,11 @@ port_offsets
 set margins $::env(GRT_HOLD_MARGINS)
 puts "post_grt: hold margins $margins (ps), budget $::env(GRT_HOLD_BUFFER_PERCENT)% of instances"
 set_hold_margins $margins
-repair_timing -hold -hold_margin 0 -allow_setup_violations \
-  -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT)
-test_mode_hold margins [list repair_timing -hold -hold_margin 0 -allow_setup_violations \
+# Hold repair may not break setup here: with -allow_setup_violations on
+# run 019's tree it put five delay cells in series on a path at -62 ps,
+# which then read -222.6 ps.
+repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT)
+test_mode_hold margins [list repair_timing -hold -hold_margin 0 \
   -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT)]
 clear_hold_margins
 
@@ -89,5 +95,5 @@ puts [format "post_grt: %d cells added in %d s" [expr {[llength [$block getInsts
   [expr {[clock seconds] - $start}]]
 summary repaired
 test_mode_hold repaired
-balance_port_clocks grt_final
+puts "post_grt: [port_registers_apart [port_offsets]] port registers outside the clock window at the slow corner"
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -14,6 +14,10 @@ export POST_FILLCELL_TCL     = $(PROJECT_DIR)/flow/supplies.tcl
 # budget, so that the detailed route starts with timing met.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/post_grt.tcl
+# Margins in ps from run 019's comparison of the global route with the
+# extracted route (runs/020_correlation.rst): setup by the mean gap, hold
+# by the 5th percentile of each class. Enables had no hold gap and get none.
+export GRT_SETUP_MARGIN        ?= 35
 export GRT_SETUP_ITERATIONS    ?= 600
-export GRT_HOLD_MARGINS        ?= register 5
+export GRT_HOLD_MARGINS        ?= register 15 port 15 sram 20
 export GRT_HOLD_BUFFER_PERCENT ?= 5
