@@ -12,7 +12,7 @@ report_worst_slack -max -digits 1
 # WORST ENDPOINTS
 # Every group's worst endpoints, clock-gate enables included. The parser
 # drops the enables and keeps the worst 100 of the rest.
-set report $::env(ANA_DIR)/deep_paths_report.txt
+set report $::env(OUTPUT_DIR)/deep_paths_report.txt
 report_checks -corner slow -path_delay max -group_path_count 600 -endpoint_path_count 1 \
   -fields {input_pins fanout} -digits 2 > $report
 puts "deep_paths: [file size $report] bytes in $report"
