@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Slack of extraction against global-route parasitics per endpoint class.
 
-Used for run 020: python3 runs/020_correlation.py DUMP_DIR [COUNT [REFERENCE [OTHER]]]
+Used for run 020: python3 runs/020_correlation.py DUMP_DIR [COUNT [REFERENCE [OTHER [MODES]]]]
 reads the files of runs/020_timing_dump.tcl for every mode, ranks the
 endpoints by the REFERENCE stage's slack (routed by default) and prints
 OTHER (grt by default) against it.
@@ -12,7 +12,7 @@ folder = sys.argv[1]
 count = int(sys.argv[2]) if len(sys.argv) > 2 else 500
 reference = sys.argv[3] if len(sys.argv) > 3 else 'routed'
 other = sys.argv[4] if len(sys.argv) > 4 else 'grt'
-modes = ('func', 'shift', 'capture')
+modes = tuple(sys.argv[5].split(',')) if len(sys.argv) > 5 else ('func', 'shift', 'capture')
 checks = (('max', 'setup, SS'), ('min', 'hold, FF'))
 classes = ('enable', 'scan', 'sram', 'port', 'same leaf', 'across leaves')
 

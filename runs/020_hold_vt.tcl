@@ -37,6 +37,18 @@ proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# Bus pins such as wd_in[40] do not match an escaped pattern, so the pin is
+# looked up among its cell's pins by full name.
+proc find_pin {name} {
+  set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+  foreach pin [get_pins -of_objects [get_cells [escaped $cell]]] {
+    if {[get_full_name $pin] eq $name} {
+      return $pin
+    }
+  }
+  error "hold_vt: no pin $name"
+}
+
 proc set_mode {mode} {
   set values [dict get {func {0 0} shift {1 1} capture {0 1}} $mode]
   set_case_analysis [lindex $values 0] [get_ports scan_en]
@@ -50,7 +62,7 @@ proc hold_slack {endpoint mode} {
     set_mode $mode
   }
   sta::worst_slack_cmd min
-  set ends [find_timing_paths -to [get_pins [escaped $endpoint]] -path_delay min -corner fast]
+  set ends [find_timing_paths -to [find_pin $endpoint] -path_delay min -corner fast]
   if {$mode ne "func"} {
     set_mode func
   }

@@ -5,7 +5,7 @@ set out $::env(OUTPUT_DIR)/${stage}_${mode}
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$stage eq "tree"} {
   load_design 4_cts.odb 4_cts.sdc
-} elseif {$stage eq "grt"} {
+} elseif {$stage eq "grt" || $stage eq "grt_again"} {
   load_design 5_1_grt.odb 5_1_grt.sdc
 } elseif {$stage eq "routed"} {
   load_design 5_3_fillcell.odb 5_route.sdc
@@ -21,11 +21,14 @@ set_propagated_clock [all_clocks]
 if {$stage eq "tree"} {
   set_wire_rc -clock -layer M6
   estimate_parasitics -placement
-} elseif {$stage eq "grt"} {
+} elseif {$stage eq "grt" || $stage eq "grt_again"} {
   # The global route is taken from the guides kept in the database. Where
-  # they give no route, it is run again with the stage's own settings.
-  if {[catch {estimate_parasitics -global_routing} message]} {
-    puts "timing_dump: no global route from the guides ($message), routing again"
+  # they give no route, or for grt_again, it is run again with the stage's
+  # own settings.
+  if {$stage eq "grt_again" || [catch {estimate_parasitics -global_routing} message]} {
+    if {$stage eq "grt"} {
+      puts "timing_dump: no global route from the guides ($message), routing again"
+    }
     pin_access
     source $::env(PROJECT_DIR)/flow/pre_grt.tcl
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
