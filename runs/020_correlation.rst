@@ -16,6 +16,7 @@ also reads the RVT Liberty. The scripts are ``runs/020_*``:
   ``020_correlation.py`` compares two of these dumps by endpoint class.
 - ``020_hold_paths.py`` lists the worst extracted hold paths, and
   ``020_hold_vt.tcl`` and ``.py`` try an LVT to RVT swap on each.
+- ``020_shift_hold.tcl`` counts the scan inputs that shift mode times.
 
 The databases are the tree stage's (``4_cts.odb``, placement parasitics
 with clock wires as M6, as the stage times them), the global route
@@ -197,8 +198,22 @@ an ungated leaf (``report_disabled_edges`` on the tree stage's database, shift m
    _116163_ CLK GCLK when: !ENA*!SE constant SE=1
 
 The ECO stage's shift hold figure (-25.9 ps) therefore covers about 6% of
-the scan inputs. Shift-mode hold on the gated registers is unchecked until
-the shift constraints or the model of the gates are changed.
+the scan inputs. ``runs/020_shift_hold.tcl`` reads the routed database in
+shift mode once more with only the registers' own SE pins held at 1 and
+the gates' SE pins left free, so that the clock passes every gate:
+
+.. code-block:: text
+
+   shift_hold shift as constrained: 6330 endpoints, 1780 SI pins timed, 3 of them below zero, worst -25.9 ps
+   shift_hold: 29279 register SE pins held at 1
+   shift_hold shift with free gate SE: 64760 endpoints, 29279 SI pins timed, 258 of them below zero, worst -52.7 ps
+
+The worst SI pin then reads -44.0 ps, as in func, where all 29,279 SI pins
+are timed and 254 are below zero. The SI misses of shift are thus nearly
+all seen in func and capture already. The shift constraints still need a
+change before sign-off can rely on them, which this run did not try. The
+-52.7 ps of the second reading is on the D pin of a descriptor port
+register, which shift does not use.
 
 Worst extracted hold paths
 --------------------------
@@ -265,4 +280,5 @@ Not done
   of them.
 - No repair was run with the proposed margins, so their cell count is not
   known.
-- Shift-mode hold on gated registers was not timed by any session.
+- The shift reading with free gate SE pins is a diagnostic, not a mode
+  of the SDC, and was run on the routed database only.
