@@ -274,6 +274,14 @@ Not done
   func-only exceptions, so the reset ports carry a 941.2 ps maximum delay
   (setup -2,077 to -2,118 ps on the two reset synchronizers in shift and
   capture) and their hold is not timed in those modes.
+- Every session reads the mode's SDC before the parasitics, as the ECO
+  stage does, and the port budgets count from the mean clock arrival at
+  that moment. Read after the parasitics, the SDC gives the tree database
+  +3.66 ps of hold, as the stage's log, against +0.88 ps here (worst on
+  the LLR and HARQ input ports), and the extracted ``desc_tdata[20]`` path
+  -30.3 ps against -36.6 ps. The other hold paths of the worst six do not
+  change. The port-register class is therefore only as good as that
+  reference, which was the same in every database compared.
 - The global route was compared over the 500 worst extracted endpoints
   of each mode and check only, with classes taken from the extracted worst
   path of each endpoint. The global route's own 500 worst share 268 to 494
