@@ -281,7 +281,7 @@ Not done
   the LLR and HARQ input ports), and the extracted ``desc_tdata[20]`` path
   -30.3 ps against -36.6 ps. The other hold paths of the worst six do not
   change. The port-register class is therefore only as good as that
-  reference, which was the same in every database compared.
+  reference, which every session took the same way.
 - The global route was compared over the 500 worst extracted endpoints
   of each mode and check only, with classes taken from the extracted worst
   path of each endpoint. The global route's own 500 worst share 268 to 494
