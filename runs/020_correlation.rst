@@ -31,8 +31,7 @@ Deep paths after the tree
 On the tree stage's database in func mode at SS the worst setup slack is
 -71.5 ps, as in the stage's own log. Of the 1,800 worst paths (600 a path
 group), 251 end on a clock-gate enable. The 100 worst of the other
-endpoints run from -71.5 to -25.8 ps.
-We call a path long in wire when its net delays and the delays of its
+endpoints run from -71.5 to -25.8 ps. We call a path long in wire when its net delays and the delays of its
 buffers, inverters and delay cells make up at least half of the time
 from the launch clock pin to the endpoint, and deep in logic otherwise.
 
@@ -190,7 +189,8 @@ In shift mode only 1,780 of the 29,279 SI pins are timed, with the
 extraction and the global route alike. The timer disables the clock-gate
 arc from CLK to GCLK once SE is held at 1, so no clock reaches a register
 below a gate, and each of the 800 worst endpoints timed in shift sits on
-an ungated leaf (``report_disabled_edges`` on the tree stage's database, shift mode):
+an ungated leaf. ``report_disabled_edges`` on the tree stage's database in
+shift mode lists the arc for each of the 2,506 gates, for example:
 
 .. code-block:: text
 
