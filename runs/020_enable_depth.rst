@@ -70,6 +70,38 @@ index or the aligner's own flags. The descriptor decode's six cells are
 two buffers and four cells for ``rst || (take_due && RUN)``, which the
 reset rule for gated banks needs.
 
+Checks
+------
+
+The bench passed 16 of 16 items after each of the five commits, each
+reporting 1,943 core-layer and 1,584 HARQ-out cycles. On f915b32:
+
+=========================================  ==========================================
+Check                                      Result
+=========================================  ==========================================
+``signoff --only coverage``                pass, 98.01% of lines, 96.63% of branches
+``signoff --only mutants`` (four jobs)     pass, 26 of 30 and 17 of 20 caught, 1,028 s
+``make check-probes``                      12 of 12 runs pass
+``make check-reset-x``                     pass in both reset orders
+``rtl`` on ``1_synth.odb``                 7 of 8 items pass, 704 s
+=========================================  ==========================================
+
+The seven survivors are those of the listed misses (``rps``, the packer's
+fill, ``!ext_wr_last``, ``rq_two`` in ``st_drop``, the ``LIMITS`` case
+match, 90 and 94), and three more mutants were proved equivalent. The
+``rtl`` check ran on the synthesized netlist through a scratch copy of the
+configuration, as in run 017. Every compare item passed, with 6 of 89,564
+points resting on 20,000 random cycles:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 704 s
+         fail pending/*: nothing fails under the pending row onaway_ldpc:rtl: remove the row
+
+The row stays until a final netlist of the current flow has been checked.
+The depth script stops with an error on a missing database, which we ran
+once. Gate-level simulation was not run.
+
 Left open
 ---------
 

@@ -15,8 +15,10 @@ The design is **not signed off**. The outline is fixed (die 356.40 x
 and the floorplan note). The RTL froze at c4f14ec and changed since for
 timing reports, as the specification records: only control registers keep a
 synchronous reset (5600ba4, 31a8663), two high-fanout selects are copied
-per four lanes, and the core reset leaves its synchronizer from eleven
-equal registers (981a33e). The newest layout, run 019 (RTL 981a33e, flow
+per four lanes, the core reset leaves its synchronizer from eleven
+equal registers (981a33e), and the deep clock-gate enables and the
+combiner's head select are computed a cycle early from registers
+(5686bc2 to f915b32). The newest layout, run 019 (RTL 981a33e, flow
 at 5085849), was routed from its global route to 2 violations in 2 h 38
 min at 14 threads. The two are M4 spacing markers where a stacked SRAM's
 edge pin meets the macro below it, which only a floorplan change can clear.
@@ -34,20 +36,20 @@ in `runs/015_flow_fixes.rst`.
 ## Targets and results
 
 Function figures come from the sign-off command's checks on the RTL of
-981a33e, and layout figures from runs 017 and 019, unless a row says
-otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
+f915b32, and layout figures from runs 017 and 019, which built the RTL of
+981a33e, unless a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, RTL 981a33e | met |
-| HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, RTL 981a33e | met |
-| Bench runs on RTL | all pass | 16 of 16 | `signoff --only bench`, RTL 981a33e | met |
-| Probe build (internal checks of the second review) | all pass | 12 of 12 runs | `make check-probes`, 301074b | met |
-| Coverage, lines / branches | 90% / 90% | 97.99% / 96.61% | `signoff --only coverage`, RTL 981a33e | met |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | `signoff --only mutants`, RTL 981a33e | met |
-| Control outputs known after each reset | no X | pass | `make check-reset-x`, RTL 981a33e | met on RTL |
-| Synthesized netlist against the RTL (`rtl`) | proved | all compare items pass (6 of 89,144 points on 20,000 random cycles); the check fails only on its stale pending row | `signoff --only rtl` on `1_synth.odb`, run 017 | met before layout |
-| Standard cells | about 50,000 | 125,031 after synthesis (135,403 in run 015), 145,292 after the tree stage | runs 017 and 019, `make check-vt` count | open |
+| Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, RTL f915b32 | met |
+| HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, RTL f915b32 | met |
+| Bench runs on RTL | all pass | 16 of 16 | `signoff --only bench`, RTL f915b32 | met |
+| Probe build (internal checks of the second review) | all pass | 12 of 12 runs | `make check-probes`, RTL f915b32 | met |
+| Coverage, lines / branches | 90% / 90% | 98.01% / 96.63% | `signoff --only coverage`, RTL f915b32 | met |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | `signoff --only mutants`, RTL f915b32 | met |
+| Control outputs known after each reset | no X | pass | `make check-reset-x`, RTL f915b32 | met on RTL |
+| Synthesized netlist against the RTL (`rtl`) | proved | all compare items pass (6 of 89,564 points on 20,000 random cycles); the check fails only on its stale pending row | `signoff --only rtl` on `1_synth.odb`, RTL f915b32 (run 020) | met before layout |
+| Standard cells | about 50,000 | 124,365 after synthesis of f915b32 (125,031 in run 017), 145,292 after the tree stage | runs 020, 017 and 019, `make check-vt` count | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times at 135,716 cells | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan note, run 011 | met |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
