@@ -117,18 +117,22 @@ grt: cts
 route: grt
 	$(call stage,route,grt,$(ROUTE_INPUTS),$(ROUTE_STEPS),$(RESULTS)/5_route.odb)
 
-# The ECO works on the extracted routed database. Its first stage only
-# swaps Vt, which keeps every wire. The second changes cells where timing
-# or the port-register window still miss, and routes the nets they touch;
-# with nothing left to repair it keeps the route as it is.
+# The ECO works on the extracted routed database and only swaps Vt (LVT to
+# SLVT for setup, LVT to RVT for small hold misses), which keeps every
+# wire. Its result is the routed database that final reads.
+# The ECO route, which changes cells and routes the nets they touch, is
+# left out of the chain: on run 019's routed database its first pass
+# passed 44 GB at 12% and was stopped by the kernel. It stays as a target
+# of its own for a block small enough to take it.
 eco: route
-	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
+	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb,$(RESULTS)/5_4_eco.odb)
 
 eco-route: eco
 	$(call stage,eco_route,eco,$(ECO_ROUTE_INPUTS),flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_route.odb)
 
-final: eco-route
-	$(call stage,final,eco_route,flow/config.mk,$(ORFS) do-finish do-gds,$(RESULTS)/6_final.gds)
+final: eco
+	$(call stage,final,eco,flow/config.mk,$(ORFS) do-finish do-gds,$(RESULTS)/6_final.gds)
 
 gds: final
 

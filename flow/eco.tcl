@@ -23,7 +23,7 @@ report_power -corner slow > $::env(REPORTS_DIR)/5_eco_power_before.txt
 # wire and needs no new route. The SLVT allowance is 28% of the cells; the
 # swap stops at 25% so that a repair after it keeps room for its own.
 source $::env(PROJECT_DIR)/flow/slvt_swap.tcl
-for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
+for {set round 1} {$round <= 5 && [sta::worst_slack_cmd max] < 0} {incr round} {
   if {[slvt_swap 25 20000] == 0} {
     break
   }
