@@ -50,3 +50,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 019_route,981a33e,detailed route (stopped by the stage's guard),,,,,2,,,flow schedule at 14 threads under jemalloc: pass 0 40598 in 53 min; pass 1 11925 in 72 min; pass 2 178 in 40 min; passes 3 to 9 down to 2 in 7 min; peak 43.7 GiB; the guard stopped the stage at pass 10 before the wires were written; rerun started
 019_route_second,981a33e,detailed route,,,,,2,,,flow schedule at 14 threads under jemalloc from the same global route: 32 passes in 2 h 38 min; peak 43.8 GiB
 020_enable_depth,f915b32,synth,,,,,,44500,,124365 cells and 329 clock gates; enable depth at SS with ideal clocks and gates 180 ps early: stream rows 15 cells to 1; pop-fed gates at most 4 cells; descriptor decode 8 to 6; check-store macro registers 14 to 11; main synthesized alike gave 125031 cells
+020_eco_route,981a33e,ECO route (stopped),-40.6,,5.0,,,,,run 019's ECO database at 14 threads under jemalloc: repairs in 7 min (2103 hold buffers; 4210 nets lose wires); first pass 10% in 9 min 13 s at 37.1 GB; killed by the kernel at 47 GB; the ECO route left out of the chain
+020_grt_repair_trial,981a33e,global route repair,-2.4,,,,,,,run 019's tree database: setup repair to a 35 ps margin with global-route parasitics took -115.4 to -2.4 ps (2830 resized; 174 buffers); the first trial with hold repair allowed to break setup read -222.6 ps
