@@ -1,0 +1,70 @@
+Third closure attempt: the chain from an empty build (run 021)
+==============================================================
+
+Run 021 builds the RTL of f915b32 (the early clock-gate enables of
+``runs/020_enable_depth.rst``) with the flow of 6f12e8a: the macro gap,
+RVT read and barred, timing repair after global routing with margins by
+class, and shift-mode hold on the registers' SE pins. The chain started
+from an empty stamp set (the RTL and ``DONT_USE`` changed, so every stage
+ran again) with ``make grt NUM_CORES=8`` and then ``make route`` at 14
+router threads, with nothing heavy beside the router.
+
+Stage times
+-----------
+
+==========================  ===========  ==========  ============
+Stage                       Time         Threads     Peak memory
+==========================  ===========  ==========  ============
+Synthesis                   3 min 55 s   1           1.0 GB
+Floorplan                   1 min 37 s   8           1.4 GB
+Placement                   12 min       8           2.0 GB
+Tree and its repairs        14 min 38 s  8           3.1 GB
+Global route and repair     47 min 5 s   8           5.6 GB
+==========================  ===========  ==========  ============
+
+Synthesis gave 124,365 cells (44,501 um²) and 329 clock gates, which the
+tree stage split into 2,410 more copies.
+
+Tree stage
+----------
+
+The three enable groups that failed in run 019 are gone from the list,
+but the next ones take their place. Setup read -521.7 ps before repair
+(run 019: -407.5 ps) and -72.6 ps after the worst-path repair, with 3,386
+hold buffers at the 5 ps margin. ``make enable-report`` on the stage's
+database:
+
+.. code-block:: text
+
+   -72.6  u_apb_regs.u_apb_state.q[3]_reg  icg_split_1858  474.9  365.2  109.7  148.1  -59.2  2
+   -63.8  desc_tvalid                      icg_split_1862  471.4  327.1  144.3   45.9  -51.7  6
+   -56.0  u_transposer.ext_wr_valid_reg    _175498_        481.6  337.0  144.6   49.4  -45.7  4
+   -54.7  out_full_reg                     icg_split_659   472.1  336.8  135.3   80.5  -53.2  8
+   enable_report: 50 paths, gates clocked 139.9 ps before their launch registers on average
+
+Of the 50 worst, 22 start at ``out_full_reg`` (the output FIFO's fill
+flag, which raises the stall), 21 at the check store's
+``ext_wr_ready_reg``, and the rest at the APB state, the descriptor
+port's valid input, and two write-valid flags. The lead fell from 179.0
+to 139.9 ps on average. The target after the tree (no failing enable,
+setup better than -20 ps) is not met.
+
+Global route and repair
+-----------------------
+
+The global route used 27.14% of the resources with no overflow, and
+1,795,928 um of wire. With global-route parasitics the database read
+setup -136.1 ps and hold -26.1 ps. ``flow/post_grt.tcl`` then:
+
+- repaired setup over all 854 endpoints under the 35 ps margin to
+  +10.9 ps (1,121 cells resized, 116 buffers, 15 clones);
+- balanced the port registers again (15 buffers, -20.0 to +22.8 ps);
+- repaired hold under the class margins with 1,692 delay cells in func,
+  2 in shift and none in capture;
+- ended at setup +0.2 ps and hold +14.9 ps in func, shift and capture,
+  with every port register inside its window and 2,259 cells added, in
+  41 minutes.
+
+Hold repair may not break setup, so it used the setup margin: the
+database enters the route with setup met at the global route's estimate
+but without the 35 ps that the route is expected to take.
