@@ -68,3 +68,40 @@ setup -136.1 ps and hold -26.1 ps. ``flow/post_grt.tcl`` then:
 Hold repair may not break setup, so it used the setup margin: the
 database enters the route with setup met at the global route's estimate
 but without the 35 ps that the route is expected to take.
+
+Detailed route
+--------------
+
+The route stage ran its own schedule at 14 threads under jemalloc, alone
+on the machine (``5_route_passes.txt``):
+
+.. code-block:: text
+
+   setup: 41 s, 3.8 GB, peak 5.1 GB, 14 threads
+   pass  0: {7 0 3 8 0 8 0.95 1 1} 40545 violations, 2573 s, 5.3 GB, peak 43.4 GB
+   pass  1: {7 0 8 8 32 16 0.95 0 0} 11836 violations, 4560 s, 7.8 GB, peak 43.9 GB
+   pass  2: {7 -1 8 8 32 16 0.95 0 0} 207 violations, 2648 s, 7.0 GB, peak 43.9 GB
+   pass  3: {7 -2 8 8 32 16 0.95 0 0} 6 violations, 209 s, 5.1 GB, peak 43.9 GB
+   pass  4: {7 -3 8 8 32 16 0.95 0 0} 2 violations, 13 s, 5.0 GB, peak 43.9 GB
+   pass 31: {3 -1 8 8 32 400 0.95 1 0} 2 violations, 40 s, 5.3 GB, peak 43.9 GB
+
+The stage took 3 h 10 min from its start to the filled database (run 019:
+2 h 38 min), with 1,500,779 um of wire and 1,622,155 vias. Passes 1 and 2
+took 76 and 44 minutes against 65 and 40 in run 019. The 2,259 cells of
+the repair after global routing came on top of run 019's count.
+
+The macro gap cleared both of run 019's markers. The two left are new:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:icg_split_net_1178 net:VSS
+     bbox = (162.7590, 25.9290) - (162.7890, 25.9560) on Layer M2
+   violation type: Metal Spacing
+     srcs: net:icg_split_net_1306 net:VDD
+     bbox = (241.0590, 17.0190) - (241.0850, 17.0460) on Layer M2
+
+Both are M2 spacing between the output net of a clock-gate copy, which
+carries the tree's non-default rule, and the supply rail beside it, in
+the south channel. Passes 4 to 31 did not move them. The cause is not
+yet read from the layout.

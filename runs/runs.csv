@@ -52,3 +52,6 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 020_enable_depth,f915b32,synth,,,,,,44500,,124365 cells and 329 clock gates; enable depth at SS with ideal clocks and gates 180 ps early: stream rows 15 cells to 1; pop-fed gates at most 4 cells; descriptor decode 8 to 6; check-store macro registers 14 to 11; main synthesized alike gave 125031 cells
 020_eco_route,981a33e,ECO route (stopped),-40.6,,5.0,,,,,run 019's ECO database at 14 threads under jemalloc: repairs in 7 min (2103 hold buffers; 4210 nets lose wires); first pass 10% in 9 min 13 s at 37.1 GB; killed by the kernel at 47 GB; the ECO route left out of the chain
 020_grt_repair_trial,981a33e,global route repair,-2.4,,,,,,,run 019's tree database: setup repair to a 35 ps margin with global-route parasitics took -115.4 to -2.4 ps (2830 resized; 174 buffers); the first trial with hold repair allowed to break setup read -222.6 ps
+021_tree,f915b32,cts,-72.6,-13666.6,4.3,,,,,worst-path repair from -521.7 ps; 50 worst are enables from out_full_reg (22) and ext_wr_ready_reg (21); 3386 hold buffers; 2410 gate copies; 14 min 38 s at 8 threads
+021_global_route,f915b32,global route and repair,0.2,,14.9,0,,,27.14,global-route parasitics: setup -136.1 to +0.2 ps over 854 endpoints under the 35 ps margin; hold margins 15 and 20 ps met with 1694 delay cells; 2259 cells added in 41 min; 1795928 um
+021_route,f915b32,detailed route,,,,,2,,,flow schedule at 14 threads under jemalloc: pass 0 40545 in 43 min; pass 1 11836 in 76 min; pass 2 207 in 44 min; 2 left from pass 4 to 31 (M2 spacing between two clock-gate nets and the rails); 3 h 10 min; peak 43.9 GiB

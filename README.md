@@ -18,26 +18,31 @@ synchronous reset (5600ba4, 31a8663), two high-fanout selects are copied
 per four lanes, the core reset leaves its synchronizer from eleven
 equal registers (981a33e), and the deep clock-gate enables and the
 combiner's head select are computed a cycle early from registers
-(5686bc2 to f915b32). The newest layout, run 019 (RTL 981a33e, flow
-at 5085849), was routed from its global route to 2 violations in 2 h 38
-min at 14 threads. The two are M4 spacing markers where a stacked SRAM's
-edge pin meets the macro below it, which only a floorplan change can clear.
-The ECO, final and sign-off stages have not run on it, so no layout of the
-current flow has reached the final stage. The picture shows run 019's
-routed and filled database, with its 2 violations, streamed without metal
-fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as
-the open rectangles. The placed layout of run 013 is in
-`doc/layout_placed.png`. Excerpts of the tree stage's worst paths, the
-router's passes and the enable paths are in `runs/019_route_schedule.rst`,
-the ECO trial and the wire-model correlation in
-`runs/017_reset_copies.rst`; the last whole sign-off summary (run 014) is
-in `runs/015_flow_fixes.rst`.
+(5686bc2 to f915b32). The newest layout, run 021, is the third closure
+attempt: the RTL of f915b32 with the flow of 6f12e8a, built from an empty
+build. Stacked macros now keep a 96 nm gap, RVT is read and barred except
+for the ECO's hold swap, and timing is repaired after global routing with
+margins measured against run 019's extraction. The global route entered
+detailed routing with setup +0.2 ps and hold +14.9 ps in every mode at
+global-route estimates. Detailed routing took 3 h 10 min at 14 threads
+(peak 43.9 GiB) to 2 violations: M2 spacing between two clock-gate
+output nets and the supply rails beside them. The macro gap cleared run
+019's two markers at the stacked SRAMs. The ECO, final and sign-off
+stages have not run on this route.
+The picture shows run 019's routed and filled database, streamed without metal fill by
+`make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
+open rectangles. The placed layout of run 013 is in
+`doc/layout_placed.png`. Run 021's stages, paths and passes are in
+`runs/021_third_closure.rst`, the comparison of global-route parasitics
+with extraction in `runs/020_correlation.rst`, and the ECO route's pace in
+`runs/020_eco_route_grt_repair.rst`. The last whole sign-off summary
+(run 014) is in `runs/015_flow_fixes.rst`.
 
 ## Targets and results
 
 Function figures come from the sign-off command's checks on the RTL of
-f915b32, and layout figures from runs 017 and 019, which built the RTL of
-981a33e, unless a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
+f915b32, and layout figures from run 021, which built the same RTL, unless
+a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -53,15 +58,16 @@ f915b32, and layout figures from runs 017 and 019, which built the RTL of
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times at 135,716 cells | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan note, run 011 | met |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
-| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -71.4 ps, 765 endpoints (placement parasitics, repair of the worst path only; -134.2 ps and 1,365 in run 017) | run 019, tree stage log | open |
-| Hold at FF, after the clock tree | WNS 0 | +3.7 ps with 4,406 delay cells (4,762 in run 017) | run 019, tree stage log | met before routing |
-| Port registers' clock, after the tree | within 47.06 ps of the mean | -19.9 to +23.5 ps at SS (placement parasitics) | run 019, tree stage log | met before routing |
-| Global routing | no overflow | 0 overflow, 27.9% of resources, 1.84 m of wire | run 019 | met before detailed routing |
-| Detailed routing | clean | 2 violations after 32 passes in 2 h 38 min at 14 threads under jemalloc, peak 43.8 GiB (first pass 40,598 in 37 min); both are M4 spacing between a stacked SRAM's edge pin and the macro below | run 019, second route | open |
+| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -72.6 ps after the worst-path repair, from -521.7 ps (placement parasitics); the 50 worst are clock-gate enables from `out_full_reg`, `ext_wr_ready_reg`, the APB state and `desc_tvalid` | run 021, tree stage log and `make enable-report` | open |
+| Hold at FF, after the clock tree | WNS 0 | +4.3 ps with 3,386 delay cells at a 5 ps margin | run 021, tree stage log | met before routing |
+| Port registers' clock, after the tree | within 47.06 ps of the mean | -19.8 to +12.7 ps at SS (placement parasitics) | run 021, tree stage log | met before routing |
+| Global routing | no overflow | 0 overflow, 27.1% of resources, 1.80 m of wire | run 021 | met before detailed routing |
+| Timing with global-route parasitics, after the repair | setup 0, hold margins by class | setup +0.2 ps (35 ps margin not held after hold repair), hold +14.9 ps in func, shift and capture (margins 15 and 20 ps), 2,259 cells added in 41 min | run 021, `flow/post_grt.tcl` | met at the global route's estimate |
+| Detailed routing | clean | 2 violations after 32 passes in 3 h 10 min at 14 threads under jemalloc, peak 43.9 GiB (first pass 40,545 in 43 min); both are M2 spacing between a clock-gate output net (non-default rule) and a supply rail | run 021 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
 | SLVT share of cells | at most 28% | 1.74% after the tree (2,533 of 145,292 cells); 3.48% after the ECO trial's swap on run 017's first pass by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 019's tree; ECO trial on run 017 | met before the final route |
-| Keep-out, pin sides, macro orientation and tracks, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, placement at 60d20ae | met at placement |
+| Keep-out, pin sides, macro orientation, tracks and gaps, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, CI placement at 6f12e8a | met at placement |
 | Scan shift through all 16 chains | every bit | pass on the final netlist (29,225 flops, 94 s) | `make check-own`, run 014 final | met on run 014 |
 
 Open items stand in `signoff/pending`.
@@ -76,12 +82,13 @@ which the synthesized netlist meets.
 Known weaknesses:
 
 - Detailed routing takes most of a sitting. Under jemalloc at 14 threads
-  run 019's route took 2 h 38 min to two violations, with a peak of
-  43.8 GiB of the machine's 47.2, so nothing heavy can run beside it. The
-  two left are M4 spacing at the edge pins of two stacked SRAMs, fixed
-  shapes that the router cannot move; the floorplan needs a gap there.
-- Setup after the tree misses by 71.4 ps (765 endpoints, run 019), on
-  transposer data and clock-gate enables.
+  it takes about 2 h 40 min, with a peak of 43.9 GiB of the machine's
+  47.2 (run 021), so nothing heavy can run beside it, and the ECO route,
+  whose first pass passed 44 GB at 12% on run 019's route, does not fit
+  at all. The route must start with timing met, and the ECO only swaps Vt.
+- Setup after the tree misses by 72.6 ps (run 021), on clock-gate
+  enables. The repair after global routing meets it at the global route's
+  estimate, which reads about 36 ps better than extraction (run 020).
 - The combine pass keeps one beat a cycle only with 16 lanes and q of 8 or
   more (Z = 128 and up). Below that it is slower, 264 beats in 316 cycles at
   BG1 Z = 64 and P/16 beats a cycle at fewer lanes (`make bench-rates` at
@@ -98,28 +105,24 @@ Known weaknesses:
   raises (`make check-queue-reach`). The search is a model of the write
   queues, held against the RTL's stall positions, not a proof on the RTL
   (runs/mutants_first.rst).
-- The ECO runs in two stages. `make eco` swaps failing paths to SLVT on
-  the extracted route, which keeps every wire, and `make eco-route`
-  changes cells and reroutes only where setup, hold in a test mode or the
-  port-register window still miss. Neither has run on a finished route.
-  The first stage ran up to its swap on run 017's extracted first pass
-  (setup -114.9 ps, hold -38.2 ps in capture) and was stopped there to
-  leave the memory to run 019's router.
-- The tree stage's wire estimates read hold up to 35 ps better than the
-  extraction of run 017's first routing pass. A 40 ps hold margin at the
-  tree put in 33,866 delay cells (run 019's first tree), so the tree keeps
-  5 ps and the extracted misses are left to `make eco-route`.
-- Clock-gate enables missed after run 019's tree (-58.1 ps). The tree
-  builder clocks each gate by its own insertion delay ahead of its
-  registers (179 ps on average over the 50 worst), and the failing enables
-  took up to fifteen cells. The RTL now computes them a cycle early from
-  registers (5686bc2 to f915b32). On the synthesized netlist the stream
-  rows' enables went from 15 cells to one and no enable starts at the
-  combiner's head (run 020's record). No tree has been built from
-  this RTL yet. The deepest enables left in that reading are the stall's
-  and the combiner aligner's own.
-
-## Layout of the repository
+- The ECO swaps LVT to SLVT on failing setup paths and LVT to RVT for
+  hold misses of up to 10 ps, on the extracted route, which keeps every
+  wire. An RVT swap gained at most 23 ps of hold on run 019's 50 worst
+  extracted hold paths and closed none of them (run 020), so larger hold
+  misses can be closed only before the route.
+- The tree stage's estimates read hold 22 to 36 ps and setup 58 to 70
+  ps better than extraction on the mean (run 020), mostly from the clock.
+  Hold margins are therefore set after global routing, by class, and the
+  tree keeps 5 ps.
+- Clock-gate enables still miss after the tree. The tree builder clocks
+  each gate by its own insertion delay ahead of its registers (139.9 ps on
+  average over run 021's 50 worst, 179 ps in run 019). The RTL of 5686bc2
+  to f915b32 computes run 019's failing enables a cycle early from
+  registers, and none of them is in run 021's list. The next ones are:
+  the output FIFO's fill flag into the stall (22 of the 50), the check
+  store's `ext_wr_ready` (21), the APB state and the descriptor port's
+  valid input. A further change to the lane aligner's part enables
+  (866be97) passed the bench but is not in this layout.## Layout of the repository
 
 | Path | Contents |
 |---|---|
