@@ -29,8 +29,8 @@ global-route estimates. Detailed routing took 3 h 10 min at 14 threads
 output nets and the supply rails beside them. The macro gap cleared run
 019's two markers at the stacked SRAMs. The ECO, final and sign-off
 stages have not run on this route.
-The picture shows run 019's routed and filled database, streamed without metal fill by
-`make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
+The picture shows run 021's routed and filled database, with its 2
+violations, streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 013 is in
 `doc/layout_placed.png`. Run 021's stages, paths and passes are in
 `runs/021_third_closure.rst`, the comparison of global-route parasitics
