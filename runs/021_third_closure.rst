@@ -105,3 +105,30 @@ Both are M2 spacing between the output net of a clock-gate copy, which
 carries the tree's non-default rule, and the supply rail beside it, in
 the south channel. Passes 4 to 31 did not move them. The cause is not
 yet read from the layout.
+
+Extracted timing
+----------------
+
+The ECO stage extracted the filled route (OpenRCX, the platform's rules)
+and timed it with the SPEF read for each corner, before any swap:
+
+.. code-block:: text
+
+   eco routed: setup WNS 1.8 ps, hold WNS 2.6 ps
+   tns max 0.0
+   eco routed shift: hold WNS 2.6 ps
+   eco routed capture: hold WNS 2.6 ps
+
+Setup and hold are met in the flow's own timing in func, shift and
+capture, so the repair after global routing did what the ECO route could
+not. Run 019 read -122.3 ps and -44.0 ps at the same point. The same
+report lists 169 pins over the 320 ps slew limit at SS, up to 425.0 ps,
+many of them scan inputs and register outputs. The sign-off command has
+not judged this database, and the flow's figures are not its figures.
+
+Not done
+--------
+
+- Final, GDS and the sign-off run: the next sitting.
+- The electrical misses, sorted by driver.
+- The cause of the two M2 markers.
