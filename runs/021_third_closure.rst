@@ -126,9 +126,15 @@ report lists 169 pins over the 320 ps slew limit at SS, up to 425.0 ps,
 many of them scan inputs and register outputs. The sign-off command has
 not judged this database, and the flow's figures are not its figures.
 
+The ECO stage found nothing to swap: no failing setup path for SLVT and no
+hold miss for RVT. It took 9 min 31 s at 8 threads, and its power report
+at SS (the flow's default activity) reads 169 mW: 110 mW internal, 54.9
+mW switching and 3.9 mW leakage. Its database is the one that final reads.
+
 Not done
 --------
 
 - Final, GDS and the sign-off run: the next sitting.
+- The Vt script on the ECO database.
 - The electrical misses, sorted by driver.
 - The cause of the two M2 markers.

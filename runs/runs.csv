@@ -56,3 +56,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 021_global_route,f915b32,global route and repair,0.2,,14.9,0,,,27.14,global-route parasitics: setup -136.1 to +0.2 ps over 854 endpoints under the 35 ps margin; hold margins 15 and 20 ps met with 1694 delay cells; 2259 cells added in 41 min; 1795928 um
 021_route,f915b32,detailed route,,,,,2,,,flow schedule at 14 threads under jemalloc: pass 0 40545 in 43 min; pass 1 11836 in 76 min; pass 2 207 in 44 min; 2 left from pass 4 to 31 (M2 spacing between two clock-gate nets and the rails); 3 h 10 min; peak 43.9 GiB
 021_extracted,f915b32,extracted route,1.8,0.0,2.6,,2,,,OpenRCX on the filled route with the SPEF per corner; hold 2.6 ps in shift and capture too; 169 slew misses at SS up to 425 ps; before any Vt swap
+021_eco,f915b32,ECO (Vt swap),1.8,0.0,2.6,,2,,,nothing to swap in func shift or capture; 9 min 31 s at 8 threads; power at SS 169 mW (leakage 3.9 mW); its database goes to final
