@@ -173,10 +173,8 @@ unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies in the early run, and the floorplan script's targets.
 Slack, wire length, repair buffers and bin density of a placement are not
 judged in CI and are left to `make signoff`, which places with the normal
-settings. `.ci/run` passed in a clean clone of dab6e9e with an empty HOME
-in 1,526 s (25 minutes) on an idle machine. In a clean clone of 2b2c39b
-it passed in 90.6 minutes with two jobs (`CI_JOBS=2 SIGNOFF_JOBS=2`,
-niced) beside run 019's router.
+settings. `.ci/run` passed in a clean clone of f2938b2 with an empty HOME
+in 1,275 s (21 minutes) on an idle machine, at the default job counts.
 
 ## Vectors
 
