@@ -85,7 +85,7 @@ which the synthesized netlist meets.
 Known weaknesses:
 
 - Detailed routing takes most of a sitting. Under jemalloc at 14 threads
-  it takes about 2 h 40 min, with a peak of 43.9 GiB of the machine's
+  it took 3 h 10 min in run 021, with a peak of 43.9 GiB of the machine's
   47.2 (run 021), so nothing heavy can run beside it, and the ECO route,
   whose first pass passed 44 GB at 12% on run 019's route, does not fit
   at all. The route must start with timing met, and the ECO only swaps Vt.
@@ -125,7 +125,9 @@ Known weaknesses:
   the output FIFO's fill flag into the stall (22 of the 50), the check
   store's `ext_wr_ready` (21), the APB state and the descriptor port's
   valid input. A further change to the lane aligner's part enables
-  (866be97) passed the bench but is not in this layout.## Layout of the repository
+  (866be97) passed the bench but is not in this layout.
+
+## Layout of the repository
 
 | Path | Contents |
 |---|---|
