@@ -38,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place cts grt route eco eco-route final gds
-.PHONY: check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed layout-snapshot
+.PHONY: check-sdc-pins-bad check-floorplan check-floorplan-bad report-place early power-sources layout-image layout-routed layout-snapshot
 .PHONY: ci signoff clean-flow
 
 all: final
@@ -59,6 +59,17 @@ define stage
 	  $(4); \
 	  echo "$$hash" > $(STAMPS)/$(1).hash; \
 	fi
+endef
+
+# Reports whether a stage's stored hash still matches its inputs, without
+# running it. Arguments as for stage.
+define stage_state
+	@sums=$$(sha256sum $(3) 2>/dev/null || true); \
+	previous=$$(cat $(STAMPS)/$(2).hash 2>/dev/null || true); \
+	hash=$$(printf '%s\n' "$$previous" "$$sums" '$(DONT_USE)' | sha256sum | cut -d' ' -f1); \
+	if [ ! -s $(5) ]; then echo "$(1): no result ($(notdir $(5)))"; echo $(1) >> $(STAMPS)/stale.txt; \
+	elif [ "$$hash" != "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" ]; then echo "$(1): inputs changed since its run"; echo $(1) >> $(STAMPS)/stale.txt; \
+	else echo "$(1): current, $(notdir $(5)) of $$(date -u -r $(5) '+%Y-%m-%d %H:%M')"; fi
 endef
 
 # Only the parts of design.json that synthesis reads count, so a new bench
@@ -91,7 +102,8 @@ ROUTE_STEPS = flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run \
     RUN_SCRIPT=$(PROJECT_DIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route; \
   test -s $(RESULTS)/5_2_route.odb; \
   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/slvt_swap.tcl flow/rvt_swap.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_modes.tcl flow/slvt_swap.tcl flow/rvt_swap.tcl \
+  scripts/check_sdc_uncertainty.py
 ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_procs.tcl flow/port_skew.tcl flow/router_env.sh
 
 synth:
@@ -119,14 +131,25 @@ route: grt
 
 # The ECO works on the extracted routed database and only swaps Vt (LVT to
 # SLVT for setup, LVT to RVT for small hold misses), which keeps every
-# wire. Its result is the routed database that final reads.
+# wire. Each mode is timed from the project SDC in a session of its own,
+# and the SDC that the stage hands on must carry no clock uncertainty on
+# pins. Its database and SDC are the routed ones that final reads.
 # The ECO route, which changes cells and routes the nets they touch, is
 # left out of the chain: on run 019's routed database its first pass
 # passed 44 GB at 12% and was stopped by the kernel. It stays as a target
 # of its own for a block small enough to take it.
+ECO_STEPS = rm -f $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_eco_rvt_test.txt; \
+  touch $(RESULTS)/5_eco_rvt_test.txt; \
+  for step in extract func shift capture check; do \
+    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl ECO_STEP=$$step RUN_LOG_NAME_STEM=5_4_eco_$$step; \
+  done; \
+  test -s $(RESULTS)/5_4_eco.odb; \
+  python3 scripts/check_sdc_uncertainty.py $(RESULTS)/5_4_eco.sdc; \
+  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+  cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
 eco: route
-	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb,$(RESULTS)/5_4_eco.odb)
+	$(call stage,eco,route,$(ECO_INPUTS),$(ECO_STEPS),$(RESULTS)/5_4_eco.odb)
 
 eco-route: eco
 	$(call stage,eco_route,eco,$(ECO_ROUTE_INPUTS),flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_route.odb)
@@ -136,10 +159,37 @@ final: eco
 
 gds: final
 
+# STAGE STATE
+# A sitting starts here: a stage that isn't current would run again, and
+# every stage after it.
+.PHONY: stage-state
+stage-state:
+	@mkdir -p $(STAMPS) && rm -f $(STAMPS)/stale.txt
+	$(call stage_state,synth,none,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb)
+	$(call stage_state,floorplan,synth,$(FLOORPLAN_INPUTS),,$(RESULTS)/2_floorplan.odb)
+	$(call stage_state,place,floorplan,$(PLACE_INPUTS),,$(RESULTS)/3_place.odb)
+	$(call stage_state,cts,place,$(CTS_INPUTS),,$(RESULTS)/4_cts.odb)
+	$(call stage_state,grt,cts,$(GRT_INPUTS),,$(RESULTS)/5_1_grt.odb)
+	$(call stage_state,route,grt,$(ROUTE_INPUTS),,$(RESULTS)/5_route.odb)
+	$(call stage_state,eco,route,$(ECO_INPUTS),,$(RESULTS)/5_4_eco.odb)
+	$(call stage_state,final,eco,flow/config.mk,,$(RESULTS)/6_final.gds)
+	@if [ -s $(STAMPS)/stale.txt ]; then echo "stage-state: first stage to run is $$(head -1 $(STAMPS)/stale.txt)"; exit 1; fi
+
 # CHECKS
 check-floorplan: place
 	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
 	  | tee $(REPORTS)/check_floorplan.txt
+
+# A pin value planted in a clean SDC must fail the check.
+SDC_CHECK_INPUT ?= tests/cases/sdc_pins/clean.sdc
+check-sdc-pins-bad:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_sdc_uncertainty.py $(SDC_CHECK_INPUT)
+	cp $(SDC_CHECK_INPUT) $(BUILD)/sdc_pins_bad.sdc
+	echo 'set_clock_uncertainty -hold 15.0000 [get_pins {u_apb_regs/u_apb_state/q_reg_3_/CLK}]' >> $(BUILD)/sdc_pins_bad.sdc
+	! python3 scripts/check_sdc_uncertainty.py $(BUILD)/sdc_pins_bad.sdc > $(BUILD)/sdc_pins_bad.txt
+	grep -q '^FAIL sdc: .* sets clock uncertainty on pins in 1 commands' $(BUILD)/sdc_pins_bad.txt
+	@echo "check-sdc-pins-bad: the check failed on the planted pin value"
 
 # The bad case must fail, and fail for the planted faults.
 check-floorplan-bad: place
@@ -208,7 +258,7 @@ ci: model-check vectors-bad
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-flow
 
 .PHONY: ci-function ci-signoff ci-flow
-ci-function: ci-signoff check-probes check-probes-bad check-reset-x check-reset-x-bad check-queue-reach check-queue-reach-bad
+ci-function: ci-signoff check-sdc-pins-bad check-probes check-probes-bad check-reset-x check-reset-x-bad check-queue-reach check-queue-reach-bad
 
 ci-signoff:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)

@@ -5,8 +5,10 @@
 # and at SS it costs about three times as much on every path the cell
 # launches. A cell is swapped only where its own worst setup slack is at
 # least three times the hold gain that the swap must give, and a swap that
-# leaves setup failing through the cell is undone.
-proc rvt_swap {max_miss max_paths} {
+# leaves setup failing through the cell is undone. A test-mode session
+# passes the func setup slack of each output (ps), since its own setup has
+# 10 ns; func setup is then timed again after the swap in a func session.
+proc rvt_swap {max_miss max_paths {func_setup {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set swapped 0
@@ -57,19 +59,30 @@ proc rvt_swap {max_miss max_paths} {
       if {$clock_cell || $twin eq "NULL" || [llength $outputs] == 0} {
         continue
       }
-      set setup [get_property [get_pins [lindex $outputs 0]] slack_max]
+      if {$func_setup eq ""} {
+        set setup [get_property [get_pins [lindex $outputs 0]] slack_max]
+      } elseif {[dict exists $func_setup [lindex $outputs 0]]} {
+        set setup [dict get $func_setup [lindex $outputs 0]]
+      } else {
+        continue
+      }
       if {$setup < -3 * $hold} {
         continue
       }
       incr tried
       $inst swapMaster $twin
-      set after_setup [get_property [get_pins [lindex $outputs 0]] slack_max]
+      if {$func_setup eq ""} {
+        set after_setup [get_property [get_pins [lindex $outputs 0]] slack_max]
+      } else {
+        set after_setup $setup
+      }
       set after_hold [get_property [get_pins $end_pin] slack_min]
       if {$after_setup < 0 || $after_hold <= $hold} {
         $inst swapMaster [$db findMaster $master]
         continue
       }
       incr swapped
+      lappend ::rvt_swapped $name
     }
   }
   puts "rvt_swap: $swapped of $tried tried cells to RVT, on [llength $ends] hold misses of at most $max_miss ps"
