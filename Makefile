@@ -140,7 +140,7 @@ route: grt
 # of its own for a block small enough to take it.
 ECO_STEPS = rm -f $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_eco_rvt_test.txt; \
   touch $(RESULTS)/5_eco_rvt_test.txt; \
-  for step in extract func shift capture check; do \
+  for step in extract func shift capture verify_shift verify_capture check; do \
     $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl ECO_STEP=$$step RUN_LOG_NAME_STEM=5_4_eco_$$step; \
   done; \
   test -s $(RESULTS)/5_4_eco.odb; \

@@ -17,11 +17,18 @@ proc load_mode {odb mode spef} {
   set_thread_count $::env(NUM_CORES)
 
   # A clock gate whose SE is held at 1 passes no clock edge in OpenSTA, so
-  # shift holds the registers' SE pins at 1 and leaves scan_en free. The
-  # registers behind the gates are then timed on their SI paths.
+  # in shift the gates' own SE pins are held at 0 while every register's SE
+  # stays at 1 from scan_en. The registers behind the gates are then timed
+  # on their SI paths, and the gates pass the clock as they do on silicon.
   if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [scan_enable_pins]
+    set gate_enables {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] {
+      if {[string match */SE [get_full_name $pin]]} {
+        lappend gate_enables $pin
+      }
+    }
+    set_case_analysis 0 $gate_enables
+    puts "eco: [llength $gate_enables] clock-gate SE pins held at 0 in shift"
   }
   puts "eco: $odb timed in $mode from the project SDC"
 }

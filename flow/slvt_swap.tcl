@@ -10,7 +10,7 @@ proc slvt_swap {limit_percent max_paths} {
   # Fill, decap and taps are left out by their LEF class, as the Vt check does
   foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
-    if {[$inst getMaster] isCore && $type ni {CORE_SPACER CORE_WELLTAP}} {
+    if {[[$inst getMaster] isCore] && $type ni {CORE_SPACER CORE_WELLTAP}} {
       incr total
       if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
         incr slvt
