@@ -11,6 +11,13 @@ set out $::env(VIEWS_OUT)
 set spef $out/$design.spef
 set step $::env(VIEWS_STEP)
 
+source $::env(PROJECT_DIR)/scripts/views_procs.tcl
+lassign [rvt_problems $corner] problems summary
+if {[llength $problems]} {
+  error "views: [join $problems {, }]"
+}
+puts "views: $summary"
+
 # PHYSICAL VIEWS
 if {$step eq "physical"} {
   # Every layer with a shape of the block (M1 to M7 and the implants) is
@@ -47,6 +54,10 @@ if {$step eq "constraints"} {
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_DIR)/constraints/onaway_ldpc.sdc
   write_sdc -no_timestamp -digits 4 $out/${design}_$mode.sdc
+  set pinned [pin_uncertainty $out/${design}_$mode.sdc]
+  if {[llength $pinned]} {
+    error "views: [llength $pinned] set_clock_uncertainty commands on pins in $out/${design}_$mode.sdc"
+  }
   report_worst_slack -max
   report_worst_slack -min
   exit
@@ -54,15 +65,16 @@ if {$step eq "constraints"} {
 
 # TIMING MODEL
 # write_timing_model adds the driving cell of the clock port into every
-# arc (about 20 ps on clk and pclk), so the func constraints are read
-# without their set_driving_cell commands.
-set handle [open $out/${design}_func.sdc]
-set commands [split [string map [list "\\\n" " "] [read $handle]] "\n"]
-close $handle
+# arc (about 20 ps on clk and pclk), and its clock-to-output tables hold
+# the SDC's output load and then add the top's load again (12 to 18 ps at
+# 5 fF on the stand-in of tests/cases/views_small). So the func
+# constraints are read without their set_driving_cell and set_load
+# commands.
+set commands [sdc_commands $out/${design}_func.sdc]
 set kept {}
 set dropped 0
 foreach command $commands {
-  if {[string match "set_driving_cell *" $command]} {
+  if {[regexp {^\s*(set_driving_cell|set_load)\M} $command]} {
     incr dropped
   } else {
     lappend kept $command
@@ -73,7 +85,10 @@ file mkdir $out/work
 set handle [open $model_sdc w]
 puts $handle [join $kept "\n"]
 close $handle
-puts "views: $dropped set_driving_cell commands left out of $model_sdc"
+puts "views: $dropped set_driving_cell and set_load commands left out of $model_sdc"
+if {[llength [pin_uncertainty $model_sdc]]} {
+  error "views: $model_sdc sets clock uncertainty on pins"
+}
 
 read_sdc $model_sdc
 report_worst_slack -max
@@ -88,23 +103,25 @@ set handle [open $library]
 set body [read $handle]
 close $handle
 set corner_name [dict get {slow SS fast FF} $corner]
-set header [string map [list @CORNER@ $corner_name @SOURCE@ $::env(VIEWS_SOURCE) @COMMIT@ $::env(VIEWS_COMMIT)] {/*
+set header [string map [list @CORNER@ $corner_name @SOURCE@ $::env(VIEWS_SOURCE) @COMMIT@ $::env(VIEWS_COMMIT) @MODEL_SDC@ [file tail $model_sdc]] {/*
  * onaway_ldpc timing model, @CORNER@ corner, func mode.
  * Written by write_timing_model from @SOURCE@ with the flow at @COMMIT@.
+ * Func constraints read from work/@MODEL_SDC@ in the views folder.
  * Every figure in this file is an estimate, for these reasons:
  *  - The ten SRAM macros have typical views only. They are timed at the
- *    typical figures in both corners, under a derate of 0.90 early and
- *    1.10 late, so arcs that start or end at a macro are not true
- *    @CORNER@ figures.
+ *    typical figures in both corners, so arcs that start or end at a
+ *    macro are not true @CORNER@ figures.
+ *  - write_timing_model sets the SDC's derates aside (5% on cells and
+ *    nets, 10% on the macros), so the top applies its own.
  *  - Only the func mode is modelled. The shift and capture modes are
  *    covered by their own SDC files against the netlist and SPEF.
- *  - The driving cell of the SDC is left out. Arcs are indexed by the
- *    input transition and the output load.
+ *  - The driving cells and output loads of the SDC are left out.
+ *    Clock-to-output arcs are indexed by the output load.
  *  - No power, leakage, noise or CCS data is given.
  *  - Delays rest on parasitics extracted from the database above.
  */
 }]
-set note "Estimate. SRAM arcs rest on typical views under a 10% derate. Func mode only, no power data."
+set note "Estimate. SRAM arcs rest on typical views, no derates. Func mode only, no power data."
 set body [regsub {comment\s*:\s*"";} $body "comment : \"$note\";"]
 set handle [open $library w]
 puts -nonewline $handle $header$body
