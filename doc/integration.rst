@@ -450,7 +450,7 @@ so they hold no shift or capture arcs.
      - one a mode
    * - ``onaway_ldpc_slow.lib``
      - ``write_timing_model`` on the netlist and SPEF with the func SDC,
-       its driving cells left out
+       its driving cells and output loads left out
      - SS, func
    * - ``onaway_ldpc_fast.lib``
      - the same
@@ -458,12 +458,32 @@ so they hold no shift or capture arcs.
 
 The driving cells are left out because the model writer would add the
 clock port's driver into every arc (about 20 ps on ``clk`` and ``pclk``).
-Arcs are indexed by input transition and output load instead. The SRAM
-macros have typical views only, and they are timed at the typical figures
-in both corners under a derate of 0.90 early and 1.10 late. Every arc that
-starts or ends at a macro is therefore an estimate, and each model says so
-in its header. The models carry no power, leakage or noise data.
+The output loads are left out because the writer keeps the SDC's load in
+each clock-to-output arc, and the table then adds the top's load on top
+of it. On the stand-in design of ``tests/cases/views_small`` (about 1,900
+cells with the block's ports and constraints), a model written with both
+read 33 to 42 ps late on clock-to-output and 10 to 20 ps large on hold
+against flat timing, and a model written without the driving cells but
+with the loads read 12 to 18 ps late on clock-to-output at the SDC's
+5 fF. Setup and hold are single values, and clock-to-output arcs are
+indexed by the output load.
 
-No view set from the current views flow (commit 2037498) has been written
-yet. Run 014 wrote all seven views with the flow before that commit, from a
-layout with a first-pass route, and those are not for hand-off.
+The model writer also sets the SDC's derates aside. On the stand-in, every
+setup and hold value of both models equals flat timing without derates,
+so the top applies its own. The writer sets the derates aside as a whole,
+so the 10% on the SRAM macros goes as well, which has not been seen on a
+layout with macros. The SRAM macros have typical views only, so every arc
+that starts or ends at a macro is an estimate, and each model says so in
+its header. The models carry no power, leakage or noise data.
+
+The read-back (``make views-check``) times the models' setup, hold and
+clock-to-output arcs again from the netlist, the SPEF and the func SDC
+without its port delays, derates and driving cells, and fails on any arc
+more than 5 ps from the model. On the stand-in the largest difference was
+2.3 ps, on a clock-to-output arc, where the table adds the load at the
+driver and flat timing adds it behind the extracted wire.
+
+The current views flow has written and read back views only for the
+stand-in. Run 014 wrote all seven views with the flow before commit
+2037498, from a layout with a first-pass route, and those are not for
+hand-off.

@@ -203,15 +203,22 @@ the same way.
 (`VIEWS_DB`, the final database by default) into `build/views/`: the GDS,
 the abstract LEF (supply pins on M7, closed on M1 to M7 except the keep-out
 below M6), Liberty timing models for the slow and the fast corner (each
-from a session of its own, from the func SDC without its driving cells),
-the netlist without physical-only cells, the extracted SPEF, and one SDC
-for each mode (func, shift, capture). It then reads every view back:
-OpenROAD reads the LEF and both models, the LEF pins are compared with the
-GDS pin shapes by name, layer and place, and the netlist is timed with each
-mode's SDC and the SPEF at each corner. A missing, empty or unreadable view
-fails the target, and `make views-check-bad` plants four faults that the
-read-back must name. The views of the current flow have not been written
-from a routed layout of it, so none is for hand-off. The integration notes
+from a session of its own, from the func SDC without its driving cells and
+output loads), the netlist without physical-only cells, the extracted
+SPEF, and one SDC for each mode (func, shift, capture), which is the
+project's own SDC read in that mode. Every session that writes or reads
+the views must hold RVT's LEF and RVT's Liberty at its corner. The
+read-back compares the LEF's pins, size and obstructions with the
+database, the LEF pins with the GDS pin shapes, and the netlist's cells
+with the GDS cells, reads the SDC files back for clock uncertainty on pins
+and against the project's SDC, times the netlist with each mode's SDC and
+the SPEF at each corner, and compares every setup, hold and
+clock-to-output arc of both models with flat timing within 5 ps. A
+missing, empty or unreadable view fails the target, and
+`make views-check-bad` plants thirteen faults that the read-back must
+name. The current views flow has run only on the stand-in design of
+`tests/cases/views_small` (`make views-small`), not on a routed layout of
+the block, so no view is for hand-off yet. The integration notes
 (`doc/integration.rst`) give what the top needs.
 
 `make signoff` rebuilds every result from a clean checkout, runs the full
