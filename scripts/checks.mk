@@ -85,3 +85,104 @@ clock-report-bad:
 	tail -5 $(CHECK_OUT)/clock_bad.txt
 	grep -q '^FAIL clock_report: clk reaches no register clock pin' $(CHECK_OUT)/clock_bad.txt
 	@echo "clock-report-bad: the database with its clock port cut off failed"
+
+# OWN FIGURES
+# Figures of a final database that sit beside the sign-off run: the static
+# drop (sign-off's own ir check), clock-pin slew at TT, the port registers'
+# window at SS, the Vt mix, scan shift and power at SS under the workload's
+# activity. Each part prints its figures and fails when it cannot run, and
+# the target runs every part and fails if any failed.
+CHECK_SPEF   ?= $(wildcard $(basename $(CHECK_DB)).spef)
+FIGURES_OUT  := $(CHECK_OUT)/figures
+OWN_FIGURES  := figure-ir figure-clock-slew figure-port-window check-vt check-scan figure-power
+
+.PHONY: own-figures $(filter figure-%,$(OWN_FIGURES)) figure-power-bad clock-slew-bad
+.PHONY: electrical-sort electrical-sort-bad
+
+own-figures:
+	@status=0; \
+	for part in $(OWN_FIGURES); do \
+	  echo "own-figures: $$part"; \
+	  $(MAKE) --no-print-directory $$part CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) || status=1; \
+	done; \
+	exit $$status
+
+# The sign-off command's ir check is the drop figure: the sources of
+# flow/power_sources.toml, the macros' stated power and 3% of the supply on
+# each net. It reads the database that the configuration names.
+figure-ir:
+	@mkdir -p $(FIGURES_OUT)
+	signoff run $(SIGNOFF_TOML) --only ir --out build/signoff/figure-ir -j $(SIGNOFF_JOBS) \
+	  | tee $(FIGURES_OUT)/ir.txt
+
+# The session's log keeps the tool's messages, and the figures go to the
+# terminal, also when the session fails.
+figure-clock-slew figure-port-window: figure-%:
+	@mkdir -p $(FIGURES_OUT)
+	corner=$(if $(filter clock-slew,$*),typical,slow); status=0; \
+	$(CLOCK_RUN) CLOCK_DB=$(abspath $(CHECK_DB)) CLOCK_SPEF=$(abspath $(CHECK_SPEF)) CLOCK_CORNER=$$corner \
+	  RUN_LOG_NAME_STEM=figure_clock_$$corner > $(FIGURES_OUT)/clock_$$corner.log || status=1; \
+	grep -E "^(FAIL|clock_report $$corner)" $(FIGURES_OUT)/clock_$$corner.log | tee $(FIGURES_OUT)/clock_$$corner.txt || status=1; \
+	exit $$status
+
+POWER_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/workload_power.tcl NUM_CORES=$(CHECK_THREADS) \
+  CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) POWER_MACROS=$(abspath $(FIGURES_OUT))/power/macro_mw.txt
+
+figure-power:
+	@mkdir -p $(FIGURES_OUT)
+	python3 scripts/workload_activity.py --out $(FIGURES_OUT)/power --threads $(CHECK_THREADS) \
+	  | tee $(FIGURES_OUT)/activity.txt
+	status=0; \
+	$(POWER_RUN) POWER_ACTIVITY=$(abspath $(FIGURES_OUT))/power/activity.txt RUN_LOG_NAME_STEM=workload_power \
+	  > $(FIGURES_OUT)/power.log || status=1; \
+	grep -E '^(FAIL|PASS|workload_power)' $(FIGURES_OUT)/power.log | tee $(FIGURES_OUT)/power.txt || status=1; \
+	exit $$status
+
+# ELECTRICAL MISSES
+# The sign-off electrical report sorted by driver cell and net class, with
+# each net's routed length and whether the repair after global routing
+# touched it. ELECTRICAL_REPORT names the report of a sign-off run.
+TREE_DB ?= $(CHECK_RESULTS)/4_cts.odb
+GRT_DB  ?= $(CHECK_RESULTS)/5_1_grt.odb
+
+electrical-sort:
+	test -n "$(ELECTRICAL_REPORT)"
+	python3 scripts/electrical_sort.py --report $(ELECTRICAL_REPORT) --final $(CHECK_DB) \
+	  --tree $(TREE_DB) --routed $(GRT_DB) --out $(FIGURES_OUT)/electrical
+
+# BAD INPUTS OF THE FIGURES
+# A report line of another layout, a SAIF entry without its toggle count, an
+# activity file whose registers name no flop, and an SRAM clock pin cut off
+# its tree must each stop their part.
+electrical-sort-bad:
+	@mkdir -p $(FIGURES_OUT)
+	! python3 scripts/electrical_sort.py --report tests/cases/electrical_bad/check_types.txt \
+	  --final $(CHECK_DB) --tree $(TREE_DB) --routed $(GRT_DB) --out $(FIGURES_OUT)/electrical_bad \
+	  > $(FIGURES_OUT)/electrical_bad.txt
+	cat $(FIGURES_OUT)/electrical_bad.txt
+	grep -q '^FAIL electrical_sort: tests/cases/electrical_bad/check_types.txt:9: unparsed line' $(FIGURES_OUT)/electrical_bad.txt
+	@echo "electrical-sort-bad: the line of another layout stopped the sort"
+
+figure-power-bad:
+	@mkdir -p $(FIGURES_OUT)/power_bad
+	! python3 scripts/workload_activity.py --out $(FIGURES_OUT)/power_bad --saif tests/cases/power_bad/workload.saif \
+	  --window 10 60 > $(FIGURES_OUT)/activity_bad.txt
+	cat $(FIGURES_OUT)/activity_bad.txt
+	grep -q '^FAIL workload_activity: tests/cases/power_bad/workload.saif:15: unparsed SAIF line' $(FIGURES_OUT)/activity_bad.txt
+	test -s $(FIGURES_OUT)/power/activity.txt
+	python3 tests/cases/power_bad/make_bad.py $(FIGURES_OUT)/power/activity.txt $(FIGURES_OUT)/power_bad/activity.txt
+	! $(POWER_RUN) POWER_ACTIVITY=$(abspath $(FIGURES_OUT))/power_bad/activity.txt RUN_LOG_NAME_STEM=workload_power_bad \
+	  > $(FIGURES_OUT)/power_bad.log
+	grep -E '^(FAIL|workload_power)' $(FIGURES_OUT)/power_bad.log
+	grep -q '^FAIL workload_power: only 0.0% of the flops matched an RTL register' $(FIGURES_OUT)/power_bad.log
+	@echo "figure-power-bad: the SAIF entry without its count and the renamed registers failed"
+
+clock-slew-bad:
+	@mkdir -p $(FIGURES_OUT)
+	CLOCK_DB=$(abspath $(CHECK_DB)) BAD_DB=$(abspath $(FIGURES_OUT))/clock_slew_bad.odb \
+	  openroad -no_splash -exit tests/cases/clock_slew_bad/make_bad.tcl
+	! $(CLOCK_RUN) CLOCK_DB=$(abspath $(FIGURES_OUT))/clock_slew_bad.odb CLOCK_SPEF= CLOCK_CORNER=typical \
+	  RUN_LOG_NAME_STEM=clock_slew_bad > $(FIGURES_OUT)/clock_slew_bad.txt
+	grep '^FAIL' $(FIGURES_OUT)/clock_slew_bad.txt
+	grep -q '^FAIL clock_report: SRAM clock pin .* has no clk arrival at the typical corner' $(FIGURES_OUT)/clock_slew_bad.txt
+	@echo "clock-slew-bad: the SRAM clock pin cut off its tree failed"

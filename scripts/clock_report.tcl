@@ -99,6 +99,24 @@ foreach clock {clk pclk} {
     $label [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}] \
     [lindex $ranked 0 0] [expr {$port_mean - $mean}]]
 
+  # The flow balances clk's port registers into -port_skew_early to
+  # +port_skew_late at SS, and sign-off holds them within 5% of the period.
+  set offsets [lmap time $port_times {expr {$time - $mean}}]
+  set bar [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  set outside 0
+  set beyond 0
+  foreach offset $offsets {
+    if {$offset < -$::port_skew_early || $offset > $::port_skew_late} {
+      incr outside
+    }
+    if {abs($offset) > $bar} {
+      incr beyond
+    }
+  }
+  puts [format "%s: port window %+.1f to %+.1f ps of the all-register mean, %d of %d outside the flow's -%s/+%s ps, %d beyond %.2f ps" \
+    $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $outside [llength $offsets] \
+    $::port_skew_early $::port_skew_late $beyond $bar]
+
   puts "$label: worst port registers by distance from the all-register mean"
   puts [format "  %-60s %8s %8s  %s" register arrival offset "clock path, nearest first"]
   foreach entry [lrange $ranked 0 9] {
@@ -123,5 +141,84 @@ foreach clock {clk pclk} {
     puts [format "  %-60s %8.1f %+8.1f  %s (%s)" $pin $time [expr {$time - $mean}] [join $cells " < "] $leaf]
   }
 }
+# CLOCK PIN SLEW
+# The worse of rise and fall at every clock pin of a flop, clock gate and
+# SRAM. Sign-off's 60 ps bar applies at TT, so the count over it is given
+# at that corner alone.
+set slew_limit 60
+set slews {}
+set kinds [dict create flop {} gate {} sram {}]
+foreach pin [all_registers -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock]} {
+    set kind sram
+  } elseif {[string match ICG* [$master getName]]} {
+    set kind gate
+  } else {
+    set kind flop
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+  dict lappend kinds $kind $slew
+  lappend slews [list $slew $kind $pin]
+}
+if {[llength [dict get $kinds flop]] == 0} {
+  fail "no flop clock pin found at the $corner corner"
+}
+
+# Every SRAM clock pin must be on the tree, as flow/post_cts.tcl hangs it.
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+if {[llength [dict get $kinds sram]] != $macros} {
+  fail "$macros macros but [llength [dict get $kinds sram]] SRAM clock pins among the register clock pins"
+}
+foreach entry $slews {
+  lassign $entry slew kind pin
+  if {$kind eq "sram" && [pin_arrival $pin clk $corner] eq ""} {
+    fail "SRAM clock pin [get_full_name $pin] has no clk arrival at the $corner corner"
+  }
+}
+
+set parts {}
+foreach kind {flop gate sram} {
+  set values [dict get $kinds $kind]
+  if {[llength $values]} {
+    lappend parts [format "%s %d pins worst %.1f ps" $kind [llength $values] [tcl::mathfunc::max {*}$values]]
+  } else {
+    lappend parts "$kind none"
+  }
+}
+puts "clock_report $corner slew: [join $parts {, }]"
+set slews [lsort -real -decreasing -index 0 $slews]
+if {$corner eq "typical"} {
+  set over 0
+  foreach entry $slews {
+    if {[lindex $entry 0] > $slew_limit} {
+      incr over
+    }
+  }
+  puts "clock_report $corner slew: $over of [llength $slews] clock pins over $slew_limit ps"
+}
+
+puts "clock_report $corner slew: worst clock pins"
+puts [format "  %-60s %8s  %-5s %s" pin slew kind "driver, loads"]
+foreach entry [lrange $slews 0 9] {
+  lassign $entry slew kind pin
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver "none"
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[[$iterm getInst] getMaster] getName], [expr {[llength [$net getITerms]] - 1}] loads"
+      }
+    }
+  }
+  puts [format "  %-60s %8.1f  %-5s %s" [get_full_name $pin] $slew $kind $driver]
+}
+
 puts "clock_report $corner: done"
 exit 0
