@@ -122,7 +122,7 @@ figure-clock-slew figure-port-window: figure-%:
 	corner=$(if $(filter clock-slew,$*),typical,slow); status=0; \
 	$(CLOCK_RUN) CLOCK_DB=$(abspath $(CHECK_DB)) CLOCK_SPEF=$(abspath $(CHECK_SPEF)) CLOCK_CORNER=$$corner \
 	  RUN_LOG_NAME_STEM=figure_clock_$$corner > $(FIGURES_OUT)/clock_$$corner.log || status=1; \
-	grep -E "^(FAIL|clock_report $$corner)" $(FIGURES_OUT)/clock_$$corner.log | tee $(FIGURES_OUT)/clock_$$corner.txt || status=1; \
+	grep -E "^(FAIL|clock_report $$corner|  )" $(FIGURES_OUT)/clock_$$corner.log | tee $(FIGURES_OUT)/clock_$$corner.txt || status=1; \
 	exit $$status
 
 POWER_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/workload_power.tcl NUM_CORES=$(CHECK_THREADS) \

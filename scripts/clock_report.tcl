@@ -113,9 +113,12 @@ foreach clock {clk pclk} {
       incr beyond
     }
   }
-  puts [format "%s: port window %+.1f to %+.1f ps of the all-register mean, %d of %d outside the flow's -%s/+%s ps, %d beyond %.2f ps" \
-    $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $outside [llength $offsets] \
-    $::port_skew_early $::port_skew_late $beyond $bar]
+  set window [format "%s: port window %+.1f to %+.1f ps of the all-register mean, %d of %d beyond %.2f ps" \
+    $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $beyond [llength $offsets] $bar]
+  if {$clock eq "clk"} {
+    append window ", $outside outside the flow's -$::port_skew_early to +$::port_skew_late ps"
+  }
+  puts $window
 
   puts "$label: worst port registers by distance from the all-register mean"
   puts [format "  %-60s %8s %8s  %s" register arrival offset "clock path, nearest first"]
@@ -142,9 +145,9 @@ foreach clock {clk pclk} {
   }
 }
 # CLOCK PIN SLEW
-# The worse of rise and fall at every clock pin of a flop, clock gate and
-# SRAM. Sign-off's 60 ps bar applies at TT, so the count over it is given
-# at that corner alone.
+# The worse of rise and fall at every register and SRAM clock pin. Clock
+# gates are no registers to the timer and are not listed. Sign-off's 60 ps
+# bar applies at TT, so the count over it is given at that corner alone.
 set slew_limit 60
 set slews {}
 set kinds [dict create flop {} gate {} sram {}]
@@ -188,8 +191,6 @@ foreach kind {flop gate sram} {
   set values [dict get $kinds $kind]
   if {[llength $values]} {
     lappend parts [format "%s %d pins worst %.1f ps" $kind [llength $values] [tcl::mathfunc::max {*}$values]]
-  } else {
-    lappend parts "$kind none"
   }
 }
 puts "clock_report $corner slew: [join $parts {, }]"

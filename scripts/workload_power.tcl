@@ -63,7 +63,7 @@ puts "workload_power: $database at SS, parasitics $source"
 
 proc power_figure {label} {
   sta::redirect_string_begin
-  report_power
+  report_power -digits 5
   set text [sta::redirect_string_end]
   if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
     fail "no Total line in report_power for the $label activity"
