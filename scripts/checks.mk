@@ -151,9 +151,10 @@ electrical-sort:
 	  --tree $(TREE_DB) --routed $(GRT_DB) --out $(FIGURES_OUT)/electrical
 
 # BAD INPUTS OF THE FIGURES
-# A report line of another layout, a SAIF entry without its toggle count, an
-# activity file whose registers name no flop, and an SRAM clock pin cut off
-# its tree must each stop their part.
+# A report line of another layout, a SAIF entry without its toggle count,
+# an activity line without its duty, an activity file whose registers name
+# no flop, and an SRAM clock pin cut off its tree must each stop their part.
+# Only the renamed registers and the cut clock pin need a database.
 electrical-sort-bad:
 	@mkdir -p $(FIGURES_OUT)
 	! python3 scripts/electrical_sort.py --report tests/cases/electrical_bad/check_types.txt \
@@ -169,13 +170,17 @@ figure-power-bad:
 	  --window 10 60 > $(FIGURES_OUT)/activity_bad.txt
 	cat $(FIGURES_OUT)/activity_bad.txt
 	grep -q '^FAIL workload_activity: tests/cases/power_bad/workload.saif:15: unparsed SAIF line' $(FIGURES_OUT)/activity_bad.txt
+	! $(POWER_RUN) POWER_ACTIVITY=$(abspath tests/cases/power_bad/activity.txt) RUN_LOG_NAME_STEM=workload_power_line \
+	  > $(FIGURES_OUT)/power_line_bad.log
+	grep '^FAIL' $(FIGURES_OUT)/power_line_bad.log
+	grep -q '^FAIL workload_power: .*activity.txt: unparsed line .register u_apb_regs.ctrl_table_ok' $(FIGURES_OUT)/power_line_bad.log
 	test -s $(FIGURES_OUT)/power/activity.txt
 	python3 tests/cases/power_bad/make_bad.py $(FIGURES_OUT)/power/activity.txt $(FIGURES_OUT)/power_bad/activity.txt
 	! $(POWER_RUN) POWER_ACTIVITY=$(abspath $(FIGURES_OUT))/power_bad/activity.txt RUN_LOG_NAME_STEM=workload_power_bad \
 	  > $(FIGURES_OUT)/power_bad.log
 	grep -E '^(FAIL|workload_power)' $(FIGURES_OUT)/power_bad.log
 	grep -q '^FAIL workload_power: only 0.0% of the flops matched an RTL register' $(FIGURES_OUT)/power_bad.log
-	@echo "figure-power-bad: the SAIF entry without its count and the renamed registers failed"
+	@echo "figure-power-bad: the SAIF entry without its count, the short activity line and the renamed registers failed"
 
 clock-slew-bad:
 	@mkdir -p $(FIGURES_OUT)

@@ -11,11 +11,14 @@ foreach name {CHECK_DB POWER_ACTIVITY POWER_MACROS} {
 set database $::env(CHECK_DB)
 set activity_file $::env(POWER_ACTIVITY)
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-foreach input [list $database $activity_file $::env(POWER_MACROS) $spef] {
-  if {$input ne "" && (![file readable $input] || [file size $input] == 0)} {
-    fail "$input is missing or empty"
+proc check_inputs {args} {
+  foreach input $args {
+    if {$input ne "" && (![file readable $input] || [file size $input] == 0)} {
+      fail "$input is missing or empty"
+    }
   }
 }
+check_inputs $activity_file $::env(POWER_MACROS)
 
 # WORKLOAD ACTIVITY
 # Toggles a clk cycle and the share of time at 1, for each register bit and
@@ -40,6 +43,7 @@ if {[dict size $registers] == 0} {
 }
 
 # SLOW CORNER
+check_inputs $database $spef
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
