@@ -273,3 +273,144 @@ Bad inputs
        (``+plant_stage``, run ``workload``)
      - ``decoder: write-back`` (bank 0 word 19 missing 29 cycles after its
        read in a degree-19 layer)
+
+Figures of the final database
+-----------------------------
+
+Beside the sign-off run we take our own figures of the final database:
+
+.. code-block:: text
+
+   make own-figures CHECK_DB=build/flow/results/asap7/onaway_ldpc/base/6_final.odb
+
+The SPEF of the same name beside the database (``6_final.spef``, written by
+the final stage's extraction) is read when it exists, and ``CHECK_SPEF=``
+names another. Without one the wires are estimated from placement. Each
+part prints its figures beside the limit and fails when it cannot run. A
+figure over its limit does not fail the part, because sign-off judges these
+limits where it has a check. The target runs every part and fails if any
+part failed. Outputs go to ``build/checks/figures/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Figure
+     - Limit
+     - Made by
+   * - ``figure-ir``
+     - static drop on ``VDD`` and ``VSS``, fed at the points of
+       ``flow/power_sources.toml``, with the macros' stated power
+     - 3% of 0.7 V on each net
+     - the sign-off command's ``ir`` check (``--only ir``), on the database
+       that its configuration names
+   * - ``figure-clock-slew``
+     - the worse of rise and fall at every register and SRAM clock pin at
+       TT, the count over the limit and the ten worst pins with their driver
+     - 60 ps
+     - ``scripts/clock_report.tcl`` at the typical corner
+   * - ``figure-port-window``
+     - each port register's clock arrival less the mean of all registers
+       at SS, the range and the count outside each window
+     - -20 to +25 ps (the flow's balance), 47.06 ps (5% of the period, sign-off)
+     - ``scripts/clock_report.tcl`` at the slow corner, with the procedures
+       of ``flow/port_skew.tcl``
+   * - ``check-vt``
+     - SLVT, LVT and RVT shares
+     - SLVT 28%
+     - ``scripts/check_vt.tcl``
+   * - ``check-scan``
+     - shift through all 16 chains of the database's netlist
+     - every bit
+     - ``scripts/scan_shift.py``
+   * - ``figure-power``
+     - power at SS under the default activity and under the workload's,
+       and the macros' stated power beside both
+     - none
+     - ``scripts/workload_activity.py``, ``scripts/workload_power.tcl``
+
+Clock gates are no registers to the timer, so ``all_registers`` does not
+list their clock pins and the slew figure leaves them out. The report also
+fails when an SRAM clock pin has no ``clk`` arrival, since
+``flow/post_cts.tcl`` hangs every macro on the register tree.
+
+Workload power
+~~~~~~~~~~~~~~
+
+The bench's ``workload`` run (three BG1 blocks at Z = 384) is built in
+Verilator with SAIF tracing and ``tb/power/workload_window.sv`` on top. The
+wrapper starts the trace when the first descriptor is taken and stops the
+run at the last decision beat of the last block, so the table load over
+APB is left out. Verilator counts T1 from the start of the trace and T0
+from time 0, so the window's length comes from the wrapper's own marks.
+Each RTL register bit gets its toggles per ``clk`` cycle and its share of
+time at 1, and so does each input port bit.
+
+The power session reads the SS views, the database and the SPEF, and
+reports power under OpenSTA's default activity first. It then sets the
+workload's figures on each flop output whose name, less ``_reg``, is an RTL
+register bit (``QN`` takes the inverted duty) and on the input ports, lets
+the timer propagate the rest, and reports again. Flops whose state
+encoding synthesis changed, and the posterior store's two-dimensional
+capture and queue arrays, find no register and keep the propagated
+activity. On the placed database of the flow at ff7d008 27,407 of 29,419
+flops (93.2%) found their register. The part fails below 90%, where the
+figure would rest more on the default activity than on the workload. The
+fakeram views carry no power, so the macros' power from the sign-off
+limits (35 mW for the ten) is printed beside both figures.
+
+Electrical misses by driver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make electrical-sort ELECTRICAL_REPORT=<file> CHECK_DB=<odb>`` sorts the
+slew, capacitance and fanout misses of the sign-off electrical report by
+net class and driver cell. The report's file and layout are not given in
+the sign-off help, so the parser takes the layout of OpenSTA's
+``report_check_types`` and fails on any line of another shape. Each pin
+is looked up in the database, in ``4_cts.odb`` and in ``5_1_grt.odb``
+(``TREE_DB=`` and ``GRT_DB=`` name others). The classes are taken in this
+order:
+
+- clock: the net is a clock net, is driven by a clock gate or reaches a
+  clock pin;
+- scan input: the pin is an ``SI`` pin, or the net reaches only ``SI`` pins;
+- register output: the net is driven by a flop;
+- other.
+
+A net counts as repaired after global routing when its driver, the
+driver's cell or its loads differ between the tree database and the
+global-route database, or when its pin is not in the tree database. The
+table gives for each class and driver cell the misses of each kind, the
+largest slew, the nets, their median and longest routed length and the
+nets that the repair touched, sorted by class and count.
+
+Bad inputs of the figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Planted fault
+     - Expected line
+   * - ``clock-slew-bad``
+     - ``tests/cases/clock_slew_bad/make_bad.tcl`` takes the clock pin of
+       one SRAM off its net in a copy of the database
+     - ``FAIL clock_report: SRAM clock pin ... has no clk arrival``
+   * - ``figure-power-bad``
+     - ``tests/cases/power_bad/workload.saif`` has an entry without its
+       toggle count, ``tests/cases/power_bad/activity.txt`` a line without
+       its duty, and ``tests/cases/power_bad/make_bad.py`` renames every
+       register of the workload's activity file
+     - ``FAIL workload_activity: ... unparsed SAIF line``,
+       ``FAIL workload_power: ... unparsed line``,
+       ``FAIL workload_power: only 0.0% of the flops matched``
+   * - ``electrical-sort-bad``
+     - ``tests/cases/electrical_bad/check_types.txt`` has a line of another
+       layout in its slew section
+     - ``FAIL electrical_sort: ...:9: unparsed line``
+
+``clock-slew-bad`` needs a database with the ten macros, and the renamed
+registers of ``figure-power-bad`` need the database and the activity file
+of a ``figure-power`` run. The other faults stop their part before any
+database is read.
