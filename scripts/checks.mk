@@ -131,7 +131,7 @@ POWER_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/workload_power.tcl NUM
 figure-power:
 	@mkdir -p $(FIGURES_OUT)
 	python3 scripts/workload_activity.py --out $(FIGURES_OUT)/power --threads $(CHECK_THREADS) \
-	  | tee $(FIGURES_OUT)/activity.txt
+	  | tee $(FIGURES_OUT)/activity_run.txt
 	status=0; \
 	$(POWER_RUN) POWER_ACTIVITY=$(abspath $(FIGURES_OUT))/power/activity.txt RUN_LOG_NAME_STEM=workload_power \
 	  > $(FIGURES_OUT)/power.log || status=1; \
