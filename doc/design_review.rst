@@ -160,6 +160,71 @@ strided word and rotation formulas.
        the decision sink stopped after two beats. The next block is checked
        against the model.
 
+A fourth review read the closure plan after run 021, with runs 020 and
+021, the repair, ECO and route scripts, the SDC and the ASAP7 Liberty. Its
+findings cover the flow, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The repair after global routing sets its hold margins as clock
+       uncertainty on about 31,000 capture clock pins and then sets them to
+       0 ps. A pin value replaces the clock's values, and a pin with only a
+       hold value has no setup value, so those pins lose the SDC's 28 ps and
+       8 ps. The route's SDC carries the pin values to the ECO.
+     - high
+     - The ECO times each mode from the project SDC alone and fails if the
+       SDC it hands on carries a pin value. The global-route stage sets both
+       values on its pins and removes them before it writes its SDC.
+     - ``make eco``: its extract step reports the worst paths with the
+       route's SDC as loaded and after the pin values are removed, and the
+       stage runs ``scripts/check_sdc_uncertainty.py`` on its own SDC.
+       ``make check-sdc-pins-bad`` sees the check fail on a planted pin
+       value. The global-route fix is for the fourth chain.
+   * - E2
+     - Setup repair after global routing stopped at +10.9 ps against its
+       35 ps target (854 endpoints, the iteration bound), so hold repair
+       never had the margin the plan assumed.
+     - medium
+     - Read why the repair stopped and fix the endpoints that held it at
+       their cause. Count SLVT at the global route and log the hold cost of
+       the swaps.
+     - The fourth chain's global-route stage and its trial on run 021's
+       global-route database. Not yet run.
+   * - E3
+     - Extraction reads hold up to 28 ps worse than the global route on
+       the worst endpoints, and the ECO's RVT swap closes misses of 10 ps at
+       most. The buffer budget applies per call, so three modes can add 15%.
+     - high
+     - Hold repair may spend setup down to 0 ps and an SLVT-only pass
+       restores the margin. The stage fails on an endpoint below its class
+       margin, and one cell budget holds for the whole stage.
+     - The fourth chain's global-route stage. Not yet run.
+   * - E4
+     - The flow's test-mode timing changes only case analysis on the func
+       SDC, so the reset ports' hold in shift and capture is never timed.
+     - medium
+     - Each test mode is timed from its own SDC, in the ECO and at the
+       global route.
+     - ``make eco``: shift and capture sessions on the project SDC of each
+       mode (tried on a copy of run 021's tree database, where ``presetn``
+       reads -76.8 ps of hold in shift). The global-route part is for the
+       fourth chain.
+   * - E5
+     - A lost build turns a sign-off sitting into a full chain of about
+       8 h through the stamps, past the six-hour landing.
+     - medium
+     - Each sitting first checks its stamps and the database it starts
+       from, and routes only if they are missing.
+     - ``make stage-state``, which names the first stage that would run.
+
 The probe build of the testbench (``make check-probes``) binds internal
 checks into the decoder, because the sign-off bench may not reach inside the
 design. It runs every bench run and fails when a write queue's stall lasts
