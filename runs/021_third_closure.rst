@@ -119,9 +119,9 @@ and timed it with the SPEF read for each corner, before any swap:
    eco routed shift: hold WNS 2.6 ps
    eco routed capture: hold WNS 2.6 ps
 
-Setup and hold are met in the flow's own timing in func, shift and
-capture, so the repair after global routing did what the ECO route could
-not. Run 019 read -122.3 ps and -44.0 ps at the same point. The same
+These figures do not stand (finding E1 of the design review, and the
+section on the route's SDC below). In the flow's own timing setup and hold
+looked met in func, shift and capture. Run 019 read -122.3 ps and -44.0 ps at the same point. The same
 report lists 169 pins over the 320 ps slew limit at SS, up to 425.0 ps,
 many of them scan inputs and register outputs. The sign-off command has
 not judged this database, and the flow's figures are not its figures.
@@ -131,6 +131,73 @@ hold miss for RVT. It took 9 min 31 s at 8 threads, and its power report
 at SS (the flow's default activity) reads 169 mW: 110 mW internal, 54.9
 mW switching and 3.9 mW leakage. Its database is the one that final reads.
 
+The route's SDC
+---------------
+
+The repair after global routing set its hold margins with
+``set_clock_uncertainty -hold`` on the capture clock pins and cleared them
+with ``-hold 0``. The global route's SDC, which the route and the ECO read,
+keeps every one of those values (run 021 built again, below):
+
+.. code-block:: text
+
+   $ scripts/check_sdc_uncertainty.py 5_1_grt.sdc
+   FAIL sdc: 5_1_grt.sdc sets clock uncertainty on pins in 32168 commands,
+     first at line 16: set_clock_uncertainty -hold 0.0000 [get_pins {_115274_/CLK}]
+   $ grep set_clock_uncertainty 5_1_grt.sdc | awk '{print $2, $3}' | sort | uniq -c
+     32168 -hold 0.0000
+         2 -hold 8.0000
+         2 -setup 28.0000
+
+In the timer a value on a pin replaces the clock's, and a pin with a hold
+value only has no setup value. On a two-register netlist at SS with the
+SDC's 28 ps and 8 ps, a hold value of 15 ps and then 0 ps on the capture
+pin moved setup slack from -13.0 to +15.0 ps and hold slack from 53.2 to
+61.2 ps, and ``unset_clock_uncertainty -setup -hold`` on the pin restored
+-13.0 ps. Run 021's extracted +1.8 ps and +2.6 ps therefore lack 28 ps of
+setup and 8 ps of hold uncertainty on 32,168 of the capture pins.
+
+The ECO now loads each mode from the project SDC in a session of its own,
+after the SPEF, and fails if the SDC it writes for final carries a pin
+value. Its first step still reads the route's SDC as handed over and
+reports the worst paths before and after the pin values are removed.
+
+Built again
+-----------
+
+The build did not survive the move to a new machine, so the chain ran
+again from an empty build at the same inputs (RTL f915b32, flow 6f12e8a;
+the commits since change only the ECO and later stages). ``make grt
+NUM_CORES=8`` started at 12:56 UTC and ``make route`` at 15:13, at 14
+threads with nothing heavy beside it. Other jobs ran beside the stages up
+to the global route, so those times are longer than run 021's first build:
+
+==========================  ===========  ============
+Stage                       Time         Peak memory
+==========================  ===========  ============
+Synthesis                   5 min 58 s   1.0 GB
+Floorplan                   2 min 49 s   1.5 GB
+Placement                   24 min 18 s  2.0 GB
+Tree and its repairs        25 min 56 s  3.2 GB
+Global route and repair     78 min 29 s  5.8 GB
+==========================  ===========  ============
+
+Every figure that was compared came out the same as in the first build:
+3,386 hold cells in the tree stage; at the global route setup -136.1 ps
+and hold -26.1 ps before the repair; setup repair ending at +10.9 ps after
+its iteration bound (1,121 cells resized, 116 buffers, 15 clones); 2,259
+cells added in all; setup +0.2 ps and hold +14.9 ps in func, shift and
+capture after it, and every port register inside its window.
+
+The ECO's per-mode sessions were tried on a copy of this tree database
+with placement parasitics, to test the scripts only. Shift and capture,
+timed from their own SDC, read ``presetn`` into the APB reset synchronizer
+at -76.8 ps of hold in shift (finding E4), a path that the func constraints
+had cut by their reset exception. In the same trial a session's own timing
+after its Vt swaps read func setup at -120.9 ps where a fresh load of the
+same database read -134.7 ps, so the stage now reports each mode from a
+fresh load after the swaps.
+
 Not done
 --------
 
@@ -138,3 +205,4 @@ Not done
 - The Vt script on the ECO database.
 - The electrical misses, sorted by driver.
 - The cause of the two M2 markers.
+- The ECO with the project SDC in each mode, on the route built again.

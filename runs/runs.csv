@@ -55,5 +55,6 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 021_tree,f915b32,cts,-72.6,-13666.6,4.3,,,,,worst-path repair from -521.7 ps; 50 worst are enables from out_full_reg (22) and ext_wr_ready_reg (21); 3386 hold buffers; 2410 gate copies; 14 min 38 s at 8 threads
 021_global_route,f915b32,global route and repair,0.2,,14.9,0,,,27.14,global-route parasitics: setup -136.1 to +0.2 ps over 854 endpoints under the 35 ps margin; hold margins 15 and 20 ps met with 1694 delay cells; 2259 cells added in 41 min; 1795928 um
 021_route,f915b32,detailed route,,,,,2,,,flow schedule at 14 threads under jemalloc: pass 0 40545 in 43 min; pass 1 11836 in 76 min; pass 2 207 in 44 min; 2 left from pass 4 to 31 (M2 spacing between two clock-gate nets and the rails); 3 h 10 min; peak 43.9 GiB
-021_extracted,f915b32,extracted route,1.8,0.0,2.6,,2,,,OpenRCX on the filled route with the SPEF per corner; hold 2.6 ps in shift and capture too; 169 slew misses at SS up to 425 ps; before any Vt swap
+021_extracted,f915b32,extracted route,1.8,0.0,2.6,,2,,,figures void: 32168 capture pins had a 0 ps hold uncertainty from the global-route SDC (finding E1); OpenRCX on the filled route with the SPEF per corner; hold 2.6 ps in shift and capture too; 169 slew misses at SS up to 425 ps; before any Vt swap
 021_eco,f915b32,ECO (Vt swap),1.8,0.0,2.6,,2,,,nothing to swap in func shift or capture; 9 min 31 s at 8 threads; power at SS 169 mW (leakage 3.9 mW); its database goes to final
+021_again_grt,f915b32,global route after repair,0.2,,14.9,0,,,,run 021 built again from an empty build on a new machine; same figures as the first build (2259 cells added; setup repair stopped at +10.9 ps on its iteration bound); its SDC carries a 0 ps hold uncertainty on 32168 capture pins

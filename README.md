@@ -27,10 +27,16 @@ detailed routing with setup +0.2 ps and hold +14.9 ps in every mode at
 global-route estimates. Detailed routing took 3 h 10 min at 14 threads
 (peak 43.9 GiB) to 2 violations: M2 spacing between two clock-gate
 output nets and the supply rails beside them. The macro gap cleared run
-019's two markers at the stacked SRAMs. Extracted, the route reads setup
-+1.8 ps and hold +2.6 ps in func, shift and capture in the flow's own
-timing, with 169 pins over the slew limit at SS. Final and sign-off have
-not run on it.
+019's two markers at the stacked SRAMs. The flow's extracted timing of that route (setup +1.8 ps, hold +2.6 ps)
+does not stand: the repair after global routing left a 0 ps hold
+uncertainty on 32,168 capture clock pins, which in the timer removes both
+the SDC's 28 ps setup and 8 ps hold uncertainty there, and the global
+route's SDC carried those pin values into the ECO's timing. The ECO now
+times each mode from the project SDC alone and refuses an SDC with pin
+values, and it has not yet run on run 021's route. The build was lost
+with the machine, and run 021's chain was built again from an empty build
+at the same commits, with the same figures through the global route.
+Final and sign-off have not run on it.
 The picture shows run 021's routed and filled database, with its 2
 violations, streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 013 is in
@@ -66,7 +72,7 @@ a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.cs
 | Global routing | no overflow | 0 overflow, 27.1% of resources, 1.80 m of wire | run 021 | met before detailed routing |
 | Timing with global-route parasitics, after the repair | setup 0, hold margins by class | setup +0.2 ps (35 ps margin not held after hold repair), hold +14.9 ps in func, shift and capture (margins 15 and 20 ps), 2,259 cells added in 41 min | run 021, `flow/post_grt.tcl` | met at the global route's estimate |
 | Detailed routing | clean | 2 violations after 32 passes in 3 h 10 min at 14 threads under jemalloc, peak 43.9 GiB (first pass 40,545 in 43 min); both are M2 spacing between a clock-gate output net (non-default rule) and a supply rail | run 021 | open |
-| Timing of the extracted route, flow's own | WNS 0 | setup +1.8 ps, hold +2.6 ps in func, shift and capture; 169 pins over 320 ps slew at SS | run 021, ECO stage log before its swaps | met in the flow, not judged by sign-off |
+| Timing of the extracted route | WNS 0 | not known: the flow's +1.8 ps and +2.6 ps lacked the clock uncertainty on 32,168 capture pins (finding E1); 169 pins over 320 ps slew at SS in the same report | run 021, ECO stage log before its swaps | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
 | SLVT share of cells | at most 28% | 1.74% after the tree (2,533 of 145,292 cells); 3.48% after the ECO trial's swap on run 017's first pass by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 019's tree; ECO trial on run 017 | met before the final route |
