@@ -76,7 +76,12 @@ flush $record
 # reports zero, so the first pass, which routes every net, must take real
 # time before any count is believed. Later passes may take no time when
 # only a few markers are left.
+# Passes end early once the count has not fallen for four passes in a
+# row. In run 021 the last two markers stood from pass 4 to pass 31, so
+# 27 passes changed nothing.
 set count -1
+set best -1
+set stalled 0
 foreach arguments $passes pass [lsearch -all $passes *] {
   set start [clock seconds]
   drt::step_dr {*}$arguments
@@ -91,6 +96,14 @@ foreach arguments $passes pass [lsearch -all $passes *] {
     error "detail_route: the first pass returned in $seconds s"
   }
   if {$count == 0} {
+    break
+  }
+  if {$best < 0 || $count < $best} {
+    set best $count
+    set stalled 0
+  } elseif {[incr stalled] >= 4} {
+    puts $record "detail_route: no fewer than $best violations in the last four passes, stopped after pass $pass"
+    puts "detail_route: no fewer than $best violations in the last four passes, stopped after pass $pass"
     break
   }
 }

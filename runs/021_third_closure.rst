@@ -189,6 +189,23 @@ its iteration bound (1,121 cells resized, 116 buffers, 15 clones); 2,259
 cells added in all; setup +0.2 ps and hold +14.9 ps in func, shift and
 capture after it, and every port register inside its window.
 
+The route did not finish. Its first pass gave the same 40,545 markers as
+the first build, but in 4,920 s against 2,573 s, with the router alone on
+the machine at 14 threads (13 cores busy, 11.6 GB resident at the start
+of pass 1). This machine's cores are slower (synthesis, which runs on one
+thread, took 5 min 26 s against 3 min 55 s), and the router slowed by a
+factor of 1.9. At that factor passes 1 and 2 (76 and 44 minutes in the
+first build) would have taken about 3 h 50 min more and ended after the
+sitting, so the route was stopped at 16:40 UTC, 1 h 28 min in, early in
+pass 1. The route has no saved state between passes, so nothing of it is
+kept. The global route and every stage before it are current in the
+stamps.
+
+The pass schedule now stops once four passes in a row leave the count
+where it was. In run 021 passes 5 to 31 left the same two markers, so the
+route keeps its result and ends 23 passes sooner. At this machine's pace
+the route should then take about 5 h 20 min, a sitting of its own.
+
 The ECO's per-mode sessions were tried on a copy of this tree database
 with placement parasitics, to test the scripts only. Shift and capture,
 timed from their own SDC, read ``presetn`` into the APB reset synchronizer
@@ -205,4 +222,5 @@ Not done
 - The Vt script on the ECO database.
 - The electrical misses, sorted by driver.
 - The cause of the two M2 markers.
-- The ECO with the project SDC in each mode, on the route built again.
+- The route built again, and the ECO with the project SDC in each mode on
+  it.

@@ -35,8 +35,10 @@ route's SDC carried those pin values into the ECO's timing. The ECO now
 times each mode from the project SDC alone and refuses an SDC with pin
 values, and it has not yet run on run 021's route. The build was lost
 with the machine, and run 021's chain was built again from an empty build
-at the same commits, with the same figures through the global route.
-Final and sign-off have not run on it.
+at the same commits, with the same figures through the global route. Its
+route, on a slower machine, was stopped in the second pass because it
+would have ended after the sitting, so no routed database exists now.
+Final and sign-off have not run on this route.
 The picture shows run 021's routed and filled database, with its 2
 violations, streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 013 is in
@@ -91,7 +93,9 @@ which the synthesized netlist meets.
 Known weaknesses:
 
 - Detailed routing takes most of a sitting. Under jemalloc at 14 threads
-  it took 3 h 10 min in run 021, with a peak of 43.9 GiB of the machine's
+  it took 3 h 10 min in run 021, and its first pass took 1.9 times as
+  long when run 021 was built again on a slower machine, where the route
+  needs a sitting of its own. Its peak is 43.9 GiB of the machine's
   47.2 (run 021), so nothing heavy can run beside it, and the ECO route,
   whose first pass passed 44 GB at 12% on run 019's route, does not fit
   at all. The route must start with timing met, and the ECO only swaps Vt.
