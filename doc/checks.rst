@@ -398,7 +398,7 @@ Bad inputs of the figures
        one SRAM off its net in a copy of the database
      - ``FAIL clock_report: SRAM clock pin ... has no clk arrival``
    * - ``figure-power-bad``
-     - ``tests/cases/power_bad/workload.saif`` has an entry without its
+     - the SAIF that ``tests/cases/power_bad/make_saif.py`` writes has an entry without its
        toggle count, ``tests/cases/power_bad/activity.txt`` a line without
        its duty, and ``tests/cases/power_bad/make_bad.py`` renames every
        register of the workload's activity file

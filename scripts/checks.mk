@@ -166,10 +166,11 @@ electrical-sort-bad:
 
 figure-power-bad:
 	@mkdir -p $(FIGURES_OUT)/power_bad
-	! python3 scripts/workload_activity.py --out $(FIGURES_OUT)/power_bad --saif tests/cases/power_bad/workload.saif \
+	python3 tests/cases/power_bad/make_saif.py $(FIGURES_OUT)/power_bad/planted.saif
+	! python3 scripts/workload_activity.py --out $(FIGURES_OUT)/power_bad --saif $(FIGURES_OUT)/power_bad/planted.saif \
 	  --window 10 60 > $(FIGURES_OUT)/activity_bad.txt
 	cat $(FIGURES_OUT)/activity_bad.txt
-	grep -q '^FAIL workload_activity: tests/cases/power_bad/workload.saif:15: unparsed SAIF line' $(FIGURES_OUT)/activity_bad.txt
+	grep -q '^FAIL workload_activity: .*power_bad/planted.saif:15: unparsed SAIF line' $(FIGURES_OUT)/activity_bad.txt
 	! $(POWER_RUN) POWER_ACTIVITY=$(abspath tests/cases/power_bad/activity.txt) RUN_LOG_NAME_STEM=workload_power_line \
 	  > $(FIGURES_OUT)/power_line_bad.log
 	grep '^FAIL' $(FIGURES_OUT)/power_line_bad.log
