@@ -62,6 +62,12 @@ proc memory_gb {field} {
   return [format %.1f [expr {$kb / 1048576.0}]]
 }
 
+# MARKER REPORTS
+# The router writes every pass's markers to 5_route_drc.rpt-N.rpt (N from
+# 0) when its debug group 'report' is on. Its -drc_report_iter_step leaves
+# out pass 0, whose markers show where the first full route fails.
+set_debug_level DRT report 1
+
 # PIN ACCESS AND TRACK ASSIGNMENT
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
