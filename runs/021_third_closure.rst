@@ -215,12 +215,113 @@ after its Vt swaps read func setup at -120.9 ps where a fresh load of the
 same database read -134.7 ps, so the stage now reports each mode from a
 fresh load after the swaps.
 
+Routed in a sitting of its own
+------------------------------
+
+``make stage-state`` found every stage current through the global route
+on the rebuilt build, and ``make route`` started at 20:20 UTC, six minutes
+into the sitting, at 14 threads with nothing heavy beside it. The stage
+now writes each pass's markers (``5_route_drc.rpt-N.rpt``, from pass 0)
+and stops once four passes leave the count unchanged:
+
+.. code-block:: text
+
+   setup: 97 s, 3.6 GB, peak 5.0 GB, 14 threads
+   pass  0: {7 0 3 8 0 8 0.95 1 1} 40545 violations, 4637 s, 4.9 GB, peak 43.3 GB
+   pass  1: {7 0 8 8 32 16 0.95 0 0} 11836 violations, 8106 s, 5.8 GB, peak 43.9 GB
+   pass  2: {7 -1 8 8 32 16 0.95 0 0} 207 violations, 4340 s, 6.8 GB, peak 43.9 GB
+   pass  3: {7 -2 8 8 32 16 0.95 0 0} 6 violations, 395 s, 5.1 GB, peak 43.9 GB
+   pass  4: {7 -3 8 8 32 16 0.95 0 0} 2 violations, 23 s, 5.0 GB, peak 43.9 GB
+   pass  5: {7 -4 8 8 32 16 0.95 0 0} 2 violations, 24 s, 4.9 GB, peak 43.9 GB
+   pass  6: {7 -5 8 8 32 16 0.95 0 0} 2 violations, 300 s, 7.8 GB, peak 43.9 GB
+   pass  7: {7 -6 8 8 32 16 0.95 0 0} 2 violations, 0 s, 7.8 GB, peak 43.9 GB
+   pass  8: {7 0 8 16 32 24 0.95 0 0} 2 violations, 21 s, 7.3 GB, peak 43.9 GB
+   detail_route: no fewer than 2 violations in the last four passes, stopped after pass 8
+
+The count after every pass from 0 to 4 equals the first build's, and the
+two markers left are the same two M2 spacing markers. The route took 5 h 1
+min to the filled database (01:21 UTC), against 3 h 10 min in the first
+build. Passes 0 to 2 took 1.80, 1.78 and 1.64 times as long as there, on
+this slower machine. The router's own peak was 45,005 MB (43.9 GiB) under
+the 45 GB limit. The route holds 1,500,796 um of wire and 1,622,207 vias
+(first build: 1,500,779 um and 1,622,155), and the fill step placed
+297,159 filler and decap cells.
+
+First-pass markers
+~~~~~~~~~~~~~~~~~~
+
+The router's table after pass 0, by rule and layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    640      0    878      0     44      0      5      0
+   EOL                  0   1428      0    151      0    249      0     34      0      4      0      0
+   Metal Spacing      437    914      0   1264      0   1251      0    688      0     15      0      0
+   Recheck             38   8000      0   4813      0   1421      0    300      0     14      0      1
+   Short                0   2357     92    402     20    692    123    614      3     46      0      0
+   eolKeepOut           0  11511      0    681      0   1253      0    147      0     15      0      0
+
+M2 holds 24,210 of the 40,545, and its end-of-line keep-out (11,511) is
+the commonest rule, as in run 014. The router writes at most 10,000
+markers of one rule to its report, so ``5_route_drc.rpt-0.rpt`` holds
+32,351 of them (keep-out and recheck cut at 10,000 each). On those,
+``runs/021_pass_markers.py`` with the instance list of the route's
+database (``runs/021_instances.tcl``) charges each marker to the cell
+under its centre:
+
+==================  ========  =======  ===============
+Master              Markers   Cells    Markers a cell
+==================  ========  =======  ===============
+SDFHx1              7,558     29,419   0.26
+AO221x1             3,036     2,071    1.47
+BUFx12f             2,979     9,793    0.30
+OA211x2             2,835     7,298    0.39
+AO21x1              1,499     9,353    0.16
+ICGx4               1,093     2,668    0.41
+OAI22x1             736       3,805    0.19
+INVx1               309       16,612   0.02
+==================  ========  =======  ===============
+
+6,647 markers lie over no cell (channels and macro edges). By source,
+24,521 touch signal nets only, 7,161 a clock net, and 850 a supply rail.
+The markers spread over the whole logic band at 200 to 400 a 400 um² bin
+(``runs/014_drc_bins.py``), with no hot spot. AO221x1, with five inputs,
+draws 1.5 markers a cell, four to six times the
+scan flops and the buffers, and OA211x2 and the clock-gate copies follow.
+Pin access on M2 over the five- and four-input cells is where the next
+chain should start.
+
+The two M2 markers
+~~~~~~~~~~~~~~~~~~
+
+``runs/021_m2_markers.tcl`` on the route's database reads the same
+picture at both:
+
+.. code-block:: text
+
+   == icg_split_net_1178 against VSS at (162.7590, 25.9290) - (162.7890, 25.9560) on M2
+   load clkbuf_0_icg_split_net_1178/A (BUFx12f_ASAP7_75t_L) at (162.8640, 25.9200) R0
+   driver icg_split_1178/GCLK (ICGx4_ASAP7_75t_L) at (161.6220, 25.9200) R0
+   rule: CTS_NDR_1112, M2 width 0.0180, spacing 0.0360
+     net M2: (162.7590, 25.9560) - (162.7890, 25.9740), width 0.0180
+     rail M2: (2.1600, 25.9110) - (354.2400, 25.9290)
+
+Each net joins a clock-gate copy to the root buffer of its own leaf tree,
+which the tree builder placed in the same row 0.108 um to the gate's right. The
+router links the gate's GCLK pin to the buffer's A pin by a short M2 jog
+on the track next to the row's bottom rail, 27 nm from it. That meets
+the default M2 spacing but not the 36 nm of the tree's non-default rule,
+which these nets carry. No other M2 track reaches both pins within the
+0.108 um gap, so no later pass can move the jog. The fix belongs to the
+next chain: keep the root buffer of a gate's leaf tree out of the gate's
+row neighbourhood (placement padding), or take the non-default rule off
+the gate-to-root net, which is about 0.25 um long.
+
 Not done
 --------
 
-- Final, GDS and the sign-off run: the next sitting.
+- The ECO with the project SDC in each mode, final, GDS and the
+  sign-off run on this route: the next sitting.
 - The Vt script on the ECO database.
 - The electrical misses, sorted by driver.
-- The cause of the two M2 markers.
-- The route built again, and the ECO with the project SDC in each mode on
-  it.

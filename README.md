@@ -35,11 +35,14 @@ route's SDC carried those pin values into the ECO's timing. The ECO now
 times each mode from the project SDC alone and refuses an SDC with pin
 values, and it has not yet run on run 021's route. The build was lost
 with the machine, and run 021's chain was built again from an empty build
-at the same commits, with the same figures through the global route. Its
-route, on a slower machine, was stopped in the second pass because it
-would have ended after the sitting, so no routed database exists now.
-Final and sign-off have not run on this route.
-The picture shows run 021's routed and filled database, with its 2
+at the same commits, with the same figures through the global route, and
+routed in a sitting of its own on a slower machine: the same marker count
+after every pass, the same 2 violations, in 5 h 1 min. The cause of the
+two markers is read: each clock-gate copy abuts the root buffer of its
+own leaf tree, and the router joins them by an M2 jog 27 nm from the
+rail, where the tree's non-default rule asks 36 nm. The ECO, final and
+sign-off have not yet run on this route.
+The picture shows run 021's first routed and filled database, with its 2
 violations, streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 013 is in
 `doc/layout_placed.png`. Run 021's stages, paths and passes are in
@@ -73,7 +76,7 @@ a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.cs
 | Port registers' clock, after the tree | within 47.06 ps of the mean | -19.8 to +12.7 ps at SS (placement parasitics) | run 021, tree stage log | met before routing |
 | Global routing | no overflow | 0 overflow, 27.1% of resources, 1.80 m of wire | run 021 | met before detailed routing |
 | Timing with global-route parasitics, after the repair | setup 0, hold margins by class | setup +0.2 ps (35 ps margin not held after hold repair), hold +14.9 ps in func, shift and capture (margins 15 and 20 ps), 2,259 cells added in 41 min | run 021, `flow/post_grt.tcl` | met at the global route's estimate |
-| Detailed routing | clean | 2 violations after 32 passes in 3 h 10 min at 14 threads under jemalloc, peak 43.9 GiB (first pass 40,545 in 43 min); both are M2 spacing between a clock-gate output net (non-default rule) and a supply rail | run 021 | open |
+| Detailed routing | clean | 2 violations after 32 passes in 3 h 10 min at 14 threads under jemalloc, peak 43.9 GiB (first pass 40,545 in 43 min); the rebuild gave the same counts and markers after 9 passes in 5 h 1 min on a slower machine; both are M2 spacing between a clock-gate copy's output net (non-default rule, 36 nm) and a supply rail, 27 nm apart | run 021 and its rebuild | open |
 | Timing of the extracted route | WNS 0 | not known: the flow's +1.8 ps and +2.6 ps lacked the clock uncertainty on 32,168 capture pins (finding E1); 169 pins over 320 ps slew at SS in the same report | run 021, ECO stage log before its swaps | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
@@ -93,9 +96,11 @@ which the synthesized netlist meets.
 Known weaknesses:
 
 - Detailed routing takes most of a sitting. Under jemalloc at 14 threads
-  it took 3 h 10 min in run 021, and its first pass took 1.9 times as
-  long when run 021 was built again on a slower machine, where the route
-  needs a sitting of its own. Its peak is 43.9 GiB of the machine's
+  it took 3 h 10 min in run 021, and 5 h 1 min when run 021 was built
+  again on a slower machine, where the route needs a sitting of its own.
+  The commonest first-pass markers are M2 end-of-line keep-out (11,511
+  of 40,545), and AO221x1 draws 1.5 markers a cell, about five times the
+  scan flops (runs/021_third_closure.rst). Its peak is 43.9 GiB of the machine's
   47.2 (run 021), so nothing heavy can run beside it, and the ECO route,
   whose first pass passed 44 GB at 12% on run 019's route, does not fit
   at all. The route must start with timing met, and the ECO only swaps Vt.
