@@ -76,9 +76,9 @@ switch $step {
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$step.odb
   }
 
-  # A swap in a session leaves its timing only approximately updated, so
-  # every mode is timed again from a fresh load of the swapped database.
   verify_shift - verify_capture {
+    # A swap in a session leaves its timing only approximately updated, so
+    # every mode is timed again from a fresh load of the swapped database.
     set mode [string range $step 7 end]
     load_mode 5_4_eco_capture.odb $mode $spef
     mode_summary after $mode
