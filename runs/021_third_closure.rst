@@ -318,10 +318,46 @@ next chain: keep the root buffer of a gate's leaf tree out of the gate's
 row neighbourhood (placement padding), or take the non-default rule off
 the gate-to-root net, which is about 0.25 um long.
 
+ECO on the route
+~~~~~~~~~~~~~~~~
+
+``make eco NUM_CORES=8`` ran after the route, from 01:22 to 02:08 UTC. Its
+first try stopped before extraction, since a comment between two cases of
+the stage's ``switch`` was read as a pattern (fixed in ``flow/eco.tcl``).
+The extract step shows finding E1 on the routed database. With the route's
+SDC as handed over, the worst setup path (``u_decoder.u_check.ra_stall_reg``
+into the enable of ``icg_split_861``) carries no uncertainty line and reads
++1.6 ps. With the pin values unset it carries the SDC's 28 ps:
+
+.. code-block:: text
+
+   eco route sdc func: setup WNS 1.6 ps TNS 0.0 ps, hold WNS 2.6 ps TNS 0.0 ps
+   eco route sdc, pin values unset func: setup WNS -26.4 ps TNS -181.9 ps, hold WNS -5.4 ps TNS -67.3 ps
+    -28.0 1246.6   clock uncertainty
+          -26.4   slack (VIOLATED)
+
+Each mode was then timed from the project SDC in a session of its own:
+
+==========  ==================  ===================  ==================
+Mode        Before the swaps    After, fresh load    Swaps
+==========  ==================  ===================  ==================
+func        setup -26.4 ps      setup -26.4 ps       28 to SLVT,
+            (TNS -181.9),       (TNS -165.6),        21 to RVT
+            hold -5.4 ps        hold -5.3 ps
+shift       hold -60.3 ps       hold -60.3 ps        2 to RVT
+capture     hold -64.0 ps       hold -64.0 ps        none
+==========  ==================  ===================  ==================
+
+Setup in both test modes reads +254.8 ps. The worst shift hold path runs
+from the input ``harq_out_tready`` to ``u_combiner.tp_valid_reg``, beyond
+the 10 ps that an RVT swap may close. After the ECO the database holds
+147,255 cells, 3,627 SLVT (2.46%) and 338 RVT (0.23%), and its SDC passes
+the pin check. The misses go to sign-off as they are.
+
 Not done
 --------
 
-- The ECO with the project SDC in each mode, final, GDS and the
-  sign-off run on this route: the next sitting.
+- Final, GDS, the sign-off run, views and own figures on this route: the
+  next sitting.
 - The Vt script on the ECO database.
 - The electrical misses, sorted by driver.

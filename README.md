@@ -40,8 +40,10 @@ routed in a sitting of its own on a slower machine: the same marker count
 after every pass, the same 2 violations, in 5 h 1 min. The cause of the
 two markers is read: each clock-gate copy abuts the root buffer of its
 own leaf tree, and the router joins them by an M2 jog 27 nm from the
-rail, where the tree's non-default rule asks 36 nm. The ECO, final and
-sign-off have not yet run on this route.
+rail, where the tree's non-default rule asks 36 nm. The ECO, timing each mode from
+the project SDC, reads func setup -26.4 ps and hold -5.3 ps, and hold
+-60.3 ps in shift and -64.0 ps in capture (runs/021_third_closure.rst).
+Final and sign-off have not yet run on this route.
 The picture shows run 021's first routed and filled database, with its 2
 violations, streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 013 is in
