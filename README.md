@@ -36,13 +36,15 @@ times each mode from the project SDC alone and refuses an SDC with pin
 values. The build was lost
 with the machine, and run 021's chain was built again from an empty build
 at the same commits, with the same figures through the global route, and
-routed in a sitting of its own on a slower machine: the same marker count
-after every pass, the same 2 violations, in 5 h 1 min. The cause of the
+routed in a sitting of its own on a slower machine (route stage of
+cbc6fed): the same marker count after every pass, the same 2 violations,
+in 5 h 1 min. The cause of the
 two markers is read: each clock-gate copy abuts the root buffer of its
 own leaf tree, and the router joins them by an M2 jog 27 nm from the
 rail, where the tree's non-default rule asks 36 nm. The ECO, timing each mode from
 the project SDC, reads func setup -26.4 ps and hold -5.3 ps, and hold
--60.3 ps in shift and -64.0 ps in capture (runs/021_third_closure.rst).
+-60.3 ps in shift and -64.0 ps in capture (ECO stage of c233bd6 on that
+route, runs/021_third_closure.rst).
 Final and sign-off have not yet run on this route.
 The picture shows run 021's first routed and filled database, with its 2
 violations, streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
@@ -78,8 +80,8 @@ a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.cs
 | Port registers' clock, after the tree | within 47.06 ps of the mean | -19.8 to +12.7 ps at SS (placement parasitics) | run 021, tree stage log | met before routing |
 | Global routing | no overflow | 0 overflow, 27.1% of resources, 1.80 m of wire | run 021 | met before detailed routing |
 | Timing with global-route parasitics, after the repair | setup 0, hold margins by class | setup +0.2 ps (35 ps margin not held after hold repair), hold +14.9 ps in func, shift and capture (margins 15 and 20 ps), 2,259 cells added in 41 min | run 021, `flow/post_grt.tcl` | met at the global route's estimate |
-| Detailed routing | clean | 2 violations after 32 passes in 3 h 10 min at 14 threads under jemalloc, peak 43.9 GiB (first pass 40,545 in 43 min); the rebuild gave the same counts and markers after 9 passes in 5 h 1 min on a slower machine; both are M2 spacing between a clock-gate copy's output net (non-default rule, 36 nm) and a supply rail, 27 nm apart | run 021 and its rebuild | open |
-| Timing of the extracted route | WNS 0 | from the project SDC after the ECO's swaps: func setup -26.4 ps, hold -5.3 ps; shift hold -60.3 ps; capture hold -64.0 ps (the route's SDC read +1.6 ps, finding E1); not yet judged by sign-off | run 021 rebuilt, ECO stage log | open |
+| Detailed routing | clean | 2 violations after 32 passes in 3 h 10 min at 14 threads under jemalloc, peak 43.9 GiB (first pass 40,545 in 43 min); the rebuild gave the same counts and markers after 9 passes in 5 h 1 min on a slower machine (cbc6fed); both are M2 spacing between a clock-gate copy's output net (non-default rule, 36 nm) and a supply rail, 27 nm apart | run 021 and its rebuild | open |
+| Timing of the extracted route | WNS 0 | from the project SDC after the ECO's swaps: func setup -26.4 ps, hold -5.3 ps; shift hold -60.3 ps; capture hold -64.0 ps (the route's SDC read +1.6 ps, finding E1); not yet judged by sign-off | run 021 rebuilt, ECO stage of c233bd6 | open |
 | Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
 | LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
 | SLVT share of cells | at most 28% | 1.74% after the tree (2,533 of 145,292 cells); 3.48% after the ECO trial's swap on run 017's first pass by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 019's tree; ECO trial on run 017 | met before the final route |
