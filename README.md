@@ -46,7 +46,7 @@ the project SDC, reads func setup -26.4 ps and hold -5.3 ps, and hold
 -60.3 ps in shift and -64.0 ps in capture (ECO stage of c233bd6 on that
 route, runs/021_third_closure.rst).
 Final and sign-off have not yet run on this route.
-The picture shows run 021's first routed and filled database, with its 2
+The picture shows the rebuilt run 021's routed database (cbc6fed), with its 2
 violations, streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 013 is in
 `doc/layout_placed.png`. Run 021's stages, paths and passes are in
