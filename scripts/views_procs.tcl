@@ -50,12 +50,30 @@ proc rvt_problems {corner} {
     lappend problems "no RVT LEF ($rvt_lef) in the $corner session"
   }
 
-  # RVT cells
+  # RVT cells. Fill and decap cells have no signal pin and no Liberty in
+  # any flavour: they are counted apart and need only the RVT LEF.
   set counts {}
+  set physical {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[string match *_ASAP7_75t_R [$master getName]]} {
-      dict incr counts [$master getName]
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals} {
+        dict incr counts [$master getName]
+      } else {
+        dict incr physical [$master getName]
+      }
+    }
+  }
+  dict for {name count} $physical {
+    set lef [[[ord::get_db] findMaster $name] getLib]
+    if {[$lef getName] ne $rvt_lef} {
+      lappend problems "$name ($count cells) comes from [$lef getName], not the RVT LEF"
     }
   }
   dict for {name count} $counts {
@@ -75,6 +93,7 @@ proc rvt_problems {corner} {
     }
   }
   set total [tcl::mathop::+ 0 {*}[dict values $counts]]
-  set summary "RVT LEF and RVT Liberty at $flavour loaded, $total RVT cells of [dict size $counts] kinds"
+  set fill [tcl::mathop::+ 0 {*}[dict values $physical]]
+  set summary "RVT LEF and RVT Liberty at $flavour loaded, $total RVT cells of [dict size $counts] kinds, and $fill RVT fill and decap cells without signal pins"
   return [list $problems $summary]
 }
