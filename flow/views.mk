@@ -200,3 +200,29 @@ views-check-bad:
 	grep -q '^FAIL timing slow func: 1 drivers with loads have no parasitics' $(VIEWS_BAD)/check/timing_slow-func.txt
 	grep -qF "FAIL arcs slow: setup $$(sed -n 's/^make_bad: slow model setup of //p' $(VIEWS_BAD).txt) is " $(VIEWS_BAD)/check/arcs_slow.txt
 	@echo "views-check-bad: the read-back failed on every planted fault"
+
+# PORT TIMING
+# The worst setup and hold slack from each group's inputs and to its
+# outputs, from the views and their func SDC, one corner a session. The
+# scan ports have no setup check in func and are left out. A
+# group that matches no port must stop it (port-timing-bad).
+PORT_GROUPS ?= desc_* llr_* harq_in_* harq_out_* dec_* apb_*
+PORT_TIMING_OUT = $(VIEWS_CHECK_DIR)/ports
+
+.PHONY: port-timing port-timing-bad
+port-timing: $(addprefix port-timing-,$(VIEWS_CHECK_CORNERS))
+
+port-timing-%:
+	@mkdir -p $(PORT_TIMING_OUT)
+	@status=0; \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=port_timing_$* \
+	  VIEWS_DIR=$(abspath $(VIEWS_CHECK_DIR)) CORNERS=$* NUM_CORES=1 PORT_GROUPS="$(PORT_GROUPS)" \
+	  > $(PORT_TIMING_OUT)/$*.log 2>&1 || status=1; \
+	grep -E '^(FAIL|PASS|port_timing|  )' $(PORT_TIMING_OUT)/$*.log | tee $(PORT_TIMING_OUT)/$*.txt; \
+	grep -q '^PASS port_timing' $(PORT_TIMING_OUT)/$*.txt || status=1; \
+	exit $$status
+
+port-timing-bad:
+	! $(MAKE) --no-print-directory port-timing-slow PORT_GROUPS="desc_* nosuch_*" PORT_TIMING_OUT=$(VIEWS_CHECK_DIR)/ports_bad
+	grep -q '^FAIL port_timing slow: group nosuch_\* matches no port' $(VIEWS_CHECK_DIR)/ports_bad/slow.txt
+	@echo "port-timing-bad: the group that matches no port stopped the report"

@@ -468,7 +468,8 @@ proc through_buffers {net direction} {
       return $net
     }
     set inst [$next getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    # Buffers and the hold repair's delay cells (HB*) pass the bit on.
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
       return $net
     }
     set net [[$inst findITerm $pin] getNet]

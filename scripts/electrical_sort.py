@@ -68,7 +68,14 @@ def read_report(path):
         raise SortError(f"{path} ends after the pin {waiting}")
     if kind is None:
         raise SortError(f"{path} holds no max slew, capacitance or fanout section")
-    return misses
+    # Sign-off's report opens with a section that holds only the worst pin
+    # and then lists every pin again: a pin counts once for each kind.
+    unique = {}
+    for miss in misses:
+        key = (miss["pin"], miss["kind"])
+        if key not in unique or miss["value"] > unique[key]["value"]:
+            unique[key] = miss
+    return list(unique.values())
 
 
 # DATABASES
@@ -165,14 +172,15 @@ def main():
 
     lines = []
     header = (f"{'class':16s} {'driver cell':26s} {'misses':>6s} {'slew':>5s} {'cap':>4s} {'fanout':>6s} "
-              f"{'max slew':>8s} {'nets':>5s} {'median um':>9s} {'max um':>7s} {'repaired':>8s}")
+              f"{'slew ps':>8s} {'nets':>5s} {'median um':>9s} {'max um':>7s} {'repaired':>8s}")
     lines.append(header)
     ordered = sorted(groups.items(), key=lambda item: (CLASSES.index(item[0][0]), -item[1]["misses"], item[0][1]))
     for (kind, driver), group in ordered:
         lengths = [length for length in group["nets"].values() if length is not None]
         median = f"{statistics.median(lengths):.1f}" if lengths else "-"
         longest = f"{max(lengths):.1f}" if lengths else "-"
-        slew = f"{group['worst']:.1f}" if group["slew"] else "-"
+        # Sign-off reports slew in ns, a report of the project in ps.
+        slew = f"{group['worst'] * (1000 if group['worst'] < 10 else 1):.1f}" if group["slew"] else "-"
         lines.append(f"{kind:16s} {driver:26s} {group['misses']:6d} {group['slew']:5d} {group['cap']:4d} "
                      f"{group['fanout']:6d} {slew:>8s} {len(group['nets']):5d} {median:>9s} "
                      f"{longest:>7s} {len(group['repaired']):8d}")
