@@ -364,9 +364,12 @@ Electrical misses by driver
 
 ``make electrical-sort ELECTRICAL_REPORT=<file> CHECK_DB=<odb>`` sorts the
 slew, capacitance and fanout misses of the sign-off electrical report by
-net class and driver cell. The report's file and layout are not given in
-the sign-off help, so the parser takes the layout of OpenSTA's
-``report_check_types`` and fails on any line of another shape. Each pin
+net class and driver cell. The sign-off run writes it as
+``timing/MODE/CORNER/max_slew.rpt`` (and ``max_capacitance.rpt``,
+``max_fanout.rpt``) in the layout of OpenSTA's ``report_check_types``,
+with a first section that holds only the worst pin; the parser counts
+each pin once for each kind and fails on any line of another shape. Slew
+is printed in ps. Each pin
 is looked up in the database, in ``4_cts.odb`` and in ``5_1_grt.odb``
 (``TREE_DB=`` and ``GRT_DB=`` name others). The classes are taken in this
 order:
@@ -383,6 +386,17 @@ global-route database, or when its pin is not in the tree database. The
 table gives for each class and driver cell the misses of each kind, the
 largest slew, the nets, their median and longest routed length and the
 nets that the repair touched, sorted by class and count.
+
+Port timing from the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-timing`` (``scripts/port_timing.tcl``) reads the views'
+netlist, SPEF and func SDC at SS and at FF, one corner a session, and
+prints for each port group of ``PORT_GROUPS`` the worst setup and hold
+slack from its inputs and to its outputs against the SDC's external
+delays. The scan ports are left out, since func checks no setup on them.
+A group that matches no port, or has no timed path in a direction that
+it has ports for, stops the session.
 
 Bad inputs of the figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,6 +423,9 @@ Bad inputs of the figures
      - ``tests/cases/electrical_bad/check_types.txt`` has a line of another
        layout in its slew section
      - ``FAIL electrical_sort: ...:9: unparsed line``
+   * - ``port-timing-bad``
+     - ``PORT_GROUPS`` holds a group ``nosuch_*``
+     - ``FAIL port_timing slow: group nosuch_* matches no port``
 
 ``clock-slew-bad`` needs a database with the ten macros, and the renamed
 registers of ``figure-power-bad`` need the database and the activity file

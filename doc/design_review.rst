@@ -187,7 +187,10 @@ findings cover the flow, not the RTL.
        route's SDC as loaded and after the pin values are removed, and the
        stage runs ``scripts/check_sdc_uncertainty.py`` on its own SDC.
        ``make check-sdc-pins-bad`` sees the check fail on a planted pin
-       value. The global-route fix is for the fourth chain.
+       value. Run 021's route: +1.6 ps with the route's SDC, -26.4 ps with
+       the pin values unset, and the whole sign-off run read the same
+       -26.4 ps (``runs/021_third_closure.rst``). The global-route fix is
+       for the fourth chain, and open.
    * - E2
      - Setup repair after global routing stopped at +10.9 ps against its
        35 ps target (854 endpoints, the iteration bound), so hold repair
@@ -197,7 +200,7 @@ findings cover the flow, not the RTL.
        their cause. Count SLVT at the global route and log the hold cost of
        the swaps.
      - The fourth chain's global-route stage and its trial on run 021's
-       global-route database. Not yet run.
+       global-route database. Open: not yet run.
    * - E3
      - Extraction reads hold up to 28 ps worse than the global route on
        the worst endpoints, and the ECO's RVT swap closes misses of 10 ps at
@@ -206,7 +209,9 @@ findings cover the flow, not the RTL.
      - Hold repair may spend setup down to 0 ps and an SLVT-only pass
        restores the margin. The stage fails on an endpoint below its class
        margin, and one cell budget holds for the whole stage.
-     - The fourth chain's global-route stage. Not yet run.
+     - The fourth chain's global-route stage. Open: not yet run. Run
+       021's ECO closed none of the test-mode hold misses (shift -60.3 ps,
+       capture -64.0 ps), and its whole sign-off run read -63.9 ps.
    * - E4
      - The flow's test-mode timing changes only case analysis on the func
        SDC, so the reset ports' hold in shift and capture is never timed.
@@ -215,8 +220,10 @@ findings cover the flow, not the RTL.
        global route.
      - ``make eco``: shift and capture sessions on the project SDC of each
        mode (tried on a copy of run 021's tree database, where ``presetn``
-       reads -76.8 ps of hold in shift). The global-route part is for the
-       fourth chain.
+       reads -76.8 ps of hold in shift). On run 021's route they read
+       -60.3 ps in shift and -64.0 ps in capture, and the whole sign-off
+       run -63.9 ps from ``presetn`` in both. The global-route part is for
+       the fourth chain, and open.
    * - E5
      - A lost build turns a sign-off sitting into a full chain of about
        8 h through the stamps, past the six-hour landing.
@@ -224,6 +231,9 @@ findings cover the flow, not the RTL.
      - Each sitting first checks its stamps and the database it starts
        from, and routes only if they are missing.
      - ``make stage-state``, which names the first stage that would run.
+       On run 021 it found the build current through the global route
+       before the route's sitting, and through the ECO before the final
+       stage's, so neither sitting rebuilt.
 
 The probe build of the testbench (``make check-probes``) binds internal
 checks into the decoder, because the sign-off bench may not reach inside the

@@ -10,7 +10,9 @@ interface note, and the floorplan note derives the outline, the pin places
 and the supply grid.
 
 The design is not signed off. Figures below name the run or commit that
-made them. Where a figure has not been measured, the table says so.
+made them; those of run 021 come from its final layout (RTL f915b32,
+route stage of cbc6fed, ECO of c233bd6) and its views. Where a figure has
+not been measured, the table says so.
 
 Pins
 ----
@@ -58,7 +60,10 @@ each pin to the nearest track of its layer.
      - x = 180.2 to 199.4
 
 The north edge has no pins. The last east pin is about 111 um below the
-keep-out.
+keep-out. The LEF of run 021's views holds 646 signal pins as tabled (M4
+264, M5 61, M6 263, M7 58) and the two supply pins on M7, and the views'
+read-back found every pin shape at the same layer and place in the
+database and the GDS.
 
 Budgets
 ~~~~~~~
@@ -115,6 +120,44 @@ for hold.
 In func ``scan_en`` and ``scan_mode`` are held at 0, and the chain ports
 have no setup check.
 
+``make port-timing`` times each port group from the views of run 021's
+final layout (netlist, SPEF and the func SDC as handed over), one corner a
+session, and gives the worst slack against these budgets. A positive
+setup slack is time that the block leaves unused inside its share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Inputs, setup at SS / hold at FF
+     - Outputs, setup at SS / hold at FF
+   * - ``desc_*`` (65 in, 1 out)
+     - +73.1 / +4.5 ps
+     - +138.8 / +101.1 ps
+   * - ``llr_*`` (130 in, 1 out)
+     - +65.6 / +3.7 ps
+     - +124.9 / +67.6 ps
+   * - ``harq_in_*`` (130 in, 1 out)
+     - +60.6 / +5.3 ps
+     - +189.0 / +65.2 ps
+   * - ``harq_out_*`` (1 in, 130 out)
+     - +19.5 / +23.1 ps
+     - +338.9 / +26.9 ps
+   * - ``dec_*`` (1 in, 67 out)
+     - +10.0 / +12.5 ps
+     - +283.1 / +26.0 ps
+   * - ``apb_*`` (47 in, 34 out)
+     - +2,019.2 / +46.7 ps
+     - +2,668.2 / +98.2 ps
+
+Every port path meets its budget in func at both corners. The tightest
+are the two ``tready`` inputs, ``dec_tready`` (+10.0 ps) and
+``harq_out_tready`` (+19.5 ps), and the input hold of the new-LLR port
+at FF (+3.7 ps), with a minimum external delay of 0. The reset ports and
+the scan ports are not in this table. In shift and capture the whole
+sign-off run reads hold misses from ``presetn`` (-63.9 ps) and ``rst_n``
+(-25.6 ps) to their synchronizers at SS; see the README.
+
 Clocks
 ------
 
@@ -139,18 +182,18 @@ Clocks
    * - uncertainty, setup and hold
      - 28 ps, 8 ps
      - 28 ps, 8 ps
-   * - insertion delay
-     - to come from ``scripts/clock_report.tcl`` on the signed-off layout
-     - to come from ``scripts/clock_report.tcl`` on the signed-off layout
-   * - skew
-     - to come from ``scripts/clock_report.tcl`` on the signed-off layout
-     - to come from ``scripts/clock_report.tcl`` on the signed-off layout
+   * - insertion delay, mean of all registers, SS / TT / FF
+     - 436.4 / 331.1 / 273.8 ps
+     - 250.6 / 190.0 / 156.1 ps
+   * - spread over all registers, SS
+     - 101.7 ps
+     - 48.4 ps
 
 ``make clock-report`` runs ``scripts/clock_report.tcl`` on a database,
 one corner per session, and gives the arrival at every register clock pin
-and at the port registers. No signed-off layout exists yet. The latest
-figures are from the end of run 018's second tree stage (flow at c3e08db), with
-placement parasitics, so routing will add to them:
+and at the port registers. The figures below are from run 021's final
+database with its extracted SPEF. That layout is not signed off (see the
+README), but its clock tree is the one the views describe:
 
 .. list-table::
    :header-rows: 1
@@ -158,36 +201,37 @@ placement parasitics, so routing will add to them:
    * - Clock, corner
      - Registers
      - Arrival min / mean / max
-     - Farthest port register from the mean
+     - Port registers against the mean
    * - ``clk``, SS
-     - 28,947
-     - 449.1 / 513.8 / 598.3 ps
-     - 26.5 ps
+     - 29,097
+     - 386.7 / 436.4 / 488.4 ps
+     - -24.2 to +16.6 ps (832 registers)
    * - ``clk``, TT
-     - 28,947
-     - 344.6 / 388.0 / 459.7 ps
-     - 25.3 ps
+     - 29,097
+     - 287.6 / 331.1 / 375.8 ps
+     - -19.2 to +23.7 ps
    * - ``clk``, FF
-     - 28,947
-     - 287.1 / 319.4 / 384.0 ps
-     - 27.0 ps
+     - 29,097
+     - 231.7 / 273.8 / 316.0 ps
+     - -16.9 to +29.0 ps
    * - ``pclk``, SS
      - 322
-     - 243.0 / 251.0 / 271.5 ps
-     - 8.0 ps
+     - 238.2 / 250.6 / 286.6 ps
+     - -12.3 to +7.4 ps (307 registers)
    * - ``pclk``, TT
      - 322
-     - 182.0 / 187.5 / 206.9 ps
-     - 5.5 ps
+     - 180.9 / 190.0 / 222.6 ps
+     - -9.1 to +6.3 ps
    * - ``pclk``, FF
      - 322
-     - 147.7 / 151.9 / 170.7 ps
-     - 4.5 ps
+     - 148.2 / 156.1 / 187.2 ps
+     - -7.9 to +5.7 ps
 
 The sign-off clocks check holds every port register within 47.06 ps of the
-mean at each corner. On a layout it has only been run on run 014, whose
-port registers reached 69.8 ps at func SS. That layout has a first-pass
-route and is not for hand-off.
+mean at each corner, and the whole sign-off run of run 021 passed it. The
+same run failed the clock slew limit of 60 ps at TT on two pins, the APB
+reset synchronizer's two stages (123.1 ps), whose leaf net reaches them
+about 120 um from its buffer.
 
 Every path between the two clocks passes a two-stage synchronizer, and the
 data it qualifies is held across the handshake. The constraints bound each
@@ -220,23 +264,34 @@ Power
    * - drop budget
      - 3% of 0.7 V (21 mV) on each rail
      - floorplan note
+   * - power at SS, run 021 final layout
+     - 119.4 mW under the workload's activity, 203.7 mW at the default
+       activity, each with the macros' stated 35.0 mW; leakage 4.2 mW
+     - ``make own-figures`` (``scripts/workload_power.tcl``), run 021
    * - static IR drop, measured
-     - 7.99 mV (1.14%) on ``VDD`` at 105.7 mW, with the M5 straps at
-       5.4 um
-     - sign-off ir check, run 014
-   * - static IR drop, current grid
-     - not measured, about 1.3% expected with the M5 straps at 21.6 um
-     - derived in the floorplan note
+     - 5.65% (39.5 mV) on ``VDD`` and 5.58% (39.0 mV) on ``VSS`` at
+       123 mW, against the 3% budget; the average drop is 2.3 mV
+     - sign-off ir check, whole run on run 021's final layout
+
+The drop is local. Of 457,366 rail nodes, 39 on ``VDD`` and 83 on
+``VSS`` drop more than 21 mV, all in the rows beside the posterior bank 0
+SRAM (x = 20 to 63 um, y = 60 to 100 um), and the worst sit at clock
+buffers (``clkbuf_6_2_0_clk`` at (60.7, 60.2) um on ``VDD``,
+``clkbuf_leaf_35_clk`` at (40.4, 82.6) um on ``VSS``). The SRAM cuts
+those rows, and each row end there is fed from one side only, by the
+nearest M5 strap of its net 16 to 19 um away (``VDD`` at x = 78.0 um,
+``VSS`` at x = 24.0 um), where rows between straps at the 21.6 um pitch
+are fed from both sides within 10.8 um. The block does not meet its drop
+budget. The fix planned for the next layout is a strap of each net at
+each side of an SRAM that cuts rows.
 
 The measured drop rests on three things. The M8 feed is the assumption
 above, so a top grid with fewer crossings will drop more. The power is
-that of the sign-off power check of run 014, with activity from the
-testbench's workload run without cell delays. The layout is that of run
-014 (RTL c4f14ec), which still had a reset on every flop and whose
-synthesis gave 135,716 cells.
-The flow's own drop report on the same layout, fed from its default points
-instead of the M8 crossings, gave 3.79% on ``VDD`` at 0.225 W at the slow
-corner.
+that of the sign-off power check, with activity from the testbench's
+workload run without cell delays. The SRAMs' power is their stated
+figure. The flow's own drop report on the same layout, fed from its
+default points instead of the M8 crossings, gave 6.05% on ``VDD`` at
+169 mW at the slow corner.
 
 Keep-out
 --------
@@ -318,13 +373,24 @@ The RTL reads none of the scan pins.
      - 16
      - 29,225
      - 322 to 1,927
+   * - run 021 final layout (RTL f915b32)
+     - 16
+     - 29,419
+     - 1,939 or 1,940 on chains 0 to 14, 322 on chain 15
 
-Both rows come from the scan shift check (``make check-own``), which
-passed on both netlists with every bit through every chain. From run 011
-on, the tree stage reorders each chain by clock leaf and keeps its
-registers. The RTL has changed since run 014 (commit 5600ba4 added 61 flops),
-and no layout of it exists yet. Capture mode has not been simulated, and
-no ATPG patterns exist.
+Each row comes from the scan shift check (``make check-scan``), which
+passed on each netlist with every bit through every chain (run 021: 7,808
+shifts in 119 s). From run 011 on, the tree stage reorders each chain by
+clock leaf and keeps its registers. Chains 0, 5 and 10 invert between
+``scan_in`` and ``scan_out``, since the scan flop has only ``QN``.
+Capture mode has not been simulated, and no ATPG patterns exist.
+
+In run 021's layout ten ``scan_out`` ports are driven straight by the
+last flop of their chain, and five through repair buffers about 110 um
+from their pins; the sign-off electrical check fails the first ten
+(``port_buffers``), and the views' read-back finds the clock-to-output
+arcs of the other five 5.0 to 8.4 ps shorter in the models than in flat
+timing.
 
 Resets
 ------
@@ -483,7 +549,14 @@ more than 5 ps from the model. On the stand-in the largest difference was
 2.3 ps, on a clock-to-output arc, where the table adds the load at the
 driver and flat timing adds it behind the extracted wire.
 
-The current views flow has written and read back views only for the
-stand-in. Run 014 wrote all seven views with the flow before commit
-2037498, from a layout with a first-pass route, and those are not for
-hand-off.
+The views of run 021's final layout were written and read back by
+``make views`` at c652914. Every read-back item passed except the port
+arcs: 8 of 2,004 arcs at SS and 10 at FF differ from flat timing by more
+than 5 ps, each a clock-to-output arc of ``scan_out[0]`` to ``[3]`` or
+``[13]``, 5.0 to 8.4 ps shorter in the model. Those ports are driven by
+buffers about 110 um from their pins, and the model carries the wire as
+a lumped load on the pin (about 22.7 fF), so its resistance is lost.
+Only the test modes use those ports, at 10 ns. ``make views-check-bad``
+saw the read-back fail on every planted fault of those views. The layout
+is not signed off (see the README), so these views are for trial
+integration, not for tape-out.

@@ -354,10 +354,195 @@ the 10 ps that an RVT swap may close. After the ECO the database holds
 147,255 cells, 3,627 SLVT (2.46%) and 338 RVT (0.23%), and its SDC passes
 the pin check. The misses go to sign-off as they are.
 
+Final stage
+~~~~~~~~~~~
+
+``make final NUM_CORES=8`` ran on the ECO's database from 03:24 to 03:44
+UTC on 12-23: the final report's session took 17 min 14 s (peak 5.6 GB)
+and the GDS merge about a minute. The flow's own drop report, fed from its
+default points rather than the M8 crossings of ``flow/power_sources.toml``,
+read 6.05% on ``VDD`` and 6.86% on ``VSS`` at 169 mW at the slow corner; it
+is not the drop figure (the sign-off ir check below is). The final
+database holds 297,159 fill and decap cells, 12,942 taps, 10,342 clock
+buffers, 18,482 repair buffers and 29,419 flops.
+
+Views
+~~~~~
+
+``make views NUM_CORES=4`` first stopped on 545 RVT fill and decap cells,
+which have no signal pin and so no Liberty in any flavour; the RVT check
+of the views now asks only the RVT LEF of them (c652914). The second try
+wrote every view, one corner a session, and read them back:
+
+.. code-block:: text
+
+   PASS cells: the 189 cell kinds of build/views/onaway_ldpc.v have their layout in build/views/onaway_ldpc.gds (L 143290, SL 3627, R 338, other 10 cells)
+   PASS pins: 648 pins, 711 shapes match by name, layer and place (M4 264, M5 61, M6 263, M7 123)
+   PASS lef: ... 356.40 x 255.96 um as the database's die, 646 signal pins, VDD and VSS on M7, keep-out 20 um open on M1 to M5
+   PASS timing slow func: setup -26.40 ps (TNS -165.6 ps), hold 6.95 ps, every loaded driver annotated
+   PASS timing slow shift: setup 254.80 ps (TNS 0.0 ps), hold -60.50 ps
+   PASS timing slow capture: setup 254.80 ps (TNS 0.0 ps), hold -63.89 ps
+   PASS timing fast func: setup 197.78 ps (TNS 0.0 ps), hold -5.29 ps
+   FAIL arcs slow: 8 of 2004 arcs differ by more than 5 ps or exist on one side only
+   FAIL arcs fast: 10 of 2004 arcs differ by more than 5 ps or exist on one side only
+
+Each of the 18 arcs that differ is a clock-to-output arc of ``scan_out``
+(0 to 3 and 13), 5.0 to 8.4 ps shorter in the model than in flat timing.
+Those five ports are driven by ``BUFx16f`` wire buffers about 110 um from
+their pins (``scan_out[1]``: ``wire22831`` at x = 75.7 um, pin at x =
+182.6 um), and the model carries each as a lumped output capacitance of
+about 22.7 fF, so the wire's resistance is lost from the arc. The
+read-back fails on it, and the views are released with that miss.
+``make views-check-bad`` saw the read-back fail on every planted fault of
+the final views.
+
+Own figures
+~~~~~~~~~~~
+
+``make own-figures`` ran beside the sign-off run on the final database
+with its SPEF, without its ir part, since that part is the sign-off ir
+check of the whole run:
+
+.. code-block:: text
+
+   clock_report typical clk: port window -19.2 to +23.7 ps of the all-register mean, 0 of 832 beyond 47.06 ps
+   clock_report typical slew: 2 of 29429 clock pins over 60 ps
+     u_apb_reset.u_sync.meta_reg/CLK   123.1  flop  BUFx12f_ASAP7_75t_L, 7 loads
+     u_apb_reset.u_sync.q_reg/CLK      121.4  flop  BUFx12f_ASAP7_75t_L, 7 loads
+   clock_report slow clk: all registers 29097 pins  min 386.7  mean 436.4  max 488.4 ps
+   clock_report slow clk: port window -24.2 to +16.6 ps of the all-register mean, 0 of 832 beyond 47.06 ps
+   clock_report slow pclk: port window -12.3 to +7.4 ps of the all-register mean
+   PASS vt: SLVT 3627 of 147255 cells, 2.46% against a limit of 28%   (RVT 338, 0.23%)
+   PASS scan: 16 chains, 29419 flops, lengths 322 to 1940, 7808 shifts, 119 s
+   workload_power: default  activity  168.74 mW (internal 109.97, switching 54.87, leakage 3.89)
+   workload_power: workload activity   84.36 mW (internal 63.60, switching 16.57, leakage 4.19)
+   workload_power: 10 macros at their stated power, 35.00 mW; with them, default 203.74 mW and workload 119.36 mW
+
+The two clock pins over 60 ps at TT are the APB reset synchronizer's.
+Its leaf net ``clknet_3_6_0_pclk_regs`` runs from its buffer at (141.3,
+122.0) um to four ``prdata`` registers near it and to the two
+synchronizer stages at (158.3, 3.2) and (173.8, 3.0) um, about 120 um
+away. ``u_apb_reset.u_sync.q_reg`` ends the APB scan chain, and its
+``scan_out[15]`` pin is on the south edge at x = 199.4 um, which pulled
+both stages there after the tree had been built.
+
+The final database holds 338 RVT cells: 315 stood before the ECO, which
+swapped 23. By name they are 234 ``load_slew`` buffers (206 of them
+``BUFx6f``), 72 ``wire`` buffers, 5 ``hold`` cells, 1 ``input`` buffer
+and 26 logic cells, so most come from the design-rule repair, although
+``DONT_USE_CELLS`` bars ``*_ASAP7_75t_R``. Which repair call chose RVT
+was not read.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` ran on the final database
+from 03:50 to 06:24 UTC (2 h 34 min; the routing check alone 9,048 s).
+Its largest process held 19.2 GiB, and the machine's used memory peaked
+at 28,211 MiB over its idle level, with the views and own figures beside
+it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL onaway_ldpc (not signed off): 21 passed; failed: routing, ir, drc, lvs; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  lvs          7 of 8 items passed, 3839 s
+           fail pending/*: nothing fails under the pending row onaway_ldpc:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 7544 s
+           fail pending/*: nothing fails under the pending row onaway_ldpc:drc: remove the row
+   FAIL  routing      6 of 7 items passed, 9048 s
+           fail pending/*: nothing fails under the pending row onaway_ldpc:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   FAIL  ir           0 of 2 items passed, 7461 s
+           fail drop/VSS: 5.5759 % (at most 3), 39 mV at clkbuf_leaf_35_clk (40.392, 82.62)
+           fail drop/VDD: 5.65 % (at most 3), 39.5 mV at clkbuf_6_2_0_clk (60.696, 60.21)
+   OPEN  slack        45 of 54 items passed, 4900 s
+           fail setup/func/SS: -0.026401 ns (at least 0), u_decoder.u_check.ra_stall_reg/QN to icg_split_861/ENA; 11 of 62543 endpoints miss
+           fail hold/func/TT: -0.001123 ns, u_decoder.u_check.pk_row[1]_reg/QN to u_decoder.u_check.desc_entry[1][4]_reg/SI; 1 of 62557 endpoints miss
+           fail hold/func/FF: -0.005287 ns, u_combiner.u_aligner.part[1][22]_reg/QN to u_transposer.drain_buf[845]_reg/SI; 10 of 62557 endpoints miss
+           fail hold/shift/SS: -0.063887 ns, presetn to u_apb_reset.u_sync.meta_reg/D; 2 of 62559 endpoints miss
+           fail hold/shift/TT: -0.056968 ns, presetn to u_apb_reset.u_sync.meta_reg/D; 3 of 62559 endpoints miss
+           fail hold/shift/FF: -0.053959 ns, presetn to u_apb_reset.u_sync.meta_reg/D; 12 of 62559 endpoints miss
+           (capture as shift)
+   OPEN  clocks       21 of 24 items passed, 6936 s
+           fail slew/func/TT: 123.09 ps (at most 60), u_apb_reset.u_sync.meta_reg/CLK; 2 of 29419 pins over (shift and capture the same)
+   OPEN  electrical   9 of 19 items passed, 4866 s
+           fail slew/func/SS: 148 pins over; worst _193651_/B 0.425 ns (at most 0.32); TT 20 pins, FF 42 pins (shift and capture the same)
+           fail port_buffers: 10 ports meet logic with no buffer or pad between: scan_out[10], scan_out[11], scan_out[12], scan_out[15], scan_out[4] and 5 more
+   PASS  lock, design, size, structure, equiv, bench, crossings, coverage, placement, grid, parasitics,
+         corners, power, rtl, gatesim, exceptions, constrained, sdc, macros, mutants, goals
+
+LVS, the deck and the routing check pass on this layout, and fail only on
+their stale pending rows, which are now removed. The routing check holds
+nets with a non-default rule to the LEF's spacing, so the two M2 markers
+that the router leaves under the tree's 36 nm rule (27 nm from the rail)
+are not judged there; they stand in the route's own report. The ir check
+is a new failing class and has its row. Slack, clocks and electrical stay
+open with the run's figures, and the cells row takes run 021's counts.
+
+Worst paths by mode and corner, from the run's ``setup.rpt`` and
+``hold.rpt`` (ps):
+
+==========  ========  =======  ========  =======  ========  =======
+Mode        SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+==========  ========  =======  ========  =======  ========  =======
+func        -26.4     +6.9     +131.8    -1.1     +198.4    -5.3
+shift       +254.8    -63.9    +466.8    -57.0    +564.6    -54.0
+capture     +254.8    -63.9    +466.8    -57.0    +564.6    -54.0
+==========  ========  =======  ========  =======  ========  =======
+
+The func setup misses are the clock-gate enables from
+``u_decoder.u_check.ra_stall_reg`` (icg_split_861, 905, 621, 782, 659 at
+-26.4 to -14.7 ps), as the ECO read. The test-mode hold misses are the
+reset ports' paths to their synchronizers, ``presetn`` (-63.9 ps) and
+``rst_n`` (-25.6 ps) at SS, which the flow before the ECO never timed in
+those modes (finding E4) and which an RVT swap cannot close.
+
+The drop is local (the integration notes' "Power" section): 39 ``VDD``
+and 83 ``VSS`` nodes of 457,366 are over 21 mV, all in rows beside the
+posterior bank 0 SRAM (x = 20 to 63 um, y = 60 to 100 um). The SRAM cuts
+those rows, and each row end is fed from one side by the nearest M5 strap
+of its net, 16 to 19 um away (``VDD`` at x = 78.0 um, ``VSS`` at x =
+24.0 um), where rows elsewhere have a strap of each net within 10.8 um on
+both sides. The average drop is 2.3 mV.
+
+The own checks after the command stopped at the floorplan check's scan
+item: its trace from ``scan_in`` stopped at the hold repair's delay cells
+(``HB4xp67``) on chains 0 to 10. The trace now passes them (82b5c1f), and
+the run was started again with the pending rows of this run.
+
+Electrical misses, sorted
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make electrical-sort`` read the sign-off slew report of func at SS
+(148 pins over 320 ps, the same pins in shift and capture) against the
+final, tree and global-route databases (``scripts/electrical_sort.py``,
+which now counts once the worst pin that the report lists twice):
+
+.. code-block:: text
+
+   class            driver cell                misses  slew  cap fanout  slew ps  nets median um  max um repaired
+   scan input       SDFHx1_ASAP7_75t_L             39    39    0      0    399.6    39     118.4   136.6        1
+   register output  SDFHx1_ASAP7_75t_L             62    62    0      0    398.6    26     116.9   136.6        1
+   other            INVx1_ASAP7_75t_L              21    21    0      0    378.4     3     114.8   116.4        1
+   other            BUFx6f_ASAP7_75t_SL            17    17    0      0    333.0     1     128.0   128.0        1
+   other            BUFx6f_ASAP7_75t_L              5     5    0      0    343.3     2     196.7   205.2        1
+   other            BUFx3_ASAP7_75t_L               2     2    0      0    341.7     1     159.7   159.7        0
+   other            BUFx2_ASAP7_75t_L               1     1    0      0    338.0     1     163.8   163.8        0
+   other            NAND2x1_ASAP7_75t_L             1     1    0      0    425.0     1     121.6   121.6        0
+
+Two thirds of the misses (101 of 148, on 65 nets) are nets that an
+``SDFHx1`` drives over 117 to 137 um: scan hops and register outputs.
+The repair after global routing touched at most one net of each group, so those
+nets met the limit at the global route's estimate and missed it once
+extracted. The gap between the two is the slew margin that the next chain
+sets at the global route.
+
 Not done
 --------
 
-- Final, GDS, the sign-off run, views and own figures on this route: the
-  next sitting.
-- The Vt script on the ECO database.
-- The electrical misses, sorted by driver.
+- The cause of the 315 RVT cells that stood before the ECO: which repair
+  call chose them despite the bar.
+- Capture-mode simulation and ATPG patterns.
+- Every failing class (slack, clocks, electrical, ir) and the two
+  router markers under the non-default rule go to the fourth closure
+  attempt, with the causes above.

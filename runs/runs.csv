@@ -61,3 +61,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 021_again_route,f915b32,detailed route (stopped),,,,,40545,,,run 021 built again: pass 0 40545 markers in 4920 s (2573 s in the first build) on a slower machine at 14 threads; stopped by hand in pass 1 at 1 h 28 min since passes 1 and 2 would have ended after the sitting; nothing kept
 021_routed,f915b32,detailed route,,,,,2,,,run 021 built again and routed in a sitting of its own: 14 threads under jemalloc; passes 0 to 4 gave the first build's counts (40545 11836 207 6 2) and the schedule stopped after pass 8; 5 h 1 min to the filled database; router peak 43.9 GiB; the same two M2 spacing markers (clock-gate copy to its abutting root buffer under the 36 nm rule)
 021_routed_eco,f915b32,ECO (Vt swap),-26.4,-165.6,-5.3,,2,,,each mode from the project SDC on the extracted route: func setup -26.4 ps (clock-gate enable) and hold -5.3 ps; shift hold -60.3 ps (harq_out_tready to tp_valid_reg); capture hold -64.0 ps; 28 SLVT and 23 RVT swaps; route SDC as handed over read +1.6 and +2.6 ps (E1)
+021_final,f915b32,final and sign-off,-26.4,-165.6,-63.9,,0,24300.5,,whole sign-off run on the final database (2 h 34 min at 8 jobs): SIGNOFF FAIL; lvs drc and routing pass and failed only on stale pending rows; ir fails (5.65% VDD 5.58% VSS against 3%); slack open (func setup -26.4 ps at SS; hold -5.3 ps func FF and -63.9 ps shift and capture SS on presetn); clocks open (123.1 ps clock slew at TT on 2 pins); electrical open (148 slew pins at SS and 10 unbuffered scan_out ports); drc column is the sign-off routing check

@@ -10,50 +10,50 @@ or CRC-24B check and a status word. It is one flat ASAP7 hard macro,
 
 ![routed layout](doc/layout_routed.png)
 
-The design is **not signed off**. The outline is fixed (die 356.40 x
-255.96 um, 91,224 um², aspect 1.39; see the specification's "RTL freeze"
-and the floorplan note). The RTL froze at c4f14ec and changed since for
-timing reports, as the specification records: only control registers keep a
-synchronous reset (5600ba4, 31a8663), two high-fanout selects are copied
-per four lanes, the core reset leaves its synchronizer from eleven
-equal registers (981a33e), and the deep clock-gate enables and the
-combiner's head select are computed a cycle early from registers
-(5686bc2 to f915b32). The newest layout, run 021, is the third closure
-attempt: the RTL of f915b32 with the flow of 6f12e8a, built from an empty
-build. Stacked macros now keep a 96 nm gap, RVT is read and barred except
-for the ECO's hold swap, and timing is repaired after global routing with
-margins measured against run 019's extraction. The global route entered
-detailed routing with setup +0.2 ps and hold +14.9 ps in every mode at
-global-route estimates. Detailed routing took 3 h 10 min at 14 threads
-(peak 43.9 GiB) to 2 violations: M2 spacing between two clock-gate
-output nets and the supply rails beside them. The macro gap cleared run
-019's two markers at the stacked SRAMs. The flow's extracted timing of that route (setup +1.8 ps, hold +2.6 ps)
-does not stand: the repair after global routing left a 0 ps hold
-uncertainty on 32,168 capture clock pins, which in the timer removes both
-the SDC's 28 ps setup and 8 ps hold uncertainty there, and the global
-route's SDC carried those pin values into the ECO's timing. The ECO now
-times each mode from the project SDC alone and refuses an SDC with pin
-values. The build was lost
-with the machine, and run 021's chain was built again from an empty build
-at the same commits, with the same figures through the global route, and
-routed in a sitting of its own on a slower machine (route stage of
-cbc6fed): the same marker count after every pass, the same 2 violations,
-in 5 h 1 min. The cause of the
-two markers is read: each clock-gate copy abuts the root buffer of its
-own leaf tree, and the router joins them by an M2 jog 27 nm from the
-rail, where the tree's non-default rule asks 36 nm. The ECO, timing each mode from
-the project SDC, reads func setup -26.4 ps and hold -5.3 ps, and hold
--60.3 ps in shift and -64.0 ps in capture (ECO stage of c233bd6 on that
-route, runs/021_third_closure.rst).
-Final and sign-off have not yet run on this route.
+The design is **not signed off**. Release 1.0 (`doc/release-1.0.rst`) is
+run 021's layout, the third closure attempt: the RTL of f915b32 with the
+flow of 6f12e8a, routed at cbc6fed, with the ECO of c233bd6. The outline
+is fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39; see the
+specification's "RTL freeze" and the floorplan note). The RTL froze at
+c4f14ec and changed since for timing reports, as the specification
+records: only control registers keep a synchronous reset (5600ba4,
+31a8663), two high-fanout selects are copied per four lanes, the core
+reset leaves its synchronizer from eleven equal registers (981a33e), and
+the deep clock-gate enables and the combiner's head select are computed a
+cycle early from registers (5686bc2 to f915b32).
+
+The whole sign-off run on run 021's final database (runs/021_third_closure.rst)
+passed 21 checks, among them LVS, the deck, the routing check, the
+clock ports' skew, power, the gate-level bench and the RTL comparison.
+It failed four:
+
+- **slack**: func setup -26.4 ps at SS on 11 clock-gate enables (from
+  `u_decoder.u_check.ra_stall_reg`), func hold -5.3 ps at FF, and hold
+  -63.9 ps in shift and capture on the reset ports' paths to their
+  synchronizers (`presetn`, and `rst_n` at -25.6 ps);
+- **ir**: static drop 5.65% on VDD and 5.58% on VSS against 3%, local to
+  the rows beside one SRAM that are fed from one side only;
+- **clocks**: clock slew 123.1 ps at TT against 60 ps on the two stages of
+  the APB reset synchronizer, whose leaf net runs about 120 um;
+- **electrical**: 148 pins over the slew limit at SS (two thirds on
+  long nets driven by scan flops) and 10 `scan_out` ports with no buffer.
+
+Each stands in `signoff/pending` with its cause. The run's verdict was
+SIGNOFF FAIL, since the rows of LVS, the deck and routing, which now
+pass, were still listed; they are removed. The route leaves two M2
+markers of its own, spacing under the clock tree's non-default rule
+between a clock-gate copy and its abutting root buffer; the sign-off
+routing check holds such nets to the LEF's spacing and passes them. The
+fourth closure attempt takes up the failing classes.
+
 The picture shows the rebuilt run 021's routed database (cbc6fed), with its 2
 violations, streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 013 is in
-`doc/layout_placed.png`. Run 021's stages, paths and passes are in
-`runs/021_third_closure.rst`, the comparison of global-route parasitics
-with extraction in `runs/020_correlation.rst`, and the ECO route's pace in
-`runs/020_eco_route_grt_repair.rst`. The last whole sign-off summary
-(run 014) is in `runs/015_flow_fixes.rst`.
+`doc/layout_placed.png`. Run 021's stages, paths, passes, final stage,
+views, own figures and sign-off run are in `runs/021_third_closure.rst`,
+the comparison of global-route parasitics with extraction in
+`runs/020_correlation.rst`, and the ECO route's pace in
+`runs/020_eco_route_grt_repair.rst`.
 
 ## Targets and results
 
@@ -71,7 +71,7 @@ a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.cs
 | Mutants caught, all modules / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | `signoff --only mutants`, RTL f915b32 | met |
 | Control outputs known after each reset | no X | pass | `make check-reset-x`, RTL f915b32 | met on RTL |
 | Synthesized netlist against the RTL (`rtl`) | proved | all compare items pass (6 of 89,564 points on 20,000 random cycles); the check fails only on its stale pending row | `signoff --only rtl` on `1_synth.odb`, RTL f915b32 (run 020) | met before layout |
-| Standard cells | about 50,000 | 124,365 after synthesis of f915b32 (125,031 in run 017), 145,292 after the tree stage | runs 020, 017 and 019, `make check-vt` count | open |
+| Standard cells | about 50,000 | 124,365 after synthesis of f915b32, 145,292 after the tree stage and 147,255 in the final layout (run 021) | runs 021 and 019, `make check-vt` count | open |
 | Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times at 135,716 cells | `signoff --only size`, run 010 netlist | met |
 | Macro area | at least 27,300 um² | 27,328 um² | floorplan note, run 011 | met |
 | Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
@@ -80,13 +80,19 @@ a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.cs
 | Port registers' clock, after the tree | within 47.06 ps of the mean | -19.8 to +12.7 ps at SS (placement parasitics) | run 021, tree stage log | met before routing |
 | Global routing | no overflow | 0 overflow, 27.1% of resources, 1.80 m of wire | run 021 | met before detailed routing |
 | Timing with global-route parasitics, after the repair | setup 0, hold margins by class | setup +0.2 ps (35 ps margin not held after hold repair), hold +14.9 ps in func, shift and capture (margins 15 and 20 ps), 2,259 cells added in 41 min | run 021, `flow/post_grt.tcl` | met at the global route's estimate |
-| Detailed routing | clean | 2 violations after 32 passes in 3 h 10 min at 14 threads under jemalloc, peak 43.9 GiB (first pass 40,545 in 43 min); the rebuild gave the same counts and markers after 9 passes in 5 h 1 min on a slower machine (cbc6fed); both are M2 spacing between a clock-gate copy's output net (non-default rule, 36 nm) and a supply rail, 27 nm apart | run 021 and its rebuild | open |
-| Timing of the extracted route | WNS 0 | from the project SDC after the ECO's swaps: func setup -26.4 ps, hold -5.3 ps; shift hold -60.3 ps; capture hold -64.0 ps (the route's SDC read +1.6 ps, finding E1); not yet judged by sign-off | run 021 rebuilt, ECO stage of c233bd6 | open |
-| Whole sign-off run | SIGNOFF PASS | last run whole on run 014's dirty layout: 21 checks pass; routing, drc, clocks fail; rtl, lvs, slack, electrical open | `make signoff`, run 014 (2 h 56 min) | open |
-| LVS, routing and DRC deck, slack, electrical, clocks on the final database | pass | not run on a layout of the current flow; run 014's figures stand in `signoff/pending` | run 014 | open |
-| SLVT share of cells | at most 28% | 1.74% after the tree (2,533 of 145,292 cells); 3.48% after the ECO trial's swap on run 017's first pass by the ECO's own count (5,290 of 151,930 core cells) | `make check-vt` on run 019's tree; ECO trial on run 017 | met before the final route |
+| Detailed routing | clean | sign-off routing check passes (6 of 7 items; the seventh was its stale pending row) on run 021 rebuilt (cbc6fed); the router leaves 2 M2 spacing markers under the tree's non-default rule (27 nm from the rail against 36 nm), which the check holds to the LEF's spacing; 5 h 1 min at 14 threads, peak 43.9 GiB (first pass 40,545) | run 021 and its rebuild, whole sign-off run | met at sign-off, 2 router markers open |
+| Timing of the final layout | WNS 0 | func setup -26.4 ps at SS (11 clock-gate enables), func hold -5.3 ps at FF and -1.1 ps at TT, shift and capture hold -63.9 ps at SS (`presetn`, and `rst_n` at -25.6 ps); the ECO's own reading was the same (route SDC +1.6 ps, finding E1) | whole sign-off run on run 021's final database | open |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, clocks, electrical open; ir fails; lvs, drc and routing failed only on their stale pending rows, now removed | `make signoff` on run 021's final database, 2 h 34 min at 8 jobs | open |
+| LVS, DRC deck, routing check on the final database | pass | pass (lvs 7 of 8, drc 3 of 4, routing 6 of 7; each missing item was its stale pending row) | whole sign-off run, run 021 | met |
+| Static IR drop per rail | at most 3% | 5.65% VDD, 5.58% VSS at 123 mW, local to rows beside one SRAM fed from one side; average 2.3 mV | sign-off ir check, run 021 | open |
+| Clock slew at TT / port registers' skew | 60 ps / within 47.06 ps of the mean | 123.1 ps on 2 of 29,419 pins (APB reset synchronizer) / -24.2 to +16.6 ps at SS, -16.9 to +29.0 ps at FF | sign-off clocks check and `make clock-report`, run 021 final | open / met |
+| Slew and ports' buffers | 320 ps, every port buffered | 148 pins over at SS (425.0 ps worst), 10 `scan_out` ports without buffer | sign-off electrical check, run 021 final | open |
+| Port timing against the budgets, func | slack at least 0 | worst +10.0 ps setup (`dec_tready`) at SS, +3.7 ps hold (`llr_*`) at FF | `make port-timing` on run 021's views | met |
+| Hand-off views read back | every item | all pass except 18 `scan_out` clock-to-output arcs, 5.0 to 8.4 ps short in the models | `make views` on run 021's final database (c652914) | open |
+| Power at SS | none set | 119.4 mW under the workload's activity, 203.7 mW at default activity, each with the macros' 35 mW | `make own-figures`, run 021 final | recorded |
+| SLVT share of cells | at most 28% | 2.46% (3,627 of 147,255 cells), RVT 0.23% (338) | `make check-vt` on run 021's final database | met |
 | Keep-out, pin sides, macro orientation, tracks and gaps, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, CI placement at 6f12e8a | met at placement |
-| Scan shift through all 16 chains | every bit | pass on the final netlist (29,225 flops, 94 s) | `make check-own`, run 014 final | met on run 014 |
+| Scan shift through all 16 chains | every bit | pass on the final netlist (29,419 flops, lengths 322 to 1,940, 7,808 shifts, 119 s) | `make check-scan`, run 021 final | met |
 
 Open items stand in `signoff/pending`.
 
@@ -98,6 +104,17 @@ limit. The locked sign-off size is 100,000 cells with a margin of 1.5,
 which the synthesized netlist meets.
 
 Known weaknesses:
+
+- Static drop misses its 3% in the rows beside the posterior bank 0 SRAM
+  (5.65%), since the SRAM cuts those rows and the 21.6 um M5 strap pitch
+  leaves their ends fed from one side, 16 to 19 um from a strap.
+- Five `scan_out` ports are driven by repair buffers about 110 um from
+  their pins and ten by their chain's last flop with no buffer, so the
+  timing models' arcs of the first five read 5 to 8 ps short, and the
+  electrical check fails the other ten.
+- 315 RVT cells, most of them the design-rule repair's buffers, stood in
+  run 021's layout before the ECO, although `DONT_USE_CELLS` bars RVT;
+  which repair call chose them has not been read.
 
 - Detailed routing takes most of a sitting. Under jemalloc at 14 threads
   it took 3 h 10 min in run 021, and 5 h 1 min when run 021 was built
@@ -237,13 +254,18 @@ the SPEF at each corner, and compares every setup, hold and
 clock-to-output arc of both models with flat timing within 5 ps. A
 missing, empty or unreadable view fails the target, and
 `make views-check-bad` plants thirteen faults that the read-back must
-name. The current views flow has run only on the stand-in design of
-`tests/cases/views_small` (`make views-small`), not on a routed layout of
-the block, so no view is for hand-off yet. The integration notes
-(`doc/integration.rst`) give what the top needs.
+name. The views of run 021's final layout were made and read back at
+c652914: every item passed except 18 clock-to-output arcs of five
+`scan_out` ports, whose long output wires the models carry as a lumped
+load. `make views-check-bad` saw the read-back fail on every planted fault
+of those views. The layout is not signed off, so they serve trial
+integration only. `make port-timing` times each port group from the
+views. The integration notes (`doc/integration.rst`) give what the top
+needs.
 
 `make signoff` rebuilds every result from a clean checkout, runs the full
 sign-off and then the floorplan check and the own checks on the final
-database. Open items stand in `signoff/pending`. It has run whole once, on
-run 014's layout, in 2 h 56 min with eight jobs, most of it in the routing
-and deck checks (runs/015_flow_fixes.rst).
+database. Open items stand in `signoff/pending`. It has run whole on run
+014's layout (2 h 56 min at eight jobs, runs/015_flow_fixes.rst) and on
+run 021's final layout (2 h 34 min at eight jobs, the routing check
+alone 9,048 s, runs/021_third_closure.rst).
