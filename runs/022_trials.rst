@@ -1,0 +1,113 @@
+Fourth closure attempt: trials on copies of run 021 (run 022)
+=============================================================
+
+The fourth closure attempt starts from release 1.0's whole sign-off run
+(``runs/021_third_closure.rst``). Its trials read copies of run 021's
+databases in a build folder of their own (``build/trial022``), so no
+result of release 1.0 is touched. This record holds what the trials have
+shown so far. The chain itself has not started.
+
+Slew at the global route against extraction
+--------------------------------------------
+
+``runs/022_slew_gap.tcl`` reads a copy of run 021's ``5_1_grt.odb`` at
+SS, times it from the project SDC in func mode with global-route
+parasitics, and prints the slew on each of the 148 pins that the sign-off
+run found over 320 ps once extracted (the pin list of ``make
+electrical-sort``). ``runs/022_slew_gap.py`` joins the two:
+
+.. code-block:: text
+
+   slew_gap: 148 pins, 5 over 320 ps at the global route's estimate
+   slew_gap: extracted minus estimate, ps: min 2.2 median 57.4 90% 91.4 max 138.3
+   slew_gap: extracted over estimate: min 1.007 median 1.207 max 1.513
+   slew_gap: a margin of 24.4% flags every pin at the estimate (limit 241.9 ps)
+   slew_gap: a margin of 33.9% keeps every pin under 320 ps once extracted, if a repaired net keeps its ratio (largest 1.513)
+   slew_gap: margin 10%: 55 of 148 pins over 288.0 ps at the estimate
+   slew_gap: margin 20%: 132 of 148 pins over 256.0 ps at the estimate
+
+Extraction reads these nets' slew 21% above the global route's estimate
+on the median and up to 51%. The join fails when a pin of the report has
+no estimate; it was seen failing on the report of another layout
+(``tests/cases/electrical_bad/check_types.txt``: "3 pins of the report
+have no estimate"). The Tcl part stops on a pin that the database lacks,
+and was seen doing so on ``tests/cases/slew_gap/bad_pins.txt`` ("pin
+no_such_cell/A is not in ...").
+
+Slew margin trial
+-----------------
+
+``runs/022_slew_margin_trial.tcl`` runs the design-rule repair on the same
+copy inside an incremental global route, as the global-route stage runs
+it, with a capacitance margin of 10% (release 1.0 had no capacitance
+miss) and two slew margins, and reads the 148 pins again at the estimate.
+The projected slew multiplies each pin's new estimate by its own ratio
+from above. SS only, func mode, 4 threads. The figures before the repair
+were printed by the 20% session; the 34% session ran first, before the
+script printed them, on the same copy:
+
+==========  =======  =======  ==============  ===============  ============  ===========
+Margin      Buffers  Resized  Pins, worst     Projected over   Setup before  Hold before
+                              estimate        320 ps           / after       / after
+==========  =======  =======  ==============  ===============  ============  ===========
+20%         208      57       255.5 ps        9 of 148         -27.9 /       +16.1 /
+                                                               -27.9 ps      +16.1 ps
+34%         362      255      210.7 ps        0 of 148         -27.9 /       +16.1 /
+                                                               -41.0 ps      -5.3 ps
+==========  =======  =======  ==============  ===============  ============  ===========
+
+Both leave no slew or capacitance miss at the estimate. Only the 34%
+margin brings every one of release 1.0's missing pins under the limit by
+the measured ratio, and it costs 13 ps of setup and 21 ps of hold at SS,
+since buffering long scan hops speeds the hold-critical paths. The stage
+that the chain uses must take that margin with hold repair after it, or
+apply it to the classes that missed (nets driven by scan flops over about
+100 um) rather than to every net. FF was not loaded in the trial.
+
+The gates under the tree's rule
+-------------------------------
+
+``runs/022_gate_roots.tcl`` on run 021's final database:
+
+.. code-block:: text
+
+   gate_roots: 2739 clock gates, 2423 with a non-default rule on GCLK
+   gate_roots: GCLK pin span min 0.28 median 1.40 max 16.68 um
+   gate_roots: 27 gates with a load in the same row less than 0.5 um away
+
+All 27 abut the root buffer of their own leaf tree, 0.108 um away. Six
+of them have a pin span of 0.28 um, as have the two gates whose nets
+carry release 1.0's M2 markers (``icg_split_1178`` and
+``icg_split_1306``); the other four of the six routed clean. The fix is
+not yet tried. The two candidates are to take the rule off GCLK nets that
+span less than about 2 um, or to pad clock gates in placement so that no
+root buffer abuts them.
+
+Causes read for the other classes
+---------------------------------
+
+From release 1.0's reports (``runs/021_third_closure.rst``), not yet
+tried in a trial:
+
+- ir: rows cut by the posterior bank 0 SRAM are fed from one side, 16 to
+  19 um from a strap. Candidate: a strap of each net at each side of
+  every SRAM that cuts rows.
+- clocks: the APB reset synchronizer's stages sit at the ``scan_out[15]``
+  pin, 120 um from their leaf buffer. Candidates: end chain 15 on a
+  register other than the synchronizer, or give the two stages a leaf of
+  their own after the tree.
+- electrical: ten ``scan_out`` ports meet a flop with no buffer, since the
+  restitch joins each chain's end after the ports were buffered.
+  Candidate: buffer every ``scan_out`` port after the restitch.
+- slack in the test modes: ``presetn`` and ``rst_n`` to their
+  synchronizers' first stage miss hold by up to 63.9 ps in shift and
+  capture. Candidate: hold repair in those modes at the global route
+  from each mode's SDC (finding E4).
+
+Not done
+--------
+
+- The clock-gate enables from ``ra_stall_reg`` and the others that head
+  the tree stage's list, the hold cell budget, and the causes of the
+  first-pass markers.
+- Every trial at FF, and every trial of the candidates above.
