@@ -1,3 +1,9 @@
+# DONT USE
+# The tree stage sets DONT_USE_CELLS only after this hook, so the repairs
+# below would choose barred cells: run 021's tree database held 392 RVT
+# cells and 0 after placement (runs/022_trials.rst).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The clock gates are split first, so that the scan-enable repair sees
 # every copy's SE pin. In the reverse order the copies joined their
 # originals' buffered SE nets, and one leaf net drove 99 gates.

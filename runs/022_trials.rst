@@ -104,6 +104,23 @@ tried in a trial:
   capture. Candidate: hold repair in those modes at the global route
   from each mode's SDC (finding E4).
 
+RVT cells before the ECO
+------------------------
+
+Counted on run 021's stage databases (RVT logic cells and buffers, fill
+and decap left out): 0 in ``3_place.odb``, 329 in ``4_cts.odb`` and 315
+in ``5_1_grt.odb``. The tree stage chose them, although ``DONT_USE_CELLS`` bars
+``*_ASAP7_75t_R`` on every stage's command line: its first sub-step's
+database (``4_1_tree.odb``) already holds 392. The flow's tree stage
+sources the pre-tree hook before it sets ``DONT_USE_CELLS``, so the
+hook's design-rule repairs after the clock-gate split and the scan-enable
+restitch (``flow/icg_split.tcl``, ``flow/scan_enable.tcl``) could use any
+cell. The hook now sets the list first (``flow/pre_cts.tcl``); the next
+chain shows whether RVT stays at 0 until the ECO. Copies of run 021's
+placement, tree, global-route and final databases are kept in
+``build/trial022/run021`` for the trials, since that change makes the
+tree stage run again.
+
 Not done
 --------
 

@@ -113,8 +113,11 @@ Known weaknesses:
   timing models' arcs of the first five read 5 to 8 ps short, and the
   electrical check fails the other ten.
 - 315 RVT cells, most of them the design-rule repair's buffers, stood in
-  run 021's layout before the ECO, although `DONT_USE_CELLS` bars RVT;
-  which repair call chose them has not been read.
+  run 021's layout before the ECO, although `DONT_USE_CELLS` bars RVT.
+  The tree stage's hook ran its repairs before the flow set the bar (0
+  RVT after placement, 392 after the tree's first step); the hook now
+  sets it first, which the next chain's tree stage will show
+  (runs/022_trials.rst).
 
 - Detailed routing takes most of a sitting. Under jemalloc at 14 threads
   it took 3 h 10 min in run 021, and 5 h 1 min when run 021 was built
