@@ -89,7 +89,7 @@ PLACE_STEPS = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; 
   cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb; \
   $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 endif
-CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/icg_split.tcl flow/post_cts.tcl flow/scan_restitch.tcl \
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/icg_split.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/scan_out_buffers.tcl \
   flow/port_skew.tcl
 GRT_INPUTS = flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/eco_procs.tcl flow/port_skew.tcl
 ROUTE_INPUTS = flow/detail_route.tcl flow/router_env.sh

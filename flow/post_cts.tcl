@@ -92,6 +92,8 @@ global_connect
 detailed_placement
 
 source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
+source $::env(PROJECT_DIR)/flow/scan_out_buffers.tcl
+scan_out_buffers
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival at the port registers,

@@ -96,13 +96,36 @@ tried in a trial:
   pin, 120 um from their leaf buffer. Candidates: end chain 15 on a
   register other than the synchronizer, or give the two stages a leaf of
   their own after the tree.
-- electrical: ten ``scan_out`` ports meet a flop with no buffer, since the
-  restitch joins each chain's end after the ports were buffered.
-  Candidate: buffer every ``scan_out`` port after the restitch.
 - slack in the test modes: ``presetn`` and ``rst_n`` to their
   synchronizers' first stage miss hold by up to 63.9 ps in shift and
   capture. Candidate: hold repair in those modes at the global route
   from each mode's SDC (finding E4).
+
+Buffers at the scan outputs
+---------------------------
+
+Ten ``scan_out`` ports met a flop with no buffer in release 1.0
+(``port_buffers``), and five others a repair buffer about 110 um away,
+whose long output wire the timing models lump into the pin. The tree
+stage now runs ``flow/scan_out_buffers.tcl`` after the restitch: a port
+whose driver is not a buffer that drives it alone within 10 um gets a
+``BUFx4f`` of its own at the port, and the driver with its other loads
+moves to a new net, so the port's net keeps its name. On a copy of run
+021's ``4_cts.odb``, followed by the legaliser:
+
+.. code-block:: text
+
+   scan_out_buffers: 16 of 16 scan_out ports buffered
+   scan_out[0] <- scan_out_buf_0 BUFx4f_ASAP7_75t_L at 181.39 2.16
+   scan_out[15] <- scan_out_buf_15 BUFx4f_ASAP7_75t_L at 199.21 2.16
+   PASS scan: 16 chains, 29419 flops, lengths 322 to 1940, 7808 shifts, 97 s
+
+Its first version moved the port to a new net, and the netlist that the
+scan check writes then had two drivers on ``scan_out[0]``; the check
+failed on it, and the step was changed to move the driver instead. Four
+ports (0, 1, 2 and 14) had their far buffers already in the tree's
+database, where the tree's repair had put them. The sign-off electrical
+check has not yet read a layout with these buffers.
 
 RVT cells before the ECO
 ------------------------
