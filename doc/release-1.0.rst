@@ -120,10 +120,10 @@ slack, hold     -63.9 ps in shift and        ``presetn`` and ``rst_n`` to their
                                              in those modes only from the ECO
                                              on (finding E4), beyond an RVT
                                              swap's reach
-clocks          123.1 ps slew at TT on 2     the APB reset synchronizer's leaf
-                pins, limit 60 ps            net runs about 120 um, since the
-                                             ``scan_out[15]`` pin pulled its
-                                             stages to the south edge
+clocks          123.1 ps slew at TT on 2     the APB reset synchronizer's
+                pins, limit 60 ps            stages sit beside the ``presetn``
+                                             pin, and the tree hung them on a
+                                             leaf whose buffer is 120 um away
 electrical      148 slew pins at SS (worst   101 on 65 nets that a scan flop
                 425.0 ps), limit 320 ps;     drives over 117 to 137 um, which
                 10 unbuffered ``scan_out``   met the limit at the global

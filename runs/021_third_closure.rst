@@ -422,9 +422,10 @@ The two clock pins over 60 ps at TT are the APB reset synchronizer's.
 Its leaf net ``clknet_3_6_0_pclk_regs`` runs from its buffer at (141.3,
 122.0) um to four ``prdata`` registers near it and to the two
 synchronizer stages at (158.3, 3.2) and (173.8, 3.0) um, about 120 um
-away. ``u_apb_reset.u_sync.q_reg`` ends the APB scan chain, and its
-``scan_out[15]`` pin is on the south edge at x = 199.4 um, which pulled
-both stages there after the tree had been built.
+away. Placement had put both stages on the south edge beside the
+``presetn`` pin (x = 173.8 um), which drives the first stage, and they
+stood there before the tree (``3_place.odb``); the tree builder hung them
+on a leaf whose buffer it placed among the APB registers.
 
 The final database holds 338 RVT cells: 315 stood before the ECO, which
 swapped 23. By name they are 234 ``load_slew`` buffers (206 of them

@@ -92,10 +92,10 @@ tried in a trial:
 - ir: rows cut by the posterior bank 0 SRAM are fed from one side, 16 to
   19 um from a strap. Candidate: a strap of each net at each side of
   every SRAM that cuts rows.
-- clocks: the APB reset synchronizer's stages sit at the ``scan_out[15]``
-  pin, 120 um from their leaf buffer. Candidates: end chain 15 on a
-  register other than the synchronizer, or give the two stages a leaf of
-  their own after the tree.
+- clocks: the APB reset synchronizer's stages sit beside the ``presetn``
+  pin from placement on, and the tree builder hung them on a leaf whose
+  buffer is 120 um away. Candidate: a leaf buffer of their own after the
+  tree, as the SRAM clocks get one.
 - slack in the test modes: ``presetn`` and ``rst_n`` to their
   synchronizers' first stage miss hold by up to 63.9 ps in shift and
   capture. Candidate: hold repair in those modes at the global route
