@@ -159,6 +159,27 @@ final: eco
 
 gds: final
 
+# TRIAL STAGE
+# The global-route stage on a copy of a tree database, in a variant of its
+# own (TRIAL_VARIANT), with ORFS settings of its own (TRIAL_ARGS), so that
+# no result of the chain is touched. For example the next chain's stage:
+#   make grt-trial TRIAL_DB=<4_cts.odb> TRIAL_ARGS="POST_GLOBAL_ROUTE_TCL=..."
+TRIAL_VARIANT ?= trial
+TRIAL_DB      ?=
+TRIAL_ARGS    ?=
+TRIAL_RESULTS  = $(BUILD)/results/asap7/onaway_ldpc/$(TRIAL_VARIANT)
+.PHONY: grt-trial grt-trial-run
+grt-trial:
+	test -s "$(TRIAL_DB)"
+	test -s "$(basename $(TRIAL_DB)).sdc"
+	rm -rf $(TRIAL_RESULTS) && mkdir -p $(TRIAL_RESULTS)
+	cp $(TRIAL_DB) $(TRIAL_RESULTS)/4_cts.odb
+	cp $(basename $(TRIAL_DB)).sdc $(TRIAL_RESULTS)/4_cts.sdc
+	$(MAKE) --no-print-directory grt-trial-run FLOW_VARIANT=$(TRIAL_VARIANT)
+
+grt-trial-run:
+	$(ORFS) do-5_1_grt $(TRIAL_ARGS)
+
 # STAGE STATE
 # A sitting starts here: a stage that isn't current would run again, and
 # every stage after it.
