@@ -96,8 +96,20 @@ check writes its figures to ``runs/signoff.csv`` without a comparison.
 
 LVS, drc and routing failed only because their rows in ``signoff/pending``
 were still listed though nothing failed under them. The rows are removed,
-and ir has its row, so every failing class now stands in the pending
-list.
+and ir has its row.
+
+A second whole run on the same files (2 h 24 min) read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL onaway_ldpc (not signed off): 23 passed; failed: rtl; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+LVS (7 of 7), drc (3 of 3) and routing (6 of 6) passed outright. The rtl
+check failed (5 of 6): 231 of 29,445 registers' next states differ from
+the RTL, where the first run had passed it on the same files, and where
+the same second run proved the final netlist equal to the synthesised one
+(equiv) and passed the bench on both netlists (gatesim). It stands in
+``signoff/pending`` as a tool row, to be run again alone.
 
 Listed misses
 -------------
@@ -134,6 +146,10 @@ electrical      148 slew pins at SS (worst   101 on 65 nets that a scan flop
 ir              5.65% VDD, 5.58% VSS,        rows beside the posterior bank 0
                 limit 3%                     SRAM, cut by it, fed from one side
                                              16 to 19 um from an M5 strap
+rtl             first run pass, second       two verdicts on one set of
+                fail: 231 registers differ   files; the second run read the
+                                             RTL again on another path
+                                             (tool row)
 ==============  ===========================  ================================
 
 Beside the sign-off classes:

@@ -511,6 +511,42 @@ item: its trace from ``scan_in`` stopped at the hold repair's delay cells
 (``HB4xp67``) on chains 0 to 10. The trace now passes them (82b5c1f), and
 the run was started again with the pending rows of this run.
 
+Whole sign-off run, again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second run (``make signoff SIGNOFF_ARGS="--record -j 8"`` at 82b5c1f,
+06:26 to 08:50 UTC, the routing check 8,489 s, largest process 15.6 GiB)
+read the same files, with trials and CI beside it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL onaway_ldpc (not signed off): 23 passed; failed: rtl; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  lvs          7 of 7 items passed, 3809 s
+   PASS  drc          3 of 3 items passed, 6860 s
+   PASS  routing      6 of 6 items passed, 8489 s
+   FAIL  rtl          5 of 6 items passed, 6412 s
+           fail registers: 231 of 29445 registers' next states differ from the RTL: u_combiner.aligner_want[0], ... and 226 more
+           note: 34 registers of the RTL have no partner: u_decoder.u_check.in_slot[3], u_transposer.nc[4], u_combiner.nc[4], llr_start, kb[4] and 29 more
+
+LVS, the deck and the routing check pass without a pending row, and ir,
+slack, clocks and electrical are open on their rows with the first run's
+figures. The rtl check failed where the first run, on the same final
+database and netlists, passed it (7 of 7 items). The same second run
+proved the final netlist equal to the synthesised one (equiv, 6 of 6)
+and passed every bench run on both netlists (gatesim, 24 of 24). Its
+report lists 79 registers that differ, 152 unmatched (66 in the check
+store's macro wrappers, 22 of ``u_block_control.stage_ck``), 54 on one
+side only and 46 undecided, and it read the RTL a second time on another
+path (``read_slang-optimised``) that the first run's report did not show.
+The two verdicts on one set of files make it a tool row in
+``signoff/pending``; the check is to be run again alone.
+
+The floorplan check after it then failed on utilization, 96.6% against
+53%, since it counted the 297,159 fill and decap cells. It now leaves
+out ``CORE SPACER`` cells and reads 58.7% on the same database, with every
+other item passing. The own checks that follow it were not reached; their
+scan and Vt figures come from ``make own-figures`` above.
+
 Electrical misses, sorted
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -64,3 +64,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 021_final,f915b32,final and sign-off,-26.4,-165.6,-63.9,,0,24300.5,,whole sign-off run on the final database (2 h 34 min at 8 jobs): SIGNOFF FAIL; lvs drc and routing pass and failed only on stale pending rows; ir fails (5.65% VDD 5.58% VSS against 3%); slack open (func setup -26.4 ps at SS; hold -5.3 ps func FF and -63.9 ps shift and capture SS on presetn); clocks open (123.1 ps clock slew at TT on 2 pins); electrical open (148 slew pins at SS and 10 unbuffered scan_out ports); drc column is the sign-off routing check
 022_trial_slew20,f915b32,global route trial (copy of run 021),-27.9,,16.1,,,,,design-rule repair at a 20% slew and 10% capacitance margin on a copy of run 021's global route (SS func only): 208 buffers; release 1.0's 148 extracted slew misses all at most 255.5 ps at the estimate but 9 projected over 320 ps by their extracted-to-estimate ratio
 022_trial_slew34,f915b32,global route trial (copy of run 021),-41.0,,-5.3,,,,,the same at a 34% slew margin: 362 buffers and 255 resized; the 148 pins at most 210.7 ps at the estimate and none projected over 320 ps; setup 13 ps and hold 21 ps worse at SS
+021_final_again,f915b32,sign-off run again,-26.4,-165.6,-63.9,,0,24300.5,,second whole sign-off run on the same final database at 82b5c1f (2 h 24 min): SIGNOFF FAIL with 23 passed; lvs drc and routing pass; rtl fails (231 registers differ from the RTL) where the first run passed it on the same files while equiv and gatesim pass; ir slack clocks electrical open on their rows

@@ -89,6 +89,8 @@ result aspect [expr {abs($aspect - $aspect_target) <= 0.1}] \
 # UTILIZATION
 # Cells, taps and macros over the core, as sign-off counts it. Repair and
 # scan add area after the outline was sized, so the band is wider above.
+# Fill and decap cells (CORE SPACER) fill what is left once routed and are
+# not counted: with them run 021's final database read 96.6%.
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
@@ -97,6 +99,9 @@ set logic_cells 0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {![$inst isPlaced]} {
     incr unplaced

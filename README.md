@@ -40,7 +40,14 @@ It failed four:
 
 Each stands in `signoff/pending` with its cause. The run's verdict was
 SIGNOFF FAIL, since the rows of LVS, the deck and routing, which now
-pass, were still listed; they are removed. The route leaves two M2
+pass, were still listed; they are removed. A second whole run on the same
+files passed LVS, the deck and routing outright, left those four classes
+open, and failed the rtl check, which the first run had passed: 231
+registers of the final netlist differ from the RTL there, while the same
+run proved that netlist equal to the synthesised one and passed the bench
+on both. With two verdicts on one set of files, rtl stands as a tool row
+in `signoff/pending`; no own check compares the RTL with a netlist, so
+the equiv and gatesim items stand in until the check is run again alone. The route leaves two M2
 markers of its own, spacing under the clock tree's non-default rule
 between a clock-gate copy and its abutting root buffer; the sign-off
 routing check holds such nets to the LEF's spacing and passes them. The
@@ -82,8 +89,9 @@ a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.cs
 | Timing with global-route parasitics, after the repair | setup 0, hold margins by class | setup +0.2 ps (35 ps margin not held after hold repair), hold +14.9 ps in func, shift and capture (margins 15 and 20 ps), 2,259 cells added in 41 min | run 021, `flow/post_grt.tcl` | met at the global route's estimate |
 | Detailed routing | clean | sign-off routing check passes (6 of 7 items; the seventh was its stale pending row) on run 021 rebuilt (cbc6fed); the router leaves 2 M2 spacing markers under the tree's non-default rule (27 nm from the rail against 36 nm), which the check holds to the LEF's spacing; 5 h 1 min at 14 threads, peak 43.9 GiB (first pass 40,545) | run 021 and its rebuild, whole sign-off run | met at sign-off, 2 router markers open |
 | Timing of the final layout | WNS 0 | func setup -26.4 ps at SS (11 clock-gate enables), func hold -5.3 ps at FF and -1.1 ps at TT, shift and capture hold -63.9 ps at SS (`presetn`, and `rst_n` at -25.6 ps); the ECO's own reading was the same (route SDC +1.6 ps, finding E1) | whole sign-off run on run 021's final database | open |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, clocks, electrical open; ir fails; lvs, drc and routing failed only on their stale pending rows, now removed | `make signoff` on run 021's final database, 2 h 34 min at 8 jobs | open |
-| LVS, DRC deck, routing check on the final database | pass | pass (lvs 7 of 8, drc 3 of 4, routing 6 of 7; each missing item was its stale pending row) | whole sign-off run, run 021 | met |
+| Whole sign-off run | SIGNOFF PASS | second run: SIGNOFF FAIL, 23 checks pass, rtl fails (231 registers differ, where the first run passed it on the same files; a tool row), ir, slack, clocks, electrical open; first run: 21 pass, lvs, drc and routing failed only on stale pending rows | `make signoff` on run 021's final database, twice (2 h 34 min and 2 h 24 min at 8 jobs) | open |
+| LVS, DRC deck, routing check on the final database | pass | pass (lvs 7 of 7, drc 3 of 3, routing 6 of 6) | second whole sign-off run, run 021 | met |
+| Final netlist against the RTL (`rtl`) on the final database | proved | first whole run: pass (7 of 7); second: fail (231 registers), with equiv and gatesim passing in the same run | whole sign-off runs, run 021 | open (tool row) |
 | Static IR drop per rail | at most 3% | 5.65% VDD, 5.58% VSS at 123 mW, local to rows beside one SRAM fed from one side; average 2.3 mV | sign-off ir check, run 021 | open |
 | Clock slew at TT / port registers' skew | 60 ps / within 47.06 ps of the mean | 123.1 ps on 2 of 29,419 pins (APB reset synchronizer) / -24.2 to +16.6 ps at SS, -16.9 to +29.0 ps at FF | sign-off clocks check and `make clock-report`, run 021 final | open / met |
 | Slew and ports' buffers | 320 ps, every port buffered | 148 pins over at SS (425.0 ps worst), 10 `scan_out` ports without buffer | sign-off electrical check, run 021 final | open |
