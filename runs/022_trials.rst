@@ -64,6 +64,42 @@ that the chain uses must take that margin with hold repair after it, or
 apply it to the classes that missed (nets driven by scan flops over about
 100 um) rather than to every net. FF was not loaded in the trial.
 
+The next global-route stage on run 021's tree
+---------------------------------------------
+
+``make grt-trial`` ran the global-route stage on a copy of run 021's
+``4_cts.odb`` in a variant of its own (``trial022``), with the next
+chain's hook and settings: ``POST_GLOBAL_ROUTE_TCL=flow/post_grt_next.tcl
+GRT_SLEW_MARGIN=34 GRT_CAP_MARGIN=10 GRT_REPAIR_ROUNDS=3
+GRT_CELL_PERCENT=15``, at 6 threads, from about 07:40 UTC. The cap of 15% is set
+high on purpose, so that the hold repair shows how many cells it needs.
+The tree database still holds the RVT cells of the old tree hook. The
+figures it had printed when this record was written:
+
+.. code-block:: text
+
+   GRT-0096 Total 27.14% usage, 0 / 0 / 0 overflow, 1,795,928 um
+   eco grt: setup WNS -136.1 ps, hold WNS -26.1 ps
+   post_grt: 157948 instances, 2716 SLVT, the stage may add 23692 cells (15%)
+   post_grt: design repair in 1121 s, 957 cells added, after it 0 slew and 0 capacitance misses
+   post_grt setup: 760 LVT to SLVT swaps, 211 other changes; hold at the swapped outputs lost 7.58 ps on average, 41.86 ps at most (412 cells timed)
+   post_grt setup: 1300 s, 9 endpoints below 35 ps, 3654 SLVT cells
+   post_grt setup:     10.9 ps  u_combiner.tp_valid_reg/D
+   post_grt setup:     16.6 ps  icg_split_861/ENA
+   post_grt setup:     17.6 ps  icg_split_905/ENA
+   post_grt hold func: hold repair with 22610 cells left (14.217%)
+   RSZ-0046 Found 6363 endpoints with hold violations (WNS -47.1 ps)
+
+The design repair at 34% took 957 cells and 19 min and left no miss at
+the estimate. Setup repair then reached +10.9 ps against its 35 ps margin.
+Eight of the nine endpoints below it are clock-gate enables, among them
+those of ``icg_split_861``, ``905``, ``621``, ``782`` and ``659``, the
+gates that release 1.0's sign-off run found missing from
+``ra_stall_reg`` (the trial's startpoints were not read). The hold
+repair in func started on 6,363 endpoints. Its need in cells, the test modes, the SLVT
+rounds and the congestion after the repair were not reached in this
+sitting; the trial is to be run again from its start.
+
 The gates under the tree's rule
 -------------------------------
 
