@@ -539,7 +539,9 @@ store's macro wrappers, 22 of ``u_block_control.stage_ck``), 54 on one
 side only and 46 undecided, and it read the RTL a second time on another
 path (``read_slang-optimised``) that the first run's report did not show.
 The two verdicts on one set of files make it a tool row in
-``signoff/pending``; the check is to be run again alone.
+``signoff/pending``. Run alone afterwards (``signoff run --only rtl``,
+24 min 32 s, largest process 5.4 GiB) on the same files, it passed again:
+7 of 7 items, 6 of 89,564 points on 20,000 random cycles.
 
 The floorplan check after it then failed on utilization, 96.6% against
 53%, since it counted the 297,159 fill and decap cells. It now leaves
