@@ -103,7 +103,7 @@ ROUTE_STEPS = flow/router_env.sh $(ORFS) NUM_CORES=$(ROUTE_THREADS) run \
   test -s $(RESULTS)/5_2_route.odb; \
   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_modes.tcl flow/slvt_swap.tcl flow/rvt_swap.tcl \
-  scripts/check_sdc_uncertainty.py
+  flow/clock_vt_swap.tcl flow/db_names.tcl scripts/check_sdc_uncertainty.py
 ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_procs.tcl flow/port_skew.tcl flow/router_env.sh
 
 synth:
@@ -130,8 +130,9 @@ route: grt
 	$(call stage,route,grt,$(ROUTE_INPUTS),$(ROUTE_STEPS),$(RESULTS)/5_route.odb)
 
 # The ECO works on the extracted routed database and only swaps Vt (LVT to
-# SLVT for setup, LVT to RVT for small hold misses), which keeps every
-# wire. Each mode is timed from the project SDC in a session of its own,
+# SLVT for setup, LVT to RVT for small hold misses, and a capture
+# register's clock buffers LVT to SLVT for a hold miss that no data cell
+# can close), which keeps every wire. Each mode is timed from the project SDC in a session of its own,
 # and the SDC that the stage hands on must carry no clock uncertainty on
 # pins. Its database and SDC are the routed ones that final reads.
 # The ECO route, which changes cells and routes the nets they touch, is

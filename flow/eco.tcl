@@ -5,8 +5,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/eco_procs.tcl
 source $::env(PROJECT_DIR)/flow/eco_modes.tcl
+source $::env(PROJECT_DIR)/flow/db_names.tcl
 source $::env(PROJECT_DIR)/flow/slvt_swap.tcl
 source $::env(PROJECT_DIR)/flow/rvt_swap.tcl
+source $::env(PROJECT_DIR)/flow/clock_vt_swap.tcl
 set step $::env(ECO_STEP)
 set spef $::env(RESULTS_DIR)/5_eco_routed.spef
 set setup_file $::env(RESULTS_DIR)/5_eco_func_setup.txt
@@ -54,6 +56,14 @@ switch $step {
     if {[sta::worst_slack_cmd min] < 0} {
       rvt_swap 10 2000
       mode_summary rvt func
+    }
+
+    # CLOCK VT SWAP
+    # Hold misses of up to 10 ps that no data cell can close. Every mode
+    # is timed again from the swapped database in the sessions below.
+    if {[sta::worst_slack_cmd min] < 0} {
+      clock_vt_swap 10 200 4
+      mode_summary "clock vt" func
     }
     save_func_setup $setup_file
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
@@ -104,7 +114,7 @@ switch $step {
       set block [ord::get_db_block]
       foreach name $swapped {
         if {[dict exists $failing $name]} {
-          set inst [$block findInst $name]
+          set inst [eco_db_inst $name]
           regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {_ASAP7_75t_L} lvt
           $inst swapMaster [[ord::get_db] findMaster $lvt]
           incr undone

@@ -37,7 +37,7 @@ proc rvt_swap {max_miss max_paths {func_setup {}}} {
       if {$hold >= 0} {
         break
       }
-      set inst [$block findInst $name]
+      set inst [eco_db_inst $name]
       if {$inst eq "NULL"} {
         continue
       }

@@ -35,7 +35,7 @@ proc slvt_swap {limit_percent max_paths} {
 
   set swapped 0
   foreach name $names {
-    set inst [$block findInst $name]
+    set inst [eco_db_inst $name]
     if {$inst eq "NULL"} {
       continue
     }
