@@ -392,6 +392,59 @@ nets under 2 um without the non-default rule, which was aimed at them. The route
 filled database (run 021: 3 h 10 min in its first build, 5 h 1 min in
 its rebuild on a slower machine), peak 44.3 GiB.
 
+ECO on the route
+----------------
+
+``make eco NUM_CORES=12`` extracted the filled route (OpenRCX, the
+platform's rules) and timed each mode from the project SDC in a session
+of its own. The route's SDC as handed over and the project SDC read the
+same, so the route's SDC carries no pin uncertainty (finding E1):
+
+.. code-block:: text
+
+   eco route sdc func: setup WNS 20.9 ps TNS 0.0 ps, hold WNS -5.1 ps TNS -5.1 ps
+   eco route sdc, pin values unset func: setup WNS 20.9 ps TNS 0.0 ps, hold WNS -5.1 ps TNS -5.1 ps
+
+Setup met in every mode (func +20.9 ps at SS on
+``u_decoder.u_check.in_placed[218]_reg/D``, +194.0 ps in shift and
+capture), so no SLVT swap ran. One endpoint missed hold:
+``scan_in[10]`` wired straight to
+``u_decoder.g_lane[6].u_lane.slot[13][8]_reg/SI``, -5.1 ps at SS in func
+and capture and -1.0 ps in shift, -0.5 ps at FF. Its path holds no cell
+to slow, and the RVT step tried nothing: it looked cells up in the
+database by the timer's name, which the database keeps with the brackets
+of a bus bit escaped, so every cell with a bus bit in its name was
+skipped, and so was every such cell in the SLVT step of earlier runs.
+Both steps now find cells through the timer (``flow/db_names.tcl``).
+
+A trial on the ECO's database (``runs/022_clock_vt_trial.tcl``, one
+session a mode) moved the register's leaf clock buffer
+``clkbuf_2_2__f_icg_split_net_848`` to SLVT (-5.1 to -1.4 ps at SS in
+func), and with the buffer above it (``clkbuf_0_icg_split_net_848``) to
++2.3 ps, with setup unchanged in every mode. The ECO's func session now
+ends with a clock Vt step (``flow/clock_vt_swap.tcl``) for hold misses
+of up to 10 ps that remain: it walks from the capture register up the
+clock buffers to the clock gate, swaps the nearest to SLVT first, and
+undoes a swap that doesn't raise the endpoint, lowers the worst hold or
+takes setup below 0 ps. In the rebuilt stage the RVT step first moved
+the register itself to RVT (-5.1 to -1.3 ps), and the clock step then
+moved the leaf buffer (-1.3 to +2.2 ps at the endpoint):
+
+.. code-block:: text
+
+   rvt_swap: 1 of 1 tried cells to RVT, on 1 hold misses of at most 10 ps
+   clock_vt_swap: clkbuf_2_2__f_icg_split_net_848 to BUFx12f_ASAP7_75t_SL for u_decoder.g_lane[6].u_lane.slot[13][8]_reg/SI, hold -1.3 to 2.2 ps, setup WNS 20.9 ps
+   eco after shift: setup WNS 194.0 ps TNS 0.0 ps, hold WNS 0.5 ps TNS 0.0 ps
+   eco after capture: setup WNS 194.0 ps TNS 0.0 ps, hold WNS 0.5 ps TNS 0.0 ps
+   eco after func: setup WNS 20.9 ps TNS 0.0 ps, hold WNS 0.5 ps TNS 0.0 ps
+   eco after: 151694 cells, SLVT 4302 (2.84%), RVT 1 (0.00%), LVT 147391
+
+The worst hold after the ECO, +0.5 ps, is at FF on
+``u_combiner.staged[85]_reg/D``. The stage took 23 min at 12 threads
+(15:46 to 16:09 UTC on 12-24, its third start; the first two were stopped, the
+first after it had read the miss with the old lookup, the second to mend
+a log line).
+
 Next
 ----
 
