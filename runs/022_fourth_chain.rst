@@ -445,6 +445,45 @@ The worst hold after the ECO, +0.5 ps, is at FF on
 first after it had read the miss with the old lookup, the second to mend
 a log line).
 
+Final stage
+-----------
+
+``make final NUM_CORES=12`` ran on the ECO's database from 16:09 to
+16:19 UTC: fill, the final report's session (8 min 24 s, peak 5.8 GB)
+and the GDS merge. The final database holds 298,729 fill and decap
+cells, 12,942 taps, 10,105 clock buffers, 23,965 repair buffers and
+29,437 flops. The flow's own drop report, fed from its default points
+rather than the M8 crossings of ``flow/power_sources.toml``, read 3.75% on
+``VDD`` and 4.43% on ``VSS`` at 210 mW at the slow corner (run 021: 6.05%
+and 6.86%); it is not the drop figure (the sign-off ir check is).
+
+Views
+-----
+
+``make views NUM_CORES=4`` on the final database, one corner a session,
+wrote every view in about 7 min and read them back:
+
+.. code-block:: text
+
+   PASS cells: the 168 cell kinds of build/views/onaway_ldpc.v have their layout in build/views/onaway_ldpc.gds (L 147391, SL 4302, R 1, other 10 cells)
+   PASS pins: 648 pins, 711 shapes match by name, layer and place (M4 264, M5 61, M6 263, M7 123)
+   PASS timing slow func: setup 20.91 ps (TNS 0.0 ps), hold 2.44 ps, every loaded driver annotated (2131 without loads)
+   PASS timing slow shift: setup 194.05 ps (TNS 0.0 ps), hold 20.21 ps, every loaded driver annotated (2131 without loads)
+   PASS timing slow capture: setup 194.05 ps (TNS 0.0 ps), hold 2.44 ps, every loaded driver annotated (2131 without loads)
+   PASS timing fast func: setup 233.17 ps (TNS 0.0 ps), hold 0.53 ps, every loaded driver annotated (2131 without loads)
+   PASS timing fast shift: setup 524.00 ps (TNS 0.0 ps), hold 3.43 ps, every loaded driver annotated (2131 without loads)
+   PASS timing fast capture: setup 524.00 ps (TNS 0.0 ps), hold 0.53 ps, every loaded driver annotated (2131 without loads)
+   FAIL arcs slow: 2 of 2004 arcs differ by more than 5 ps or exist on one side only
+   FAIL arcs fast: 2 of 2004 arcs differ by more than 5 ps or exist on one side only
+
+Every ``scan_out`` arc now matches (run 021: 18 short). The four arcs
+that differ are ``desc_tready``'s clock-to-output arcs, 5.95 to 7.12 ps
+shorter in the models than in flat timing. Its output buffer
+``place9760`` (BUFx6f) sits beside its logic at y = 166.6 um, and the pin
+at y = 55.7 um on the west edge, so about 111 um of wire drives the pin,
+which the models carry as a lumped load. The read-back fails on it, and
+the views are handed over with that miss.
+
 Next
 ----
 

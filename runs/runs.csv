@@ -72,3 +72,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_p
 022_grt_third,8670b65,global route and repair (stopped at round 2),17.7,,,0,,,27.35,flow 2104b2d; second build from synthesis: test modes +170.3 ps setup; after round 1 no endpoint below 0 ps; round 2 stopped on EST-0104 after the round's global_connect
 022_global_route_done,8670b65,global route and repair,17.3,,7.6,0,,,27.35,flow 947c209; all three modes at or above 0 ps on global-route parasitics (setup +17.3 func and +174.3 test; hold +7.6); hold class margins met everywhere; _174108_/ENA under the 35 ps setup margin; 7115 cells added in 61 min at 12 threads; 4301 SLVT
 022_route,8670b65,detailed route,,,,,0,,,flow 947c209; 14 threads under jemalloc alone on the machine: pass 0 40541 in 2206 s; pass 1 10835 in 3371 s; pass 2 255 in 1979 s; 0 violations after pass 6; 2 h 14 min to the filled database; peak 44.3 GiB
+022_routed_eco,8670b65,ECO (Vt swap),20.9,0.0,0.5,,,,,flow 8ccf458; each mode from the project SDC on the extracted route: func setup +20.9 ps at SS and +194.0 ps in shift and capture; one hold miss (scan_in[10] to u_decoder.g_lane[6].u_lane.slot[13][8]_reg/SI at -5.1 ps SS) closed by an RVT swap of that register and an SLVT swap of its leaf clock buffer; hold +0.5 ps in every mode; route SDC read the same as the project SDC (E1); 23 min at 12 threads
+022_final,8670b65,final,,,,,,,,make final on the ECO database in about 10 min at 12 threads (report session 8 min 24 s peak 5.8 GB); 298729 fill and decap cells; 10105 clock buffers; 23965 repair buffers; 29437 flops; the flow's own drop report (default points) 3.75% VDD and 4.43% VSS at 210 mW SS; not the sign-off drop figure
