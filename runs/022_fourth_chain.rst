@@ -4,9 +4,8 @@ Fourth closure attempt (run 022)
 Run 022 is the layout of the RTL that mends three faults of release 1.0
 and loads the decoder's stall in copies, with the flow changes that
 answer release 1.0's failing sign-off classes. It started from an empty
-build on a new machine. This record covers the stages up to the global
-route, which ran in the first sitting. The detailed route needs a sitting
-of its own and has not started.
+build on a new machine. This record covers every stage from synthesis
+to the whole sign-off run and the views, over three sittings.
 
 What changed
 ------------
@@ -482,17 +481,96 @@ shorter in the models than in flat timing. Its output buffer
 ``place9760`` (BUFx6f) sits beside its logic at y = 166.6 um, and the pin
 at y = 55.7 um on the west edge, so about 111 um of wire drives the pin,
 which the models carry as a lumped load. The read-back fails on it, and
-the views are handed over with that miss.
+the views are handed over with that miss. ``make views-check-bad
+NUM_CORES=4`` then saw the read-back fail on every planted fault of these
+views.
+
+Own figures
+-----------
+
+On the final database, beside the sign-off run (``make
+figure-clock-slew figure-port-window figure-power port-timing``):
+
+.. code-block:: text
+
+   clock_report typical slew: 0 of 29447 clock pins over 60 ps
+   clock_report slow clk: port window -28.1 to +24.8 ps of the all-register mean, 0 of 833 beyond 47.06 ps, 100 outside the flow's -20 to +25 ps
+   workload_power: 10 macros at their stated power, 35.00 mW; with them, default 244.91 mW and workload 120.61 mW
+   port_timing slow: harq_in_* inputs setup +58.1 ps (worst group); port_timing fast: harq_in_* inputs hold +4.3 ps (worst group)
+
+
+Sign-off run
+------------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` ran on the final database
+from 16:22 to 18:12 UTC (6,601 s; routing alone 6,151 s), with the
+pending list of bd191e9, from which release 1.0's slack, clocks,
+electrical, ir and rtl rows had been taken out:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 4416 s
+           fail slew/func/SS: 1 pins over; worst u_decoder.g_lane[2].u_lane.d_v2c[0]_reg/D 0.3269 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_decoder.g_lane[2].u_lane.d_v2c[0]_reg/D 0.3269 ns (at most 0.32)
+           fail slew/capture/SS: 1 pins over; worst u_decoder.g_lane[2].u_lane.d_v2c[0]_reg/D 0.3269 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[10]
+   PASS  ir           2 of 2 items passed, 4431 s
+   PASS  slack        54 of 54 items passed, 4434 s
+   PASS  routing      6 of 6 items passed, 6151 s
+   PASS  clocks       24 of 24 items passed, 6600 s
+   OPEN  sdc          31 of 33 items passed, 6601 s
+   SIGNOFF FAIL onaway_ldpc (not signed off): 26 passed; failed: electrical; open: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============  ==================================================
+Check           Figure (run 022)
+==============  ==================================================
+slack           setup +20.9 ps func SS
+                (``u_decoder.u_check.in_placed[218]_reg/D``),
+                +194.0 ps shift and capture; hold +2.4 ps at SS
+                and +3.5 ps at TT (``scan_in[10]``), +0.5 ps at FF
+                (``u_combiner.staged[85]_reg/D``)
+ir              2.33% VDD (16.3 mV), 2.14% VSS (15.0 mV)
+clocks          slew 44.0 ps at TT; port registers 28.1 ps (SS),
+                25.4 ps (TT), 31.9 ps (FF) from the mean
+electrical      slew 326.9 ps at SS on one pin (295.3 ps at TT);
+                capacitance 17.6 fF worst; ``scan_in[10]``
+                without buffer
+rtl             7 of 7; 29,499 of 29,505 registers' next states
+                proved; 0 differences in 64 random runs
+power           124.2 mW at TT on the workload
+lvs, drc        7 of 7, 3 of 3 (258 rules)
+==============  ==================================================
+
+The capture mode leaves ``scan_en`` free, so the tree from it to the SE
+pins of the scan registers and clock gates is timed there at SS, TT and
+FF against the 10 ns test clocks from its 2,500 ps input budget; every
+capture item passed. In the ECO's capture report at SS the worst setup
+path of the clk group starts at ``scan_en`` (+3,231.1 ps, to a register),
+and so does that of the pclk group (+5,436.7 ps, to a clock gate's
+enable); the cross-clock ``scan_en`` arrivals under the 10 ns bound fall
+in the path-delay group, whose worst path (+194.0 ps) is an APB path.
+
+The slew pin is the only load of ``net15569``: repair buffer
+``place15571`` (BUFx3) at (215.7, 67.5) um drives the register at
+(229.7, 230.0) um, about 163 um away. ``scan_in[10]``'s net runs from the
+pin at x = 67.0 um on the south edge to its chain's first register at
+x = 173.0 um. The scan insertion wired 13 of the 16 ``scan_in`` ports
+straight to their first register (``3_place.odb``); the tree and
+global-route stages' hold repairs put a delay cell behind 12 of them, and
+``scan_in[10]``'s hold was met without one until extraction, where the
+ECO closed it by Vt swaps. Both misses need a new cell and so a route;
+they stand in ``signoff/pending`` with these figures. The rtl check,
+which release 1.0's two runs judged differently, passed.
 
 Next
 ----
 
-- The ECO on the extracted route, the final stage, the whole sign-off
-  run and the views, for release 1.1.
+- A ``scan_in`` buffer of its own at each port, as for ``scan_out``, and
+  a look at why the global-route stage's slew repair left ``net15569``
+  (163 um from a BUFx3); both need a new placement and route.
+- ``desc_tready``'s output buffer beside its pin, so that the models'
+  arcs match.
 - On the extracted route, compare the clock arrivals with the global
   route's, net by net (``runs/022_clock_grt.tcl`` reads the tree
   database), to learn whether the skew behind ``clknet_4_1_0_clk_regs``
   and its like stands.
-- If the build folder is lost again, ``make grt`` rebuilds the chain to
-  the global route in about 95 minutes at 12 threads from the committed
-  files.

@@ -10,132 +10,126 @@ or CRC-24B check and a status word. It is one flat ASAP7 hard macro,
 
 ![routed layout](doc/layout_routed.png)
 
-The design is **not signed off**. Release 1.0 (`doc/release-1.0.rst`) is
-run 021's layout, the third closure attempt: the RTL of f915b32 with the
-flow of 6f12e8a, routed at cbc6fed, with the ECO of c233bd6. The outline
-is fixed (die 356.40 x 255.96 um, 91,224 um², aspect 1.39; see the
-specification's "RTL freeze" and the floorplan note). The RTL froze at
-c4f14ec and changed since for timing reports and for faults that the
-bench shows, as the specification records: only control registers keep
-a synchronous reset (5600ba4, 31a8663), two high-fanout selects are
-copied per four lanes, the core reset leaves its synchronizer from eleven
-equal registers (981a33e), the deep clock-gate enables and the combiner's
-head select are computed a cycle early from registers (5686bc2 to
-f915b32), and after release 1.0 the stall is loaded in nine copies
-(70adf10) and three faults are mended (c86206b, 62982ae, 2bc35ed).
+The design is **not signed off**. Release 1.1 (`doc/release-1.1.rst`) is
+run 022's layout, the fourth closure attempt (runs/022_fourth_chain.rst):
+the RTL of 8670b65, the flow of 947c209 through the detailed route, and
+the ECO of 8ccf458. The outline is fixed (die 356.40 x 255.96 um,
+91,224 um², aspect 1.39; see the specification's "RTL freeze" and the
+floorplan note). The RTL froze at c4f14ec and changed since for timing
+reports and for faults that the bench shows, as the specification
+records: only control registers keep a synchronous reset (5600ba4,
+31a8663), two high-fanout selects are copied per four lanes, the core
+reset leaves its synchronizer from eleven equal registers (981a33e), the
+deep clock-gate enables and the combiner's head select are computed a
+cycle early from registers (5686bc2 to f915b32), the stall is loaded in
+nine copies (70adf10), and three faults of release 1.0 are mended
+(c86206b, 62982ae, 2bc35ed), each with a bench run that fails on the
+RTL before its mend (`lap_gap`, `len_err`, `busy_held`).
 
-The fourth closure attempt, run 022 (runs/022_fourth_chain.rst), lays
-out that RTL with the flow changes that answer release 1.0's failing
-classes: M5 straps at the row ends beside the macros, an own clock buffer
-for registers far from their leaf, an own buffer at every `scan_out`, a
-global-route stage that repairs slew with a 34% margin and hold in every
-mode from that mode's own constraints, and a capture mode that times
-`scan_en` against each register's own test clock. Its stages are
-current through the global route, built from synthesis in the second
-sitting (runs/022_fourth_chain.rst): with global-route parasitics every
-mode reads setup at least +17.3 ps (func; +174.3 ps in shift and capture)
-and hold +7.6 ps, the hold class margins are met, and the stage added
-7,115 cells in 61 min. Its hold repair keeps global-route parasitics on
-every net it doesn't touch and estimates the nets it changes from
-placement, which took the func pass from one to two hours to under three
-minutes. The detailed route then ran alone in 2 h 14 min at 14 threads
-(peak 44.3 GiB) and ended with no violation after pass 6. The ECO, the
-final stage and the whole sign-off run of run 022 have not run, so every
-layout figure below after the detailed route is still release 1.0's
-unless its row names run 022.
+Run 022 answers release 1.0's failing classes in the flow: M5 straps at
+the row ends beside the macros, an own clock buffer for registers far
+from their leaf, an own buffer at every `scan_out`, a global-route stage
+that repairs slew with a 34% margin and hold in every mode from that
+mode's own constraints, and a capture mode that leaves `scan_en` free,
+so that its tree to the SE pins of the registers and clock gates is
+timed against the 10 ns test clocks at every corner. The ECO on the
+extracted route found setup met and one hold miss, which it closed by
+Vt swaps that keep every wire (the capture register to RVT and its leaf
+clock buffer to SLVT).
+
+The whole sign-off run on run 022's final database (`make signoff`,
+6,601 s at eight jobs, started at bd191e9) read:
+
+```
+SIGNOFF FAIL onaway_ldpc (not signed off): 26 passed; failed: electrical; open: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+Slack passed every item of every mode and corner (func setup +20.9 ps
+at SS, hold +0.5 ps at FF), ir 2.33% on VDD and 2.14% on VSS, clocks
+(slew 44.0 ps at TT, port registers within 28.1 ps of the mean), rtl
+(7 of 7), LVS, the deck and the routing check. Electrical failed on four
+items, each of which needs a new cell and so a new route:
+
+- **slew** at SS in func, shift and capture: one pin,
+  `u_decoder.g_lane[2].u_lane.d_v2c[0]_reg/D`, at 326.9 ps against 320
+  ps, the only load of a net that a BUFx3 repair buffer drives from
+  about 163 um away (295.3 ps at TT);
+- **port_buffers**: `scan_in[10]` is wired straight to its chain's first
+  register. The scan insertion joins 13 of the 16 `scan_in` ports so,
+  and the hold repairs put a delay cell behind 12 of those 13 but not
+  this one; the flow gives each `scan_out` a buffer of its own but not
+  `scan_in`.
+
+The four items stand in `signoff/pending` with their figures, keyed by
+item, so that any other miss fails the run; the rows that named release
+1.0's items are gone, and rtl's tool row with them, since rtl passed.
 
 In shift and capture `scan_en` reaches registers and clock gates on both
 test clocks, and its arrival against one clock at the other clock's pins
 passes no synchronizer. The SDC bounds those arrivals by one 10 ns test
 period. That is over the locked limit on the longest `set_max_delay`
-(0.9412 ns, the func crossing bound), which `signoff run --early` holds
-in every mode; no bound under it can hold there, since the scan-enable
-tree alone takes about 1.7 ns at SS. The two items
-(`onaway_ldpc:sdc:limits/shift`, `limits/capture`) stand in
-`signoff/pending`, with their twins for the early run.
+(0.9412 ns, the func crossing bound), which the sdc check holds in every
+mode; no bound under it can hold there, since the scan-enable tree alone
+takes about 1.7 ns at SS. The two items (`onaway_ldpc:sdc:limits/shift`,
+`limits/capture`) stand in `signoff/pending`, with their twins for the
+early run.
 
-The whole sign-off run on run 021's final database (runs/021_third_closure.rst)
-passed 21 checks, among them LVS, the deck, the routing check, the
-clock ports' skew, power, the gate-level bench and the RTL comparison.
-It failed four:
-
-- **slack**: func setup -26.4 ps at SS on 11 clock-gate enables (from
-  `u_decoder.u_check.ra_stall_reg`), func hold -5.3 ps at FF, and hold
-  -63.9 ps in shift and capture on the reset ports' paths to their
-  synchronizers (`presetn`, and `rst_n` at -25.6 ps);
-- **ir**: static drop 5.65% on VDD and 5.58% on VSS against 3%, local to
-  the rows beside one SRAM that are fed from one side only;
-- **clocks**: clock slew 123.1 ps at TT against 60 ps on the two stages of
-  the APB reset synchronizer, whose leaf net runs about 120 um;
-- **electrical**: 148 pins over the slew limit at SS (two thirds on
-  long nets driven by scan flops) and 10 `scan_out` ports with no buffer.
-
-Each failing item stands in `signoff/pending` with its figure and cause,
-keyed by item, so that a miss in any other item fails the run. A second
-whole run on the same files passed LVS, the deck and routing outright,
-left those four classes open, and failed the rtl check, which the first
-run had passed: 231 registers of the final netlist differ from the RTL
-there, while the same run proved that netlist equal to the synthesised
-one and passed the bench on both. With two verdicts on one set of files,
-rtl stands as a tool row in `signoff/pending`; no own check compares the
-RTL with a netlist, so the equiv and gatesim items stand in. Run alone
-afterwards on the same files, the rtl check passed again (7 of 7 items,
-24 min). The route leaves two M2 markers of its own, spacing under the
-clock tree's non-default rule between a clock-gate copy and its abutting
-root buffer; the sign-off routing check holds such nets to the LEF's
-spacing and passes them.
-
-The picture shows run 022's routed database (5_route.odb, 0 violations),
-streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
+The picture shows run 022's routed database (5_route.odb before the ECO,
+which changed only two cells' Vt), streamed without metal fill by
+`make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 022 is in
-`doc/layout_placed.png`. Run 021's stages, paths, passes, final stage,
-views, own figures and sign-off run are in `runs/021_third_closure.rst`,
-the trials toward run 022 in `runs/022_trials.rst`,
-the comparison of global-route parasitics with extraction in
-`runs/020_correlation.rst`, and the ECO route's pace in
-`runs/020_eco_route_grt_repair.rst`. Release 1.0's global-route stage,
-`flow/post_grt.tcl`, stays in the tree and runs at c233bd6.
+`doc/layout_placed.png`. Release 1.0 (`doc/release-1.0.rst`) is run 021's
+layout; its stages, sign-off runs and views are in
+`runs/021_third_closure.rst`, the trials toward run 022 in
+`runs/022_trials.rst`, the comparison of global-route parasitics with
+extraction in `runs/020_correlation.rst`, and the ECO route's pace in
+`runs/020_eco_route_grt_repair.rst`. Scripts that the chain no longer
+runs stay in the tree: release 1.0's global-route stage,
+`flow/post_grt.tcl`, runs at c233bd6, and the tree stage's move of
+gate-enable launch registers, `flow/gate_enables.tcl`, at 05451bc. The
+ECO route (`make eco-route`, `flow/eco_route.tcl`) is a target outside
+the chain.
 
 ## Targets and results
 
-Function figures come from the sign-off command's checks on the RTL of
-f915b32, and layout figures from run 021, which built the same RTL, unless
-a row says otherwise. Run records are in `runs/`, the run table in `runs/runs.csv`.
+Figures come from the whole sign-off run on run 022's final database
+(RTL 8670b65, ECO 8ccf458) unless a row says otherwise. Run records are
+in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, RTL 8670b65 | met |
-| HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, RTL 8670b65 | met |
-| Bench runs on RTL | all pass | 16 of 16 items, 12 runs (among them `lap_gap`, `len_err` and `busy_held`, which fail on f915b32) | `signoff --only bench`, RTL 8670b65 | met |
+| Core cycles, BG1 Z = 384, core layers per iteration | at most 2,000 | 1,943 | bench `+test=workload`, whole sign-off run, run 022 | met |
+| HARQ-out cycles, full BG1 Z = 384 buffer | at most 1,584 | 1,584 | bench `+test=workload`, whole sign-off run, run 022 | met |
+| Bench runs on RTL | all pass | 16 of 16 items, 12 runs (among them `lap_gap`, `len_err` and `busy_held`, which fail on f915b32) | whole sign-off run, run 022 | met |
+| Gate-level bench on the synthesized netlist | all pass | 24 of 24 items, from four start states | whole sign-off run, run 022 | met |
 | Probe build (internal checks of the second review, write-back latency, stall copies) | all pass | 12 of 12 runs; 219,558 write-backs checked, worst exactly d + 10; every stall copy equal to the OR on 136,824 stalled cycles | `make check-probes`, 8670b65 | met |
-| Coverage, lines / branches | 90% / 90% | 98.06% / 96.70% | `signoff --only coverage`, RTL 8670b65 | met |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | `signoff --only mutants`, RTL 8670b65 | met |
-| Control outputs known after each reset | no X | pass | `make check-reset-x` in CI, RTL 8670b65 (a4c575f) | met on RTL |
-| Synthesized netlist against the RTL (`rtl`) | proved | all compare items pass (6 of 89,564 points on 20,000 random cycles); the check fails only on its stale pending row | `signoff --only rtl` on `1_synth.odb`, RTL f915b32 (run 020) | met before layout |
-| Standard cells | about 50,000 | 123,592 after synthesis of 8670b65 (run 022); 147,255 in release 1.0's final layout (run 021) | runs 022 and 021 | open |
-| Synthesized size against the locked 100,000 | at most 1.5 times | 1.36 times at 135,716 cells | `signoff --only size`, run 010 netlist | met |
-| Macro area | at least 27,300 um² | 27,328 um² | floorplan note, run 011 | met |
-| Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 53.5% | run 011 | met |
-| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -40.7 ps after the worst-path repair (placement parasitics), on the transposer's queue and the check store's staged reads, clock-gate enables from -35.3 ps; run 021: -72.6 ps | run 022, tree stage log | open |
+| Coverage, lines / branches | 90% / 90% | 98.06% / 96.70% | whole sign-off run, run 022 | met |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | whole sign-off run, run 022 | met |
+| Control outputs known after each reset | no X | pass | `make check-reset-x`, in `make signoff` after the run | met on RTL |
+| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items: 234 of 234 outputs, 29,499 of 29,505 registers' next states proved, no difference in 64 random runs of 20,000 cycles | whole sign-off run, run 022 | met |
+| Final netlist against the synthesized one (`equiv`) | proved | 6 of 6 items, 29,437 of 29,437 registers | whole sign-off run, run 022 | met |
+| Standard cells | about 50,000 | 123,582 after synthesis, 151,694 in the final layout | whole sign-off run, run 022 | open |
+| Synthesized size against the locked 100,000 | at most 1.5 times | 113,695 cells, buffers and ties aside (1.14 times) | whole sign-off run, run 022 | met |
+| Macro area | at least 27,300 um² | 27,328 um² | whole sign-off run, run 022 | met |
+| Outline | 53% start, about 1.4:1 | 356.40 x 255.96 um, 59.6% in the final layout | whole sign-off run, run 022 | met |
+| Setup at SS, 941.2 ps, after the clock tree | WNS 0 | -40.7 ps after the worst-path repair (placement parasitics), on the transposer's queue and the check store's staged reads | run 022, tree stage log | met later, after global routing |
 | Hold at FF, after the clock tree | WNS 0 | +4.5 ps with 4,304 delay cells at a 5 ps margin | run 022, tree stage log | met before routing |
-| Port registers' clock, after the tree | within 47.06 ps of the mean | -19.9 to +22.1 ps at SS (placement parasitics) | run 022, tree stage log | met before routing |
-| Global routing | no overflow | 0 overflow, 27.35% of resources, 1.81 m of wire (run 021: 27.1%, 1.80 m) | run 022 | met before detailed routing |
-| Timing with global-route parasitics, after the repair | setup 0, hold margins by class | run 022: setup +17.3 ps func, +174.3 ps shift and capture; hold +7.6 ps in every mode with the class margins met; design rules met at a 34% slew margin; 7,115 cells in 61 min at 12 threads; `_174108_/ENA` under the stage's 35 ps setup margin. Run 021: setup +0.2 ps, hold +14.9 ps with 2,259 cells in 41 min | run 022 `flow/post_grt_next.tcl` (947c209); run 021 `flow/post_grt.tcl` | met before detailed routing |
-| Detailed routing | clean | run 022: 0 violations after pass 6 (first pass 40,541, second 10,835), 2 h 14 min at 14 threads, peak 44.3 GiB; not yet read by the sign-off routing check. Run 021: the routing check passed on its rebuild (cbc6fed) with 2 router markers left | run 022 `make route`; run 021 whole sign-off run | met by the router, sign-off not run |
-| Timing of the final layout | WNS 0 | func setup -26.4 ps at SS (11 clock-gate enables), func hold -5.3 ps at FF and -1.1 ps at TT, shift and capture hold -63.9 ps at SS (`presetn`, and `rst_n` at -25.6 ps); the ECO's own reading was the same (route SDC +1.6 ps, finding E1) | whole sign-off run on run 021's final database | open |
-| Whole sign-off run | SIGNOFF PASS | second run: SIGNOFF FAIL, 23 checks pass, rtl fails (231 registers differ, where the first run passed it on the same files; a tool row), ir, slack, clocks, electrical open; first run: 21 pass, lvs, drc and routing failed only on stale pending rows | `make signoff` on run 021's final database, twice (2 h 34 min and 2 h 24 min at 8 jobs) | open |
-| LVS, DRC deck, routing check on the final database | pass | pass (lvs 7 of 7, drc 3 of 3, routing 6 of 6) | second whole sign-off run, run 021 | met |
-| Final netlist against the RTL (`rtl`) on the final database | proved | first whole run: pass (7 of 7); second: fail (231 registers), with equiv and gatesim passing in the same run | whole sign-off runs, run 021 | open (tool row) |
-| Static IR drop per rail | at most 3% | 5.65% VDD, 5.58% VSS at 123 mW, local to rows beside one SRAM fed from one side; average 2.3 mV | sign-off ir check, run 021 | open |
-| Clock slew at TT / port registers' skew | 60 ps / within 47.06 ps of the mean | 123.1 ps on 2 of 29,419 pins (APB reset synchronizer) / -24.2 to +16.6 ps at SS, -16.9 to +29.0 ps at FF | sign-off clocks check and `make clock-report`, run 021 final | open / met |
-| Slew and ports' buffers | 320 ps, every port buffered | 148 pins over at SS (425.0 ps worst), 10 `scan_out` ports without buffer | sign-off electrical check, run 021 final | open |
-| Port timing against the budgets, func | slack at least 0 | worst +10.0 ps setup (`dec_tready`) at SS, +3.7 ps hold (`llr_*`) at FF | `make port-timing` on run 021's views | met |
-| Hand-off views read back | every item | all pass except 18 `scan_out` clock-to-output arcs, 5.0 to 8.4 ps short in the models | `make views` on run 021's final database (c652914) | open |
-| Power at SS | none set | 119.4 mW under the workload's activity, 203.7 mW at default activity, each with the macros' 35 mW | `make own-figures`, run 021 final | recorded |
-| SLVT share of cells | at most 28% | 2.46% (3,627 of 147,255 cells), RVT 0.23% (338) | `make check-vt` on run 021's final database | met |
-| Keep-out, pin sides, macro orientation, tracks and gaps, layers, scan | as planned | pass at placement | `scripts/check_floorplan.tcl`, CI placement at 6f12e8a | met at placement |
-| Scan shift through all 16 chains | every bit | pass on the final netlist (29,419 flops, lengths 322 to 1,940, 7,808 shifts, 119 s) | `make check-scan`, run 021 final | met |
-| Scan shift and Vt after the tree, run 022 | every bit, no RVT | pass (29,437 flops, lengths 322 to 1,941, 7,812 shifts); SLVT 2.03%, RVT 0 | `make check-scan` and `make check-vt` on run 022's `4_cts.odb` (RTL 8670b65) | met before routing |
+| Global routing | no overflow | 0 overflow, 27.35% of resources, 1.81 m of wire | run 022 | met |
+| Timing with global-route parasitics, after the repair | setup 0, hold margins by class | setup +17.3 ps func, +174.3 ps shift and capture; hold +7.6 ps in every mode with the class margins met; design rules met at a 34% slew margin; 7,115 cells in 61 min at 12 threads | run 022 `flow/post_grt_next.tcl` (947c209) | met |
+| Detailed routing | clean | 0 router violations after pass 6 (first pass 40,541), 2 h 14 min at 14 threads, peak 44.3 GiB; routing check 6 of 6 (0 opens, shorts and rule violations) | run 022 `make route`; whole sign-off run, run 022 | met |
+| Timing of the final layout, every mode at SS, TT and FF | WNS 0 | 54 of 54 items: func setup +20.9 ps at SS (`u_decoder.u_check.in_placed[218]_reg/D`), test modes +194.0 ps; hold +2.4 ps at SS (`scan_in[10]`), +0.5 ps at FF (`u_combiner.staged[85]_reg/D`) | whole sign-off run, run 022 | met |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, electrical failed (4 items), sdc open (2 rows) | `make signoff` on run 022's final database, 6,601 s at 8 jobs | open |
+| LVS, DRC deck, routing check | pass | lvs 7 of 7, drc 3 of 3 (258 rules), routing 6 of 6 | whole sign-off run, run 022 | met |
+| Static IR drop per rail | at most 3% | 2.33% VDD (16.3 mV), 2.14% VSS (15.0 mV) | whole sign-off run, run 022 | met |
+| Clock slew at TT / port registers' skew | 60 ps / within 47.06 ps of the mean | 44.0 ps, 0 of 29,437 pins over / 28.1 ps at SS, 25.4 ps at TT, 31.9 ps at FF, 0 of 833 over | whole sign-off run, run 022 | met |
+| Slew, capacitance and ports' buffers | 320 ps, 23.04 fF, every port buffered | 1 pin at 326.9 ps at SS in each mode (295.3 ps at TT); capacitance 17.6 fF worst; `scan_in[10]` without buffer | whole sign-off run, run 022 | open |
+| Constraints, exceptions, crossings | as locked | constrained 26 of 26, exceptions 3 of 3 (15 exceptions, each with its reason), crossings 10 of 10; sdc 31 of 33, `limits/shift` and `limits/capture` listed | whole sign-off run, run 022 | open (sdc rows) |
+| Power | none set | 124.2 mW at TT on the workload (sign-off); 120.6 mW at SS under the workload's activity and 244.9 mW at default activity, each with the macros' 35 mW (`make own-figures`) | whole sign-off run, run 022; own figures on run 022's final database | recorded |
+| Port timing against the budgets, func | slack at least 0 | worst +58.1 ps setup (`harq_in_*` inputs) at SS, +4.3 ps hold (`harq_in_*` inputs) at FF | `make port-timing` on run 022's views | met |
+| Hand-off views read back | every item | all pass except `desc_tready`'s clock-to-output arcs at both corners, 5.95 to 7.12 ps short in the models | `make views` on run 022's final database (8ccf458) | open |
+| SLVT share of cells | at most 28% | 2.84% (4,302 of 151,694 cells), RVT 1 cell | `make check-vt`, in `make signoff` after the run | met |
+| Keep-out, pin sides, macro orientation, tracks and gaps, layers, scan | as planned | pass on the final database | `scripts/check_floorplan.tcl`, in `make signoff` after the run | met |
+| Scan shift through all 16 chains | every bit | pass on the final netlist (29,437 flops, lengths 322 to 1,941, 7,812 shifts, 57 s) | `make check-scan`, in `make signoff` after the run | met |
 
 Open items stand in `signoff/pending`.
 
@@ -148,36 +142,36 @@ which the synthesized netlist meets.
 
 Known weaknesses:
 
-- Static drop misses its 3% in release 1.0 in the rows beside the
-  posterior bank 0 SRAM (5.65%), since the SRAM cuts those rows and the
-  21.6 um M5 strap pitch leaves their ends fed from one side, 16 to 19 um
-  from a strap. Run 022's grid adds a strap of each net within 2 um of
-  those row ends, which took the static estimate's worst VDD drop on the
-  trial placement from 3.53% to 2.00%; the sign-off ir check has not read
-  it yet.
-- In release 1.0 five `scan_out` ports are driven by repair buffers about
-  110 um from their pins and ten by their chain's last flop with no
-  buffer, so the timing models' arcs of the first five read 5 to 8 ps
-  short, and the electrical check fails the other ten. Run 022's tree
-  gives every `scan_out` a buffer of its own at the port (16 of 16).
-- 315 RVT cells, most of them the design-rule repair's buffers, stood in
-  run 021's layout before the ECO, although `DONT_USE_CELLS` bars RVT.
-  The tree stage's hook ran its repairs before the flow set the bar. The
-  hook now sets it first, and run 022's tree database has no RVT cell
-  (`make check-vt` on its `4_cts.odb`).
-
-- Detailed routing takes most of a sitting. Under jemalloc at 14 threads
-  it took 3 h 10 min in run 021, and 5 h 1 min when run 021 was built
-  again on a slower machine, where the route needs a sitting of its own.
-  The commonest first-pass markers are M2 end-of-line keep-out (11,511
-  of 40,545), and AO221x1 draws 1.5 markers a cell, about five times the
-  scan flops (runs/021_third_closure.rst). Its peak is 43.9 GiB of the machine's
-  47.2 (run 021), so nothing heavy can run beside it, and the ECO route,
-  whose first pass passed 44 GB at 12% on run 019's route, does not fit
-  at all. The route must start with timing met, and the ECO only swaps Vt.
-- Setup after the tree misses by 40.7 ps in run 022 (72.6 ps in run
-  021). The repair after global routing meets it at the global route's
-  estimate, which reads about 36 ps better than extraction (run 020).
+- The flow gives `scan_in` ports no buffer of their own: the scan
+  insertion joins 13 of 16 to their chain's first register directly, and
+  only the hold repairs' delay cells stand between 12 of them and their
+  register. `scan_in[10]` has none, fails the electrical check's
+  port_buffers item, and carries the layout's worst hold at SS (+2.4 ps,
+  after the ECO's Vt swaps). Giving each `scan_in` a buffer at its port,
+  as `flow/scan_out_buffers.tcl` does for `scan_out`, needs a new
+  placement and route.
+- One pin, `u_decoder.g_lane[2].u_lane.d_v2c[0]_reg/D`, reads 326.9 ps
+  of slew at SS against 320 ps: a BUFx3 repair buffer drives it alone
+  over about 163 um. The global-route stage's design repair, with its 34%
+  slew margin, left it; its figure at the global route was not read.
+- `desc_tready`'s output buffer sits beside its logic about 111 um from
+  the pin, so the timing models, which lump that wire as a load, read its
+  clock-to-output arcs 6 to 7 ps short (the views' read-back fails them).
+  Every `scan_out` arc matches since run 022's port buffers.
+- Detailed routing takes most of a sitting: 2 h 14 min at 14 threads
+  under jemalloc in run 022 (3 h 10 min in run 021, 5 h 1 min when run
+  021 was built again on a slower machine). The commonest first-pass
+  markers are M2 end-of-line keep-out, and AO221x1 draws 1.5 markers a
+  cell, about five times the scan flops (runs/021_third_closure.rst). Its
+  peak is 44.3 GiB of the machine's 47.2 (run 022), so nothing heavy can
+  run beside it, and the ECO route, whose first pass passed 44 GB at 12%
+  on run 019's route, does not fit at all. The route must start with
+  timing met, and the ECO only swaps Vt.
+- Setup after the tree misses by 40.7 ps in run 022. The repair after
+  global routing meets it at the global route's estimate (+17.3 ps),
+  and extraction after the route read +20.9 ps, so in run 022 that
+  estimate was not optimistic on the worst path; run 020 had found it
+  about 36 ps optimistic.
 - The combine pass keeps one beat a cycle at Z = 128 and at every lifting
   size from 160 up. It is slower at Z = 144 (594 beats in 632 cycles at
   BG1), at the smaller sizes with 16 lanes (264 beats in 316 cycles at BG1
@@ -199,25 +193,25 @@ Known weaknesses:
   raises (`make check-queue-reach`). The search is a model of the write
   queues, held against the RTL's stall positions, not a proof on the RTL
   (runs/mutants_first.rst).
-- The ECO swaps LVT to SLVT on failing setup paths and LVT to RVT for
-  hold misses of up to 10 ps, on the extracted route, which keeps every
-  wire. An RVT swap gained at most 23 ps of hold on run 019's 50 worst
-  extracted hold paths and closed none of them (run 020), so larger hold
-  misses can be closed only before the route.
+- The ECO swaps LVT to SLVT on failing setup paths, LVT to RVT for hold
+  misses of up to 10 ps, and a capture register's clock buffers to SLVT
+  for a hold miss that no data cell can close, on the extracted route,
+  which keeps every wire. Up to run 021 its SLVT and RVT steps skipped
+  every cell with a bus bit in its name, which the database spells with
+  escaped brackets (mended at 8ccf458). An RVT swap gained at most 23 ps
+  of hold on run 019's 50 worst extracted hold paths and closed none of
+  them (run 020), so larger hold misses can be closed only before the
+  route.
 - The tree stage's estimates read hold 22 to 36 ps and setup 58 to 70
   ps better than extraction on the mean (run 020), mostly from the clock.
   Hold margins are therefore set after global routing, by class, and the
   tree keeps 5 ps.
-- Clock-gate enables missed after the tree in run 021. The tree builder
-  clocks each gate by its own insertion delay ahead of its registers
-  (139.9 ps on average over run 021's 50 worst, 179 ps in run 019). The
-  RTL of 5686bc2 to f915b32 computes run 019's failing enables a cycle
-  early from registers, and 70adf10 loads the stall, which held run 021's
-  worst enables, in nine copies. In run 022's tree the worst endpoints are
-  data registers of the transposer's queue and the check store's staged
-  reads (to -40.7 ps), with clock-gate enables from -35.3 ps. A further
-  change to the lane aligner's part enables (866be97) passed the bench
-  but is not in this layout.
+- The tree builder clocks each clock gate by its own insertion delay
+  ahead of its registers (139.9 ps on average over run 021's 50 worst),
+  which made gate enables release 1.0's worst setup paths. The RTL
+  computes the deep enables a cycle early from registers and loads the
+  stall in nine copies; in run 022's final layout the worst setup path at
+  SS ends at a data register (+20.9 ps).
 - The global-route stage's hold repair reroutes each delay cell's nets on
   the global route and rechecks the whole routing grid, so thousands of
   delay cells take over an hour in one mode (runs/022_trials.rst).
@@ -314,11 +308,11 @@ the SPEF at each corner, and compares every setup, hold and
 clock-to-output arc of both models with flat timing within 5 ps. A
 missing, empty or unreadable view fails the target, and
 `make views-check-bad` plants thirteen faults that the read-back must
-name. The views of run 021's final layout were made and read back at
-c652914: every item passed except 18 clock-to-output arcs of five
-`scan_out` ports, whose long output wires the models carry as a lumped
-load. `make views-check-bad` saw the read-back fail on every planted fault
-of those views. The layout is not signed off, so they serve trial
+name. The views of run 022's final layout were made and read back at
+8ccf458: every item passed except the four clock-to-output arcs of
+`desc_tready`, whose long output wire the models carry as a lumped
+load, and `make views-check-bad` saw the read-back fail on every planted
+fault of those views. The layout is not signed off, so they serve trial
 integration only. `make port-timing` times each port group from the
 views. The integration notes (`doc/integration.rst`) give what the top
 needs.
@@ -327,5 +321,6 @@ needs.
 sign-off and then the floorplan check and the own checks on the final
 database. Open items stand in `signoff/pending`. It has run whole on run
 014's layout (2 h 56 min at eight jobs, runs/015_flow_fixes.rst) and on
-run 021's final layout (2 h 34 min at eight jobs, the routing check
-alone 9,048 s, runs/021_third_closure.rst).
+run 021's final layout (2 h 34 min at eight jobs, runs/021_third_closure.rst)
+and on run 022's (6,601 s at eight jobs, the routing check alone 6,151 s,
+runs/022_fourth_chain.rst).
