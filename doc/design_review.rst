@@ -192,7 +192,10 @@ findings cover the flow, not the RTL.
        -26.4 ps (``runs/021_third_closure.rst``). Run 022's global-route
        stage checks the SDC it hands on (``PASS grt_sdc: no pin-level
        clock uncertainty``), and ``scripts/check_sdc_uncertainty.py``
-       passes on its ``5_1_grt.sdc`` (4 commands, 2 clocks).
+       passes on its ``5_1_grt.sdc`` (4 commands, 2 clocks). On run
+       022's route the route's SDC and the project SDC read the same
+       (setup +20.9 ps, hold -5.1 ps before the ECO's swaps), and the
+       whole sign-off run read setup +20.9 ps (``runs/022_fourth_chain.rst``).
    * - E2
      - Setup repair after global routing stopped at +10.9 ps against its
        35 ps target (854 endpoints, the iteration bound), so hold repair
@@ -207,7 +210,8 @@ findings cover the flow, not the RTL.
        SLVT swaps logged (6.56 ps on average, 40.05 ps at most), 4,301
        SLVT cells after the rounds; one clock-gate enable,
        ``_174108_/ENA``, stays at +17.3 ps under the margin, its cause
-       not yet read. Open until the route is extracted.
+       not read. After extraction setup reads +20.9 ps at SS in func, and
+       the whole sign-off run passes every setup item.
    * - E3
      - Extraction reads hold up to 28 ps worse than the global route on
        the worst endpoints, and the ECO's RVT swap closes misses of 10 ps at
@@ -219,8 +223,10 @@ findings cover the flow, not the RTL.
        budget for the whole stage.
      - The fourth chain's global-route stage: run 022 met the class
        margins in every mode with 5,937 delay cells, hold +7.6 ps with
-       global-route parasitics; not yet read after extraction. Run
-       021's ECO closed none of the test-mode hold misses (shift -60.3 ps,
+       global-route parasitics. After extraction one hold miss was left
+       (``scan_in[10]``, -5.1 ps at SS), which the ECO closed by Vt
+       swaps, and the whole sign-off run passes every hold item (+0.5 ps
+       at FF). Run 021's ECO closed none of the test-mode hold misses (shift -60.3 ps,
        capture -64.0 ps), and its whole sign-off run read -63.9 ps.
    * - E4
      - The flow's test-mode timing changes only case analysis on the func
@@ -234,8 +240,9 @@ findings cover the flow, not the RTL.
        -60.3 ps in shift and -64.0 ps in capture, and the whole sign-off
        run -63.9 ps from ``presetn`` in both. At run 022's global route
        each test mode is timed and repaired from its own SDC: hold +7.6 ps
-       in shift and capture, reset ports included; not yet read after
-       extraction.
+       in shift and capture, reset ports included; the whole sign-off run
+       on run 022's final layout passes hold in both test modes at SS, TT
+       and FF (+0.5 ps worst).
    * - E5
      - A lost build turns a sign-off sitting into a full chain of about
        8 h through the stamps, past the six-hour landing.
