@@ -560,7 +560,14 @@ global-route stages' hold repairs put a delay cell behind 12 of them, and
 ``scan_in[10]``'s hold was met without one until extraction, where the
 ECO closed it by Vt swaps. Both misses need a new cell and so a route;
 they stand in ``signoff/pending`` with these figures. The rtl check,
-which release 1.0's two runs judged differently, passed.
+which release 1.0's two runs judged differently, passed. With those rows
+(b97e448), ``signoff run --only electrical,sdc`` on the same database
+(3,454 s) read both checks OPEN:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19 items passed, 1222 s
+   OPEN  sdc          31 of 33 items passed, 3454 s
 
 Next
 ----

@@ -63,6 +63,9 @@ items, each of which needs a new cell and so a new route:
 The four items stand in `signoff/pending` with their figures, keyed by
 item, so that any other miss fails the run; the rows that named release
 1.0's items are gone, and rtl's tool row with them, since rtl passed.
+A run of those two checks alone with the new list (`signoff run
+--only electrical,sdc`, 3,454 s, on the same final database) read both
+OPEN; no whole run has read the new list.
 
 In shift and capture `scan_en` reaches registers and clock gates on both
 test clocks, and its arrival against one clock at the other clock's pins
