@@ -77,8 +77,8 @@ takes about 1.7 ns at SS. The two items (`onaway_ldpc:sdc:limits/shift`,
 `limits/capture`) stand in `signoff/pending`, with their twins for the
 early run.
 
-The picture shows run 022's final database (6_final.odb, the one signed
-off above), streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
+The picture shows run 022's final database (6_final.odb, the database of the
+whole sign-off run above), streamed without metal fill by `make layout-snapshot`: M2 to M7 by colour, with the ten macros as the
 open rectangles. The placed layout of run 022 is in
 `doc/layout_placed.png`. Release 1.0 (`doc/release-1.0.rst`) is run 021's
 layout; its stages, sign-off runs and views are in
