@@ -266,8 +266,8 @@ unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies in the early run, and the floorplan script's targets.
 Slack, wire length, repair buffers and bin density of a placement are not
 judged in CI and are left to `make signoff`, which places with the normal
-settings. `.ci/run` passed in a clean clone of c18d9c2 with an empty HOME
-in 1,550 s (26 minutes), at the default job counts.
+settings. `.ci/run` passed in a clean clone of 0a9c4c4 with an empty HOME
+in 1,539 s (26 minutes), at the default job counts.
 
 ## Vectors
 
