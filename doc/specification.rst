@@ -796,13 +796,25 @@ Issue and layer control
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The layer prefetch reads the layer directory, skips inactive layers and
-reduces each edge's shift with three restoring dividers, nine cycles for
-each table word. It holds one prefetched layer. The issue stages take that
-layer as soon as the current one has been issued, and the new layer's first
-edge waits in the issue register until every write of the previous layer
-has retired. An iteration ends when the prefetched layer is layer 0 of the
-next iteration and three cycles have passed with no write in flight, so
-that the last parity and flip results are in.
+reduces each edge's shift with three restoring dividers. A table word of
+three edges takes 14 cycles: its read, three cycles of table latency, nine
+of division and one to store it. The prefetch spends four more cycles
+between layers. It holds one prefetched layer and starts on the next when
+the issue stages take it, which they do as soon as the current layer has
+been issued. The new layer's first edge waits in the issue register until
+every write of the previous layer has retired and is read in the cycle
+after the last write. An iteration ends when the prefetched layer is layer
+0 of the next iteration and three cycles have passed with no write in
+flight, so that the last parity and flip results are in.
+
+A core layer of degree ``d`` spans at most ``d*q + d + 10`` cycles from
+its first read to its last write when nothing stalls. The next core layer,
+of degree ``d'``, is read from the cycle after that, unless its prefetch of
+``w = ceil(d'/3)`` table words takes longer, so the first reads of
+consecutive core layers are at most ``max(d*q + d + 11, 14*w + 4)`` cycles
+apart. Each stall cycle adds at most one cycle. At small ``q`` the prefetch
+sets the pace: at ``q = 2`` the first reads of BG1's core layers are 102
+cycles apart instead of 68.
 
 ``CORE_CYCLES`` counts from the cycle in which layer 0's first read is made
 to the cycle in which layer 3's last write is made.
@@ -1002,6 +1014,20 @@ have 76 edges, so 1,824 cycles, plus four layer waits of about ``d + 10`` =
 29 cycles, give 1,940 cycles. The limit is 2,000, which leaves 60 cycles an
 iteration for stalls. The HARQ-out stream of a full BG1 buffer at Z = 384 is
 1,584 beats at one a cycle.
+
+At every lifting size the layer timing under "Issue and layer control"
+bounds ``CORE_CYCLES``. The core layers have degree 19 in BG1 (seven table
+words each) and 8, 10, 8 and 10 in BG2 (3, 4, 3 and 4 words). Without
+stalls, ``CORE_CYCLES`` is at least ``q`` times the core edges and at most
+the sum of the first-read gaps of layers 0 to 2 and layer 3's span. At BG1
+Z = 28 (P = 4, q = 7) that is 532 to 651 cycles. A block whose new LLRs
+all fall in the core columns (RV 0, no HARQ in, ``E + F`` at most ``24Z``
+for BG1 or ``12Z`` for BG2) decodes layers 0 to 3 alone, so every stall of
+its decode falls in them, and the rise of ``STALL_CYCLES`` over the block
+bounds its stall cycles. The testbench run ``directed`` plays each such
+block of its cases alone, among them one at every lifting size (case
+``core_sizes``, one iteration each), and checks ``CORE_CYCLES`` against
+these bounds.
 
 Measured rates
 ~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import numpy as np
 
-from base_graph import GRAPHS, stride
+from base_graph import GRAPHS, LIFTING_SIZES, stride
 from onaway_model import Descriptor, pack_lanes, run_block, selection
 from transmitter import channel, encode, information, rate_match
 
@@ -236,6 +236,15 @@ def directed():
     return case
 
 
+def core_sizes():
+    # new LLRs in the core columns alone at every lifting size, the graphs in turn, one iteration
+    case = Case("core_sizes")
+    for number, z in enumerate(LIFTING_SIZES):
+        bg = 1 + number % 2
+        case.send(1.0, 830 + number, bg=bg, z=z, rv=0, e=(24 if bg == 1 else 12) * z, max_iter=1)
+    return case
+
+
 def lap_gap():
     # E = N - F - g: the first lap stops g positions short, so the positions before the first
     # received column receive nothing and must come out as H[p] alone
@@ -316,8 +325,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     folder = parser.parse_args().out
     os.makedirs(folder, exist_ok=True)
-    for build in (workload, bg1_sizes, bg2_sizes, harq, stop, small, lanes, directed, lap_gap, len_err,
-                  busy_held):
+    for build in (workload, bg1_sizes, bg2_sizes, harq, stop, small, lanes, directed, core_sizes, lap_gap,
+                  len_err, busy_held):
         case = build()
         summary(case, case.write(folder))
 

@@ -164,6 +164,7 @@ module onaway_ldpc_tb;
   logic [255:0] table_mem [256];
 
   int blocks = 0;
+  int case_end [$];                    // blocks loaded up to the end of each case in the list
   int first_beat [STREAMS][MAX_BLOCKS];
   int beat_count [STREAMS][MAX_BLOCKS];
   bit block_valid [MAX_BLOCKS];
@@ -263,6 +264,7 @@ module onaway_ldpc_tb;
       $readmemh({stem, ".dec.hex"}, dec_mem, owed[DEC]);
       owed[DESC] += int'(count_mem[0]);
       for (int s = LLR; s < STREAMS; s++) owed[s] += int'(count_mem[s]);
+      case_end.push_back(owed[DESC]);
     end
     $readmemh({cases_dir, "/", table_name, ".hex"}, table_mem);
 
@@ -1342,8 +1344,72 @@ module onaway_ldpc_tb;
              beat_count[LLR][b], beat_count[HIN][b], beat_count[HOUT][b], beat_count[DEC][b]);
   endtask
 
-  // The case with long holds on both outputs, then core resets with the streams stopped in
-  // mid-packet, around the case's last block with HARQ in
+  // CORE WINDOW
+  // A block whose new LLRs all fall in the core columns decodes layers 0 to 3 alone, so every
+  // stall of its decode lies in those layers. Played from idle with the sinks ready, its
+  // CORE_CYCLES is at least q cycles an edge and at most the layers' spans, each stretched to the
+  // next layer's prefetch where that is longer, plus the stall cycles that the block added.
+  function automatic bit core_only(int b);
+    logic [63:0] word    = desc_mem[b];
+    int          z       = int'(word[8:0]);
+    int          columns = word[9] ? 12 : 24;    // core columns after the two punctured ones
+    return block_valid[b] && word[11:10] == 2'd0 && !word[13]
+           && int'(word[48:32]) + int'(word[31:19]) <= columns * z;
+  endfunction
+
+  function automatic void check_core_window(int b, int value, int stalls);
+    logic [63:0] word   = desc_mem[b];
+    int          z      = int'(word[8:0]);
+    int          q      = z / lanes_of(z);
+    int          degree [4];
+    int          span;
+    int          prefetch;
+    int          least  = 0;
+    int          most   = 0;
+
+    degree = word[9] ? '{8, 10, 8, 10} : '{19, 19, 19, 19};
+    foreach (degree[l]) begin
+      least += degree[l] * q;
+      span   = degree[l] * q + degree[l] + 10;
+      if (l == 3) begin
+        most += span;
+      end else begin
+        prefetch = 14 * ((degree[l + 1] + 2) / 3) + 4;
+        most += span + 1 > prefetch ? span + 1 : prefetch;
+      end
+    end
+    most += stalls;
+    $display("core window of block %0d (%s): CORE_CYCLES %0d with %0d stall cycles, %0d to %0d for %0d lanes of %0d words",
+             b, block_text(b), value, stalls, least, most, lanes_of(z), q);
+    if (value < least || value > most)
+      fail($sformatf("CORE_CYCLES of block %0d (%s) reads %0d, outside %0d to %0d for %0d lanes of %0d words",
+                     b, block_text(b), value, least, most, lanes_of(z), q));
+  endfunction
+
+  task automatic core_window_checks();
+    int checked = 0;
+
+    for (int b = 0; b < blocks; b++) begin
+      logic [31:0] stalls_start;
+      logic [31:0] stalls_end;
+      logic [31:0] value;
+
+      if (!core_only(b)) continue;
+      idle_cycles(20);
+      apb_read(ADDR_STALL_CYCLES, stalls_start);
+      add_block(b);
+      wait_done("block with new LLRs in the core columns only");
+      apb_read(ADDR_CORE_CYCLES, value);
+      apb_read(ADDR_STALL_CYCLES, stalls_end);
+      check_core_window(b, int'(value), int'(stalls_end - stalls_start));
+      checked++;
+    end
+    if (checked == 0) fatal($sformatf("case %s holds no block with new LLRs in the core columns only", case_name));
+  endtask
+
+  // The first case with long holds on both outputs, the core window of each block of every case
+  // that reaches only core columns, then core resets with the streams stopped in mid-packet,
+  // around the last block with HARQ in
   task automatic test_directed();
     int          combined = -1;
     logic [31:0] stalls;
@@ -1352,13 +1418,15 @@ module onaway_ldpc_tb;
     hold_ready_max = 40;
     hold_stop_max  = 120;
     gap_percent    = 20;
-    queue_case();
+    for (int b = 0; b < case_end[0]; b++) add_block(b);
     wait_done(test);
     apb_read(ADDR_STALL_CYCLES, stalls);
     $display("STALL_CYCLES %0d", stalls);
 
     sink_mode   = '{SINK_READY, SINK_READY};
     gap_percent = 0;
+    core_window_checks();
+
     for (int b = 0; b < blocks; b++)
       if (block_valid[b] && beat_count[HIN][b] > 0) combined = b;
     if (combined < 0) fatal("directed needs a block with HARQ in");
@@ -1749,6 +1817,7 @@ module onaway_ldpc_tb;
     void'($value$plusargs("table=%s", table_name));
     case (test)
       "playback":     case_name = "bg1_sizes,bg2_sizes,harq,lanes";
+      "directed":     case_name = "directed,core_sizes";
       "backpressure": case_name = "harq";
       "reset_core", "reset_apb", "table", "stall": case_name = "small";
       default: case_name = test;

@@ -30,6 +30,7 @@ PLANTED = [
     ("+plant_copy", "+test=stall +seed=2", "decoder: stall copies"),
     ("+plant_record", "+test=directed +seed=3", "check_store: record row"),
     ("+plant_stage", "+test=workload", "decoder: write-back"),
+    ("+plant_lift", "+test=directed +seed=3", "CORE_CYCLES of block 36 (BG1 Z=28 "),
 ]
 
 

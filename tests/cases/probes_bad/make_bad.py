@@ -2,14 +2,22 @@
 import sys
 from pathlib import Path
 
-# Six faults, each switched on by its own plusarg, so one build serves all six runs:
+# Seven faults, each switched on by its own plusarg, so one build serves all seven runs:
 # +plant_v2c wraps V2C instead of saturating it, +plant_stall keeps a queue-full stall
 # raised for ever, +plant_hold does the same to a read-ahead stall, +plant_copy leaves
 # out_full out of the stall copy of lanes 8 to 11, +plant_record makes the read-ahead
 # fetch the oldest record still waiting for its write-back, ahead of that write, and
 # +plant_stage adds a pipeline register, frozen by the stall like the others, between
-# the inverse rotator and the write queues.
+# the inverse rotator and the write queues. +plant_lift gives Z = 28 the exponent 1 in the
+# lifting table, so it decodes on two lanes of 14 words instead of four of 7, and the
+# testbench's core window check must fail.
 PLANTS = {
+    "desc_intake.sv": [
+        ("  logic [6:0] lift;\n",
+         "  logic [6:0] lift;\n  logic planted;\n  initial planted = $test$plusargs(\"plant_lift\");\n"),
+        ("      9'd28:  lift = {1'b1, 3'd3, 3'd2};\n",
+         "      9'd28:  lift = {1'b1, 3'd3, planted ? 3'd1 : 3'd2};\n"),
+    ],
     "decoder.sv": [
         ("  assign stall_next = queue_stall_next | ra_stall_next | out_full_next;\n",
          "  assign stall_next = queue_stall_next | ra_stall_next | out_full_next;\n  logic wrong_copy;\n"

@@ -289,7 +289,11 @@ the RTL and run it with the plusargs that `design.json` lists under
 folder of vectors. The testbench loads the table over APB, drives the
 descriptor, LLR and HARQ-in streams from the files, and compares both
 output streams beat by beat. Another testbench can read the same files in
-the same way.
+the same way. The `directed` run also plays alone each block whose new
+LLRs fill only core columns, among them one at every lifting size (case
+`core_sizes`), and holds its `CORE_CYCLES` to the bounds that the
+specification gives under "Throughput", so a wrong lane split shows at
+the register even where the decoded bits are right.
 
 ## Hand-off views and sign-off
 
