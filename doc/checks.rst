@@ -243,8 +243,14 @@ inverse rotator and the write queues, and every checked word then takes
 ``d + 11`` cycles. We ran ``workload`` on the build of
 ``make check-probes-bad`` at commit f6b090a with Verilator's error limit
 raised, so that the probe's errors do not stop it. The run still ends with
-BENCH PASS and 1,947 core cycles, within the 2,000-cycle target, so only
-this probe shows the extra stage.
+BENCH PASS and 1,947 core cycles, within the 2,000-cycle target. Since
+4f5063a the testbench's ``directed`` run also holds ``CORE_CYCLES`` of
+each block with new LLRs in the core columns alone to the bound of the
+specification's "Throughput", which every such block meets with no cycle
+to spare. On the build of ``make check-probes-bad`` at 4f5063a, with the
+error limit raised, ``directed`` with ``+plant_stage`` failed the bound on
+50 of those 57 blocks (BG1 Z = 2 read 374 against at most 373), so the
+extra stage now shows at the ports as well.
 
 Bad inputs
 ~~~~~~~~~~
@@ -273,6 +279,12 @@ Bad inputs
        (``+plant_stage``, run ``workload``)
      - ``decoder: write-back`` (bank 0 word 19 missing 29 cycles after its
        read in a degree-19 layer)
+   * - core window (testbench)
+     - ``tests/cases/probes_bad/make_bad.py`` gives Z = 28 the exponent 1
+       in the lifting table of ``desc_intake.sv``, so it decodes on two
+       lanes of 14 words (``+plant_lift``, run ``directed``)
+     - ``CORE_CYCLES of block 36 (BG1 Z=28`` (reads 1183, outside 532 to
+       651)
 
 Figures of the final database
 -----------------------------

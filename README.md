@@ -266,8 +266,11 @@ unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies in the early run, and the floorplan script's targets.
 Slack, wire length, repair buffers and bin density of a placement are not
 judged in CI and are left to `make signoff`, which places with the normal
-settings. `.ci/run` passed in a clean clone of 0a9c4c4 with an empty HOME
-in 1,539 s (26 minutes), at the default job counts.
+settings. `.ci/run` passed in a clean clone of 4f5063a with an empty HOME
+in 2,041 s (34 minutes), at the default job counts. Its bench passed 16 of
+16 items, coverage read 99.45% of lines and 98.90% of branches, and the
+mutants 26 of 30 and 17 of 20 with the seven survivors listed below. The
+mutant check took 2,021 s of the run.
 
 ## Vectors
 
