@@ -243,14 +243,14 @@ inverse rotator and the write queues, and every checked word then takes
 ``d + 11`` cycles. We ran ``workload`` on the build of
 ``make check-probes-bad`` at commit f6b090a with Verilator's error limit
 raised, so that the probe's errors do not stop it. The run still ends with
-BENCH PASS and 1,947 core cycles, within the 2,000-cycle target. Since
-4f5063a the testbench's ``directed`` run also holds ``CORE_CYCLES`` of
-each block with new LLRs in the core columns alone to the bound of the
-specification's "Throughput", which every such block meets with no cycle
-to spare. On the build of ``make check-probes-bad`` at 4f5063a, with the
-error limit raised, ``directed`` with ``+plant_stage`` failed the bound on
-50 of those 57 blocks (BG1 Z = 2 read 374 against at most 373), so the
-extra stage now shows at the ports as well.
+BENCH PASS and 1,947 core cycles, within the 2,000-cycle target. The
+testbench's ``directed`` run holds ``CORE_CYCLES`` of each block with new
+LLRs in the core columns alone to the bound of the specification's
+"Throughput", which every such block meets with no cycle to spare. On the
+build of ``make check-probes-bad`` at 4f5063a, with the error limit
+raised, ``directed`` with ``+plant_stage`` failed that bound on 50 of its
+57 such blocks (BG1 Z = 2 read 374 against at most 373), so the extra
+stage also shows at the ports.
 
 Bad inputs
 ~~~~~~~~~~
